@@ -1,0 +1,477 @@
+CURSA-EQ specification
+======================
+
+CURSA-EQ equalizes four digital subcarriers of a coherent receiver. Each
+subcarrier passes through a 2x2 butterfly of T/2-spaced complex FIR filters,
+and the equalized 4D symbol leaves the east edge for carrier recovery. Carrier
+recovery returns a phase word, which a derotator applies before a joint
+decision on a 128-point set-partitioned 16QAM constellation forms the sign of
+the error. The sign error and the captured input samples give a block
+gradient, and the top turns the gradients of all four subcarriers into new
+taps by sign-error LMS.
+
+The design has two levels. The partition ``subcarrier_eq`` equalizes one
+subcarrier and is placed four times (``u_subcarrier0`` to ``u_subcarrier3``).
+The top ``cursa_eq`` holds the sample buffers, the tap store, the gradient
+gather, the tap broadcast, the adaptation sequencer and monitor, the register
+ring and the east-edge stations. Every figure here is exact unless it is
+marked as an estimate. The ports are listed in the interface description.
+
+Clocks and throughput
+---------------------
+
+``clk`` runs at 1.125 GHz (0.889 ns). Each subcarrier takes one 4D symbol a
+cycle and returns one equalized symbol a cycle. ``ring_clk`` runs at 100 MHz
+and is asynchronous to ``clk``. In shift mode both clocks run at 100 MHz.
+
+Number formats
+--------------
+
+All values are two's complement unless stated.
+
+============================ ======= ============================================
+Quantity                     Bits    Scale
+============================ ======= ============================================
+Input sample component       6       integer, -32 to 31
+Tap component                8       1.0 is 64
+Filter sum                   18      exact sum of 8 complex products
+Equalized symbol component   8       ``sat8((sum + 16) >>> 5)``
+Phase word                   10      unsigned, angle 2*pi*p/1024
+Cosine and sine              8       ``round(127 cos)``, ``round(127 sin)``
+Derotated component          8       ``sat8((product sum + 64) >>> 7)``
+Error component              9       decision minus derotated symbol
+Gradient component           14      exact sum over the window
+Tap accumulator component    28      the tap in use is bits 27 to 20
+============================ ======= ============================================
+
+``sat8`` clips to -128 and 127. ``>>>`` is an arithmetic shift, so rounding
+is half up. ``round`` of the cosine table rounds half away from zero and is
+taken in IEEE double precision, so ``round(127 cos(2 pi p / 1024))`` is the
+exact value for every ``p``. A table value lies between -127 and 127.
+
+Sample and symbol words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol brings two T/2 samples per polarization. ``s0`` is the on-time
+sample and ``s1`` follows it by T/2.
+
+============ ===========================
+Sample bits  Component
+============ ===========================
+5:0          X polarization, I, ``s0``
+11:6         X polarization, Q, ``s0``
+17:12        Y polarization, I, ``s0``
+23:18        Y polarization, Q, ``s0``
+29:24        X polarization, I, ``s1``
+35:30        X polarization, Q, ``s1``
+41:36        Y polarization, I, ``s1``
+47:42        Y polarization, Q, ``s1``
+============ ===========================
+
+The equalized symbol is ``{YQ, YI, XQ, XI}``, 8 bits each, with XI in bits
+7:0.
+
+Butterfly filter
+----------------
+
+The filters see the current valid symbol and the previous valid symbol. For
+polarization ``q`` (X or Y) the filter input is the complex vector
+
+``x_q[0] = s1`` of the current symbol, ``x_q[1] = s0`` of the current symbol,
+``x_q[2] = s1`` of the previous symbol, ``x_q[3] = s0`` of the previous symbol.
+
+Each sample is the complex number I + jQ. With ``NUM_TAPS`` = 4 there are four
+filters of four complex taps: ``h_xx``, ``h_xy``, ``h_yx`` and ``h_yy``. The
+outputs are
+
+``y_X = sum_n (h_xx[n] x_X[n] + h_xy[n] x_Y[n])``
+
+``y_Y = sum_n (h_yx[n] x_X[n] + h_yy[n] x_Y[n])``
+
+with complex products, and each component of ``y`` is rounded and saturated to
+8 bits as in the table above. At the unity tap (64 on ``h_xx[1]`` and
+``h_yy[1]``) an input sample ``v`` gives an output of ``2v``. The 16QAM
+levels at the filter output are -48, -16, 16 and 48, so they are -24, -8, 8
+and 24 at the input.
+
+Tap index ``j`` (0 to 15) names filter ``j[3:2]`` (0 xx, 1 xy, 2 yx, 3 yy) and
+tap ``n = j[1:0]``. The same index is used by the tap broadcast, the gradient
+return and the tap store.
+
+The previous symbol is the last valid symbol before the current one. After a
+main reset it is zero until the first valid symbol has passed.
+
+Derotator
+---------
+
+The derotator applies the latest phase word received from carrier recovery.
+A phase word with its valid bit replaces the held phase, whatever the sample
+stream is doing, and a phase word without it is ignored. The held phase is 0
+after a main reset. With ``c`` and ``s`` the table values of the held phase,
+each polarization is turned by ``-2 pi p / 1024``:
+
+``zI = sat8((yI c + yQ s + 64) >>> 7)``
+
+``zQ = sat8((yQ c - yI s + 64) >>> 7)``
+
+Joint decision
+--------------
+
+Each of the four derotated components ``v`` (XI, XQ, YI, YQ) is sliced to a
+level index: 0 if ``v < -32``, 1 if ``v < 0``, 2 if ``v < 32``, else 3. Level
+index ``i`` stands for the level ``32 i - 48``.
+
+A 4D point belongs to the 128-point set when the XOR of the four indices' low
+bits is 0. When it is 1, the least reliable component moves to the level on
+the other side of its nearest threshold. The threshold of a component is 32
+if ``v >= 16``, 0 if ``-16 <= v < 16``, and -32 below, and its reliability is
+``|v - threshold|``. The least reliable component is the one with the smallest
+reliability, and the lowest of XI, XQ, YI, YQ on a tie. Its index moves across
+the threshold (between 0 and 1 at -32, 1 and 2 at 0, 2 and 3 at 32).
+
+Sign error
+----------
+
+The error of each polarization is the decision minus the derotated symbol,
+``e = d - z`` (9 bits a component), turned back into the filter frame with the
+same table values that derotated that symbol:
+
+``eI' = eI c - eQ s``
+
+``eQ' = eQ c + eI s``
+
+The error sign bits are ``[0] XI, [1] XQ, [2] YI, [3] YQ``, and a bit is 1
+where the component is negative. A zero component has a sign bit of 0 and
+counts as +1.
+
+Gradient
+--------
+
+A window is up to 64 valid symbols. Each holds its samples, its four error
+sign bits, and the samples of the previous valid symbol. For tap index ``j``
+(filter output ``p``, input ``q``, tap ``n``) the gradient is
+
+``G_j = sum over the window of csgn(e_p) conj(x_q[n])``
+
+where ``csgn(e_p) = sI + j sQ`` with ``sI`` and ``sQ`` equal to +1 or -1 from
+the error sign bits of polarization ``p``. So the real part of a term is
+``sI xI + sQ xQ`` and the imaginary part ``sQ xI - sI xQ``. A term lies
+between -64 and 64, and a gradient between -4096 and 4096, which fits 14 bits.
+The previous symbol of the first word in a window is the valid symbol that
+reached the error stage just before it, whether or not that symbol was in the
+last window. After a main reset it is zero until one exists.
+
+Tap update
+----------
+
+The update is the sign-error LMS of "The Design of A Nonlinear Echo
+Canceller", section III, equation 13, with a power-of-two step, applied once a
+block. For each returned gradient the gather computes
+
+``a = sat28(a + G * 2^shift)``
+
+on the real and imaginary accumulators of that tap, where ``sat28`` clips to
+-2^27 and 2^27 - 1 and the sum is exact before clipping. ``shift`` is the
+acquisition shift while the subcarrier has completed fewer blocks than the
+acquisition block count, and the tracking shift after that (the two-step
+schedule of the same paper, section VI). The block count of a subcarrier is
+the number of its commits since the main reset, not counting the commit of
+the initialization. The tap in use is ``a[27:20]``.
+
+After a main reset every accumulator is 0, except the real part of ``h_xx[1]``
+and ``h_yy[1]`` of every subcarrier, which is ``64 * 2^20`` (tap value 64).
+
+Partition pipeline
+------------------
+
+Every partition port is registered next to its pin. Samples move with a valid
+bit and are never stalled, so a bubble at the input is a bubble at the output.
+Data registers load only with a valid entry, so outputs hold their last value
+on a bubble.
+
+Stages, counted from the sample input register of the partition (stage 0):
+
+===== ==================== ===================================================
+Stage Unit                 Register contents
+===== ==================== ===================================================
+0     ``sample_delay``     input sample and valid; previous valid symbol
+1     ``butterfly_fir``    first filter stage (products)
+2     ``butterfly_fir``    second filter stage (partial sums)
+3     ``butterfly_fir``    exact filter sums
+4     ``butterfly_fir``    rounded, saturated symbol (the ``symbol_data`` port)
+5     ``derotator``        derotated symbol
+6     ``sp16qam_slicer``   level indices and reliabilities
+7     ``sp16qam_slicer``   decision
+8     ``error_sign``       error sign bits
+===== ==================== ===================================================
+
+The phase input register loads ``phase_data`` when ``phase_valid`` is 1. The
+table register holds the cosine and sine of the held phase in the next cycle,
+and the stage 5 register multiplies by the table register. The table values
+used for a symbol travel with it to stage 8.
+
+The capture path delays each valid symbol's samples by exactly the eight
+stages from stage 0 to stage 8, so that a captured word holds one symbol's
+samples with its own error sign bits.
+
+Capture, readback and return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle ``c = 0`` is the first cycle in which the partition's ``capture_start``
+register is 1 while the partition is idle. A ``capture_start`` while the
+partition is busy, from ``c = 0`` through ``c = 194``, is ignored.
+
+============== ================================================================
+Cycle          Action
+============== ================================================================
+1 to 96        Each cycle in which stage 8 holds a valid symbol writes it to the
+               capture RAMs, until 64 are written. The first of them also
+               stores the previous valid symbol as the readback history.
+97             If fewer than 64 were written, ``capture_short`` is 1 for
+               this one cycle.
+97 to 160      Readback of addresses 0 to 63, one a cycle; only the words
+               that were written are accumulated.
+164 + 2j       ``gradient_valid`` is 1 with ``gradient_index = j`` and its
+               gradient, for j from 0 to 15.
+============== ================================================================
+
+A capture word is ``{error sign bits, samples}``: bits 27:0 go to the first
+capture RAM and bits 55:28 to the second, with bits 55:52 zero. The gradient
+outputs hold their last value while ``gradient_valid`` is 0. A window with no
+valid symbol returns zero gradients.
+
+Tap bank
+~~~~~~~~
+
+``tap_valid`` (as registered at the pin) writes ``tap_real`` and ``tap_imag``
+into the shadow copy of tap ``tap_index``. ``tap_commit`` copies all 16
+shadow taps into the taps in use at one clock edge, so the filter never mixes
+two sets. A write and a commit in the same cycle commit the written value.
+Both copies reset to the initial taps (64 on the real part of ``h_xx[1]`` and
+``h_yy[1]``, 0 elsewhere). The taps in use at a clock edge are the ones that
+the stage 1 register multiplies with at that edge.
+
+Top
+---
+
+Sample buffers
+~~~~~~~~~~~~~~
+
+Each subcarrier has a 128-word buffer. The sample input register takes the
+pins in every cycle. A valid sample in that register is written into the
+buffer at the next edge if the fill is below 128, and is dropped otherwise,
+setting the subcarrier's sticky overflow flag.
+
+Reading starts once the fill reaches the start threshold (a threshold of 0
+acts as 1). That applies only to the first start after a main reset. After
+it, a word is read in every cycle in which the fill is above 0, including
+after the buffer has run empty. The fill that decides a read or a write is
+the one at the start of the cycle, so a word can be read one cycle after it
+is written at the earliest, and a write to a full buffer is dropped even when
+a read takes place in the same cycle.
+
+Pipeline at the top
+~~~~~~~~~~~~~~~~~~~
+
+``u_subcarrier0`` and ``u_subcarrier1`` stand in the west column and
+``u_subcarrier2`` and ``u_subcarrier3`` in the east column. Each long route
+has one station register.
+
+=========================== ====================== ======================
+Register, counted as edges  West column (0, 1)     East column (2, 3)
+=========================== ====================== ======================
+buffer read (edge 0)        RAM read               RAM read
+1                           read register          read register
+2                           partition stage 0      sample station
+3                           stage 1                partition stage 0
+6                           stage 4 (symbol)       stage 3
+7                           symbol station         stage 4 (symbol)
+8                           east register          east register
+=========================== ====================== ======================
+
+The latency from a buffer read to the symbol in the east register is 8
+cycles, against a limit of 14. A sample at its pin needs 3 more cycles (input
+register, buffer write, read decision), so with a started and empty buffer a
+symbol leaves 11 cycles after its sample arrived.
+
+The phase path is the east register, the phase station, the partition's phase
+register, the table register and the derotator's multiply: 5 cycles from the
+pin, against a limit of 5. A phase word at the pin in cycle ``t`` is used by
+the stage 5 register at edge ``t + 5``. Both columns have their phase station
+next to the east registers.
+
+Adaptation frame
+~~~~~~~~~~~~~~~~
+
+Cycle 0 is the first cycle in which the top's logic is out of reset (see
+Resets). In cycles 0 to 63 the gather writes the initial accumulators to tap
+store words 0 to 63 (word ``16 k + j`` for subcarrier ``k`` and tap index
+``j``) and broadcasts them, with ``tap_valid`` of word ``i`` at the top output
+in cycle ``i + 1`` and ``tap_commit`` of subcarrier ``k`` in cycle
+``16 k + 17``. These taps equal the reset taps of the partitions.
+
+From cycle 64 a frame counter ``f`` counts 0 to 255 and wraps. In a cycle with
+``f = 64 k`` and adaptation enabled, the top sends ``capture_start`` to
+subcarrier ``k`` in the next cycle. Taking ``T`` as that cycle with
+``f = 64 k``:
+
+=============== ===========================================================
+Cycle           Event
+=============== ===========================================================
+T + 1           ``capture_start`` at the top's output
+T + 2           partition cycle ``c = 0``
+T + 166 + 2j    gradient ``j`` at the partition's output
+T + 167 + 2j    gradient ``j`` in the gather's input register; tap store read
+T + 168 + 2j    accumulator sum, written back at the end of the cycle
+T + 169 + 2j    ``tap_valid`` with the new tap value at the top's output
+T + 200         ``tap_commit`` at the top's output
+T + 202         first cycle in which stage 1 loads with the new taps
+=============== ===========================================================
+
+So the tap store serves one subcarrier at a time, for 32 cycles of every 64,
+and each subcarrier's taps are refreshed every 256 cycles. The shift of a
+read-modify-write is chosen from the control copy and the block count in the
+cycle of its write.
+
+Adaptation monitor
+~~~~~~~~~~~~~~~~~~
+
+For each subcarrier the monitor counts commits (the initialization's
+included), saturating at 65535, and keeps the longest interval in cycles
+between two commits, saturating at 65535. The first interval counts from
+cycle 0. With adaptation running, the longest interval is 391 cycles
+(subcarrier 3, from the initialization commit to the first adaptation commit)
+and every later interval is 256.
+
+Register ring
+-------------
+
+The ring carries bytes with a frame strobe on ``ring_clk``. Every byte is
+forwarded from ``ring_rx_*`` to ``ring_tx_*`` two cycles later (an input
+register and an output register), with the changes below. A frame is four
+bytes, and ``ring_rx_frame`` is 1 with its first byte only.
+
+==== ======================================================================
+Byte Contents
+==== ======================================================================
+0    bit 7 write, bit 6 done, bits 5:0 hop count
+1    register address
+2    data bits 15:8
+3    data bits 7:0
+==== ======================================================================
+
+A node that receives a frame with done 0 and a hop count above 0 forwards it
+with the hop count less one. With done 0 and a hop count of 0 it serves the
+frame and forwards it with done set. A frame with done 1 passes unchanged.
+For a read, the served node replaces bytes 2 and 3 by the register's value,
+taken when byte 2 arrives. For a write, the register is written when byte 3
+arrives, and the data bytes pass unchanged. A read of an unused address
+returns 0, and a write to it or to a read-only register does nothing, but the
+frame is still marked done. A frame strobe during bytes 1 to 3 starts a new
+frame, and the cut frame makes no access.
+
+Register map
+~~~~~~~~~~~~
+
+======= ================ ==== ======================================= =========
+Address Name             Mode Fields                                  Reset
+======= ================ ==== ======================================= =========
+0x00    CONTROL          rw   [0] adapt enable, [1] flag clear        0x0001
+0x01    THRESHOLD        rw   [6:0] buffer start threshold            0x0008
+0x02    STEP             rw   [3:0] acquisition shift, [7:4] tracking 0x10B7
+                              shift, [15:8] acquisition blocks
+0x03    STATUS           ro   [3:0] overflow, [7:4] short window,     0x0000
+                              [8] tap store initialized
+0x04+k  REFRESH_COUNT k  ro   commits of subcarrier k                 0x0000
+0x08+k  REFRESH_MAX k    ro   longest refresh interval of k, cycles   0x0000
+======= ================ ==== ======================================= =========
+
+Unlisted bits read 0 and are ignored on a write. The overflow and short window
+flags are sticky per subcarrier. They are held clear while the flag clear bit
+is 1 and set when their event occurs while it is 0.
+
+Crossings
+~~~~~~~~~
+
+The ring copy of CONTROL, THRESHOLD and STEP changes when a write is served.
+The three registers cross to the main domain together by a four-phase request
+and acknowledge handshake with the data held stable: the ring side loads the
+held word and raises the request only while the acknowledge reads low, and
+the main side takes the word while it raises its acknowledge. The main-domain
+copy follows a write within 8 ``ring_clk`` periods. The status registers cross
+the other way by the same scheme, repeated without pause, so a status read
+returns a value no older than 8 ``ring_clk`` periods. The held words of both
+crossings have no reset and change only when a new request starts with the
+acknowledge low. The synchronizer flops have no reset.
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous at the pins, active low, and synchronized in their own domain by
+two flops. No register has an asynchronous reset. In ``test_mode`` the
+synchronizers are bypassed so that scan controls the resets.
+
+The main reset goes through the synchronizer (two flops), a root register and
+one register for each partition, and each partition registers it again at its
+pin. Take ``R`` as the first ``clk`` edge at which the synchronizer's first
+flop takes ``rst_n`` high. The root register rises at edge ``R + 2``, so
+cycle 0, the first cycle of the top out of reset, is the cycle after edge
+``R + 2``. The first sample and phase word accepted are the ones at the pins
+in cycle 0. The partitions' logic leaves reset two edges later, at ``R + 4``.
+A main reset is asserted to the logic by the same path, from the edge at which
+the first flop takes ``rst_n`` low.
+
+=============== ==================================================================
+Reset alone     Effect
+=============== ==================================================================
+``rst_n``       Clears the buffers (their contents are lost), the pipelines,
+                the tap store (initialized again), the tap banks, the held
+                phases, the sequencer, the monitor and the status flags. The
+                control registers keep their values on both sides. The ring
+                keeps forwarding, and a status read returns the last word that
+                crossed before the reset until a new one crosses.
+``ring_rst_n``  Clears the ring node and the control registers on both sides
+                to their reset values. The main domain keeps running with those
+                values. Bytes arriving during the reset are not forwarded, and
+                ``ring_tx_*`` is 0.
+=============== ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Samples and
+phase words at the pins are dropped before cycle 0, and ``symbolk_valid`` is 0
+until a symbol has passed the pipeline. While the ring is in reset its frames
+are dropped.
+
+Minimum lengths: ``rst_n`` must be low for at least 8 ``ring_clk`` periods,
+which covers its synchronizer and tree and lets a handshake in flight settle
+before the main side leaves reset. ``ring_rst_n`` must be low for at least 4
+``ring_clk`` periods.
+
+Scan and clock gating
+---------------------
+
+The design has full scan. In shift mode ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 100 MHz. Scan flops are inserted in the layout and
+stitched by location: two chains in each partition (``scan_in[j]`` to
+``scan_out[j]``) and ten at the top, where ``scan_in[2k + j]`` runs through
+chain ``j`` of ``u_subcarrierk``, chain 8 holds the top's ``clk`` registers and
+chain 9 its ``ring_clk`` registers. Until stitching the scan outputs are 0.
+
+Clock gates enable the filter pipeline with its valid bits, the tap banks, the
+capture path and the gradient datapath. Their test enable is ``scan_en``.
+
+Floorplan and sizes
+-------------------
+
+``NUM_TAPS`` is 4. The partition outline, the die and the power grid are
+derived in the floorplan section of the plan of record and are fixed at RTL
+freeze. The figures below are estimates until the first routed partition.
+
+=================================== ==========================================
+Item                                Estimate
+=================================== ==========================================
+Partition cells                     27,000
+Top cells                           9,000
+Partition core                      132 by 69 um at 54% utilization
+Die                                 about 300 by 154 um
+=================================== ==========================================
