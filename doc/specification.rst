@@ -460,6 +460,18 @@ chain 9 its ``ring_clk`` registers. Until stitching the scan outputs are 0.
 Clock gates enable the filter pipeline with its valid bits, the tap banks, the
 capture path and the gradient datapath. Their test enable is ``scan_en``.
 
+Power
+-----
+
+The supply is 0.63 V at the slow corner (0.7 V typical). The top is fed from
+bumps on M9 in two interleaved square arrays, VDD and VSS, each of 50 um
+pitch, the VSS array offset by 25 um in both directions, with the first VDD
+bump centred 25 um from the die's lower left corner. A bump pad is 16 um
+square. The static drop limit of 3% per rail is shared as 0.5% inside a
+partition, which is fed evenly over its M6 supply pins, and 2.5% at the top.
+Macro power for the drop is 1.5 mW for each 128x64 register file and 0.8 mW
+for each 64x28 RAM.
+
 Floorplan and sizes
 -------------------
 
