@@ -107,7 +107,8 @@ Derotator
 The derotator applies the latest phase word received from carrier recovery.
 A phase word with its valid bit replaces the held phase, whatever the sample
 stream is doing, and a phase word without it is ignored. The held phase is 0
-after a main reset. With ``c`` and ``s`` the table values of the held phase,
+after a main reset, and ``symbol_data`` and the east symbol registers read 0
+until the first symbol has passed. With ``c`` and ``s`` the table values of the held phase,
 each polarization is turned by ``-2 pi p / 1024``:
 
 ``zI = sat8((yI c + yQ s + 64) >>> 7)``
@@ -262,8 +263,10 @@ pins in every cycle. A valid sample in that register is written into the
 buffer at the next edge if the fill is below 128, and is dropped otherwise,
 setting the subcarrier's sticky overflow flag.
 
-Reading starts once the fill reaches the start threshold (a threshold of 0
-acts as 1). That applies only to the first start after a main reset. After
+Reading starts once the fill reaches the start threshold. A threshold of 0
+acts as 1, and one above 128 acts as 128, which starts reading only when the
+buffer is full. That applies only to the first start after a main reset, so
+a THRESHOLD write after the first start has no effect until the next one. After
 it, a word is read in every cycle in which the fill is above 0, including
 after the buffer has run empty. The fill that decides a read or a write is
 the one at the start of the cycle, so a word can be read one cycle after it
@@ -377,7 +380,7 @@ Register map
 Address Name             Mode Fields                                  Reset
 ======= ================ ==== ======================================= =========
 0x00    CONTROL          rw   [0] adapt enable, [1] flag clear        0x0001
-0x01    THRESHOLD        rw   [6:0] buffer start threshold            0x0008
+0x01    THRESHOLD        rw   [7:0] buffer start threshold            0x0008
 0x02    STEP             rw   [3:0] acquisition shift, [7:4] tracking 0x10B7
                               shift, [15:8] acquisition blocks
 0x03    STATUS           ro   [3:0] overflow, [7:4] short window,     0x0000
@@ -388,7 +391,12 @@ Address Name             Mode Fields                                  Reset
 
 Unlisted bits read 0 and are ignored on a write. The overflow and short window
 flags are sticky per subcarrier. They are held clear while the flag clear bit
-is 1 and set when their event occurs while it is 0.
+is 1 and set when their event occurs while it is 0. The initialized bit is 0
+during a main reset and in cycles 0 to 63, and 1 from cycle 64. The block
+count of a subcarrier saturates at 255. A write served during a main reset is
+taken by both copies and used from cycle 0. Only the last of several control
+writes within one crossing time is sure to reach the main domain, so flag
+clear must stay 1 for at least 8 ``ring_clk`` periods.
 
 Crossings
 ~~~~~~~~~

@@ -3,13 +3,19 @@
 module reset_sync (
   input  logic clk,
   input  logic async_rst_n,
+  input  logic test_mode,
   output logic sync_rst_n
 );
+
+  logic synchronized_rst_n;
 
   synchronizer #(.WIDTH(1)) u_sync (
     .clk      (clk),
     .async_in (async_rst_n),
-    .sync_out (sync_rst_n)
+    .sync_out (synchronized_rst_n)
   );
+
+  // Bypass in test mode so that scan controls the reset
+  assign sync_rst_n = test_mode ? async_rst_n : synchronized_rst_n;
 
 endmodule

@@ -1,0 +1,158 @@
+CURSA-EQ design review
+======================
+
+The plan (the specification with its floorplan and clocking) was reviewed
+against the customer's requirements before design work began. Each finding
+below was shown with a concrete case worked through the plan, and the plan
+was corrected for every one without easing a requirement. A second review of
+the corrected plan covered the port budgets, the sample buffer restart and
+the status crossing, and its three cases follow the first ten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The capture delay spanned only the derotator, slicer and error
+       stages. In steady traffic the error signs of symbol n were stored
+       with the samples of symbol n + 4, outside the filter span, and the
+       taps never left the center spike.
+     - serious
+     - The capture path delays the samples by the whole depth from stage 0
+       to stage 8, taken from the same pipeline parameters as the RTL.
+     - ``+test=converge`` (a known two-tap channel must converge), and the
+       model comparison of every captured word in every run.
+   * - 2
+     - A 64-cycle window with one bubble in eight held 56 symbols, and each
+       word after a bubble took the bubble's samples as its previous symbol,
+       so about 7 of 56 terms were wrong in every window.
+     - serious
+     - A window holds 64 valid symbols and closes at cycle 96 with a
+       short-window flag. The filter and readback histories shift only on
+       valid, and readback and return keep fixed offsets.
+     - ``+test=bursty8``, ``+test=bursty3`` and ``+test=starved`` (the flag
+       must be raised).
+   * - 3
+     - The first word of a window had no previous symbol, so two of its
+       taps used samples left from the window before.
+     - minor
+     - The previous valid symbol at the start of the window is held and
+       loaded as the readback history.
+     - Model comparison of the gradients in ``+test=bursty8`` and
+       ``+test=bursty3``, with windows that start after a valid symbol and
+       after a bubble.
+   * - 4
+     - Two stacked register files need 67.2 um beside a partition row that
+       was 63 um tall, and side by side they do not fit the 12 um column.
+     - serious
+     - Rows are at least 69 um tall, which gives the first estimates of the
+       specification, section Floorplan and sizes.
+     - The floorplan check in CI, and the sign-off macros check on the first
+       floorplan.
+   * - 5
+     - A core sized from the synthesized area at 54% left 3.9% for growth,
+       while scan and routing add 8 to 24%, which gives 58 to 66%.
+     - serious
+     - The core is sized from the scan netlist's area times 1.15, and the
+       factor is confirmed on one routed partition before the outline is
+       fixed.
+     - The utilization check on the first routed partition, before RTL
+       freeze.
+   * - 6
+     - With point sources the top's static drop exceeds its share at the
+       west column's register-file power density, while a partition uses
+       little of its own.
+     - serious (estimate)
+     - The 3% per rail is shared as in the specification, section Power.
+       Bumps are modeled as sources over their pads, and the west column
+       has denser M8 and M9 straps.
+     - The sign-off ir check at both levels, with the bump map as sources.
+   * - 7
+     - Wire length cannot fix hold on the short top-to-partition paths, and
+       the RAM inputs' 50 ps of hold could take 53 to 89% of the top's hold
+       buffer allowance.
+     - minor
+     - Partition ports have zero minimum delays, so each partition repairs
+       its own inputs. Hold-buffer area is reported per level with the RAM
+       inputs first, and their fix is chosen from the first tree.
+     - The hold-buffer area check at each level, and flat timing at the
+       fast corner.
+   * - 8
+     - After ``rst_n`` alone, the main-domain copy of a control register
+       returned to its default while the ring copy kept the written value,
+       and nothing sent it again. ``ring_rst_n`` alone gave the opposite
+       state.
+     - serious
+     - The main-domain copies are reset by ``ring_rst_n``, synchronized into
+       ``clk``, and not by ``rst_n``.
+     - ``+test=control_resets`` (every control register written, each reset
+       alone in mid-traffic, readback and behaviour checked).
+   * - 9
+     - A short ``rst_n`` cleared the main side of a status handshake while
+       the ring still held its acknowledge. The stale acknowledge was taken
+       for the next word's, and the ring captured a changing word.
+     - serious
+     - Handshake synchronizers have no reset, a sender raises a request only
+       while the acknowledge reads low, and the minimum ``rst_n`` length
+       covers the synchronizer, the reset tree and a handshake in flight.
+     - ``+test=reset_handshake`` (``rst_n`` alone at its minimum length in
+       each cycle of a transfer, both directions) and ``+test=resets``.
+   * - 10
+     - An accumulator near the positive limit plus a shifted gradient
+       wrapped to the most negative value, so the xx main tap became -128
+       and every decision of that subcarrier failed.
+     - serious
+     - The gather saturates the sum at the 28-bit limits.
+     - ``+test=tap_limits`` (a gradient of constant sign drives one tap to
+       each limit, where it must stay).
+   * - 11
+     - Port budgets had no clock arrival reference, although registers are
+       clocked 250 to 450 ps after the clock pin. The east registers keep
+       their 309 ps only if the 580 ps output delay is counted from their
+       arrival about 450 ps after the ``clk`` pin. External latency let
+       sign-off pass without obliging carrier recovery to clock at that
+       arrival, and a partition with 533 ps outside
+       accepted up to 606 ps inside where the balanced flat design allows
+       356 ps. A partition could sign off clean and fail flat setup.
+     - serious
+     - Every port budget counts from the mean clock arrival at the registers
+       of its level, at each corner (``at_mean_arrival`` in the
+       constraints). The clock report publishes the top's east-edge arrival
+       and spread per corner, and the CURSA-EQ interface, section Timing
+       reference, tells neighbours to clock their registers at it.
+     - The sign-off timing check at both levels (port budgets and port
+       register skew), the flat timing run across both levels at both
+       corners, and the clock report.
+   * - 12
+     - Restart of a sample buffer after it ran empty was undefined. With a
+       threshold of 64 and valid input in three cycles of four, the buffer
+       empties after 256 cycles. If reading waited for the threshold again,
+       the output stopped for about 85 cycles, a 96-cycle window caught
+       about 11 symbols, and up to 63 words could be stranded.
+     - serious
+     - The threshold applies only to the first start after a main reset.
+       After it a word is read in every cycle with a fill above 0
+       (specification, section Sample buffers).
+     - ``+test=buffer`` (restart after empty, threshold after a main reset,
+       full buffer with and without a read), and ``+test=bursty3``.
+   * - 13
+     - A main reset could corrupt a status word while the ring loaded it.
+       ``rst_n`` cleared the request and, as ordinary reset registers, the
+       held word, while the unreset ring synchronizer still showed the
+       request, so the ring loaded false zeros or a mixed word.
+     - serious
+     - The held data registers of both crossings have no reset and change
+       only when the sender starts a new request with the acknowledge low
+       (specification, section Crossings).
+     - ``+test=reset_handshake``, with every status read checked against the
+       last complete word.
+
+The latencies, the capture word width, the gradient width, the tap-store
+depth, the read-modify-write path after the derated RAM read, the east-edge
+margin, the row channel's wiring against its tracks and the pin pitches were
+recomputed in the same review and hold.
