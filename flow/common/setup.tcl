@@ -1,0 +1,80 @@
+# Layout session setup
+
+source [file dirname [info script]]/kit.tcl
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+set build_dir $::env(BUILD_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# Hardened blocks of a level
+# A level lists them in blocks, and their abstract and timing views are read
+# from each block's own build folder.
+set blocks {}
+proc block_views {kind} {
+    global blocks build_dir corner
+    lmap block $blocks {
+        expr {$kind eq "lef" ? "$build_dir/../$block/$block.lef" : "$build_dir/../$block/${block}_$corner.lib"}
+    }
+}
+
+# Read the cell views of one corner
+# Every session holds one corner, so that a view or a report never mixes the
+# slow clock-to-output into the fast corner.
+proc read_corner_liberty {} {
+    global corner macros
+    foreach file [concat [kit_liberty $corner] [kit_macro_liberty $macros] [block_views lib]] {
+        read_liberty $file
+    }
+}
+
+# Start from a netlist
+proc load_netlist {netlist} {
+    global kit_tech_lef kit_cell_lefs macros design
+    read_lef $kit_tech_lef
+    foreach file [concat $kit_cell_lefs [kit_macro_lef $macros] [block_views lef]] {
+        read_lef $file
+    }
+    read_corner_liberty
+    read_verilog $netlist
+    link_design $design
+}
+
+# Start from an earlier stage
+proc load_stage {stage} {
+    global build_dir design
+    read_corner_liberty
+    read_db $build_dir/$stage.odb
+}
+
+# Read the constraints and the wire estimates
+# The 5% OCV derate is set ahead of the SDC, so that the SDC's own derates on
+# single cells (the typical-only RAM views) take precedence.
+proc load_constraints {} {
+    global kit_rc kit_dont_use clock_layer
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+    foreach file $::env(SDC) {
+        read_sdc $file
+    }
+    source $kit_rc
+    set_wire_rc -clock -layer $clock_layer
+    set_dont_use $kit_dont_use
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_layers
+    }
+}
+
+# Set the routing layers, once the tracks are made
+proc set_layers {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Save a stage
+# The DEF goes beside the database because signoff and openroad read DEF.
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+    write_verilog $build_dir/$stage.v
+}

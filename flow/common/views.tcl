@@ -1,0 +1,34 @@
+# Block views of one corner
+
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+set stage $::env(VIEW_STAGE)
+
+load_stage $stage
+
+# Drop the driving cells from the constraints
+# write_timing_model adds the driver of the clock port to every arc, which
+# would make the top read hold from the block about 25 ps too kindly.
+set view_sdc {}
+foreach file $::env(SDC) {
+    set source [open $file]
+    set kept [lmap line [split [read $source] "\n"] {
+        if {[regexp {^\s*set_driving_cell} $line]} continue
+        set line
+    }]
+    close $source
+    set copy $build_dir/views_${corner}_[file tail $file]
+    set target [open $copy w]
+    puts $target [join $kept "\n"]
+    close $target
+    lappend view_sdc $copy
+}
+set ::env(SDC) $view_sdc
+load_constraints
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+
+# Write the abstract once, from the slow session
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}

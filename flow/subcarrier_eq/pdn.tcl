@@ -1,0 +1,30 @@
+# Partition power grid
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the core grid
+# M1 and M2 follow the rails, M5 and M6 straps carry the supply, and the M6
+# straps are the block's supply pins, so the top feeds it evenly from M7.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the RAMs
+# Their supply bars lie on M4 under the M5 straps.
+set ram_names [lmap inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getName
+}]
+define_pdn_grid -name rams -macro -instances $ram_names -halo {2 2 2 2}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
