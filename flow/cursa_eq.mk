@@ -1,0 +1,53 @@
+# Top stages
+
+# The stage rules themselves come from the Makefile's level rules. This file
+# adds the partition's views to the top's inputs, the stand-in abstract and
+# the layout picture.
+
+# Partition views
+# The top reads build/subcarrier_eq by default. PARTITION_VIEWS may name the
+# stand-in folder instead, while the partition is not yet placed:
+#   make stub-cursa_eq floorplan-cursa_eq PARTITION_VIEWS=build/cursa_eq/stub
+export PARTITION_VIEWS ?=
+cursa_eq_stub_dir := $(BUILD)/cursa_eq/stub
+cursa_eq_views = $(or $(PARTITION_VIEWS),$(BUILD)/subcarrier_eq)/subcarrier_eq
+
+EXTRA_floorplan_cursa_eq = $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
+EXTRA_place_cursa_eq = $(cursa_eq_views)_SS.lib
+EXTRA_cts_cursa_eq = $(cursa_eq_views)_SS.lib
+EXTRA_route_cursa_eq = $(cursa_eq_views)_SS.lib
+
+$(BUILD)/cursa_eq/stamps/floorplan: $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
+
+# Stand-in abstract
+# A port-only floorplan of subcarrier_eq at the planned outline, with its
+# pins on the partition's sides and its supply pins on M6.
+.PHONY: stub-cursa_eq
+stub-cursa_eq: $(cursa_eq_stub_dir)/subcarrier_eq_SS.lib
+
+$(cursa_eq_stub_dir)/subcarrier_eq.lef $(cursa_eq_stub_dir)/subcarrier_eq_FF.lib $(cursa_eq_stub_dir)/subcarrier_eq_TT.lib: $(cursa_eq_stub_dir)/subcarrier_eq_SS.lib
+
+$(cursa_eq_stub_dir)/subcarrier_eq_SS.lib: flow/cursa_eq/partition_stub.tcl rtl/subcarrier_eq.sv
+	@mkdir -p $(@D)
+	@echo "stub: subcarrier_eq"
+	env STUB_DIR=$(@D) $(PNR) -log $(@D)/stub.log flow/cursa_eq/partition_stub.tcl > /dev/null 2>&1 \
+		|| { tail -20 $(@D)/stub.log; exit 1; }
+
+# Layout picture
+# The placed top is drawn from its DEF with the metal hidden, so that the
+# cells show in the channels.
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+cursa_eq_picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,$(MACROS_cursa_eq),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	$(cursa_eq_views).lef
+
+.PHONY: picture-cursa_eq
+picture-cursa_eq: doc/images/cursa_eq_placed.png
+
+doc/images/cursa_eq_placed.png: $(BUILD)/cursa_eq/place.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(BUILD)/cursa_eq/place.def \
+		PICTURE_IMAGE=$@ PICTURE_WIDTH=900 PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+		$(PICTURE) scripts/layout_picture.tcl

@@ -1,0 +1,295 @@
+# Top floorplan
+
+source [file dirname [info script]]/setup.tcl
+load_netlist $::env(NETLIST)
+load_constraints
+set_power_layer_rc
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# Find the blocks
+set partitions [instances_of subcarrier_eq]
+set buffers [instances_of fakeregfile_128x64]
+set tap_rams [instances_of fakeram7_64x28]
+if {[llength $partitions] != 4 || [llength $buffers] != 4 || [llength $tap_rams] != 2} {
+  error "floorplan: expected 4 partitions, 4 buffers and 2 tap store RAMs, found\
+    [llength $partitions], [llength $buffers] and [llength $tap_rams]"
+}
+lassign [master_size [lindex $partitions 0]] partition_width partition_height
+lassign [master_size [lindex $buffers 0]] buffer_width buffer_height
+lassign [master_size [lindex $tap_rams 0]] ram_width ram_height
+puts "floorplan: partition $partition_width x $partition_height um,\
+  buffer $buffer_width x $buffer_height um, tap store RAM $ram_width x $ram_height um"
+
+# Size the die
+# Every channel is held to the 12 um limit less 0.1 um, so that snapping the
+# partitions to their tracks can't take one over it. A row must also hold
+# two stacked buffers, and 2 um at the north and south edges leave room
+# for the south pins to turn into the vertical channel.
+set channel_limit 12.0
+set channel [expr {$channel_limit - 0.1}]
+set edge_margin 2.0
+set row_height [expr {max($partition_height, 2 * $buffer_height + 1.0)}]
+set die_width [expr {2 * $partition_width + 3 * $channel}]
+set die_height [expr {2 * $row_height + $channel + 2 * $edge_margin}]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "0 0 $die_width $die_height" -site $kit_site
+source $kit_tracks
+set_layers
+
+source $flow_dir/common/scan_swap.tcl
+
+# Mark out the columns and rows
+set west_right $channel
+set middle_left [expr {$channel + $partition_width}]
+set middle_right [expr {$middle_left + $channel}]
+set east_left [expr {$middle_right + $partition_width}]
+set south_row_bottom $edge_margin
+set channel_bottom [expr {$edge_margin + $row_height}]
+set channel_top [expr {$channel_bottom + $channel}]
+set north_row_top [expr {$channel_top + $row_height}]
+
+# Place the partitions
+# The south row is mirrored, so that the control edge of every partition
+# faces the row channel.
+set partition_places {
+  u_subcarrier0 west south MX
+  u_subcarrier1 west north R0
+  u_subcarrier2 east south MX
+  u_subcarrier3 east north R0
+}
+foreach {name column row orient} $partition_places {
+  set x [expr {$column eq "west" ? $west_right : $middle_right}]
+  set y [expr {$row eq "south" ? $channel_bottom - $partition_height : $channel_top}]
+  place_macro -macro_name $name -location "$x $y" -orientation $orient
+}
+
+# Place the sample buffers
+# Each stack stands against its row's outer and inner edges, pins to the
+# west, where the sample pins and the buffer logic are.
+set buffer_gap 0.5
+set buffer_x [expr {$west_right - $buffer_gap - $buffer_width}]
+set buffer_places [list \
+  1 [expr {$north_row_top - $buffer_height}] \
+  3 $channel_top \
+  0 [expr {$channel_bottom - $buffer_height}] \
+  2 $south_row_bottom]
+array set buffer_of {}
+foreach inst $buffers {
+  if {![regexp {buffer[^0-9/]*([0-3])} [$inst getName] -> index]} {
+    error "floorplan: no subcarrier index in [$inst getName]"
+  }
+  set buffer_of($index) $inst
+}
+array set buffer_bottom {}
+foreach {index y} $buffer_places {
+  place_macro -macro_name [$buffer_of($index) getName] -location "$buffer_x $y" -orientation R0
+  set buffer_bottom($index) $y
+}
+
+# Place the tap store
+# The two RAMs sit either side of the channel crossing with their pin edges
+# facing each other, and the gather between them.
+set tap_store_gap 6.0
+set crossing_x [expr {($middle_left + $middle_right) / 2.0}]
+set ram_y [expr {$channel_bottom + ($channel - $ram_height) / 2.0}]
+place_macro -macro_name [[lindex $tap_rams 0] getName] \
+  -location "[expr {$crossing_x - $tap_store_gap / 2.0 - $ram_width}] $ram_y" -orientation MY
+place_macro -macro_name [[lindex $tap_rams 1] getName] \
+  -location "[expr {$crossing_x + $tap_store_gap / 2.0}] $ram_y" -orientation R0
+
+foreach inst [concat $partitions $buffers $tap_rams] {
+  $inst setPlacementStatus FIRM
+}
+
+# Measure the channels
+set boxes {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  dict set boxes [$inst getName] [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}]
+}
+proc box_of {boxes name} {
+  return [dict get $boxes $name]
+}
+set widths [dict create \
+  west_column [lindex [box_of $boxes u_subcarrier1] 0] \
+  vertical_channel [expr {[lindex [box_of $boxes u_subcarrier3] 0] - [lindex [box_of $boxes u_subcarrier1] 2]}] \
+  row_channel [expr {[lindex [box_of $boxes u_subcarrier1] 1] - [lindex [box_of $boxes u_subcarrier0] 3]}] \
+  east_column [expr {$die_width - [lindex [box_of $boxes u_subcarrier3] 2]}]]
+dict for {name width} $widths {
+  puts [format "floorplan: %-16s %.3f um" $name $width]
+  if {$width > $channel_limit} {
+    error "floorplan: $name is $width um, over the $channel_limit um limit"
+  }
+}
+
+# Cut the rows and place taps
+set row_halo 0.5
+tapcell -distance 20 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+# Block the partitions for the top's cells
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Fence the top's units
+# Each unit stays in its region. Buffers that repair adds later join the
+# region in which they are placed.
+set regions [dict create \
+  west_column [list [list 0 0 $west_right $die_height]] \
+  row_channel [list [list $west_right $channel_bottom $east_left $channel_top]] \
+  ring [list [list $middle_left 0 $middle_right [expr {$edge_margin + $row_height / 2.0}]]] \
+  vertical_channel [list \
+    [list $middle_left [expr {$edge_margin + $row_height / 2.0}] $middle_right $channel_bottom] \
+    [list $middle_left $channel_top $middle_right $die_height]] \
+  east_column [list [list $east_left 0 $die_width $die_height]]]
+set groups [dict create]
+dict for {name region_boxes} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $region_boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+  }
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+
+# Assign the units to their regions
+# Patterns match the hierarchical names of the top's cells, first match
+# first. Cells that match none stay free. The main-domain copies of the
+# control registers feed every unit, so they stay free too and settle
+# between their loads.
+set unit_regions {
+  g_buffer*                      west_column
+  g_sample_station*              vertical_channel
+  u_east_stations.station_*      vertical_channel
+  u_east_stations*               east_column
+  u_tap_store*                   row_channel
+  u_gradient_gather*             row_channel
+  u_tap_broadcast*               row_channel
+  u_adapt_sequencer*             row_channel
+  u_adapt_monitor*               row_channel
+  u_reset_tree*                  row_channel
+  u_register_ring*               ring
+  u_control_crossing.main_word*  free
+  u_control_crossing*            ring
+  u_status_crossing*             ring
+}
+set assigned [dict create]
+set kept_free [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {pattern region} $unit_regions {
+    if {[string match $pattern $name]} {
+      if {$region eq "free"} {
+        dict set kept_free $name 1
+      } else {
+        [dict get $groups $region] addInst $inst
+      }
+      dict incr assigned $region
+      break
+    }
+  }
+}
+dict for {region count} $assigned {
+  if {$region eq "free"} {
+    puts "floorplan: $count cells left free"
+  } else {
+    puts "floorplan: $count cells fenced in $region"
+  }
+}
+
+# Fence the logic between the registers
+# Synthesis keeps unit names on registers only, so each unnamed cell joins
+# the region of most of its neighbours, over a few passes. Nets of more
+# than 16 pins (clocks, resets, enables) take no part.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"
+        || [dict exists $kept_free [$inst getName]]} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      set pins [$net getITerms]
+      if {[llength $pins] > 16} continue
+      foreach pin $pins {
+        set group [[$pin getInst] getGroup]
+        if {$group ne "NULL"} {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    if {[dict size $votes] == 0} continue
+    set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    [dict get $groups $region] addInst $inst
+    incr added
+  }
+  puts "floorplan: pass $pass fenced $added more cells"
+  if {$added == 0} break
+}
+
+# Place the pins
+# Samples enter in front of their buffers, symbols and phases leave and
+# enter in front of their partition's row, and the rest sits at the south
+# end of the vertical channel.
+proc pin_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+foreach index {0 1 2 3} {
+  set bottom $buffer_bottom($index)
+  set_io_pin_constraint -pin_names [pin_names "sample${index}_*"] \
+    -region "left:[expr {$bottom + 0.5}]-[expr {$bottom + $buffer_height - 0.5}]"
+}
+set_io_pin_constraint -pin_names [pin_names {symbol1_* phase1_* symbol3_* phase3_*}] \
+  -region "right:[expr {$channel_top + 0.5}]-[expr {$north_row_top - 0.5}]"
+set_io_pin_constraint -pin_names [pin_names {symbol0_* phase0_* symbol2_* phase2_*}] \
+  -region "right:[expr {$south_row_bottom + 0.5}]-[expr {$channel_bottom - 0.5}]"
+set_io_pin_constraint -pin_names [pin_names {clk rst_n ring_* scan_* test_mode}] \
+  -region "bottom:[expr {$middle_left + 0.5}]-[expr {$middle_right - 0.5}]"
+set sided [pin_names {sample* symbol* phase* clk rst_n ring_* scan_* test_mode}]
+foreach name [pin_names *] {
+  if {$name ni $sided} {
+    error "floorplan: port $name has no edge"
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.1
+
+source [file dirname [info script]]/pdn.tcl
+
+report_stage floorplan
+save_stage floorplan
