@@ -58,8 +58,11 @@ module east_stations (
       end
     end
 
+    // Clear the data in reset, so the pins read 0 until the first symbol
     always_ff @(posedge clk) begin
-      if (source_valid) begin
+      if (!rst_n) begin
+        east_symbol_data[k] <= 32'd0;
+      end else if (source_valid) begin
         east_symbol_data[k] <= source_data;
       end
     end
