@@ -3,13 +3,24 @@
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# Kit layouts for the GDS
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeram.*
+GDS_SCRIPT := scripts/def_to_gds.py
 
 BUILD := build
-STAGES := floorplan place cts route finish
+STAGES := floorplan place cts route eco finish
 previous_place := floorplan
 previous_cts := place
 previous_route := cts
-previous_finish := route
+previous_eco := route
+previous_finish := eco
 LEVELS := subcarrier_eq cursa_eq
 CORNERS := SS FF TT
 
@@ -40,6 +51,13 @@ define stamp
 	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) inputs changed"; fi
 endef
+
+# Stage databases
+# The finish stage writes final.odb and final.def. The ECO stage is optional:
+# a level without flow/LEVEL/eco.tcl goes straight from route to finish.
+output_finish := final
+stage_db = $(or $(output_$(1)),$(1))
+stage_before = $(if $(and $(filter eco,$(previous_$(2))),$(if $(wildcard flow/$(1)/eco.tcl),,skip)),$(previous_eco),$(previous_$(2)))
 
 # Rules of one level
 define level_rules
@@ -88,6 +106,27 @@ $$($(1)_dir)/$(1)_SS.lib: $$($(1)_dir)/stamps/views
 			$(PNR) -log $$($(1)_dir)/views_$$$$corner.log flow/common/views.tcl > /dev/null 2>&1 \
 			|| { tail -20 $$($(1)_dir)/views_$$$$corner.log; exit 1; }; \
 	done
+	@echo "views: $(1) netlist and constraints"
+	@cp $$($(1)_dir)/$$(VIEW_STAGE_$(1)).v $$($(1)_dir)/$(1).v
+	@cp $$(wildcard constraints/$(1).*.sdc) $$($(1)_dir)/
+
+# GDS: the routed DEF streamed with the cells' layouts
+# Macros without a layout (the kit's fakerams) stay empty cells, as black boxes.
+.PHONY: gds-$(1)
+gds-$(1): $$($(1)_dir)/final.gds
+
+$$($(1)_dir)/stamps/gds: $$($(1)_dir)/final.odb FORCE
+	$$(call stamp,$$($(1)_dir)/final.def $(GDS_SCRIPT) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)/final.gds),$(1))
+
+$$($(1)_dir)/final.gds: $$($(1)_dir)/stamps/gds
+	@echo "gds: $(1)"
+	$(PYTHON_EXE) $(GDS_SCRIPT) --def $$($(1)_dir)/final.def --out $$@ --tech $(KIT_LYT) \
+		--lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lef/$(macro).lef) \
+			$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)/$$(block).lef) \
+		--gds $(KIT_CELL_GDS) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)/final.gds) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' > $$($(1)_dir)/gds.log 2>&1 \
+		|| { tail -20 $$($(1)_dir)/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $$($(1)_dir)/gds.log
 
 equiv-$(1): $$($(1)_dir)/$$(EQUIV_STAGE_$(1)).odb
 	env EQUIV_TOP=$(1) EQUIV_RTL_LIST=$$($(1)_dir)/synth/rtl.f EQUIV_NETLIST=$$($(1)_dir)/$$(EQUIV_STAGE_$(1)).v \
@@ -106,16 +145,16 @@ endef
 
 # Stamp of a later stage: the database before it and its script
 define stage_stamp
-$$($(1)_dir)/stamps/$(2): $$($(1)_dir)/$(previous_$(2)).odb FORCE
+$$($(1)_dir)/stamps/$(2): $$($(1)_dir)/$(call stage_db,$(call stage_before,$(1),$(2))).odb FORCE
 	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard flow/$(1)/$(2).tcl) $$(EXTRA_$(2)_$(1)),$(1))
 endef
 
 # Layout stage: one session that saves a database and a DEF
 define stage_rule
 .PHONY: $(2)-$(1)
-$(2)-$(1): $$($(1)_dir)/$(2).odb
+$(2)-$(1): $$($(1)_dir)/$(call stage_db,$(2)).odb
 
-$$($(1)_dir)/$(2).odb: $$($(1)_dir)/stamps/$(2)
+$$($(1)_dir)/$(call stage_db,$(2)).odb: $$($(1)_dir)/stamps/$(2)
 	@test -f flow/$(1)/$(2).tcl || { echo "$(2)-$(1): flow/$(1)/$(2).tcl is not written yet"; exit 1; }
 	@echo "$(2): $(1)"
 	env $$($(1)_env) $(PNR) -log $$($(1)_dir)/$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
@@ -123,7 +162,7 @@ $$($(1)_dir)/$(2).odb: $$($(1)_dir)/stamps/$(2)
 	@grep -h '^$(2): ' $$($(1)_dir)/$(2).log
 endef
 
-VIEW_STAGE_subcarrier_eq ?= place
+VIEW_STAGE_subcarrier_eq ?= final
 EQUIV_STAGE_subcarrier_eq ?= place
 VIEW_STAGE_cursa_eq ?= place
 EQUIV_STAGE_cursa_eq ?= place
@@ -149,3 +188,180 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: both bad cases failed as expected"
 
 FORCE:
+
+# Project checks
+# These measure what the sign-off command leaves out: flat timing over both
+# levels, the flat clock, hold buffers, the layout targets, scan shift and
+# unknown outputs after reset. They read each level's final layout, netlist
+# and hand-off SPEF. With CHECK_FROM=signoff they read the netlists, DEFs and
+# parasitics that the sign-off runs wrote instead. CHECK_STAGE=place runs
+# them on an earlier stage where its files exist.
+CHECK_DIR := $(BUILD)/checks
+CHECK_CORNERS := SS FF
+CHECK_FROM ?= build
+CHECK_STAGE ?= final
+CHECK_PYTHON ?= python3
+CHECK_TIMEOUT := timeout 3600
+SIGNOFF_OUT := $(BUILD)/signoff
+ifeq ($(CHECK_FROM),signoff)
+check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+check_layout = $(SIGNOFF_OUT)/$(1)/layout/final.def
+check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+else
+check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
+check_layout = $(BUILD)/$(1)/$(CHECK_STAGE).odb
+check_spef = $(BUILD)/$(1)/$(1)_$(2).spef
+endif
+
+# Hold the simulator to $(THREADS) cores, because it starts a thread for
+# every core that it may use.
+CHECK_SIM = taskset -c 0-$(shell expr $(THREADS) - 1) $(SIM)
+
+flat_env = CHECK_CORNER=$(1) CHECK_DIR=$(abspath $(CHECK_DIR)) \
+	CHECK_TOP_NETLIST=$(call check_netlist,cursa_eq) CHECK_PARTITION_NETLIST=$(call check_netlist,subcarrier_eq) \
+	CHECK_TOP_SPEF=$(call check_spef,cursa_eq,$(1)) CHECK_PARTITION_SPEF=$(call check_spef,subcarrier_eq,$(1))
+layout_env = CHECK_LEVEL=$(1) CHECK_DB=$(call check_layout,$(1)) CHECK_DIR=$(abspath $(CHECK_DIR))
+macro_models := $(foreach macro,fakeram7_64x28 fakeregfile_128x64,--model model/macros/$(macro).sv)
+
+# Run one check
+# Its own lines are shown as it runs and all its output goes to the log.
+# The status is kept apart, since the shell's pipeline gives only the last.
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@{ ( $(3) ) 2>&1; echo $$? > $(2).status; } | tee $(2) | grep --line-buffered '^$(1): ' || true; \
+	status=$$(cat $(2).status); rm -f $(2).status; \
+	if [ "$$status" != 0 ]; then echo "$(1): exit $$status, log in $(2)"; exit 1; fi
+endef
+
+.PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets scan-shift xcheck
+checks: flat-timing clock-report hold-buffers layout-targets scan-shift xcheck
+
+# Flat timing and the flat clock, one session a corner
+.PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
+flat-timing: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner))
+clock-report: $(foreach corner,$(CHECK_CORNERS),clock-report-$(corner))
+
+$(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner)): flat-timing-%:
+	$(call run_check,flat_timing,$(CHECK_DIR)/flat_timing_$*.log,env $(call flat_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/flat_timing.tcl)
+
+$(foreach corner,$(CHECK_CORNERS),clock-report-$(corner)): clock-report-%:
+	$(call run_check,clock_report,$(CHECK_DIR)/clock_report_$*.log,env $(call flat_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/clock_report.tcl)
+
+# Hold buffers and layout targets
+# The partition runs first, because the top adds its four copies.
+.PHONY: hold-buffers-subcarrier_eq hold-buffers-cursa_eq layout-targets-subcarrier_eq layout-targets-cursa_eq
+hold-buffers: hold-buffers-cursa_eq
+layout-targets: layout-targets-cursa_eq
+hold-buffers-cursa_eq: hold-buffers-subcarrier_eq
+layout-targets-cursa_eq: layout-targets-subcarrier_eq
+
+hold-buffers-subcarrier_eq hold-buffers-cursa_eq: hold-buffers-%:
+	$(call run_check,hold_buffers,$(CHECK_DIR)/hold_buffers_$*.log,env $(call layout_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/hold_buffers.tcl)
+
+layout-targets-subcarrier_eq layout-targets-cursa_eq: layout-targets-%:
+	$(call run_check,layout_targets,$(CHECK_DIR)/layout_targets_$*.log,env $(call layout_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/layout_targets.tcl)
+
+# Scan shift through every chain of each level
+.PHONY: scan-shift-subcarrier_eq scan-shift-cursa_eq
+scan-shift: scan-shift-subcarrier_eq scan-shift-cursa_eq
+
+scan-shift-subcarrier_eq:
+	$(call run_check,scan_shift,$(CHECK_DIR)/scan_shift_subcarrier_eq.log,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --top subcarrier_eq --out $(CHECK_DIR)/scan_shift/subcarrier_eq \
+			$(macro_models) --bench scripts/scan_shift_tb.sv $(call check_netlist,subcarrier_eq) \
+		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/scan_shift/subcarrier_eq/files.f)
+
+scan-shift-cursa_eq:
+	$(call run_check,scan_shift,$(CHECK_DIR)/scan_shift_cursa_eq.log,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(CHECK_DIR)/scan_shift/cursa_eq \
+			$(macro_models) --bench scripts/scan_shift_tb.sv \
+			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq) \
+		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/scan_shift/cursa_eq/files.f)
+
+# Unknown outputs after reset, on the RTL and on the final netlists
+.PHONY: xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call run_check,xcheck,$(CHECK_DIR)/xcheck_rtl.log,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck --out $(CHECK_DIR)/xcheck/rtl \
+			$(macro_models) --bench tests/xcheck_tb.sv $(call rtl_files,cursa_eq) \
+		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/xcheck/rtl/files.f)
+
+xcheck-netlist:
+	$(call run_check,xcheck,$(CHECK_DIR)/xcheck_netlist.log,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck --out $(CHECK_DIR)/xcheck/netlist \
+			$(macro_models) --bench tests/xcheck_tb.sv \
+			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq) \
+		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/xcheck/netlist/files.f)
+
+# Bad inputs
+# Every check must fail on its own bad case, so that it is seen to catch
+# the fault it looks for.
+bad_dir := $(CHECK_DIR)/bad
+bad_small := tests/cases/flat_timing_slack
+define expect_failure
+	@mkdir -p $(bad_dir)
+	@echo "checks-bad: $(1), expecting a failure on $(2)"
+	@if ( $(4) ) > $(bad_dir)/$(1).log 2>&1; then \
+		echo "checks-bad: $(1) passed on $(2), which it must not"; exit 1; \
+	fi; \
+	if ! grep -q '$(3)' $(bad_dir)/$(1).log; then \
+		echo "checks-bad: $(1) failed on $(2) without '$(3)', see $(bad_dir)/$(1).log"; exit 1; \
+	fi; \
+	grep -h '^$(1): FAIL' $(bad_dir)/$(1).log | tail -2
+endef
+
+checks-bad:
+	$(call expect_failure,flat_timing,$(bad_small),worst slack,env CHECK_CORNER=SS CHECK_MODES=func CHECK_DIR=$(abspath $(bad_dir)) \
+		CHECK_TOP_NETLIST=$(bad_small)/cursa_eq.v CHECK_PARTITION_NETLIST=$(bad_small)/subcarrier_eq.v \
+		CHECK_TOP_SPEF=$(bad_small)/cursa_eq.spef CHECK_PARTITION_SPEF=$(bad_small)/subcarrier_eq.spef \
+		CHECK_SDC_DIR=$(bad_small) $(PNR) scripts/flat_timing.tcl)
+	$(call expect_failure,clock_report,tests/cases/clock_report_skew,FAIL: skew,env CHECK_CORNER=SS CHECK_DIR=$(abspath $(bad_dir)) \
+		CHECK_TOP_NETLIST=$(bad_small)/cursa_eq.v CHECK_PARTITION_NETLIST=$(bad_small)/subcarrier_eq.v \
+		CHECK_TOP_SPEF=$(bad_small)/cursa_eq.spef CHECK_PARTITION_SPEF=tests/cases/clock_report_skew/subcarrier_eq.spef \
+		CHECK_SDC=tests/cases/clock_report_skew/cursa_eq.func.sdc $(PNR) scripts/clock_report.tcl)
+	$(call expect_failure,hold_buffers,tests/cases/hold_buffers_over,hold buffers are,env CHECK_LEVEL=subcarrier_eq CHECK_DIR=$(abspath $(bad_dir)) \
+		CHECK_DB=tests/cases/hold_buffers_over/subcarrier_eq.def $(PNR) scripts/hold_buffers.tcl)
+	$(call expect_failure,layout_targets,tests/cases/layout_targets_slvt,SLVT share,env CHECK_LEVEL=subcarrier_eq CHECK_DIR=$(abspath $(bad_dir)) \
+		CHECK_DB=tests/cases/layout_targets_slvt/subcarrier_eq.def $(PNR) scripts/layout_targets.tcl)
+	$(call expect_failure,scan_shift,tests/cases/scan_shift_stuck,lose or invert bits,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --top scan_case --out $(bad_dir)/scan_shift \
+			--bench scripts/scan_shift_tb.sv tests/cases/scan_shift_stuck/scan_case.v \
+		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(bad_dir)/scan_shift/files.f)
+	$(call expect_failure,xcheck,tests/cases/xcheck_unreset,unknown control outputs,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck --out $(bad_dir)/xcheck \
+			--bench tests/xcheck_tb.sv tests/cases/xcheck_unreset/cursa_eq.sv \
+		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(bad_dir)/xcheck/files.f)
+	$(call expect_failure,flat_timing,a missing netlist,missing input,env CHECK_DIR=$(abspath $(bad_dir)) \
+		CHECK_TOP_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/flat_timing.tcl)
+	@echo "checks-bad: every check failed on its bad input, as it must"
+
+# Sign-off
+# Every level is built to GDS with its views, each gets a whole sign-off run
+# in its own folder, and the project's checks then read what those runs
+# wrote. A stage that is not written yet stops the build with its name. The
+# runs and checks all go on past a failure, so that one pass shows every
+# miss, and the target fails if any of them failed.
+SIGNOFF_LEVELS := subcarrier_eq cursa_eq
+SIGNOFF_BUILD ?= $(foreach level,$(SIGNOFF_LEVELS),gds-$(level) views-$(level))
+
+# Each failure is written to a file, because the sub-make stands on its own
+# line so that make -n does not start the sign-off runs.
+signoff_failures := $(CHECK_DIR)/signoff_failures
+
+.PHONY: signoff
+signoff:
+	$(MAKE) $(SIGNOFF_BUILD)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(signoff_failures)
+	@for level in $(SIGNOFF_LEVELS); do \
+		echo "signoff: $$level"; \
+		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) \
+			|| echo "sign-off run of $$level" >> $(signoff_failures); \
+	done
+	$(MAKE) -k checks CHECK_FROM=signoff || echo "project checks" >> $(signoff_failures)
+	@if [ -s $(signoff_failures) ]; then \
+		echo "signoff: FAIL in"; sed 's/^/signoff:   /' $(signoff_failures); exit 1; \
+	fi
+	@echo "signoff: every level and every check passed"
