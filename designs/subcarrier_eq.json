@@ -47,27 +47,28 @@
       "rtl/tap_broadcast.sv",
       "rtl/tap_store.sv",
       "rtl/tap_store_ram.sv",
+      "model/macros/fakeregfile_128x64.sv",
+      "model/subcarrier_eq_model.sv",
+      "model/cursa_eq_model.sv",
       "tb/cursa_eq_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_subcarrier0",
     "plusargs": [
-      "+test=workload",
-      "+test=converge",
-      "+test=bursty8",
-      "+test=bursty3",
-      "+test=starved",
-      "+test=control_resets",
-      "+test=reset_handshake",
-      "+test=tap_limits",
-      "+test=resets",
-      "+test=buffer",
-      "+test=ring",
-      "+test=phase"
+      "+test=workload +seed=1",
+      "+test=converge +seed=2",
+      "+test=bursty8 +seed=3",
+      "+test=bursty3 +seed=4",
+      "+test=starved +seed=5",
+      "+test=control_resets +seed=6",
+      "+test=reset_handshake +seed=7",
+      "+test=tap_limits +seed=8",
+      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=buffer +seed=10",
+      "+test=ring +seed=11",
+      "+test=phase +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,7 +26,7 @@ module cursa_eq_model (
   output logic [7:0]  ring_tx_status_address
 );
 
-  localparam logic [24:0] CONTROL_DEFAULT = {16'h10B7, 7'd8, 2'b01};
+  localparam logic [25:0] CONTROL_DEFAULT = {16'h10B7, 8'd8, 2'b01};
   localparam int STATUS_REGISTERS = 9;
   localparam int LOG_DEPTH = 64;
   localparam real STATUS_WINDOW_NS = 90.0;
@@ -65,9 +65,9 @@ module cursa_eq_model (
 
   // ------------------------------------------------------------------
   // Control copies
-  logic [24:0] ring_control;
-  logic [24:0] control_history [128];
-  logic [24:0] main_control;
+  logic [25:0] ring_control;
+  logic [25:0] control_history [128];
+  logic [25:0] main_control;
 
   // Delay the ring-side value by the lag; a ring reset at the pin counts as a change to defaults
   always_ff @(posedge clk) begin
@@ -81,17 +81,17 @@ module cursa_eq_model (
 
   logic        adapt_enable;
   logic        flag_clear;
-  logic [6:0]  start_threshold;
+  logic [7:0]  start_threshold;
   logic [3:0]  acquisition_shift;
   logic [3:0]  tracking_shift;
   logic [7:0]  acquisition_blocks;
 
   assign adapt_enable = main_control[0];
   assign flag_clear = main_control[1];
-  assign start_threshold = main_control[8:2];
-  assign acquisition_shift = main_control[12:9];
-  assign tracking_shift = main_control[16:13];
-  assign acquisition_blocks = main_control[24:17];
+  assign start_threshold = main_control[9:2];
+  assign acquisition_shift = main_control[13:10];
+  assign tracking_shift = main_control[17:14];
+  assign acquisition_blocks = main_control[25:18];
 
   // ------------------------------------------------------------------
   // Partition interfaces
@@ -225,7 +225,8 @@ module cursa_eq_model (
         input_valid[k] <= sample_valid[k];
         input_data[k] <= sample_data[k];
 
-        threshold = (start_threshold == 0) ? 1 : int'(start_threshold);
+        // Take a threshold of 0 as 1 and one above 128 as 128
+        threshold = (start_threshold == 0) ? 1 : (start_threshold > 128) ? 128 : int'(start_threshold);
         do_write = input_valid[k] && (fill[k] < 128);
         do_read = started[k] ? (fill[k] > 0) : (fill[k] >= threshold);
         if (do_write) begin
@@ -347,7 +348,7 @@ module cursa_eq_model (
           block_time[k] <= block_time[k] + 1;
           if (block_time[k] == 199) begin
             tap_commit_out[k] <= 1'b1;
-            block_count[k] <= (block_count[k] < 65535) ? block_count[k] + 1 : 65535;
+            block_count[k] <= (block_count[k] < 255) ? block_count[k] + 1 : 255;
             block_active[k] <= 1'b0;
           end
         end
@@ -525,8 +526,8 @@ module cursa_eq_model (
   function automatic logic [15:0] control_read(input logic [7:0] address);
     case (address)
       8'h00: return {14'b0, ring_control[1:0]};
-      8'h01: return {9'b0, ring_control[8:2]};
-      8'h02: return ring_control[24:9];
+      8'h01: return {8'b0, ring_control[9:2]};
+      8'h02: return ring_control[25:10];
       default: return 16'h0000;
     endcase
   endfunction
@@ -600,8 +601,8 @@ module cursa_eq_model (
         if (served && serve_write) begin
           case (frame_address)
             8'h00: ring_control[1:0] <= rx_data_q[1:0];
-            8'h01: ring_control[8:2] <= rx_data_q[6:0];
-            8'h02: ring_control[24:9] <= {data_high, rx_data_q};
+            8'h01: ring_control[9:2] <= rx_data_q;
+            8'h02: ring_control[25:10] <= {data_high, rx_data_q};
             default: ;
           endcase
         end

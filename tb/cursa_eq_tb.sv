@@ -605,7 +605,7 @@ module cursa_eq_tb;
     ring_write(8'h01, threshold);
     ring_write(8'h02, step);
     expect_register(8'h00, control & 16'h0003);
-    expect_register(8'h01, threshold & 16'h007F);
+    expect_register(8'h01, threshold & 16'h00FF);
     expect_register(8'h02, step);
     ring_idle(10);
     main_reset_pulse(main_reset_cycles);
@@ -835,6 +835,14 @@ module cursa_eq_tb;
     wait_cycles(600);
   endtask
 
+  // First symbol of every subcarrier after a main reset
+  task automatic expect_first_outputs(input longint expected, input string when);
+    for (int k = 0; k < 4; k++) begin
+      check(first_output[k] == expected, $sformatf("subcarrier %0d: first symbol in cycle %0d %s, expected %0d", k,
+                                                   first_output[k], when, expected));
+    end
+  endtask
+
   // Every control register written, then each reset alone in mid-traffic
   task automatic test_control_resets();
     logic [15:0] value;
@@ -843,29 +851,34 @@ module cursa_eq_tb;
     set_traffic(VALID_FULL, DATA_QAM);
     set_phases(5, 2);
     start_up(5, main_reset_cycles + 20);
-    progress("writing CONTROL, THRESHOLD and STEP");
+    progress("writing CONTROL, THRESHOLD 148 and STEP, with unlisted bits set");
     program_quietly(16'hFFFD, 16'hFF94, 16'h0396);
     check(first_output[0] < 0, "output before the threshold was reached");
-    wait_main_cycle(40);
-    for (int k = 0; k < 4; k++) begin
-      check(first_output[k] == 30, $sformatf("subcarrier %0d: first symbol in cycle %0d, expected 30 with threshold 20",
-                                             k, first_output[k]));
-    end
+
+    // Take a threshold above 128 as 128: every buffer starts full and drops the sample of that cycle, and the
+    // first window of subcarrier 0 closes before its buffer has started
+    wait_main_cycle(140);
+    expect_first_outputs(138, "with threshold 148");
     wait_main_cycle(1200);
     read_status_registers(values);
+    check(values[0] == 16'h011F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 011F",
+                                           values[0]));
+
+    progress("THRESHOLD 20 written after the first start");
+    ring_write(8'h01, 16'hFF14);
+    ring_idle(10);
 
     progress("rst_n alone in mid-traffic");
     main_reset_pulse(main_reset_cycles);
     expect_register(8'h00, 16'h0001);
     expect_register(8'h01, 16'h0014);
     expect_register(8'h02, 16'h0396);
-    for (int k = 0; k < 4; k++) begin
-      check(first_output[k] == 30, $sformatf("subcarrier %0d: first symbol in cycle %0d after rst_n, expected 30", k,
-                                             first_output[k]));
-    end
+    expect_first_outputs(30, "after rst_n with threshold 20");
     wait_main_cycle(1100);
     ring_read(8'h07, value);
     check(value == 4, $sformatf("REFRESH_COUNT 3 reads %0d after rst_n, expected 4", value));
+    ring_read(8'h03, value);
+    check(value == 16'h0100, $sformatf("STATUS reads %04h after rst_n, expected 0100", value));
 
     progress("adaptation disabled in mid-traffic");
     ring_write(8'h00, 16'h0000);
@@ -877,12 +890,22 @@ module cursa_eq_tb;
                                             values[1]));
     expect_register(8'h00, 16'h0000);
 
-    progress("rst_n with adaptation off");
-    main_reset_pulse(main_reset_cycles);
+    // The write is served while rst_n is low and has crossed before the release
+    progress("rst_n with adaptation off, THRESHOLD 200 written during it");
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h01, 16'h00C8);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
     realign();
+    wait_main_cycle(140);
+    expect_first_outputs(138, "with threshold 200 written during rst_n");
     wait_main_cycle(700);
     ring_read(8'h04, value);
     check(value == 1, $sformatf("REFRESH_COUNT 0 reads %0d with adaptation off, expected 1", value));
+    ring_read(8'h03, value);
+    check(value == 16'h010F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 010F", value));
 
     progress("ring_rst_n alone in mid-traffic, with a write during it");
     fork
@@ -899,6 +922,13 @@ module cursa_eq_tb;
     wait_cycles(1400);
     ring_read(8'h07, value);
     check(value >= 3, $sformatf("REFRESH_COUNT 3 reads %0d after the ring reset, adaptation did not resume", value));
+
+    // The first adaptation commit closes an interval that began at the initialization, over 900 cycles back
+    read_status_registers(values);
+    for (int k = 0; k < 4; k++) begin
+      check(values[5 + k] > 900, $sformatf("REFRESH_MAX %0d reads %0d after adaptation resumed, expected over 900", k,
+                                           values[5 + k]));
+    end
     progress($sformatf("model lags still matching: %b", match));
   endtask
 
@@ -985,6 +1015,50 @@ module cursa_eq_tb;
     set_traffic(VALID_FULL, DATA_QAM);
     set_phases(20, 512);
     wait_cycles(700);
+
+    test_counter_limits();
+  endtask
+
+  // Refresh intervals past 65535 cycles, and block counts past 255
+  task automatic test_counter_limits();
+    logic [15:0] values [9];
+    longint enabled;
+    progress("adaptation off and no input for 65600 cycles");
+    watchdog_ns = $realtime + 125000.0;
+    set_traffic(VALID_OFF, DATA_QAM);
+    set_phases(0, 0);
+    program_quietly(16'h0000, 16'h0008, 16'hFFD0);
+    wait_main_cycle(65600);
+    read_status_registers(values);
+    for (int k = 0; k < 4; k++) begin
+      check(values[1 + k] == 1 && values[5 + k] == 17 + 16 * k,
+            $sformatf("subcarrier %0d: REFRESH_COUNT %0d and REFRESH_MAX %0d with adaptation off, expected 1 and %0d",
+                      k, values[1 + k], values[5 + k], 17 + 16 * k));
+    end
+
+    // Acquisition shift 0 keeps the taps still for 255 blocks; a block count that wrapped would return to it
+    progress("adaptation on: 255 blocks at acquisition shift 0, then tracking shift 13");
+    set_traffic(VALID_FULL, DATA_QAM);
+    ring_write(8'h00, 16'h0001);
+    enabled = cycle - cycle0;
+    wait_main_cycle(enabled + 1000);
+    read_status_registers(values);
+    for (int k = 0; k < 4; k++) begin
+      check(values[5 + k] == 16'hFFFF, $sformatf("REFRESH_MAX %0d reads %0d after 65600 cycles without a commit", k,
+                                                 values[5 + k]));
+    end
+    for (int block = 32; block <= 260; block += 32) begin
+      wait_main_cycle(enabled + 256 * block);
+      progress($sformatf("block %0d: block count %0d on subcarrier 0", block, g_model[0].u_model.block_count[0]));
+    end
+    wait_main_cycle(enabled + 256 * 262);
+    read_status_registers(values);
+    for (int k = 0; k < 4; k++) begin
+      check(values[1 + k] >= 258, $sformatf("REFRESH_COUNT %0d reads %0d after 262 frames, expected at least 258", k,
+                                            values[1 + k]));
+    end
+    check(g_model[0].u_model.block_count[0] == 255, $sformatf("model block count %0d, expected 255",
+                                                              g_model[0].u_model.block_count[0]));
   endtask
 
   logic [15:0] ring_value;
@@ -1084,7 +1158,7 @@ module cursa_eq_tb;
     end
   endtask
 
-  // Sample buffer: threshold start, restart after running empty, a buffer held at its largest fill
+  // Sample buffer: threshold start, restart after running empty, starts at a full buffer and the overflow flag
   task automatic single_sample(input int k, output longint sent);
     @(negedge clk);
     sample_valid[k] <= 1'b1;
@@ -1097,7 +1171,8 @@ module cursa_eq_tb;
   task automatic test_buffer();
     logic [15:0] value;
     longint sent;
-    watchdog_ns = 12000.0;
+    longint switched;
+    watchdog_ns = 16000.0;
     valid_mode = '{VALID_FULL, VALID_ONE_IN_3, VALID_STARVED, VALID_OFF};
     data_mode = '{DATA_QAM, DATA_QAM, DATA_QAM, DATA_QAM};
     set_phases(5, 2);
@@ -1111,6 +1186,13 @@ module cursa_eq_tb;
     wait_main_cycle(700);
     check(first_output[2] > 300, $sformatf("starved subcarrier started in cycle %0d", first_output[2]));
 
+    // Subcarriers 0 to 2 have started, so the new threshold reaches only subcarrier 3
+    progress("THRESHOLD 128 written after the first starts, then full-rate input on subcarrier 3");
+    ring_write(8'h01, 16'd128);
+    ring_idle(10);
+    valid_mode[3] = VALID_FULL;
+    switched = cycle - cycle0;
+
     progress("input stopped until the buffer runs empty, then single samples");
     valid_mode[0] = VALID_MANUAL;
     sample_valid[0] <= 1'b0;
@@ -1122,7 +1204,27 @@ module cursa_eq_tb;
       wait_cycles(20 + i);
     end
     valid_mode[0] = VALID_FULL;
+    check(first_output[3] >= switched + 138 && first_output[3] <= switched + 139,
+          $sformatf("subcarrier 3 started in cycle %0d with input from cycle %0d, expected 138 cycles later",
+                    first_output[3], switched));
+    wait_cycles(100);
+
+    // Subcarrier 3 started full, and dropped the sample of that cycle
+    ring_read(8'h03, value);
+    check(value[3:0] == 4'h8, $sformatf("STATUS reads %04h, expected overflow on subcarrier 3 only", value));
     wait_cycles(300);
+    ring_read(8'h03, value);
+    check(value[3:0] == 4'h8, $sformatf("STATUS reads %04h, the overflow flag of subcarrier 3 is not sticky", value));
+
+    progress("flag clear set for 25 ring cycles, then released");
+    ring_write(8'h00, 16'h0003);
+    ring_idle(25);
+    ring_read(8'h03, value);
+    check(value[3:0] == 4'h0, $sformatf("STATUS reads %04h with flag clear set, expected no overflow", value));
+    ring_write(8'h00, 16'h0001);
+    wait_cycles(400);
+    ring_read(8'h03, value);
+    check(value[3:0] == 4'h0, $sformatf("STATUS reads %04h after flag clear, expected no overflow", value));
 
     progress("start threshold 127 at full rate");
     valid_mode = '{VALID_FULL, VALID_FULL, VALID_ONE_IN_8, VALID_FULL};
@@ -1133,6 +1235,22 @@ module cursa_eq_tb;
     wait_main_cycle(900);
     ring_read(8'h03, value);
     check(value[3:0] == 4'h0, $sformatf("STATUS reads %04h, an overflow was flagged", value));
+
+    // Flag clear held through the main reset and the full start, so the drops set no flag
+    progress("start threshold 255 (acting as 128) at full rate with flag clear held");
+    program_quietly(16'h0003, 16'd255, 16'h10B7);
+    wait_main_cycle(140);
+    check(first_output[0] == 138 && first_output[1] == 138 && first_output[3] == 138,
+          $sformatf("first symbols in cycles %0d %0d %0d with threshold 255, expected 138", first_output[0],
+                    first_output[1], first_output[3]));
+    wait_main_cycle(300);
+    ring_read(8'h03, value);
+    check(value[3:0] == 4'h0, $sformatf("STATUS reads %04h with flag clear held, expected no overflow", value));
+    ring_write(8'h00, 16'h0001);
+    wait_cycles(400);
+    ring_read(8'h03, value);
+    check(value[3:0] == 4'h0, $sformatf("STATUS reads %04h after flag clear was released, expected no overflow",
+                                        value));
 
     progress("start threshold 0, a single sample in cycle 0");
     valid_mode[0] = VALID_MANUAL;
@@ -1219,7 +1337,7 @@ module cursa_eq_tb;
 
     progress("thresholds written in mid-traffic, back-to-back frames");
     for (int i = 0; i < 10; i++) begin
-      value = 16'($urandom_range(127, 1));
+      value = 16'($urandom_range(255, 0));
       ring_write(8'h01, value);
       expect_register(8'h01, value);
       ring_frame(1'b0, 1'b0, int'($urandom_range(3, 1)), 8'h01, 16'($urandom));
