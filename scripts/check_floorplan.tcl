@@ -27,10 +27,12 @@ set level $::env(LEVEL)
 set dir $::env(BUILD_DIR)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set final_stage finish
+# The finish stage writes its layout as final.def
+set def_file [expr {$stage eq $final_stage ? "$dir/final.def" : "$dir/$stage.def"}]
 puts "check_floorplan: $level, $stage in $dir"
 
 # Read the inputs
-foreach file [list $dir/$stage.def $dir/$stage.summary] {
+foreach file [list $def_file $dir/$stage.summary] {
     if {![file readable $file]} {
         puts "FAIL: missing input $file"
         exit 1
@@ -41,7 +43,7 @@ read_lef $kit_tech_lef
 foreach file [concat $kit_cell_lefs [kit_macro_lef $macros]] {
     read_lef $file
 }
-read_def $dir/$stage.def
+read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

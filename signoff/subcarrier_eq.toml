@@ -29,9 +29,26 @@ load_ff = 5
 name = "fakeram7_64x28"
 model = ["model/macros/fakeram7_64x28.sv"]
 
+# Registers that the RTL check cannot pair
+# Its RTL reader flattens these two-dimensional arrays (partial_imag[66] for
+# partial_imag[3][14]), and the layout's timing repair rebuilds the adder
+# cones behind them, so neither names nor random signatures pair them with
+# the netlist. The equivalence check proves every one of them.
+[[retimed]]
+registers = ["u_butterfly_fir.partial_real", "u_butterfly_fir.partial_imag",
+             "u_butterfly_fir.product_real", "u_butterfly_fir.product_imag", "u_slicer.reliability"]
+reason = "the RTL reader flattens two-dimensional arrays, and timing repair rebuilds the adders behind them; eqcheck proves them equal"
+
 # Scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The partition alone against its model: starts while a window is busy, tap writes and commits
+# in any order, and resets in mid-traffic, which the top never sends
+[[extra_bench]]
+top = "subcarrier_eq_tb"
+files = ["model/subcarrier_eq_model.sv", "tb/subcarrier_eq_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]

@@ -57,10 +57,12 @@ set kit_tie_high {TIEHIx1_ASAP7_75t_L H}
 set kit_tie_low {TIELOx1_ASAP7_75t_L L}
 set kit_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set kit_hold_buffer BUFx2_ASAP7_75t_L
-set kit_fill_cells {
-    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fill comes in both flavors, because a gap beside SLVT cells takes SLVT fill.
+set kit_fill_cells {}
+foreach vt {L SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend kit_fill_cells ${name}_ASAP7_75t_$vt
+    }
 }
 set kit_tracks $kit_dir/openRoad/make_tracks.tcl
 set kit_rc $kit_dir/setRC.tcl

@@ -27,6 +27,29 @@ proc read_corner_liberty {} {
     }
 }
 
+# Read the cell views of several corners
+# Repair sessions load the slow and the fast corner together, so that hold
+# repair at the fast corner sees what it costs setup at the slow one. Views
+# and reports keep to one corner a session.
+proc read_repair_liberty {corners} {
+    global corner macros
+    set session_corner $corner
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [concat [kit_liberty $corner] [kit_macro_liberty $macros] [block_views lib]] {
+            read_liberty -corner $corner $file
+        }
+    }
+    set corner $session_corner
+}
+
+# Start from an earlier stage at several corners
+proc load_repair_stage {stage corners} {
+    global build_dir
+    read_repair_liberty $corners
+    read_db $build_dir/$stage.odb
+}
+
 # Start from a netlist
 proc load_netlist {netlist} {
     global kit_tech_lef kit_cell_lefs macros design

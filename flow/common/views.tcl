@@ -17,15 +17,44 @@ foreach file $::env(SDC) {
     }]
     close $source
     set copy $build_dir/views_${corner}_[file tail $file]
+    # Copy the Tcl that the constraints source from their own folder too.
+    foreach helper [glob -nocomplain -directory [file dirname $file] *.tcl] {
+        file copy -force $helper $build_dir
+    }
     set target [open $copy w]
     puts $target [join $kept "\n"]
     close $target
     lappend view_sdc $copy
 }
 set ::env(SDC) $view_sdc
-load_constraints
 
-estimate_parasitics -placement
+# Time a built tree as propagated
+# Behind the clock tree stage the port budgets count from the registers' mean
+# arrival, as in the stages themselves.
+if {$stage ni {floorplan place}} {
+    set ::clock_tree_built 1
+}
+load_constraints
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+
+# Extract a routed layout, else estimate
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $build_dir/${design}_$corner.spef
+    read_spef $build_dir/${design}_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
 
 # Write the abstract once, from the slow session

@@ -26,11 +26,12 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# Clock tree, repair and hold buffers are expected to add 15% to the scan
-# netlist, and the final layout is to be 54% full. The top stacks two
+# Clock tree, repair and hold buffers add 8.3% to the scan netlist, as
+# measured on the first routed partition (2,579 um2 to 2,793 um2), so the
+# core is sized for 9% growth and a final layout 54% full. The top stacks two
 # 33.6 um register files beside each row of partitions, so the partition is
 # at least 69 um tall, and its width follows from the area.
-set growth 1.15
+set growth 1.09
 set utilization 0.54
 set least_height 69.0
 set site [[lindex [$db getLibs] 0] findSite $kit_site]
@@ -80,6 +81,31 @@ foreach ram $rams x $ram_x {
     place_macro -macro_name [$ram getName] -location [list $x $core_y] -orientation R0 -exact
     $ram setPlacementStatus FIRM
 }
+
+# Move the M4 tracks onto the RAM pins
+# The RAMs sit flush with the core, which leaves their M4 pins 12 nm off the
+# kit's M4 tracks, and the router finds no way into a pin off its track. The
+# grid keeps its pitch and shifts in y alone, because no cell has M4 pins.
+set ram [lindex $rams 0]
+set ram_pin [lindex [lmap mterm [[$ram getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set mterm
+}] 0]
+set pin_layer [[lindex [[lindex [$ram_pin getMPins] 0] getGeometry] 0] getTechLayer]
+set pin_box [$ram_pin getBBox]
+set pin_y [expr {[lindex [$ram getLocation] 1] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set old_grid [$block findTrackGrid $pin_layer]
+lassign [$old_grid getGridPatternX 0] x_origin x_count x_step
+lassign [$old_grid getGridPatternY 0] y_origin y_count y_step
+odb::dbTrackGrid_destroy $old_grid
+set y_origin [expr {$pin_y % $y_step}]
+set die [$block getDieArea]
+set y_count [expr {([$die yMax] - $y_origin) / $y_step + 1}]
+set grid [odb::dbTrackGrid_create $block $pin_layer]
+$grid addGridPatternX $x_origin $x_count $x_step
+$grid addGridPatternY $y_origin $y_count $y_step
+puts [format "floorplan: %s tracks from y %.3f um, every %.3f um" [$pin_layer getName] \
+    [expr {double($y_origin) / $dbu}] [expr {double($y_step) / $dbu}]]
 
 set halo 2.0
 

@@ -34,6 +34,30 @@ foreach blockage $strips {
 # Stitch the scan chains by location
 source $flow_dir/common/scan_stitch.tcl
 
+# Buffer the inputs that reach logic
+# An input that meets a gate directly, such as a clock gate's enable, gets a
+# buffer of its own, so that the top drives one known pin. Inputs that end on
+# register pins alone keep them, and dont_touch keeps repair from taking the
+# new buffers out again.
+set kept_ports [concat [get_full_name [get_property [all_clocks] sources]] scan_en test_mode]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $kept_ports} continue
+    set net [[$block findBTerm $name] getNet]
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr gates
+        }
+    }
+    if {$gates == 0} continue
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $kit_hold_buffer \
+        -buffer_name ${stem}_input -net_name ${stem}_input]
+    set_dont_touch $buffer
+    puts "place: buffer [get_full_name $buffer] behind input $name"
+}
+
 # Buffer scan_en
 # The function mode holds scan_en at 0, which leaves its net untimed and
 # unbuffered. The case is lifted for repair_design alone, so the net gets a

@@ -16,3 +16,43 @@ set clock_layer M5
 # Scan
 set scan_chain_count 2
 set scan_end_avoid {}
+
+# Repair
+# Sessions that repair timing load both corners: setup binds at SS and hold
+# at FF.
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 6
+
+# Clock tree
+set clock_skew_limit 30
+
+# Routing
+set routing_adjustment 0.25
+set route_slack_limit 20
+
+# Timing ECO
+set eco_rounds 2
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# Repair hold in both modes
+# Function mode holds scan_en at 0, which leaves the scan links of shift mode
+# untimed. Hold is repaired and judged with scan_en free, so that those links
+# get their delay cells too. test_mode stays at 0, because freeing it times
+# the reset bypass from rst_n to every register against the function period,
+# and setup repair then spends itself on paths that only shift mode has.
+set test_ports {scan_en}
+proc repair_hold {margin} {
+    global test_ports
+    unset_case_analysis [get_ports $test_ports]
+    repair_timing -hold -hold_margin $margin
+    set_case_analysis 0 [get_ports $test_ports]
+}
+proc worst_hold_slack {} {
+    global test_ports
+    unset_case_analysis [get_ports $test_ports]
+    set slack [sta::worst_slack -min]
+    set_case_analysis 0 [get_ports $test_ports]
+    return $slack
+}
