@@ -365,3 +365,43 @@ signoff:
 		echo "signoff: FAIL in"; sed 's/^/signoff:   /' $(signoff_failures); exit 1; \
 	fi
 	@echo "signoff: every level and every check passed"
+
+# Continuous integration
+# The test command of the README. It runs the sign-off command's function
+# checks on both levels, the partition's flow through placement with its
+# gate and floorplan check, the equivalence of that netlist, and the early
+# constraint checks of every level.
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-bench ci-flow ci-early gate-subcarrier_eq
+
+ci: ci-bench ci-flow ci-early
+	@echo "ci: PASS"
+
+ci-bench:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/subcarrier_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_subcarrier_eq
+	signoff run signoff/cursa_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cursa_eq
+
+ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad
+
+gate-subcarrier_eq: $(BUILD)/subcarrier_eq/place.odb
+	@echo "gate: subcarrier_eq"
+	$(subcarrier_eq_env) $(PNR) -log $(BUILD)/subcarrier_eq/gate.log scripts/ci_gate.tcl > /dev/null 2>&1 || { grep 'gate:' $(BUILD)/subcarrier_eq/gate.log; exit 1; }
+	@grep 'gate:' $(BUILD)/subcarrier_eq/gate.log
+	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/subcarrier_eq/gate.log; then echo "gate: FAIL (a constraint matches nothing)"; exit 1; fi
+
+# Show that the gate fails on constraints with open outputs and a dead name
+gate-bad: $(BUILD)/subcarrier_eq/place.odb
+	@echo "gate: bad constraints, expected to fail"
+	@if env LEVEL=subcarrier_eq FLOW_DIR=flow BUILD_DIR=$(abspath $(BUILD)/subcarrier_eq) \
+		SDC="constraints/subcarrier_eq.drivers.sdc tests/cases/gate_bad/subcarrier_eq.func.sdc" \
+		$(PNR) -log $(BUILD)/subcarrier_eq/gate_bad.log scripts/ci_gate.tcl > /dev/null 2>&1; then \
+		echo "gate-bad: the gate passed a bad input"; exit 1; fi
+	@grep 'gate: fault' $(BUILD)/subcarrier_eq/gate_bad.log
+	@grep -E '$(PNR_UNMATCHED)' $(BUILD)/subcarrier_eq/gate_bad.log || { echo "gate-bad: the dead name was not seen"; exit 1; }
+	@echo "gate-bad: failed as expected"
+
+ci-early: $(BUILD)/subcarrier_eq/place.def $(BUILD)/cursa_eq/synth/cursa_eq.v
+	signoff run signoff/subcarrier_eq.toml --early $(BUILD)/subcarrier_eq/place.def -j $(THREADS) --out $(CI_OUT)/early_subcarrier_eq
+	signoff run signoff/cursa_eq.toml --early $(BUILD)/cursa_eq/synth/cursa_eq.v -j $(THREADS) --out $(CI_OUT)/early_cursa_eq

@@ -483,15 +483,31 @@ for each 64x28 RAM.
 Floorplan and sizes
 -------------------
 
-``NUM_TAPS`` is 4. The partition outline, the die and the power grid are
-derived in the floorplan section of the plan of record and are fixed at RTL
-freeze. The figures below are estimates until the first routed partition.
+``NUM_TAPS`` is 4, the upper end of the range that the architects accept, so
+the size cannot move closer to the first estimate. The table gives the
+estimates of the plan against the first synthesis and the first routed
+partition (the run record of the partition outline gives the runs).
 
-=================================== ==========================================
-Item                                Estimate
-=================================== ==========================================
-Partition cells                     27,000
-Top cells                           9,000
-Partition core                      132 by 69 um at 54% utilization
-Die                                 about 300 by 154 um
-=================================== ==========================================
+=============================== ===================== =========================
+Item                            Estimate              Measured
+=============================== ===================== =========================
+Partition cells (synthesis)     27,000                16,605 (2,540 um2)
+Partition cells (routed)        31,000                18,819 (2,810 um2)
+Top cells (synthesis)           9,000                 6,081 (2,136 um2)
+Growth, scan netlist to routed  15%                   8.3%
+Partition die                   132 by 69 um          82.4 by 69.1 um
+Die                             about 300 by 154 um   about 201 by 154 um
+=============================== ===================== =========================
+
+The partition core is sized from the scan netlist's cell area times 1.09 (the
+measured growth, rounded up) plus the RAMs, at 54%. Its height is fixed at
+69 um (252 rows), because the top stacks two 33.6 um register files beside
+each row of partitions, and its width follows from the area. The die is then
+the two partition columns plus four channels of 11.9 um and edge margins.
+
+Proposed outline for RTL freeze: the die as derived above, about 201 by
+154 um. It is 1.3 times as wide as it is tall, not the twice as wide of the
+requirements. A die twice as wide would need partitions of about 132 um at 54%,
+which is 60% more logic than the design holds, and logic is not added to
+reach a size. Every other figure of the floorplan (54% in the partition,
+channels of at most 12 um, the row height) holds at this outline.
