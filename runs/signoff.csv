@@ -1,0 +1,16 @@
+name,figure,value
+subcarrier_eq,bench_cycles,4313
+subcarrier_eq,bench_symbols_per_cycle,4
+subcarrier_eq,bench_tap_refresh_cycles,391
+subcarrier_eq,cell_area_um2,2809.68
+subcarrier_eq,core_area_um2,5533.28
+subcarrier_eq,die_area_um2,5695.76
+subcarrier_eq,excepted_endpoints,0
+subcarrier_eq,exceptions,4
+subcarrier_eq,hold_slack_ns,0.00306
+subcarrier_eq,period_ns,0.889
+subcarrier_eq,power_mw,17.5145
+subcarrier_eq,setup_slack_ns,0.027703
+subcarrier_eq,synth_cells,16603
+subcarrier_eq,timed_endpoints,10784
+subcarrier_eq,wire_length_um,86221.4
