@@ -1,9 +1,7 @@
 # Layout targets of the final layout
 
 set repository [file normalize [file dirname [info script]]/..]
-proc setting {name default} {
-    expr {[info exists ::env($name)] ? $::env($name) : $default}
-}
+source $repository/scripts/read_layout.tcl
 set level [setting CHECK_LEVEL subcarrier_eq]
 set database [setting CHECK_DB $repository/build/$level/final.odb]
 set check_dir [setting CHECK_DIR $repository/build/checks]
@@ -27,37 +25,9 @@ proc stop {text} {
     exit 1
 }
 
-# Check the inputs
-puts "layout_targets: $level from $database"
-if {$level ni {subcarrier_eq cursa_eq}} {
-    stop "unknown level $level"
-}
-if {![file readable $database]} {
-    stop "missing input $database"
-}
-if {$level eq "cursa_eq" && ![file readable $partition_figures]} {
-    stop "missing input $partition_figures, so the partition must be measured first"
-}
-file mkdir $check_dir
-
 # Read the layout
-# A DEF needs the kit's LEFs, and the top's DEF the partition's abstract too.
-if {[file extension $database] eq ".def"} {
-    if {$level eq "cursa_eq" && ![file readable $partition_lef]} {
-        stop "missing input $partition_lef"
-    }
-    source $repository/flow/common/kit.tcl
-    read_lef $kit_tech_lef
-    foreach file [concat $kit_cell_lefs [kit_macro_lef {fakeram7_64x28 fakeregfile_128x64}]] {
-        read_lef $file
-    }
-    if {$level eq "cursa_eq"} {
-        read_lef $partition_lef
-    }
-    read_def $database
-} else {
-    read_db $database
-}
+read_level_layout layout_targets $level $database $partition_figures $partition_lef
+file mkdir $check_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {

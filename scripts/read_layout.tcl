@@ -1,0 +1,37 @@
+# Layout reading of the project's checks
+
+proc setting {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+# Check a level's inputs and read its layout
+# A DEF needs the kit's LEFs, and the top's DEF the partition's abstract too.
+proc read_level_layout {check level database partition_figures partition_lef} {
+    global repository
+    puts "$check: $level from $database"
+    if {$level ni {subcarrier_eq cursa_eq}} {
+        stop "unknown level $level"
+    }
+    if {![file readable $database]} {
+        stop "missing input $database"
+    }
+    if {$level eq "cursa_eq" && ![file readable $partition_figures]} {
+        stop "missing input $partition_figures, so the partition must be measured first"
+    }
+    if {[file extension $database] eq ".def"} {
+        if {$level eq "cursa_eq" && ![file readable $partition_lef]} {
+            stop "missing input $partition_lef"
+        }
+        source $repository/flow/common/kit.tcl
+        read_lef $kit_tech_lef
+        foreach file [concat $kit_cell_lefs [kit_macro_lef {fakeram7_64x28 fakeregfile_128x64}]] {
+            read_lef $file
+        }
+        if {$level eq "cursa_eq"} {
+            read_lef $partition_lef
+        }
+        read_def $database
+    } else {
+        read_db $database
+    }
+}
