@@ -4,6 +4,11 @@
 # adds the partition's views to the top's inputs, the stand-in abstract and
 # the layout picture.
 
+# Cells without a layout
+# The sample buffers' register files have no layout in the kit either, so
+# they stay empty cells in the GDS, as the RAMs do.
+GDS_ALLOW_EMPTY := fake(ram|regfile).*
+
 # Partition views
 # The top reads build/subcarrier_eq by default. PARTITION_VIEWS may name the
 # stand-in folder instead, while the partition is not yet placed:
@@ -14,8 +19,10 @@ cursa_eq_views = $(or $(PARTITION_VIEWS),$(BUILD)/subcarrier_eq)/subcarrier_eq
 
 EXTRA_floorplan_cursa_eq = $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
 EXTRA_place_cursa_eq = $(cursa_eq_views)_SS.lib
-EXTRA_cts_cursa_eq = $(cursa_eq_views)_SS.lib
-EXTRA_route_cursa_eq = $(cursa_eq_views)_SS.lib
+EXTRA_cts_cursa_eq = $(cursa_eq_views)_SS.lib $(cursa_eq_views)_FF.lib
+EXTRA_route_cursa_eq = $(cursa_eq_views)_SS.lib $(cursa_eq_views)_FF.lib
+EXTRA_eco_cursa_eq = $(cursa_eq_views)_SS.lib $(cursa_eq_views)_FF.lib
+EXTRA_finish_cursa_eq = $(cursa_eq_views)_SS.lib
 
 $(BUILD)/cursa_eq/stamps/floorplan: $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
 
@@ -51,3 +58,27 @@ doc/images/cursa_eq_placed.png: $(BUILD)/cursa_eq/place.odb scripts/layout_pictu
 	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(BUILD)/cursa_eq/place.def \
 		PICTURE_IMAGE=$@ PICTURE_WIDTH=900 PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 		$(PICTURE) scripts/layout_picture.tcl
+
+# Routed picture
+# The rails and the power layers above M7 are hidden, so that the cells
+# and the M5 straps show in the channels between the partitions.
+picture-cursa_eq: doc/images/cursa_eq.png
+
+doc/images/cursa_eq.png: $(BUILD)/cursa_eq/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(BUILD)/cursa_eq/final.def \
+		PICTURE_IMAGE=$@ PICTURE_WIDTH=700 PICTURE_HIDDEN="M1 M2 M8 M9 V1 V2 V7 V8" \
+		$(PICTURE) scripts/layout_picture.tcl
+
+# Hand-off views
+# The views are written from the final layout: the abstract, a timing view
+# and a SPEF for each corner, the netlist and the constraints. The finish
+# stage's SPEF of each corner keeps the name that the flat checks read.
+VIEW_STAGE_cursa_eq := final
+
+.PHONY: handoff-cursa_eq
+handoff-cursa_eq: views-cursa_eq gds-cursa_eq
+	@for corner in $(CORNERS); do \
+		cp $(BUILD)/cursa_eq/cursa_eq_$$corner.spef $(BUILD)/cursa_eq/final_$$corner.spef; \
+	done
+	@echo "handoff: abstract, timing views, SPEF of each corner, netlist, constraints and GDS in $(BUILD)/cursa_eq"

@@ -43,8 +43,11 @@ set die_width [expr {2 * $partition_width + 3 * $channel}]
 set die_height [expr {2 * $row_height + $channel + 2 * $edge_margin}]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
+# The core stops one row short of the north and south edges, so that no
+# rail, strap end or via of the grid reaches the die's edge.
+set edge_row 0.27
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
-  -core_area "0 0 $die_width $die_height" -site $kit_site
+  -core_area "0 $edge_row $die_width [expr {$die_height - $edge_row}]" -site $kit_site
 source $kit_tracks
 set_layers
 
@@ -99,15 +102,17 @@ foreach {index y} $buffer_places {
 }
 
 # Place the tap store
-# The two RAMs sit either side of the channel crossing with their pin edges
-# facing each other, and the gather between them.
-set tap_store_gap 6.0
-set crossing_x [expr {($middle_left + $middle_right) / 2.0}]
+# The two RAMs sit at the ends of the row channel with their pin edges facing
+# the middle. A RAM blocks M1 to M4 over half the channel's height, and at
+# the crossing, where most nets pass between the two halves of the die, the
+# channel could not carry them past it. At the ends only the nets to the
+# columns pass.
+set tap_store_margin 1.0
 set ram_y [expr {$channel_bottom + ($channel - $ram_height) / 2.0}]
 place_macro -macro_name [[lindex $tap_rams 0] getName] \
-  -location "[expr {$crossing_x - $tap_store_gap / 2.0 - $ram_width}] $ram_y" -orientation MY
+  -location "[expr {$west_right + $tap_store_margin}] $ram_y" -orientation MY
 place_macro -macro_name [[lindex $tap_rams 1] getName] \
-  -location "[expr {$crossing_x + $tap_store_gap / 2.0}] $ram_y" -orientation R0
+  -location "[expr {$east_left - $tap_store_margin - $ram_width}] $ram_y" -orientation R0
 
 foreach inst [concat $partitions $buffers $tap_rams] {
   $inst setPlacementStatus FIRM
@@ -135,6 +140,27 @@ dict for {name width} $widths {
 }
 
 # Cut the rows and place taps
+# The edge rows get no cells where they pass the partitions. They are the
+# only ways across the die on M2 to M6 beside the row channel, and the pins at
+# the south edge turn into the vertical channel there. The pieces in the
+# columns and the vertical channel stay.
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_y >= [um $edge_margin] && $row_y < [um [expr {$die_height - $edge_margin}]]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach {x1 x2} [list 0 $west_right $middle_left $middle_right $east_left $die_width] {
+    set first [expr {([um $x1] + $site_width - 1) / $site_width}]
+    set last [expr {[um $x2] / $site_width}]
+    odb::dbRow_create $block ${name}_$piece $site [expr {$first * $site_width}] $row_y \
+      $orient HORIZONTAL [expr {$last - $first}] $site_width
+    incr piece
+  }
+}
 set row_halo 0.5
 tapcell -distance 20 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $row_halo -halo_width_y $row_halo
@@ -145,17 +171,47 @@ foreach inst $partitions {
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# Keep cells off the rows beside the tap store
+# The rows above and below each RAM are left to the wires that pass it, out
+# to 2 um past its far end. The blockages are soft, because the rows there
+# already hold their taps.
+set tap_store_clearance 2.0
+foreach inst $tap_rams {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMin] - [um $tap_store_clearance]}]
+    set x2 [$box xMax]
+  } else {
+    set x1 [$box xMin]
+    set x2 [expr {[$box xMax] + [um $tap_store_clearance]}]
+  }
+  [odb::dbBlockage_create $block $x1 [um $channel_bottom] $x2 [um $channel_top]] setSoft
+}
+
 # Fence the top's units
 # Each unit stays in its region. Buffers that repair adds later join the
 # region in which they are placed.
+# The west column is cut between the sample buffers, so that each buffer's
+# logic stays beside its own RAM. The stations keep to the half of the
+# vertical channel next to the row channel, because the row channel is the
+# widest way across the partitions, which leave only M7 free over them.
 set regions [dict create \
-  west_column [list [list 0 0 $west_right $die_height]] \
   row_channel [list [list $west_right $channel_bottom $east_left $channel_top]] \
   ring [list [list $middle_left 0 $middle_right [expr {$edge_margin + $row_height / 2.0}]]] \
   vertical_channel [list \
     [list $middle_left [expr {$edge_margin + $row_height / 2.0}] $middle_right $channel_bottom] \
-    [list $middle_left $channel_top $middle_right $die_height]] \
+    [list $middle_left $channel_top $middle_right [expr {$channel_top + $row_height / 2.0}]]] \
   east_column [list [list $east_left 0 $die_width $die_height]]]
+set stack [lsort -real -stride 2 -index 1 [array get buffer_bottom]]
+for {set position 0} {$position < 4} {incr position} {
+  set index [lindex $stack [expr {2 * $position}]]
+  set bottom [lindex $stack [expr {2 * $position + 1}]]
+  set low [expr {$position == 0 ? 0.0
+    : ([lindex $stack [expr {2 * $position - 1}]] + $buffer_height + $bottom) / 2.0}]
+  set high [expr {$position == 3 ? $die_height
+    : ($bottom + $buffer_height + [lindex $stack [expr {2 * $position + 3}]]) / 2.0}]
+  dict set regions west_buffer$index [list [list 0 $low $west_right $high]]
+}
 set groups [dict create]
 dict for {name region_boxes} $regions {
   set region [odb::dbRegion_create $block $name]
@@ -170,10 +226,14 @@ dict for {name region_boxes} $regions {
 # Assign the units to their regions
 # Patterns match the hierarchical names of the top's cells, first match
 # first. Cells that match none stay free. The main-domain copies of the
-# control registers feed every unit, so they stay free too and settle
-# between their loads.
+# control registers feed every unit, so they sit in the row channel, the
+# middle of their loads. Left free, they drift to the edge rows outside
+# every region, where their gated clock branch spans the die.
 set unit_regions {
-  g_buffer*                      west_column
+  {g_buffer\\\[0\\\]*}             west_buffer0
+  {g_buffer\\\[1\\\]*}             west_buffer1
+  {g_buffer\\\[2\\\]*}             west_buffer2
+  {g_buffer\\\[3\\\]*}             west_buffer3
   g_sample_station*              vertical_channel
   u_east_stations.station_*      vertical_channel
   u_east_stations*               east_column
@@ -184,12 +244,11 @@ set unit_regions {
   u_adapt_monitor*               row_channel
   u_reset_tree*                  row_channel
   u_register_ring*               ring
-  u_control_crossing.main_word*  free
+  u_control_crossing.main_word*  row_channel
   u_control_crossing*            ring
   u_status_crossing*             ring
 }
 set assigned [dict create]
-set kept_free [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
@@ -198,22 +257,14 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   foreach {pattern region} $unit_regions {
     if {[string match $pattern $name]} {
-      if {$region eq "free"} {
-        dict set kept_free $name 1
-      } else {
-        [dict get $groups $region] addInst $inst
-      }
+      [dict get $groups $region] addInst $inst
       dict incr assigned $region
       break
     }
   }
 }
 dict for {region count} $assigned {
-  if {$region eq "free"} {
-    puts "floorplan: $count cells left free"
-  } else {
-    puts "floorplan: $count cells fenced in $region"
-  }
+  puts "floorplan: $count cells fenced in $region"
 }
 
 # Fence the logic between the registers
@@ -224,8 +275,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set added 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"
-        || [dict exists $kept_free [$inst getName]]} {
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
       continue
     }
     set votes [dict create]
@@ -287,7 +337,8 @@ foreach name [pin_names *] {
     error "floorplan: port $name has no edge"
   }
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.1
+# The south pins are on M3, because the channel's M5 carries the straps.
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 0.1
 
 source [file dirname [info script]]/pdn.tcl
 

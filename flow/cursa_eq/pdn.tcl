@@ -103,13 +103,29 @@ set m9_pitch [expr {$bump_pitch / 10}]
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 set m9_first [expr {fmod([lindex $bump_first 0], $m9_pitch) + $m9_pitch / 2}]
 
+# M5 straps
+# The pairs are centred on the die, and kept at least 1 um from its edges,
+# where the pins stand on M4.
+set m5_width 0.12
+set m5_spacing 0.96
+set m5_pitch 5.4
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
+set m5_offset [expr {fmod([[$block getDieArea] dx] / double($dbu) - $m5_pair, $m5_pitch) / 2}]
+if {$m5_offset < 1.0} {
+  set m5_offset [expr {$m5_offset + $m5_pitch / 2}]
+}
+
 # Build the top grid
 # The channels get M1 and M2 rails and M5 straps, and no M6, so that nothing
-# of the other net stands in the way of the stacked vias from M5 to M8.
+# of the other net stands in the way of the stacked vias from M5 to M8. The
+# M5 straps keep the partitions' pitch of 5.4 um, because every crossing with
+# a rail stacks pads on M3 and M4, and the channels need those layers for the
+# wires between the halves of the die.
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.56
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_centre -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
@@ -121,6 +137,9 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions
+# The top's rails and M5 straps stop half a micron short of the partitions'
+# control edges, so that no strap ends under one of their M5 pins.
+set partition_halo {0.0 0.5 0.0 0.5}
 # The grid of each copy replaces the top's M8 over it, so its straps repeat
 # the top's straps in die coordinates, and stacked vias join its M6 pins to
 # the M9 straps.
@@ -128,7 +147,7 @@ foreach inst [instances_of subcarrier_eq] {
   set name [$inst getName]
   set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
   define_pdn_grid -name grid_$name -macro -instances $name -voltage_domains CORE \
-    -grid_over_boundary
+    -grid_over_boundary -halo $partition_halo
   add_pdn_stripe -grid grid_$name -layer M8 -width $m8_width -spacing $m8_spacing \
     -pitch $m8_pitch -offset [strap_offset $m8_centre $bottom $m8_pitch] -starts_with POWER
   add_pdn_connect -grid grid_$name -layers {M6 M9} -cut_pitch 0.114
@@ -139,7 +158,10 @@ foreach inst [instances_of subcarrier_eq] {
 # The west column carries 6 mW of register-file power in a strip 12 um wide
 # with no bump over it, so each buffer's grid doubles the top's M8 straps.
 # The first set repeats the top's, so that they run on into the partitions,
-# and the second falls halfway between them, other net first.
+# and the second falls halfway between them, other net first. The grid
+# replaces the top's M5 over the buffer too, so it has M5 straps of its own,
+# placed to put two pairs over the 8.36 um of the RAM and its supply bars.
+set buffer_m5_offset 0.66
 foreach inst [instances_of fakeregfile_128x64] {
   set name [$inst getName]
   set grid grid_[string map {/ _ . _ \\ {} [ _ ] _} $name]
@@ -156,6 +178,8 @@ foreach inst [instances_of fakeregfile_128x64] {
     add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
       -offset [strap_offset [expr {$m8_centre + $shift}] $bottom $m8_pitch] -starts_with $net
   }
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset $buffer_m5_offset
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114

@@ -7,37 +7,6 @@ set_power_layer_rc
 
 set block [ord::get_db_block]
 
-# Fence new cells
-# Buffers that repair and the tree add join no group, so each joins the
-# region that holds its place, or the nearest one.
-proc fence_new_cells {} {
-  set block [ord::get_db_block]
-  set regions [$block getRegions]
-  set added 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e12
-    foreach region $regions {
-      foreach box [$region getBoundaries] {
-        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
-        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
-        if {$dx + $dy < $best_distance} {
-          set best_distance [expr {$dx + $dy}]
-          set best $region
-        }
-      }
-    }
-    [lindex [$best getGroups] 0] addInst $inst
-    incr added
-  }
-  puts "place: $added new cells fenced"
-}
-
 # Check the partition chains
 # Chain j of subcarrier k runs from scan_in[2k+j] to scan_out[2k+j] through
 # the partition's own scan ports, as the RTL connects them. The check
@@ -58,7 +27,32 @@ foreach inst [instances_of subcarrier_eq] {
 puts "place: [expr {4 * $scan_partition_chains}] partition chains pass through their scan ports"
 
 # Place globally
+# The cells of the row channel get two sites of room on each side. The channel
+# carries most of the wires between the halves of the die and the pins of all
+# four partitions, so a dense clump of cells there leaves the router too few
+# ways into their pins.
+set row_channel_cells [lmap inst [[[$block findRegion row_channel] getGroups] getInsts] {$inst getName}]
+set_placement_padding -instances $row_channel_cells -left 2 -right 2
+
+# Thin out the channel crossing
+# The wires between the halves of the die, the vertical channel's and the
+# clock's all meet where the channels cross, so the row channel there and
+# 40 um either side are held to 25% while the cells spread. The blockage is
+# removed again, because a DEF can't carry a partial one.
+set crossing_reach 40.0
+set boxes [lmap inst [instances_of subcarrier_eq] {$inst getBBox}]
+set vertical_left [lindex [lsort -integer [lmap box $boxes {$box xMax}]] 0]
+set vertical_right [lindex [lsort -integer [lmap box $boxes {$box xMin}]] end]
+set row_bottom [lindex [lsort -integer [lmap box $boxes {$box yMax}]] 0]
+set row_top [lindex [lsort -integer [lmap box $boxes {$box yMin}]] end]
+set crossing [odb::dbBlockage_create $block \
+  [expr {$vertical_left - [ord::microns_to_dbu $crossing_reach]}] $row_bottom \
+  [expr {$vertical_right + [ord::microns_to_dbu $crossing_reach]}] $row_top]
+$crossing setSoft
+$crossing setMaxDensity 25
+
 global_placement -timing_driven -density 0.6
+odb::dbBlockage_destroy $crossing
 source $flow_dir/common/scan_stitch.tcl
 
 # Stitch the top's chains by location
@@ -81,6 +75,32 @@ scan_stitch_chain "scan_in\[$scan_clk_chain\]" "scan_out\[$scan_clk_chain\]" \
   [scan_avoid_end [scan_order $clk_members] $scan_end_avoid]
 scan_stitch_chain "scan_in\[$scan_ring_chain\]" "scan_out\[$scan_ring_chain\]" \
   [scan_avoid_end [scan_order $ring_members] $scan_end_avoid]
+
+# Buffer the inputs that reach logic
+# An input that meets a gate directly gets a buffer of its own, so that the
+# pin drives one known load. Inputs that end on register pins alone keep
+# them, and dont_touch keeps repair from taking the new buffers out again.
+set skipped [list scan_en test_mode {*}[lmap clock [all_clocks] {
+  get_full_name [get_property $clock sources]
+}]]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $skipped} continue
+  set net [[$block findBTerm $name] getNet]
+  set gates 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(SDFH|DFF)} [$master getName]]} {
+      incr gates
+    }
+  }
+  if {$gates == 0} continue
+  regsub -all {[^A-Za-z0-9_]} $name _ stem
+  set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $kit_hold_buffer \
+    -buffer_name ${stem}_input -net_name ${stem}_input]
+  set_dont_touch $buffer
+  puts "place: buffer [get_full_name $buffer] behind input $name"
+}
 
 # Buffer scan_en
 # The function mode holds scan_en at 0, which leaves its net untimed and
