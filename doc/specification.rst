@@ -505,6 +505,15 @@ measured growth, rounded up) plus the RAMs, at 54%. Its height is fixed at
 each row of partitions, and its width follows from the area. The die is then
 the two partition columns plus four channels of 11.9 um and edge margins.
 
+The two tap store RAMs stand at the two ends of the row channel, not at its
+centre. At the crossing of the row and vertical channels they blocked M1 to
+M4 where most nets cross the die, and global routing overflowed there. The
+gather and broadcast logic stays in the row channel between them.
+
+The partitions' own clock trees are 145 to 190 ps deep at SS, not the 250 ps
+first assumed, so every register and RAM clock pin of the domain arrives at
+about 300 ps after the root (limit 600 ps).
+
 Proposed outline for RTL freeze: the die as derived above, about 201 by
 154 um. It is 1.3 times as wide as it is tall, not the twice as wide of the
 requirements. A die twice as wide would need partitions of about 132 um at 54%,
