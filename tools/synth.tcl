@@ -49,10 +49,12 @@ set_design_rules -same_polarity
 
 link_design $top
 
-# Keep the clock gates
+# Keep the clock gates and the reset bypass cells
 # The wrapper names its cell u_icg. A gate whose enable is tied would
-# otherwise be dropped.
-set gates [get_cells -hierarchical -quiet *u_icg]
+# otherwise be dropped. The reset synchronizer's bypass select must stay as
+# written, without the consensus term that would let the raw reset pin past
+# test_mode.
+set gates [get_cells -hierarchical -quiet {*u_icg *u_test_invert *u_reset_select}]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
