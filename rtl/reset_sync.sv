@@ -8,7 +8,6 @@ module reset_sync (
 );
 
   logic synchronized_rst_n;
-  logic functional_mode;
 
   synchronizer #(.WIDTH(1)) u_sync (
     .clk      (clk),
@@ -17,20 +16,6 @@ module reset_sync (
   );
 
   // Bypass in test mode so that scan controls the reset
-  // The select is built from kept cells: synthesis otherwise adds the
-  // consensus term of the mux, through which the raw pin still reaches the
-  // reset logic while test_mode is held at 0.
-  INVx1_ASAP7_75t_L u_test_invert (
-    .A (test_mode),
-    .Y (functional_mode)
-  );
-
-  AO22x1_ASAP7_75t_L u_reset_select (
-    .A1 (test_mode),
-    .A2 (async_rst_n),
-    .B1 (functional_mode),
-    .B2 (synchronized_rst_n),
-    .Y  (sync_rst_n)
-  );
+  assign sync_rst_n = test_mode ? async_rst_n : synchronized_rst_n;
 
 endmodule
