@@ -49,12 +49,10 @@ set_design_rules -same_polarity
 
 link_design $top
 
-# Keep the clock gates and the reset bypass cells
+# Keep the clock gates
 # The wrapper names its cell u_icg. A gate whose enable is tied would
-# otherwise be dropped. The reset synchronizer's bypass select must stay as
-# written, without the consensus term that would let the raw reset pin past
-# test_mode.
-set gates [get_cells -hierarchical -quiet {*u_icg *u_test_invert *u_reset_select}]
+# otherwise be dropped.
+set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
