@@ -21,6 +21,7 @@ set bump_pad 16.0
 # Each M6 pin of the master is turned into die coordinates for every copy, so
 # R0 and MX copies both count. Their pitch sets the pitch of the M8 straps.
 set pin_bands {}
+set inst_bands [dict create]
 set pin_pitch {}
 foreach inst [instances_of subcarrier_eq] {
   set box [$inst getBBox]
@@ -39,6 +40,7 @@ foreach inst [instances_of subcarrier_eq] {
           lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
         }
         lappend pin_bands [list [expr {$bottom + $y1}] [expr {$bottom + $y2}]]
+        dict lappend inst_bands [$inst getName] [list [expr {$bottom + $y1}] [expr {$bottom + $y2}]]
         lappend lows $y1
       }
     }
@@ -55,36 +57,44 @@ if {$pin_pitch eq ""} {
 # Set the M8 straps between the pin pairs
 # One strap of alternate nets sits in every gap between the partitions'
 # pin pairs, so that no stacked via from a pin to M9 meets an M8 strap of
-# the other net. The pin bands of all copies are folded onto one pitch and
-# the strap goes in the middle of the widest free stretch. The straps stay
-# under 1 um wide, whose spacing of 0.5 um fits that stretch.
-set m8_width 0.96
-set m8_clearance 0.5
-set m8_pitch [expr {2 * $pin_pitch}]
-set folded {}
-foreach band $pin_bands {
-  lassign $band y1 y2
-  set start [expr {fmod($y1, $pin_pitch)}]
-  lappend folded [list $start [expr {$start + $y2 - $y1}]]
-  lappend folded [list [expr {$start - $pin_pitch}] [expr {$start - $pin_pitch + $y2 - $y1}]]
-}
-set folded [lsort -real -index 0 $folded]
-set best_gap 0.0
-set best_start 0.0
-set reach [lindex $folded 0 1]
-foreach band [lrange $folded 1 end] {
-  lassign $band y1 y2
-  if {$y1 - $reach > $best_gap} {
-    set best_gap [expr {$y1 - $reach}]
-    set best_start $reach
+# the other net. The pin bands are folded onto one pitch and the strap goes
+# in the middle of the widest free stretch.
+proc widest_gap {bands pitch} {
+  set folded {}
+  foreach band $bands {
+    lassign $band y1 y2
+    set start [expr {fmod($y1, $pitch)}]
+    lappend folded [list $start [expr {$start + $y2 - $y1}]]
+    lappend folded [list [expr {$start - $pitch}] [expr {$start - $pitch + $y2 - $y1}]]
   }
-  set reach [expr {max($reach, $y2)}]
+  set folded [lsort -real -index 0 $folded]
+  set best_gap 0.0
+  set best_start 0.0
+  set reach [lindex $folded 0 1]
+  foreach band [lrange $folded 1 end] {
+    lassign $band y1 y2
+    if {$y1 - $reach > $best_gap} {
+      set best_gap [expr {$y1 - $reach}]
+      set best_start $reach
+    }
+    set reach [expr {max($reach, $y2)}]
+  }
+  return [list [expr {fmod($best_start + $best_gap / 2.0 + $pitch, $pitch)}] $best_gap]
 }
-if {$best_gap < $m8_width + 2 * $m8_clearance} {
-  error "pdn: the partition pins leave $best_gap um between them, too little for M8"
-}
-set m8_centre [expr {fmod($best_start + $best_gap / 2.0 + $m8_pitch, $m8_pitch)}]
+
+# The top's straps sit in the gap that all copies share, under 1 um wide,
+# whose spacing of 0.5 um fits that gap. Over each partition the straps
+# follow that copy's own gap, which is 4.7 um against 2.9 for all copies
+# together, so they can be nearly as wide as M8 may be (2 um) and keep the
+# 1 um that wide M8 wants from the other net's pin stacks. They carry the
+# west column's current across the partitions to the bumps.
+set m8_width 0.96
+set m8_partition_width 1.9
+set m8_clearance 1.0
+set m8_pitch [expr {2 * $pin_pitch}]
+lassign [widest_gap $pin_bands $pin_pitch] m8_centre best_gap
 set m8_spacing [expr {$pin_pitch - $m8_width}]
+set m8_partition_spacing [expr {$pin_pitch - $m8_partition_width}]
 puts [format "pdn: partition pins every %.3f um, M8 straps every %.3f um from %.3f um in a gap of %.3f um" \
   $pin_pitch $pin_pitch $m8_centre $best_gap]
 
@@ -133,35 +143,60 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The cut pitches keep the V6 and V8 arrays at the spacing of the kit's deck.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# Stacks from M5 to M8 keep to seven rows of cuts, which holds their M6 pads
+# under the deck's 0.64 um limit across M6 beneath the wider M8 straps.
+set m5_m8_rows 7
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $m5_m8_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions
 # The top's rails and M5 straps stop half a micron short of the partitions'
 # control edges, so that no strap ends under one of their M5 pins.
 set partition_halo {0.0 0.5 0.0 0.5}
-# The grid of each copy replaces the top's M8 over it, so its straps repeat
-# the top's straps in die coordinates, and stacked vias join its M6 pins to
-# the M9 straps.
+# The stacks from the M6 pins to M9 take plain square cuts, since the kit's
+# wide V6 bars stand 34 nm apart where the deck wants 45. Five columns keep
+# the M7 pad under the deck's 0.64 um limit across M7.
+set pin_stack_columns 5
+set row_centres {}
+# The grid of each copy replaces the top's M8 over it with straps in the
+# copy's own gap, and stacked vias join its M6 pins to the M9 straps.
 foreach inst [instances_of subcarrier_eq] {
   set name [$inst getName]
   set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  lassign [widest_gap [dict get $inst_bands $name] $pin_pitch] centre gap
+  if {$gap < $m8_partition_width + 2 * $m8_clearance} {
+    error "pdn: the pins of $name leave $gap um between them, too little for M8"
+  }
+  # Each strap keeps the net of the top's strap nearest to it.
+  set centre [expr {$centre + round(($m8_centre - $centre) / $pin_pitch) * $pin_pitch}]
+  puts [format "pdn: %s M8 straps from %.3f um in a gap of %.3f um" $name $centre $gap]
+  lappend row_centres [list $bottom [expr {[[$inst getBBox] yMax] / double($dbu)}] $centre]
   define_pdn_grid -name grid_$name -macro -instances $name -voltage_domains CORE \
     -grid_over_boundary -halo $partition_halo
-  add_pdn_stripe -grid grid_$name -layer M8 -width $m8_width -spacing $m8_spacing \
-    -pitch $m8_pitch -offset [strap_offset $m8_centre $bottom $m8_pitch] -starts_with POWER
-  add_pdn_connect -grid grid_$name -layers {M6 M9} -cut_pitch 0.114
+  add_pdn_stripe -grid grid_$name -layer M8 -width $m8_partition_width \
+    -spacing $m8_partition_spacing -pitch $m8_pitch -offset [strap_offset $centre $bottom $m8_pitch] \
+    -starts_with POWER
+  add_pdn_connect -grid grid_$name -layers {M6 M9} -cut_pitch 0.114 \
+    -dont_use_vias {M7_M6wide.*} -max_columns $pin_stack_columns
   add_pdn_connect -grid grid_$name -layers {M8 M9} -cut_pitch 0.114
 }
 
-# Thicken M8 over the sample buffers
-# The west column carries 6 mW of register-file power in a strip 12 um wide
-# with no bump over it, so each buffer's grid doubles the top's M8 straps.
-# The first set repeats the top's, so that they run on into the partitions,
-# and the second falls halfway between them, other net first. The grid
-# replaces the top's M5 over the buffer too, so it has M5 straps of its own,
-# placed to put two pairs over the 8.36 um of the RAM and its supply bars.
-set buffer_m5_offset 0.66
+# Thicken the grid over the sample buffers
+# The west column carries the register files' power in a strip 12 um wide
+# with no bump over it, so each buffer's grid doubles the M8 straps. The
+# first set repeats the straps of the partition beside the buffer, so that
+# they run on into it, and the second falls halfway between them, other net
+# first. The grid replaces the top's M5 over the buffer too, so it has M5
+# straps of its own: three wide pairs over the 8.36 um of the RAM's supply
+# bars, which carry the bars' current to the M8 stacks. Two narrow pairs
+# dropped 9% of the supply there.
+set buffer_m5_width 0.408
+set buffer_m5_pitch 2.7
+set buffer_m5_spacing [expr {$buffer_m5_pitch / 2 - $buffer_m5_width}]
+set buffer_m5_offset 0.75
+# The second set keeps 1 um from the first.
+set buffer_m8_widths [list $m8_partition_width \
+  [expr {2 * ($pin_pitch / 2 - $m8_clearance) - $m8_partition_width}]]
 foreach inst [instances_of fakeregfile_128x64] {
   set name [$inst getName]
   set grid grid_[string map {/ _ . _ \\ {} [ _ ] _} $name]
@@ -174,14 +209,23 @@ foreach inst [instances_of fakeregfile_128x64] {
   }
   define_pdn_grid -name $grid -macro -instances $pattern -voltage_domains CORE \
     -grid_over_boundary
-  foreach shift [list 0.0 [expr {$m8_pitch / 4}]] net {POWER GROUND} {
-    add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-      -offset [strap_offset [expr {$m8_centre + $shift}] $bottom $m8_pitch] -starts_with $net
+  set middle [expr {$bottom + [[$inst getBBox] dy] / 2.0 / $dbu}]
+  set centre $m8_centre
+  foreach row $row_centres {
+    lassign $row low high row_centre
+    if {$middle >= $low && $middle <= $high} {
+      set centre $row_centre
+    }
   }
-  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
-    -offset $buffer_m5_offset
+  foreach shift [list 0.0 [expr {$m8_pitch / 4}]] net {POWER GROUND} width $buffer_m8_widths {
+    add_pdn_stripe -grid $grid -layer M8 -width $width -spacing [expr {$pin_pitch - $width}] \
+      -pitch $m8_pitch -offset [strap_offset [expr {$centre + $shift}] $bottom $m8_pitch] \
+      -starts_with $net
+  }
+  add_pdn_stripe -grid $grid -layer M5 -width $buffer_m5_width -spacing $buffer_m5_spacing \
+    -pitch $buffer_m5_pitch -offset $buffer_m5_offset -number_of_straps 3
   add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows $m5_m8_rows
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 
@@ -194,6 +238,41 @@ add_pdn_connect -grid tap_store -layers {M4 M5}
 # Keep every strap to its full length, so that the top's straps and those
 # of the block grids meet at the block edges.
 pdngen -skip_trim -failed_via_report $build_dir/floorplan_pdn_vias.rpt
+
+# Bridge the M8 straps between grids
+# The grid builder keeps each grid's straps a spacing away from the next
+# grid, even on the same net, which left every M8 strap cut at the edges of
+# the partitions and the sample buffers. The column's current then had no
+# M8 path east and climbed to M9 to reach the row channel. Each gap between
+# the end of one strap and the start of the next of the same net is filled,
+# as high as the two overlap, where they overlap by a fifth of a micron.
+set m8_bridge_limit 2.0
+set m8_bridge_overlap 0.2
+set m8_layer [[ord::get_db_tech] findLayer M8]
+foreach net {VDD VSS} {
+  set straps {}
+  set swires [[$block findNet $net] getSWires]
+  foreach swire $swires {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m8_layer} continue
+      lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+  set bridges 0
+  foreach west $straps {
+    lassign $west - west_low west_end west_high
+    foreach east $straps {
+      lassign $east east_start east_low - east_high
+      set gap [expr {$east_start - $west_end}]
+      set low [expr {max($west_low, $east_low)}]
+      set high [expr {min($west_high, $east_high)}]
+      if {$gap <= 0 || $gap > $m8_bridge_limit * $dbu || $high - $low < $m8_bridge_overlap * $dbu} continue
+      odb::dbSBox_create [lindex $swires 0] $m8_layer $west_end $low $east_start $high STRIPE
+      incr bridges
+    }
+  }
+  puts "pdn: $bridges M8 gaps bridged on $net"
+}
 
 # Check both nets
 foreach net {VDD VSS} {
