@@ -18,6 +18,9 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 03  1513c61   cursa_eq      place        +57.7 flow 0      -         -        -     1,341      ``r03_top_placement.rst``
 04  4310c18   subcarrier_eq sign-off     +32.8      0      +6.1      0        0     2,793      ``r04_partition_signoff.rst``
 05  4310c18   subcarrier_eq finish       +20.3 flow 0      +6.9 flow 2        0     2,810      ``r04_partition_signoff.rst``
+06  7b675b6   cursa_eq      sign-off     +84.8      0      +7.5      0        0     1,608      ``r03_top_placement.rst``
+07  f259474   subcarrier_eq sign-off     +27.7      0      +3.1      2        0     2,810      ``r04_partition_signoff.rst``
+08  474739d   cursa_eq      sign-off     +37.9 flow 0      +7.6 flow 0        0     1,605      ``r03_top_placement.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -25,6 +28,13 @@ b6b42f8, with the plan's aspect of 132:69. Run 04 is the layout of commit
 4310c18 with the core sized for 15% growth (the state before its last
 change), and run 05 the same commit as committed, with the core sized for
 the measured 8.3%.
+
+Run 07 is the partition's whole sign-off on the layout of run 05, which
+gave SIGNOFF PASS. Run 08 is the top on the grid that joins the macro and
+partition grids on M8 (flow figures; its whole sign-off run is quoted in
+runs/excerpts/signoff_cursa_eq.txt). In run 08 the flat timing of both
+levels gave setup +20.3 ps at SS and hold +6.9 ps at FF, and the clock
+report a skew of 47.6 ps and an insertion of 338 ps at SS.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command with ``--record``.
