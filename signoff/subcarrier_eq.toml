@@ -37,7 +37,7 @@ model = ["model/macros/fakeram7_64x28.sv"]
 [[retimed]]
 registers = ["u_butterfly_fir.partial_real", "u_butterfly_fir.partial_imag",
              "u_butterfly_fir.product_real", "u_butterfly_fir.product_imag", "u_slicer.reliability"]
-reason = "the RTL reader flattens two-dimensional arrays, and timing repair rebuilds the adders behind them; eqcheck proves them equal"
+reason = "the RTL reader flattens two-dimensional arrays, and timing repair rebuilds the adders behind them; the equivalence check proves them equal"
 
 # Scan
 [[inserted]]

@@ -18,8 +18,8 @@ foreach file $::env(SDC) {
     close $source
     set copy $build_dir/views_${corner}_[file tail $file]
     # Copy the Tcl that the constraints source from their own folder too.
-    foreach helper [glob -nocomplain -directory [file dirname $file] *.tcl] {
-        file copy -force $helper $build_dir
+    foreach sourced [glob -nocomplain -directory [file dirname $file] *.tcl] {
+        file copy -force $sourced $build_dir
     }
     set target [open $copy w]
     puts $target [join $kept "\n"]

@@ -199,7 +199,7 @@ foreach partition [instances_of subcarrier_eq] {
 # no clock gate feeds. Pins are checked by name too, because repair leaves
 # buffers of the same masters on data nets into registers. The RAM joins the
 # net ahead of that leaf through a buffer of its own at its pin, so that it
-# sits at the registers' depth without loading their leaf. A RAM with a lead
+# sits at the registers' depth without loading their leaf. A RAM that is clocked early
 # joins that many levels further up instead, which clocks it one tree stage
 # early and gives its inputs the hold that the RAM asks for.
 proc root_port {inst} {
