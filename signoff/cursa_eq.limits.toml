@@ -72,3 +72,8 @@ min = 4.0
 [[goal]]
 figure = "bench_tap_refresh_cycles"
 max = 512
+
+# outline fixed at RTL freeze: about twice as wide as tall, partitions at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 31500
