@@ -20,7 +20,6 @@
     "rtl/sample_buffer.sv",
     "rtl/sample_buffer_ram.sv",
     "rtl/sample_delay.sv",
-    "rtl/sample_station.sv",
     "rtl/sp16qam_slicer.sv",
     "rtl/status_crossing.sv",
     "rtl/subcarrier_eq.sv",

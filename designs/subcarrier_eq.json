@@ -41,8 +41,7 @@
       "rtl/reset_tree.sv",
       "rtl/sample_buffer.sv",
       "rtl/sample_buffer_ram.sv",
-      "rtl/sample_station.sv",
-      "rtl/status_crossing.sv",
+        "rtl/status_crossing.sv",
       "rtl/synchronizer.sv",
       "rtl/tap_broadcast.sv",
       "rtl/tap_store.sv",

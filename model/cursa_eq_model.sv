@@ -123,8 +123,6 @@ module cursa_eq_model (
   logic [47:0] ram_data [4];
   logic        read_valid [4];
   logic [47:0] read_data [4];
-  logic        sample_station_valid [4];
-  logic [47:0] sample_station_data [4];
   logic        symbol_station_valid [4];
   logic [31:0] symbol_station_data [4];
   logic        east_valid [4];
@@ -160,8 +158,8 @@ module cursa_eq_model (
   for (genvar k = 0; k < 4; k++) begin : g_out
     assign symbol_valid[k] = east_valid[k];
     assign symbol_data[k] = east_data[k];
-    assign partition_sample_valid[k] = (k < 2) ? read_valid[k] : sample_station_valid[k];
-    assign partition_sample_data[k] = (k < 2) ? read_data[k] : sample_station_data[k];
+    assign partition_sample_valid[k] = read_valid[k];
+    assign partition_sample_data[k] = read_data[k];
   end
 
   always_ff @(posedge clk) begin
@@ -178,8 +176,6 @@ module cursa_eq_model (
         ram_valid[k] <= 1'b0;
         read_valid[k] <= 1'b0;
         read_data[k] <= '0;
-        sample_station_valid[k] <= 1'b0;
-        sample_station_data[k] <= '0;
         symbol_station_valid[k] <= 1'b0;
         symbol_station_data[k] <= '0;
         east_valid[k] <= 1'b0;
@@ -242,14 +238,10 @@ module cursa_eq_model (
         fill[k] <= fill[k] + (do_write ? 1 : 0) - (do_read ? 1 : 0);
         overflow_flag[k] <= flag_clear ? 1'b0 : (overflow_flag[k] || (input_valid[k] && fill[k] == 128));
 
-        // Read register and stations
+        // Read register and symbol stations
         read_valid[k] <= ram_valid[k];
         if (ram_valid[k]) begin
           read_data[k] <= ram_data[k];
-        end
-        sample_station_valid[k] <= read_valid[k];
-        if (read_valid[k]) begin
-          sample_station_data[k] <= read_data[k];
         end
         symbol_station_valid[k] <= partition_symbol_valid[k];
         if (partition_symbol_valid[k]) begin

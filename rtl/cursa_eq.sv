@@ -208,19 +208,9 @@ module cursa_eq (
     );
   end
 
-  // Samples to the west column go straight, to the east column through a station
-  assign partition_sample_data[1:0] = buffer_data[1:0];
-  assign partition_sample_valid[1:0] = buffer_valid[1:0];
-
-  for (genvar k = 2; k < 4; k++) begin : g_sample_station
-    sample_station u_sample_station (
-      .clk       (clk),
-      .in_data   (buffer_data[k]),
-      .in_valid  (buffer_valid[k]),
-      .out_data  (partition_sample_data[k]),
-      .out_valid (partition_sample_valid[k])
-    );
-  end
+  // Each buffer stands beside its own partition
+  assign partition_sample_data = buffer_data;
+  assign partition_sample_valid = buffer_valid;
 
   // East edge
   assign pin_phase_data = {phase3_data, phase2_data, phase1_data, phase0_data};
