@@ -177,7 +177,7 @@ check-floorplan: check-subcarrier_eq check-floorplan-bad
 
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/flowtest
-	@for case in check_floorplan_bad check_floorplan_unparsed; do \
+	@for case in check_floorplan_bad check_floorplan_unparsed check_floorplan_off_track; do \
 		echo "check-floorplan-bad: expecting a failure on tests/cases/$$case"; \
 		if env LEVEL=subcarrier_eq FLOW_DIR=flow BUILD_DIR=$(abspath tests/cases)/$$case \
 			$(PNR) scripts/check_floorplan.tcl > $(BUILD)/flowtest/$$case.log 2>&1; then \
@@ -185,7 +185,9 @@ check-floorplan-bad:
 		fi; \
 		grep -h '^FAIL' $(BUILD)/flowtest/$$case.log | head -3; \
 	done
-	@echo "check-floorplan-bad: both bad cases failed as expected"
+	@grep -q "off the kit's tracks" $(BUILD)/flowtest/check_floorplan_off_track.log \
+		|| { echo "check-floorplan-bad: the RAM pins off the tracks were not seen"; exit 1; }
+	@echo "check-floorplan-bad: every bad case failed as expected"
 
 FORCE:
 

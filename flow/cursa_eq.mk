@@ -1,8 +1,7 @@
 # Top stages
 
 # The stage rules themselves come from the Makefile's level rules. This file
-# adds the partition's views to the top's inputs, the stand-in abstract and
-# the layout picture.
+# adds the partition's views to the top's inputs, and the layout picture.
 
 # Cells without a layout
 # The sample buffers' register files have no layout in the kit either, so
@@ -10,11 +9,10 @@
 GDS_ALLOW_EMPTY := fake(ram|regfile).*
 
 # Partition views
-# The top reads build/subcarrier_eq by default. PARTITION_VIEWS may name the
-# stand-in folder instead, while the partition is not yet placed:
-#   make stub-cursa_eq floorplan-cursa_eq PARTITION_VIEWS=build/cursa_eq/stub
+# The top reads build/subcarrier_eq by default. PARTITION_VIEWS may name
+# another folder of the partition's views, for example one kept from an
+# earlier layout.
 export PARTITION_VIEWS ?=
-cursa_eq_stub_dir := $(BUILD)/cursa_eq/stub
 cursa_eq_views = $(or $(PARTITION_VIEWS),$(BUILD)/subcarrier_eq)/subcarrier_eq
 
 EXTRA_floorplan_cursa_eq = $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
@@ -25,20 +23,6 @@ EXTRA_eco_cursa_eq = $(cursa_eq_views)_SS.lib $(cursa_eq_views)_FF.lib
 EXTRA_finish_cursa_eq = $(cursa_eq_views)_SS.lib
 
 $(BUILD)/cursa_eq/stamps/floorplan: $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
-
-# Stand-in abstract
-# A port-only floorplan of subcarrier_eq at the planned outline, with its
-# pins on the partition's sides and its supply pins on M6.
-.PHONY: stub-cursa_eq
-stub-cursa_eq: $(cursa_eq_stub_dir)/subcarrier_eq_SS.lib
-
-$(cursa_eq_stub_dir)/subcarrier_eq.lef $(cursa_eq_stub_dir)/subcarrier_eq_FF.lib $(cursa_eq_stub_dir)/subcarrier_eq_TT.lib: $(cursa_eq_stub_dir)/subcarrier_eq_SS.lib
-
-$(cursa_eq_stub_dir)/subcarrier_eq_SS.lib: flow/cursa_eq/partition_stub.tcl rtl/subcarrier_eq.sv
-	@mkdir -p $(@D)
-	@echo "stub: subcarrier_eq"
-	env STUB_DIR=$(@D) $(PNR) -log $(@D)/stub.log flow/cursa_eq/partition_stub.tcl > /dev/null 2>&1 \
-		|| { tail -20 $(@D)/stub.log; exit 1; }
 
 # Layout picture
 # The placed top is drawn from its DEF with the metal hidden, so that the

@@ -105,13 +105,56 @@ if {$stage eq $final_stage} {
 }
 
 # Check the macros
-# Each is in R0, on the placement grid, at the south edge of the core, and no
+# Each is in R0, on the site grid, within a row of the core's south edge,
+# with every signal pin centred on a track of the kit's own grid, and no
 # cell enters its halo.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $kit_site]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 if {$level eq "subcarrier_eq" && [llength $macros_found] != 2} {
     fail "found [llength $macros_found] macros, expected 2 capture RAMs"
+}
+
+# Read the kit's track grid
+# Each layer's grid in the layout must start and step as the kit lays it.
+set kit_grid [dict create]
+set tracks_file [open $kit_tracks]
+foreach line [split [read $tracks_file] "\n"] {
+    if {[regexp {^make_tracks\s+(\S+)\s+-x_offset\s+(\S+)\s+-x_pitch\s+(\S+)\s+-y_offset\s+(\S+)\s+-y_pitch\s+(\S+)} \
+            $line -> layer x_offset x_pitch y_offset y_pitch]} {
+        if {![dict exists $kit_grid $layer]} {
+            dict set kit_grid $layer [lmap value [list $x_offset $x_pitch $y_offset $y_pitch] {expr {round($value * $dbu)}}]
+        }
+    }
+}
+close $tracks_file
+if {![dict size $kit_grid]} {
+    fail "no track grid read from $kit_tracks"
+}
+set moved 0
+dict for {layer_name pattern} $kit_grid {
+    lassign $pattern x_offset x_pitch y_offset y_pitch
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        fail "no track grid on $layer_name"
+        incr moved
+        continue
+    }
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    if {$y_origin % $y_pitch != $y_offset % $y_pitch || $y_step != $y_pitch
+            || $x_origin % $x_pitch != $x_offset % $x_pitch || $x_step != $x_pitch} {
+        fail "the $layer_name tracks are moved off the kit's grid"
+        incr moved
+    }
+}
+if {!$moved} {
+    pass "tracks on the kit's grid"
+}
+proc on_track {position origin step} {
+    expr {(($position - $origin) % $step + $step) % $step == 0}
 }
 set halo [expr {round($halo_target * $dbu)}]
 foreach macro $macros_found {
@@ -123,11 +166,44 @@ foreach macro $macros_found {
     if {![$macro isFixed]} {
         fail "macro $name is not fixed"
     }
-    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-        fail "macro $name is off the placement grid"
+    if {([$box xMin] - [$core xMin]) % $site_width} {
+        fail "macro $name is off the site grid"
     }
-    if {$level eq "subcarrier_eq" && [$box yMin] != [$core yMin]} {
-        fail "macro $name is not at the south edge of the core"
+    if {$level eq "subcarrier_eq" && ([$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] >= $row_height)} {
+        fail "macro $name is not within a row of the core's south edge"
+    }
+    set off_track 0
+    set pins 0
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                set layer_name [$layer getName]
+                if {![dict exists $kit_grid $layer_name]} {
+                    fail "macro $name has pins on $layer_name, which has no kit grid"
+                    continue
+                }
+                lassign [dict get $kit_grid $layer_name] x_offset x_pitch y_offset y_pitch
+                set master [$macro getMaster]
+                set x_centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y_centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {[$macro getOrient] in {MY R180}} { set x_centre [expr {[$master getWidth] - $x_centre}] }
+                if {[$macro getOrient] in {MX R180}} { set y_centre [expr {[$master getHeight] - $y_centre}] }
+                set x_centre [expr {[$box xMin] + $x_centre}]
+                set y_centre [expr {[$box yMin] + $y_centre}]
+                incr pins
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    if {![on_track $y_centre $y_offset $y_pitch]} { incr off_track }
+                } else {
+                    if {![on_track $x_centre $x_offset $x_pitch]} { incr off_track }
+                }
+            }
+        }
+    }
+    if {$off_track} {
+        fail "$off_track of $pins signal pin shapes of $name are off the kit's tracks"
     }
     set x1 [expr {[$box xMin] - $halo}]
     set y1 [expr {[$box yMin] - $halo}]

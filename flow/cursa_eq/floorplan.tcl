@@ -31,17 +31,19 @@ puts "floorplan: partition $partition_width x $partition_height um,\
   buffer $buffer_width x $buffer_height um, tap store RAM $ram_width x $ram_height um"
 
 # Size the die
-# Every channel is held to the 12 um limit less 0.1 um, so that snapping the
-# partitions to their tracks can't take one over it. A row must also hold
-# two stacked buffers, and 2 um at the north and south edges leave room
-# for the south pins to turn into the vertical channel.
+# The outline is fixed at two rows of two partitions with 11.9 um channels,
+# so that a snap of a block onto its tracks can't take a channel over the
+# 12 um limit. Each row holds one register file in its column and one in the
+# vertical channel, 33.6 um tall in a 54 um row, and 2 um at the north and
+# south edges leave room for the south pins to turn into the channels.
 set channel_limit 12.0
-set channel [expr {$channel_limit - 0.1}]
+set channel 11.9
 set edge_margin 2.0
-set row_height [expr {max($partition_height, 2 * $buffer_height + 1.0)}]
+set row_height $partition_height
 set die_width [expr {2 * $partition_width + 3 * $channel}]
 set die_height [expr {2 * $row_height + $channel + 2 * $edge_margin}]
-puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+puts [format "floorplan: die %.3f x %.3f um, %.0f um2, %.2f to 1" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 # The core stops one row short of the north and south edges, so that no
 # rail, strap end or via of the grid reaches the die's edge.
@@ -63,6 +65,49 @@ set channel_bottom [expr {$edge_margin + $row_height}]
 set channel_top [expr {$channel_bottom + $channel}]
 set north_row_top [expr {$channel_top + $row_height}]
 
+# Snap a block onto the tracks
+# Every signal pin of a block lies on its own tracks, so the block is moved
+# by less than one pitch until a pin of each layer lies on the top's tracks
+# as well. A horizontal layer sets the y of the block and a vertical one
+# its x. Moves go towards the block's own row or column, never into a
+# channel.
+proc snap_to_tracks {inst orient x y x_sense y_sense} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  set done {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getName] in $done} continue
+        lappend done [$layer getName]
+        set grid [$block findTrackGrid $layer]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$orient in {MY R180}} { set pin_x [expr {$width - $pin_x}] }
+        if {$orient in {MX R180}} { set pin_y [expr {$height - $pin_y}] }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          lassign [$grid getGridPatternY 0] origin count step
+          set miss [expr {(($y + $pin_y - $origin) % $step + $step) % $step}]
+          set y [expr {$y_sense > 0 ? ($miss ? $y + $step - $miss : $y) : $y - $miss}]
+        } else {
+          lassign [$grid getGridPatternX 0] origin count step
+          set miss [expr {(($x + $pin_x - $origin) % $step + $step) % $step}]
+          set x [expr {$x_sense > 0 ? ($miss ? $x + $step - $miss : $x) : $x - $miss}]
+        }
+      }
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
 # Place the partitions
 # The south row is mirrored, so that the control edge of every partition
 # faces the row channel.
@@ -75,19 +120,24 @@ set partition_places {
 foreach {name column row orient} $partition_places {
   set x [expr {$column eq "west" ? $west_right : $middle_right}]
   set y [expr {$row eq "south" ? $channel_bottom - $partition_height : $channel_top}]
-  place_macro -macro_name $name -location "$x $y" -orientation $orient
+  snap_to_tracks [$block findInst $name] $orient $x $y [expr {$column eq "west" ? -1 : 1}] \
+    [expr {$row eq "south" ? -1 : 1}]
 }
 
 # Place the sample buffers
-# Each stack stands against its row's outer and inner edges, pins to the
-# west, where the sample pins and the buffer logic are.
+# One register file stands in each row of the west column and of the
+# vertical channel, against the outer edge of its row, because the inner
+# 20 um of each partition's east edge carries its symbol and phase pins.
+# The west column's files face the sample pins at the die's west edge. The
+# vertical channel's files are mirrored to face the sample edge of their
+# east partition, and the samples of subcarriers 2 and 3 reach them along
+# the row channel.
 set buffer_gap 0.5
-set buffer_x [expr {$west_right - $buffer_gap - $buffer_width}]
 set buffer_places [list \
-  1 [expr {$north_row_top - $buffer_height}] \
-  3 $channel_top \
-  0 [expr {$channel_bottom - $buffer_height}] \
-  2 $south_row_bottom]
+  0 [expr {$west_right - $buffer_gap - $buffer_width}] $south_row_bottom R0 \
+  1 [expr {$west_right - $buffer_gap - $buffer_width}] [expr {$north_row_top - $buffer_height}] R0 \
+  2 [expr {$middle_left + $buffer_gap}] $south_row_bottom MY \
+  3 [expr {$middle_left + $buffer_gap}] [expr {$north_row_top - $buffer_height}] MY]
 array set buffer_of {}
 foreach inst $buffers {
   if {![regexp {buffer[^0-9/]*([0-3])} [$inst getName] -> index]} {
@@ -96,9 +146,10 @@ foreach inst $buffers {
   set buffer_of($index) $inst
 }
 array set buffer_bottom {}
-foreach {index y} $buffer_places {
-  place_macro -macro_name [$buffer_of($index) getName] -location "$buffer_x $y" -orientation R0
-  set buffer_bottom($index) $y
+foreach {index x y orient} $buffer_places {
+  set north [expr {$y > $channel_top}]
+  snap_to_tracks $buffer_of($index) $orient $x $y 1 [expr {$north ? -1 : 1}]
+  set buffer_bottom($index) [ord::dbu_to_microns [[$buffer_of($index) getBBox] yMin]]
 }
 
 # Place the tap store
@@ -106,17 +157,11 @@ foreach {index y} $buffer_places {
 # the middle. A RAM blocks M1 to M4 over half the channel's height, and at
 # the crossing, where most nets pass between the two halves of the die, the
 # channel could not carry them past it. At the ends only the nets to the
-# columns pass.
+# columns and the samples of subcarriers 2 and 3 pass.
 set tap_store_margin 1.0
 set ram_y [expr {$channel_bottom + ($channel - $ram_height) / 2.0}]
-place_macro -macro_name [[lindex $tap_rams 0] getName] \
-  -location "[expr {$west_right + $tap_store_margin}] $ram_y" -orientation MY
-place_macro -macro_name [[lindex $tap_rams 1] getName] \
-  -location "[expr {$east_left - $tap_store_margin - $ram_width}] $ram_y" -orientation R0
-
-foreach inst [concat $partitions $buffers $tap_rams] {
-  $inst setPlacementStatus FIRM
-}
+snap_to_tracks [lindex $tap_rams 0] MY [expr {$west_right + $tap_store_margin}] $ram_y 1 1
+snap_to_tracks [lindex $tap_rams 1] R0 [expr {$east_left - $tap_store_margin - $ram_width}] $ram_y -1 1
 
 # Measure the channels
 set boxes {}
@@ -190,28 +235,30 @@ foreach inst $tap_rams {
 
 # Fence the top's units
 # Each unit stays in its region. Buffers that repair adds later join the
-# region in which they are placed.
-# The west column is cut between the sample buffers, so that each buffer's
-# logic stays beside its own RAM. The stations keep to the half of the
-# vertical channel next to the row channel, because the row channel is the
-# widest way across the partitions, which leave only M7 free over them.
+# region in which they are placed. Each sample buffer's logic stays in the
+# half of its column or channel that holds its register file. The ring
+# takes the vertical channel between the south register file and the row
+# channel, beside its pins, and the middle of the row channel, which its
+# 137-bit status word needs. The stations take the vertical channel north
+# of the row channel, next to the west partitions' symbol and phase pins.
+set buffer_top(2) [expr {$buffer_bottom(2) + $buffer_height}]
+set fence_gap 2.0
+set ring_reach 10.0
+set ring_west [expr {$middle_left - $ring_reach}]
+set ring_east [expr {$middle_right + $ring_reach}]
 set regions [dict create \
-  row_channel [list [list $west_right $channel_bottom $east_left $channel_top]] \
-  ring [list [list $middle_left 0 $middle_right [expr {$edge_margin + $row_height / 2.0}]]] \
-  vertical_channel [list \
-    [list $middle_left [expr {$edge_margin + $row_height / 2.0}] $middle_right $channel_bottom] \
-    [list $middle_left $channel_top $middle_right [expr {$channel_top + $row_height / 2.0}]]] \
-  east_column [list [list $east_left 0 $die_width $die_height]]]
-set stack [lsort -real -stride 2 -index 1 [array get buffer_bottom]]
-for {set position 0} {$position < 4} {incr position} {
-  set index [lindex $stack [expr {2 * $position}]]
-  set bottom [lindex $stack [expr {2 * $position + 1}]]
-  set low [expr {$position == 0 ? 0.0
-    : ([lindex $stack [expr {2 * $position - 1}]] + $buffer_height + $bottom) / 2.0}]
-  set high [expr {$position == 3 ? $die_height
-    : ($bottom + $buffer_height + [lindex $stack [expr {2 * $position + 3}]]) / 2.0}]
-  dict set regions west_buffer$index [list [list 0 $low $west_right $high]]
-}
+  row_channel [list \
+    [list $west_right $channel_bottom $ring_west $channel_top] \
+    [list $ring_east $channel_bottom $east_left $channel_top]] \
+  ring [list \
+    [list $middle_left [expr {$buffer_top(2) + $fence_gap}] $middle_right $channel_bottom] \
+    [list $ring_west $channel_bottom $ring_east $channel_top]] \
+  vertical_channel [list [list $middle_left $channel_top $middle_right [expr {$buffer_bottom(3) - $fence_gap}]]] \
+  east_column [list [list $east_left 0 $die_width $die_height]] \
+  west_buffer0 [list [list 0 0 $west_right $channel_bottom]] \
+  west_buffer1 [list [list 0 $channel_top $west_right $die_height]] \
+  middle_buffer2 [list [list $middle_left 0 $middle_right [expr {$buffer_top(2) + $fence_gap}]]] \
+  middle_buffer3 [list [list $middle_left [expr {$buffer_bottom(3) - $fence_gap}] $middle_right $die_height]]]
 set groups [dict create]
 dict for {name region_boxes} $regions {
   set region [odb::dbRegion_create $block $name]
@@ -232,9 +279,8 @@ dict for {name region_boxes} $regions {
 set unit_regions {
   {g_buffer\\\[0\\\]*}             west_buffer0
   {g_buffer\\\[1\\\]*}             west_buffer1
-  {g_buffer\\\[2\\\]*}             west_buffer2
-  {g_buffer\\\[3\\\]*}             west_buffer3
-  g_sample_station*              vertical_channel
+  {g_buffer\\\[2\\\]*}             middle_buffer2
+  {g_buffer\\\[3\\\]*}             middle_buffer3
   u_east_stations.station_*      vertical_channel
   u_east_stations*               east_column
   u_tap_store*                   row_channel
@@ -301,9 +347,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # Place the pins
-# Samples enter in front of their buffers, symbols and phases leave and
-# enter in front of their partition's row, and the rest sits at the south
-# end of the vertical channel.
+# Samples of subcarriers 0 and 1 enter in front of their buffers, and those
+# of 2 and 3 at the west end of the row channel, along which they run to
+# theirs. Symbols and phases leave and enter in front of their partition's
+# row, and the rest sits at the south end of the vertical channel.
 proc pin_names {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -320,11 +367,13 @@ proc pin_names {patterns} {
   }
   return $names
 }
-foreach index {0 1 2 3} {
+foreach index {0 1} {
   set bottom $buffer_bottom($index)
   set_io_pin_constraint -pin_names [pin_names "sample${index}_*"] \
     -region "left:[expr {$bottom + 0.5}]-[expr {$bottom + $buffer_height - 0.5}]"
 }
+set_io_pin_constraint -pin_names [pin_names {sample2_* sample3_*}] \
+  -region "left:[expr {$channel_bottom + 0.5}]-[expr {$channel_top - 0.5}]"
 set_io_pin_constraint -pin_names [pin_names {symbol1_* phase1_* symbol3_* phase3_*}] \
   -region "right:[expr {$channel_top + 0.5}]-[expr {$north_row_top - 0.5}]"
 set_io_pin_constraint -pin_names [pin_names {symbol0_* phase0_* symbol2_* phase2_*}] \
@@ -338,7 +387,9 @@ foreach name [pin_names *] {
   }
 }
 # The south pins are on M3, because the channel's M5 carries the straps.
-place_pins -hor_layers M4 -ver_layers M3 -min_distance 0.1
+# Pins take every second track, since the 98 samples of subcarriers 2 and
+# 3 share the 11.9 um west end of the row channel.
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
 
 source [file dirname [info script]]/pdn.tcl
 

@@ -7,9 +7,8 @@ set design cursa_eq
 set macros {fakeregfile_128x64 fakeram7_64x28}
 set blocks subcarrier_eq
 
-# Stand-in partition views
-# Until the partition has been placed, PARTITION_VIEWS names the folder of a
-# port-only abstract of the same outline (make stub-cursa_eq).
+# Partition views from elsewhere
+# PARTITION_VIEWS may name another folder of the partition's views.
 if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
   proc block_views {kind} {
     global blocks corner

@@ -28,18 +28,18 @@ foreach inst [$block getInsts] {
 # Size the core
 # Clock tree, repair and hold buffers add 8.3% to the scan netlist, as
 # measured on the first routed partition (2,579 um2 to 2,793 um2), so the
-# core is sized for 9% growth and a final layout 54% full. The top stacks two
-# 33.6 um register files beside each row of partitions, so the partition is
-# at least 69 um tall, and its width follows from the area.
+# core is sized for 9% growth and a final layout 54% full. The outline fixes
+# the partition at 200 rows (54 um), so that two rows and a channel make the
+# die about half as tall as it is wide, and the width follows from the area.
 set growth 1.09
 set utilization 0.54
-set least_height 69.0
+set outline_rows 200
 set site [[lindex [$db getLibs] 0] findSite $kit_site]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set margin_rows 2
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set rows [expr {2 * int(ceil(($least_height / $row_height - 2 * $margin_rows) / 2))}]
+set rows [expr {$outline_rows - 2 * $margin_rows}]
 set core_width [expr {$core_area / ($rows * $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
 puts [format "floorplan: scan cells %.1f um2, macros %.1f um2, core %.1f um2, %d rows of %d sites" \
@@ -51,19 +51,18 @@ set margin_x [expr {10 * $site_width}]
 initialize_floorplan -site $kit_site -rows $rows -sites $sites \
     -core_space [list $margin_y $margin_y $margin_x $margin_x]
 source $kit_tracks
-align_tracks
 set_layers
 
 source $flow_dir/common/scan_swap.tcl
 
 # Place the capture RAMs at the south edge
-# Both sit flush with the core's south edge, 12 um apart about the middle.
-# Their pins are on the west edge, so the gap and the area west of the first
-# RAM carry their wiring.
+# Both stand at the core's south edge, 12 um apart about the middle. Their
+# pins are on the west edge, so the gap and the area west of the first RAM
+# carry their wiring.
 set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($dbu)}]
-set core_y [expr {[$core yMin] / double($dbu)}]
-set core_mid [expr {($core_x + [$core xMax] / double($dbu)) / 2}]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set core_mid [expr {($core_x + [$core xMax]) / 2}]
 set rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -72,40 +71,37 @@ set rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]
 if {[llength $rams] != 2} {
     error "floorplan: expected two capture RAMs, found [llength $rams]"
 }
-set ram_width [expr {[[[lindex $rams 0] getMaster] getWidth] / double($dbu)}]
-set ram_height [expr {[[[lindex $rams 0] getMaster] getHeight] / double($dbu)}]
-set ram_gap 12.0
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [$ram_master getWidth]
+set ram_gap [expr {round(12.0 * $dbu)}]
+set site_step [$site getWidth]
+
+# Put the RAM pins on the kit's tracks
+# The pins lie on M4 at a whole track pitch from each other, but flush with
+# the core their centres fall 12 nm off the M4 tracks. The RAMs are lifted
+# to the first height at which every pin centre is on a track, because a
+# shifted track grid leaves off-grid jogs beside them.
+set pin_layer ""
+set pin_y ""
+foreach mterm [$ram_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set geometry [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_layer [$geometry getTechLayer]
+    set pin_y [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+    break
+}
+set grid [$block findTrackGrid $pin_layer]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set ram_y [expr {$core_y + (($track_origin - $core_y - $pin_y) % $track_step + $track_step) % $track_step}]
 set ram_x [list [expr {$core_mid - $ram_gap / 2 - $ram_width}] [expr {$core_mid + $ram_gap / 2}]]
 foreach ram $rams x $ram_x {
-    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
-    place_macro -macro_name [$ram getName] -location [list $x $core_y] -orientation R0 -exact
+    set x [expr {$core_x + (($x - $core_x) / $site_step) * $site_step}]
+    $ram setOrient R0
+    $ram setLocation $x $ram_y
     $ram setPlacementStatus FIRM
 }
-
-# Move the M4 tracks onto the RAM pins
-# The RAMs sit flush with the core, which leaves their M4 pins 12 nm off the
-# kit's M4 tracks, and the router finds no way into a pin off its track. The
-# grid keeps its pitch and shifts in y alone, because no cell has M4 pins.
-set ram [lindex $rams 0]
-set ram_pin [lindex [lmap mterm [[$ram getMaster] getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-    set mterm
-}] 0]
-set pin_layer [[lindex [[lindex [$ram_pin getMPins] 0] getGeometry] 0] getTechLayer]
-set pin_box [$ram_pin getBBox]
-set pin_y [expr {[lindex [$ram getLocation] 1] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set old_grid [$block findTrackGrid $pin_layer]
-lassign [$old_grid getGridPatternX 0] x_origin x_count x_step
-lassign [$old_grid getGridPatternY 0] y_origin y_count y_step
-odb::dbTrackGrid_destroy $old_grid
-set y_origin [expr {$pin_y % $y_step}]
-set die [$block getDieArea]
-set y_count [expr {([$die yMax] - $y_origin) / $y_step + 1}]
-set grid [odb::dbTrackGrid_create $block $pin_layer]
-$grid addGridPatternX $x_origin $x_count $x_step
-$grid addGridPatternY $y_origin $y_count $y_step
-puts [format "floorplan: %s tracks from y %.3f um, every %.3f um" [$pin_layer getName] \
-    [expr {double($y_origin) / $dbu}] [expr {double($y_step) / $dbu}]]
+puts [format "floorplan: capture RAMs at y %.3f um, pins on the %s tracks every %.3f um" \
+    [expr {double($ram_y) / $dbu}] [$pin_layer getName] [expr {double($track_step) / $dbu}]]
 
 set halo 2.0
 
@@ -135,8 +131,14 @@ foreach port [get_ports *] {
         error "floorplan: port [get_full_name $port] has no edge"
     }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
+# The symbol and phase pins keep to the south part of the east edge, beside
+# the row channel. The rest of that edge faces a register file in the
+# vertical channel, which blocks M1 to M4 at the west partitions. The
+# samples take the part of the west edge that faces their register file.
+set facing_edge 20.5
+set edge_length [expr {[[$block getDieArea] dy] / double($dbu)}]
+set_io_pin_constraint -pin_names $west_pins -region "left:[expr {$facing_edge + 1.0}]-[expr {$edge_length - 2.0}]"
+set_io_pin_constraint -pin_names $east_pins -region "right:2.0-[expr {$facing_edge - 1.0}]"
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
