@@ -302,6 +302,9 @@ xcheck-netlist:
 # the fault it looks for.
 bad_dir := $(CHECK_DIR)/bad
 bad_small := tests/cases/flat_timing_slack
+bad_outline := tests/cases/layout_targets_outline
+bad_outline_env := env CHECK_LEVEL=cursa_eq CHECK_DIR=$(abspath $(bad_dir)) CHECK_DB=$(bad_outline)/cursa_eq.def \
+	CHECK_PARTITION_LEF=$(bad_outline)/subcarrier_eq.lef CHECK_PARTITION_FIGURES=$(bad_outline)/layout_targets_subcarrier_eq.txt
 define expect_failure
 	@mkdir -p $(bad_dir)
 	@echo "checks-bad: $(1), expecting a failure on $(2)"
@@ -327,6 +330,9 @@ checks-bad:
 		CHECK_DB=tests/cases/hold_buffers_over/subcarrier_eq.def $(PNR) scripts/hold_buffers.tcl)
 	$(call expect_failure,layout_targets,tests/cases/layout_targets_slvt,SLVT share,env CHECK_LEVEL=subcarrier_eq CHECK_DIR=$(abspath $(bad_dir)) \
 		CHECK_DB=tests/cases/layout_targets_slvt/subcarrier_eq.def $(PNR) scripts/layout_targets.tcl)
+	$(call expect_failure,layout_targets,$(bad_outline),FAIL: die aspect,$(bad_outline_env) $(PNR) scripts/layout_targets.tcl)
+	$(call expect_failure,layout_targets,$(bad_outline),FAIL: west column is,$(bad_outline_env) $(PNR) scripts/layout_targets.tcl)
+	$(call expect_failure,layout_targets,$(bad_outline),overlaps u_subcarrier3,$(bad_outline_env) $(PNR) scripts/layout_targets.tcl)
 	$(call expect_failure,scan_shift,tests/cases/scan_shift_stuck,lose or invert bits,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top scan_case --out $(bad_dir)/scan_shift \
 			--bench scripts/scan_shift_tb.sv tests/cases/scan_shift_stuck/scan_case.v \

@@ -156,3 +156,68 @@ The latencies, the capture word width, the gradient width, the tap-store
 depth, the read-modify-write path after the derated RAM read, the east-edge
 margin, the row channel's wiring against its tracks and the pin pitches were
 recomputed in the same review and hold.
+
+Fixed outline
+-------------
+
+At RTL freeze the floorplan was changed to reach an outline about twice as
+wide as it is tall, and the change was checked in the same way against the
+requirements and the sizes measured in the first full pass. Its three cases
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - With each row's two register files side by side in the west column,
+       the column became 20 to 25 um of top area holding logic, over the
+       12 um limit of a top channel, and left 3.3 um of pin escape for two
+       macros of 210 M4 pins each. Four stacked register files need 134 um,
+       more than the 124 um die.
+     - serious
+     - One register file of each row stays in the 11.9 um west column
+       (subcarriers 0 and 1). The other (subcarriers 2 and 3) stands in the
+       11.9 um vertical channel in front of its east partition, mirrored so
+       that its pins face that partition's sample edge, and the samples of
+       subcarriers 2 and 3 cross the row channel to it.
+     - The layout-target check (every channel at most 12 um, the aspect and
+       the die area) and the floorplan check in CI.
+   * - 15
+     - Equal bumps at the first 50 um pitch leave about 9 or 10 bumps a
+       rail on the 124 um die, fewer than the 12 VDD bumps that already gave
+       2.91% of drop against 2.5%. A pending item blamed on the sign-off
+       command would then hide a shortage of bumps.
+     - serious
+     - VDD and VSS bumps are equal in number and interleaved, at least 14
+       a rail (a checkerboard of about 30 um), unless a static drop run
+       shows that fewer meet 2.5% on both rails. An item is blamed on the
+       command only where the designed map meets 2.5% at the macro power of
+       the specification, section Power.
+     - The sign-off ir check at the top on both rails, with the new bump
+       map.
+   * - 16
+     - The strip widths did not add up. A 25 um column with a 12 um gap
+       gives 269 by 126 um (33,900 um2), over the area cap, and the cell
+       total was misadded.
+     - minor
+     - Every strip width is fixed in a table (specification, section
+       Floorplan and sizes), and the die is derived from it, about 247 by
+       124 um (30,600 um2). The top's limits set a goal of 31,500 um2 on
+       ``die_area_um2``.
+     - The sign-off goals check and the layout-target check.
+
+The runs named for these cases judge the layout of the fixed outline. On the
+earlier layout of 200.5 by 154.1 um the layout-target check reports an aspect
+of 1.30 against 1.8 to 2.2, while its channels are 11.88 to 11.92 um.
+
+The partition of about 5,700 um2 at 54% in a 105.5 by 54 um outline, the
+33.6 um register files in 54 um rows, the pin loading of every edge, the RAM
+pins on whole M4 pitches, and the delay of about 50 to 100 ps on the longest
+top route (about 230 um, in the row channel because M7 over a partition is
+vertical) were recomputed for the fixed outline and hold.

@@ -276,26 +276,30 @@ a read takes place in the same cycle.
 Pipeline at the top
 ~~~~~~~~~~~~~~~~~~~
 
-``u_subcarrier0`` and ``u_subcarrier1`` stand in the west column and
-``u_subcarrier2`` and ``u_subcarrier3`` in the east column. Each long route
-has one station register.
+``u_subcarrier0`` and ``u_subcarrier1`` stand in the west column of
+partitions and ``u_subcarrier2`` and ``u_subcarrier3`` in the east column.
+Every sample buffer stands beside its own partition, so the samples need no
+station. The symbols of the west partitions cross the die to the east edge
+with one station in the vertical channel.
 
 =========================== ====================== ======================
 Register, counted as edges  West column (0, 1)     East column (2, 3)
 =========================== ====================== ======================
 buffer read (edge 0)        RAM read               RAM read
 1                           read register          read register
-2                           partition stage 0      sample station
-3                           stage 1                partition stage 0
-6                           stage 4 (symbol)       stage 3
-7                           symbol station         stage 4 (symbol)
-8                           east register          east register
+2                           partition stage 0      partition stage 0
+3                           stage 1                stage 1
+6                           stage 4 (symbol)       stage 4 (symbol)
+7                           symbol station         east register
+8                           east register
 =========================== ====================== ======================
 
 The latency from a buffer read to the symbol in the east register is 8
-cycles, against a limit of 14. A sample at its pin needs 3 more cycles (input
-register, buffer write, read decision), so with a started and empty buffer a
-symbol leaves 11 cycles after its sample arrived.
+cycles for subcarriers 0 and 1 and 7 cycles for subcarriers 2 and 3, against
+a limit of 14. A sample at its pin needs 3 more cycles (input register,
+buffer write, read decision), so with a started and empty buffer a symbol
+leaves 11 cycles (subcarriers 0 and 1) or 10 cycles (2 and 3) after its
+sample arrived.
 
 The phase path is the east register, the phase station, the partition's phase
 register, the table register and the derotator's multiply: 5 cycles from the
@@ -483,40 +487,62 @@ for each 64x28 RAM.
 Floorplan and sizes
 -------------------
 
-``NUM_TAPS`` is 4, the upper end of the range that the architects accept, so
-the size cannot move closer to the first estimate. The table gives the
-estimates of the plan against the first synthesis and the first routed
-partition (the run record of the partition outline gives the runs).
+``NUM_TAPS`` is 4, the upper end of the range that the architects accept.
+The first synthesis gave 16,605 cells a partition and 6,081 at the top,
+against estimates of 27,000 and 9,000, with every unit at its full width and
+depth, so the planned size is about 17,000 cells a partition and 6,100 at
+the top. The outline follows from that size and is fixed.
 
 =============================== ===================== =========================
 Item                            Estimate              Measured
 =============================== ===================== =========================
-Partition cells (synthesis)     27,000                16,605 (2,540 um2)
-Partition cells (routed)        31,000                18,819 (2,810 um2)
-Top cells (synthesis)           9,000                 6,081 (2,136 um2)
+Partition cells (synthesis)     27,000                16,603 (2,579 um2 scan)
+Partition cells (routed)        31,000                18,726 (2,792 um2)
+Top cells (synthesis)           9,000                 5,761 (2,091 um2)
 Growth, scan netlist to routed  15%                   8.3%
-Partition die                   132 by 69 um          82.4 by 69.1 um
-Die                             about 300 by 154 um   about 201 by 154 um
 =============================== ===================== =========================
 
 The partition core is sized from the scan netlist's cell area times 1.09 (the
 measured growth, rounded up) plus the RAMs, at 54%. Its height is fixed at
-69 um (252 rows), because the top stacks two 33.6 um register files beside
-each row of partitions, and its width follows from the area. The die is then
-the two partition columns plus four channels of 11.9 um and edge margins.
+200 rows (54.0 um including two margin rows at each edge), and its width
+follows from the area: 105.6 by 54.0 um. The die is built from the strips of
+the table, west to east and south to north.
+
+=============================== =========== =================================================
+Strip                           Size        Contents
+=============================== =========== =================================================
+South and north edge margins    2.0 um      pins turning into the channels
+Partition rows                  54.0 um     one partition in each column
+Row channel                     11.9 um     tap store at its two ends, gather, broadcast,
+                                            ring in the middle, samples of subcarriers 2, 3
+West column                     11.9 um     register files of subcarriers 0 (south row) and
+                                            1 (north row) with their logic
+Partition columns               105.6 um
+Vertical channel                11.9 um     register files of subcarriers 2 and 3, mirrored,
+                                            with their logic, the symbol and phase stations
+                                            and the ring
+East column                     11.9 um     east registers and stations
+=============================== =========== =================================================
+
+The die is 2 x 105.6 + 3 x 11.9 = 246.9 um wide and 2 x 54.0 + 11.9 + 2 x 2.0
+= 123.9 um tall, 30,597 um2 and 1.99 times as wide as it is tall. Each block
+is moved by less than one track pitch (48 nm) so that its pins lie on the
+top's tracks, so the channels measure between 11.86 and 11.98 um.
+
+Each register file stands against the outer edge of its row. The inner
+20 um of each row is left to the west partitions' symbol and phase pins,
+which sit on the part of their east edge next to the row channel, and to the
+stations. The west column's register files face the sample pins at the
+die's west edge. The vertical channel's register files are mirrored, so that
+their pins face the sample edge of their east partition, and the samples of
+subcarriers 2 and 3 enter at the west end of the row channel and run along
+it to them.
+
+Every macro is placed so that its signal pins are centred on the kit's
+tracks of their layer, and the track grid is never moved. In the partition
+the capture RAMs stand 36 nm above the core's south edge for this.
 
 The two tap store RAMs stand at the two ends of the row channel, not at its
-centre. At the crossing of the row and vertical channels they blocked M1 to
-M4 where most nets cross the die, and global routing overflowed there. The
-gather and broadcast logic stays in the row channel between them.
-
-The partitions' own clock trees are 145 to 190 ps deep at SS, not the 250 ps
-first assumed, so every register and RAM clock pin of the domain arrives at
-about 300 ps after the root (limit 600 ps).
-
-Proposed outline for RTL freeze: the die as derived above, about 201 by
-154 um. It is 1.3 times as wide as it is tall, not the twice as wide of the
-requirements. A die twice as wide would need partitions of about 132 um at 54%,
-which is 60% more logic than the design holds, and logic is not added to
-reach a size. Every other figure of the floorplan (54% in the partition,
-channels of at most 12 um, the row height) holds at this outline.
+centre. At the crossing of the row and vertical channels they would block
+M1 to M4 where most nets cross the die. The gather and broadcast logic
+stays in the row channel between them.

@@ -22,9 +22,10 @@ proc read_level_layout {check level database partition_figures partition_lef} {
         if {$level eq "cursa_eq" && ![file readable $partition_lef]} {
             stop "missing input $partition_lef"
         }
-        source $repository/flow/common/kit.tcl
-        read_lef $kit_tech_lef
-        foreach file [concat $kit_cell_lefs [kit_macro_lef {fakeram7_64x28 fakeregfile_128x64}]] {
+        # Source the kit at global level, since its procs read the kit folders there
+        uplevel #0 [list source $repository/flow/common/kit.tcl]
+        read_lef $::kit_tech_lef
+        foreach file [concat $::kit_cell_lefs [kit_macro_lef {fakeram7_64x28 fakeregfile_128x64}]] {
             read_lef $file
         }
         if {$level eq "cursa_eq"} {
