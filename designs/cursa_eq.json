@@ -15,6 +15,7 @@
     "rtl/gradient_accumulator.sv",
     "rtl/gradient_gather.sv",
     "rtl/register_ring.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_tree.sv",
     "rtl/sample_buffer.sv",

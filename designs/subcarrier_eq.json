@@ -37,6 +37,7 @@
       "rtl/east_stations.sv",
       "rtl/gradient_gather.sv",
       "rtl/register_ring.sv",
+      "rtl/reset_bypass.sv",
       "rtl/reset_sync.sv",
       "rtl/reset_tree.sv",
       "rtl/sample_buffer.sv",

@@ -16,6 +16,11 @@ module reset_sync (
   );
 
   // Bypass in test mode so that scan controls the reset
-  assign sync_rst_n = test_mode ? async_rst_n : synchronized_rst_n;
+  reset_bypass u_bypass (
+    .test_mode          (test_mode),
+    .async_rst_n        (async_rst_n),
+    .synchronized_rst_n (synchronized_rst_n),
+    .sync_rst_n         (sync_rst_n)
+  );
 
 endmodule

@@ -317,8 +317,14 @@ dict for {region count} $assigned {
 # Synthesis keeps unit names on registers only, so each unnamed cell joins
 # the region of most of its neighbours, over a few passes. Nets of more
 # than 16 pins (clocks, resets, enables) take no part.
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set added 0
+# Each pass counts its votes against the fences as they stood at its start,
+# because a cell fenced earlier in the same pass would vote for the next one.
+# The outcome then followed the netlist's order, and one sample buffer's
+# threshold compare logic followed the nets that all four buffers share
+# into another buffer's region. A cell with a tied vote serves several
+# regions alike and stays free.
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set moves {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
@@ -338,12 +344,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
     }
     if {[dict size $votes] == 0} continue
-    set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    [dict get $groups $region] addInst $inst
-    incr added
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+    if {[llength $ranked] > 2 && [lindex $ranked 3] == [lindex $ranked 1]} continue
+    lappend moves $inst [lindex $ranked 0]
   }
-  puts "floorplan: pass $pass fenced $added more cells"
-  if {$added == 0} break
+  foreach {inst region} $moves {
+    [dict get $groups $region] addInst $inst
+  }
+  puts "floorplan: pass $pass fenced [expr {[llength $moves] / 2}] more cells"
+  if {[llength $moves] == 0} break
 }
 
 # Place the pins
