@@ -49,12 +49,22 @@ set_design_rules -same_polarity
 
 link_design $top
 
-# Keep the clock gates
-# The wrapper names its cell u_icg. A gate whose enable is tied would
-# otherwise be dropped.
+# Keep the clock gates and the reset bypass cells
+# The wrappers name their cells u_icg and u_bypass_*. A gate whose enable is
+# tied would otherwise be dropped, and a bypass select would be merged into
+# the logic it resets, with the consensus term that lets the raw reset pin
+# past test_mode.
 set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} {
     set_dont_touch $gates
+}
+set bypasses [get_cells -hierarchical -quiet *u_bypass]
+set bypass_cells [get_cells -hierarchical -quiet {*u_bypass_invert *u_bypass_select}]
+if {[llength $bypass_cells] != 2 * [llength $bypasses]} {
+    error "synth: [llength $bypasses] reset bypasses but [llength $bypass_cells] bypass cells"
+}
+if {[llength $bypass_cells]} {
+    set_dont_touch $bypass_cells
 }
 
 foreach file $::env(SYNTH_SDC) {
