@@ -36,10 +36,12 @@ sdc_file = $(wildcard constraints/$(1).drivers.sdc) $(or $(wildcard constraints/
 MACROS_subcarrier_eq := fakeram7_64x28
 BLACKBOXES_subcarrier_eq :=
 SCAN_PORTS_subcarrier_eq := scan_out
+CLOCKS_subcarrier_eq := clk
 
 MACROS_cursa_eq := fakeregfile_128x64 fakeram7_64x28
 BLACKBOXES_cursa_eq := subcarrier_eq
 SCAN_PORTS_cursa_eq := scan_out
+CLOCKS_cursa_eq := clk ring_clk
 
 -include flow/cursa_eq.mk
 
@@ -132,7 +134,7 @@ equiv-$(1): $$($(1)_dir)/$$(EQUIV_STAGE_$(1)).odb
 	env EQUIV_TOP=$(1) EQUIV_RTL_LIST=$$($(1)_dir)/synth/rtl.f EQUIV_NETLIST=$$($(1)_dir)/$$(EQUIV_STAGE_$(1)).v \
 		EQUIV_STAGES=$$($(1)_dir)/synth/stages EQUIV_DIR=$$($(1)_dir)/equiv \
 		EQUIV_MACROS="$(MACROS_$(1))" EQUIV_BLACKBOXES="$(BLACKBOXES_$(1))" \
-		EQUIV_REMOVE_PORTS="$(SCAN_PORTS_$(1))" EQUIV_CONSTANTS="scan_en: 0" \
+		EQUIV_REMOVE_PORTS="$(SCAN_PORTS_$(1))" EQUIV_CONSTANTS="scan_en: 0" EQUIV_CLOCKS="$(CLOCKS_$(1))" \
 		EQUIV_IGNORED_CELLS="$(PHYSICAL_CELLS)" THREADS=$(THREADS) \
 		$(EQUIV)
 
@@ -413,3 +415,6 @@ gate-bad: $(BUILD)/subcarrier_eq/place.odb
 ci-early: $(BUILD)/subcarrier_eq/place.def $(BUILD)/cursa_eq/synth/cursa_eq.v
 	signoff run signoff/subcarrier_eq.toml --early $(BUILD)/subcarrier_eq/place.def -j $(THREADS) --out $(CI_OUT)/early_subcarrier_eq
 	signoff run signoff/cursa_eq.toml --early $(BUILD)/cursa_eq/synth/cursa_eq.v -j $(THREADS) --out $(CI_OUT)/early_cursa_eq
+
+# Hand-off views
+include scripts/handoff.mk

@@ -54,15 +54,7 @@ doc/images/cursa_eq.png: $(BUILD)/cursa_eq/final.odb scripts/layout_picture.tcl
 		PICTURE_IMAGE=$@ PICTURE_WIDTH=700 PICTURE_HIDDEN="M1 M2 M8 M9 V1 V2 V7 V8" \
 		$(PICTURE) scripts/layout_picture.tcl
 
-# Hand-off views
-# The views are written from the final layout: the abstract, a timing view
-# and a SPEF for each corner, the netlist and the constraints. The finish
-# stage's SPEF of each corner keeps the name that the flat checks read.
+# Views
+# The top's views are written from its final layout, as the partition's
+# are. make handoff collects both levels' views (scripts/handoff.mk).
 VIEW_STAGE_cursa_eq := final
-
-.PHONY: handoff-cursa_eq
-handoff-cursa_eq: views-cursa_eq gds-cursa_eq
-	@for corner in $(CORNERS); do \
-		cp $(BUILD)/cursa_eq/cursa_eq_$$corner.spef $(BUILD)/cursa_eq/final_$$corner.spef; \
-	done
-	@echo "handoff: abstract, timing views, SPEF of each corner, netlist, constraints and GDS in $(BUILD)/cursa_eq"

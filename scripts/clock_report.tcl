@@ -15,25 +15,36 @@ set table_file $check_dir/clock_report_$corner.txt
 set skew_limit 100.0
 set insertion_limit 600.0
 set partition_count 4
+set ram_count 14
 
+# Findings
+# A limit miss leaves the table whole and exits 1. A finding that leaves a
+# row of the table empty exits 2, as does an input that can't be read, so
+# that the table is never handed off with a gap.
 set failures {}
+set gaps {}
 proc fail {text} {
     lappend ::failures $text
     puts "clock_report: FAIL: $text"
 }
+proc gap {text} {
+    lappend ::gaps $text
+    puts "clock_report: FAIL: $text"
+}
 proc stop {text} {
     puts "clock_report: FAIL: $text"
-    exit 1
+    exit 2
 }
 
 # Check the inputs
-puts "clock_report: clk at $corner, function mode"
+puts "clock_report: clk and ring_clk at $corner, function mode"
 foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $sdc] {
     if {![file readable $file]} {
         stop "missing input $file"
     }
 }
 file mkdir $check_dir
+file delete $table_file
 
 # Link flat with the parasitics of both levels
 source $repository/flow/common/kit.tcl
@@ -68,8 +79,10 @@ foreach partition $partitions {
     read_spef -path $partition $partition_spef
 }
 set_propagated_clock [all_clocks]
-if {[get_clocks -quiet clk] eq ""} {
-    stop "the constraints create no clock clk"
+foreach clock {clk ring_clk} {
+    if {[get_clocks -quiet $clock] eq ""} {
+        stop "the constraints create no clock $clock"
+    }
 }
 
 # Read the rising clock edge at a pin
@@ -86,34 +99,46 @@ proc arrival {pin {clock clk}} {
     list $early $late [expr {($early + $late) / 2.0}]
 }
 
-# Find the sinks of clk
-# Every register clock pin counts, and every RAM clock pin, whether or not
-# the timer counts the RAM as a register.
-set sinks [dict create]
-foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    dict set sinks [get_full_name $pin] $pin
+# Find the register clock pins of each clock
+proc register_pins {clock} {
+    lsort [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {get_full_name $pin}]
 }
+set clk_registers [register_pins clk]
+set ring_registers [register_pins ring_clk]
+
+# Find the RAM clock pins
+# Every RAM clock pin counts as a clk sink, whether or not the timer counts
+# the RAM as a register.
+set rams [lsort [lmap cell [get_cells -hierarchical -quiet -filter "ref_name =~ fake*" *] {get_full_name $cell}]]
 set ram_pins {}
-foreach ram [lsort [lmap cell [get_cells -hierarchical -quiet -filter "ref_name =~ fake*" *] {get_full_name $cell}]] {
+foreach ram $rams {
     foreach pin [get_pins -of_objects [get_cells $ram] -filter "is_clock"] {
         lappend ram_pins [get_full_name $pin]
-        dict set sinks [get_full_name $pin] $pin
     }
 }
-puts "clock_report: [dict size $sinks] clock pins, [llength $ram_pins] of them on RAMs"
-if {[llength $ram_pins] == 0 || [dict size $sinks] == 0} {
-    stop "no clk sinks found"
+set sinks [lsort -unique [concat $clk_registers $ram_pins]]
+set clk_flops [lmap name $clk_registers {
+    if {$name in $ram_pins} continue
+    set name
+}]
+puts "clock_report: [llength $sinks] clk pins, [llength $clk_flops] flops and [llength $ram_pins] pins\
+    on [llength $rams] RAMs, [llength $ring_registers] ring_clk registers"
+if {[llength $rams] != $ram_count} {
+    gap "found [llength $rams] RAMs, expected $ram_count"
+}
+if {![llength $sinks] || ![llength $ring_registers]} {
+    stop "no clock sinks found"
 }
 
-# Check that every sink sees the clock
-set unclocked {}
-dict for {name pin} $sinks {
-    if {[arrival $pin] eq {}} {
-        lappend unclocked $name
+# Check that every sink sees its clock
+foreach {clock names} [list clk $sinks ring_clk $ring_registers] {
+    set unclocked [lmap name $names {
+        if {[arrival [get_pins $name] $clock] ne {}} continue
+        set name
+    }]
+    if {[llength $unclocked]} {
+        fail "[llength $unclocked] $clock pins see no $clock edge, first [lrange $unclocked 0 4]"
     }
-}
-if {[llength $unclocked]} {
-    fail "[llength $unclocked] clock pins see no clk edge, first [lrange $unclocked 0 4]"
 }
 
 # Summarize a set of pins
@@ -146,8 +171,9 @@ proc summary {names {clock clk}} {
 }
 
 # Find the port registers
-# The east-edge registers are the top's registers that drive a symbol pin or
-# take a phase pin. Registers of the other interfaces follow the same rule.
+# A port register takes an input port or drives an output port. The
+# east-edge registers are the port registers of the symbol and phase pins
+# inside u_east_stations, which leaves out its stations.
 proc registers_of_clock_pins {pins} {
     lsort -unique [lmap pin $pins {
         if {[get_property $pin is_port]} continue
@@ -175,24 +201,69 @@ proc port_registers {inputs outputs} {
     }
     lsort -unique $pins
 }
-set port_groups [list \
-    "east-edge registers" clk [port_registers {phase*_data* phase*_valid} {symbol*_data* symbol*_valid}] \
-    "sample-pin registers" clk [port_registers {sample*_data* sample*_valid} {}] \
-    "ring-pin registers" ring_clk [port_registers {ring_rx_data* ring_rx_frame} {ring_tx_data* ring_tx_frame}]]
+set station_pins {}
+foreach cell [get_cells -quiet {u_east_stations.*}] {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+        lappend station_pins [get_full_name $pin]
+    }
+}
+set east_pins [port_registers {phase*_data* phase*_valid} {symbol*_data* symbol*_valid}]
+set east_registers [lmap pin $east_pins {
+    if {$pin ni $station_pins} continue
+    set pin
+}]
+puts "clock_report: [llength $station_pins] registers in u_east_stations,\
+    [llength $east_registers] of them at the east pins"
+if {[llength $east_registers] < [llength $east_pins]} {
+    puts "clock_report: [expr {[llength $east_pins] - [llength $east_registers]}] east-pin registers\
+        stand outside u_east_stations and are not counted"
+}
 
-# Write the table
-set table [open $table_file w]
-puts $table "Clock report, $corner, function mode"
+# Group the registers by level
+proc level_groups {clock names} {
+    global partitions
+    set groups {}
+    set rest $names
+    foreach partition $partitions {
+        set inside [lsearch -all -inline -glob $rest $partition/*]
+        set rest [lsearch -all -inline -not -glob $rest $partition/*]
+        lappend groups "$partition registers" $clock $inside
+    }
+    lappend groups "top registers" $clock $rest
+}
+set clk_groups [concat [level_groups clk $clk_flops] [list \
+    "east-edge registers" clk $east_registers \
+    "sample-pin registers" clk [port_registers {sample*_data* sample*_valid} {}] \
+    "every register and RAM" clk $sinks]]
+# The ring node sits at the top, so partitions without ring_clk registers get no row.
+set ring_groups {}
+foreach {label clock names} [level_groups ring_clk $ring_registers] {
+    if {[llength $names] || $label eq "top registers"} {
+        lappend ring_groups $label $clock $names
+    }
+}
+lappend ring_groups \
+    "ring-pin registers" ring_clk [port_registers {ring_rx_data* ring_rx_frame} {ring_tx_data* ring_tx_frame}] \
+    "every register" ring_clk $ring_registers
+
+# Open the table
+set table [open $table_file.new w]
+puts $table "Clock report, $corner corner, function mode"
 puts $table ""
-puts $table "Insertion of clk at the partition and RAM clock pins, in ps:"
+puts $table "Times are in ps from the clock source. Insertion at a partition clock"
+puts $table "pin is read at the first cell inside the partition, because a"
+puts $table "hierarchical pin has no timing node of its own."
 puts $table ""
-set rule "[string repeat = 52] ========== =========="
+
+# Write the partition clock pins
+set rule "[string repeat = 44] [string repeat = 20] ===== ======== ========"
+set row "%-44s %-20s %-5s %8s %8s"
+puts $table "Insertion of clk at the partition and RAM clock pins"
+puts $table ""
 puts $table $rule
-puts $table [format "%-52s %10s %10s" "Clock pin" "Early" "Late"]
+puts $table [format $row Instance Cell Pin Early Late]
 puts $table $rule
-# A hierarchical pin has no timing node of its own, so the partition's clock
-# pin is read at the first cell inside it, the load of the port's net that
-# the edge reaches first.
+set row "%-44s %-20s %-5s %8.1f %8.1f"
 foreach partition $partitions {
     set first {}
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $partition/clk]] {
@@ -203,60 +274,66 @@ foreach partition $partitions {
         }
     }
     if {$first eq {}} {
-        fail "$partition/clk reaches no clocked cell"
+        gap "$partition/clk reaches no clocked cell"
         continue
     }
     lassign $first at early late
-    puts $table [format "%-52s %10.1f %10.1f" $partition/clk $early $late]
-    puts [format "clock_report: %s insertion %.1f to %.1f ps, at %s" $partition/clk $early $late $at]
+    puts $table [format $row $partition subcarrier_eq clk $early $late]
+    puts [format "clock_report: %s/clk insertion %.1f to %.1f ps, at %s" $partition $early $late $at]
 }
 
-# List the RAM clock pins
-foreach name $ram_pins {
-    set times [arrival [get_pins $name]]
-    if {$times eq {}} continue
-    lassign $times early late
-    puts $table [format "%-52s %10.1f %10.1f" $name $early $late]
+# Write the RAM clock pins
+foreach ram $rams {
+    set cell [get_cells $ram]
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+        set times [arrival $pin]
+        if {$times eq {}} {
+            gap "[get_full_name $pin] sees no clk edge"
+            continue
+        }
+        lassign $times early late
+        puts $table [format $row $ram [get_property $cell ref_name] [get_property $pin lib_pin_name] $early $late]
+    }
 }
 puts $table $rule
 puts $table ""
 
-# Judge skew and insertion over the domain
-set domain [summary [dict keys $sinks]]
-if {$domain eq {}} {
-    stop "no clock pin has an arrival"
+# Write the register arrivals
+# Arrival is the midpoint of the early and late edge, and insertion the
+# latest late edge, as in the judged figures below.
+set rule "[string repeat = 28] ====== ======== ======== ======== ======== =========="
+set results {}
+foreach {title groups} [list "Arrival of clk at the registers" $clk_groups \
+    "Arrival of ring_clk at its registers" $ring_groups] {
+    puts $table $title
+    puts $table ""
+    puts $table $rule
+    puts $table [format "%-28s %6s %8s %8s %8s %8s %10s" Registers Count Earliest Latest Mean Spread Insertion]
+    puts $table $rule
+    foreach {label clock names} $groups {
+        set group [summary $names $clock]
+        if {$group eq {}} {
+            gap "no $clock $label found"
+            continue
+        }
+        lassign $group count mean low high late
+        puts $table [format "%-28s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $label $count $low $high $mean [expr {$high - $low}] $late]
+        puts [format "clock_report: %s, %s: %d pins, %.1f to %.1f ps, mean %.1f ps" $clock $label $count $low $high $mean]
+        dict set results $clock $label $group
+    }
+    puts $table $rule
+    puts $table ""
 }
-lassign $domain count mean low high late_max low_pin high_pin
+
+# Judge skew and insertion over the clk domain
+if {![dict exists $results clk "every register and RAM"]} {
+    stop "no clk pin has an arrival"
+}
+lassign [dict get $results clk "every register and RAM"] count mean low high late_max low_pin high_pin
 set skew [expr {$high - $low}]
-puts [format "clock_report: %d clk pins, arrival %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
 puts [format "clock_report: skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f)" \
     $skew $skew_limit $late_max $insertion_limit]
 puts [format "clock_report: earliest %s, latest %s" $low_pin $high_pin]
-puts $table "Skew and insertion of clk over every register and RAM clock pin, in ps."
-puts $table "Arrival is the midpoint of the early and late edge, and insertion the"
-puts $table "latest late edge."
-puts $table ""
-set rule "[string repeat = 36] ====== ======== ======== ======== ======== =========="
-puts $table $rule
-puts $table [format "%-36s %6s %8s %8s %8s %8s %10s" "Pins" "Count" "Mean" "Earliest" "Latest" "Spread" "Insertion"]
-puts $table $rule
-puts $table [format "%-36s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" "clk, every register and RAM" $count $mean $low $high $skew $late_max]
-foreach {label clock names} $port_groups {
-    set group [summary $names $clock]
-    if {$group eq {}} {
-        fail "no $label found"
-        continue
-    }
-    lassign $group group_count group_mean group_low group_high group_late
-    puts $table [format "%-36s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" "$clock, $label" \
-        $group_count $group_mean $group_low $group_high [expr {$group_high - $group_low}] $group_late]
-    puts [format "clock_report: %s, %s: %d registers, mean %.1f ps, spread %.1f ps" \
-        $clock $label $group_count $group_mean [expr {$group_high - $group_low}]]
-}
-puts $table $rule
-close $table
-puts "clock_report: table in $table_file"
-
 if {$skew > $skew_limit} {
     fail [format "skew %.1f ps is over %.0f ps" $skew $skew_limit]
 }
@@ -264,9 +341,27 @@ if {$late_max > $insertion_limit} {
     fail [format "insertion %.1f ps is over %.0f ps" $late_max $insertion_limit]
 }
 
-set figure [format "skew %.1f ps, insertion %.1f ps at %s" $skew $late_max $corner]
+# Close the table with the result
+set figure [format "clk skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f)" \
+    $skew $skew_limit $late_max $insertion_limit]
+if {[llength $gaps]} {
+    set result "INCOMPLETE, $figure, [join [concat $gaps $failures] {; }]"
+} elseif {[llength $failures]} {
+    set result "FAIL, $figure, [join $failures {; }]"
+} else {
+    set result "PASS, $figure"
+}
+puts $table "Result: $result"
+close $table
+file rename -force $table_file.new $table_file
+puts "clock_report: table in $table_file"
+
+if {[llength $gaps]} {
+    puts "clock_report: FAIL (table incomplete, $figure at $corner)"
+    exit 2
+}
 if {[llength $failures]} {
-    puts "clock_report: FAIL ($figure, findings: [llength $failures])"
+    puts "clock_report: FAIL ($figure at $corner, findings: [llength $failures])"
     exit 1
 }
-puts "clock_report: PASS ($figure)"
+puts "clock_report: PASS ($figure at $corner)"
