@@ -236,29 +236,32 @@ foreach inst $tap_rams {
 # Fence the top's units
 # Each unit stays in its region. Buffers that repair adds later join the
 # region in which they are placed. Each sample buffer's logic stays in the
-# half of its column or channel that holds its register file. The ring
-# takes the vertical channel between the south register file and the row
-# channel, beside its pins, and the middle of the row channel, which its
-# 137-bit status word needs. The stations take the vertical channel north
-# of the row channel, next to the west partitions' symbol and phase pins.
-set buffer_top(2) [expr {$buffer_bottom(2) + $buffer_height}]
+# half of its column or channel that holds its register file, and in the
+# vertical channel reaches 8 um past the file, since the 3 um beside it
+# can't hold the logic. The stations take the vertical channel north of the
+# row channel.
+# The ring, its two crossings and the adaptation monitor, which fills most
+# of the 137-bit status word, take the east half of the row channel, between the sparse
+# crossing that placement keeps 40 um either side of the vertical channel
+# and the east tap store RAM. In the vertical channel above the south
+# register file they overflowed global routing where the west partition's
+# symbol and phase pins face it.
 set fence_gap 2.0
-set ring_reach 10.0
-set ring_west [expr {$middle_left - $ring_reach}]
-set ring_east [expr {$middle_right + $ring_reach}]
+set buffer_reach 8.0
+set crossing_reach 42.0
+set ring_west [expr {$middle_right + $crossing_reach}]
+set ring_east [expr {[ord::dbu_to_microns [[[lindex $tap_rams 1] getBBox] xMin]] - 2 * $fence_gap}]
 set regions [dict create \
   row_channel [list \
     [list $west_right $channel_bottom $ring_west $channel_top] \
     [list $ring_east $channel_bottom $east_left $channel_top]] \
-  ring [list \
-    [list $middle_left [expr {$buffer_top(2) + $fence_gap}] $middle_right $channel_bottom] \
-    [list $ring_west $channel_bottom $ring_east $channel_top]] \
-  vertical_channel [list [list $middle_left $channel_top $middle_right [expr {$buffer_bottom(3) - $fence_gap}]]] \
+  ring [list [list $ring_west $channel_bottom $ring_east $channel_top]] \
+  vertical_channel [list [list $middle_left $channel_top $middle_right [expr {$buffer_bottom(3) - $buffer_reach}]]] \
   east_column [list [list $east_left 0 $die_width $die_height]] \
   west_buffer0 [list [list 0 0 $west_right $channel_bottom]] \
   west_buffer1 [list [list 0 $channel_top $west_right $die_height]] \
-  middle_buffer2 [list [list $middle_left 0 $middle_right [expr {$buffer_top(2) + $fence_gap}]]] \
-  middle_buffer3 [list [list $middle_left [expr {$buffer_bottom(3) - $fence_gap}] $middle_right $die_height]]]
+  middle_buffer2 [list [list $middle_left 0 $middle_right [expr {$buffer_bottom(2) + $buffer_height + $buffer_reach}]]] \
+  middle_buffer3 [list [list $middle_left [expr {$buffer_bottom(3) - $buffer_reach}] $middle_right $die_height]]]
 set groups [dict create]
 dict for {name region_boxes} $regions {
   set region [odb::dbRegion_create $block $name]
@@ -287,7 +290,7 @@ set unit_regions {
   u_gradient_gather*             row_channel
   u_tap_broadcast*               row_channel
   u_adapt_sequencer*             row_channel
-  u_adapt_monitor*               row_channel
+  u_adapt_monitor*               ring
   u_reset_tree*                  row_channel
   u_register_ring*               ring
   u_control_crossing.main_word*  row_channel
@@ -395,10 +398,11 @@ foreach name [pin_names *] {
     error "floorplan: port $name has no edge"
   }
 }
-# The south pins are on M3, because the channel's M5 carries the straps.
-# Pins take every second track, since the 98 samples of subcarriers 2 and
-# 3 share the 11.9 um west end of the row channel.
-place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
+# The south pins take M3 and M5, so that those in front of the south
+# register file can pass over it on M5. Pins take every second track, since
+# the 98 samples of subcarriers 2 and 3 share the 11.9 um west end of the
+# row channel.
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 source [file dirname [info script]]/pdn.tcl
 
