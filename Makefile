@@ -355,6 +355,8 @@ checks-bad:
 # miss, and the target fails if any of them failed.
 SIGNOFF_LEVELS := subcarrier_eq cursa_eq
 SIGNOFF_BUILD ?= $(foreach level,$(SIGNOFF_LEVELS),gds-$(level) views-$(level))
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 # Each failure is written to a file, because the sub-make stands on its own
 # line so that make -n does not start the sign-off runs.
@@ -367,10 +369,11 @@ signoff:
 	@rm -f $(signoff_failures)
 	@for level in $(SIGNOFF_LEVELS); do \
 		echo "signoff: $$level"; \
-		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) \
+		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) $(SIGNOFF_ARGS) \
 			|| echo "sign-off run of $$level" >> $(signoff_failures); \
 	done
 	$(MAKE) -k checks CHECK_FROM=signoff || echo "project checks" >> $(signoff_failures)
+	$(MAKE) checks-bad || echo "bad cases of the project checks" >> $(signoff_failures)
 	@if [ -s $(signoff_failures) ]; then \
 		echo "signoff: FAIL in"; sed 's/^/signoff:   /' $(signoff_failures); exit 1; \
 	fi

@@ -157,6 +157,15 @@ proc endpoint_lines {text} {
 }
 
 set report [open $report_file w]
+set port_report [open [file rootname $report_file]_ports.txt w]
+set port_groups {
+    sample      sample_*
+    symbol      symbol_*
+    phase       phase_*
+    tap         tap_*
+    capture     capture_*
+    gradient    gradient_*
+}
 puts $report "Flat timing at $corner"
 puts $report ""
 puts $report [format "%-6s %-5s %12s %14s %10s" mode check "worst (ps)" "TNS (ps)" violating]
@@ -220,6 +229,31 @@ foreach mode $modes {
         }
         append details "\n$mode $check, worst paths\n$text"
     }
+
+    # Measure the partition port groups
+    # The worst slack through each group's pins on all four partitions shows
+    # how the 60/40 budget split holds on the placed wires. It is a figure
+    # for the budgets, and the limits above already judge every path.
+    if {$mode eq "func"} {
+        puts $port_report [format "%-6s %-12s %12s %12s" $corner group "setup (ps)" "hold (ps)"]
+        foreach {group pattern} $port_groups {
+            set pins {}
+            foreach partition $partitions {
+                lappend pins {*}[get_pins -quiet $partition/$pattern]
+            }
+            if {![llength $pins]} {
+                stop "no partition pin matches $pattern"
+            }
+            set figures {}
+            foreach side {max min} {
+                set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+                set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+                lappend figures [expr {[string is double $slack] ? [format %.1f $slack] : $slack}]
+            }
+            puts $port_report [format "%-6s %-12s %12s %12s" $corner $group {*}$figures]
+            puts "flat_timing: partition $group pins: setup [lindex $figures 0] ps, hold [lindex $figures 1] ps"
+        }
+    }
 }
 
 if {[llength $unannotated]} {
@@ -230,6 +264,7 @@ if {[llength $unannotated]} {
 }
 puts $report $details
 close $report
+close $port_report
 puts "flat_timing: report in $report_file"
 
 set figure [format "worst setup %.1f ps, worst hold %.1f ps at %s" $worst_setup $worst_hold $corner]
