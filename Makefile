@@ -238,7 +238,7 @@ define run_check
 endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets scan-shift xcheck
-checks: flat-timing clock-report hold-buffers layout-targets scan-shift xcheck
+checks: flat-timing clock-report hold-buffers layout-targets scan-shift xcheck bump-map static-drop
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -299,6 +299,30 @@ xcheck-netlist:
 			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq) \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/xcheck/netlist/files.f)
 
+# Static drop at the specification's macro power
+# Each partition draws what its own sign-off run recorded.
+DROP_MACRO_MW = fakeregfile_128x64 1.5 fakeram7_64x28 0.8 \
+	subcarrier_eq $(shell grep -h '^subcarrier_eq,power_mw,' runs/signoff.csv | cut -d, -f3)
+DROP_POWER ?= $(or $(wildcard $(SIGNOFF_OUT)/cursa_eq/power/instances.tsv),none)
+drop_env = DROP_BUMPS=signoff/cursa_eq.bumps.toml DROP_MACRO_MW="$(DROP_MACRO_MW)" \
+	DROP_DIR=$(abspath $(CHECK_DIR))/static_drop
+
+.PHONY: static-drop bump-map
+static-drop:
+	$(call run_check,static_drop,$(CHECK_DIR)/static_drop.log,env $(drop_env) DROP_DB=$(call check_layout,cursa_eq) \
+		DROP_LEFS=$(BUILD)/subcarrier_eq/subcarrier_eq.lef DROP_LIBS=$(BUILD)/subcarrier_eq/subcarrier_eq_TT.lib \
+		DROP_SDC=constraints/cursa_eq.func.sdc DROP_POWER=$(DROP_POWER) $(CHECK_TIMEOUT) $(PNR) scripts/static_drop.tcl)
+
+# Bump map against the die
+bump-map:
+	$(call run_check,bump_map,$(CHECK_DIR)/bump_map.log,mkdir -p $(CHECK_DIR) && $(CHECK_PYTHON) scripts/bump_map.py \
+		--def $(BUILD)/cursa_eq/floorplan.def --lef $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(MACROS_cursa_eq))) \
+		--pitch 27 --out $(CHECK_DIR)/bumps.toml \
+		&& tail -n +3 signoff/cursa_eq.bumps.toml > $(CHECK_DIR)/bumps.committed \
+		&& if tail -n +3 $(CHECK_DIR)/bumps.toml | cmp -s - $(CHECK_DIR)/bumps.committed; then \
+			echo "bump_map: the committed map matches the die"; \
+		else echo "bump_map: FAIL signoff/cursa_eq.bumps.toml is not the map of this die"; exit 1; fi)
+
 # Bad inputs
 # Every check must fail on its own bad case, so that it is seen to catch
 # the fault it looks for.
@@ -345,6 +369,15 @@ checks-bad:
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(bad_dir)/xcheck/files.f)
 	$(call expect_failure,flat_timing,a missing netlist,missing input,env CHECK_DIR=$(abspath $(bad_dir)) \
 		CHECK_TOP_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/flat_timing.tcl)
+	$(call expect_failure,static_drop,tests/cases/static_drop_far,over the limit,env DROP_DB=tests/cases/static_drop_far/layout.def \
+		DROP_BUMPS=tests/cases/static_drop_far/bumps.toml DROP_MACRO_MW="fakeram7_64x28 0.8" \
+		DROP_DIR=$(abspath $(bad_dir))/static_drop $(PNR) scripts/static_drop.tcl)
+	$(call expect_failure,static_drop,a missing layout,missing input,env DROP_DB=$(bad_dir)/missing.odb \
+		DROP_BUMPS=signoff/cursa_eq.bumps.toml DROP_MACRO_MW="fakeram7_64x28 0.8" \
+		DROP_DIR=$(abspath $(bad_dir))/static_drop $(PNR) scripts/static_drop.tcl)
+	$(call expect_failure,bump_map,tests/cases/static_drop_bump_far,over the pitch,$(CHECK_PYTHON) scripts/bump_map.py \
+		--def tests/cases/static_drop_bump_far/floorplan.def --lef $(KIT_DIR)/lef/fakeram7_64x28.lef \
+		--pitch 30 --least 4 --out $(bad_dir)/bumps.toml)
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Sign-off
