@@ -78,7 +78,7 @@
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=buffer +seed=10",
       "+test=ring +seed=11",
-      "+test=phase +seed=12"
+      "+test=phase +seed=12 +test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,4 +51,4 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[extra_bench]]
 top = "subcarrier_eq_tb"
 files = ["model/subcarrier_eq_model.sv", "tb/subcarrier_eq_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4 +test_mode"]

@@ -17,6 +17,7 @@ module cursa_eq_tb;
   real   period_ns;
   bit    settings_ready = 1'b0;
   bit    model_only;
+  bit    test_mode;
   int    main_reset_cycles;
   int    ring_reset_cycles;
   int    lag_max;
@@ -27,6 +28,8 @@ module cursa_eq_tb;
   logic ring_clk;
   logic rst_n;
   logic ring_rst_n;
+  logic dut_rst_n;
+  logic dut_ring_rst_n;
 
   // Stimulus
   logic [47:0] sample_data [4];
@@ -67,14 +70,32 @@ module cursa_eq_tb;
   end
 
   // ------------------------------------------------------------------
+  // Reset pins
+  // Test mode bypasses the design's reset synchronizers. Two flops in front of each pin then take their place, so
+  // that the design leaves reset in the same cycle as the model.
+  logic [1:0] main_reset_flops = 2'b00;
+  logic [1:0] ring_reset_flops = 2'b00;
+
+  always @(posedge clk) begin
+    main_reset_flops <= {main_reset_flops[0], rst_n};
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_flops <= {ring_reset_flops[0], ring_rst_n};
+  end
+
+  assign dut_rst_n = test_mode ? main_reset_flops[1] : rst_n;
+  assign dut_ring_rst_n = test_mode ? ring_reset_flops[1] : ring_rst_n;
+
+  // ------------------------------------------------------------------
   // Design
   cursa_eq dut (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (dut_rst_n),
     .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
+    .ring_rst_n    (dut_ring_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (10'b0),
     .scan_out      (scan_out),
     .sample0_data  (sample_data[0]),
@@ -140,6 +161,70 @@ module cursa_eq_tb;
       default: return g_model[2].u_model.status_ok(address, value, g_model[2].u_model.status_read_ns,
                                                    g_model[2].u_model.status_read_time_ns);
     endcase
+  endfunction
+
+  function automatic logic [15:0] model_status_now(input int i, input logic [7:0] address);
+    case (i)
+      0: return g_model[0].u_model.status_now(address);
+      1: return g_model[1].u_model.status_now(address);
+      default: return g_model[2].u_model.status_now(address);
+    endcase
+  endfunction
+
+  // Status history of each model's main side, in real time
+  localparam int STATUS_HISTORY = 64;
+  localparam real STATUS_MIN_AGE_NS = 2.5 * RING_PERIOD_NS;
+
+  logic [15:0] history_value [MODELS][9][STATUS_HISTORY];
+  real         history_start [MODELS][9][STATUS_HISTORY];
+  int          history_count [MODELS][9];
+
+  always @(negedge clk) begin
+    for (int i = 0; i < MODELS; i++) begin
+      for (int r = 0; r < 9; r++) begin
+        logic [15:0] value;
+        int count;
+        value = model_status_now(i, 8'(3 + r));
+        count = history_count[i][r];
+        if (count == 0 || history_value[i][r][(count - 1) % STATUS_HISTORY] !== value) begin
+          history_value[i][r][count % STATUS_HISTORY] = value;
+          history_start[i][r][count % STATUS_HISTORY] = $realtime;
+          history_count[i][r] = count + 1;
+        end
+      end
+    end
+  end
+
+  // A status word reaches byte 2 of a read at least 3 ring_clk periods after the main side loaded it, through two
+  // synchronizer flops, the take and the ring node's register. The limit leaves half a period for the clock phases.
+  function automatic bit status_old_enough(input int i, input logic [7:0] address, input logic [15:0] value,
+                                           input real read_time_ns);
+    int r;
+    int first;
+    r = int'(address) - 3;
+    if (value == 16'h0000 && read_time_ns - g_model[0].u_model.ring_reset_end_ns < 8.0 * RING_PERIOD_NS) begin
+      return 1;
+    end
+    first = (history_count[i][r] > STATUS_HISTORY) ? history_count[i][r] - STATUS_HISTORY : 0;
+    for (int n = history_count[i][r] - 1; n >= first; n--) begin
+      if (history_value[i][r][n % STATUS_HISTORY] == value &&
+          history_start[i][r][n % STATUS_HISTORY] <= read_time_ns - STATUS_MIN_AGE_NS) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Time since the newest main-side change to the value, for messages
+  function automatic real status_age(input logic [7:0] address, input logic [15:0] value, input real read_time_ns);
+    int r;
+    r = int'(address) - 3;
+    for (int n = history_count[0][r] - 1; n >= 0 && n >= history_count[0][r] - STATUS_HISTORY; n--) begin
+      if (history_value[0][r][n % STATUS_HISTORY] == value) begin
+        return read_time_ns - history_start[0][r][n % STATUS_HISTORY];
+      end
+    end
+    return -1.0;
   endfunction
 
   real watchdog_ns = 1.0e9;
@@ -212,6 +297,7 @@ module cursa_eq_tb;
   bit          tx_have_high [MODELS];
   logic [7:0]  tx_high [MODELS];
   int          status_reads = 0;
+  real         youngest_status_ns = 1.0e9;
 
   task automatic count_status_read();
     status_reads++;
@@ -256,18 +342,33 @@ module cursa_eq_tb;
           tx_have_high[0] = 1'b1;
         end else begin
           bit accepted;
+          bit old_enough;
           logic [15:0] value;
+          real read_time_ns;
+          real age_ns;
           value = {tx_high[0], dut_tx_data};
+          read_time_ns = g_model[0].u_model.status_read_time_ns;
+          age_ns = status_age(model_tx_status_address[0], value, read_time_ns);
           accepted = 1'b0;
+          old_enough = 1'b0;
           for (int i = 0; i < MODELS; i++) begin
             if (match[i] && model_status_ok(i, model_tx_status_address[0], value)) begin
               accepted = 1'b1;
+            end
+            if (match[i] && status_old_enough(i, model_tx_status_address[0], value, read_time_ns)) begin
+              old_enough = 1'b1;
             end
           end
           count_status_read();
           check(accepted, $sformatf("ring cycle %0d: status register %02h read %04h, which the main side did not hold in the last 8 ring_clk periods (now %04h)",
                                     ring_cycle, model_tx_status_address[0], value,
                                     g_model[0].u_model.status_now(model_tx_status_address[0])));
+          if (accepted && age_ns >= 0.0 && age_ns < youngest_status_ns) begin
+            youngest_status_ns = age_ns;
+          end
+          check(!accepted || old_enough,
+                $sformatf("ring cycle %0d: status register %02h read %04h, which the main side took up only %0.1f ns before byte 2, under the %0.1f ns that the crossing needs",
+                          ring_cycle, model_tx_status_address[0], value, age_ns, STATUS_MIN_AGE_NS));
           tx_have_high[0] = 1'b0;
         end
         check(dut_tx_frame === model_tx_frame[0], $sformatf("ring cycle %0d: ring_tx_frame %0b, model expects %0b",
@@ -586,6 +687,21 @@ module cursa_eq_tb;
     main_release();
   endtask
 
+  // Cycles from a buffer read to the east register, one more for the west column's symbol station
+  function automatic int read_latency(input int k);
+    return (k < 2) ? 8 : 7;
+  endfunction
+
+  // Add the input register, the buffer write and the read decision
+  function automatic int pin_latency(input int k);
+    return 3 + read_latency(k);
+  endfunction
+
+  // At full rate from cycle 0, the word that reaches the threshold is at the pin in cycle threshold - 1
+  function automatic longint first_symbol_cycle(input int k, input int threshold);
+    return threshold - 1 + pin_latency(k);
+  endfunction
+
   task automatic wait_main_cycle(input longint n);
     while (cycle < cycle0 + n) begin
       @(negedge clk);
@@ -715,6 +831,8 @@ module cursa_eq_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  localparam int LEVEL_COMPONENTS [8] = '{8, 8, 8, -8, 8, 8, 8, -8};
+
   // Convergence on a known two-tap channel with crosstalk
   task automatic test_converge();
     real initial_distance [4];
@@ -756,6 +874,21 @@ module cursa_eq_tb;
             $sformatf("subcarrier %0d did not converge: mean distance %0.2f before, %0.2f after", k, initial_distance[k],
                       final_distance[k]));
     end
+
+    // Every reliability is 16 on the levels, so odd parity moves XI, and XI at 16 goes to 48
+    progress("symbol 16 16 16 -16 on the levels at the unity taps, odd parity, shift 15");
+    for (int k = 0; k < 4; k++) begin
+      constant_word[k] = pack_word(LEVEL_COMPONENTS);
+    end
+    set_traffic(VALID_FULL, DATA_CONSTANT);
+
+    // Change STEP only once adaptation is off and the last window's taps are written, where the lag cannot show
+    ring_write(8'h00, 16'h0000);
+    ring_idle(40);
+    ring_write(8'h02, 16'hFFFF);
+    ring_idle(10);
+    program_quietly(16'h0001, 16'h0008, 16'hFFFF);
+    wait_main_cycle(800);
   endtask
 
   // Bursty input with one bubble in every group of the given size
@@ -836,8 +969,10 @@ module cursa_eq_tb;
   endtask
 
   // First symbol of every subcarrier after a main reset
-  task automatic expect_first_outputs(input longint expected, input string when);
+  task automatic expect_first_outputs(input int threshold, input string when);
     for (int k = 0; k < 4; k++) begin
+      longint expected;
+      expected = first_symbol_cycle(k, threshold);
       check(first_output[k] == expected, $sformatf("subcarrier %0d: first symbol in cycle %0d %s, expected %0d", k,
                                                    first_output[k], when, expected));
     end
@@ -858,7 +993,7 @@ module cursa_eq_tb;
     // Take a threshold above 128 as 128: every buffer starts full and drops the sample of that cycle, and the
     // first window of subcarrier 0 closes before its buffer has started
     wait_main_cycle(140);
-    expect_first_outputs(138, "with threshold 148");
+    expect_first_outputs(128, "with threshold 148");
     wait_main_cycle(1200);
     read_status_registers(values);
     check(values[0] == 16'h011F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 011F",
@@ -873,7 +1008,7 @@ module cursa_eq_tb;
     expect_register(8'h00, 16'h0001);
     expect_register(8'h01, 16'h0014);
     expect_register(8'h02, 16'h0396);
-    expect_first_outputs(30, "after rst_n with threshold 20");
+    expect_first_outputs(20, "after rst_n with threshold 20");
     wait_main_cycle(1100);
     ring_read(8'h07, value);
     check(value == 4, $sformatf("REFRESH_COUNT 3 reads %0d after rst_n, expected 4", value));
@@ -900,7 +1035,7 @@ module cursa_eq_tb;
     main_release();
     realign();
     wait_main_cycle(140);
-    expect_first_outputs(138, "with threshold 200 written during rst_n");
+    expect_first_outputs(128, "with threshold 200 written during rst_n");
     wait_main_cycle(700);
     ring_read(8'h04, value);
     check(value == 1, $sformatf("REFRESH_COUNT 0 reads %0d with adaptation off, expected 1", value));
@@ -957,8 +1092,9 @@ module cursa_eq_tb;
         end
       join
       wait_main_cycle(threshold + 12);
-      check(first_output[0] == threshold + 10, $sformatf("offset %0d: first symbol in cycle %0d, expected %0d", offset,
-                                                         first_output[0], threshold + 10));
+      check(first_output[0] == first_symbol_cycle(0, threshold),
+            $sformatf("offset %0d: first symbol in cycle %0d, expected %0d", offset, first_output[0],
+                      first_symbol_cycle(0, threshold)));
       if (offset % 4 == 0) begin
         expect_register(8'h01, 16'(threshold));
         ring_read(8'h03 + 8'(offset % 12), value);
@@ -1134,8 +1270,9 @@ module cursa_eq_tb;
         end
       join
       wait_main_cycle(24);
-      check(first_output[1] == 22, $sformatf("first symbol in cycle %0d with threshold 12, expected 22",
-                                             first_output[1]));
+      check(first_output[1] == first_symbol_cycle(1, 12),
+            $sformatf("first symbol in cycle %0d with threshold 12, expected %0d", first_output[1],
+                      first_symbol_cycle(1, 12)));
       ring_write(8'h01, 16'h0008);
       ring_idle(8 + round * 3);
       wait_main_cycle(500);
@@ -1180,8 +1317,9 @@ module cursa_eq_tb;
     progress("start threshold 100");
     program_quietly(16'h0001, 16'd100, 16'h10B7);
     wait_main_cycle(115);
-    check(first_output[0] == 110, $sformatf("first symbol in cycle %0d with threshold 100, expected 110",
-                                            first_output[0]));
+    check(first_output[0] == first_symbol_cycle(0, 100),
+          $sformatf("first symbol in cycle %0d with threshold 100, expected %0d", first_output[0],
+                    first_symbol_cycle(0, 100)));
     check(first_output[3] < 0, "output from a subcarrier without input");
     wait_main_cycle(700);
     check(first_output[2] > 300, $sformatf("starved subcarrier started in cycle %0d", first_output[2]));
@@ -1199,14 +1337,16 @@ module cursa_eq_tb;
     wait_cycles(150);
     for (int i = 0; i < 3; i++) begin
       single_sample(0, sent);
-      while (cycle - cycle0 < sent + 11) @(negedge clk);
-      check(symbol_valid[0] === 1'b1, $sformatf("sample in cycle %0d gave no symbol 11 cycles later", sent));
+      while (cycle - cycle0 < sent + pin_latency(0)) @(negedge clk);
+      check(symbol_valid[0] === 1'b1, $sformatf("sample in cycle %0d gave no symbol %0d cycles later", sent,
+                                                pin_latency(0)));
       wait_cycles(20 + i);
     end
     valid_mode[0] = VALID_FULL;
-    check(first_output[3] >= switched + 138 && first_output[3] <= switched + 139,
-          $sformatf("subcarrier 3 started in cycle %0d with input from cycle %0d, expected 138 cycles later",
-                    first_output[3], switched));
+    check(first_output[3] >= switched + first_symbol_cycle(3, 128) &&
+          first_output[3] <= switched + first_symbol_cycle(3, 128) + 1,
+          $sformatf("subcarrier 3 started in cycle %0d with input from cycle %0d, expected %0d cycles later",
+                    first_output[3], switched, first_symbol_cycle(3, 128)));
     wait_cycles(100);
 
     // Subcarrier 3 started full, and dropped the sample of that cycle
@@ -1230,8 +1370,9 @@ module cursa_eq_tb;
     valid_mode = '{VALID_FULL, VALID_FULL, VALID_ONE_IN_8, VALID_FULL};
     program_quietly(16'h0001, 16'd127, 16'h10B7);
     wait_main_cycle(140);
-    check(first_output[0] == 137, $sformatf("first symbol in cycle %0d with threshold 127, expected 137",
-                                            first_output[0]));
+    check(first_output[0] == first_symbol_cycle(0, 127),
+          $sformatf("first symbol in cycle %0d with threshold 127, expected %0d", first_output[0],
+                    first_symbol_cycle(0, 127)));
     wait_main_cycle(900);
     ring_read(8'h03, value);
     check(value[3:0] == 4'h0, $sformatf("STATUS reads %04h, an overflow was flagged", value));
@@ -1240,9 +1381,11 @@ module cursa_eq_tb;
     progress("start threshold 255 (acting as 128) at full rate with flag clear held");
     program_quietly(16'h0003, 16'd255, 16'h10B7);
     wait_main_cycle(140);
-    check(first_output[0] == 138 && first_output[1] == 138 && first_output[3] == 138,
-          $sformatf("first symbols in cycles %0d %0d %0d with threshold 255, expected 138", first_output[0],
-                    first_output[1], first_output[3]));
+    check(first_output[0] == first_symbol_cycle(0, 128) && first_output[1] == first_symbol_cycle(1, 128) &&
+          first_output[3] == first_symbol_cycle(3, 128),
+          $sformatf("first symbols in cycles %0d %0d %0d with threshold 255, expected %0d %0d %0d", first_output[0],
+                    first_output[1], first_output[3], first_symbol_cycle(0, 128), first_symbol_cycle(1, 128),
+                    first_symbol_cycle(3, 128)));
     wait_main_cycle(300);
     ring_read(8'h03, value);
     check(value[3:0] == 4'h0, $sformatf("STATUS reads %04h with flag clear held, expected no overflow", value));
@@ -1266,7 +1409,9 @@ module cursa_eq_tb;
     join
     wait_main_cycle(14);
     check(sent == 0, $sformatf("sample sent in cycle %0d", sent));
-    check(first_output[0] == 11, $sformatf("first symbol in cycle %0d with threshold 0, expected 11", first_output[0]));
+    check(first_output[0] == first_symbol_cycle(0, 1),
+          $sformatf("first symbol in cycle %0d with threshold 0, expected %0d", first_output[0],
+                    first_symbol_cycle(0, 1)));
     valid_mode[0] = VALID_FULL;
     wait_main_cycle(500);
   endtask
@@ -1283,6 +1428,30 @@ module cursa_eq_tb;
           returned[5] === data[7:0],
           $sformatf("frame %0b/%0b/%0d to %02h came back as %02h %02h %02h %02h", write, done, hop, address,
                     returned[2], returned[3], returned[4], returned[5]));
+  endtask
+
+  // Byte 2 of a read is taken 3.5 ring_clk periods after its header is driven
+  localparam real BYTE2_AFTER_HEADER_NS = 3.5 * RING_PERIOD_NS;
+
+  // Read each REFRESH_COUNT 16 to 30 ns after it changes, while the new count is still crossing
+  task automatic reads_after_commits(input int reads);
+    logic [15:0] previous_count;
+    logic [15:0] value;
+    real target_ns;
+    int k;
+    k = 0;
+    for (int n = 0; n < reads; n++) begin
+      previous_count = status_value(8'(4 + k));
+      while (status_value(8'(4 + k)) == previous_count) @(negedge clk);
+
+      // Aim at the next subcarrier's commit, 64 cycles later
+      k = (k + 1) % 4;
+      target_ns = $realtime + 64 * period_ns + 16.0 + 1.5 * (n % 4);
+      @(negedge ring_clk);
+      while ($realtime + RING_PERIOD_NS + BYTE2_AFTER_HEADER_NS < target_ns) @(negedge ring_clk);
+      ring_read(8'(4 + k), value);
+      k = (k + 1) % 4;
+    end
   endtask
 
   task automatic test_ring();
@@ -1344,6 +1513,9 @@ module cursa_eq_tb;
       ring_frame(1'b1, 1'b1, 0, 8'h02, 16'($urandom));
       ring_idle(int'($urandom_range(2, 0)));
     end
+
+    progress("status reads just after commits");
+    reads_after_commits(24);
     wait_cycles(300);
   endtask
 
@@ -1359,6 +1531,9 @@ module cursa_eq_tb;
     match = '1;
     for (int i = 0; i < MODELS; i++) begin
       tx_have_high[i] = 1'b0;
+      for (int r = 0; r < 9; r++) begin
+        history_count[i][r] = 0;
+      end
     end
     seed = -1;
     for (int k = 0; k < 4; k++) begin
@@ -1390,6 +1565,7 @@ module cursa_eq_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     model_only = $test$plusargs("model_only");
+    test_mode = $test$plusargs("test_mode");
     void'($urandom(seed));
 
     main_reset_cycles = int'($ceil(8.0 * RING_PERIOD_NS / period_ns));
@@ -1399,9 +1575,9 @@ module cursa_eq_tb;
     lags[1] = lag_max / 2;
     lags[2] = lag_max;
     settings_ready = 1'b1;
-    $display("%s: seed %0d, clk period %0.3f ns, rst_n minimum %0d cycles, control lags %0d %0d %0d%s",
+    $display("%s: seed %0d, clk period %0.3f ns, rst_n minimum %0d cycles, control lags %0d %0d %0d%s%s",
              test, seed, period_ns, main_reset_cycles, lags[0], lags[1], lags[2],
-             model_only ? ", model alone" : "");
+             model_only ? ", model alone" : "", test_mode ? ", test mode" : "");
 
     case (test)
       "workload":        test_workload();
@@ -1419,8 +1595,8 @@ module cursa_eq_tb;
       default:           fail($sformatf("unknown test %s", test));
     endcase
 
-    $display("%s: %0d checks, %0d status reads, %0d errors, models matching %b", test, checks, status_reads,
-             errors, match);
+    $display("%s: %0d checks, %0d status reads%s, %0d errors, models matching %b", test, checks, status_reads,
+             (status_reads > 0) ? $sformatf(" (youngest value %0.1f ns)", youngest_status_ns) : "", errors, match);
     if (model_only) begin
       $display("MODEL ONLY");
     end else if (errors == 0) begin

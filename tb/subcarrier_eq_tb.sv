@@ -8,11 +8,13 @@ module subcarrier_eq_tb;
   int    seed;
   real   period_ns;
   int    cycles;
+  bit    test_mode;
   bit    settings_ready = 1'b0;
   real   watchdog_ns = 1.0e9;
 
   logic clk;
   logic rst_n;
+  logic dut_rst_n;
   longint cycle;
 
   // Stimulus
@@ -46,11 +48,22 @@ module subcarrier_eq_tb;
   logic [13:0] model_gradient_real;
   logic [13:0] model_gradient_imag;
 
+  // Reset pin
+  // Test mode bypasses the partition's reset pin register, so a flop here takes its place and keeps the design in
+  // step with the model.
+  logic reset_flop = 1'b0;
+
+  always @(posedge clk) begin
+    reset_flop <= rst_n;
+  end
+
+  assign dut_rst_n = test_mode ? reset_flop : rst_n;
+
   subcarrier_eq dut (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (dut_rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (2'b00),
     .scan_out       (scan_out),
     .sample_data    (sample_data),
@@ -173,9 +186,20 @@ module subcarrier_eq_tb;
   int start_percent;
   int sample_range;
   int tap_range;
+  bit on_levels;
 
   function automatic int random_between(input int low, input int high);
     return low + int'($urandom_range(high - low, 0));
+  endfunction
+
+  // s0 on the 16QAM input levels with random parity, so that at the unity taps every component lies on a level
+  function automatic logic [47:0] level_word();
+    logic [47:0] word;
+    word = random_word(24);
+    for (int i = 0; i < 4; i++) begin
+      word[6*i +: 6] = 6'(16 * random_between(0, 3) - 24);
+    end
+    return word;
   endfunction
 
   function automatic logic [47:0] random_word(input int range);
@@ -189,7 +213,7 @@ module subcarrier_eq_tb;
   always @(negedge clk) begin
     if (settings_ready) begin
       sample_valid <= ($urandom_range(99, 0) < valid_percent);
-      sample_data <= random_word(sample_range);
+      sample_data <= on_levels ? level_word() : random_word(sample_range);
       phase_valid <= ($urandom_range(99, 0) < phase_percent);
       phase_data <= 10'($urandom);
       tap_valid <= ($urandom_range(99, 0) < tap_percent);
@@ -262,6 +286,17 @@ module subcarrier_eq_tb;
     end
     start_percent = 1;
     wait_cycles(part / 2);
+
+    // Every reliability is then 16, so half of the symbols move XI across the threshold that its level selects
+    progress("main reset, then symbols on the levels at the unity taps and phase 0");
+    tap_percent = 0;
+    commit_percent = 0;
+    phase_percent = 0;
+    valid_percent = 100;
+    start_percent = 2;
+    on_levels = 1'b1;
+    reset_pulse(3);
+    wait_cycles(part / 4);
   endtask
 
   initial begin
@@ -276,15 +311,18 @@ module subcarrier_eq_tb;
     tap_real = '0;
     tap_imag = '0;
     capture_start = 1'b0;
+    on_levels = 1'b0;
 
     if (!$value$plusargs("test=%s", test)) test = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 24000;
+    test_mode = $test$plusargs("test_mode");
     void'($urandom(seed));
     watchdog_ns = 2.0 * cycles * period_ns + 2000.0;
     settings_ready = 1'b1;
-    $display("%s: seed %0d, clk period %0.3f ns, %0d cycles", test, seed, period_ns, cycles);
+    $display("%s: seed %0d, clk period %0.3f ns, %0d cycles%s", test, seed, period_ns, cycles,
+             test_mode ? ", test mode" : "");
 
     case (test)
       "random": test_random();
