@@ -180,13 +180,16 @@ Cycle of each effect at the top
      - Written to buffer ``k`` at the end of cycle t + 1 if the fill is below
        128. It can be read in cycle t + 2 at the earliest.
    * - That sample read from a started, empty buffer
-     - Its symbol is at ``symbolk_*`` in cycle t + 11. In general a symbol
-       leaves 8 cycles after its buffer read.
+     - Its symbol is at ``symbolk_*`` in cycle t + 11 for ``k`` = 0 and 1,
+       and in cycle t + 10 for ``k`` = 2 and 3. In general a symbol leaves 8
+       cycles after its buffer read for ``k`` = 0 and 1, whose symbols pass a
+       station on their way across the die, and 7 cycles after it for ``k``
+       = 2 and 3.
    * - First start after a main reset
      - Reading waits until the fill reaches THRESHOLD (0 acts as 1). If the
        valid word that brings the fill to the threshold is at the pin in
        cycle t, the first symbol (that of the oldest word) leaves in cycle
-       t + 11.
+       t + 11 for ``k`` = 0 and 1, and in cycle t + 10 for ``k`` = 2 and 3.
    * - Buffer runs empty after the first start
      - Each empty cycle gives one bubble. Reading resumes with the next word
        without waiting for the threshold.
