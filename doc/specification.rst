@@ -476,13 +476,19 @@ Power
 -----
 
 The supply is 0.63 V at the slow corner (0.7 V typical). The top is fed from
-bumps on M9 in two interleaved square arrays, VDD and VSS, each of 50 um
-pitch, the VSS array offset by 25 um in both directions, with the first VDD
-bump centred 25 um from the die's lower left corner. A bump pad is 16 um
-square. The static drop limit of 3% per rail is shared as 0.5% inside a
-partition, which is fed evenly over its M6 supply pins, and 2.5% at the top.
-Macro power for the drop is 1.5 mW for each 128x64 register file and 0.8 mW
-for each 64x28 RAM.
+bumps on M9 in a checkerboard of 9 columns and 4 rows over the whole die, so
+the sites stand 27.4 um apart across the die and 31.0 um apart up it, each
+centred in its cell of the grid. A site whose column and row numbers add up
+to an even number (counted from 0 at the lower left corner) is a VDD bump, and
+every other site a VSS bump, which gives 18 bumps on each rail. A bump pad is
+16 um square, and it feeds every M9 strap of its rail that runs under it. The
+map follows from the die by ``scripts/bump_map.py``. Each register file and
+each tap store RAM has a bump of each rail within one pitch.
+
+The static drop limit of 3% per rail is shared as 0.5% inside a partition,
+which is fed evenly over its M6 supply pins, and 2.5% at the top. Macro power
+for the drop is 1.5 mW for each 128x64 register file and 0.8 mW for each
+64x28 RAM.
 
 Floorplan and sizes
 -------------------
