@@ -314,6 +314,8 @@ foreach master {fakeregfile_128x64 fakeram7_64x28} {
 # Keep every strap to its full length, so that the top's straps and those
 # of the block grids meet at the block edges.
 pdngen -skip_trim -failed_via_report $build_dir/floorplan_pdn_vias.rpt
+source $flow_dir/common/bar_vias.tcl
+trim_bar_vias {fakeram7_64x28 fakeregfile_128x64}
 
 # Remove the narrow M8 straps beside the tap store RAMs
 # The grid builder joins the short M5 pieces between a RAM's grid and a

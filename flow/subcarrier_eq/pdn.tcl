@@ -34,3 +34,5 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
+source $flow_dir/common/bar_vias.tcl
+trim_bar_vias $macros
