@@ -23,10 +23,11 @@ Every port budget in this description is counted from the mean clock arrival
 at the registers of its own level, at each corner, and never from the clock
 pin. The constraints set this with the sign-off command's ``at_mean_arrival``,
 which gives each budget a reference pin after the clock tree. The top's
-registers and the partitions' registers arrive together, about 450 ps after
-the ``clk`` root (an estimate until the tree is routed). The clock report
-publishes the measured mean arrival at the east-edge registers, and the
-spread of those registers around it, for the slow and the fast corner.
+registers and the partitions' registers arrive together, about 290 ps after
+the ``clk`` root at the slow corner and about 175 ps at the fast corner on
+the routed layout. The clock report publishes the measured mean arrival at
+the east-edge registers, and the spread of those registers around it, for
+the slow and the fast corner.
 
 A block that connects to a clocked port must clock its own port registers at
 the published arrival. The budget is then the time that is left to
