@@ -214,7 +214,18 @@ follow.
 
 The runs named for these cases judge the layout of the fixed outline. On the
 earlier layout of 200.5 by 154.1 um the layout-target check reports an aspect
-of 1.30 against 1.8 to 2.2, while its channels are 11.88 to 11.92 um.
+of 1.30 against 1.8 to 2.2, while its channels are 11.88 to 11.92 um. On the
+layout of the fixed outline, in the whole sign-off run 16 (``runs/README.rst``),
+all three hold:
+
+* 14: the layout-target check passes with an aspect of 1.993, channels of
+  11.86 to 11.98 um, and every register file and tap store RAM inside a
+  channel.
+* 15: the map has 18 VDD and 18 VSS bumps, interleaved, and the sign-off ir
+  check passes at 1.51% on VDD and 1.45% on VSS with the command's own RAM
+  power. No item is blamed on the command.
+* 16: the die is 246.9 by 123.9 um (30,597 um2), as the specification's
+  strips add up, and the goals check passes on ``die_area_um2``.
 
 The partition of about 5,700 um2 at 54% in a 105.5 by 54 um outline, the
 33.6 um register files in 54 um rows, the pin loading of every edge, the RAM

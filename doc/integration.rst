@@ -7,15 +7,39 @@ Each contains four placements of the partition ``subcarrier_eq``, the sample
 buffers, the tap store and the register ring node. The ports, their budgets
 and the cycle of every effect are given in the CURSA-EQ interface, and the
 behaviour in the CURSA-EQ specification. This note says what the block needs
-from the chip around it.
+from the chip around it and what you receive from it.
+
+Outline and pins
+----------------
+
+The block is 246.9 um wide and 123.9 um tall. Its signal pins are on M3, M4
+and M5, and its supply pins are the M9 straps under the bumps. The table
+gives each group's edge and span, measured from the lower left corner of the
+routed block.
+
+==================================== ====== ================== ===========================
+Pins                                 Edge   Span (um)          Layer
+==================================== ====== ================== ===========================
+``sample0_*`` (49)                   west   y 10.4 to 35.1     M4
+``sample2_*``, ``sample3_*`` (98)    west   y 56.5 to 67.4     M4
+``sample1_*`` (49)                   west   y 88.9 to 104.7    M4
+``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     M4
+``symbol0_*``, ``phase0_*`` (44)     east   y 51.3 to 55.5     M4
+``symbol1_*``, ``phase1_*`` (44)     east   y 68.4 to 72.5     M4
+``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     M4
+clocks, resets, ring, scan (44)      south  x 118.0 to 128.9   M3 and M5
+==================================== ====== ================== ===========================
+
+The south pins stand at the foot of the vertical channel between the two
+columns of partitions.
 
 Clocks
 ------
 
-``clk`` and ``ring_clk`` enter at the center of the south edge. The ``clk``
-tree runs up the vertical channel and along the row channel, and delivers the
-partition clock pins early by the partitions' own insertion, so the top's and
-the partitions' registers arrive together. ``ring_clk`` is asynchronous to
+``clk`` and ``ring_clk`` enter at the south pins. The ``clk`` tree runs up
+the vertical channel and along the row channel, and delivers the partition
+clock pins early by the partitions' own insertion, so the top's and the
+partitions' registers arrive together. ``ring_clk`` is asynchronous to
 ``clk`` and only the ring node and the control and status crossings use it.
 
 Every port budget counts from the mean clock arrival at the block's
@@ -26,19 +50,52 @@ block's own arrival:
 * carrier recovery, for the ``symbolk_*`` and ``phasek_*`` registers, at the
   mean ``clk`` arrival of the east-edge registers,
 * the demultiplexer, for the ``samplek_*`` registers, at the mean ``clk``
-  arrival of the block's registers,
+  arrival of the block's sample-pin registers,
 * the previous and the next ring node, at the mean ``ring_clk`` arrival of
-  the ring registers.
+  the ring-pin registers.
 
-The clock report gives these arrivals for the slow and the fast corner,
-together with the insertion at every partition clock pin and RAM clock pin.
-The east-edge registers are placed at their pins and clocked at the domain
-mean. They are never skewed to help a partition or a neighbour, because
-their share of the east budget leaves them no room. A difference between your arrival and
-the published one is taken from your own side of the budget.
+================================== =============== ===============
+Mean arrival after the clock pin   SS (ps)         FF (ps)
+================================== =============== ===============
+East-edge registers (``clk``)      264.2           155.8
+Sample-pin registers (``clk``)     279.6           164.0
+Every ``clk`` register and RAM     278.6           162.9
+Ring-pin registers (``ring_clk``)  119.5           68.8
+================================== =============== ===============
+
+The figures come from the clock report of the sign-off run of the release
+(also in ``make handoff``), which gives the insertion at every partition
+clock pin and RAM clock pin as well. The east-edge registers are placed at
+their pins and arrive 14 ps before the domain's mean at SS (7 ps at FF),
+with a spread of 3.4 ps among them, which is inside the 44 ps that the
+sign-off command allows port registers around the mean. They are never skewed to help a partition or a neighbour,
+because their share of the east budget is about 310 ps. The tolerance on
+your side is your own slack: a difference between your arrival and the
+published one is taken from your side of the budget, from your phase path's
+setup and symbol path's hold if you arrive later, and from the other two if
+you arrive earlier.
 
 Both clocks must run during either reset, because the minimum reset lengths
 are counted in ``ring_clk`` periods and a handshake in flight must settle.
+
+Port budgets
+------------
+
+=================================== ============== ============== =====================
+Ports                               Outside, max   Outside, min   Clock
+=================================== ============== ============== =====================
+``samplek_*`` (input)               400 ps         0              ``clk``
+``phasek_*`` (input)                580 ps         0              ``clk``
+``symbolk_*`` (output)              580 ps         0              ``clk``
+``ring_rx_*`` (input)               4 ns           0              ``ring_clk``
+``ring_tx_*`` (output)              4 ns           0              ``ring_clk``
+every port in shift mode            4 ns           0              its chain's clock
+=================================== ============== ============== =====================
+
+The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 10 fF
+on every output, and you must keep your pins within these. A minimum of zero
+means that the block holds its own inputs for hold against a register of
+yours that launches at the published arrival with no delay.
 
 Carrier recovery
 ----------------
@@ -59,10 +116,6 @@ west column's symbols pass one more station on their way out. If your loop
 needs one alignment for all four subcarriers, delay the phase words of
 subcarriers 2 and 3 by one cycle on your side.
 
-The block's east outputs are sized for the east pin load. The top's
-constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on
-every output, and you must keep your pins within these.
-
 Demultiplexer
 -------------
 
@@ -75,7 +128,9 @@ starts once the fill reaches THRESHOLD for the first time after a main
 reset. From then on the output follows the input, with a bubble in every
 cycle in which the buffer is empty. A threshold of N words lets the output
 run without bubbles through about N cycles of gaps in all, as long as the
-stream then delivers one word per cycle on average.
+stream then delivers one word per cycle on average. A symbol leaves 11 cycles
+after its sample reached the pin for subcarriers 0 and 1, and 10 cycles for
+subcarriers 2 and 3, once the buffer has started and while it runs empty.
 
 Register ring
 -------------
@@ -95,8 +150,9 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low at the pins, and
-each is synchronized inside its own domain. Hold each low for at least its
-minimum length from the specification, section Resets.
+each is synchronized inside its own domain. Hold ``rst_n`` low for at least 8
+``ring_clk`` periods and ``ring_rst_n`` for at least 4, with both clocks
+running (the specification, section Resets).
 
 At power-up you must assert both resets, because only ``ring_rst_n`` gives
 the main-domain copies of the control registers their values. You can
@@ -119,29 +175,42 @@ chain ``j`` of ``u_subcarrierk`` to ``scan_out[2k + j]``, chain 8 holds the
 top's ``clk`` registers and chain 9 its ``ring_clk`` registers, so no chain
 mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at the shift rate of the specification, section Clocks and
-throughput. ``test_mode`` bypasses the reset synchronizers, so
-that the tester controls both resets, and ``scan_en`` is the test enable of
-every clock gate. Tie ``scan_en`` and ``test_mode`` to 0 in functional
-operation. The chains are stitched by location after placement, and their
-lengths are given in the scan report of the routed block.
+throughput. ``test_mode`` bypasses the reset synchronizers, so that the
+tester controls both resets, and ``scan_en`` is the test enable of every
+clock gate. Tie ``scan_en`` and ``test_mode`` to 0 in functional operation.
+The chains are stitched by location after placement.
 
 Power
 -----
 
-The block is fed from bumps on M9 in the pattern of the specification,
-section Power, which also gives the supply and the static drop shared between
-the partitions and the top. M8 and M9 carry power only. The top routes
-signals on M1 to M7 and the partitions on M1 to M6, with their supply pins on
-M6. The drop is checked with each bump modeled as sources over its pad. If
-the chip's bump map differs from that pattern, the drop must be checked
-again with the chip's map.
+The supply is 0.63 V at the slow corner and 0.7 V typical. The block is fed
+from 36 bumps on M9, 18 VDD and 18 VSS in a checkerboard of 9 columns and 4
+rows, each a 16 um pad (the specification, section Power). M8 and M9 carry
+power only. The top routes signals on M1 to M7 and the partitions on M1 to
+M6, with their supply pins on M6. The static drop limit of 3% per rail is
+shared as 0.5% inside a partition and 2.5% at the top. On the sign-off
+layout the block draws 114 mW in the workload at the typical corner,
+and the drop is 1.51% on VDD and 1.45% on VSS at the top, with
+the sign-off command's own RAM power added, and 0.40% inside a
+partition. If the chip's bump map differs from this one, the drop must be
+checked again with the chip's map.
+
+RAM models
+----------
+
+The kit ships no layout, no model with the right pins and only typical
+Liberty for its RAMs (``fakeregfile_128x64`` and ``fakeram7_64x28``). The
+project's simulation models stand in ``model/macros/``, the RAMs are timed
+with a 10% derate, and their GDS cells are empty. Every figure that rests on
+them (RAM timing, RAM power, the drop) is an estimate, and you must repeat
+the checks with the RAMs of your own library.
 
 Hand-off views
 --------------
 
-The Makefile builds every view below for the partition and for the top. The
-RAM models have typical views only, so every timing figure that rests on them
-is an estimate and is marked as one.
+``make handoff`` builds every view below for the partition and for the top
+into ``build/handoff/``, with a manifest of each file's size, SHA-256 and the
+commit it was built from. A view that can't be built fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -150,27 +219,50 @@ is an estimate and is marked as one.
    * - View
      - Contents
    * - GDS
-     - The routed layout. The top's GDS contains the four partitions and the
-       RAM macros merged in.
+     - The routed layout. The top's GDS contains the four partitions merged
+       in. The RAMs are empty cells.
    * - LEF
      - The abstract with its pins, routing obstructions and supply pins. The
        partition's LEF is the one the top is placed with.
    * - Liberty
-     - One file for each of the slow and the fast corner, each written in a
+     - One file for each of the SS, TT and FF corners, each written in a
        session with that corner alone. The clock port's driving cell is left
        out of every arc, so a timer that adds your own driver does not count
        it twice.
    * - Netlist
      - The final Verilog netlist with scan stitched, the one that the
-       equivalence check compares with the RTL.
+       equivalence check compares with the RTL. The top's netlist keeps the
+       partitions as instances.
    * - SPEF
-     - Extracted parasitics for the slow corner (maximum RC) and the fast
-       corner (minimum RC).
+     - Extracted parasitics for each corner. The kit has one set of
+       extraction rules, so the three files differ only in rounding.
    * - SDC
      - The partition's constraints with its port budgets, and the top's
        constraints by mode (``func`` and ``shift``). Every budget refers to
        the mean register arrival, which the clock report gives as a number.
+       The files source the sign-off command's SDC procedures
+       (``at_mean_arrival``); with another timer, set each budget from the
+       clock report's mean arrival.
    * - Clock report
      - The insertion at every partition clock pin and RAM clock pin, and the
-       mean arrival and spread of the port registers for each clock and
-       corner.
+       earliest, latest and mean arrival at the registers of each partition,
+       of the top and of the east edge, for SS and FF, with the ring clock's
+       own table.
+
+Open items
+----------
+
+The sign-off command gives SIGNOFF PASS at both levels and the pending list
+is empty. These limits of what was checked remain, and each is written in
+the document named:
+
+* Every figure that rests on the RAMs is an estimate (RAM models above).
+* The equivalence check of the top runs with its control rule off, because
+  the top has two clocks, so glitches on clocks and resets are not looked
+  for there (``tools/README.rst``).
+* ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and vias
+  to the cells' pins and extracts no device.
+* One control mutant of the top (``capture_control.sv`` line 43 in
+  ``u_subcarrier2``) survives the top's bench, whose frame never starts a
+  capture window while one is busy. The partition's own bench catches it
+  (``tb/README.rst``).

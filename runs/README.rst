@@ -21,6 +21,15 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 06  7b675b6   cursa_eq      sign-off     +84.8      0      +7.5      0        0     1,608      ``r03_top_placement.rst``
 07  f259474   subcarrier_eq sign-off     +27.7      0      +3.1      2        0     2,810      ``r04_partition_signoff.rst``
 08  474739d   cursa_eq      sign-off     +37.9 flow 0      +7.6 flow 0        0     1,605      ``r03_top_placement.rst``
+09  90300be   subcarrier_eq finish       +18.1 flow 0      +5.7 flow 0        0     2,792      ``r09_fixed_outline.rst``
+10  90300be   cursa_eq      finish       +55.9 flow 0      -         0        4     1,520      ``r09_fixed_outline.rst``
+11  677e25a   cursa_eq      global route -          -      -         6,144    -     1,354      ``r09_fixed_outline.rst``
+12  ce0079f   cursa_eq      finish       +52.0 flow 0      +8.4 flow 3        4     1,411      ``r09_fixed_outline.rst``
+13  90300be   subcarrier_eq sign-off     +23.7      0      +5.5      0        0     2,792      ``r09_fixed_outline.rst``
+14  f82fff4   cursa_eq      finish       +67.4 flow 0      +8.1 flow 0        0     1,414      ``r09_fixed_outline.rst``
+15  f82fff4   cursa_eq      sign-off     +68.8      0      +7.6      0        0     1,414      ``r09_fixed_outline.rst``
+16  1a143e2   subcarrier_eq sign-off     +23.7      0      +5.5      0        0     2,792      ``r16_signoff.rst``
+16  1a143e2   cursa_eq      sign-off     +72.6      0      +8.3      0        0     1,400      ``r16_signoff.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -36,5 +45,9 @@ runs/excerpts/signoff_cursa_eq.txt). In run 08 the flat timing of both
 levels gave setup +20.3 ps at SS and hold +6.9 ps at FF, and the clock
 report a skew of 47.6 ps and an insertion of 338 ps at SS.
 
+Runs 09 to 15 moved the design onto the fixed outline and cleared the four
+open items of run 08. Run 16 is the whole ``make signoff`` from a clean
+checkout, which gave SIGNOFF PASS at both levels.
+
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level, written by the sign-off command with ``--record``.
+level, written by the sign-off command with ``--record`` (run 16).
