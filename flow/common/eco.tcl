@@ -1,4 +1,4 @@
-# ECO helpers
+# ECO procedures
 
 # Cells by name, with their master and place
 proc cell_places {} {
