@@ -63,9 +63,13 @@ Every ``clk`` register and RAM     278.6           162.9
 Ring-pin registers (``ring_clk``)  119.5           68.8
 ================================== =============== ===============
 
-The figures come from the clock report of the sign-off run of the release
-(also in ``make handoff``), which gives the insertion at every partition
-clock pin and RAM clock pin as well. The east-edge registers are placed at
+The figures come from the clock report on the sign-off command's own
+parasitics in the sign-off run of the release, which gives the insertion at
+every partition clock pin and RAM clock pin as well. The clock report of
+``make handoff`` is computed on the SPEF files that you receive, from the
+flow's own extraction, and reads 3 to 7 ps earlier (259.1 ps at the east
+edge at SS, 152.3 ps at FF), so time your side against the figures of the
+views that you use. The east-edge registers are placed at
 their pins and arrive 14 ps before the domain's mean at SS (7 ps at FF),
 with a spread of 3.4 ps among them, which is inside the 44 ps that the
 sign-off command allows port registers around the mean. They are never skewed to help a partition or a neighbour,

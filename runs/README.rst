@@ -30,6 +30,8 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 15  f82fff4   cursa_eq      sign-off     +68.8      0      +7.6      0        0     1,414      ``r09_fixed_outline.rst``
 16  1a143e2   subcarrier_eq sign-off     +23.7      0      +5.5      0        0     2,792      ``r16_signoff.rst``
 16  1a143e2   cursa_eq      sign-off     +72.6      0      +8.3      0        0     1,400      ``r16_signoff.rst``
+17  999067c   subcarrier_eq sign-off     +23.7      0      +5.5      0        0     2,792      ``r17_release.rst``
+17  999067c   cursa_eq      sign-off     +72.6      0      +8.3      0        0     1,400      ``r17_release.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -47,7 +49,8 @@ report a skew of 47.6 ps and an insertion of 338 ps at SS.
 
 Runs 09 to 15 moved the design onto the fixed outline and cleared the four
 open items of run 08. Run 16 is the whole ``make signoff`` from a clean
-checkout, which gave SIGNOFF PASS at both levels.
+checkout, which gave SIGNOFF PASS at both levels, and run 17 the same on the
+release commit.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command with ``--record`` (run 16).
