@@ -67,3 +67,26 @@ foreach vt {L SL} {
 set kit_tracks $kit_dir/openRoad/make_tracks.tcl
 set kit_rc $kit_dir/setRC.tcl
 set kit_rcx_rules $kit_dir/rcx_patterns.rules
+
+# Spare cells
+# A cluster holds two scan flops of the design's own kind, the gates that a
+# small logic change needs, two buffer strengths and a hold delay cell, all
+# LVT. The scan flop stands in for a flop with reset too, since no kit scan
+# flop has a reset pin and the design resets its registers through logic at D.
+set kit_spare_cells {
+    flop0 SDFHx1_ASAP7_75t_L
+    flop1 SDFHx1_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L
+    and2 AND2x2_ASAP7_75t_L
+    or2 OR2x2_ASAP7_75t_L
+    inv INVx1_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+    oa22 OA22x2_ASAP7_75t_L
+    xor2 XOR2x1_ASAP7_75t_L
+    xnor2 XNOR2x1_ASAP7_75t_L
+    buf2 BUFx2_ASAP7_75t_L
+    buf4 BUFx4_ASAP7_75t_L
+    delay HB1xp67_ASAP7_75t_L
+}
+set spare_tie_fanout 16

@@ -217,9 +217,9 @@ proc register_leaves {port} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $kit_clock_buffers} continue
-    if {[root_port $inst] ne $port} continue
     set net [[output_of $inst] getNet]
     if {$net eq "NULL"} continue
+    if {[root_port $inst] ne $port} continue
     set registers 0
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} continue

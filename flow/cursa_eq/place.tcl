@@ -76,6 +76,12 @@ scan_stitch_chain "scan_in\[$scan_clk_chain\]" "scan_out\[$scan_clk_chain\]" \
 scan_stitch_chain "scan_in\[$scan_ring_chain\]" "scan_out\[$scan_ring_chain\]" \
   [scan_avoid_end [scan_order $ring_members] $scan_end_avoid]
 
+# Lay down the spare cells
+# They come after the stitch, so that no spare flop joins a chain, and each
+# cluster joins the fence of the register that it stands on.
+source $flow_dir/common/spares.tcl
+place_spares $spare_clusters $spare_reach
+
 # Buffer the inputs that reach logic
 # An input that meets a gate directly gets a buffer of its own, so that the
 # pin drives one known load. Inputs that end on register pins alone keep

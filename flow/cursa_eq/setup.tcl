@@ -53,6 +53,14 @@ set scan_clk_chain 8
 set scan_ring_chain 9
 set scan_end_avoid {*stage1*}
 
+# Spare cells
+# The reach sets the count here. The top's registers lie along about 600 um
+# of channels 12 um wide, and 28 clusters of 16 keep every one of them
+# within 18 um of a cluster, which leaves 2 um for later moves. That is
+# about 4% of the top's own cells and 2.3% of all cells with the partitions.
+set spare_clusters 28
+set spare_reach 18.0
+
 # Fence new cells
 # Buffers that repair and the tree add join no group, so each joins the
 # region that holds its place, or the nearest one.

@@ -34,6 +34,11 @@ foreach blockage $strips {
 # Stitch the scan chains by location
 source $flow_dir/common/scan_stitch.tcl
 
+# Lay down the spare cells
+# They come after the stitch, so that no spare flop joins a chain.
+source $flow_dir/common/spares.tcl
+place_spares $spare_clusters $spare_reach
+
 # Buffer the inputs that reach logic
 # An input that meets a gate directly, such as a clock gate's enable, gets a
 # buffer of its own, so that the top drives one known pin. Inputs that end on

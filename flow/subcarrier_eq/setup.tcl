@@ -17,6 +17,12 @@ set clock_layer M5
 set scan_chain_count 2
 set scan_end_avoid {}
 
+# Spare cells
+# About 2% of the level's cells in clusters of 16, and no register farther
+# than 18 um from a cluster, which leaves 2 um for later moves.
+set spare_clusters 24
+set spare_reach 18.0
+
 # Repair
 # Sessions that repair timing load both corners: setup binds at SS and hold
 # at FF.
