@@ -285,7 +285,7 @@ if {$failures == $before} {
 }
 
 # Check the scan chains
-# Every flop is an SDFH on a chain from scan_in[j] to scan_out[j], links may
+# Every flop but the spares is an SDFH on a chain from scan_in[j] to scan_out[j], links may
 # pass buffers and inverters, and every SE is driven from scan_en.
 proc through_buffers {net} {
     set found {}
@@ -326,8 +326,10 @@ proc buffered_source {net} {
     }
 }
 
+# Spare flops stay off the chains, and the spare check judges them
 set flops {}
 foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] && ![string match ICG* $master]} {
         if {![string match SDFH* $master]} {

@@ -25,8 +25,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Tell the hold buffers
 # Hold repair names every cell it adds holdN, and the flow uses delay cells
-# (HB*) for hold alone, so either marks a hold buffer.
+# (HB*) for hold alone, so either marks a hold buffer. A spare delay cell
+# (spare_*) drives nothing and is no hold buffer, but its area counts among
+# the standard cells.
 proc is_hold_buffer {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     expr {[regexp {^hold[0-9]+$} [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
 }
 proc area_of {inst} {

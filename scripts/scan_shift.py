@@ -296,8 +296,11 @@ class Design:
             return self.flops[name]
         module = self.modules[name]
         count = 0
-        for cell, _ in module.instances.values():
+        for instance, (cell, _) in module.instances.items():
             if SCAN_FLOP.match(cell):
+                # Spare flops are tied off and stay out of the chains
+                if instance.startswith("spare_"):
+                    continue
                 count += 1
             elif cell in self.modules:
                 count += self.flop_count(cell)
