@@ -63,13 +63,11 @@ Every ``clk`` register and RAM     278.6           162.9
 Ring-pin registers (``ring_clk``)  119.5           68.8
 ================================== =============== ===============
 
-The figures come from the clock report on the sign-off command's own
-parasitics in the sign-off run of the release, which gives the insertion at
-every partition clock pin and RAM clock pin as well. The clock report of
-``make handoff`` is computed on the SPEF files that you receive, from the
-flow's own extraction, and reads 3 to 7 ps earlier (259.1 ps at the east
-edge at SS, 152.3 ps at FF), so time your side against the figures of the
-views that you use. The east-edge registers are placed at
+The figures come from the clock report that you receive, which gives the
+insertion at every partition clock pin and RAM clock pin as well. It is
+computed on the parasitics of the sign-off runs of the release, which are
+the SPEF files that you receive, and equals the clock report of the
+project's checks on those runs. The east-edge registers are placed at
 their pins and arrive 14 ps before the domain's mean at SS (7 ps at FF),
 with a spread of 3.4 ps among them, which is inside the 44 ps that the
 sign-off command allows port registers around the mean. They are never skewed to help a partition or a neighbour,
@@ -214,7 +212,10 @@ Hand-off views
 
 ``make handoff`` builds every view below for the partition and for the top
 into ``build/handoff/``, with a manifest of each file's size, SHA-256 and the
-commit it was built from. A view that can't be built fails the target.
+commit it was built from. The parasitics and the clock report come from the
+sign-off run of each level, and the manifest names the run and the file
+that each SPEF was taken from. A view that can't be built fails the target,
+and so does a sign-off run that is missing, incomplete or of another layout.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +239,10 @@ commit it was built from. A view that can't be built fails the target.
        equivalence check compares with the RTL. The top's netlist keeps the
        partitions as instances.
    * - SPEF
-     - Extracted parasitics for each corner. The kit has one set of
-       extraction rules, so the three files differ only in rounding.
+     - The parasitics that the sign-off run extracted and timed, for each
+       corner. The kit has one set of extraction rules, so the three files
+       of a level are the same extraction. Read with the netlist of this
+       hand-off, they give the clock report's figures.
    * - SDC
      - The partition's constraints with its port budgets, and the top's
        constraints by mode (``func`` and ``shift``). Every budget refers to
@@ -251,7 +254,7 @@ commit it was built from. A view that can't be built fails the target.
      - The insertion at every partition clock pin and RAM clock pin, and the
        earliest, latest and mean arrival at the registers of each partition,
        of the top and of the east edge, for SS and FF, with the ring clock's
-       own table.
+       own table. It is computed on the sign-off parasitics.
 
 Open items
 ----------

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import struct
@@ -19,13 +20,20 @@ GDS_SNAME = 0x12
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--dir", required=True, help="hand-off folder")
-    parser.add_argument("--manifest", required=True, help="manifest to write")
+    parser.add_argument("--dir", help="hand-off folder")
+    parser.add_argument("--manifest", help="manifest to write")
     parser.add_argument("--source", required=True, help="folder the views were taken from")
+    parser.add_argument("--signoff", help="folder of the sign-off runs, one a level, whose parasitics are handed off")
+    parser.add_argument("--check-signoff", action="store_true", help="check the sign-off runs alone, write nothing")
     parser.add_argument("--as-found", action="store_true", help="the views were taken as found, not built")
     parser.add_argument("--allow-empty", default="", help="regular expression of GDS cells that may be empty")
     parser.add_argument("views", nargs="+", help="expected files, relative to --dir")
-    return parser.parse_args()
+    arguments = parser.parse_args()
+    if arguments.check_signoff and not arguments.signoff:
+        parser.error("--check-signoff needs --signoff")
+    if not arguments.check_signoff and not (arguments.dir and arguments.manifest):
+        parser.error("--dir and --manifest are needed to write a manifest")
+    return arguments
 
 
 def say(text):
@@ -179,11 +187,87 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# Check the sign-off runs
+# A run must have timed the layout that is handed off. Its report records
+# the hash of the level's final.def among its inputs.
+def signoff_views(views):
+    levels = {}
+    for view in views:
+        corner = re.fullmatch(r"([\w]+)/\1_([A-Z]{2})\.spef", view)
+        if corner:
+            levels.setdefault(corner.group(1), []).append((view, corner.group(2)))
+    return levels
+
+
+def check_signoff(signoff, source, views):
+    """Return the faults and, for each SPEF view, the sign-off file it is taken from."""
+    faults = []
+    origins = {}
+    summaries = []
+    for level, spefs in signoff_views(views).items():
+        run = os.path.join(signoff, level)
+        report = os.path.join(run, "report.json")
+        layout = os.path.join(source, level, "final.def")
+        verdict = None
+        if not os.path.isfile(report):
+            faults.append(f"{report}: missing")
+        else:
+            try:
+                with open(report) as file:
+                    data = json.load(file)
+                verdict = data["verdict"]
+                recorded = [digest for name, digest in data["inputs"].items()
+                            if name == f"{level}/final.def" or name.endswith(f"/{level}/final.def")]
+            except (OSError, ValueError, KeyError, AttributeError) as error:
+                faults.append(f"{report}: unreadable ({error})")
+                recorded = None
+            if recorded is not None and len(recorded) != 1:
+                faults.append(f"{report}: records no single layout of {level}")
+            elif recorded is not None:
+                if not os.path.isfile(layout):
+                    faults.append(f"{layout}: missing")
+                elif sha256(layout) != recorded[0]:
+                    faults.append(f"{run}: the sign-off run timed another layout than {layout}")
+                else:
+                    summaries.append(f"{level}: {verdict} in {run}, layout final.def {recorded[0][:12]}")
+        files = [(os.path.join(run, "layout", "final.v"), check_netlist)]
+        for view, corner in spefs:
+            path = os.path.join(run, "parasitics", f"{corner}.spef")
+            files.append((path, check_spef))
+            origins[view] = path
+        for path, check in files:
+            if not os.path.isfile(path):
+                faults.append(f"{path}: missing")
+            elif os.path.getsize(path) == 0:
+                faults.append(f"{path}: empty")
+            else:
+                faults += [f"{path}: {fault}" for fault in check(path, level)]
+    return faults, origins, summaries
+
+
 def main():
     arguments = parse_arguments()
 
-    # Check each expected view
+    # Check the sign-off runs first
     faults = []
+    origins = {}
+    summaries = []
+    if arguments.signoff:
+        faults, origins, summaries = check_signoff(arguments.signoff, arguments.source, arguments.views)
+        if not origins:
+            faults.append("no SPEF view is expected, so no sign-off run is read")
+    if arguments.check_signoff:
+        for fault in faults:
+            say(f"FAIL: {fault}")
+        if faults:
+            say(f"FAIL ({len(faults)} {'fault' if len(faults) == 1 else 'faults'} in the sign-off runs in {arguments.signoff})")
+            return 1
+        for summary in summaries:
+            say(f"sign-off run of {summary}")
+        say(f"PASS (the parasitics of {len(origins)} views are in {arguments.signoff})")
+        return 0
+
+    # Check each expected view
     for view in arguments.views:
         path = os.path.join(arguments.dir, view)
         level = os.path.basename(os.path.dirname(view))
@@ -193,6 +277,8 @@ def main():
             faults.append(f"{view}: empty")
         else:
             faults += [f"{view}: {fault}" for fault in check_view(path, level, arguments.allow_empty)]
+            if view in origins and os.path.isfile(origins[view]) and sha256(path) != sha256(origins[view]):
+                faults.append(f"{view}: differs from {origins[view]}")
     for fault in faults:
         say(f"FAIL: {fault}")
 
@@ -232,6 +318,10 @@ def main():
     ]
     lines += [f"           {line}" for line in changed]
     lines.append(f"Views      {origin} {arguments.source}")
+    if origins:
+        lines.append("Sign-off   parasitics and clock reports from the sign-off runs")
+        lines += [f"           {summary}" for summary in summaries]
+        lines += [f"           {view} from {path}" for view, path in origins.items()]
     lines += [f"{label:<10} {result}" for label, result in results]
     lines += ["", f"{'Bytes':>12}  {'SHA-256':<64}  File", f"{'=' * 12}  {'=' * 64}  {'=' * 40}"]
     for name in files:
