@@ -172,6 +172,19 @@ PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Unit picture of the partition
+# doc/images/subcarrier_eq.png is a generated file: this rule writes it from
+# the routed DEF with scripts/unit_picture.py (cells coloured by unit, the
+# capture RAMs outlined, spare_* cells highlighted). It reads the DEF as it
+# is and builds no layout, so run finish-subcarrier_eq first.
+.PHONY: picture-subcarrier_eq
+picture-subcarrier_eq: doc/images/subcarrier_eq.png
+
+doc/images/subcarrier_eq.png: $(BUILD)/subcarrier_eq/final.def scripts/unit_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --out $@ --width 1200 \
+		--lef $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_subcarrier_eq),$(KIT_DIR)/lef/$(macro).lef)
+
 # Floorplan check
 # The bad case must fail, so the check is seen to catch a broken layout.
 .PHONY: check-floorplan check-floorplan-bad
