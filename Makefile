@@ -195,11 +195,11 @@ FORCE:
 
 # Project checks
 # These measure what the sign-off command leaves out: flat timing over both
-# levels, the flat clock, hold buffers, the layout targets, scan shift and
-# unknown outputs after reset. They read each level's final layout, netlist
-# and hand-off SPEF. With CHECK_FROM=signoff they read the netlists, DEFs and
-# parasitics that the sign-off runs wrote instead. CHECK_STAGE=place runs
-# them on an earlier stage where its files exist.
+# levels, the flat clock, hold buffers, the layout targets, the spare cells,
+# scan shift and unknown outputs after reset. They read each level's final
+# layout, netlist and hand-off SPEF. With CHECK_FROM=signoff they read the
+# netlists, DEFs and parasitics that the sign-off runs wrote instead.
+# CHECK_STAGE=place runs them on an earlier stage where its files exist.
 CHECK_DIR := $(BUILD)/checks
 CHECK_CORNERS := SS FF
 CHECK_FROM ?= build
@@ -237,8 +237,8 @@ define run_check
 	if [ "$$status" != 0 ]; then echo "$(1): exit $$status, log in $(2)"; exit 1; fi
 endef
 
-.PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets scan-shift xcheck
-checks: flat-timing clock-report hold-buffers layout-targets scan-shift xcheck bump-map static-drop
+.PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
+checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -264,6 +264,16 @@ hold-buffers-subcarrier_eq hold-buffers-cursa_eq: hold-buffers-%:
 
 layout-targets-subcarrier_eq layout-targets-cursa_eq: layout-targets-%:
 	$(call run_check,layout_targets,$(CHECK_DIR)/layout_targets_$*.log,env $(call layout_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/layout_targets.tcl)
+
+# Spare cells of each level
+# The partition runs first, because the top adds its four copies to the
+# table.
+.PHONY: spare-cells-subcarrier_eq spare-cells-cursa_eq
+spare-cells: spare-cells-cursa_eq
+spare-cells-cursa_eq: spare-cells-subcarrier_eq
+
+spare-cells-subcarrier_eq spare-cells-cursa_eq: spare-cells-%:
+	$(call run_check,spare_cells,$(CHECK_DIR)/spare_cells_$*.log,env $(call layout_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/spare_cells.tcl)
 
 # Scan shift through every chain of each level
 .PHONY: scan-shift-subcarrier_eq scan-shift-cursa_eq
@@ -331,6 +341,9 @@ bad_small := tests/cases/flat_timing_slack
 bad_outline := tests/cases/layout_targets_outline
 bad_outline_env := env CHECK_LEVEL=cursa_eq CHECK_DIR=$(abspath $(bad_dir)) CHECK_DB=$(bad_outline)/cursa_eq.def \
 	CHECK_PARTITION_LEF=$(bad_outline)/subcarrier_eq.lef CHECK_PARTITION_FIGURES=$(bad_outline)/layout_targets_subcarrier_eq.txt
+bad_spares := tests/cases/spare_cells_broken
+bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR=$(abspath $(bad_dir)) \
+	CHECK_DB=$(bad_spares)/subcarrier_eq.def
 define expect_failure
 	@mkdir -p $(bad_dir)
 	@echo "checks-bad: $(1), expecting a failure on $(2)"
@@ -359,6 +372,10 @@ checks-bad:
 	$(call expect_failure,layout_targets,$(bad_outline),FAIL: die aspect,$(bad_outline_env) $(PNR) scripts/layout_targets.tcl)
 	$(call expect_failure,layout_targets,$(bad_outline),FAIL: west column is,$(bad_outline_env) $(PNR) scripts/layout_targets.tcl)
 	$(call expect_failure,layout_targets,$(bad_outline),overlaps u_subcarrier3,$(bad_outline_env) $(PNR) scripts/layout_targets.tcl)
+	$(call expect_failure,spare_cells,$(bad_spares),FAIL: spare_c01 lacks xor2,$(bad_spares_env) $(PNR) scripts/spare_cells.tcl)
+	$(call expect_failure,spare_cells,$(bad_spares),spare_c01_nand2/B is floating,$(bad_spares_env) $(PNR) scripts/spare_cells.tcl)
+	$(call expect_failure,spare_cells,$(bad_spares),spare_c00_flop0 is clocked,$(bad_spares_env) $(PNR) scripts/spare_cells.tcl)
+	$(call expect_failure,spare_cells,$(bad_spares),register reg_far is,$(bad_spares_env) $(PNR) scripts/spare_cells.tcl)
 	$(call expect_failure,scan_shift,tests/cases/scan_shift_stuck,lose or invert bits,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top scan_case --out $(bad_dir)/scan_shift \
 			--bench scripts/scan_shift_tb.sv tests/cases/scan_shift_stuck/scan_case.v \
