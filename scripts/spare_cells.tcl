@@ -196,9 +196,9 @@ foreach number [lsort [dict keys $spares]] {
 }
 
 # Check the ties and every input
-# Each input is on a net driven by a tie of its own cluster, a tie drives a
-# net of its own name that only its cluster's inputs load, at most
-# spare_tie_fanout of them, and nothing reaches a port.
+# Each input is on a net driven by a tie of its own cluster. A tie drives a
+# net named after it (spare_cNN_lowK for spare_cNN_tieK) that only its
+# cluster's inputs load, at most spare_tie_fanout of them, and no port.
 set inputs 0
 set tied 0
 foreach number [lsort [dict keys $spares]] {
@@ -246,8 +246,9 @@ foreach number [lsort [dict keys $spares]] {
         }
         set net [$output getNet]
         incr tie_nets
-        if {[$net getName] ne [$inst getName]} {
-            fail "tie [$inst getName] drives net [$net getName], not a net of its own name"
+        regsub {_tie([0-9]+)$} [$inst getName] {_low\1} net_name
+        if {[$net getName] ne $net_name} {
+            fail "tie [$inst getName] drives net [$net getName], not $net_name"
         }
         set loads 0
         foreach other [$net getITerms] {
@@ -320,7 +321,7 @@ foreach number [lsort [dict keys $spares]] {
                 continue
             }
             set net [$iterm getNet]
-            if {$net eq "NULL" || ![regexp "^spare_c${number}_tie\[0-9\]+\$" [$net getName]]} {
+            if {$net eq "NULL" || ![regexp "^spare_c${number}_low\[0-9\]+\$" [$net getName]]} {
                 fail "spare flop [$inst getName] is $what: $pin on [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]"
                 set clean 0
             }
