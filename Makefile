@@ -251,6 +251,29 @@ $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner)): flat-timing-%:
 $(foreach corner,$(CHECK_CORNERS),clock-report-$(corner)): clock-report-%:
 	$(call run_check,clock_report,$(CHECK_DIR)/clock_report_$*.log,env $(call flat_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/clock_report.tcl)
 
+# Hold of the phase inputs at the east registers (run r18), not part of checks
+# Times the routed top at each corner with the sign-off parasitics, once with
+# the hold cells and once with them removed, and writes the terms of each
+# port's hold path to $(CHECK_DIR)/east_hold_CORNER_{with,without}.txt.
+EAST_HOLD_DB ?= $(BUILD)/cursa_eq/final.odb
+EAST_HOLD_SPEF_DIR ?= $(SIGNOFF_OUT)/cursa_eq/parasitics
+EAST_HOLD_VIEWS ?= $(BUILD)/subcarrier_eq
+EAST_HOLD_PORTS ?= phase*
+.PHONY: east-hold $(foreach corner,$(CHECK_CORNERS),east-hold-$(corner))
+east-hold: $(foreach corner,$(CHECK_CORNERS),east-hold-$(corner))
+
+$(foreach corner,$(CHECK_CORNERS),east-hold-$(corner)): east-hold-%:
+	@mkdir -p $(CHECK_DIR)
+	@for cells in with without; do \
+		env EAST_HOLD_CORNER=$* EAST_HOLD_DB=$(abspath $(EAST_HOLD_DB)) \
+			EAST_HOLD_SPEF=$(abspath $(EAST_HOLD_SPEF_DIR))/$*.spef EAST_HOLD_VIEWS=$(abspath $(EAST_HOLD_VIEWS)) \
+			EAST_HOLD_PORTS='$(EAST_HOLD_PORTS)' EAST_HOLD_REMOVE=$$(test $$cells = with; echo $$?) \
+			EAST_HOLD_OUT=$(abspath $(CHECK_DIR))/east_hold_$*_$$cells.txt \
+			$(PNR) scripts/east_hold.tcl > $(CHECK_DIR)/east_hold_$*_$$cells.log 2>&1 \
+			|| { tail -5 $(CHECK_DIR)/east_hold_$*_$$cells.log; exit 1; }; \
+		head -1 $(CHECK_DIR)/east_hold_$*_$$cells.txt; \
+	done
+
 # Hold buffers and layout targets
 # The partition runs first, because the top adds its four copies.
 .PHONY: hold-buffers-subcarrier_eq hold-buffers-cursa_eq layout-targets-subcarrier_eq layout-targets-cursa_eq

@@ -32,6 +32,7 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 16  1a143e2   cursa_eq      sign-off     +72.6      0      +8.3      0        0     1,400      ``r16_signoff.rst``
 17  999067c   subcarrier_eq sign-off     +23.7      0      +5.5      0        0     2,792      ``r17_release.rst``
 17  999067c   cursa_eq      sign-off     +72.6      0      +8.3      0        0     1,400      ``r17_release.rst``
+18  999067c   cursa_eq      east hold    +72.7      0      +8.3      -        -     1,400      ``r18_east_input_hold.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -51,6 +52,10 @@ Runs 09 to 15 moved the design onto the fixed outline and cleared the four
 open items of run 08. Run 16 is the whole ``make signoff`` from a clean
 checkout, which gave SIGNOFF PASS at both levels, and run 17 the same on the
 release commit.
+
+Run 18 times the release's layout again on the sign-off parasitics, with
+and without the hold cells of the phase inputs (``make east-hold``), and
+changes nothing.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command with ``--record`` (run 16).
