@@ -552,3 +552,65 @@ The two tap store RAMs stand at the two ends of the row channel, not at its
 centre. At the crossing of the row and vertical channels they would block
 M1 to M4 where most nets cross the die. The gather and broadcast logic
 stays in the row channel between them.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for changes in metal only. A
+cluster holds the cells of the table, all LVT, with two TIELOx1 cells that
+hold every input low, at most 16 inputs a tie. Every output is open. The
+clusters are laid down after the first global placement and the scan
+stitch, each on the register that is farthest from every cluster so far,
+until there are at least the level's count of them and every register is
+within 18 um of one (measured along x plus y, which leaves 2 um for the moves
+of legalization and repair before the 20 um that a change may need to reach).
+
+=========== ============================ ========= ========= ============
+Kind        Cell                         Partition Top       All levels
+=========== ============================ ========= ========= ============
+Scan flop   SDFHx1_ASAP7_75t_L (two)     48        56        248
+NAND2       NAND2x1_ASAP7_75t_L          24        28        124
+NOR2        NOR2x1_ASAP7_75t_L           24        28        124
+AND2        AND2x2_ASAP7_75t_L           24        28        124
+OR2         OR2x2_ASAP7_75t_L            24        28        124
+Inverter    INVx1_ASAP7_75t_L            24        28        124
+AO22        AO22x1_ASAP7_75t_L           24        28        124
+OA22        OA22x2_ASAP7_75t_L           24        28        124
+XOR2        XOR2x1_ASAP7_75t_L           24        28        124
+XNOR2       XNOR2x1_ASAP7_75t_L          24        28        124
+Buffer      BUFx2_ASAP7_75t_L            24        28        124
+Buffer      BUFx4_ASAP7_75t_L            24        28        124
+Hold delay  HB1xp67_ASAP7_75t_L          24        28        124
+Tie low     TIELOx1_ASAP7_75t_L (two)    48        56        248
+Clusters                                 24        28        124
+Cells                                    384       448       1,984
+Share of the level's cells               2.0%      4.0%      2.3%
+=========== ============================ ========= ========= ============
+
+The partition's 24 clusters are 2% of its 19,152 routed cells, and its
+utilization rises from 54.11% to 55.10%, inside the band of 54% +- 2. At the
+top the reach sets the count. Its registers lie along about 600 um of
+channels 12 um wide, and 14 clusters, 2% of its own cells, would leave
+registers up to 34 um from a cluster. The 28 clusters fit in the channels
+as they are, so the outline and every channel width stay unchanged. Counted
+over the whole die with four partitions, the spares are 2.3% of the cells.
+
+Every spare is named ``spare_cNN_KIND`` (``spare_c07_nand2``), its ties
+``spare_cNN_tieK`` and their nets ``spare_cNN_lowK``. The gates and ties are
+dont_touch, so repair, legalization and fill keep them. The spare flops are
+SDFH like every register of the design, which has no flop with a reset pin
+and resets its registers through logic at D, so a spare AND2 or NOR2 gives
+a spare flop its reset. They are off the scan chains, and their clock pins
+are tied low, so no clock tree reaches them and the skew and insertion are
+those of the design's own registers.
+
+To clock a spare flop, an ECO takes its CLK off the tie net and joins it to
+the net behind the register leaf buffer of the tree that is nearest to it,
+in the clock domain and behind the clock gate that its function needs, in
+the same way as the RAM clock pins are hung on the register tree. D, and SE
+if the flop is to be scanned, move to their new drivers. A scanned flop is
+spliced into the chain of its neighbours, SI from the QN before it and its
+QN to the SI after it, and the scan shift check then runs through it. The
+added sink must be shown in the flat clock report to stay inside the skew
+and insertion limits, and the frozen check of the ECO lists it as the one
+change to the clock tree.

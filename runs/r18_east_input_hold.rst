@@ -25,8 +25,8 @@ again. To repeat the run::
     make east-hold
 
 in a built checkout, or with ``EAST_HOLD_DB``, ``EAST_HOLD_SPEF_DIR`` and
-``EAST_HOLD_VIEWS`` naming another build, as here the release copies under
-``/var/cache/cursa_eq/rel/``.
+``EAST_HOLD_VIEWS`` naming another build, as here the build of a clean
+checkout of the release.
 
 The rule runs ``$(PNR) scripts/east_hold.tcl`` for SS and FF, with and
 without the cells, and writes ``build/checks/east_hold_CORNER_{with,without}.txt``.
@@ -132,6 +132,5 @@ What was not checked
 
 The design with the cells removed was not routed or extracted again. The
 stage-level slacks that made the repairs add a third and fourth cell were
-not read back from the cts and route databases. The hand-off SPEF, whose
-clock arrives 3 to 7 ps earlier, and the flat timing of both levels were not
-run for these ports. TT was not run. The shift mode was not run.
+not read back from the cts and route databases. The flow's own SPEF and the
+flat timing of both levels were not run for these ports. TT was not run. The shift mode was not run.
