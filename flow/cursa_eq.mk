@@ -1,7 +1,7 @@
 # Top stages
 
 # The stage rules themselves come from the Makefile's level rules. This file
-# adds the partition's views to the top's inputs, and the layout picture.
+# adds the partition's views to the top's inputs, and the top's pictures.
 
 # Cells without a layout
 # The sample buffers' register files have no layout in the kit either, so
@@ -53,6 +53,18 @@ doc/images/cursa_eq.png: $(BUILD)/cursa_eq/final.odb scripts/layout_picture.tcl
 	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(BUILD)/cursa_eq/final.def \
 		PICTURE_IMAGE=$@ PICTURE_WIDTH=700 PICTURE_HIDDEN="M1 M2 M8 M9 V1 V2 V7 V8" \
 		$(PICTURE) scripts/layout_picture.tcl
+
+# Spare picture
+# doc/images/cursa_eq_spares.png is a generated file, drawn by the unit
+# picture script from the routed DEF and the partition's abstract: the top's
+# cells by unit, the partitions and RAMs as labelled outlines and the spare_*
+# clusters ringed. Like the partition's picture it reads the DEF as it is.
+picture-cursa_eq: doc/images/cursa_eq_spares.png
+
+doc/images/cursa_eq_spares.png: $(BUILD)/cursa_eq/final.def scripts/unit_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --out $@ --width 1400 \
+		--lef $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_cursa_eq),$(KIT_DIR)/lef/$(macro).lef) $(cursa_eq_views).lef
 
 # Views
 # The top's views are written from its final layout, as the partition's
