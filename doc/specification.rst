@@ -583,8 +583,8 @@ Buffer      BUFx4_ASAP7_75t_L            24        28        124
 Hold delay  HB1xp67_ASAP7_75t_L          24        28        124
 Tie low     TIELOx1_ASAP7_75t_L (two)    48        56        248
 Clusters                                 24        28        124
-Cells                                    384       448       1,984
-Share of the level's cells               2.0%      4.0%      2.3%
+All         cells of the clusters        384       448       1,984
+Share       of the level's cells         2.0%      4.0%      2.3%
 =========== ============================ ========= ========= ============
 
 The partition's 24 clusters are 2% of its 19,152 routed cells, and its
