@@ -185,28 +185,7 @@ set figure [format "%s %.2f%%" $level $level_pct]
 # The partition's figures must come whole from its own run, or the sum is
 # not made.
 if {$level eq "cursa_eq"} {
-    set source [open $partition_figures]
-    set number 0
-    foreach line [split [read $source] "\n"] {
-        incr number
-        if {[string trim $line] eq ""} continue
-        if {[regexp {^level (\S+)$} $line -> name]} {
-            set partition(level) $name
-        } elseif {[regexp {^([a-z_0-9]+) ([0-9.eE+-]+)$} $line -> name value] && [string is double -strict $value]} {
-            set partition($name) $value
-        } else {
-            stop "[file tail $partition_figures]:$number: unparsed line '$line'"
-        }
-    }
-    close $source
-    foreach name {level cell_area_um2 hold_area_um2 ram_hold_area_um2} {
-        if {![info exists partition($name)]} {
-            stop "[file tail $partition_figures] has no $name"
-        }
-    }
-    if {$partition(level) ne "subcarrier_eq"} {
-        stop "[file tail $partition_figures] is for $partition(level), not subcarrier_eq"
-    }
+    array set partition [read_partition_figures $partition_figures {cell_area_um2 hold_area_um2 ram_hold_area_um2}]
     set total_cells [expr {$cell_area + $partition_count * $partition(cell_area_um2)}]
     set total_hold [expr {$hold_area + $partition_count * $partition(hold_area_um2)}]
     set total_ram [expr {$ram_area + $partition_count * $partition(ram_hold_area_um2)}]

@@ -164,28 +164,7 @@ if {$level eq "subcarrier_eq"} {
 
 if {$level eq "cursa_eq"} {
     # Add the four partitions to the Vt mix
-    set source [open $partition_figures]
-    set number 0
-    foreach line [split [read $source] "\n"] {
-        incr number
-        if {[string trim $line] eq ""} continue
-        if {[regexp {^level (\S+)$} $line -> name]} {
-            set partition(level) $name
-        } elseif {[regexp {^([a-z_0-9]+) ([0-9.eE+-]+)$} $line -> name value] && [string is double -strict $value]} {
-            set partition($name) $value
-        } else {
-            stop "[file tail $partition_figures]:$number: unparsed line '$line'"
-        }
-    }
-    close $source
-    foreach name {level cells slvt_cells} {
-        if {![info exists partition($name)]} {
-            stop "[file tail $partition_figures] has no $name"
-        }
-    }
-    if {$partition(level) ne "subcarrier_eq"} {
-        stop "[file tail $partition_figures] is for $partition(level), not subcarrier_eq"
-    }
+    array set partition [read_partition_figures $partition_figures {cells slvt_cells}]
     set total [expr {$cells + $partition_count * $partition(cells)}]
     set total_slvt [expr {$slvt_cells + $partition_count * $partition(slvt_cells)}]
     set total_pct [expr {100.0 * $total_slvt / $total}]

@@ -36,3 +36,34 @@ proc read_level_layout {check level database partition_figures partition_lef} {
         read_db $database
     }
 }
+
+# Read the figures that the partition's own run wrote
+# Every line up to the first blank one is a name and a number, the first
+# names the level, and each name asked for must be there, or the check
+# stops. The figures come back as a dictionary.
+proc read_partition_figures {file names} {
+    set source [open $file]
+    set number 0
+    set figures [dict create]
+    foreach line [split [read $source] "\n"] {
+        incr number
+        if {[string trim $line] eq ""} break
+        if {[regexp {^level (\S+)$} $line -> name]} {
+            dict set figures level $name
+        } elseif {[regexp {^([a-z_0-9]+) ([0-9.eE+-]+)$} $line -> name value] && [string is double -strict $value]} {
+            dict set figures $name $value
+        } else {
+            stop "[file tail $file]:$number: unparsed line '$line'"
+        }
+    }
+    close $source
+    foreach name [concat level $names] {
+        if {![dict exists $figures $name]} {
+            stop "[file tail $file] has no $name"
+        }
+    }
+    if {[dict get $figures level] ne "subcarrier_eq"} {
+        stop "[file tail $file] is for [dict get $figures level], not subcarrier_eq"
+    }
+    return $figures
+}

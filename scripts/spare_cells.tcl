@@ -420,28 +420,7 @@ if {![llength $registers]} {
 # The partition's counts come whole from its own run, or no sum is made.
 set overall 0
 if {$level eq "cursa_eq"} {
-    set source [open $partition_figures]
-    set number 0
-    foreach line [split [read $source] "\n"] {
-        incr number
-        if {[string trim $line] eq ""} break
-        if {[regexp {^level (\S+)$} $line -> name]} {
-            set partition(level) $name
-        } elseif {[regexp {^([a-z_0-9]+) ([0-9]+)$} $line -> name value]} {
-            set partition($name) $value
-        } else {
-            stop "[file tail $partition_figures]:$number: unparsed line '$line'"
-        }
-    }
-    close $source
-    foreach name [concat level cells spare_cells [lmap kind [dict keys $kind_counts] {set _ count_$kind}]] {
-        if {![info exists partition($name)]} {
-            stop "[file tail $partition_figures] has no $name"
-        }
-    }
-    if {$partition(level) ne "subcarrier_eq"} {
-        stop "[file tail $partition_figures] is for $partition(level), not subcarrier_eq"
-    }
+    array set partition [read_partition_figures $partition_figures [concat cells spare_cells [lmap kind [dict keys $kind_counts] {set _ count_$kind}]]]
     set overall 1
     set overall_cells [expr {$cells + $partition_count * $partition(cells)}]
 }
