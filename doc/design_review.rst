@@ -232,3 +232,70 @@ The partition of about 5,700 um2 at 54% in a 105.5 by 54 um outline, the
 pins on whole M4 pitches, and the delay of about 50 to 100 ps on the longest
 top route (about 230 um, in the row channel because M7 over a partition is
 vertical) were recomputed for the fixed outline and hold.
+
+Release 1.0
+-----------
+
+The signed-off release was read again against the requirements, with its
+run records and hand-off views. Four cases were found. None changes the
+architecture, and none needs a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The README gave DRC as "deck passes, 258 rules" at both levels, but
+       the sign-off command's deck runs on sampled windows of 10 um: 36 of
+       the partition's 66 and 65 of the top's 325. A fault outside the
+       sampled windows passes unseen, as the M4 faults beside the capture
+       RAMs did in the partition's own run before release 1.0.
+     - minor
+     - The README and the integration notes give, for each level, the
+       windows that the release run covered. The partition's drc was run
+       again with other seeds until every one of its windows had been
+       checked, and the earlier clip run with the flow's own deck is named.
+     - The drc notes of the release run and of the partition's runs with
+       other seeds (``runs/README.rst``).
+   * - 18
+     - ``make handoff`` handed over the flow's own SPEF and computed the
+       clock report on it, so the handed-off arrivals read up to 8 ps away
+       from the figures that signed off (66.7 against 62.8 ps of skew at
+       SS).
+     - minor
+     - The hand-off takes the SPEF that each level's sign-off run extracted
+       and timed, computes the clock report on it with the sign-off
+       netlists, and fails when a sign-off run is missing, incomplete or of
+       another layout.
+     - ``make handoff`` on the release run, whose clock reports equal the
+       project check's, and the bad case ``handoff_signoff_missing``.
+   * - 19
+     - The top's worst setup path at SS (``phase3_data[5]`` to
+       ``u_east_stations.east_phase_data[35]``) carried four hold delay
+       cells, about 150 ps of the roughly 309 ps that the east budget
+       leaves, with no written reason.
+     - minor
+     - None to the design. With the cells taken out, every phase input
+       misses hold by 27 to 34 ps at FF and 34 to 45 ps at SS, because the
+       minimum input delay of 0 counts from the mean arrival at the early
+       edge with 5% OCV, the east register captures at the late edge, and
+       10 ps of uncertainty and 6 to 7 ps of register hold come on top. The
+       cells come from hold repair at the clock tree and routing stages,
+       not from the port margin of the ECO stage, which is left unchanged.
+       The integration notes state that carrier recovery needs no minimum
+       delay on its phase outputs, with the margin that remains.
+     - Run 18 (``make east-hold``).
+   * - 20
+     - The README's picture showed the partitions as empty boxes, so nothing
+       showed how the partition's units are placed.
+     - minor
+     - ``make picture-subcarrier_eq`` draws the routed partition with its
+       cells by unit, the capture RAMs and the spare cells, and ``make
+       picture-cursa_eq`` the top with its spare cells. The flow's notes
+       show both.
+     - The pictures of the release run's layouts.
