@@ -210,7 +210,7 @@ FORCE:
 # These measure what the sign-off command leaves out: flat timing over both
 # levels, the flat clock, hold buffers, the layout targets, the spare cells,
 # scan shift and unknown outputs after reset. They read each level's final
-# layout, netlist and hand-off SPEF. With CHECK_FROM=signoff they read the
+# layout, netlist and the flow's SPEF. With CHECK_FROM=signoff they read the
 # netlists, DEFs and parasitics that the sign-off runs wrote instead.
 # CHECK_STAGE=place runs them on an earlier stage where its files exist.
 CHECK_DIR := $(BUILD)/checks
