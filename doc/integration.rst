@@ -57,10 +57,10 @@ block's own arrival:
 ================================== =============== ===============
 Mean arrival after the clock pin   SS (ps)         FF (ps)
 ================================== =============== ===============
-East-edge registers (``clk``)      264.2           155.8
-Sample-pin registers (``clk``)     279.6           164.0
-Every ``clk`` register and RAM     278.6           162.9
-Ring-pin registers (``ring_clk``)  119.5           68.8
+East-edge registers (``clk``)      267.6           157.3
+Sample-pin registers (``clk``)     281.0           163.3
+Every ``clk`` register and RAM     280.9           164.2
+Ring-pin registers (``ring_clk``)  125.9           78.4
 ================================== =============== ===============
 
 The figures come from the clock report that you receive, which gives the
@@ -68,9 +68,10 @@ insertion at every partition clock pin and RAM clock pin as well. It is
 computed on the parasitics of the sign-off runs of the release, which are
 the SPEF files that you receive, and equals the clock report of the
 project's checks on those runs. The east-edge registers are placed at
-their pins and arrive 14 ps before the domain's mean at SS (7 ps at FF),
-with a spread of 3.4 ps among them, which is inside the 44 ps that the
-sign-off command allows port registers around the mean. They are never skewed to help a partition or a neighbour,
+their pins and arrive 13 ps before the domain's mean at SS (7 ps at FF),
+with a spread of 4.5 ps among them, which is inside the 44 ps that the
+sign-off command allows port registers around the mean. They are never
+skewed to help a partition or a neighbour,
 because their share of the east budget is about 310 ps. The tolerance on
 your side is your own slack: a difference between your arrival and the
 published one is taken from your side of the budget, from your phase path's
@@ -117,6 +118,24 @@ subcarriers 2 and 3. The two columns differ by one cycle here because the
 west column's symbols pass one more station on their way out. If your loop
 needs one alignment for all four subcarriers, delay the phase words of
 subcarriers 2 and 3 by one cycle on your side.
+
+Carrier recovery needs no minimum delay on its phase outputs. The
+constraints give every ``phasek_data`` and ``phasek_valid`` input a minimum
+delay of 0 from the block's mean register arrival, and the block holds its
+own inputs against that. Each phase input passes two to four hold delay
+cells between its pin and its east register, because the hold check takes
+your launching clock at the mean arrival less 5% OCV and the east register's
+clock at its arrival plus 5%, with no credit for the shared clock path, and
+adds 10 ps of uncertainty and the register's hold time. Without the cells
+every phase input would miss hold by 27 to 34 ps at FF and 34 to 45 ps at
+SS. With them, a register of yours clocked at the published east-edge
+arrival can change a phase pin with no clock-to-output delay and no wire,
+and hold is still met with 18.6 ps to spare at FF and 52.7 ps at SS (run 18,
+on the release 1.0 layout). That margin is also how early your clock may
+arrive against the published figure, less your own clock-to-output delay
+and wire. The cells cost the phase paths about 140 ps of setup at SS, which
+the paths keep (in run 18 the worst phase path met setup with 72.6 ps at
+SS).
 
 Demultiplexer
 -------------
@@ -191,11 +210,23 @@ rows, each a 16 um pad (the specification, section Power). M8 and M9 carry
 power only. The top routes signals on M1 to M7 and the partitions on M1 to
 M6, with their supply pins on M6. The static drop limit of 3% per rail is
 shared as 0.5% inside a partition and 2.5% at the top. On the sign-off
-layout the block draws 114 mW in the workload at the typical corner,
+layout the block draws 114.1 mW in the workload at the typical corner,
 and the drop is 1.51% on VDD and 1.45% on VSS at the top, with
-the sign-off command's own RAM power added, and 0.40% inside a
-partition. If the chip's bump map differs from this one, the drop must be
+the sign-off command's own RAM power added, and 0.40% on VDD and 0.47% on
+VSS inside a partition. If the chip's bump map differs from this one, the drop must be
 checked again with the chip's map.
+
+Spare cells
+-----------
+
+Each partition holds 24 clusters of spare cells and the top 28, 1,984 cells
+in all, named ``spare_cNN_KIND``. Every input of a spare is tied low through
+a tie cell of its own cluster, every output is open, and the spare flops are
+off the scan chains with their clock pins tied, so they change neither the
+function, the chains nor the clock figures above. They are in the netlists
+and the GDS of each level that you receive. A later functional change will use them and change only metal
+and vias. The specification, section Floorplan and sizes, lists them, and
+``flow/README.rst`` gives the procedure.
 
 RAM models
 ----------
@@ -269,6 +300,15 @@ the document named:
   for there (``tools/README.rst``).
 * ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and vias
   to the cells' pins and extracts no device.
+* The sign-off command runs the kit's DRC deck on a sample of windows of about
+  10 um. In the release run it covered 36 of the partition's 66 windows and
+  65 of the top's 325 (about a quarter of the die). Eleven more runs of the
+  partition's deck with other seeds, all passing, brought the partition to 62
+  of its 66 windows. The rest of the top was not checked.
+* The Liberty views are written on the flow's own extraction, which leaves out
+  via resistance, while the SPEF and the clock report come from the sign-off
+  extraction. The flat timing of both levels on the sign-off parasitics meets
+  setup and hold.
 * One control mutant of the top (``capture_control.sv`` line 43 in
   ``u_subcarrier2``) survives the top's bench, whose frame never starts a
   capture window while one is busy. The partition's own bench catches it

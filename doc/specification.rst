@@ -504,6 +504,7 @@ Item                            Estimate              Measured
 =============================== ===================== =========================
 Partition cells (synthesis)     27,000                16,603 (2,579 um2 scan)
 Partition cells (routed)        31,000                18,726 (2,792 um2)
+With spare cells (routed)       none                  19,152 (2,847 um2)
 Top cells (synthesis)           9,000                 5,761 (2,091 um2)
 Growth, scan netlist to routed  15%                   8.3%
 =============================== ===================== =========================
