@@ -33,6 +33,10 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 17  999067c   subcarrier_eq sign-off     +23.7      0      +5.5      0        0     2,792      ``r17_release.rst``
 17  999067c   cursa_eq      sign-off     +72.6      0      +8.3      0        0     1,400      ``r17_release.rst``
 18  999067c   cursa_eq      east hold    +72.7      0      +8.3      -        -     1,400      ``r18_east_input_hold.rst``
+19  9228e51   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r19_spare_cells.rst``
+19  9228e51   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r19_spare_cells.rst``
+20  b484fbd   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r20_release_1_1.rst``
+20  b484fbd   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r20_release_1_1.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -57,5 +61,10 @@ Run 18 times the release's layout again on the sign-off parasitics, with
 and without the hold cells of the phase inputs (``make east-hold``), and
 changes nothing.
 
+Run 19 adds the spare cells at both levels, with whole sign-off runs of
+both and six more drc runs of the partition with other seeds. Run 20 is
+the whole ``make signoff`` of release 1.1 from a clean checkout, which gave
+SIGNOFF PASS at both levels with the layouts of run 19, byte for byte.
+
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level, written by the sign-off command with ``--record`` (run 16).
+level, written by the sign-off command with ``--record`` (run 20).
