@@ -1,24 +1,4 @@
-# Hold of the top's input ports at their first register, with and without
-# the hold cells in between
-#
-# Reads the routed top and one corner's parasitics, times function mode with
-# the top's SDC (5% OCV, propagated clocks, budgets at the mean arrival) and
-# writes, for every input port that matches EAST_HOLD_PORTS, the hold cells
-# (HB* named hold*) on the port's hold path and the terms of that path, with
-# the hold and setup slack. With EAST_HOLD_REMOVE=1 those cells are removed
-# first (remove_buffers). The register is then left on the port's net and
-# its parasitics, and the same table is written. "make east-hold" runs it.
-#
-# Inputs (environment):
-#   EAST_HOLD_CORNER   SS or FF (default FF)
-#   EAST_HOLD_DB       routed database of the top
-#   EAST_HOLD_SPEF     parasitics of that database at the corner
-#   EAST_HOLD_VIEWS    folder with subcarrier_eq_CORNER.lib
-#   EAST_HOLD_LIBS     optional: the cell Liberty files, in place of the kit's
-#   EAST_HOLD_SDC      default constraints/cursa_eq.func.sdc
-#   EAST_HOLD_PORTS    glob patterns of the ports (default phase*)
-#   EAST_HOLD_REMOVE   1 to remove the hold cells before timing (default 0)
-#   EAST_HOLD_OUT      output file (default east_hold_CORNER.txt)
+# Hold of the top's input ports at their first register
 
 set repository [file normalize [file dirname [info script]]/..]
 proc setting {name default} {
