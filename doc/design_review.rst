@@ -257,9 +257,10 @@ architecture, and none needs a change to the RTL.
        RAMs did in the partition's own run before release 1.0.
      - minor
      - The README and the integration notes give, for each level, the
-       windows that the release run covered. The partition's drc was run
-       again with other seeds until every one of its windows had been
-       checked, and the earlier clip run with the flow's own deck is named.
+       windows that the release run covered. The drc was run again with
+       other seeds, eleven times in the partition (62 of its 66 windows in
+       all) and three times at the top (136 of 325), and the earlier clip
+       run with the flow's own deck is named.
      - The drc notes of the release run and of the partition's runs with
        other seeds (``runs/README.rst``).
    * - 18

@@ -304,7 +304,8 @@ the document named:
   10 um. In the release run it covered 36 of the partition's 66 windows and
   65 of the top's 325 (about a quarter of the die). Eleven more runs of the
   partition's deck with other seeds, all passing, brought the partition to 62
-  of its 66 windows. The rest of the top was not checked.
+  of its 66 windows, and three more of the top's brought it to 136 of 325
+  windows (about half of the die). The rest of the top was not checked.
 * The Liberty views are written on the flow's own extraction, which leaves out
   via resistance, while the SPEF and the clock report come from the sign-off
   extraction. The flat timing of both levels on the sign-off parasitics meets

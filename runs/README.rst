@@ -37,6 +37,8 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 19  9228e51   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r19_spare_cells.rst``
 20  b484fbd   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r20_release_1_1.rst``
 20  b484fbd   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r20_release_1_1.rst``
+21  f47eff3   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r20_release_1_1.rst``
+21  f47eff3   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r20_release_1_1.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -64,7 +66,8 @@ changes nothing.
 Run 19 adds the spare cells at both levels, with whole sign-off runs of
 both and six more drc runs of the partition with other seeds. Run 20 is
 the whole ``make signoff`` of release 1.1 from a clean checkout, which gave
-SIGNOFF PASS at both levels with the layouts of run 19, byte for byte.
+SIGNOFF PASS at both levels with the layouts of run 19, byte for byte, and
+run 21 the same on the release commit f47eff3.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command with ``--record`` (run 20).

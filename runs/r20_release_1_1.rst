@@ -51,7 +51,35 @@ which passed, the partition's deck has covered 62 of its 66 windows:
 
    drc_windows: 62 of 66 windows checked, 5274 um2 of 5704 um2 (92.5%)
 
-Four of the partition's windows were never drawn in twelve runs, and the top
-was not run with other seeds, so three quarters of its die is not checked by
-the deck. ``.ci/run`` on the same commit, in another clean clone with an
+Three runs of the top's drc with the seeds 2 to 4 (``signoff run
+signoff/cursa_eq.toml --only drc --seed N`` on the layout of run 19) each
+checked 65 windows and passed:
+
+.. code-block:: text
+
+   drc_windows: 136 of 325 windows checked, 14880 um2 of 30597 um2 (48.6%)
+
+Four of the partition's windows were never drawn in twelve runs, and about
+half of the top's die is not checked by the deck. ``.ci/run`` on the same commit, in another clean clone with an
 empty home folder and only ``PATH`` set, passed in 9 minutes 30 seconds.
+
+Run 21: the release commit
+--------------------------
+
+Run 21 repeated run 20 in a clean clone of commit f47eff3, the release,
+which differs from b484fbd only in documents, run records and the comment
+header of one measurement script that ``make signoff`` does not run.
+
+.. code-block:: text
+
+   SIGNOFF PASS subcarrier_eq: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS cursa_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: every level and every check passed
+   handoff_manifest: PASS (26 files, commit f47eff389b1b, clean tree), manifest in build/handoff/manifest.txt
+
+Both DEF files have the hashes above, the figures that the run wrote to
+``runs/signoff.csv`` are those of run 20, and every result line of the
+project's checks is that of run 20. The hand-off's clock reports equal the
+project check's. The whole run took 28 minutes. ``.ci/run`` on the same
+commit, in a clean clone with an empty home folder and only ``PATH`` set,
+passed in 8 minutes 8 seconds.
