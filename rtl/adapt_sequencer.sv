@@ -4,6 +4,7 @@ module adapt_sequencer (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       adapt_enable,
+  input  logic [3:0] adapt_hold,
 
   output logic       init_write,
   output logic [5:0] init_address,
@@ -38,7 +39,7 @@ module adapt_sequencer (
   assign init_address = count[5:0];
   assign initialized = ~initializing;
 
-  // Start subcarrier k in the cycle after frame cycle 64k
+  // Start subcarrier k in the cycle after frame cycle 64k, unless it is held
   assign frame_slot = ~initializing & adapt_enable & (count[5:0] == 6'd0);
 
   always_ff @(posedge clk) begin
@@ -46,7 +47,7 @@ module adapt_sequencer (
       capture_start <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        capture_start[k] <= frame_slot & (count[7:6] == 2'(k));
+        capture_start[k] <= frame_slot & (count[7:6] == 2'(k)) & ~adapt_hold[k];
       end
     end
   end

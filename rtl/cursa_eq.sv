@@ -47,9 +47,11 @@ module cursa_eq (
   output logic        ring_tx_frame
 );
 
-  localparam int CONTROL_WIDTH = 26;
+  // The adaptation hold bits were added after release, so they take the top
+  // of the crossing word and the earlier fields keep their places.
+  localparam int CONTROL_WIDTH = 30;
   localparam int STATUS_WIDTH = 137;
-  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {16'h10b7, 8'd8, 2'b01};
+  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {4'd0, 16'h10b7, 8'd8, 2'b01};
 
   // Resets
   logic       main_rst_n;
@@ -58,7 +60,7 @@ module cursa_eq (
   logic       control_rst_n;
 
   // Ring and crossings
-  logic [1:0]               ring_control;
+  logic [5:0]               ring_control;
   logic [7:0]               ring_threshold;
   logic [15:0]              ring_step;
   logic                     ring_control_load;
@@ -66,6 +68,7 @@ module cursa_eq (
   logic [STATUS_WIDTH-1:0]  main_status;
   logic [STATUS_WIDTH-1:0]  ring_status;
   logic                     adapt_enable;
+  logic [3:0]               adapt_hold;
   logic                     flag_clear;
   logic [7:0]               start_threshold;
   logic [3:0]               acquisition_shift;
@@ -160,7 +163,7 @@ module cursa_eq (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_node_rst_n),
     .ring_load     (ring_control_load),
-    .ring_word     ({ring_step, ring_threshold, ring_control}),
+    .ring_word     ({ring_control[5:2], ring_step, ring_threshold, ring_control[1:0]}),
     .clk           (clk),
     .control_rst_n (control_rst_n),
     .scan_en       (scan_en),
@@ -173,6 +176,7 @@ module cursa_eq (
   assign acquisition_shift = main_control[13:10];
   assign tracking_shift = main_control[17:14];
   assign acquisition_blocks = main_control[25:18];
+  assign adapt_hold = main_control[29:26];
 
   // Status registers into the ring domain
   assign main_status = {refresh_max, refresh_count, initialized, short_window, overflow};
@@ -243,6 +247,7 @@ module cursa_eq (
     .clk           (clk),
     .rst_n         (main_rst_n),
     .adapt_enable  (adapt_enable),
+    .adapt_hold    (adapt_hold),
     .init_write    (init_write),
     .init_address  (init_address),
     .initialized   (initialized),
