@@ -25,6 +25,8 @@ SPARE_PINS = {
     "xor2": (["A", "B"], "Y"),
     "xnor2": (["A", "B"], "Y"),
     "ao22": (["A1", "A2", "B1", "B2"], "Y"),
+    "buf2": (["A"], "Y"),
+    "buf4": (["A"], "Y"),
     "oa22": (["A1", "A2", "B1", "B2"], "Y"),
 }
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+?)$")
@@ -32,7 +34,13 @@ SYMMETRIC = {"nand2", "nor2", "and2", "or2", "xor2", "xnor2"}
 
 # Kinds that serve for another with each input given twice: AO22 (a, b, a, b)
 # is AND2 (a, b), OA22 (a, b, a, b) is OR2 and NAND2 (a, a) is INV.
-STAND_INS = {"and2": ["ao22"], "or2": ["oa22"], "inv": ["nand2", "nor2"]}
+STAND_INS = {"and2": ["ao22"], "or2": ["oa22"], "inv": ["nand2", "nor2"], "buf4": ["buf2"]}
+
+# Longest net (half perimeter, um) that the patch leaves without a buffer
+BUFFER_LENGTH = 75.0
+
+# A stand-in is taken over its own kind when it stands this much nearer (um)
+STAND_IN_PENALTY = 3.0
 
 
 class EcoError(Exception):
@@ -470,7 +478,7 @@ class Simulation:
 
 # Proofs by SAT
 class Proof:
-    """Cones of both netlists as clauses over shared registers, ports and macro pins."""
+    """Cones of both netlists as clauses over the registers, ports and macro pins of both."""
 
     def __init__(self, solver, directory):
         self.solver = solver
@@ -640,6 +648,19 @@ def read_places(path):
 
 def distance(first, second):
     return math.hypot(first[0] - second[0], first[1] - second[1])
+
+
+def item_of_node(index):
+    return ("node", index)
+
+
+def net_length(point, index, loads_of):
+    """Half perimeter of the box round a gate's output net."""
+    points = [point(("node", index))] + [point(item) for item in loads_of[index]]
+    points = [item for item in points if item]
+    xs = [item[0] for item in points]
+    ys = [item[1] for item in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
 
 
 def group_of(register):
@@ -867,17 +888,23 @@ def main():
 
         def take_spare(kind, near, cone):
             if not free.get(kind):
-                raise EcoError(f"cone of {cone} needs a {kind} and no free spare has that kind")
+                raise EcoError(f"cone of {cone} needs a spare of kind {kind} and none is free")
             best = min(free[kind], key=lambda item: (distance(item[1], near), item[0]))
             free[kind].remove(best)
             return best
 
+        def nearest_gate(kind, near):
+            """The nearest free spare of a kind, or of a kind that gives the same function with its inputs doubled."""
+            choices = [(distance(item[1], near) + (STAND_IN_PENALTY if choice != kind else 0), item[0], choice, item)
+                       for choice in [kind] + STAND_INS.get(kind, []) for item in free.get(choice, [])]
+            return min(choices) if choices else None
+
         def take_gate(kind, near, cone):
-            """The nearest spare of a kind, or of a kind that gives the same function with its inputs doubled."""
-            for choice in [kind] + STAND_INS.get(kind, []):
-                if free.get(choice):
-                    return choice, take_spare(choice, near, cone)
-            raise EcoError(f"cone of {cone} needs a {kind} and no free spare has that kind or a stand-in")
+            best = nearest_gate(kind, near)
+            if best is None:
+                raise EcoError(f"cone of {cone} needs a spare of kind {kind} and none of that kind or a stand-in is free")
+            free[best[2]].remove(best[3])
+            return best[2], best[3]
 
         # Place each new register in a spare flop beside its group
         flop_of = {}
@@ -1151,6 +1178,130 @@ def main():
                 patch.nodes[index]["spare"] = spare
                 patch.nodes[index]["master"] = kind
                 used.setdefault(kind, []).append(spare)
+
+        # Refine the places
+        # Cones share gates and compete for the nearest spares, so a gate
+        # can stand far from what it connects. Each gate moves to the free
+        # spare of its kind nearest the median of its driver and its loads,
+        # round after round, until none moves.
+        def loads_by_node():
+            loads_of = {index: [] for index in range(len(patch.nodes))}
+            for index, node in enumerate(patch.nodes):
+                for item in node["inputs"]:
+                    if item[0] == "node":
+                        loads_of[item[1]].append(item_of_node(index))
+            for name in endpoints:
+                signal = results[name]
+                if signal[0] == "node":
+                    target = flop_of[name]["spare"] if name in flop_of else name
+                    loads_of[signal[1]].append(("place", places[target][1:]))
+            return loads_of
+
+        def point(signal):
+            if signal[0] == "node":
+                return places[patch.nodes[signal[1]]["spare"]][1:]
+            if signal[0] == "flop":
+                return flop_of[signal[1]]["place"]
+            if signal[0] == "base":
+                return place_of_net(signal[1])
+            if signal[0] == "place":
+                return signal[1]
+            return None
+
+        def median(values):
+            values = sorted(values)
+            middle = len(values) // 2
+            return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+
+        def refine():
+            """Move each gate to the free spare nearest the median of its pins, until none moves."""
+            loads_of = loads_by_node()
+            before = sum(net_length(point, index, loads_of) for index in range(len(patch.nodes)))
+            for round_index in range(50):
+                moved = 0
+                for index, node in enumerate(patch.nodes):
+                    if node["kind"] == "buf4":
+                        continue
+                    points = [point(item) for item in node["inputs"] + loads_of[index]]
+                    points = [item for item in points if item]
+                    if not points:
+                        continue
+                    target = (median([item[0] for item in points]), median([item[1] for item in points]))
+                    here = places[node["spare"]][1:]
+                    best = nearest_gate(node["kind"], target)
+                    if best is None:
+                        continue
+                    penalty = STAND_IN_PENALTY if node["master"] != node["kind"] else 0
+                    if best[0] < distance(here, target) + penalty - 0.01:
+                        free[best[2]].remove(best[3])
+                        free[node["master"]].append((node["spare"], here))
+                        node["spare"] = best[3][0]
+                        node["master"] = best[2]
+                        moved += 1
+                if not moved:
+                    break
+            after = sum(net_length(point, index, loads_of) for index in range(len(patch.nodes)))
+            say(f"refined the places in {round_index + 1} rounds: gate nets {before:.0f} um before, {after:.0f} um after")
+
+        refine()
+
+        # Buffer the long nets
+        # A spare gate of the smallest size cannot drive a net much over
+        # BUFFER_LENGTH um within the slew limit at SS, so each longer net
+        # that the patch drives or extends gets the free spare buffer nearest
+        # its driver, and the buffer drives the patch's loads.
+        def patch_loads(signal):
+            found = [("node", index) for index, node in enumerate(patch.nodes) if signal in node["inputs"]]
+            found += [("end", name) for name in endpoints if results[name] == signal]
+            return found
+
+        def load_point(load):
+            if load[0] == "node":
+                return point(load)
+            target = flop_of[load[1]]["spare"] if load[1] in flop_of else load[1]
+            return places[target][1:]
+
+        drivers = []
+        for index, node in enumerate(patch.nodes):
+            drivers.append(("node", index))
+            for item in node["inputs"]:
+                if item[0] in ("base", "flop") and item not in drivers:
+                    drivers.append(item)
+        def driven_length(signal):
+            points = [point(signal)] + [load_point(load) for load in patch_loads(signal)]
+            if points[0] is None or len(points) < 2:
+                return 0.0
+            return (max(item[0] for item in points) - min(item[0] for item in points)
+                    + max(item[1] for item in points) - min(item[1] for item in points))
+
+        buffered = 0
+        for signal in sorted(drivers, key=lambda item: (-driven_length(item), repr(item))):
+            start = point(signal)
+            loads = patch_loads(signal)
+            length = driven_length(signal)
+            if length <= BUFFER_LENGTH:
+                continue
+            best = nearest_gate("buf4", start)
+            if best is None:
+                raise EcoError(f"net of {signal[1]} is {length:.0f} um long and no spare buffer is free")
+            free[best[2]].remove(best[3])
+            patch.nodes.append({"kind": "buf4", "inputs": [signal], "spare": best[3][0], "master": best[2]})
+            buffer = ("node", len(patch.nodes) - 1)
+            for load in loads:
+                if load[0] == "node":
+                    node = patch.nodes[load[1]]
+                    node["inputs"] = [buffer if item == signal else item for item in node["inputs"]]
+                else:
+                    results[load[1]] = buffer
+            buffered += 1
+            say(f"  net of {signal[1]}, {length:.0f} um, buffered by {best[3][0]}")
+        say(f"buffered {buffered} nets over {BUFFER_LENGTH:.0f} um")
+        if buffered:
+            refine()
+
+        used = {}
+        for node in patch.nodes:
+            used.setdefault(node["master"], []).append(node["spare"])
         used["flop"] = [flop_of[name]["spare"] for name in added]
 
         # Write the connections
