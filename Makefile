@@ -61,6 +61,12 @@ output_finish := final
 stage_db = $(or $(output_$(1)),$(1))
 stage_before = $(if $(and $(filter eco,$(previous_$(2))),$(if $(wildcard flow/$(1)/eco.tcl),,skip)),$(previous_eco),$(previous_$(2)))
 
+# Layout stages of a level
+# A level whose layout is a change in metal only on a released base
+# (LAYOUT_LEVEL = metal) has no stages of its own. Its .mk file gives the
+# rules of its final layout.
+layout_stages = $(if $(filter metal,$(LAYOUT_$(1))),,$(STAGES))
+
 # Rules of one level
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
@@ -93,8 +99,8 @@ synth-$(1): $$($(1)_dir)/synth/$(1).v
 $$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/synth/$(1).v FORCE
 	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) $$(EXTRA_floorplan_$(1)),$(1))
 
-$$(foreach stage,$(wordlist 2,$(words $(STAGES)),$(STAGES)),$$(eval $$(call stage_stamp,$(1),$$(stage))))
-$$(foreach stage,$(STAGES),$$(eval $$(call stage_rule,$(1),$$(stage))))
+$$(foreach stage,$$(wordlist 2,$$(words $$(call layout_stages,$(1))),$$(call layout_stages,$(1))),$$(eval $$(call stage_stamp,$(1),$$(stage))))
+$$(foreach stage,$$(call layout_stages,$(1)),$$(eval $$(call stage_rule,$(1),$$(stage))))
 
 views-$(1): $$($(1)_dir)/$(1)_SS.lib
 
@@ -251,7 +257,8 @@ define run_check
 endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
-checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop
+checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
+	$(METAL_CHECKS)
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -362,7 +369,7 @@ static-drop:
 # Bump map against the die
 bump-map:
 	$(call run_check,bump_map,$(CHECK_DIR)/bump_map.log,mkdir -p $(CHECK_DIR) && $(CHECK_PYTHON) scripts/bump_map.py \
-		--def $(BUILD)/cursa_eq/floorplan.def --lef $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(MACROS_cursa_eq))) \
+		--def $(or $(FLOORPLAN_DEF_cursa_eq),$(BUILD)/cursa_eq/floorplan.def) --lef $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(MACROS_cursa_eq))) \
 		--pitch 27 --out $(CHECK_DIR)/bumps.toml \
 		&& tail -n +3 signoff/cursa_eq.bumps.toml > $(CHECK_DIR)/bumps.committed \
 		&& if tail -n +3 $(CHECK_DIR)/bumps.toml | cmp -s - $(CHECK_DIR)/bumps.committed; then \
@@ -431,6 +438,16 @@ checks-bad:
 	$(call expect_failure,bump_map,tests/cases/static_drop_bump_far,over the pitch,$(CHECK_PYTHON) scripts/bump_map.py \
 		--def tests/cases/static_drop_bump_far/floorplan.def --lef $(KIT_DIR)/lef/fakeram7_64x28.lef \
 		--pitch 30 --least 4 --out $(bad_dir)/bumps.toml)
+	$(call expect_failure,base,a wrong release hash,FAIL cursa_eq final.def has SHA-256,\
+		$(MAKE) --no-print-directory base-hashes BASE_SHA256_cursa_eq=$(subst a,b,$(BASE_SHA256_cursa_eq)))
+	$(call expect_failure,partition_unchanged,the top's final.def,FAIL,\
+		$(MAKE) --no-print-directory partition-unchanged PARTITION_DEF=$(BUILD)/cursa_eq/final.def)
+	$(call expect_failure,eco_timing,a slew limit of 20 ps,pins over a slew or load limit,\
+		env $(call eco_timing_env,SS) ECO_REPORT=$(abspath $(bad_dir))/eco_timing.txt \
+			ECO_EXTRA_SDC=tests/cases/eco_timing_slew/tight.sdc $(PNR) scripts/eco_timing.tcl)
+	$(call expect_failure,eco_patch,spares without and2 or ao22,needs a spare of kind and2,\
+		$(PYTHON_EXE) scripts/eco_patch.py $(patch_args) --tcl $(bad_dir)/patch.tcl --report $(bad_dir)/patch.json \
+			--exclude 'spare_*_and2' 'spare_*_ao22')
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Sign-off

@@ -195,6 +195,34 @@ foreach number [lsort [dict keys $spares]] {
     }
 }
 
+# Find the spares in use
+# A spare whose output reaches a load was connected by a change in metal
+# only. Its inputs are then on signal nets and its output drives logic, so
+# the tie and open-output rules below leave it out.
+proc output_loads {inst} {
+    set loads 0
+    foreach iterm [signal_pins $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    return $loads
+}
+set used [dict create]
+set used_kinds [dict create]
+set used_by_cluster [dict create]
+foreach number [lsort [dict keys $spares]] {
+    dict set used_by_cluster $number 0
+    foreach inst [dict get $spares $number] {
+        regexp {^spare_c[0-9]+_([a-z0-9]+)$} [$inst getName] -> kind
+        if {[string match tie* $kind] || ![output_loads $inst]} continue
+        dict set used [$inst getName] 1
+        dict incr used_kinds [regsub {^flop[0-9]+$} $kind flop]
+        dict incr used_by_cluster $number
+    }
+}
+puts "spare_cells: [dict size $used] spares in use[join [lmap {kind count} [dict get $used_kinds] {set _ ", $count $kind"}] {}]"
+
 # Check the ties and every input
 # Each input is on a net driven by a tie of its own cluster. A tie drives a
 # net named after it (spare_cNN_lowK for spare_cNN_tieK) that only its
@@ -205,6 +233,20 @@ foreach number [lsort [dict keys $spares]] {
     foreach inst [dict get $spares $number] {
         regexp {^spare_c[0-9]+_([a-z0-9]+)$} [$inst getName] -> kind
         if {[string match tie* $kind]} continue
+        if {[dict exists $used [$inst getName]]} {
+            foreach iterm [signal_pins $inst INPUT] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    fail "input [pin_name $iterm] of the spare in use is floating"
+                } elseif {![llength [$net getBTerms]] && ![llength [lmap other [$net getITerms] {
+                        if {![$other isOutputSignal]} continue
+                        set other
+                    }]]} {
+                    fail "input [pin_name $iterm] of the spare in use is on net [$net getName], which nothing drives"
+                }
+            }
+            continue
+        }
         foreach iterm [signal_pins $inst INPUT] {
             incr inputs
             set net [$iterm getNet]
@@ -264,6 +306,8 @@ foreach number [lsort [dict keys $spares]] {
         }
         if {$loads > $spare_tie_fanout} {
             fail "tie [$inst getName] holds $loads inputs, over $spare_tie_fanout"
+        } elseif {!$loads && [dict get $used_by_cluster $number]} {
+            puts "spare_cells: note: tie [$inst getName] holds no input, since its spares are in use"
         } elseif {!$loads} {
             fail "tie [$inst getName] holds no input"
         }
@@ -278,7 +322,7 @@ set outputs 0
 set open_outputs 0
 foreach number [lsort [dict keys $spares]] {
     foreach inst [dict get $spares $number] {
-        if {[regexp {_tie[0-9]+$} [$inst getName]]} continue
+        if {[regexp {_tie[0-9]+$} [$inst getName]] || [dict exists $used [$inst getName]]} continue
         foreach iterm [signal_pins $inst OUTPUT] {
             incr outputs
             set net [$iterm getNet]
@@ -310,7 +354,7 @@ set flops 0
 set flops_clean 0
 foreach number [lsort [dict keys $spares]] {
     foreach inst [dict get $spares $number] {
-        if {![regexp {^spare_c[0-9]+_flop[0-9]+$} [$inst getName]]} continue
+        if {![regexp {^spare_c[0-9]+_flop[0-9]+$} [$inst getName]] || [dict exists $used [$inst getName]]} continue
         incr flops
         set clean 1
         foreach {pin what} {CLK "clocked" SI "on a scan chain" SE "scan-enabled"} {
@@ -433,6 +477,7 @@ puts $table "level $level"
 puts $table "cells $cells"
 puts $table "spare_cells $spare_count"
 puts $table "clusters [dict size $spares]"
+puts $table "spares_in_use [dict size $used]"
 dict for {kind count} $kind_counts {
     puts $table "count_$kind $count"
 }
@@ -479,12 +524,21 @@ puts $table ""
 puts $table "Clusters (centre of the box round the cluster's cells; spread is the farthest cell"
 puts $table "centre from it, |dx| + |dy|):"
 puts $table ""
-set rule "========== ======== ======== ===== ======= ======= ======="
+puts $table "In use: spares whose output drives logic. Left: the cluster's spares but its ties and those in use."
+puts $table ""
+set rule "========== ======== ======== ===== ======= ======= ======= ====== ===="
 puts $table $rule
-puts $table [format "%-10s %8s %8s %5s %7s %7s %7s" Cluster "x um" "y um" Cells "w um" "h um" Spread]
+puts $table [format "%-10s %8s %8s %5s %7s %7s %7s %6s %4s" Cluster "x um" "y um" Cells "w um" "h um" Spread "In use" Left]
 puts $table $rule
 foreach line $cluster_lines {
-    puts $table [format "%-10s %8.2f %8.2f %5d %7.2f %7.2f %7.2f" {*}$line]
+    set number [string range [lindex $line 0] 7 end]
+    set ties [llength [lmap inst [dict get $spares $number] {
+        if {![regexp {_tie[0-9]+$} [$inst getName]]} continue
+        set inst
+    }]]
+    set in_use [dict get $used_by_cluster $number]
+    puts $table [format "%-10s %8.2f %8.2f %5d %7.2f %7.2f %7.2f %6d %4d" {*}$line $in_use \
+        [expr {[lindex $line 3] - $ties - $in_use}]]
 }
 puts $table $rule
 puts $table ""
@@ -501,8 +555,8 @@ foreach line $lines {
 puts "spare_cells: $total_line"
 puts "spare_cells: table in $table_file"
 
-set figure [format "%s %d spares in %d clusters, %.2f%% of %d cells" $level $spare_count [dict size $spares] \
-    [expr {100.0 * $spare_count / $cells}] $cells]
+set figure [format "%s %d spares in %d clusters, %.2f%% of %d cells, %d in use" $level $spare_count [dict size $spares] \
+    [expr {100.0 * $spare_count / $cells}] $cells [dict size $used]]
 if {$overall} {
     append figure [format ", overall %d, %.2f%%" $overall_spares [expr {100.0 * $overall_spares / $overall_cells}]]
 }
