@@ -204,6 +204,17 @@ Cycle of each effect at the top
        section Adaptation frame)
      - The first symbol filtered with the new taps leaves at ``symbolk_*``
        in cycle T + 208 for ``k`` = 0 and 1, and T + 207 for ``k`` = 2 and 3.
+   * - Hold of subcarrier ``k`` set, with the main-domain copy changed in
+       cycle X
+     - Every slot of ``k`` (frame cycle ``f`` = 64k) in cycle X or later is
+       skipped. A window that started before X still commits, at the latest
+       in cycle X + 199, and after that no ``tap_valid`` or ``tap_commit``
+       reaches the subcarrier.
+   * - Hold of subcarrier ``k`` cleared, with the main-domain copy changed in
+       cycle X
+     - With adaptation enabled, the next ``capture_start`` to subcarrier
+       ``k`` is in one of the cycles X + 1 to X + 256, and its ``tap_commit``
+       follows 199 cycles later, at the latest in cycle X + 455.
    * - Overflow or short window of subcarrier ``k``
      - The sticky STATUS bit is set in the main domain in the cycle of the
        event and can be read over the ring as the specification, section
@@ -362,6 +373,16 @@ status read is fresh, within the bounds of the specification, section
 Crossings. Because the two bounds add, a STATUS read reflects a CONTROL write
 (for example a flag clear) once twice that bound has passed since byte 3.
 
+CONTROL holds adapt enable, flag clear and the adaptation holds of the four
+subcarriers in bits 5:0, and a read returns 0 in bits 15:6. Every write
+replaces all six bits, so you must keep a copy of the value you last wrote,
+or read CONTROL first, and change only the bit of the subcarrier that you
+mean to hold or release. A hold acts from the first slot of its subcarrier
+after the main-domain copy has changed, which is at most one crossing bound
+and 256 cycles after byte 3. REFRESH_COUNT ``k`` rises at most once more
+after that change, for the window that was already running, and then stays
+until the hold is cleared.
+
 Resets
 ------
 
@@ -384,11 +405,12 @@ specification, section Resets. At the ports you see the following.
        0. At the partition pins the first transfer taken is in cycle 2.
        ``symbolk_data`` is 0 and ``symbolk_valid`` 0 until the first symbol
        leaves. The tap store is initialized in cycles 0 to 63, and STATUS bit
-       8 is 1 from cycle 64.
+       8 is 1 from cycle 64. The hold bits keep their values, and a held
+       subcarrier keeps the initial taps until its hold is cleared.
    * - ``ring_rst_n`` low
      - ``ring_tx_*`` is 0 and received bytes are dropped. The control
        registers hold their reset values on both sides, and the main domain
-       keeps running with them.
+       keeps running with them. Every adaptation hold is released.
    * - ``ring_rst_n`` released, taken high at ``ring_clk`` edge R by the first
        synchronizer flop
      - The first byte taken is the one at ``ring_rx_*`` in the cycle that
@@ -442,6 +464,30 @@ Where requests meet
        ``capture_start`` is sent until adaptation is enabled again, at the
        next frame cycle ``f`` = 64k.
      - this description
+
+   * - Hold set while a window of that subcarrier runs
+     - The window, its read-modify-writes and its commit complete. The hold
+       skips the next slot of the subcarrier.
+     - Adaptation hold
+
+   * - Hold set and cleared again within one crossing bound, or held in the
+       main domain for less than 256 cycles
+     - The main domain may receive only the clear. A hold that stands in the
+       main domain for less than 256 cycles may fall between two slots of the
+       subcarrier and skip none.
+     - this description
+
+   * - Hold set while adaptation is disabled
+     - No window starts for any subcarrier. When adaptation is enabled again,
+       the held subcarriers stay held and the others start at their next
+       slot.
+     - Adaptation hold
+
+   * - Hold of every subcarrier
+     - No window starts, and the taps change only when a main reset
+       initializes them. The monitor's commit counts stop and its interval
+       counters run on.
+     - Adaptation monitor
 
    * - ``tap_valid`` and ``tap_commit`` in the same cycle
      - The written value is committed.

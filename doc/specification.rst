@@ -317,10 +317,10 @@ store words 0 to 63 (word ``16 k + j`` for subcarrier ``k`` and tap index
 in cycle ``i + 1`` and ``tap_commit`` of subcarrier ``k`` in cycle
 ``16 k + 17``. These taps equal the reset taps of the partitions.
 
-From cycle 64 a frame counter ``f`` counts 0 to 255 and wraps. In a cycle with
-``f = 64 k`` and adaptation enabled, the top sends ``capture_start`` to
-subcarrier ``k`` in the next cycle. Taking ``T`` as that cycle with
-``f = 64 k``:
+From cycle 64 a frame counter ``f`` counts 0 to 255 and wraps. The cycle with
+``f = 64 k`` is the slot of subcarrier ``k``. If adaptation is enabled and
+subcarrier ``k`` is not held in that cycle, the top sends ``capture_start`` to
+subcarrier ``k`` in the next cycle. Taking ``T`` as the cycle of the slot:
 
 =============== ===========================================================
 Cycle           Event
@@ -340,15 +340,77 @@ and each subcarrier's taps are refreshed every 256 cycles. The shift of a
 read-modify-write is chosen from the control copy and the block count in the
 cycle of its write.
 
+Adaptation hold
+~~~~~~~~~~~~~~~
+
+Decision-directed adaptation relies on correct decisions. When carrier
+recovery loses lock on a subcarrier, its decisions and sign errors are wrong.
+Its taps then walk away from the channel, and the subcarrier does not recover
+when the phase loop locks again. The hold bits of CONTROL freeze the taps of
+single subcarriers while the others go on adapting.
+
+The hold of subcarrier ``k`` is taken from the main-domain copy of CONTROL in
+the cycle of its slot, together with adapt enable. When it is 1 the slot is
+skipped. No ``capture_start`` is sent, and the partition takes no window,
+returns no gradient and raises no ``capture_short``. The tap store makes no
+read-modify-write for the subcarrier, the broadcast sends it no ``tap_valid``
+and no ``tap_commit``, and its block count stays where it was. The partition
+keeps equalizing, derotating and deciding with the taps in use, and its
+symbols leave the east edge as before. A skipped slot leaves the tap store
+idle for its 32 cycles and moves no other slot. Every subcarrier that is not
+held is still refreshed every 256 cycles.
+
+A hold that changes in the main domain after the cycle of a slot takes effect
+at the next slot of that subcarrier, 256 cycles later. A window that has
+already started completes with its read-modify-writes and its commit in cycle
+``T + 200``. The taps can therefore change once more after you set the hold.
+When the hold is cleared, adaptation resumes from the held taps and the held
+block count, and a subcarrier that was held during acquisition completes the
+rest of its acquisition blocks at the acquisition shift.
+
+Use the hold as follows:
+
+1. When carrier recovery reports loss of lock on subcarrier ``k``, write
+   CONTROL with bit ``2 + k`` set. Because CONTROL is written whole, write
+   adapt enable, flag clear and the other hold bits with their current
+   values. Set the hold as soon as the loss is reported, because every window
+   that starts before the hold reaches the main domain still commits its
+   update.
+2. REFRESH_COUNT ``k`` stops rising once the hold is in effect, which you can
+   read to confirm it.
+3. When carrier recovery reports that it has locked again, clear bit
+   ``2 + k``. The next window of the subcarrier starts at its first slot
+   after the clear reaches the main domain, and REFRESH_COUNT ``k`` rises
+   again with its commit.
+
+A main reset keeps the hold bits. The tap store is initialized again, and a
+held subcarrier takes the initial taps with the others in cycles 0 to 63 and
+restarts its block count at 0. It keeps the initial taps until its hold is
+cleared. A ring reset clears every hold bit, and every subcarrier adapts
+again from its next slot. If carrier recovery is still out of lock after a
+ring reset, you must write the hold again.
+
 Adaptation monitor
 ~~~~~~~~~~~~~~~~~~
 
 For each subcarrier the monitor counts commits (the initialization's
 included), saturating at 65535, and keeps the longest interval in cycles
-between two commits, saturating at 65535. The first interval counts from
-cycle 0. With adaptation running, the longest interval is 391 cycles
-(subcarrier 3, from the initialization commit to the first adaptation commit)
-and every later interval is 256.
+between two commits. The first interval counts from cycle 0. With adaptation
+running, the longest interval is 391 cycles (subcarrier 3, from the
+initialization commit to the first adaptation commit) and every later
+interval is 256.
+
+The monitor goes on counting while a subcarrier is held. The commit count of
+that subcarrier stops, and its counter of cycles since the last commit keeps
+running until it stops at 65535. REFRESH_MAX is compared with that counter at
+a commit only and does not change during the hold. The first commit after the
+hold closes the held interval, and REFRESH_MAX takes its length if it is
+longer than the value held. Each skipped slot adds 256 cycles to the interval
+that contains it. One skipped slot between two adaptation commits gives 512,
+and REFRESH_MAX can exceed 512 after a longer hold. The counter reaches 65535
+after 65535 cycles (about 58.3 us) without a commit, and an interval that long or
+longer reads 65535. REFRESH_MAX keeps the held interval until the next main
+reset.
 
 Register ring
 -------------
@@ -383,7 +445,8 @@ Register map
 ======= ================ ==== ======================================= =========
 Address Name             Mode Fields                                  Reset
 ======= ================ ==== ======================================= =========
-0x00    CONTROL          rw   [0] adapt enable, [1] flag clear        0x0001
+0x00    CONTROL          rw   [0] adapt enable, [1] flag clear,       0x0001
+                              [5:2] adaptation hold
 0x01    THRESHOLD        rw   [7:0] buffer start threshold            0x0008
 0x02    STEP             rw   [3:0] acquisition shift, [7:4] tracking 0x10B7
                               shift, [15:8] acquisition blocks
@@ -392,6 +455,17 @@ Address Name             Mode Fields                                  Reset
 0x04+k  REFRESH_COUNT k  ro   commits of subcarrier k                 0x0000
 0x08+k  REFRESH_MAX k    ro   longest refresh interval of k, cycles   0x0000
 ======= ================ ==== ======================================= =========
+
+===== ================= ===== ==================================================
+Bit   CONTROL field     Reset Effect while 1
+===== ================= ===== ==================================================
+0     adapt enable      1     The adaptation frame starts windows.
+1     flag clear        0     The sticky flags of STATUS are held clear.
+2     hold 0            0     Subcarrier 0 keeps its taps (see Adaptation hold).
+3     hold 1            0     Subcarrier 1 keeps its taps.
+4     hold 2            0     Subcarrier 2 keeps its taps.
+5     hold 3            0     Subcarrier 3 keeps its taps.
+===== ================= ===== ==================================================
 
 Unlisted bits read 0 and are ignored on a write. The overflow and short window
 flags are sticky per subcarrier. They are held clear while the flag clear bit
@@ -406,15 +480,28 @@ Crossings
 ~~~~~~~~~
 
 The ring copy of CONTROL, THRESHOLD and STEP changes when a write is served.
-The three registers cross to the main domain together by a four-phase request
-and acknowledge handshake with the data held stable: the ring side loads the
-held word and raises the request only while the acknowledge reads low, and
-the main side takes the word while it raises its acknowledge. The main-domain
-copy follows a write within 8 ``ring_clk`` periods. The status registers cross
-the other way by the same scheme, repeated without pause, so a status read
-returns a value no older than 8 ``ring_clk`` periods. The held words of both
-crossings have no reset and change only when a new request starts with the
-acknowledge low. The synchronizer flops have no reset.
+The three registers cross to the main domain together as one 30-bit word by a
+four-phase request and acknowledge handshake with the data held stable: the
+ring side loads the held word and raises the request only while the
+acknowledge reads low, and the main side takes the word while it raises its
+acknowledge. The main-domain copy follows a write within 8 ``ring_clk``
+periods. The status registers cross the other way by the same scheme,
+repeated without pause, so a status read returns a value no older than 8
+``ring_clk`` periods. The held words of both crossings have no reset and
+change only when a new request starts with the acknowledge low. The
+synchronizer flops have no reset.
+
+========== ============================================
+Word bits  Field
+========== ============================================
+1:0        CONTROL bits 1:0 (adapt enable, flag clear)
+9:2        THRESHOLD bits 7:0
+25:10      STEP bits 15:0
+29:26      CONTROL bits 5:2 (hold 0 to 3)
+========== ============================================
+
+The hold bits stand above STEP, apart from the rest of CONTROL, and the other
+fields keep the bit positions that they had before the hold was added.
 
 Resets
 ------
@@ -440,12 +527,14 @@ Reset alone     Effect
 ``rst_n``       Clears the buffers (their contents are lost), the pipelines,
                 the tap store (initialized again), the tap banks, the held
                 phases, the sequencer, the monitor and the status flags. The
-                control registers keep their values on both sides. The ring
-                keeps forwarding, and a status read returns the last word that
-                crossed before the reset until a new one crosses.
+                control registers keep their values on both sides, the hold
+                bits of CONTROL included. The ring keeps forwarding, and a
+                status read returns the last word that crossed before the
+                reset until a new one crosses.
 ``ring_rst_n``  Clears the ring node and the control registers on both sides
-                to their reset values. The main domain keeps running with those
-                values. Bytes arriving during the reset are not forwarded, and
+                to their reset values, which releases every adaptation hold.
+                The main domain keeps running with those values. Bytes
+                arriving during the reset are not forwarded, and
                 ``ring_tx_*`` is 0.
 =============== ==================================================================
 
