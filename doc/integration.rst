@@ -216,6 +216,64 @@ the sign-off command's own RAM power added, and 0.40% on VDD and 0.47% on
 VSS inside a partition. If the chip's bump map differs from this one, the drop must be
 checked again with the chip's map.
 
+VSS drop above the capture RAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's worst VSS point is the clock gate of the sample history
+(``u_sample_delay.u_history_gate.u_icg``), which stands on the first VSS
+rail above the capture RAM ``u_capture_ram_high``, at y 8.64 um. The core M5
+straps stop at the 2 um halo of the RAM grid. Over each capture RAM the three
+VSS straps begin at y 8.625 um, only 15 nm below the centre of that rail,
+while the pad of the M4 to M5 via reaches 23 nm below it, and the grid
+builder placed no stack from M2 to M5 on that rail under them. The rail
+therefore runs 21.6 um between stacks, from x 27.84 to 49.44 um over
+``u_capture_ram_high`` and from x 54.84 to 76.44 um over
+``u_capture_ram_low``, where the other rails have a stack every 5.4 um. The
+VDD straps over the RAMs begin at y 8.887 um, which leaves room for the stack
+on their first rail at y 8.91 um, so VDD has no such section and its worst
+point stays in the RAM.
+
+The power grid is the same, shape for shape, in both releases. In release
+1.1 the placement and the clock tree were built again with the spare cells,
+and the tree builder placed a leaf buffer (``clkbuf_leaf_11_clk``, BUFx8)
+and the buffer that drives it (``clkbuf_3_0__f_clk``, BUFx4) on the section
+over ``u_capture_ram_high``, at x 45.3 to 46.2 um. Together they draw 11.3 uW
+of the section's load. The spare cells draw no more than leakage, because
+every input is tied. The nearest cluster, ``spare_c19``, begins five rows
+above the clock gate, on rails with their stacks.
+
+========================================= ================== ==================
+Figure                                    Release 1.0        Release 1.1
+========================================= ================== ==================
+Worst VDD drop                            2.77 mV (0.40%)    2.77 mV (0.40%)
+Worst VDD point (``u_capture_ram_low``)   (66.12, 3.70) um   (66.12, 3.70) um
+Worst VSS drop                            2.71 mV (0.39%)    3.32 mV (0.47%)
+Worst VSS point (the clock gate)          (37.07, 8.64) um   (37.50, 8.64) um
+Cells on the section, their power         58, 20.7 uW        63, 35.2 uW
+VSS pins over 3 mV                        0                  27
+Power of all 384 spare cells              none               0.49 uW
+VSS, the two buffers drawing nothing      -                  2.65 mV (0.38%)
+VSS, stacks added on both sections        2.34 mV (0.33%)    2.34 mV (0.33%)
+========================================= ================== ==================
+
+The partition of each release was rebuilt from its commit, 999067c for
+release 1.0 and f47eff3 for release 1.1, whose ``final.def`` has the hash of
+run 20. The sign-off command's power and ir checks (``--only power,ir``)
+then made the drop maps, and their worst drops and power equal those of run
+17 and run 19. The section figures come from the drop comparison, and the
+last two rows from the same solve repeated with the two buffers drawing
+nothing and with a stack added at each of the six missing strap crossings
+(Project checks, section Static drop comparison). With the stacks, the
+worst VSS point moves into ``u_capture_ram_high``, at (39.45, 3.31) um. These
+two rows come from changed copies of the run's inputs, not from layouts, and
+the added stacks were not checked for DRC.
+
+The rise is a weakness of the partition's power grid, and it is open for
+the partition's next layout, which must give the first VSS rail above each
+capture RAM its stacks. The partition does not change in this release, so
+0.18 mV of the 0.5% share remains on VSS. No spare cell stands on either
+section, so a change in metal only that uses spares adds no cell there.
+
 Spare cells
 -----------
 
