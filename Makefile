@@ -322,15 +322,21 @@ spare-cells-subcarrier_eq spare-cells-cursa_eq: spare-cells-%:
 .PHONY: scan-shift-subcarrier_eq scan-shift-cursa_eq
 scan-shift: scan-shift-subcarrier_eq scan-shift-cursa_eq
 
+# Chain lengths of the specification (Scan and clock gating)
+SCAN_LENGTHS_subcarrier_eq := 1303,1304
+SCAN_LENGTHS_cursa_eq := 1303,1304,1303,1304,1303,1304,1303,1304,1472,253
+
 scan-shift-subcarrier_eq:
 	$(call run_check,scan_shift,$(CHECK_DIR)/scan_shift_subcarrier_eq.log,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top subcarrier_eq --out $(CHECK_DIR)/scan_shift/subcarrier_eq \
+			--lengths $(SCAN_LENGTHS_subcarrier_eq) \
 			$(macro_models) --bench scripts/scan_shift_tb.sv $(call check_netlist,subcarrier_eq) \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/scan_shift/subcarrier_eq/files.f)
 
 scan-shift-cursa_eq:
 	$(call run_check,scan_shift,$(CHECK_DIR)/scan_shift_cursa_eq.log,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(CHECK_DIR)/scan_shift/cursa_eq \
+			--lengths $(SCAN_LENGTHS_cursa_eq) \
 			$(macro_models) --bench scripts/scan_shift_tb.sv \
 			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq) \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/scan_shift/cursa_eq/files.f)
@@ -442,6 +448,10 @@ checks-bad:
 		$(MAKE) --no-print-directory base-hashes BASE_SHA256_cursa_eq=$(subst a,b,$(BASE_SHA256_cursa_eq)))
 	$(call expect_failure,partition_unchanged,the top's final.def,FAIL,\
 		$(MAKE) --no-print-directory partition-unchanged PARTITION_DEF=$(BUILD)/cursa_eq/final.def)
+	$(call expect_failure,scan_shift,release 1.1 chain lengths,differ from the specification,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(bad_dir)/scan_lengths $(macro_models) \
+			--bench scripts/scan_shift_tb.sv --lengths 1303,1304,1303,1304,1303,1304,1303,1304,1468,245 \
+			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq))
 	$(call expect_failure,eco_timing,a slew limit of 20 ps,pins over a slew or load limit,\
 		env $(call eco_timing_env,SS) ECO_REPORT=$(abspath $(bad_dir))/eco_timing.txt \
 			ECO_EXTRA_SDC=tests/cases/eco_timing_slew/tight.sdc $(PNR) scripts/eco_timing.tcl)

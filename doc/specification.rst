@@ -558,6 +558,20 @@ stitched by location: two chains in each partition (``scan_in[j]`` to
 chain ``j`` of ``u_subcarrierk``, chain 8 holds the top's ``clk`` registers and
 chain 9 its ``ring_clk`` registers. Until stitching the scan outputs are 0.
 
+Each chain holds the flops below. Release 1.2 added the twelve spare flops of
+the adaptation hold to chains 8 and 9, beside the registers of their group
+(Spare cells). A chain of an odd number of flops inverts, because each flop
+drives the next scan input from QN.
+
+===================== ============ ============ ===========
+Chain                 Release 1.1  Release 1.2  Inverting
+===================== ============ ============ ===========
+0, 2, 4, 6            1,303        1,303        yes
+1, 3, 5, 7            1,304        1,304        no
+8 (``clk``)           1,468        1,472        no
+9 (``ring_clk``)      245          253          yes
+===================== ============ ============ ===========
+
 Clock gates enable the filter pipeline with its valid bits, the tap banks, the
 capture path and the gradient datapath. Their test enable is ``scan_en``.
 

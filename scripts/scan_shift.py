@@ -296,10 +296,12 @@ class Design:
             return self.flops[name]
         module = self.modules[name]
         count = 0
-        for instance, (cell, _) in module.instances.items():
+        for instance, (cell, pins) in module.instances.items():
             if SCAN_FLOP.match(cell):
-                # Spare flops are tied off and stay out of the chains
-                if instance.startswith("spare_"):
+                # Free spare flops are tied off and stay out of the chains,
+                # and those that a change in metal only clocked join them
+                clock = "".join(pins.get("CLK", []))
+                if instance.startswith("spare_") and re.match(r"^spare_c\d+_low\d+$", clock):
                     continue
                 count += 1
             elif cell in self.modules:
@@ -426,6 +428,7 @@ def main():
     parser.add_argument("--label", default=LABEL, help="name that begins every line printed")
     parser.add_argument("--model", dest="models", action="append", default=[], help="model of a macro, once for each file")
     parser.add_argument("--bench", action="append", default=[], help="testbench file, read last, once for each file")
+    parser.add_argument("--lengths", help="flops of each chain as the specification gives them, comma-separated")
     parser.add_argument("files", nargs="+", help="netlists, or RTL for the wrappers alone")
     arguments = parser.parse_args()
     LABEL = arguments.label
@@ -458,6 +461,12 @@ def main():
         if flops != on_chains:
             raise CheckError(f"{on_chains} of {flops} scan flops are on a chain")
         say(f"{len(found)} chains hold all {flops} scan flops")
+        if arguments.lengths:
+            expected = [int(item) for item in arguments.lengths.split(",")]
+            lengths = [length for _, length, _ in found]
+            if lengths != expected:
+                raise CheckError(f"chain lengths {lengths} differ from the specification's {expected}")
+            say(f"chain lengths as the specification gives them: {', '.join(str(item) for item in lengths)}")
         write_bench_files(design, arguments.top, found, arguments.out)
     except CheckError as error:
         print(f"{LABEL}: FAIL: {error}")
