@@ -300,3 +300,78 @@ architecture, and none needs a change to the RTL.
        picture-cursa_eq`` the top with its spare cells. The flow's notes
        show both.
      - The pictures of the release run's layouts.
+
+Release 1.1
+-----------
+
+Release 1.1 was read again with its run records, and the new function of
+release 1.2 was worked through the specification for the cases that break
+it. The first two findings change no RTL, and the function's cases are
+checked by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The partition's VSS drop rose from 0.39% to 0.47% of its 0.5% share
+       with the spare cells, while VDD stayed at 0.40%, and the cause was
+       not traced.
+     - minor
+     - Traced in the integration notes (Power, VSS drop above the capture
+       RAMs): the first VSS rail above each capture RAM runs 21.6 um without
+       a stack to the M5 straps, and the rebuilt clock tree of release 1.1
+       put two buffers on it. The spares add no current there. The missing
+       stacks are open for the partition's next layout, which this release
+       does not make.
+     - The power and ir checks of the partition rebuilt at 999067c and at
+       f47eff3, and the drop comparison.
+   * - 22
+     - The README's overview gave the die size twice, the second time as a
+       paragraph of its own.
+     - minor
+     - The overview gives it once.
+     - The README.
+   * - 23
+     - The ECO stage's port hold margin of 20 ps was judged on the flow's
+       extraction, not on the parasitics that signed off.
+     - minor
+     - The timing of the change in metal only is judged on the sign-off
+       command's SPEF of each corner (``make eco-timing``). The release 1.1
+       stage itself is not run again, since its layout is the base.
+     - ``make eco-timing`` in the release run.
+   * - 24
+     - A hold set or cleared in CONTROL while its subcarrier's slot runs
+       must not cut the slot short or start one late. The hold is sampled
+       once, in the frame cycle f = 64k that decides the capture, so a
+       change inside the slot takes effect at the next slot of that
+       subcarrier.
+     - serious
+     - The sequencer gates only the decision of capture_start with the hold
+       of that cycle. A slot that has started runs to its commit.
+     - ``+test=adapt_hold`` (a hold written during a slot).
+   * - 25
+     - A main reset must not clear the holds, or a subcarrier held by
+       software would adapt again, with wrong decisions, after a reset of
+       the datapath alone.
+     - serious
+     - The hold bits live in the ring domain's CONTROL register and its
+       crossing copies, which the main reset leaves alone, like the other
+       control bits. Only the ring reset clears them.
+     - ``+test=adapt_hold`` (a main reset with holds set, then a ring
+       reset).
+   * - 26
+     - With all four subcarriers held, no slot runs at all, and the
+       adaptation monitor's intervals keep growing.
+     - minor
+     - Every partition keeps equalizing with its taps and the frame keeps
+       counting. Each subcarrier's counter of cycles since its last commit
+       stops at 65535, and REFRESH_MAX takes the held interval at the first
+       commit after the holds are cleared (specification, Adaptation
+       monitor).
+     - ``+test=adapt_hold`` (all four held).
