@@ -57,6 +57,8 @@ LEVELS = {
 }
 NEUTRAL = ("other: clock tree, buffers, ports", "#c8c8c8")
 SPARE = ("spare cells, ringed by cluster", "#ff00ff")
+SPARE_USED = ("spare cells in use", "#00a040")
+SPARE_OUTPUTS = ("Y", "QN")
 SPARE_PATTERN = "spare_*"
 SPARE_CLUSTER = re.compile(r"^(spare_c\d+)_")
 CORE_COLOUR = "#f4f4f4"
@@ -360,6 +362,16 @@ def main():
     def px(count):
         return round(count * pixel)
 
+    # Spares in use
+    # A change in metal only connects a spare's output to logic.
+    in_use = set()
+    for _, _, pins in nets:
+        if len(pins) < 2:
+            continue
+        for instance, pin in pins:
+            if pin in SPARE_OUTPUTS and fnmatch.fnmatchcase(instance, SPARE_PATTERN):
+                in_use.add(instance)
+
     # Cells
     counts = Counter()
     areas = Counter()
@@ -372,7 +384,7 @@ def main():
         box = cell_box(components, masters, name, dbu)
         if fnmatch.fnmatchcase(name, SPARE_PATTERN):
             cluster = SPARE_CLUSTER.match(name)
-            spares[cluster.group(1) if cluster else name].append(box)
+            spares[cluster.group(1) if cluster else name].append((name, box))
             continue
         if masters[master]["class"] == "BLOCK":
             blocks.append((name, master, box))
@@ -389,8 +401,8 @@ def main():
     spare_count = 0
     for cluster, boxes in sorted(spares.items()):
         bound = db.Box()
-        for box in boxes:
-            top.shapes(layer("spare", 3)).insert(box)
+        for name, box in boxes:
+            top.shapes(layer("used" if name in in_use else "spare", 7 if name in in_use else 3)).insert(box)
             bound += box
         top.shapes(layer("spare", 3)).insert(ring(bound, px(RING_OUTSIDE), px(RING_WIDTH)))
         spare_count += len(boxes)
@@ -418,6 +430,8 @@ def main():
     entries = [(index, f"{name} ({counts[index]})") for index, (_, name, _) in enumerate(units)]
     entries.append(("neutral", f"{NEUTRAL[0]} ({counts['neutral']})"))
     entries.append(("spare", f"{SPARE[0]} ({spare_count})"))
+    if in_use:
+        entries.append(("used", f"{SPARE_USED[0]} ({len(in_use)})"))
     entries.append(("ram", "RAM (outline)"))
     if partitions:
         entries.append(("partition", "partition (outline, insides not drawn)"))
@@ -445,6 +459,8 @@ def main():
             elif key == "spare":
                 top.shapes(layer("spare", 3)).insert(swatch.enlarged(-size // 4, -size // 4))
                 top.shapes(layer("spare", 3)).insert(ring(swatch, 0, px(2)))
+            elif key == "used":
+                top.shapes(layer("used", 7)).insert(swatch)
             else:
                 top.shapes(layer(key, 2 if key == "neutral" else 10 + key)).insert(swatch)
             label = text_region(text, px(LEGEND_TEXT), dbu).moved(x + size + px(8), y + px(1))
@@ -471,7 +487,7 @@ def main():
         properties.dither_pattern = 0
         return properties
 
-    order = ["core", "partition", "neutral"] + list(range(len(units))) + ["spare", "text"]
+    order = ["core", "partition", "neutral"] + list(range(len(units))) + ["spare", "used", "text"]
     for key in order:
         if key not in layers:
             continue
@@ -483,6 +499,8 @@ def main():
             node = style(key, NEUTRAL[1])
         elif key == "spare":
             node = style(key, SPARE[1])
+        elif key == "used":
+            node = style(key, SPARE_USED[1])
         elif key == "text":
             node = style(key, TEXT_COLOUR)
         else:
@@ -508,6 +526,8 @@ def main():
     print(f"unit_picture: legend {NEUTRAL[1]} {NEUTRAL[0]}: {counts['neutral']} cells, "
           f"{areas['neutral'] / dbu / dbu:.1f} um2")
     print(f"unit_picture: legend {SPARE[1]} {SPARE[0]}: {spare_count} cells")
+    if in_use:
+        print(f"unit_picture: legend {SPARE_USED[1]} {SPARE_USED[0]}: {len(in_use)} cells")
     print(f"unit_picture: legend {TEXT_COLOUR} RAMs, outline")
     if partitions:
         print(f"unit_picture: legend {PARTITION_COLOUR} partitions, outline")
