@@ -458,6 +458,10 @@ checks-bad:
 	$(call expect_failure,eco_patch,spares without and2 or ao22,needs a spare of kind and2,\
 		$(PYTHON_EXE) scripts/eco_patch.py $(patch_args) --tcl $(bad_dir)/patch.tcl --report $(bad_dir)/patch.json \
 			--exclude 'spare_*_and2' 'spare_*_ao22')
+	$(call expect_failure,route_diff,tests/cases/route_diff_moved,data_buf moved,$(CHECK_PYTHON) scripts/route_diff.py \
+		tests/cases/route_diff_moved/base.def tests/cases/route_diff_moved/eco.def --nets-out $(bad_dir)/route_diff_nets.txt)
+	$(call expect_failure,route_diff,tests/cases/route_diff_unparsed,cannot read,$(CHECK_PYTHON) scripts/route_diff.py \
+		tests/cases/route_diff_moved/base.def tests/cases/route_diff_unparsed/eco.def)
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Sign-off
