@@ -393,6 +393,9 @@ bad_outline_env := env CHECK_LEVEL=cursa_eq CHECK_DIR=$(abspath $(bad_dir)) CHEC
 bad_spares := tests/cases/spare_cells_broken
 bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR=$(abspath $(bad_dir)) \
 	CHECK_DB=$(bad_spares)/subcarrier_eq.def
+bad_masks := tests/cases/mask_diff_front_end
+# Layers that the top's change in metal only may change
+metal_layers_cursa_eq := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 define expect_failure
 	@mkdir -p $(bad_dir)
 	@echo "checks-bad: $(1), expecting a failure on $(2)"
@@ -462,6 +465,10 @@ checks-bad:
 		tests/cases/route_diff_moved/base.def tests/cases/route_diff_moved/eco.def --nets-out $(bad_dir)/route_diff_nets.txt)
 	$(call expect_failure,route_diff,tests/cases/route_diff_unparsed,cannot read,$(CHECK_PYTHON) scripts/route_diff.py \
 		tests/cases/route_diff_moved/base.def tests/cases/route_diff_unparsed/eco.def)
+	$(call expect_failure,mask_diff,$(bad_masks),outside the expected ones: GATE,$(CHECK_PYTHON) scripts/mask_diff.py \
+		$(bad_masks)/base.gds $(bad_masks)/eco.gds --expect-only $(metal_layers_cursa_eq))
+	$(call expect_failure,mask_diff,a missing layout,missing ECO,$(CHECK_PYTHON) scripts/mask_diff.py \
+		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Sign-off
