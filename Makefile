@@ -394,6 +394,7 @@ bad_spares := tests/cases/spare_cells_broken
 bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR=$(abspath $(bad_dir)) \
 	CHECK_DB=$(bad_spares)/subcarrier_eq.def
 bad_masks := tests/cases/mask_diff_front_end
+bad_windows := tests/cases/drc_windows_unchecked
 # Layers that the top's change in metal only may change
 metal_layers_cursa_eq := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 define expect_failure
@@ -469,6 +470,8 @@ checks-bad:
 		$(bad_masks)/base.gds $(bad_masks)/eco.gds --expect-only $(metal_layers_cursa_eq))
 	$(call expect_failure,mask_diff,a missing layout,missing ECO,$(CHECK_PYTHON) scripts/mask_diff.py \
 		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
+	$(call expect_failure,drc_windows,$(bad_windows),crossed windows not checked,$(CHECK_PYTHON) scripts/drc_windows.py \
+		--die 20 10 --windows 2 $(bad_windows)/drc --def $(bad_windows)/eco.def --nets $(bad_windows)/nets.txt --require-all)
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Sign-off
