@@ -105,7 +105,8 @@ def crossed_windows(arguments, boxes):
     # Lay the window grid over the die
     # The grid has as many columns and lines as 10 um windows need to
     # cover the die, spread evenly, so a window is a little under 10 um.
-    (left, bottom), (right, top) = design.die[0], design.die[-1]
+    left, right = min(point[0] for point in design.die), max(point[0] for point in design.die)
+    bottom, top = min(point[1] for point in design.die), max(point[1] for point in design.die)
     width, height = (right - left) / design.units, (top - bottom) / design.units
     if abs(width - arguments.die[0]) > 0.001 or abs(height - arguments.die[1]) > 0.001:
         print(f"drc_windows: FAIL: the ECO's die is {width} by {height} um, not {arguments.die[0]} by {arguments.die[1]}")
