@@ -26,7 +26,7 @@ module cursa_eq_model (
   output logic [7:0]  ring_tx_status_address
 );
 
-  localparam logic [25:0] CONTROL_DEFAULT = {16'h10B7, 8'd8, 2'b01};
+  localparam logic [29:0] CONTROL_DEFAULT = {4'h0, 16'h10B7, 8'd8, 2'b01};
   localparam int STATUS_REGISTERS = 9;
   localparam int LOG_DEPTH = 64;
   localparam real STATUS_WINDOW_NS = 90.0;
@@ -65,9 +65,9 @@ module cursa_eq_model (
 
   // ------------------------------------------------------------------
   // Control copies
-  logic [25:0] ring_control;
-  logic [25:0] control_history [128];
-  logic [25:0] main_control;
+  logic [29:0] ring_control;
+  logic [29:0] control_history [128];
+  logic [29:0] main_control;
 
   // Delay the ring-side value by the lag; a ring reset at the pin counts as a change to defaults
   always_ff @(posedge clk) begin
@@ -85,6 +85,7 @@ module cursa_eq_model (
   logic [3:0]  acquisition_shift;
   logic [3:0]  tracking_shift;
   logic [7:0]  acquisition_blocks;
+  logic [3:0]  adapt_hold;
 
   assign adapt_enable = main_control[0];
   assign flag_clear = main_control[1];
@@ -92,6 +93,7 @@ module cursa_eq_model (
   assign acquisition_shift = main_control[13:10];
   assign tracking_shift = main_control[17:14];
   assign acquisition_blocks = main_control[25:18];
+  assign adapt_hold = main_control[29:26];
 
   // ------------------------------------------------------------------
   // Partition interfaces
@@ -328,7 +330,8 @@ module cursa_eq_model (
       if (top_cycle >= 64) begin
         int frame;
         frame = (top_cycle - 64) % 256;
-        if (frame % 64 == 0 && adapt_enable) begin
+        // Skip the slot of a held subcarrier, whose taps and block count stay
+        if (frame % 64 == 0 && adapt_enable && !adapt_hold[frame / 64]) begin
           capture_start_out[frame / 64] <= 1'b1;
           block_active[frame / 64] <= 1'b1;
           block_time[frame / 64] <= 1;
@@ -517,7 +520,7 @@ module cursa_eq_model (
 
   function automatic logic [15:0] control_read(input logic [7:0] address);
     case (address)
-      8'h00: return {14'b0, ring_control[1:0]};
+      8'h00: return {10'b0, ring_control[29:26], ring_control[1:0]};
       8'h01: return {8'b0, ring_control[9:2]};
       8'h02: return ring_control[25:10];
       default: return 16'h0000;
@@ -592,7 +595,10 @@ module cursa_eq_model (
         end
         if (served && serve_write) begin
           case (frame_address)
-            8'h00: ring_control[1:0] <= rx_data_q[1:0];
+            8'h00: begin
+              ring_control[1:0] <= rx_data_q[1:0];
+              ring_control[29:26] <= rx_data_q[5:2];
+            end
             8'h01: ring_control[9:2] <= rx_data_q;
             8'h02: ring_control[25:10] <= {data_high, rx_data_q};
             default: ;

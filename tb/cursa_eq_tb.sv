@@ -720,7 +720,7 @@ module cursa_eq_tb;
     ring_write(8'h00, control);
     ring_write(8'h01, threshold);
     ring_write(8'h02, step);
-    expect_register(8'h00, control & 16'h0003);
+    expect_register(8'h00, control & 16'h003F);
     expect_register(8'h01, threshold & 16'h00FF);
     expect_register(8'h02, step);
     ring_idle(10);
@@ -987,7 +987,7 @@ module cursa_eq_tb;
     set_phases(5, 2);
     start_up(5, main_reset_cycles + 20);
     progress("writing CONTROL, THRESHOLD 148 and STEP, with unlisted bits set");
-    program_quietly(16'hFFFD, 16'hFF94, 16'h0396);
+    program_quietly(16'hFFC1, 16'hFF94, 16'h0396);
     check(first_output[0] < 0, "output before the threshold was reached");
 
     // Take a threshold above 128 as 128: every buffer starts full and drops the sample of that cycle, and the
