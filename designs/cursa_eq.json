@@ -69,8 +69,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=converge +seed=2",
-      "+test=bursty8 +seed=3",
-      "+test=bursty3 +seed=4",
+      "+test=bursty +seed=3",
       "+test=starved +seed=5",
       "+test=control_resets +seed=6",
       "+test=reset_handshake +seed=7",

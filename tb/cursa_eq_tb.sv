@@ -891,14 +891,14 @@ module cursa_eq_tb;
     wait_main_cycle(800);
   endtask
 
-  // Bursty input with one bubble in every group of the given size
-  task automatic bursty(input valid_mode_t mode, input int group);
+  // Bursty input with one bubble in every group of the given size, from time zero or after a main reset
+  task automatic bursty(input valid_mode_t mode, input int group, input bit from_start = 1'b1);
     logic [15:0] values [9];
-    watchdog_ns = 6000.0;
+    watchdog_ns = $realtime + 6000.0;
     set_traffic(mode, DATA_QAM);
     set_phases(10, 512);
     phase_on_bubble = '{1'b0, 1'b1, 1'b0, 1'b1};
-    start_up(5, main_reset_cycles + 20);
+    if (from_start) start_up(5, main_reset_cycles + 20);
     program_quietly(16'h0001, 16'h0004, 16'hFFCC);
     progress($sformatf("one bubble in %0d on all four subcarriers, phase words also in bubble cycles", group));
     wait_main_cycle(100);
@@ -1584,6 +1584,10 @@ module cursa_eq_tb;
       "converge":        test_converge();
       "bursty8":         bursty(VALID_ONE_IN_8, 8);
       "bursty3":         bursty(VALID_ONE_IN_3, 3);
+      "bursty":          begin
+                           bursty(VALID_ONE_IN_8, 8);
+                           bursty(VALID_ONE_IN_3, 3, 1'b0);
+                         end
       "starved":         test_starved();
       "control_resets":  test_control_resets();
       "reset_handshake": test_reset_handshake();
