@@ -77,7 +77,8 @@
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=buffer +seed=10",
       "+test=ring +seed=11",
-      "+test=phase +seed=12 +test_mode"
+      "+test=phase +seed=12 +test_mode",
+      "+test=adapt_hold +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -383,6 +383,92 @@ module cursa_eq_tb;
   end
 
   // ------------------------------------------------------------------
+  // Adaptation hold checker
+  // Every model's slot decisions are held against the holds that the test wrote, and over a skipped slot the
+  // subcarrier's accumulators, its taps in use and its block count must stay exactly as they were.
+  bit       hold_checking = 1'b0;
+  bit [3:0] expect_hold = 4'b0000;
+  int       started_slots [MODELS][4];
+  int       skipped_slots [MODELS][4];
+
+  task automatic clear_slot_counts();
+    for (int i = 0; i < MODELS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        started_slots[i][k] = 0;
+        skipped_slots[i][k] = 0;
+      end
+    end
+  endtask
+
+  for (genvar i = 0; i < MODELS; i++) begin : g_hold_check
+    for (genvar k = 0; k < 4; k++) begin : g_subcarrier
+      logic [1159:0] state;
+      logic [1159:0] saved;
+      bit            saved_valid = 1'b0;
+      bit            last_skipped = 1'b0;
+      int            age = -1;
+      int            writes = 0;
+
+      always @(negedge clk) begin
+        int  t;
+        bit  started;
+        for (int j = 0; j < 16; j++) begin
+          state[56 * j +: 28] = g_model[i].u_model.store_real[16 * k + j];
+          state[56 * j + 28 +: 28] = g_model[i].u_model.store_imag[16 * k + j];
+        end
+        state[896 +: 128] = g_model[i].u_model.g_subcarrier[k].u_subcarrier.use_re;
+        state[1024 +: 128] = g_model[i].u_model.g_subcarrier[k].u_subcarrier.use_im;
+        state[1152 +: 8] = 8'(g_model[i].u_model.block_count[k]);
+        t = g_model[i].u_model.top_cycle;
+        started = g_model[i].u_model.capture_start_out[k];
+
+        if (!hold_checking || !g_model[i].u_model.root) begin
+          saved_valid = 1'b0;
+          age = -1;
+        end else begin
+          // Tie every tap write and commit after the initialization to a window that a start opened
+          if (age >= 0) age++;
+          if (started) begin
+            age = 0;
+            writes = 0;
+          end
+          if (g_model[i].u_model.tap_valid_out[k] && t > 64) begin
+            check(age > 0, $sformatf("model lag %0d: tap write to subcarrier %0d in cycle %0d, outside a window",
+                                     lags[i], k, t));
+            writes++;
+          end
+          if (g_model[i].u_model.tap_commit_out[k] && t != 16 * k + 17) begin
+            check(age == 199 && writes == 16,
+                  $sformatf("model lag %0d: commit of subcarrier %0d in cycle %0d, %0d cycles after its start, %0d writes",
+                            lags[i], k, t, age, writes));
+          end
+          if (age >= 199) age = -1;
+
+          // Compare with the previous slot in the cycle after f = 64k, where the decision shows
+          if (t >= 65 && (t - 65) % 256 == 64 * k && g_model[i].u_model.adapt_enable) begin
+            check(started === !expect_hold[k],
+                  $sformatf("model lag %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b", lags[i], k,
+                            started ? "started" : "skipped", t - 1, expect_hold[k]));
+            if (saved_valid && last_skipped) begin
+              check(state === saved, $sformatf("model lag %0d: taps or block count of subcarrier %0d moved over a skipped slot",
+                                               lags[i], k));
+            end else if (saved_valid) begin
+              check(state[1152 +: 8] == ((saved[1152 +: 8] == 8'd255) ? 8'd255 : saved[1152 +: 8] + 8'd1),
+                    $sformatf("model lag %0d: block count of subcarrier %0d went from %0d to %0d over a slot", lags[i],
+                              k, saved[1152 +: 8], state[1152 +: 8]));
+            end
+            last_skipped = !started;
+            if (started) started_slots[i][k]++;
+            else skipped_slots[i][k]++;
+            saved = state;
+            saved_valid = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Sample and phase stimulus
   valid_mode_t valid_mode [4];
   data_mode_t  data_mode [4];
@@ -1519,6 +1605,161 @@ module cursa_eq_tb;
     wait_cycles(300);
   endtask
 
+  // Wait for frame cycle f of round r, counted from the model's cycle 64; f may run past 255
+  task automatic wait_frame(input int round, input int f);
+    int target;
+    target = 64 + 256 * round + f;
+    check(g_model[0].u_model.top_cycle <= target,
+          $sformatf("bench late: cycle %0d is past round %0d frame %0d", g_model[0].u_model.top_cycle, round, f));
+    while (g_model[0].u_model.top_cycle < target) @(negedge clk);
+  endtask
+
+  // A CONTROL write is served up to 62 cycles after it starts and crosses within 90 more. Each write below starts
+  // after the slot of the subcarrier whose hold it changes, and at least 152 cycles before the next one, so that
+  // the crossing lag never decides and every model instance must agree with the design.
+  task automatic write_control_at(input int round, input int f, input logic [15:0] control);
+    wait_frame(round, f);
+    ring_write(8'h00, control);
+    expect_hold = control[5:2];
+    expect_register(8'h00, control & 16'h003F);
+  endtask
+
+  task automatic expect_status(input logic [7:0] address, input int expected, input string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    check(value == expected, $sformatf("register %02h reads %0d %s, expected %0d", address, value, what, expected));
+  endtask
+
+  // Read a status register from frame cycle f of round r on
+  task automatic expect_status_at(input int round, input int f, input logic [7:0] address, input int expected,
+                                  input string what);
+    wait_frame(round, f);
+    expect_status(address, expected, what);
+  endtask
+
+  // Subcarrier k commits in frame cycle 200 + 64k of each round it adapts in, so its REFRESH_COUNT is read 110
+  // cycles after that, where the crossed value has settled and the next commit is far
+  task automatic expect_commits(input int round, input int k, input int expected, input string what);
+    expect_status_at(round, 64 * k + 54, 8'h04 + 8'(k), expected, what);
+  endtask
+
+  // Interval closed by the first adaptation commit of subcarrier k, in round r, since its initialization
+  function automatic int first_interval(input int k, input int round);
+    return 247 + 48 * k + 256 * round;
+  endfunction
+
+  task automatic expect_all_matching(input string when);
+    check(match == '1, $sformatf("only model lags %b match the design %s, where the lag should never decide",
+                                 match, when));
+  endtask
+
+  task automatic test_adapt_hold();
+    watchdog_ns = 14000.0;
+    set_traffic(VALID_FULL, DATA_CHANNEL);
+    set_phases(0, 0);
+    start_up(5, main_reset_cycles + 20);
+
+    // Four acquisition blocks at shift 12, so that a held block count that moved would change the shift
+    progress("acquisition shift 12 for 4 blocks, tracking shift 10");
+    program_quietly(16'h0001, 16'h0008, 16'h04AC);
+    clear_slot_counts();
+    expect_hold = 4'b0000;
+    hold_checking = 1'b1;
+
+    // Hold set during a window: that window still commits, and the hold acts from the next slot
+    progress("round 1: hold of subcarrier 1 set during its window, with unlisted bits set");
+    write_control_at(1, 72, 16'hFFC9);
+    wait_frame(2, 100);
+    check(g_model[0].u_model.block_count[1] == 2,
+          $sformatf("block count of subcarrier 1 is %0d after the window that ran when its hold was set, expected 2",
+                    g_model[0].u_model.block_count[1]));
+    expect_status_at(2, 100, 8'h05, 3, "after the window that ran when the hold was set");
+
+    progress("round 2: hold of subcarrier 3 added during its window");
+    write_control_at(2, 200, 16'h0029);
+    expect_commits(3, 1, 3, "with subcarrier 1 held");
+    expect_commits(4, 3, 4, "with subcarriers 1 and 3 held");
+
+    progress("round 5: hold of subcarrier 1 cleared, round 6: hold of subcarrier 3 cleared");
+    write_control_at(5, 100, 16'h0021);
+    write_control_at(6, 200, 16'h0001);
+    expect_commits(8, 1, 5, "two rounds after its hold was cleared");
+    expect_commits(8, 3, 5, "one round after its hold was cleared");
+
+    // Four skipped slots make an interval of five refresh periods
+    wait_frame(9, 100);
+    expect_status(8'h08, 256, "with subcarrier 0 never held");
+    expect_status(8'h09, 1280, "after four skipped slots");
+    expect_status(8'h0A, first_interval(2, 0), "with subcarrier 2 never held");
+    expect_status(8'h0B, 1280, "after four skipped slots");
+    expect_all_matching("after the first holds");
+
+    // The default STEP goes in before the main reset, so that the ring reset below changes only the hold
+    progress("round 11: hold of subcarrier 2, then rst_n");
+    write_control_at(11, 136, 16'h0011);
+    ring_write(8'h02, 16'h10B7);
+    ring_idle(10);
+    main_reset_pulse(main_reset_cycles);
+    realign();
+    expect_register(8'h00, 16'h0011);
+    expect_commits(2, 2, 1, "with its hold kept through rst_n");
+    expect_status(8'h0A, 49, "with its hold kept through rst_n");
+    check(g_model[0].u_model.block_count[2] == 0,
+          $sformatf("block count of subcarrier 2 is %0d while held since rst_n", g_model[0].u_model.block_count[2]));
+
+    // No CONTROL write may follow until subcarrier 2 has committed, so that only the reset value of the main
+    // copy can release its hold
+    progress("round 4: ring_rst_n with subcarrier 2 held");
+    wait_frame(4, 10);
+    ring_reset_pulse(ring_reset_cycles);
+    expect_hold = 4'b0000;
+    @(negedge ring_clk);
+    expect_register(8'h00, 16'h0001);
+    expect_register(8'h02, 16'h10B7);
+    expect_commits(5, 2, 2, "one round after ring_rst_n released its hold");
+    expect_status(8'h0A, first_interval(2, 4), "after ring_rst_n released its hold");
+    expect_all_matching("after rst_n and ring_rst_n with a hold");
+
+    // Subcarrier 3 gets starved input, so that only a window it should not take could set its short flag
+    progress("all four held, written during rst_n, subcarrier 3 starved");
+    valid_mode[3] = VALID_STARVED;
+    wait_frame(6, 100);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h00, 16'h003D);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
+    realign();
+    expect_hold = 4'b1111;
+    expect_register(8'h00, 16'h003D);
+    wait_frame(1, 0);
+    for (int k = 0; k < 4; k++) begin
+      expect_status(8'h04 + 8'(k), 1, "with all four held since rst_n");
+    end
+    expect_status(8'h03, 16'h0100, "with all four held");
+
+    progress("holds cleared one at a time in rounds 3 to 6");
+    write_control_at(3, 8, 16'h0039);
+    write_control_at(4, 72, 16'h0031);
+    write_control_at(5, 136, 16'h0021);
+    write_control_at(6, 200, 16'h0001);
+    expect_status_at(8, 250, 8'h03, 16'h0180, "after subcarrier 3 resumed with starved input");
+    for (int k = 0; k < 4; k++) begin
+      expect_status(8'h08 + 8'(k), first_interval(k, k + 4), "at its first commit since rst_n");
+    end
+    expect_all_matching("after all four holds");
+
+    hold_checking = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      progress($sformatf("subcarrier %0d: %0d slots started, %0d skipped", k, started_slots[0][k], skipped_slots[0][k]));
+      for (int i = 1; i < MODELS; i++) begin
+        check(started_slots[i][k] == started_slots[0][k] && skipped_slots[i][k] == skipped_slots[0][k],
+              $sformatf("model lags %0d and %0d disagree on the slots of subcarrier %0d", lags[0], lags[i], k));
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Run control
   initial begin
@@ -1596,6 +1837,7 @@ module cursa_eq_tb;
       "phase":           test_phase();
       "buffer":          test_buffer();
       "ring":            test_ring();
+      "adapt_hold":      test_adapt_hold();
       default:           fail($sformatf("unknown test %s", test));
     endcase
 
