@@ -1,19 +1,7 @@
 # Static drop solved again from a sign-off run
 
-proc fail {message} {
-  puts "drop_resolve: FAIL, $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set label drop_resolve
+source [file join [file dirname [info script]] settings.tcl]
 
 set run [setting RESOLVE_RUN]
 set net_name [setting RESOLVE_NET VSS]

@@ -2,20 +2,8 @@
 
 source [file join [file dirname [info script]] .. flow common kit.tcl]
 
-proc fail {message} {
-  puts "static_drop: FAIL, $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set label static_drop
+source [file join [file dirname [info script]] settings.tcl]
 
 proc readable {path} {
   if {![file readable $path]} {
