@@ -114,14 +114,9 @@ if {[cell_count] != $cells_before} {
   error "metal: the base held $cells_before cells and the layout now holds [cell_count]"
 }
 check_placement
+puts "metal: [cell_count] cells, as in the base"
 
-# Save before extraction, which drops the router's patches
+# Save the layout
+# Its timing is judged on the sign-off command's parasitics (make
+# eco-timing), not on the flow's extraction.
 save_stage final
-
-# Time the final layout at this session's corner
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $build_dir/final_$corner.spef
-read_spef $build_dir/final_$corner.spef
-report_clock_groups metal
-report_hold_buffers metal
-report_stage metal
