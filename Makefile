@@ -386,6 +386,7 @@ bump-map:
 # Every check must fail on its own bad case, so that it is seen to catch
 # the fault it looks for.
 bad_dir := $(CHECK_DIR)/bad
+bad_scan_lengths := 1303,1304,1303,1304,1303,1304,1303,1304,1468,245
 bad_small := tests/cases/flat_timing_slack
 bad_outline := tests/cases/layout_targets_outline
 bad_outline_env := env CHECK_LEVEL=cursa_eq CHECK_DIR=$(abspath $(bad_dir)) CHECK_DB=$(bad_outline)/cursa_eq.def \
@@ -454,7 +455,7 @@ checks-bad:
 		$(MAKE) --no-print-directory partition-unchanged PARTITION_DEF=$(BUILD)/cursa_eq/final.def)
 	$(call expect_failure,scan_shift,release 1.1 chain lengths,differ from the specification,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(bad_dir)/scan_lengths $(macro_models) \
-			--bench scripts/scan_shift_tb.sv --lengths 1303,1304,1303,1304,1303,1304,1303,1304,1468,245 \
+			--bench scripts/scan_shift_tb.sv --lengths $(bad_scan_lengths) \
 			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq))
 	$(call expect_failure,eco_timing,a slew limit of 20 ps,pins over a slew or load limit,\
 		env $(call eco_timing_env,SS) ECO_REPORT=$(abspath $(bad_dir))/eco_timing.txt \
