@@ -709,12 +709,19 @@ are tied low, so no clock tree reaches them and the skew and insertion are
 those of the design's own registers.
 
 To clock a spare flop, an ECO takes its CLK off the tie net and joins it to
-the net behind the register leaf buffer of the tree that is nearest to it,
-in the clock domain and behind the clock gate that its function needs, in
-the same way as the RAM clock pins are hung on the register tree. D, and SE
+the leaf net of the nearest register of its group on the same clock, so
+that it is in the clock domain and behind the clock gate that its function
+needs, in the same way as the RAM clock pins are hung on the register tree. D, and SE
 if the flop is to be scanned, move to their new drivers. A scanned flop is
 spliced into the chain of its neighbours, SI from the QN before it and its
 QN to the SI after it, and the scan shift check then runs through it. The
 added sink must be shown in the flat clock report to stay inside the skew
 and insertion limits, and the frozen check of the ECO lists it as the one
 change to the clock tree.
+
+Release 1.2 adds the adaptation hold at the top in this way, with 97 of the
+top's 448 spares: 12 flops, 14 AND2, 11 AO22, 11 OR2, 7 OA22, 12 NAND2, 10
+NOR2, 8 inverters, 8 BUFx4 and 4 BUFx2 (run 22). The four CONTROL bits and
+the held word bits of the crossing are on ``ring_clk`` leaves and in chain
+9, and the main-domain bits on the gated ``clk`` leaf of the main control
+word and in chain 8. The partition's spares are all free.

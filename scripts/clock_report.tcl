@@ -231,10 +231,18 @@ proc level_groups {clock names} {
     }
     lappend groups "top registers" $clock $rest
 }
+# Spare flops that a change in metal only clocked get rows of their own
+proc spare_group {clock names} {
+    set spares [lsearch -all -inline -glob $names spare_*]
+    if {![llength $spares]} {
+        return {}
+    }
+    list "spare flops in use" $clock $spares
+}
 set clk_groups [concat [level_groups clk $clk_flops] [list \
     "east-edge registers" clk $east_registers \
-    "sample-pin registers" clk [port_registers {sample*_data* sample*_valid} {}] \
-    "every register and RAM" clk $sinks]]
+    "sample-pin registers" clk [port_registers {sample*_data* sample*_valid} {}]] \
+    [spare_group clk $clk_flops] [list "every register and RAM" clk $sinks]]
 # The ring node sits at the top, so partitions without ring_clk registers get no row.
 set ring_groups {}
 foreach {label clock names} [level_groups ring_clk $ring_registers] {
@@ -244,6 +252,7 @@ foreach {label clock names} [level_groups ring_clk $ring_registers] {
 }
 lappend ring_groups \
     "ring-pin registers" ring_clk [port_registers {ring_rx_data* ring_rx_frame} {ring_tx_data* ring_tx_frame}] \
+    {*}[spare_group ring_clk $ring_registers] \
     "every register" ring_clk $ring_registers
 
 # Open the table
