@@ -216,8 +216,14 @@ def check_signoff(signoff, source, views):
                 with open(report) as file:
                     data = json.load(file)
                 verdict = data["verdict"]
-                recorded = [digest for name, digest in data["inputs"].items()
-                            if name == f"{level}/final.def" or name.endswith(f"/{level}/final.def")]
+                recorded = {name: digest for name, digest in data["inputs"].items()
+                            if name == f"{level}/final.def" or name.endswith(f"/{level}/final.def")}
+                # A change in metal only also records its base's final.def, so
+                # the level's own layout is the one at the hand-off's source
+                if len(recorded) > 1:
+                    own = os.path.normpath(os.path.relpath(layout))
+                    recorded = {name: digest for name, digest in recorded.items() if os.path.normpath(name) == own}
+                recorded = list(recorded.values())
             except (OSError, ValueError, KeyError, AttributeError) as error:
                 faults.append(f"{report}: unreadable ({error})")
                 recorded = None
