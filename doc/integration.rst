@@ -57,19 +57,21 @@ block's own arrival:
 ================================== =============== ===============
 Mean arrival after the clock pin   SS (ps)         FF (ps)
 ================================== =============== ===============
-East-edge registers (``clk``)      267.6           157.3
-Sample-pin registers (``clk``)     281.0           163.3
-Every ``clk`` register and RAM     280.9           164.2
-Ring-pin registers (``ring_clk``)  125.9           78.4
+East-edge registers (``clk``)      268.4           157.8
+Sample-pin registers (``clk``)     281.4           163.6
+Every ``clk`` register and RAM     281.2           164.3
+Ring-pin registers (``ring_clk``)  127.2           79.3
 ================================== =============== ===============
 
-The figures come from the clock report that you receive, which gives the
+The figures are those of release 1.2 (run 22). The change in metal only
+routed some clock nets again, so they differ from release 1.1's by up to
+1.3 ps. They come from the clock report that you receive, which gives the
 insertion at every partition clock pin and RAM clock pin as well. It is
 computed on the parasitics of the sign-off runs of the release, which are
 the SPEF files that you receive, and equals the clock report of the
 project's checks on those runs. The east-edge registers are placed at
-their pins and arrive 13 ps before the domain's mean at SS (7 ps at FF),
-with a spread of 4.5 ps among them, which is inside the 44 ps that the
+their pins and arrive 13 ps before the domain's mean at SS (6.5 ps at FF),
+with a spread of 4.7 ps among them, which is inside the 44 ps that the
 sign-off command allows port registers around the mean. They are never
 skewed to help a partition or a neighbour,
 because their share of the east budget is about 310 ps. The tolerance on

@@ -39,6 +39,8 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 20  b484fbd   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r20_release_1_1.rst``
 21  f47eff3   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r20_release_1_1.rst``
 21  f47eff3   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r20_release_1_1.rst``
+22  203cb2c   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r22_release_1_2.rst``
+22  203cb2c   cursa_eq      sign-off     +79.0      0      +2.8      0        0     1,461      ``r22_release_1_2.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -70,4 +72,10 @@ SIGNOFF PASS at both levels with the layouts of run 19, byte for byte, and
 run 21 the same on the release commit f47eff3.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level, written by the sign-off command with ``--record`` (run 20).
+level, written by the sign-off command with ``--record`` (run 22).
+
+Run 22 is the whole sign-off of release 1.2, the adaptation hold made in
+metal only on the top of release 1.1, which the run rebuilt from its
+commit. Its record gives the figures of both releases side by side, the
+spares used, the masks changed and the DRC windows of the changed metal.
+

@@ -5,16 +5,16 @@ cursa_eq,bench_tap_refresh_cycles,391
 cursa_eq,cell_area_um2,1460.87
 cursa_eq,core_area_um2,30403.5
 cursa_eq,die_area_um2,30596.9
-cursa_eq,excepted_endpoints,1148
+cursa_eq,excepted_endpoints,1180
 cursa_eq,exceptions,24
-cursa_eq,hold_slack_ns,0.008334
+cursa_eq,hold_slack_ns,0.002811
 cursa_eq,max_delays_ns,10.889
 cursa_eq,period_ns,0.889
-cursa_eq,power_mw,114.141
-cursa_eq,setup_slack_ns,0.078634
-cursa_eq,synth_cells,5639
-cursa_eq,timed_endpoints,8530
-cursa_eq,wire_length_um,108268
+cursa_eq,power_mw,114.157
+cursa_eq,setup_slack_ns,0.079013
+cursa_eq,synth_cells,5686
+cursa_eq,timed_endpoints,8578
+cursa_eq,wire_length_um,114138
 subcarrier_eq,bench_cycles,4313
 subcarrier_eq,bench_symbols_per_cycle,4
 subcarrier_eq,bench_tap_refresh_cycles,391
