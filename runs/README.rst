@@ -41,6 +41,8 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 21  f47eff3   cursa_eq      sign-off     +78.6      0      +8.3      0        0     1,461      ``r20_release_1_1.rst``
 22  203cb2c   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r22_release_1_2.rst``
 22  203cb2c   cursa_eq      sign-off     +79.0      0      +2.8      0        0     1,461      ``r22_release_1_2.rst``
+23  ca0b555   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r22_release_1_2.rst``
+23  ca0b555   cursa_eq      sign-off     +79.0      0      +2.8      0        0     1,461      ``r22_release_1_2.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -75,7 +77,8 @@ run 21 the same on the release commit f47eff3.
 level, written by the sign-off command with ``--record`` (run 22).
 
 Run 22 is the whole sign-off of release 1.2, the adaptation hold made in
-metal only on the top of release 1.1, which the run rebuilt from its
-commit. Its record gives the figures of both releases side by side, the
-spares used, the masks changed and the DRC windows of the changed metal.
+metal only on the top of release 1.1, which the run rebuilt from its commit,
+and run 23 the same on the release commit ca0b555. Its record gives the
+figures of both releases side by side, the spares used, the masks changed
+and the DRC windows of the changed metal.
 

@@ -25,7 +25,7 @@ both levels, the project's checks and their bad cases. It took 44 minutes.
 The partition's ``final.def`` is byte for byte release 1.1's
 (``partition_unchanged``), and the top's has the SHA-256
 ``eecd6decf7b6da71a8a82e2bb473d07da2f92175b466b18799c2aeb01ec556f0``, the
-same as a build of the same commit in another checkout. The sign-off
+same as a development build in another checkout. The sign-off
 command's ``frozen`` check passed on the top with ``base_layers``,
 ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` kept: no cell was
 added, removed, resized or moved, and the only change to the clock tree is
@@ -59,11 +59,11 @@ HB1xp67    0       All        97
 
 Eleven of the AO22 stand in for an AND2, the seven OA22 for an OR2 and one
 NOR2 for an inverter, each with its inputs doubled, because they stood
-nearer than a free cell of the kind itself. Twelve nets of the
-patch over 75 um got a spare buffer at their driver. A development build
-of the patch without the refined places and the buffers had left 56 pins
-over the slew limit at SS in the sign-off command's electrical check. The spares left in each cluster
-(of 14, ties not counted) are:
+nearer than a free cell of the kind itself. Twelve nets of the patch over 75
+um got a spare buffer at their driver. A development build of the patch
+without the refined places and the buffers had left 56 pins over the slew
+limit at SS in the sign-off command's electrical check. The spares left in
+each cluster (of 14, ties not counted) are:
 
 =========================== ================================================
 Left                        Clusters
@@ -185,39 +185,62 @@ DRC of the changed metal
 
 The top's drc of the sign-off run checked 65 of the 325 windows. The
 further runs ``signoff run signoff/cursa_eq.toml --only drc --seed N`` of
-``make drc-seeds`` ran on a build of the same commit in another checkout,
-whose ``final.def`` has the same hash as run 22's, and every one passed.
+``make drc-seeds`` ran on a build in another checkout whose ``final.def``
+has the SHA-256 of runs 22 and 23, and every one passed.
 ``scripts/drc_windows.py`` counts the windows that the 444 rerouted nets
-cross and those of them that some run checked:
+cross and those of them that some run checked. Run 22's own drc gave:
 
 .. code-block:: text
 
    drc_windows: 39 of 72 windows crossed by rerouted nets checked
 
-With the runs of the seeds 1 to 8, all of which passed, the count is:
+With the runs of the seeds 1 to 8, all of which passed, seven windows were
+still unchecked: six in the row channel, three of them on the output of the
+spare flop ``spare_c02_flop0``, and one on a tie net whose loads had moved.
+The seeds 9 to 21 were run on the same layout as well, all 21 runs passed,
+and with the drc of run 23's sign-off every window that the changed metal
+crosses has been checked:
 
 .. code-block:: text
 
-   drc_windows: 220 of 325 windows checked, 22377 um2 of 30597 um2 (73.1%)
-   drc_windows: not checked: column 8 line 7 (79.023 66.715 88.901 76.246 um), eco_spare_c02_flop0_qn
-   drc_windows: not checked: column 9 line 7 (88.901 66.715 98.779 76.246 um), eco_spare_c02_flop0_qn, net4005
-   drc_windows: not checked: column 10 line 5 (98.779 47.654 108.657 57.185 um), clknet_0_clk, eco_spare_c17_flop0_qn, eco_spare_c17_inv_y, eco_spare_c24_and2_y and 1 more
-   drc_windows: not checked: column 10 line 7 (98.779 66.715 108.657 76.246 um), clknet_leaf_2__02298_, eco_spare_c02_flop0_qn, net4005
-   drc_windows: not checked: column 13 line 9 (128.413 85.777 138.291 95.308 um), spare_c19_low0
-   drc_windows: not checked: column 14 line 7 (138.291 66.715 148.169 76.246 um), _03698_, _03794_, eco_spare_c05_and2_y, eco_spare_c05_ao22_y and 6 more
-   drc_windows: not checked: column 22 line 7 (217.314 66.715 227.192 76.246 um), eco_spare_c08_buf4_y, eco_spare_c08_oa22_y, eco_spare_c08_or2_y, eco_spare_c14_nand2_y and 5 more
-   drc_windows: 65 of 72 windows crossed by rerouted nets checked
+   drc_windows: 276 of 325 windows checked, 26580 um2 of 30597 um2 (86.9%)
+   drc_windows: 444 new or rerouted nets, 23475 wires, vias and patches
+   drc_windows: 72 of 72 windows crossed by rerouted nets checked
 
-Seven windows crossed by the changed metal were not drawn by any of these
-nine runs. Each holds a few of the patch's nets in the row channel (three of
-them the output of the spare flop ``spare_c02_flop0``) or a tie net left
-with its loads moved.
+The runs together cover 276 of the die's 325 windows, so a fault of
+the base outside the changed metal in one of the other 49 would pass
+unseen, as in release 1.1.
+
+Run 23: the release commit
+--------------------------
+
+Run 23 repeated run 22 in a clean clone of commit ca0b555, the release,
+which differs from 203cb2c in documents, the run record, the clock
+report's rows for the spare flops in use and the hand-off's choice of the
+level's own layout among the DEF files that a sign-off run records. It was
+followed by ``make handoff`` in the same clone.
+
+.. code-block:: text
+
+   SIGNOFF PASS subcarrier_eq: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS cursa_eq: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff: every level and every check passed
+   handoff_manifest: PASS (26 files, commit ca0b5551ffa0, clean tree), manifest in build/handoff/manifest.txt
+
+Both DEF files have the hashes of run 22, the figures that the run wrote to
+``runs/signoff.csv`` are those of run 22, and every result line of the
+project's checks is that of run 22. The hand-off's clock reports equal the
+project check's, and list the four new ``clk`` flops and the eight new
+``ring_clk`` flops in rows of their own (``runs/excerpts/clock_report.txt``).
+The whole run took 43 minutes. ``.ci/run`` on the same commit, in a clean
+clone with an empty home folder and only ``PATH`` set, passed in 10 minutes
+22 seconds.
 
 What was not checked
 --------------------
 
-The deck samples windows, so a fault in a window that no run drew passes
-unseen (see above). The cause of the smaller hold margin at FF was not
+The deck samples windows, so a fault in one of the 49 windows that no run
+drew passes unseen, though none of them is crossed by the changed metal. The cause of the smaller hold margin at FF was not
 traced against the base. The bench covers the hold with the ``adapt_hold``
 run, and the mutants of the new logic were made by hand outside the
 sign-off command's draw, which picked none there (``tb/README.rst``).
