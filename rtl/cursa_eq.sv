@@ -283,6 +283,7 @@ module cursa_eq (
 
   tap_store u_tap_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (store_enable),
     .write      (store_write),
     .address    (store_address),

@@ -199,6 +199,7 @@ module subcarrier_eq #(
 
   capture_ram u_capture_ram_low (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -208,6 +209,7 @@ module subcarrier_eq #(
 
   capture_ram u_capture_ram_high (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

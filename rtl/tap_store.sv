@@ -2,6 +2,7 @@
 
 module tap_store (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -13,6 +14,7 @@ module tap_store (
 
   tap_store_ram u_ram_real (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (write),
     .address    (address),
@@ -22,6 +24,7 @@ module tap_store (
 
   tap_store_ram u_ram_imag (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (write),
     .address    (address),
