@@ -25,16 +25,44 @@ foreach region [$block getRegions] {
 # tree of their own, clocked well before the registers that talk to them.
 # They join a register leaf once the tree stands. The partitions stay on the
 # root, because their views carry the insertion of their own trees.
+# A RAM behind a clock gate of its own goes with its gate: the gate's clock
+# pin leaves the root, and the gate takes the place of the RAM's clock
+# buffer. Each entry is the pin to hang, the RAM and the RAM's clock pin.
+proc ram_of_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    if {![[[$load getInst] getMaster] isBlock]} {
+      return {}
+    }
+    lappend loads $load
+  }
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  return [lindex $loads 0]
+}
 set ram_clock_pins {}
 set net [[$block findBTerm clk] getNet]
 foreach iterm [$net getITerms] {
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[$master isBlock] && [$master getName] ne "subcarrier_eq"} {
-    lappend ram_clock_pins $iterm
+    lappend ram_clock_pins [list $iterm $inst $iterm]
+    $iterm disconnect
+  } elseif {[set ram_pin [ram_of_gate $inst]] ne {}} {
+    lappend ram_clock_pins [list $iterm [$ram_pin getInst] $ram_pin]
     $iterm disconnect
   }
 }
-puts "cts: [llength $ram_clock_pins] RAM clock pins taken off the root"
+puts "cts: [llength $ram_clock_pins] RAM clocks taken off the root"
 
 # Build the trees
 # The partition pins are balanced by their views' insertion, so the tree
@@ -238,10 +266,10 @@ proc register_leaves {port} {
 
 set leaves [register_leaves clk]
 set ram_clock_buffer [lindex $kit_clock_buffers end]
-foreach iterm $ram_clock_pins {
-  set ram [$iterm getInst]
-  set pin_name [[$iterm getMTerm] getName]
-  set pin_box [$iterm getBBox]
+foreach entry $ram_clock_pins {
+  lassign $entry iterm ram ram_pin
+  set pin_name [[$ram_pin getMTerm] getName]
+  set pin_box [$ram_pin getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best {}
@@ -269,11 +297,24 @@ foreach iterm $ram_clock_pins {
   } else {
     set buffer_x [expr {double([$box xMin]) / $dbu - 1.0}]
   }
-  set name [string map {\\ {} [ _ ] _ . _} [$ram getName]]_$pin_name
-  set buffer [insert_buffer -buffer_cell $ram_clock_buffer -load_pins [list [$ram getName]/$pin_name] \
-    -location [list $buffer_x [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
+  if {$iterm ne $ram_pin} {
+    # The RAM's own clock gate stands where the buffer would
+    set gate [$iterm getInst]
+    if {[$ram getOrient] in {MY R180}} {
+      set gate_x [expr {round($buffer_x * $dbu)}]
+    } else {
+      set gate_x [expr {round($buffer_x * $dbu) - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    set driver [$gate getName]
+  } else {
+    set name [string map {\\ {} [ _ ] _ . _} [$ram getName]]_$pin_name
+    set driver [get_full_name [insert_buffer -buffer_cell $ram_clock_buffer -load_pins [list [$ram getName]/$pin_name] \
+      -location [list $buffer_x [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]]
+  }
   puts [format "cts: %s/%s behind %s on %s, leaf %s %.1f um away" [$ram getName] $pin_name \
-    [get_full_name $buffer] [$branch getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    $driver [$branch getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # Read the constraints again behind the tree

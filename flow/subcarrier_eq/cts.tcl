@@ -9,18 +9,45 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_port [get_full_name [get_property [get_clocks clk] sources]]
 set clock_net [[$block findBTerm $clock_port] getNet]
 
-# Take the RAM clock pins off the root
+# Take the RAM clocks off the root
 # The tree builder gives macros a tree of their own, which clocks them well
 # before the registers around them. They join a register leaf once the tree
-# stands.
+# stands. A RAM behind a clock gate of its own goes with its gate: the gate's
+# clock pin leaves the root, and the gate takes the place of the RAM's clock
+# buffer. Each entry is the pin to hang and the RAM that it clocks.
+proc ram_of_gate {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set rams {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {![[[$load getInst] getMaster] isBlock]} {
+            return NULL
+        }
+        lappend rams [$load getInst]
+    }
+    if {[llength $rams] != 1} {
+        return NULL
+    }
+    return [lindex $rams 0]
+}
 set ram_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend ram_clock_pins $iterm
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend ram_clock_pins [list $iterm $inst]
+        $iterm disconnect
+    } elseif {[set ram [ram_of_gate $inst]] ne "NULL"} {
+        lappend ram_clock_pins [list $iterm $ram]
         $iterm disconnect
     }
 }
-puts "cts: [llength $ram_clock_pins] RAM clock pins taken off $clock_port"
+puts "cts: [llength $ram_clock_pins] RAM clocks taken off $clock_port"
 
 # Build the tree
 estimate_parasitics -placement
@@ -33,7 +60,8 @@ set_propagated_clock [all_clocks]
 # no clock gate feeds. The RAM joins the net ahead of the nearest leaf through
 # a buffer of its own at its pin, so it sits at the registers' depth without
 # loading their leaf. The buffer stands just west of the RAM's 2 um halo,
-# beside the pins. The RAM inputs' hold then comes from delay cells.
+# beside the pins. A RAM's own clock gate stands there instead of the buffer.
+# The RAM inputs' hold then comes from delay cells.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -88,9 +116,13 @@ proc register_leaves {} {
 set leaves [register_leaves]
 set ram_clock_buffer [lindex $kit_clock_buffers end]
 set ram_buffer_offset 3.0
-foreach iterm $ram_clock_pins {
-    set ram [$iterm getInst]
-    set pin_box [$iterm getBBox]
+foreach entry $ram_clock_pins {
+    lassign $entry iterm ram
+    set ram_pin [lindex [lmap load [$ram getITerms] {
+        if {![$load isInputSignal] || ![string match clk [[$load getMTerm] getName]]} continue
+        set load
+    }] 0]
+    set pin_box [$ram_pin getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best {}
@@ -105,12 +137,19 @@ foreach iterm $ram_clock_pins {
     }
     set branch [[input_of $best] getNet]
     $iterm connect $branch
-    set pin [$ram getName]/[[$iterm getMTerm] getName]
+    set pin [$ram getName]/clk
     set location [list [expr {double([[$ram getBBox] xMin]) / $dbu - $ram_buffer_offset}] \
         [expr {double($y) / $dbu}]]
-    set buffer [insert_buffer -buffer_cell $ram_clock_buffer -load_pins [list $pin] -location $location \
-        -buffer_name [$ram getName]_clock -net_name [$ram getName]_clock]
-    puts [format "cts: %s behind %s on %s, leaf %s %.1f um away" $pin [get_full_name $buffer] \
+    if {[$iterm getInst] ne $ram} {
+        set gate [$iterm getInst]
+        $gate setLocation [expr {round([lindex $location 0] * $dbu) - [[$gate getMaster] getWidth]}] $y
+        $gate setPlacementStatus PLACED
+        set driver [$gate getName]
+    } else {
+        set driver [get_full_name [insert_buffer -buffer_cell $ram_clock_buffer -load_pins [list $pin] \
+            -location $location -buffer_name [$ram getName]_clock -net_name [$ram getName]_clock]]
+    }
+    puts [format "cts: %s behind %s on %s, leaf %s %.1f um away" $pin $driver \
         [$branch getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
