@@ -24,11 +24,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # single via between that point and the grid, which drops 1.6%. Wide M5
 # straps every 0.96 um over each RAM, tied to the M6 straps above, keep the
 # drop within the partition's 0.5%.
+# The RAM grid's halo is 1.9 um on the north side, where the rows begin: with
+# 2 um the core straps stopped 15 nm short of the first VSS rail above each
+# RAM, which then ran 21.6 um without a stack to the M5 straps. At 1.9 um
+# the core straps cross that rail and give it a stack every 5.4 um.
 set ram_names [lmap inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     $inst getName
 }]
-define_pdn_grid -name rams -macro -instances $ram_names -halo {2 2 2 2}
+define_pdn_grid -name rams -macro -instances $ram_names -halo {2 2 2 1.9}
 add_pdn_stripe -grid rams -layer M5 -width 0.216 -spacing 0.264 -pitch 0.96 -offset 0.24 -snap_to_grid
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
