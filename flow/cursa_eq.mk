@@ -43,9 +43,9 @@ cursa_eq_picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.le
 .PHONY: picture-cursa_eq
 picture-cursa_eq: doc/images/cursa_eq_placed.png
 
-doc/images/cursa_eq_placed.png: $(base_build)/cursa_eq/place.def scripts/layout_picture.tcl
+doc/images/cursa_eq_placed.png: $(BUILD)/cursa_eq/place.def scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(base_build)/cursa_eq/place.def \
+	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(BUILD)/cursa_eq/place.def \
 		PICTURE_IMAGE=$@ PICTURE_WIDTH=900 PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 		$(PICTURE) scripts/layout_picture.tcl
 
@@ -78,14 +78,19 @@ doc/images/cursa_eq_spares.png: $(BUILD)/cursa_eq/final.def scripts/unit_picture
 VIEW_STAGE_cursa_eq := final
 
 # Change in metal only
-# Release 1.2 is the layout of release 1.1 with its spare cells connected.
-# The base is rebuilt from the release commit in build/base, and each
-# level's final.def must have the SHA-256 of the release's run record
-# before the patch is made. The top has no layout stages of its own.
-LAYOUT_cursa_eq := metal
-BASE_COMMIT := f47eff3
-BASE_SHA256_subcarrier_eq := 1220c2da3d8610307f8f7d90a22e7afab54547d303980c65dfa765cd36b7b910
-BASE_SHA256_cursa_eq := a723b57b29dfdd483355160cbc2a2105d0afcfc4bdb11cde2725cbad87e98b3e
+# Release 1.3 is a full-layer respin, built from its RTL through every
+# layout stage of the top, so LAYOUT_cursa_eq is empty. A change in metal
+# only sets it to metal, with BASE_COMMIT the commit of the release that it
+# starts from and BASE_SHA256_LEVEL the SHA-256 of each level's final.def in
+# that release's run record. The base is then rebuilt from that commit in
+# build/base, each level's final.def must have the recorded hash before the
+# patch is made, and the top has no layout stages of its own. The rules
+# below stand for that case only. flow/README.rst gives the procedure.
+LAYOUT_cursa_eq ?=
+BASE_COMMIT ?=
+BASE_SHA256_subcarrier_eq ?=
+BASE_SHA256_cursa_eq ?=
+ifeq ($(LAYOUT_cursa_eq),metal)
 FLOORPLAN_DEF_cursa_eq := $(base_build)/cursa_eq/floorplan.def
 metal_dir := $(BUILD)/cursa_eq/metal
 
@@ -228,3 +233,4 @@ $(BUILD)/cursa_eq/final.odb: $(BUILD)/cursa_eq/stamps/metal
 $(BUILD)/cursa_eq/final.def $(BUILD)/cursa_eq/final.v: $(BUILD)/cursa_eq/final.odb
 
 metal-cursa_eq finish-cursa_eq: $(BUILD)/cursa_eq/final.odb
+endif
