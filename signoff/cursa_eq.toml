@@ -70,11 +70,6 @@ scheme = "qualified"
 from = ["u_control_crossing.held_word*", "u_status_crossing.held_word*"]
 reason = "held control and status words, stable from before each request until its acknowledge, loaded only on the synchronized request"
 
-[[crossing]]
-scheme = "qualified"
-from = ["spare_c16_flop1", "spare_c16_flop0", "spare_c05_flop0", "spare_c11_flop1"]
-reason = "bits 26 to 29 of the held control word (the adaptation hold), spare flops of the change in metal only, loaded and sampled by the same handshake as the rest of the word"
-
 # Scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
@@ -86,21 +81,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # The bump map, the sources of the ir check, is in signoff/cursa_eq.bumps.toml,
 # which scripts/bump_map.py writes from the die size.
 
-# Change in metal only
-# Release 1.2 is made on the spare cells of release 1.1, rebuilt from its
-# commit under build/base. Twelve spare flops are newly clocked, each from
-# the clock tree leaf of its neighbours in the same register group:
-#   spare_c05_flop1, spare_c18_flop0, spare_c18_flop1, spare_c11_flop0
-#     CONTROL bits 2 to 5 (u_register_ring.control), on ring_clk leaves
-#   spare_c16_flop1, spare_c16_flop0, spare_c05_flop0, spare_c11_flop1
-#     held control word bits 26 to 29 of the crossing, on ring_clk leaves
-#   spare_c17_flop0, spare_c17_flop1, spare_c02_flop0, spare_c12_flop1
-#     main control word bits 26 to 29 of the crossing, on the gated clk
-#     leaves of the main control word
-[frozen]
-start = "build/base/src/build/cursa_eq/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_c05_flop1", "spare_c18_flop0", "spare_c18_flop1", "spare_c11_flop0",
-  "spare_c16_flop1", "spare_c16_flop0", "spare_c05_flop0", "spare_c11_flop1",
-  "spare_c17_flop0", "spare_c17_flop1", "spare_c02_flop0", "spare_c12_flop1"]
-reason = "change in metal only: the spare flops that hold the adaptation hold bits of CONTROL join the clock tree as new sinks"
+# Power recovery of release 1.3: at least 10% below release 1.2's 114.16 mW
+# (run 22), on the same workload, corner and macro power
+[[goal]]
+figure = "power_mw"
+max = 102.74

@@ -52,3 +52,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 top = "subcarrier_eq_tb"
 files = ["model/subcarrier_eq_model.sv", "tb/subcarrier_eq_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4 +test_mode"]
+
+# Power recovery of release 1.3: at least 10% below release 1.2's 17.42 mW
+# (run 22), on the same workload, corner and macro power
+[[goal]]
+figure = "power_mw"
+max = 15.68
