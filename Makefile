@@ -477,6 +477,37 @@ endif
 		--die 20 10 --windows 2 $(bad_windows)/drc --def $(bad_windows)/eco.def --nets $(bad_windows)/nets.txt --require-all)
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
+# Frozen reference of release 1.2
+# A respin keeps the die, the rows, the pins and the macro places of release
+# 1.2 (commit ca0b555). signoff/LEVEL.frozen.def is written from that
+# release's final.def of each level, which must have the SHA-256 below.
+# FROZEN_FROM names the folder that release 1.2 was built in.
+FROZEN_FROM ?= $(BUILD)
+FROZEN_SHA256_subcarrier_eq := 1220c2da3d8610307f8f7d90a22e7afab54547d303980c65dfa765cd36b7b910
+FROZEN_SHA256_cursa_eq := eecd6decf7b6da71a8a82e2bb473d07da2f92175b466b18799c2aeb01ec556f0
+frozen_bad_log := $(bad_dir)/frozen_moved_pin.log
+
+.PHONY: frozen-reference frozen-bad
+
+frozen-reference:
+	$(foreach level,$(SIGNOFF_LEVELS),$(CHECK_PYTHON) scripts/frozen_reference.py $(FROZEN_FROM)/$(level)/final.def \
+		--sha256 $(FROZEN_SHA256_$(level)) --out signoff/$(level).frozen.def &&) true
+
+# Show the frozen check failing on the partition with its clk pin moved 0.144 um along the edge
+frozen-bad:
+	@mkdir -p $(BUILD)/frozen_moved_pin $(bad_dir)
+	$(CHECK_PYTHON) scripts/frozen_reference.py $(FROZEN_FROM)/subcarrier_eq/final.def \
+		--sha256 $(FROZEN_SHA256_subcarrier_eq) --move-pin clk 0.144 --out $(BUILD)/frozen_moved_pin/final.def
+	@echo "frozen-bad: expecting the frozen check to fail on the moved clk pin"
+	@if signoff run tests/cases/frozen_moved_pin/subcarrier_eq.toml --only frozen -j $(THREADS) \
+			--out $(bad_dir)/frozen_moved_pin > $(frozen_bad_log) 2>&1; then \
+		echo "frozen-bad: the frozen check passed on a moved pin, which it must not"; exit 1; \
+	fi; \
+	if ! grep -q 'fail pins: 1 changes: clk ' $(frozen_bad_log); then \
+		echo "frozen-bad: the frozen check failed without naming clk, see $(frozen_bad_log)"; exit 1; \
+	fi; \
+	grep -h 'frozen\|fail ' $(frozen_bad_log)
+
 # Sign-off
 # Every level is built to GDS with its views, each gets a whole sign-off run
 # in its own folder, and the project's checks then read what those runs
