@@ -73,7 +73,7 @@ $(1)_dir := $(BUILD)/$(1)
 $(1)_rtl = $$(call rtl_files,$(1))
 $(1)_sdc = $$(call sdc_file,$(1))
 $(1)_flow = $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl
-$(1)_env = LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$$(abspath $$($(1)_dir)) \
+$(1)_env = LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$$(abspath $$($(1)_dir)) FROZEN_REFERENCE=$$(abspath signoff/$(1).frozen.def) \
 	NETLIST=$$($(1)_dir)/synth/$(1).v SDC="$$($(1)_sdc)" THREADS=$(THREADS)
 
 .PHONY: synth-$(1) views-$(1) equiv-$(1) check-$(1) clean-$(1)
@@ -97,7 +97,7 @@ $$($(1)_dir)/synth/$(1).v: $$($(1)_dir)/stamps/synth
 synth-$(1): $$($(1)_dir)/synth/$(1).v
 
 $$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/synth/$(1).v FORCE
-	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) $$(EXTRA_floorplan_$(1)),$(1))
+	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl signoff/$(1).frozen.def) $$(EXTRA_floorplan_$(1)),$(1))
 
 $$(foreach stage,$$(wordlist 2,$$(words $$(call layout_stages,$(1))),$$(call layout_stages,$(1))),$$(eval $$(call stage_stamp,$(1),$$(stage))))
 $$(foreach stage,$$(call layout_stages,$(1)),$$(eval $$(call stage_rule,$(1),$$(stage))))
@@ -475,6 +475,7 @@ endif
 		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
 	$(call expect_failure,drc_windows,$(bad_windows),crossed windows not checked,$(CHECK_PYTHON) scripts/drc_windows.py \
 		--die 20 10 --windows 2 $(bad_windows)/drc --def $(bad_windows)/eco.def --nets $(bad_windows)/nets.txt --require-all)
+	$(MAKE) --no-print-directory frozen-bad
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Frozen reference of release 1.2
@@ -494,10 +495,12 @@ frozen-reference:
 		--sha256 $(FROZEN_SHA256_$(level)) --out signoff/$(level).frozen.def &&) true
 
 # Show the frozen check failing on the partition with its clk pin moved 0.144 um along the edge
+# The moved layout is this build's final.def of the partition, so the check
+# compares it with the committed reference as it does the real layout.
 frozen-bad:
 	@mkdir -p $(BUILD)/frozen_moved_pin $(bad_dir)
-	$(CHECK_PYTHON) scripts/frozen_reference.py $(FROZEN_FROM)/subcarrier_eq/final.def \
-		--sha256 $(FROZEN_SHA256_subcarrier_eq) --move-pin clk 0.144 --out $(BUILD)/frozen_moved_pin/final.def
+	$(CHECK_PYTHON) scripts/frozen_reference.py $(BUILD)/subcarrier_eq/final.def \
+		--move-pin clk 0.144 --out $(BUILD)/frozen_moved_pin/final.def
 	@echo "frozen-bad: expecting the frozen check to fail on the moved clk pin"
 	@if signoff run tests/cases/frozen_moved_pin/subcarrier_eq.toml --only frozen -j $(THREADS) \
 			--out $(bad_dir)/frozen_moved_pin > $(frozen_bad_log) 2>&1; then \

@@ -86,3 +86,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[goal]]
 figure = "power_mw"
 max = 102.74
+
+# Drop-in of release 1.3
+# The respin keeps release 1.2's die, rows, pin shapes and order, the four
+# partition places and the RAM places. signoff/cursa_eq.frozen.def holds them,
+# written by scripts/frozen_reference.py from release 1.2's final.def.
+[frozen]
+start = "signoff/cursa_eq.frozen.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "full-layer respin of release 1.2 (commit ca0b555): the die (246.9 x 123.9 um), rows, pin shapes and order, the four partition places and the RAM places stay as handed off"

@@ -58,3 +58,12 @@ plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=
 [[goal]]
 figure = "power_mw"
 max = 15.68
+
+# Drop-in of release 1.3
+# The respin keeps release 1.2's die, rows, pin shapes and order and the
+# capture RAM places. signoff/subcarrier_eq.frozen.def holds them, written by
+# scripts/frozen_reference.py from release 1.2's final.def.
+[frozen]
+start = "signoff/subcarrier_eq.frozen.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "full-layer respin of release 1.2 (commit ca0b555): the die, rows, pin shapes and order and both capture RAM places stay as handed off"

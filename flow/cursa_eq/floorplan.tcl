@@ -404,6 +404,17 @@ foreach name [pin_names *] {
 # row channel.
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
+# Hold the released pins
+# A respin is a drop-in for the chip, so every pin takes its shape from the
+# reference of the released layout, and the die must be the reference's.
+source $flow_dir/common/frozen.tcl
+lassign [read_frozen_reference $::env(FROZEN_REFERENCE)] frozen_die frozen_pins
+set die [$block getDieArea]
+if {$frozen_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+  error "floorplan: die [$die xMin] [$die yMin] [$die xMax] [$die yMax] differs from the reference's $frozen_die"
+}
+hold_frozen_pins $frozen_pins
+
 source [file dirname [info script]]/pdn.tcl
 
 report_stage floorplan

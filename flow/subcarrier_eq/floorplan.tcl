@@ -42,12 +42,23 @@ set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set rows [expr {$outline_rows - 2 * $margin_rows}]
 set core_width [expr {$core_area / ($rows * $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
+
+# Keep the released outline
+# A respin is a drop-in for the top, so the die is the reference's and the
+# area above only reports the utilization that it gives.
+source $flow_dir/common/frozen.tcl
+lassign [read_frozen_reference $::env(FROZEN_REFERENCE)] frozen_die frozen_pins
+lassign $frozen_die die_x1 die_y1 die_x2 die_y2
+set margin_sites 10
+set sites [expr {round(double($die_x2 - $die_x1) / $dbu / $site_width) - 2 * $margin_sites}]
+set rows [expr {round(double($die_y2 - $die_y1) / $dbu / $row_height) - 2 * $margin_rows}]
+set core_area [expr {$sites * $site_width * $rows * $row_height}]
 puts [format "floorplan: scan cells %.1f um2, macros %.1f um2, core %.1f um2, %d rows of %d sites" \
     $cell_area $macro_area $core_area $rows $sites]
 
 # Make the rows
 set margin_y [expr {$margin_rows * $row_height}]
-set margin_x [expr {10 * $site_width}]
+set margin_x [expr {$margin_sites * $site_width}]
 initialize_floorplan -site $kit_site -rows $rows -sites $sites \
     -core_space [list $margin_y $margin_y $margin_x $margin_x]
 source $kit_tracks
@@ -141,6 +152,7 @@ set_io_pin_constraint -pin_names $west_pins -region "left:[expr {$facing_edge + 
 set_io_pin_constraint -pin_names $east_pins -region "right:2.0-[expr {$facing_edge - 1.0}]"
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+hold_frozen_pins $frozen_pins
 
 source [file dirname [info script]]/pdn.tcl
 
