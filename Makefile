@@ -382,6 +382,21 @@ bump-map:
 			echo "bump_map: the committed map matches the die"; \
 		else echo "bump_map: FAIL signoff/cursa_eq.bumps.toml is not the map of this die"; exit 1; fi)
 
+# Power breakdown of the sign-off runs
+# Reads what make signoff wrote under $(SIGNOFF_OUT). POWER_BASE names the
+# sign-off folder of an earlier release to set side by side, and
+# POWER_BASE_LABEL its name in the tables (for example 1.2).
+POWER_BASE ?=
+POWER_BASE_LABEL ?= base
+power_runs = $(addsuffix /$(1),$(POWER_BASE)) $(SIGNOFF_OUT)/$(1) $(if $(POWER_BASE),--label $(POWER_BASE_LABEL)) --label new
+
+.PHONY: power-breakdown $(addprefix power-breakdown-,$(LEVELS))
+power-breakdown: $(addprefix power-breakdown-,$(LEVELS))
+
+$(addprefix power-breakdown-,$(LEVELS)): power-breakdown-%:
+	$(call run_check,power_breakdown,$(CHECK_DIR)/power_breakdown_$*.log,$(CHECK_PYTHON) scripts/power_breakdown.py \
+		$(call power_runs,$*) --out $(CHECK_DIR)/power_$*.rst --json)
+
 # Bad inputs
 # Every check must fail on its own bad case, so that it is seen to catch
 # the fault it looks for.
@@ -475,6 +490,8 @@ endif
 		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
 	$(call expect_failure,drc_windows,$(bad_windows),crossed windows not checked,$(CHECK_PYTHON) scripts/drc_windows.py \
 		--die 20 10 --windows 2 $(bad_windows)/drc --def $(bad_windows)/eco.def --nets $(bad_windows)/nets.txt --require-all)
+	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
+		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
