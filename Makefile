@@ -294,6 +294,24 @@ $(foreach corner,$(CHECK_CORNERS),east-hold-$(corner)): east-hold-%:
 		head -1 $(CHECK_DIR)/east_hold_$*_$$cells.txt; \
 	done
 
+# Endpoints of each timing exception, not part of checks
+# Lists, one file a mode, the endpoints that each exception of the top's
+# constraints covers, on the netlist and partition view given (the build's
+# by default).
+EXCEPT_NETLIST ?= $(call check_netlist,cursa_eq)
+EXCEPT_PARTITION_LIB ?= $(BUILD)/subcarrier_eq/subcarrier_eq_SS.lib
+EXCEPT_DIR ?= $(CHECK_DIR)/exceptions
+EXCEPT_MODES := func shift
+except_env = EXCEPT_MODE=$(1) EXCEPT_NETLIST=$(abspath $(EXCEPT_NETLIST)) \
+	EXCEPT_PARTITION_LIB=$(abspath $(EXCEPT_PARTITION_LIB)) EXCEPT_OUT=$(abspath $(EXCEPT_DIR))/$(1).tsv
+
+.PHONY: exception-endpoints $(foreach mode,$(EXCEPT_MODES),exception-endpoints-$(mode))
+exception-endpoints: $(foreach mode,$(EXCEPT_MODES),exception-endpoints-$(mode))
+
+$(foreach mode,$(EXCEPT_MODES),exception-endpoints-$(mode)): exception-endpoints-%:
+	@mkdir -p $(EXCEPT_DIR)
+	$(call run_check,exception_endpoints,$(EXCEPT_DIR)/$*.log,env $(call except_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/exception_endpoints.tcl)
+
 # Hold buffers and layout targets
 # The partition runs first, because the top adds its four copies.
 .PHONY: hold-buffers-subcarrier_eq hold-buffers-cursa_eq layout-targets-subcarrier_eq layout-targets-cursa_eq
@@ -455,6 +473,12 @@ checks-bad:
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(bad_dir)/xcheck/files.f)
 	$(call expect_failure,flat_timing,a missing netlist,missing input,env CHECK_DIR=$(abspath $(bad_dir)) \
 		CHECK_TOP_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/flat_timing.tcl)
+	$(call expect_failure,exception_endpoints,tests/cases/exception_endpoints_empty,match no endpoint,\
+		env EXCEPT_NETLIST=$(bad_small)/cursa_eq.v EXCEPT_PARTITION_LIB=tests/cases/exception_endpoints_empty/subcarrier_eq_SS.lib \
+		EXCEPT_SDC=tests/cases/exception_endpoints_empty/cursa_eq.func.sdc EXCEPT_OUT=$(abspath $(bad_dir))/exception_endpoints.tsv \
+		$(PNR) scripts/exception_endpoints.tcl)
+	$(call expect_failure,exception_endpoints,a missing netlist,missing input,\
+		env EXCEPT_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/exception_endpoints.tcl)
 	$(call expect_failure,static_drop,tests/cases/static_drop_far,over the limit,env DROP_DB=tests/cases/static_drop_far/layout.def \
 		DROP_BUMPS=tests/cases/static_drop_far/bumps.toml DROP_MACRO_MW="fakeram7_64x28 0.8" \
 		DROP_DIR=$(abspath $(bad_dir))/static_drop $(PNR) scripts/static_drop.tcl)
