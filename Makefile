@@ -297,20 +297,31 @@ $(foreach corner,$(CHECK_CORNERS),east-hold-$(corner)): east-hold-%:
 # Endpoints of each timing exception, not part of checks
 # Lists, one file a mode, the endpoints that each exception of the top's
 # constraints covers, on the netlist and partition view given (the build's
-# by default).
+# by default). exception-compare sets the lists in EXCEPT_DIR against those
+# of an earlier release in EXCEPT_BASE.
 EXCEPT_NETLIST ?= $(call check_netlist,cursa_eq)
 EXCEPT_PARTITION_LIB ?= $(BUILD)/subcarrier_eq/subcarrier_eq_SS.lib
 EXCEPT_DIR ?= $(CHECK_DIR)/exceptions
+EXCEPT_BASE ?=
+EXCEPT_NAMES ?= base this
 EXCEPT_MODES := func shift
 except_env = EXCEPT_MODE=$(1) EXCEPT_NETLIST=$(abspath $(EXCEPT_NETLIST)) \
 	EXCEPT_PARTITION_LIB=$(abspath $(EXCEPT_PARTITION_LIB)) EXCEPT_OUT=$(abspath $(EXCEPT_DIR))/$(1).tsv
 
-.PHONY: exception-endpoints $(foreach mode,$(EXCEPT_MODES),exception-endpoints-$(mode))
+.PHONY: exception-endpoints exception-compare $(foreach mode,$(EXCEPT_MODES),exception-endpoints-$(mode))
 exception-endpoints: $(foreach mode,$(EXCEPT_MODES),exception-endpoints-$(mode))
 
 $(foreach mode,$(EXCEPT_MODES),exception-endpoints-$(mode)): exception-endpoints-%:
 	@mkdir -p $(EXCEPT_DIR)
 	$(call run_check,exception_endpoints,$(EXCEPT_DIR)/$*.log,env $(call except_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/exception_endpoints.tcl)
+
+exception-compare:
+	@test -n "$(EXCEPT_BASE)" || { echo "exception_compare: FAIL set EXCEPT_BASE to the lists of the earlier release"; exit 1; }
+	@for mode in $(EXCEPT_MODES); do \
+		$(CHECK_PYTHON) scripts/exception_compare.py --names $(EXCEPT_NAMES) \
+			$(EXCEPT_BASE)/$$mode.tsv $(EXCEPT_DIR)/$$mode.tsv > $(EXCEPT_DIR)/compare_$$mode.txt; \
+		status=$$?; cat $(EXCEPT_DIR)/compare_$$mode.txt; test $$status = 0 || exit 1; \
+	done
 
 # Hold buffers and layout targets
 # The partition runs first, because the top adds its four copies.
@@ -479,6 +490,9 @@ checks-bad:
 		$(PNR) scripts/exception_endpoints.tcl)
 	$(call expect_failure,exception_endpoints,a missing netlist,missing input,\
 		env EXCEPT_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/exception_endpoints.tcl)
+	$(call expect_failure,exception_compare,tests/cases/exception_compare_unparsed,unreadable line,\
+		$(CHECK_PYTHON) scripts/exception_compare.py tests/cases/exception_compare_unparsed/before.tsv \
+			tests/cases/exception_compare_unparsed/after.tsv)
 	$(call expect_failure,static_drop,tests/cases/static_drop_far,over the limit,env DROP_DB=tests/cases/static_drop_far/layout.def \
 		DROP_BUMPS=tests/cases/static_drop_far/bumps.toml DROP_MACRO_MW="fakeram7_64x28 0.8" \
 		DROP_DIR=$(abspath $(bad_dir))/static_drop $(PNR) scripts/static_drop.tcl)
