@@ -426,6 +426,18 @@ $(addprefix power-breakdown-,$(LEVELS)): power-breakdown-%:
 	$(call run_check,power_breakdown,$(CHECK_DIR)/power_breakdown_$*.log,$(CHECK_PYTHON) scripts/power_breakdown.py \
 		$(call power_runs,$*) --out $(CHECK_DIR)/power_$*.rst --json)
 
+# Kit deck on a clip around the partition's capture RAMs
+# Release 1.2's clip cuts an M4 wire on its east side and keeps the via pad
+# that the wire overlapped, which is then too short for M4.W.5. That rule is
+# excused within 0.5 um of a cut side, and nowhere else.
+DRC_CLIP_GDS ?= $(BUILD)/subcarrier_eq/final.gds
+DRC_CLIP_ALLOW ?= M4.W.5
+
+.PHONY: drc-clip
+drc-clip:
+	$(call run_check,drc_clip,$(CHECK_DIR)/drc_clip.log,$(CHECK_PYTHON) scripts/drc_clip.py $(DRC_CLIP_GDS) \
+		--threads $(THREADS) --allow-rules $(DRC_CLIP_ALLOW) --out $(CHECK_DIR)/drc_clip)
+
 # Bad inputs
 # Every check must fail on its own bad case, so that it is seen to catch
 # the fault it looks for.
