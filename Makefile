@@ -543,6 +543,10 @@ endif
 	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
 		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad
+	$(call expect_failure,drc_clip,tests/cases/drc_clip_narrow_m4,M4.W.1 1. M4.W.3 2,$(CHECK_PYTHON) scripts/drc_clip.py \
+		tests/cases/drc_clip_narrow_m4/narrow_m4.gds --box 0 0 4 2 --threads $(THREADS) --out $(bad_dir)/drc_clip)
+	$(call expect_failure,drc_clip,a missing layout,missing input,$(CHECK_PYTHON) scripts/drc_clip.py \
+		$(bad_dir)/missing.gds --out $(bad_dir)/drc_clip)
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Frozen reference of release 1.2
