@@ -387,6 +387,21 @@ xcheck-netlist:
 			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq) \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/xcheck/netlist/files.f)
 
+# Two versions of a level on its benches
+# SIDE_CHANGED is a tree whose rtl/ files replace the project's own. Both
+# versions run every bench of SIDE_LEVEL side by side, and the check fails
+# when any output of the level differs at any clock edge.
+SIDE_LEVEL ?= subcarrier_eq
+side_name = $(subst /,_,$(patsubst /%,%,$(patsubst %/,%,$(1))))
+side_by_side = $(CHECK_PYTHON) tests/side_by_side.py --level $(1) --changed $(2) \
+	--out $(abspath $(CHECK_DIR))/side_by_side/$(call side_name,$(2))_$(1) --simulator "$(CHECK_SIM)" $(3)
+
+.PHONY: side-by-side
+side-by-side:
+	@test -n "$(SIDE_CHANGED)" || { echo "side_by_side: FAIL, no tree given as SIDE_CHANGED"; exit 1; }
+	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_$(call side_name,$(SIDE_CHANGED)).log,\
+		$(call side_by_side,$(SIDE_LEVEL),$(SIDE_CHANGED)))
+
 # Static drop at the specification's macro power
 # Each partition draws what its own sign-off run recorded.
 DROP_MACRO_MW = fakeregfile_128x64 1.5 fakeram7_64x28 0.8 \
@@ -494,6 +509,8 @@ checks-bad:
 		$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck --out $(bad_dir)/xcheck \
 			--bench tests/xcheck_tb.sv tests/cases/xcheck_unreset/cursa_eq.sv \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(bad_dir)/xcheck/files.f)
+	$(call expect_failure,side_by_side,tests/cases/capture_gate_late,samples differ,\
+		$(call side_by_side,subcarrier_eq,tests/cases/capture_gate_late,--run workload))
 	$(call expect_failure,flat_timing,a missing netlist,missing input,env CHECK_DIR=$(abspath $(bad_dir)) \
 		CHECK_TOP_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/flat_timing.tcl)
 	$(call expect_failure,exception_endpoints,tests/cases/exception_endpoints_empty,match no endpoint,\
