@@ -396,11 +396,22 @@ side_name = $(subst /,_,$(patsubst /%,%,$(patsubst %/,%,$(1))))
 side_by_side = $(CHECK_PYTHON) tests/side_by_side.py --level $(1) --changed $(2) \
 	--out $(abspath $(CHECK_DIR))/side_by_side/$(call side_name,$(2))_$(1) --simulator "$(CHECK_SIM)" $(3)
 
-.PHONY: side-by-side
+.PHONY: side-by-side ram-gates-held
 side-by-side:
 	@test -n "$(SIDE_CHANGED)" || { echo "side_by_side: FAIL, no tree given as SIDE_CHANGED"; exit 1; }
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_$(call side_name,$(SIDE_CHANGED)).log,\
 		$(call side_by_side,$(SIDE_LEVEL),$(SIDE_CHANGED)))
+
+# RAM clock gates held open cost power and must change no output
+ram-gates-held:
+	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_capture_gate_open.log,\
+		$(call side_by_side,subcarrier_eq,tests/cases/capture_gate_open))
+	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_capture_gate_test.log,\
+		$(call side_by_side,subcarrier_eq,tests/cases/capture_gate_test))
+	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_tap_store_gate_open.log,\
+		$(call side_by_side,cursa_eq,tests/cases/tap_store_gate_open))
+	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_tap_store_gate_test.log,\
+		$(call side_by_side,cursa_eq,tests/cases/tap_store_gate_test))
 
 # Static drop at the specification's macro power
 # Each partition draws what its own sign-off run recorded.
