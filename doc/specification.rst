@@ -573,7 +573,14 @@ Chain                 Release 1.1  Release 1.2  Inverting
 ===================== ============ ============ ===========
 
 Clock gates enable the filter pipeline with its valid bits, the tap banks, the
-capture path and the gradient datapath. Their test enable is ``scan_en``.
+capture path and the gradient datapath. Each 64x28 RAM, the two capture RAMs
+of a partition and the two tap store RAMs, also has a clock gate of its own,
+enabled by the RAM's enable, so that the RAM is clocked only in the cycles
+that read or write it. A RAM does nothing in a cycle without its enable, so
+this gate changes no read and no write. Their test enable is ``scan_en``.
+The sample buffers' register files are clocked in every cycle, because
+their read and write enables are high in 97% of the cycles of steady
+traffic.
 
 Power
 -----
@@ -612,10 +619,13 @@ Top cells (synthesis)           9,000                 5,761 (2,091 um2)
 Growth, scan netlist to routed  15%                   8.3%
 =============================== ===================== =========================
 
-The partition core is sized from the scan netlist's cell area times 1.09 (the
-measured growth, rounded up) plus the RAMs, at 54%. Its height is fixed at
-200 rows (54.0 um including two margin rows at each edge), and its width
-follows from the area: 105.6 by 54.0 um. The die is built from the strips of
+The partition core was sized from the scan netlist's cell area times 1.09
+(the measured growth, rounded up) plus the RAMs, at 54%. Its height is fixed
+at 200 rows (54.0 um including two margin rows at each edge), and its width
+followed from the area: 105.6 by 54.0 um. Since release 1.2 the outline is
+fixed as released. A respin takes the die, the pin shapes and the macro
+places of both levels from the released layout, so that it drops into the
+chip unchanged, and the area only sets the utilization. The die is built from the strips of
 the table, west to east and south to north.
 
 =============================== =========== =================================================
