@@ -258,7 +258,7 @@ endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	$(METAL_CHECKS)
+	drc-clip ram-gates-held $(METAL_CHECKS)
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))

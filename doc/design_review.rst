@@ -375,3 +375,96 @@ checked by the testbench.
        commit after the holds are cleared (specification, Adaptation
        monitor).
      - ``+test=adapt_hold`` (all four held).
+
+Release 1.2
+-----------
+
+Release 1.2 was read again with its run records, and each measure of release
+1.3's power recovery was worked through for the cases that break it. A
+clock enable that comes a cycle late or early drops or repeats a RAM access,
+so each gate's failing cases have a row of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The change in metal only of release 1.2 rerouted 347 nets that it
+       did not touch, 17 clock nets and both clock roots among them, and
+       cut all twelve routing and via masks from V1 to M7 again.
+     - minor
+     - The procedure in the flow notes (Changes in metal only) now routes
+       the touched nets alone, with every other net held as fixed wiring,
+       and writes every layer outside the change into the frozen check's
+       ``layers``, which the sign-off command compares wire for wire. It has
+       not been run, and stays open until the next change in metal only.
+     - A frozen check that listed M2 against release 1.2's layout failed
+       with 393 changes, and one that listed M8 passed.
+   * - 28
+     - The partition's VSS drop was 0.47% of its 0.5% share, from the first
+       VSS rail above each capture RAM, 21.6 um without a stack to the M5
+       straps.
+     - minor
+     - The RAM grid's north halo is 1.9 um, so the core straps cross that
+       rail and give it a stack every 5.4 um.
+     - The partition's ir check and the drop comparison of release 1.3's
+       sign-off run (``runs/r24_release_1_3.rst``).
+   * - 29
+     - The top's hold margin at FF fell from +8.3 to +2.8 ps in release 1.2,
+       and the cause was not traced.
+     - minor
+     - The worst hold path of each level and of the flat timing at FF is
+       traced in release 1.3's run record.
+     - The FF hold reports of release 1.3's sign-off run and
+       ``make flat-timing``.
+   * - 30
+     - The top's excepted endpoints rose from 1,148 to 1,180 in release 1.2
+       without a comparison, and new clock gates could bring an endpoint
+       under an exception that did not cover it before.
+     - minor
+     - ``make exception-endpoints`` lists every exception's endpoints and
+       ``make exception-compare`` sets two releases side by side. Release
+       1.3 keeps 1,180. Its only changes are the 32 endpoints of the
+       adaptation hold bits, which move from spare flops to the registers
+       that the RTL names, and the tap store RAMs' clock gates add none.
+     - The comparison in ``runs/r24_release_1_3.rst``.
+   * - 31
+     - The kit's own deck had not been run on a clip around a partition's
+       capture RAMs since run 15, where the sampled sign-off deck once
+       missed a fault.
+     - minor
+     - ``make drc-clip`` runs the kit's deck on that clip and judges it as
+       the sign-off drc judges a window.
+     - ``make drc-clip`` on release 1.3's partition
+       (``runs/r24_release_1_3.rst``).
+   * - 32
+     - A RAM clock gate whose enable comes one cycle late or early clocks
+       the RAM in the wrong cycle, which drops one access and adds one where
+       ``ce_in`` is low. A gate stuck closed drops every access.
+     - serious
+     - The gate's enable is the RAM's own enable, the same net as its
+       ``ce_in``, in the RAM's wrapper.
+     - Every run of both benches fails on each such mutant of the capture
+       and tap store gates (``tests/ram_gate_mutants.rst``).
+   * - 33
+     - A RAM clock gate held open (enable or test enable stuck at 1) only
+       gives back the power, and no test of the outputs can see it.
+     - minor
+     - None needed for the function. It shows only in the power figure.
+     - ``make ram-gates-held``: each of the four held-open gates runs beside
+       the RTL through every bench run with no output different.
+   * - 34
+     - A respin sized from the cell area widened the partition by 11 sites
+       (0.594 um), which moved the die of both levels, every pin and the
+       macro places, so the respin would not drop into the chip.
+     - serious
+     - The partition takes its die from the frozen reference of release 1.2,
+       and both levels give every signal pin its reference shape after the
+       pin placer.
+     - The frozen check (pins, pin order, outline, placement) at both
+       levels, and ``make frozen-bad``, which moves a pin and must fail.
