@@ -12,7 +12,7 @@ KIT_FILES = ["asap7sc7p5t_*_RVT_*.v", "empty.v"]
 CELL_NAME = re.compile(r"\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b")
 SCAN_FLOP = re.compile(r"^SDF[HL]x[0-9]+_ASAP7_75t_")
 PASSING = re.compile(r"^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_")
-INVERTING = re.compile(r"^INV[A-Za-z0-9]*_ASAP7_75t_")
+INVERTING = re.compile(r"^(CK)?INV[A-Za-z0-9]*_ASAP7_75t_")
 BENCH_PORTS = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode"]
 
 
