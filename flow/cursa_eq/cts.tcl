@@ -283,7 +283,11 @@ foreach entry $ram_clock_pins {
     }
   }
   set branch [[input_of $best] getNet]
-  for {set level 0} {$level < [dict get $ram_clock_lead [[$ram getMaster] getName]]} {incr level} {
+  set lead [dict get $ram_clock_lead [[$ram getMaster] getName]]
+  if {$iterm ne $ram_pin} {
+    incr lead $ram_gate_lead
+  }
+  for {set level 0} {$level < $lead} {incr level} {
     set branch [[input_of [driver_of $branch]] getNet]
   }
   $iterm connect $branch

@@ -110,6 +110,10 @@ set gate_balance_limit 15
 set gate_balance_steps 3
 set partition_shift_step 12
 set ram_clock_lead {fakeregfile_128x64 1 fakeram7_64x28 0}
+# A RAM's own clock gate is about 45 ps slower than the buffer that it
+# replaces (RAM clocks 350 to 417 ps against registers up to 352 ps at SS in
+# the first layout of release 1.3), so it joins the tree one level further up.
+set ram_gate_lead 1
 
 # Routing
 # Global routing keeps no capacity back. The row channel and the edge rows

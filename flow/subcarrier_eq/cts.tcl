@@ -136,6 +136,11 @@ foreach entry $ram_clock_pins {
         }
     }
     set branch [[input_of $best] getNet]
+    if {[$iterm getInst] ne $ram} {
+        # A clock gate is about 45 ps slower than the buffer that it replaces,
+        # so it joins the tree one level further up
+        set branch [[input_of [driver_of $branch]] getNet]
+    }
     $iterm connect $branch
     set pin [$ram getName]/clk
     set location [list [expr {double([[$ram getBBox] xMin]) / $dbu - $ram_buffer_offset}] \
