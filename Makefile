@@ -396,6 +396,18 @@ side_name = $(subst /,_,$(patsubst /%,%,$(patsubst %/,%,$(1))))
 side_by_side = $(CHECK_PYTHON) tests/side_by_side.py --level $(1) --changed $(2) \
 	--out $(abspath $(CHECK_DIR))/side_by_side/$(call side_name,$(2))_$(1) --simulator "$(CHECK_SIM)" $(3)
 
+# Mutant trees
+# tests/cases/NAME holds the RTL file that a mutant changes (file) and the sed
+# script that changes it (mutant.sed). The tree is written from the
+# project's own file, so the mutant follows the RTL, and a script that no
+# longer changes anything stops the check.
+mutant_tree = $(CHECK_DIR)/mutants/$(1)
+make_mutant = mkdir -p $(call mutant_tree,$(1))/rtl && file=$$(cat tests/cases/$(1)/file) \
+	&& sed -f tests/cases/$(1)/mutant.sed rtl/$$file > $(call mutant_tree,$(1))/rtl/$$file \
+	&& if cmp -s rtl/$$file $(call mutant_tree,$(1))/rtl/$$file; then \
+		echo "side_by_side: FAIL, tests/cases/$(1)/mutant.sed changes nothing in rtl/$$file"; exit 1; fi
+mutant_side_by_side = $(make_mutant) && $(call side_by_side,$(2),$(call mutant_tree,$(1)),$(3))
+
 .PHONY: side-by-side ram-gates-held
 side-by-side:
 	@test -n "$(SIDE_CHANGED)" || { echo "side_by_side: FAIL, no tree given as SIDE_CHANGED"; exit 1; }
@@ -405,13 +417,13 @@ side-by-side:
 # RAM clock gates held open cost power and must change no output
 ram-gates-held:
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_capture_gate_open.log,\
-		$(call side_by_side,subcarrier_eq,tests/cases/capture_gate_open))
+		$(call mutant_side_by_side,capture_gate_open,subcarrier_eq))
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_capture_gate_test.log,\
-		$(call side_by_side,subcarrier_eq,tests/cases/capture_gate_test))
+		$(call mutant_side_by_side,capture_gate_test,subcarrier_eq))
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_tap_store_gate_open.log,\
-		$(call side_by_side,cursa_eq,tests/cases/tap_store_gate_open))
+		$(call mutant_side_by_side,tap_store_gate_open,cursa_eq))
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_tap_store_gate_test.log,\
-		$(call side_by_side,cursa_eq,tests/cases/tap_store_gate_test))
+		$(call mutant_side_by_side,tap_store_gate_test,cursa_eq))
 
 # Static drop at the specification's macro power
 # Each partition draws what its own sign-off run recorded.
@@ -521,7 +533,7 @@ checks-bad:
 			--bench tests/xcheck_tb.sv tests/cases/xcheck_unreset/cursa_eq.sv \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(bad_dir)/xcheck/files.f)
 	$(call expect_failure,side_by_side,tests/cases/capture_gate_late,samples differ,\
-		$(call side_by_side,subcarrier_eq,tests/cases/capture_gate_late,--run workload))
+		$(call mutant_side_by_side,capture_gate_late,subcarrier_eq,--run workload))
 	$(call expect_failure,flat_timing,a missing netlist,missing input,env CHECK_DIR=$(abspath $(bad_dir)) \
 		CHECK_TOP_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/flat_timing.tcl)
 	$(call expect_failure,exception_endpoints,tests/cases/exception_endpoints_empty,match no endpoint,\
