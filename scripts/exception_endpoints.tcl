@@ -5,13 +5,6 @@ source [file join [file dirname [info script]] .. flow common kit.tcl]
 set label exception_endpoints
 source [file join [file dirname [info script]] settings.tcl]
 
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "missing input $path"
-  }
-  return $path
-}
-
 set repository [file normalize [file join [file dirname [info script]] ..]]
 set corner [setting EXCEPT_CORNER SS]
 set mode [setting EXCEPT_MODE func]

@@ -17,3 +17,11 @@ proc setting {name {default ""}} {
   }
   return $default
 }
+
+# An input file that must exist
+proc readable {path} {
+  if {![file readable $path]} {
+    fail "missing input $path"
+  }
+  return $path
+}

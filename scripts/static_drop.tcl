@@ -5,13 +5,6 @@ source [file join [file dirname [info script]] .. flow common kit.tcl]
 set label static_drop
 source [file join [file dirname [info script]] settings.tcl]
 
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "missing input $path"
-  }
-  return $path
-}
-
 set layout [readable [setting DROP_DB]]
 set bump_file [readable [setting DROP_BUMPS]]
 set macro_mw [setting DROP_MACRO_MW]
