@@ -524,6 +524,8 @@ checks-bad:
 	$(call expect_failure,spare_cells,$(bad_spares),spare_c01_nand2/B is floating,$(bad_spares_env) $(PNR) scripts/spare_cells.tcl)
 	$(call expect_failure,spare_cells,$(bad_spares),spare_c00_flop0 is clocked,$(bad_spares_env) $(PNR) scripts/spare_cells.tcl)
 	$(call expect_failure,spare_cells,$(bad_spares),register reg_far is,$(bad_spares_env) $(PNR) scripts/spare_cells.tcl)
+	$(call expect_failure,spare_cells,$(bad_spares),expected at least 3,$(subst CHECK_SPARE_CLUSTERS=2,CHECK_SPARE_CLUSTERS=3,$(bad_spares_env)) \
+		$(PNR) scripts/spare_cells.tcl)
 	$(call expect_failure,scan_shift,tests/cases/scan_shift_stuck,lose or invert bits,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top scan_case --out $(bad_dir)/scan_shift \
 			--bench scripts/scan_shift_tb.sv tests/cases/scan_shift_stuck/scan_case.v \

@@ -62,7 +62,7 @@ if {[info exists ::env(CHECK_SPARE_CLUSTERS)]} {
 if {![string is integer -strict $expected_clusters] || $expected_clusters < 1} {
     stop "spare cluster count '$expected_clusters' is not a positive number"
 }
-puts "spare_cells: $level expects $expected_clusters clusters ($count_from) of [dict size $spare_kinds] kinds and ties of $tie_master, at most $spare_tie_fanout inputs a tie"
+puts "spare_cells: $level expects at least $expected_clusters clusters ($count_from) of [dict size $spare_kinds] kinds and ties of $tie_master, at most $spare_tie_fanout inputs a tie"
 
 # Read the layout
 if {[catch {read_level_layout spare_cells $level $database $partition_figures $partition_lef} message]} {
@@ -129,8 +129,8 @@ if {!$spare_count} {
 
 # Check the cluster count and names
 set numbers [lsort -integer [lmap number [dict keys $spares] {scan $number %d}]]
-if {[dict size $spares] != $expected_clusters} {
-    fail "found [dict size $spares] spare clusters, expected $expected_clusters"
+if {[dict size $spares] < $expected_clusters} {
+    fail "found [dict size $spares] spare clusters, expected at least $expected_clusters"
 }
 set index 0
 foreach number $numbers {

@@ -55,9 +55,11 @@ set scan_end_avoid {*stage1*}
 
 # Spare cells
 # The reach sets the count here. The top's registers lie along about 600 um
-# of channels 12 um wide, and 28 clusters of 16 keep every one of them
-# within 18 um of a cluster, which leaves 2 um for later moves. That is
-# about 4% of the top's own cells and 2.3% of all cells with the partitions.
+# of channels 12 um wide, and at least 28 clusters of 16 keep every one of
+# them within 18 um of a cluster, which leaves 2 um for later moves. Clusters
+# are added beyond the count until the reach holds (29 in release 1.3). That
+# is about 4% of the top's own cells and 2.3% of all cells with the
+# partitions.
 set spare_clusters 28
 set spare_reach 18.0
 
