@@ -54,24 +54,30 @@ block's own arrival:
 * the previous and the next ring node, at the mean ``ring_clk`` arrival of
   the ring-pin registers.
 
-================================== =============== ===============
-Mean arrival after the clock pin   SS (ps)         FF (ps)
-================================== =============== ===============
-East-edge registers (``clk``)      268.4           157.8
-Sample-pin registers (``clk``)     281.4           163.6
-Every ``clk`` register and RAM     281.2           164.3
-Ring-pin registers (``ring_clk``)  127.2           79.3
-================================== =============== ===============
+============================================ =========== =========== =========== ===========
+Mean arrival after the clock pin             SS (ps)     FF (ps)     SS, 1.2     FF, 1.2
+============================================ =========== =========== =========== ===========
+East-edge registers (``clk``)                285.4       165.8       268.4       157.8
+Sample-pin registers (``clk``)               287.7       166.6       281.4       163.6
+Every ``clk`` register and RAM               281.0       165.7       281.2       164.3
+Ring-pin registers (``ring_clk``)            126.7       80.1        127.2       79.3
+============================================ =========== =========== =========== ===========
 
-The figures are those of release 1.2 (run 22). The change in metal only
-routed some clock nets again, so they differ from release 1.1's by up to
-1.3 ps. They come from the clock report that you receive, which gives the
+The figures are those of release 1.3 (run 27), with release 1.2's (run 22)
+beside them. The respin built a new clock tree, so the east-edge registers
+now arrive 17.0 ps later at SS (8.0 ps at FF) than in release 1.2, while the
+domain's mean is within 1.4 ps of it. If your carrier recovery clocks its
+registers at release 1.2's arrival, it now arrives 17.0 ps before the
+published figure, which the last paragraph of this section takes from your
+symbol path's setup and your phase path's hold, so you must time it again
+against these figures. They come from the
+clock report that you receive, which gives the
 insertion at every partition clock pin and RAM clock pin as well. It is
 computed on the parasitics of the sign-off runs of the release, which are
 the SPEF files that you receive, and equals the clock report of the
 project's checks on those runs. The east-edge registers are placed at
-their pins and arrive 13 ps before the domain's mean at SS (6.5 ps at FF),
-with a spread of 4.7 ps among them, which is inside the 44 ps that the
+their pins and arrive 4.4 ps after the domain's mean at SS (0.1 ps at FF),
+with a spread of 4.0 ps among them, which is inside the 44 ps that the
 sign-off command allows port registers around the mean. They are never
 skewed to help a partition or a neighbour,
 because their share of the east budget is about 310 ps. The tolerance on
@@ -212,10 +218,10 @@ rows, each a 16 um pad (the specification, section Power). M8 and M9 carry
 power only. The top routes signals on M1 to M7 and the partitions on M1 to
 M6, with their supply pins on M6. The static drop limit of 3% per rail is
 shared as 0.5% inside a partition and 2.5% at the top. On the sign-off
-layout the block draws 114.1 mW in the workload at the typical corner,
-and the drop is 1.51% on VDD and 1.45% on VSS at the top, with
-the sign-off command's own RAM power added, and 0.40% on VDD and 0.47% on
-VSS inside a partition. If the chip's bump map differs from this one, the drop must be
+layout of release 1.3 the block draws 98.5 mW in the workload at the
+typical corner (114.2 mW in release 1.2), and the drop is 1.24% on VDD and
+1.41% on VSS at the top, with the sign-off command's own RAM power added,
+and 0.29% on VDD and 0.28% on VSS inside a partition (run 27). If the chip's bump map differs from this one, the drop must be
 checked again with the chip's map.
 
 VSS drop above the capture RAMs
@@ -270,17 +276,21 @@ worst VSS point moves into ``u_capture_ram_high``, at (39.45, 3.31) um. These
 two rows come from changed copies of the run's inputs, not from layouts, and
 the added stacks were not checked for DRC.
 
-The rise is a weakness of the partition's power grid, and it is open for
-the partition's next layout, which must give the first VSS rail above each
-capture RAM its stacks. The partition does not change in this release, so
-0.18 mV of the 0.5% share remains on VSS. No spare cell stands on either
-section, so a change in metal only that uses spares adds no cell there.
+The rise was a weakness of the partition's power grid. Release 1.3 lays the
+partition out again with the RAM grid's north halo at 1.9 um, so that the
+core straps cross the first VSS rail above each RAM and give it a stack
+every 5.4 um, like every other rail. Its sign-off run (run 27) gives a
+worst VDD drop of 2.04 mV (0.29%) at a clock leaf buffer at (53.24,
+8.91) um and a worst VSS drop of 1.97 mV (0.28%) in the middle of the core,
+at (41.31, 31.32) um, and no rail section without a stack longer than 5.4
+um (``runs/r24_release_1_3.rst``). The RAMs' own share of the drop fell
+with their clocks, which release 1.3 gates.
 
 Spare cells
 -----------
 
-Each partition holds 24 clusters of spare cells and the top 28, 1,984 cells
-in all, named ``spare_cNN_KIND``. Every input of a spare is tied low through
+Each partition holds 24 clusters of spare cells and the top 29, 2,000 cells
+in all in release 1.3, named ``spare_cNN_KIND``. Every input of a spare is tied low through
 a tie cell of its own cluster, every output is open, and the spare flops are
 off the scan chains with their clock pins tied, so they change neither the
 function, the chains nor the clock figures above. They are in the netlists
@@ -361,11 +371,13 @@ the document named:
 * ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and vias
   to the cells' pins and extracts no device.
 * The sign-off command runs the kit's DRC deck on a sample of windows of about
-  10 um. In the release run it covered 36 of the partition's 66 windows and
-  65 of the top's 325 (about a quarter of the die). Eleven more runs of the
-  partition's deck with other seeds, all passing, brought the partition to 62
-  of its 66 windows, and three more of the top's brought it to 136 of 325
-  windows (about half of the die). The rest of the top was not checked.
+  10 um. In release 1.3's run it covered 36 of the partition's 66 windows and
+  65 of the top's 325 (about a quarter of the die), and no run with other
+  seeds was made on these layouts. The kit's deck on a clip around the
+  capture RAMs (``make drc-clip``), where the sampled deck once missed a
+  fault, finds no judged marker.
+* The east-edge registers arrive 17.0 ps later than in release 1.2 (Clocks
+  above), so carrier recovery must be timed again against the new arrival.
 * The Liberty views are written on the flow's own extraction, which leaves out
   via resistance, while the SPEF and the clock report come from the sign-off
   extraction. The flat timing of both levels on the sign-off parasitics meets

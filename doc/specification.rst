@@ -560,17 +560,19 @@ chain 9 its ``ring_clk`` registers. Until stitching the scan outputs are 0.
 
 Each chain holds the flops below. Release 1.2 added the twelve spare flops of
 the adaptation hold to chains 8 and 9, beside the registers of their group
-(Spare cells). A chain of an odd number of flops inverts, because each flop
-drives the next scan input from QN.
+(Spare cells). Release 1.3 synthesizes those twelve bits as ordinary
+registers, which the stitch puts in the same chains. A chain of an odd
+number of flops inverts, because each flop drives the next scan input from
+QN.
 
-===================== ============ ============ ===========
-Chain                 Release 1.1  Release 1.2  Inverting
-===================== ============ ============ ===========
-0, 2, 4, 6            1,303        1,303        yes
-1, 3, 5, 7            1,304        1,304        no
-8 (``clk``)           1,468        1,472        no
-9 (``ring_clk``)      245          253          yes
-===================== ============ ============ ===========
+===================== ============ ============ ============ ===========
+Chain                 Release 1.1  Release 1.2  Release 1.3  Inverting
+===================== ============ ============ ============ ===========
+0, 2, 4, 6            1,303        1,303        1,303        yes
+1, 3, 5, 7            1,304        1,304        1,304        no
+8 (``clk``)           1,468        1,472        1,472        no
+9 (``ring_clk``)      245          253          253          yes
+===================== ============ ============ ============ ===========
 
 Clock gates enable the filter pipeline with its valid bits, the tap banks, the
 capture path and the gradient datapath. Each 64x28 RAM, the two capture RAMs
@@ -735,3 +737,11 @@ NOR2, 8 inverters, 8 BUFx4 and 4 BUFx2 (run 22). The four CONTROL bits and
 the held word bits of the crossing are on ``ring_clk`` leaves and in chain
 9, and the main-domain bits on the gated ``clk`` leaf of the main control
 word and in chain 8. The partition's spares are all free.
+
+Release 1.3 lays every layer out again, with the adaptation hold
+synthesized from the RTL, and lays the clusters down again by the same
+rules: 24 in the partition (384 cells, 1.99% of its 19,300 cells) and 29 at
+the top, where the reach needed one cluster beyond the count (464 cells,
+3.98% of its 11,648), 2,000 cells and 2.25% over the whole die. Every
+register is within 16.98 um of a cluster, and every spare is free. Release
+1.3 is the base of the next change in metal only.

@@ -43,6 +43,14 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 22  203cb2c   cursa_eq      sign-off     +79.0      0      +2.8      0        0     1,461      ``r22_release_1_2.rst``
 23  ca0b555   subcarrier_eq sign-off     +27.6      0      +3.4      0        0     2,847      ``r22_release_1_2.rst``
 23  ca0b555   cursa_eq      sign-off     +79.0      0      +2.8      0        0     1,461      ``r22_release_1_2.rst``
+24  45801e9   subcarrier_eq sign-off     +32.3      0      +5.7      0        0     2,849      ``r24_release_1_3.rst``
+24  45801e9   cursa_eq      route        +54.6 flow 0      -         0        871   1,530      ``r24_release_1_3.rst``
+25  a6a8da1   subcarrier_eq sign-off     +27.7      0      +5.1      0        0     2,875      ``r24_release_1_3.rst``
+25  a6a8da1   cursa_eq      sign-off     +32.0      0      +8.4      0        0     1,499      ``r24_release_1_3.rst``
+26  0aadf67   subcarrier_eq finish       +20.8 flow 0      -         0        0     2,860      ``r24_release_1_3.rst``
+26  0aadf67   cursa_eq      finish       +75.2 flow 0      -         0        0     1,489      ``r24_release_1_3.rst``
+27  0aadf67   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r24_release_1_3.rst``
+27  0aadf67   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r24_release_1_3.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -74,7 +82,7 @@ SIGNOFF PASS at both levels with the layouts of run 19, byte for byte, and
 run 21 the same on the release commit f47eff3.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level, written by the sign-off command with ``--record`` (run 22).
+level, written by the sign-off command with ``--record`` (run 27).
 
 Run 22 is the whole sign-off of release 1.2, the adaptation hold made in
 metal only on the top of release 1.1, which the run rebuilt from its commit,
@@ -82,3 +90,10 @@ and run 23 the same on the release commit ca0b555. Its record gives the
 figures of both releases side by side, the spares used, the masks changed
 and the DRC windows of the changed metal.
 
+Runs 24 to 27 made release 1.3, the power recovery of both levels as a
+full-layer respin. Run 24 clocked the 64x28 RAMs only on an access and
+moved the die and every pin, which the frozen check caught. Run 25 took the
+die and the pins from release 1.2's layout and passed the sign-off of both
+levels but its record. Run 26 hung the RAM clock gates one tree level
+higher, and run 27 is the whole ``make signoff`` from a clean checkout,
+which gave SIGNOFF PASS at both levels (``r24_release_1_3.rst``).
