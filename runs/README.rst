@@ -51,6 +51,8 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 26  0aadf67   cursa_eq      finish       +75.2 flow 0      -         0        0     1,489      ``r24_release_1_3.rst``
 27  0aadf67   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r24_release_1_3.rst``
 27  0aadf67   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r24_release_1_3.rst``
+28  07d69ae   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r24_release_1_3.rst``
+28  07d69ae   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r24_release_1_3.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -96,4 +98,5 @@ moved the die and every pin, which the frozen check caught. Run 25 took the
 die and the pins from release 1.2's layout and passed the sign-off of both
 levels but its record. Run 26 hung the RAM clock gates one tree level
 higher, and run 27 is the whole ``make signoff`` from a clean checkout,
-which gave SIGNOFF PASS at both levels (``r24_release_1_3.rst``).
+which gave SIGNOFF PASS at both levels, and run 28 the same on the release
+commit 07d69ae, where every check passed too (``r24_release_1_3.rst``).

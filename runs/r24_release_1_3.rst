@@ -136,6 +136,7 @@ Run Commit    What changed                                                   Res
 27  0aadf67   whole ``make signoff SIGNOFF_ARGS=--record``, clean clone,     SIGNOFF PASS at both levels; the
               49 minutes                                                     top's spare check fails on 29
                                                                              clusters against 28
+28  07d69ae   the same on the release commit                                 every level and every check passes
 === ========= ============================================================== ==================================
 
 Run 24 sized the partition from its cell area, as every release had. The
@@ -346,9 +347,32 @@ next change in metal only.
 Run 28: the release commit
 --------------------------
 
-Run 28 is the same whole run from a clean checkout of the release commit,
-which holds this record, the checks' changes after run 27 and the run's
-figures in ``signoff.csv``. Its result is added here once it has run.
+Run 28 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of the
+release commit 07d69ae, which holds this record, the checks' changes after
+run 27 and run 27's figures in ``signoff.csv``. It took 44 minutes::
+
+   SIGNOFF PASS subcarrier_eq: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cursa_eq: 30 passed; not applicable: antenna, rebuilt, faults, record
+   spare_cells: PASS (cursa_eq 464 spares in 29 clusters, 3.98% of 11648 cells, 0 in use, overall 2000, 2.25%, ...)
+   signoff: every level and every check passed
+
+Both DEF files are byte for byte run 27's (partition SHA-256
+``2b324b6e...b914``, top ``ca32666c...8010``), every figure is the same, and
+the ``signoff.csv`` that it wrote equals the committed one. Every project
+check passed and failed on its own bad case. ``make handoff`` in the same
+clone built all 26 views with a manifest of a clean tree at 07d69ae, and
+``.ci/run`` on 07d69ae, with an empty home folder and only ``PATH`` set,
+passed in 9 minutes 56 seconds.
+
+Release 1.2 was built again in a clean clone of ca0b555 (release 1.1 from
+its commit in ``build/base``, then the patch and the change in metal only).
+Both of its ``final.def`` files have the SHA-256 of its record
+(``1220c2da...b910`` and ``eecd6dec...56f0``). A first attempt that asked
+for ``gds-cursa_eq`` without ``views-subcarrier_eq`` stopped at the metal
+stage, because the metal rules of ``flow/cursa_eq.mk`` do not name the
+partition's views as prerequisites, although ``make signoff`` builds them
+first. That gap is still in the rules and is open for the next change in
+metal only.
 
 What was not checked
 --------------------
