@@ -24,6 +24,17 @@ previous_finish := eco
 LEVELS := subcarrier_eq cursa_eq
 CORNERS := SS FF TT
 
+# Speed grades
+# The 1.125 GHz grade builds each level under its module's name. Another
+# grade builds the same module from the same netlist as LEVEL_GRADE, in a
+# folder of its own, with constraints/grade_GRADE.sdc read ahead of the
+# level's constraints and flow/LEVEL/setup_GRADE.tcl after its settings.
+GRADES := 1g2
+GRADE_LEVELS := $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(LEVELS)))
+grade_of = $(firstword $(foreach grade,$(GRADES),$(if $(filter %_$(grade),$(1)),$(grade))))
+module_of = $(if $(call grade_of,$(1)),$(patsubst %_$(call grade_of,$(1)),%,$(1)),$(1))
+grade_suffix = $(if $(call grade_of,$(1)),_$(call grade_of,$(1)))
+
 .PHONY: all FORCE
 all: place-subcarrier_eq
 
@@ -31,7 +42,8 @@ all: place-subcarrier_eq
 # A level reads rtl/LEVEL.f where that list exists, else every RTL file, and
 # synthesis picks the modules below its top.
 rtl_files = $(if $(wildcard rtl/$(1).f),$(shell grep -v '^\s*\#' rtl/$(1).f),$(sort $(wildcard rtl/*.sv)))
-sdc_file = $(wildcard constraints/$(1).drivers.sdc) $(or $(wildcard constraints/$(1).func.sdc),$(BUILD)/flowtest/$(1).func.sdc)
+sdc_file = $(wildcard constraints/$(call module_of,$(1)).drivers.sdc) $(addprefix constraints/grade_,$(addsuffix .sdc,$(call grade_of,$(1)))) \
+	$(or $(wildcard constraints/$(call module_of,$(1)).func.sdc),$(BUILD)/flowtest/$(1).func.sdc)
 
 MACROS_subcarrier_eq := fakeram7_64x28
 BLACKBOXES_subcarrier_eq :=
@@ -42,6 +54,31 @@ MACROS_cursa_eq := fakeregfile_128x64 fakeram7_64x28
 BLACKBOXES_cursa_eq := subcarrier_eq
 SCAN_PORTS_cursa_eq := scan_out
 CLOCKS_cursa_eq := clk ring_clk
+
+# Design descriptions of a grade
+# designs/LEVEL_GRADE.json is generated from designs/LEVEL.json by
+# scripts/grade_design.py, with the grade's clk period, which the sign-off
+# benches run at, and its constraints. make grade-designs writes them again,
+# and grade-designs-current fails where a committed one differs.
+GRADE_PERIOD_NS_1g2 := 0.833
+grade_designs := $(foreach level,$(GRADE_LEVELS),designs/$(level).json)
+grade_design = $(CHECK_PYTHON) scripts/grade_design.py designs/$(call module_of,$(1)).json --clock clk \
+	--period-ns $(GRADE_PERIOD_NS_$(call grade_of,$(1))) --grade-sdc constraints/grade_$(call grade_of,$(1)).sdc
+
+.PHONY: grade-designs grade-designs-current
+grade-designs:
+	$(foreach level,$(GRADE_LEVELS),$(call grade_design,$(level)) --out designs/$(level).json &&) true
+
+grade-designs-current:
+	@mkdir -p $(BUILD)/grade_designs
+	@$(foreach level,$(GRADE_LEVELS),$(call grade_design,$(level)) --out $(BUILD)/grade_designs/$(level).json > /dev/null \
+		&& { cmp -s designs/$(level).json $(BUILD)/grade_designs/$(level).json \
+			|| { echo "grade_design: FAIL designs/$(level).json differs from what scripts/grade_design.py writes"; exit 1; }; } &&) true
+	@echo "grade_design: $(grade_designs) are current"
+
+# Each grade's level takes the module's macros, blocks, ports and clocks
+$(foreach level,$(GRADE_LEVELS),$(foreach kind,MACROS BLACKBOXES SCAN_PORTS CLOCKS,\
+	$(eval $(kind)_$(level) := $($(kind)_$(call module_of,$(level))))))
 
 -include flow/cursa_eq.mk
 
@@ -59,7 +96,7 @@ endef
 # a level without flow/LEVEL/eco.tcl goes straight from route to finish.
 output_finish := final
 stage_db = $(or $(output_$(1)),$(1))
-stage_before = $(if $(and $(filter eco,$(previous_$(2))),$(if $(wildcard flow/$(1)/eco.tcl),,skip)),$(previous_eco),$(previous_$(2)))
+stage_before = $(if $(and $(filter eco,$(previous_$(2))),$(if $(wildcard flow/$(call module_of,$(1))/eco.tcl),,skip)),$(previous_eco),$(previous_$(2)))
 
 # Layout stages of a level
 # A level whose layout is a change in metal only on a released base
@@ -70,14 +107,19 @@ layout_stages = $(if $(filter metal,$(LAYOUT_$(1))),,$(STAGES))
 # Rules of one level
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
-$(1)_rtl = $$(call rtl_files,$(1))
+$(1)_module := $(call module_of,$(1))
+$(1)_grade := $(call grade_of,$(1))
+$(1)_netlist := $(BUILD)/$$($(1)_module)/synth/$$($(1)_module).v
+$(1)_rtl = $$(call rtl_files,$$($(1)_module))
 $(1)_sdc = $$(call sdc_file,$(1))
-$(1)_flow = $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl
-$(1)_env = LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$$(abspath $$($(1)_dir)) FROZEN_REFERENCE=$$(abspath signoff/$(1).frozen.def) \
-	NETLIST=$$($(1)_dir)/synth/$(1).v SDC="$$($(1)_sdc)" THREADS=$(THREADS)
+$(1)_flow = $$(wildcard flow/common/*.tcl) flow/$$($(1)_module)/setup.tcl $$(if $$($(1)_grade),flow/$$($(1)_module)/setup_$$($(1)_grade).tcl)
+$(1)_env = LEVEL=$$($(1)_module) GRADE=$$($(1)_grade) FLOW_DIR=flow BUILD_DIR=$$(abspath $$($(1)_dir)) \
+	FROZEN_REFERENCE=$$(abspath signoff/$$($(1)_module).frozen.def) \
+	NETLIST=$$($(1)_netlist) SDC="$$($(1)_sdc)" THREADS=$(THREADS)
 
 .PHONY: synth-$(1) views-$(1) equiv-$(1) check-$(1) clean-$(1)
 
+ifeq ($(1),$(call module_of,$(1)))
 $$($(1)_dir)/stamps/synth: FORCE
 	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.tcl $(BLOCK_LIBERTY_$(1)),$(1) $(MACROS_$(1)) $(BLACKBOXES_$(1)))
 
@@ -94,20 +136,25 @@ $$($(1)_dir)/synth/$(1).v: $$($(1)_dir)/stamps/synth
 	@grep -h 'FLOW-040' $$(@D)/synth.log
 	@cp $$@ $$($(1)_dir)/synth.v
 
-synth-$(1): $$($(1)_dir)/synth/$(1).v
+endif
 
-$$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/synth/$(1).v FORCE
-	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl signoff/$(1).frozen.def) $$(EXTRA_floorplan_$(1)),$(1))
+synth-$(1): $$($(1)_netlist)
+
+$$($(1)_dir)/stamps/floorplan: $$($(1)_netlist) FORCE
+	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard $$(addprefix flow/$$($(1)_module)/,floorplan.tcl pdn.tcl) signoff/$$($(1)_module).frozen.def) $$(EXTRA_floorplan_$(1)),$(1))
 
 $$(foreach stage,$$(wordlist 2,$$(words $$(call layout_stages,$(1))),$$(call layout_stages,$(1))),$$(eval $$(call stage_stamp,$(1),$$(stage))))
 $$(foreach stage,$$(call layout_stages,$(1)),$$(eval $$(call stage_rule,$(1),$$(stage))))
 
-views-$(1): $$($(1)_dir)/$(1)_SS.lib
+views-$(1): $$($(1)_dir)/$$($(1)_module)_SS.lib
+
+# The views rule writes the abstract and every corner's view together.
+$$(addprefix $$($(1)_dir)/$$($(1)_module),.lef _FF.lib _TT.lib): $$($(1)_dir)/$$($(1)_module)_SS.lib
 
 $$($(1)_dir)/stamps/views: $$($(1)_dir)/$$(VIEW_STAGE_$(1)).odb FORCE
 	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) flow/common/views.tcl,$(1))
 
-$$($(1)_dir)/$(1)_SS.lib: $$($(1)_dir)/stamps/views
+$$($(1)_dir)/$$($(1)_module)_SS.lib: $$($(1)_dir)/stamps/views
 	@for corner in $(CORNERS); do \
 		echo "views: $(1) $$$$corner"; \
 		env $$($(1)_env) CORNER=$$$$corner VIEW_STAGE=$$(VIEW_STAGE_$(1)) \
@@ -115,8 +162,8 @@ $$($(1)_dir)/$(1)_SS.lib: $$($(1)_dir)/stamps/views
 			|| { tail -20 $$($(1)_dir)/views_$$$$corner.log; exit 1; }; \
 	done
 	@echo "views: $(1) netlist and constraints"
-	@cp $$($(1)_dir)/$$(VIEW_STAGE_$(1)).v $$($(1)_dir)/$(1).v
-	@cp $$(wildcard constraints/$(1).*.sdc) $$($(1)_dir)/
+	@cp $$($(1)_dir)/$$(VIEW_STAGE_$(1)).v $$($(1)_dir)/$$($(1)_module).v
+	@cp $$(wildcard constraints/$$($(1)_module).*.sdc) $$(filter constraints/grade_%,$$($(1)_sdc)) $$($(1)_dir)/
 
 # GDS: the routed DEF streamed with the cells' layouts
 # Macros without a layout (the kit's fakerams) stay empty cells, as black boxes.
@@ -124,21 +171,21 @@ $$($(1)_dir)/$(1)_SS.lib: $$($(1)_dir)/stamps/views
 gds-$(1): $$($(1)_dir)/final.gds
 
 $$($(1)_dir)/stamps/gds: $$($(1)_dir)/final.odb FORCE
-	$$(call stamp,$$($(1)_dir)/final.def $(GDS_SCRIPT) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)/final.gds),$(1))
+	$$(call stamp,$$($(1)_dir)/final.def $(GDS_SCRIPT) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/final.gds),$(1))
 
 $$($(1)_dir)/final.gds: $$($(1)_dir)/stamps/gds
 	@echo "gds: $(1)"
 	$(PYTHON_EXE) $(GDS_SCRIPT) --def $$($(1)_dir)/final.def --out $$@ --tech $(KIT_LYT) \
 		--lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lef/$(macro).lef) \
-			$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)/$$(block).lef) \
-		--gds $(KIT_CELL_GDS) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)/final.gds) \
+			$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/$$(block).lef) \
+		--gds $(KIT_CELL_GDS) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/final.gds) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' > $$($(1)_dir)/gds.log 2>&1 \
 		|| { tail -20 $$($(1)_dir)/gds.log; rm -f $$@; exit 1; }
 	@tail -1 $$($(1)_dir)/gds.log
 
 equiv-$(1): $$($(1)_dir)/$$(EQUIV_STAGE_$(1)).odb
-	env EQUIV_TOP=$(1) EQUIV_RTL_LIST=$$($(1)_dir)/synth/rtl.f EQUIV_NETLIST=$$($(1)_dir)/$$(EQUIV_STAGE_$(1)).v \
-		EQUIV_STAGES=$$($(1)_dir)/synth/stages EQUIV_DIR=$$($(1)_dir)/equiv \
+	env EQUIV_TOP=$$($(1)_module) EQUIV_RTL_LIST=$(BUILD)/$$($(1)_module)/synth/rtl.f EQUIV_NETLIST=$$($(1)_dir)/$$(EQUIV_STAGE_$(1)).v \
+		EQUIV_STAGES=$(BUILD)/$$($(1)_module)/synth/stages EQUIV_DIR=$$($(1)_dir)/equiv \
 		EQUIV_MACROS="$(MACROS_$(1))" EQUIV_BLACKBOXES="$(BLACKBOXES_$(1))" \
 		EQUIV_REMOVE_PORTS="$(SCAN_PORTS_$(1))" EQUIV_CONSTANTS="scan_en: 0" EQUIV_CLOCKS="$(CLOCKS_$(1))" \
 		EQUIV_IGNORED_CELLS="$(PHYSICAL_CELLS)" THREADS=$(THREADS) \
@@ -154,7 +201,7 @@ endef
 # Stamp of a later stage: the database before it and its script
 define stage_stamp
 $$($(1)_dir)/stamps/$(2): $$($(1)_dir)/$(call stage_db,$(call stage_before,$(1),$(2))).odb FORCE
-	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard flow/$(1)/$(2).tcl) $$(EXTRA_$(2)_$(1)),$(1))
+	$$(call stamp,$$< $$($(1)_sdc) $$($(1)_flow) $$(wildcard flow/$$($(1)_module)/$(2).tcl) $$(EXTRA_$(2)_$(1)),$(1))
 endef
 
 # Layout stage: one session that saves a database and a DEF
@@ -163,9 +210,9 @@ define stage_rule
 $(2)-$(1): $$($(1)_dir)/$(call stage_db,$(2)).odb
 
 $$($(1)_dir)/$(call stage_db,$(2)).odb: $$($(1)_dir)/stamps/$(2)
-	@test -f flow/$(1)/$(2).tcl || { echo "$(2)-$(1): flow/$(1)/$(2).tcl is not written yet"; exit 1; }
+	@test -f flow/$$($(1)_module)/$(2).tcl || { echo "$(2)-$(1): flow/$$($(1)_module)/$(2).tcl is not written yet"; exit 1; }
 	@echo "$(2): $(1)"
-	env $$($(1)_env) $(PNR) -log $$($(1)_dir)/$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+	env $$($(1)_env) $(PNR) -log $$($(1)_dir)/$(2).log flow/$$($(1)_module)/$(2).tcl > /dev/null 2>&1 \
 		|| { tail -30 $$($(1)_dir)/$(2).log; rm -f $$@; exit 1; }
 	@grep -h '^$(2): ' $$($(1)_dir)/$(2).log
 endef
@@ -176,7 +223,9 @@ VIEW_STAGE_cursa_eq ?= place
 EQUIV_STAGE_cursa_eq ?= place
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),\
+	$(eval VIEW_STAGE_$(level)_$(grade) ?= $(VIEW_STAGE_$(level)))$(eval EQUIV_STAGE_$(level)_$(grade) ?= $(EQUIV_STAGE_$(level)))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Unit picture of the partition
 # doc/images/subcarrier_eq.png is a generated file: this rule writes it from
@@ -585,6 +634,9 @@ endif
 	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
 		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad
+	$(call expect_failure,grade_design,a clock that the design lacks,has 0 clocks on port,$(CHECK_PYTHON) scripts/grade_design.py \
+		designs/subcarrier_eq.json --clock ring_clk --period-ns 0.833 --grade-sdc constraints/grade_1g2.sdc \
+		--out $(bad_dir)/grade_design.json)
 	$(call expect_failure,drc_clip,tests/cases/drc_clip_narrow_m4,M4.W.1 1. M4.W.3 2,$(CHECK_PYTHON) scripts/drc_clip.py \
 		tests/cases/drc_clip_narrow_m4/narrow_m4.gds --box 0 0 4 2 --threads $(THREADS) --out $(bad_dir)/drc_clip)
 	$(call expect_failure,drc_clip,a missing layout,missing input,$(CHECK_PYTHON) scripts/drc_clip.py \
@@ -665,7 +717,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-bench ci-flow ci-early gate-subcarrier_eq
 
-ci: ci-bench ci-flow ci-early
+ci: ci-bench ci-flow ci-early grade-designs-current
 	@echo "ci: PASS"
 
 ci-bench:

@@ -1,6 +1,7 @@
 # CURSA-EQ top, function mode
 
-set clk_period 889
+set clk_period [expr {[info exists grade_clk_period] ? $grade_clk_period : 889}]
+set carrier_budget [expr {[info exists grade_carrier_budget] ? $grade_carrier_budget : 580}]
 set ring_period 10000
 
 # Clocks
@@ -41,10 +42,10 @@ set_input_delay {*}$main -min 0 $samples
 
 # clk: east edge, carrier recovery
 set phases [get_ports {phase*_data* phase*_valid}]
-set_input_delay {*}$main -max 580 $phases
+set_input_delay {*}$main -max $carrier_budget $phases
 set_input_delay {*}$main -min 0 $phases
 set symbols [get_ports {symbol*_data* symbol*_valid}]
-set_output_delay {*}$main -max 580 $symbols
+set_output_delay {*}$main -max $carrier_budget $symbols
 set_output_delay {*}$main -min 0 $symbols
 
 # clk: scan chains 0 to 8

@@ -1,6 +1,6 @@
 # Subcarrier equalizer partition, function mode
 
-set clk_period 889
+set clk_period [expr {[info exists grade_clk_period] ? $grade_clk_period : 889}]
 
 # Clock
 create_clock -name clk -period $clk_period [get_ports clk]

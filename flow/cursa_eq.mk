@@ -12,17 +12,21 @@ GDS_ALLOW_EMPTY := fake(ram|regfile).*
 # The top reads build/subcarrier_eq by default. PARTITION_VIEWS may name
 # another folder of the partition's views, for example one kept from an
 # earlier layout.
+# Each grade's top reads the partition of its own grade.
 export PARTITION_VIEWS ?=
-cursa_eq_views = $(or $(PARTITION_VIEWS),$(BUILD)/subcarrier_eq)/subcarrier_eq
+define top_views
+$(1)_views = $$(or $$(PARTITION_VIEWS),$$(BUILD)/subcarrier_eq$(call grade_suffix,$(1)))/subcarrier_eq
 
-EXTRA_floorplan_cursa_eq = $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
-EXTRA_place_cursa_eq = $(cursa_eq_views)_SS.lib
-EXTRA_cts_cursa_eq = $(cursa_eq_views)_SS.lib $(cursa_eq_views)_FF.lib
-EXTRA_route_cursa_eq = $(cursa_eq_views)_SS.lib $(cursa_eq_views)_FF.lib
-EXTRA_eco_cursa_eq = $(cursa_eq_views)_SS.lib $(cursa_eq_views)_FF.lib
-EXTRA_finish_cursa_eq = $(cursa_eq_views)_SS.lib
+EXTRA_floorplan_$(1) = $$($(1)_views).lef $$($(1)_views)_SS.lib
+EXTRA_place_$(1) = $$($(1)_views)_SS.lib
+EXTRA_cts_$(1) = $$($(1)_views)_SS.lib $$($(1)_views)_FF.lib
+EXTRA_route_$(1) = $$($(1)_views)_SS.lib $$($(1)_views)_FF.lib
+EXTRA_eco_$(1) = $$($(1)_views)_SS.lib $$($(1)_views)_FF.lib
+EXTRA_finish_$(1) = $$($(1)_views)_SS.lib
 
-$(BUILD)/cursa_eq/stamps/floorplan: $(cursa_eq_views).lef $(cursa_eq_views)_SS.lib
+$$(BUILD)/$(1)/stamps/floorplan: $$($(1)_views).lef $$($(1)_views)_SS.lib
+endef
+$(foreach level,cursa_eq $(addprefix cursa_eq_,$(GRADES)),$(eval $(call top_views,$(level))))
 
 # Base of the change in metal only
 # The release that the top's layout starts from is rebuilt here, as the

@@ -6,14 +6,21 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 set build_dir $::env(BUILD_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
+# Speed grade
+# A grade other than the 1.125 GHz one (GRADE empty) builds the same level
+# in a folder of its own, with settings from flow/LEVEL/setup_GRADE.tcl.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
+
 # Hardened blocks of a level
 # A level lists them in blocks, and their abstract and timing views are read
-# from each block's own build folder.
+# from each block's own build folder of the same grade.
 set blocks {}
 proc block_views {kind} {
-    global blocks build_dir corner
+    global blocks build_dir corner grade_suffix
     lmap block $blocks {
-        expr {$kind eq "lef" ? "$build_dir/../$block/$block.lef" : "$build_dir/../$block/${block}_$corner.lib"}
+        set folder $build_dir/../$block$grade_suffix
+        expr {$kind eq "lef" ? "$folder/$block.lef" : "$folder/${block}_$corner.lib"}
     }
 }
 

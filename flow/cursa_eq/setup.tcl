@@ -274,3 +274,8 @@ proc report_clock_groups {stage} {
   puts -nonewline [read $summary]
   close $summary
 }
+
+# Speed grade
+if {$grade ne ""} {
+    source [file dirname [info script]]/setup_$grade.tcl
+}

@@ -62,3 +62,8 @@ proc worst_hold_slack {} {
     set_case_analysis 0 [get_ports $test_ports]
     return $slack
 }
+
+# Speed grade
+if {$grade ne ""} {
+    source [file dirname [info script]]/setup_$grade.tcl
+}
