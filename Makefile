@@ -170,7 +170,8 @@ $$($(1)_dir)/$$($(1)_module)_SS.lib: $$($(1)_dir)/stamps/views
 .PHONY: gds-$(1)
 gds-$(1): $$($(1)_dir)/final.gds
 
-$$($(1)_dir)/stamps/gds: $$($(1)_dir)/final.odb FORCE
+$$($(1)_dir)/stamps/gds: $$($(1)_dir)/final.odb \
+		$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/final.gds) FORCE
 	$$(call stamp,$$($(1)_dir)/final.def $(GDS_SCRIPT) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/final.gds),$(1))
 
 $$($(1)_dir)/final.gds: $$($(1)_dir)/stamps/gds
@@ -268,7 +269,14 @@ FORCE:
 # layout, netlist and the flow's SPEF. With CHECK_FROM=signoff they read the
 # netlists, DEFs and parasitics that the sign-off runs wrote instead.
 # CHECK_STAGE=place runs them on an earlier stage where its files exist.
-CHECK_DIR := $(BUILD)/checks
+# CHECK_GRADE names a speed grade other than the 1.125 GHz one, whose
+# levels and results are then read, with its constraints ahead of the
+# level's. Each grade keeps its results in a folder of its own.
+CHECK_GRADE ?=
+check_suffix := $(if $(CHECK_GRADE),_$(CHECK_GRADE))
+check_level = $(1)$(check_suffix)
+check_grade_sdc := $(if $(CHECK_GRADE),constraints/grade_$(CHECK_GRADE).sdc)
+CHECK_DIR := $(BUILD)/checks$(check_suffix)
 CHECK_CORNERS := SS FF
 CHECK_FROM ?= build
 CHECK_STAGE ?= final
@@ -276,23 +284,24 @@ CHECK_PYTHON ?= python3
 CHECK_TIMEOUT := timeout 3600
 SIGNOFF_OUT := $(BUILD)/signoff
 ifeq ($(CHECK_FROM),signoff)
-check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
-check_layout = $(SIGNOFF_OUT)/$(1)/layout/final.def
-check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+check_netlist = $(SIGNOFF_OUT)/$(call check_level,$(1))/layout/final.v
+check_layout = $(SIGNOFF_OUT)/$(call check_level,$(1))/layout/final.def
+check_spef = $(SIGNOFF_OUT)/$(call check_level,$(1))/parasitics/$(2).spef
 else
-check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
-check_layout = $(BUILD)/$(1)/$(CHECK_STAGE).odb
-check_spef = $(BUILD)/$(1)/$(1)_$(2).spef
+check_netlist = $(BUILD)/$(call check_level,$(1))/$(CHECK_STAGE).v
+check_layout = $(BUILD)/$(call check_level,$(1))/$(CHECK_STAGE).odb
+check_spef = $(BUILD)/$(call check_level,$(1))/$(1)_$(2).spef
 endif
 
 # Hold the simulator to $(THREADS) cores, because it starts a thread for
 # every core that it may use.
 CHECK_SIM = taskset -c 0-$(shell expr $(THREADS) - 1) $(SIM)
 
-flat_env = CHECK_CORNER=$(1) CHECK_DIR=$(abspath $(CHECK_DIR)) \
+flat_env = CHECK_CORNER=$(1) CHECK_DIR=$(abspath $(CHECK_DIR)) CHECK_SDC_GRADE=$(check_grade_sdc) \
 	CHECK_TOP_NETLIST=$(call check_netlist,cursa_eq) CHECK_PARTITION_NETLIST=$(call check_netlist,subcarrier_eq) \
 	CHECK_TOP_SPEF=$(call check_spef,cursa_eq,$(1)) CHECK_PARTITION_SPEF=$(call check_spef,subcarrier_eq,$(1))
-layout_env = CHECK_LEVEL=$(1) CHECK_DB=$(call check_layout,$(1)) CHECK_DIR=$(abspath $(CHECK_DIR))
+layout_env = CHECK_LEVEL=$(1) CHECK_DB=$(call check_layout,$(1)) CHECK_DIR=$(abspath $(CHECK_DIR)) \
+	CHECK_PARTITION_LEF=$(abspath $(BUILD)/$(call check_level,subcarrier_eq)/subcarrier_eq.lef)
 macro_models := $(foreach macro,fakeram7_64x28 fakeregfile_128x64,--model model/macros/$(macro).sv)
 
 # Run one check
@@ -306,8 +315,10 @@ define run_check
 endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
+# The RTL side-by-side runs and the metal-only checks belong to the 1.125 GHz
+# grade alone.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gates-held $(METAL_CHECKS)
+	drc-clip $(if $(CHECK_GRADE),,ram-gates-held $(METAL_CHECKS))
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -371,6 +382,26 @@ exception-compare:
 			$(EXCEPT_BASE)/$$mode.tsv $(EXCEPT_DIR)/$$mode.tsv > $(EXCEPT_DIR)/compare_$$mode.txt; \
 		status=$$?; cat $(EXCEPT_DIR)/compare_$$mode.txt; test $$status = 0 || exit 1; \
 	done
+
+# Setup paths by unit and stage, not part of checks
+# Classifies the worst path to each endpoint under PATH_MARGIN ps at the
+# slow corner, on a stage of PATH_LEVEL (a grade level too), by unit and
+# pipeline stage. PATH_BUILD may name another folder of that level's stages,
+# and PATH_SPEF parasitics to read in place of the flow's estimate.
+PATH_LEVEL ?= subcarrier_eq_1g2
+PATH_STAGE ?= cts
+PATH_MARGIN ?= 0
+PATH_BUILD ?= $(BUILD)/$(PATH_LEVEL)
+PATH_SPEF ?=
+PATH_AREA_CEILING_subcarrier_eq := 2897
+path_name = $(PATH_LEVEL)_$(PATH_STAGE)$(if $(PATH_SPEF),_spef)
+path_env = $($(PATH_LEVEL)_env) BUILD_DIR=$(abspath $(PATH_BUILD)) PATH_STAGE=$(PATH_STAGE) PATH_MARGIN=$(PATH_MARGIN) \
+	PATH_SPEF=$(if $(PATH_SPEF),$(abspath $(PATH_SPEF))) PATH_OUT=$(abspath $(CHECK_DIR))/path_table_$(path_name).txt \
+	PATH_AREA_CEILING=$(PATH_AREA_CEILING_$(call module_of,$(PATH_LEVEL)))
+
+.PHONY: path-table
+path-table:
+	$(call run_check,path_table,$(CHECK_DIR)/path_table_$(path_name).log,env $(path_env) $(CHECK_TIMEOUT) $(PNR) scripts/path_table.tcl)
 
 # Hold buffers and layout targets
 # The partition runs first, because the top adds its four copies.
@@ -477,16 +508,17 @@ ram-gates-held:
 # Static drop at the specification's macro power
 # Each partition draws what its own sign-off run recorded.
 DROP_MACRO_MW = fakeregfile_128x64 1.5 fakeram7_64x28 0.8 \
-	subcarrier_eq $(shell grep -h '^subcarrier_eq,power_mw,' runs/signoff.csv | cut -d, -f3)
-DROP_POWER ?= $(or $(wildcard $(SIGNOFF_OUT)/cursa_eq/power/instances.tsv),none)
+	subcarrier_eq $(shell grep -h '^$(call check_level,subcarrier_eq),power_mw,' runs/signoff.csv | cut -d, -f3)
+DROP_POWER ?= $(or $(wildcard $(SIGNOFF_OUT)/$(call check_level,cursa_eq)/power/instances.tsv),none)
 drop_env = DROP_BUMPS=signoff/cursa_eq.bumps.toml DROP_MACRO_MW="$(DROP_MACRO_MW)" \
 	DROP_DIR=$(abspath $(CHECK_DIR))/static_drop
 
 .PHONY: static-drop bump-map
 static-drop:
 	$(call run_check,static_drop,$(CHECK_DIR)/static_drop.log,env $(drop_env) DROP_DB=$(call check_layout,cursa_eq) \
-		DROP_LEFS=$(BUILD)/subcarrier_eq/subcarrier_eq.lef DROP_LIBS=$(BUILD)/subcarrier_eq/subcarrier_eq_TT.lib \
-		DROP_SDC=constraints/cursa_eq.func.sdc DROP_POWER=$(DROP_POWER) $(CHECK_TIMEOUT) $(PNR) scripts/static_drop.tcl)
+		DROP_LEFS=$(BUILD)/$(call check_level,subcarrier_eq)/subcarrier_eq.lef \
+		DROP_LIBS=$(BUILD)/$(call check_level,subcarrier_eq)/subcarrier_eq_TT.lib \
+		DROP_SDC="$(check_grade_sdc) constraints/cursa_eq.func.sdc" DROP_POWER=$(DROP_POWER) $(CHECK_TIMEOUT) $(PNR) scripts/static_drop.tcl)
 
 # Bump map against the die
 bump-map:
@@ -517,7 +549,7 @@ $(addprefix power-breakdown-,$(LEVELS)): power-breakdown-%:
 # Release 1.2's clip cuts an M4 wire on its east side and keeps the via pad
 # that the wire overlapped, which is then too short for M4.W.5. That rule is
 # excused within 0.5 um of a cut side, and nowhere else.
-DRC_CLIP_GDS ?= $(BUILD)/subcarrier_eq/final.gds
+DRC_CLIP_GDS ?= $(BUILD)/$(call check_level,subcarrier_eq)/final.gds
 DRC_CLIP_ALLOW ?= M4.W.5
 
 .PHONY: drc-clip
@@ -634,6 +666,8 @@ endif
 	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
 		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad
+	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\
+		env $(call flat_env,SS) CHECK_DIR=$(abspath $(bad_dir)) CHECK_EAST_TARGET=250 $(PNR) scripts/clock_report.tcl)
 	$(call expect_failure,grade_design,a clock that the design lacks,has 0 clocks on port,$(CHECK_PYTHON) scripts/grade_design.py \
 		designs/subcarrier_eq.json --clock ring_clk --period-ns 0.833 --grade-sdc constraints/grade_1g2.sdc \
 		--out $(bad_dir)/grade_design.json)
@@ -656,7 +690,7 @@ frozen_bad_log := $(bad_dir)/frozen_moved_pin.log
 .PHONY: frozen-reference frozen-bad
 
 frozen-reference:
-	$(foreach level,$(SIGNOFF_LEVELS),$(CHECK_PYTHON) scripts/frozen_reference.py $(FROZEN_FROM)/$(level)/final.def \
+	$(foreach level,$(LEVELS),$(CHECK_PYTHON) scripts/frozen_reference.py $(FROZEN_FROM)/$(level)/final.def \
 		--sha256 $(FROZEN_SHA256_$(level)) --out signoff/$(level).frozen.def &&) true
 
 # Show the frozen check failing on the partition with its clk pin moved 0.144 um along the edge
@@ -682,7 +716,8 @@ frozen-bad:
 # wrote. A stage that is not written yet stops the build with its name. The
 # runs and checks all go on past a failure, so that one pass shows every
 # miss, and the target fails if any of them failed.
-SIGNOFF_LEVELS := subcarrier_eq cursa_eq
+# Both speed grades are signed off, each partition ahead of its top.
+SIGNOFF_LEVELS := subcarrier_eq cursa_eq $(GRADE_LEVELS)
 SIGNOFF_BUILD ?= $(foreach level,$(SIGNOFF_LEVELS),gds-$(level) views-$(level))
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -702,6 +737,8 @@ signoff:
 			|| echo "sign-off run of $$level" >> $(signoff_failures); \
 	done
 	$(MAKE) -k checks CHECK_FROM=signoff || echo "project checks" >> $(signoff_failures)
+	$(foreach grade,$(GRADES),$(MAKE) -k checks CHECK_FROM=signoff CHECK_GRADE=$(grade) \
+		|| echo "project checks of grade $(grade)" >> $(signoff_failures);)
 	$(MAKE) checks-bad || echo "bad cases of the project checks" >> $(signoff_failures)
 	@if [ -s $(signoff_failures) ]; then \
 		echo "signoff: FAIL in"; sed 's/^/signoff:   /' $(signoff_failures); exit 1; \

@@ -223,7 +223,9 @@ $(metal_dir)/patch.tcl: $(BUILD)/cursa_eq/stamps/patch
 	@grep -h 'spares used\|proved' $(metal_dir)/patch.log
 
 # Connect the spares and route
-$(BUILD)/cursa_eq/stamps/metal: $(metal_dir)/patch.tcl FORCE
+# The stage reads the partition's abstract and timing views, so they are
+# built first.
+$(BUILD)/cursa_eq/stamps/metal: $(metal_dir)/patch.tcl $(cursa_eq_views)_SS.lib $(cursa_eq_views).lef FORCE
 	$(call stamp,$< $(base_build)/cursa_eq/final.def $(cursa_eq_sdc) $(cursa_eq_flow) flow/cursa_eq/metal.tcl \
 		$(cursa_eq_views)_SS.lib $(cursa_eq_views).lef,cursa_eq)
 

@@ -10,6 +10,7 @@ set partition_netlist [setting CHECK_PARTITION_NETLIST $repository/build/subcarr
 set top_spef [setting CHECK_TOP_SPEF $repository/build/cursa_eq/cursa_eq_$corner.spef]
 set partition_spef [setting CHECK_PARTITION_SPEF $repository/build/subcarrier_eq/subcarrier_eq_$corner.spef]
 set sdc [setting CHECK_SDC $repository/constraints/cursa_eq.func.sdc]
+set grade_sdc [setting CHECK_SDC_GRADE ""]
 set check_dir [setting CHECK_DIR $repository/build/checks]
 set table_file $check_dir/clock_report_$corner.txt
 set skew_limit 100.0
@@ -38,7 +39,7 @@ proc stop {text} {
 
 # Check the inputs
 puts "clock_report: clk and ring_clk at $corner, function mode"
-foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $sdc] {
+foreach file [concat [list $top_netlist $partition_netlist $top_spef $partition_spef $sdc] $grade_sdc] {
     if {![file readable $file]} {
         stop "missing input $file"
     }
@@ -73,7 +74,9 @@ foreach partition $partitions {
 # The SDC places its port budgets at the mean register arrival, which needs
 # the propagated tree, and the parasitics are read again for its loads.
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach file [concat $grade_sdc $sdc] {
+    read_sdc $file
+}
 read_spef $top_spef
 foreach partition $partitions {
     read_spef -path $partition $partition_spef
@@ -348,6 +351,21 @@ if {$skew > $skew_limit} {
 }
 if {$late_max > $insertion_limit} {
     fail [format "insertion %.1f ps is over %.0f ps" $late_max $insertion_limit]
+}
+
+# Judge the east-edge arrival against its target
+# Carrier recovery times its setup and hold against this arrival, so the
+# tree of every grade must hold release 1.3's figure at each corner.
+set east_targets {SS 285.4 FF 165.8}
+set east_tolerance 5.0
+if {[dict exists $east_targets $corner] && [dict exists $results clk "east-edge registers"]} {
+    set east_target [setting CHECK_EAST_TARGET [dict get $east_targets $corner]]
+    set east_mean [lindex [dict get $results clk "east-edge registers"] 1]
+    puts [format "clock_report: east-edge arrival %.1f ps, target %.1f +- %.1f ps" $east_mean $east_target $east_tolerance]
+    if {abs($east_mean - $east_target) > $east_tolerance} {
+        fail [format "east-edge arrival %.1f ps is off its target %.1f ps by more than %.1f ps" \
+            $east_mean $east_target $east_tolerance]
+    }
 }
 
 # Close the table with the result

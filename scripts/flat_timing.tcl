@@ -11,6 +11,7 @@ set partition_netlist [setting CHECK_PARTITION_NETLIST $repository/build/subcarr
 set top_spef [setting CHECK_TOP_SPEF $repository/build/cursa_eq/cursa_eq_$corner.spef]
 set partition_spef [setting CHECK_PARTITION_SPEF $repository/build/subcarrier_eq/subcarrier_eq_$corner.spef]
 set sdc_dir [setting CHECK_SDC_DIR $repository/constraints]
+set grade_sdc [setting CHECK_SDC_GRADE ""]
 set check_dir [setting CHECK_DIR $repository/build/checks]
 set report_file $check_dir/flat_timing_$corner.rpt
 set partition_count 4
@@ -27,7 +28,7 @@ proc stop {text} {
 
 # Check the inputs
 puts "flat_timing: corner $corner, modes $modes"
-foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef] {
+foreach file [concat [list $top_netlist $partition_netlist $top_spef $partition_spef] $grade_sdc] {
     if {![file readable $file]} {
         stop "missing input $file"
     }
@@ -181,7 +182,9 @@ foreach mode $modes {
     puts "flat_timing: $mode at $corner"
     load_design
     set ::clock_tree_built 1
-    read_sdc $sdc_dir/cursa_eq.$mode.sdc
+    foreach file [concat $grade_sdc $sdc_dir/cursa_eq.$mode.sdc] {
+        read_sdc $file
+    }
     read_spef $top_spef
     foreach partition $partitions {
         read_spef -path $partition $partition_spef
