@@ -307,7 +307,7 @@ endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gates-held $(METAL_CHECKS)
+	drc-clip ram-gates-held ram-gate-shift $(METAL_CHECKS)
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -418,6 +418,18 @@ scan-shift-cursa_eq:
 			$(macro_models) --bench scripts/scan_shift_tb.sv \
 			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq) \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/scan_shift/cursa_eq/files.f)
+
+# RAM clock gates in shift, both levels together
+# Every RAM enable is held low, so only the test enable can open a gate.
+ram_gate_shift = $(CHECK_PYTHON) scripts/scan_shift.py --label ram_gate_shift --top cursa_eq --out $(1) \
+		$(macro_models) --bench scripts/ram_gate_shift_tb.sv $(2) \
+	&& $(CHECK_PYTHON) scripts/ram_gate_shift.py --top cursa_eq --out $(1) $(2) \
+	&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(1)/files.f
+
+.PHONY: ram-gate-shift
+ram-gate-shift:
+	$(call run_check,ram_gate_shift,$(CHECK_DIR)/ram_gate_shift.log,\
+		$(call ram_gate_shift,$(CHECK_DIR)/ram_gate_shift,$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq)))
 
 # Unknown outputs after reset, on the RTL and on the final netlists
 .PHONY: xcheck-rtl xcheck-netlist
