@@ -550,6 +550,7 @@ bad_spares := tests/cases/spare_cells_broken
 bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR=$(abspath $(bad_dir)) \
 	CHECK_DB=$(bad_spares)/subcarrier_eq.def
 bad_masks := tests/cases/mask_diff_front_end
+bad_gate := tests/cases/ram_gate_shift_se_low
 bad_windows := tests/cases/drc_windows_unchecked
 # Layers that the top's change in metal only may change
 metal_layers_cursa_eq := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
@@ -591,6 +592,10 @@ checks-bad:
 		$(CHECK_PYTHON) scripts/scan_shift.py --top scan_case --out $(bad_dir)/scan_shift \
 			--bench scripts/scan_shift_tb.sv tests/cases/scan_shift_stuck/scan_case.v \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(bad_dir)/scan_shift/files.f)
+	$(call expect_failure,ram_gate_shift,$(bad_gate),saw no edges,mkdir -p $(bad_dir)/ram_gate_shift \
+		&& sed -f $(bad_gate)/se_low.sed $(call check_netlist,cursa_eq) > $(bad_dir)/ram_gate_shift/cursa_eq.v \
+		&& sed -f $(bad_gate)/se_low.sed $(call check_netlist,subcarrier_eq) > $(bad_dir)/ram_gate_shift/subcarrier_eq.v \
+		&& $(call ram_gate_shift,$(bad_dir)/ram_gate_shift,$(addprefix $(bad_dir)/ram_gate_shift/,cursa_eq.v subcarrier_eq.v)))
 	$(call expect_failure,xcheck,tests/cases/xcheck_unreset,unknown control outputs,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck --out $(bad_dir)/xcheck \
 			--bench tests/xcheck_tb.sv tests/cases/xcheck_unreset/cursa_eq.sv \
