@@ -372,6 +372,34 @@ exception-compare:
 		status=$$?; cat $(EXCEPT_DIR)/compare_$$mode.txt; test $$status = 0 || exit 1; \
 	done
 
+# Partition port timing on both extractions, not part of checks
+# Times the partition's ports at each corner on the flow's SPEF, on which its
+# Liberty views are written, and on the sign-off run's own SPEF, one session
+# each, and sets them side by side in $(PORT_DIR)/port_extraction.txt. A
+# grade's constraints go ahead of the partition's in PORT_SDC.
+PORT_LAYOUT ?= $(BUILD)/subcarrier_eq
+PORT_SIGNOFF ?= $(SIGNOFF_OUT)/subcarrier_eq
+PORT_SDC ?= constraints/subcarrier_eq.func.sdc
+PORT_DIR ?= $(CHECK_DIR)/port_extraction
+PORT_CORNERS := SS FF TT
+port_netlist_flow = $(PORT_LAYOUT)/final.v
+port_spef_flow = $(PORT_LAYOUT)/subcarrier_eq_$(1).spef
+port_netlist_signoff = $(PORT_SIGNOFF)/layout/final.v
+port_spef_signoff = $(PORT_SIGNOFF)/parasitics/$(1).spef
+port_env = PORT_CORNER=$(1) PORT_EXTRACTION=$(2) PORT_NETLIST=$(abspath $(port_netlist_$(2))) \
+	PORT_SPEF=$(abspath $(call port_spef_$(2),$(1))) PORT_SDC="$(abspath $(PORT_SDC))" PORT_OUT=$(abspath $(PORT_DIR))
+port_sessions := $(foreach corner,$(PORT_CORNERS),port-extraction-$(corner)-flow port-extraction-$(corner)-signoff)
+
+.PHONY: port-extraction $(port_sessions)
+port-extraction: $(port_sessions)
+	$(call run_check,port_extraction,$(PORT_DIR)/table.log,env PORT_STEP=table PORT_CORNERS="$(PORT_CORNERS)" \
+		PORT_OUT=$(abspath $(PORT_DIR)) $(PNR) scripts/port_extraction.tcl)
+
+$(port_sessions): port-extraction-%:
+	@mkdir -p $(PORT_DIR)
+	$(call run_check,port_extraction,$(PORT_DIR)/$*.log,env $(call port_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+		$(CHECK_TIMEOUT) $(PNR) scripts/port_extraction.tcl)
+
 # Hold buffers and layout targets
 # The partition runs first, because the top adds its four copies.
 .PHONY: hold-buffers-subcarrier_eq hold-buffers-cursa_eq layout-targets-subcarrier_eq layout-targets-cursa_eq
@@ -593,6 +621,12 @@ checks-bad:
 		$(PNR) scripts/exception_endpoints.tcl)
 	$(call expect_failure,exception_endpoints,a missing netlist,missing input,\
 		env EXCEPT_NETLIST=$(bad_dir)/missing.v $(PNR) scripts/exception_endpoints.tcl)
+	$(call expect_failure,port_extraction,a missing SPEF,missing input .*missing.spef,env PORT_CORNER=SS PORT_EXTRACTION=flow \
+		PORT_NETLIST=$(bad_small)/subcarrier_eq.v PORT_SPEF=$(bad_dir)/missing.spef PORT_SDC=constraints/subcarrier_eq.func.sdc \
+		PORT_OUT=$(abspath $(bad_dir))/port_extraction $(PNR) scripts/port_extraction.tcl)
+	$(call expect_failure,port_extraction,$(bad_small),no port matches,env PORT_CORNER=SS PORT_EXTRACTION=flow \
+		PORT_NETLIST=$(bad_small)/subcarrier_eq.v PORT_SPEF=$(bad_small)/subcarrier_eq.spef PORT_SDC=constraints/subcarrier_eq.func.sdc \
+		PORT_OUT=$(abspath $(bad_dir))/port_extraction $(PNR) scripts/port_extraction.tcl)
 	$(call expect_failure,exception_compare,tests/cases/exception_compare_unparsed,unreadable line,\
 		$(CHECK_PYTHON) scripts/exception_compare.py tests/cases/exception_compare_unparsed/before.tsv \
 			tests/cases/exception_compare_unparsed/after.tsv)
