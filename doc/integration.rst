@@ -357,6 +357,61 @@ and so does a sign-off run that is missing, incomplete or of another layout.
        of the top and of the east edge, for SS and FF, with the ring clock's
        own table. It is computed on the sign-off parasitics.
 
+Views and the sign-off extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's Liberty views are written on the router's own extraction,
+which gives vias no resistance. The SPEF that you receive comes from the
+sign-off run, which extracts the same layout again with the resistance of
+every cut layer. The port extraction comparison on release 1.3's layout
+(``make port-extraction``, Project checks, section Port extraction
+comparison) timed the partition's ports on both files at SS, FF and TT,
+with the constraints that the views are written with. The table gives the
+worst slack of each group on the sign-off extraction and its change from
+the flow's extraction. A negative change means that the view is optimistic
+by that amount.
+
+===================== ===== ================ ======== ================ ========
+Ports                 Dir   Setup at SS (ps) Change   Hold at FF (ps)  Change
+===================== ===== ================ ======== ================ ========
+``sample_*``          in    145.8            +1.9     -1.7             +1.0
+``phase_*``           in    199.2            +1.3     6.8              -0.4
+``tap_*``             in    184.2            +0.3     5.7              -0.1
+``capture_start``     in    200.2            +0.8     8.0              -0.5
+``symbol_*``          out   94.6             +4.5     38.2             -1.2
+``gradient_*``        out   161.4            +1.4     29.6             -0.1
+``capture_short``     out   187.7            +1.8     33.1             -0.8
+``scan_*``            in    195.8            -4.2     1.7              +0.2
+``scan_*``            out   147.3            +4.2     41.4             -1.3
+``rst_n``             in    192.9            +0.1     15.0             0.0
+===================== ===== ================ ======== ================ ========
+
+The largest difference is 4.5 ps at SS, where the symbol outputs gain setup
+slack because their clock-to-output arc is 4.6 ps shorter on the sign-off
+extraction. At FF it is 2.5 ps and at TT 2.9 ps, in both cases setup slack
+lost on the scan inputs. Where the flow's extraction is the more optimistic,
+it is so by at most 4.2 ps of setup at SS (the scan inputs, which carry no
+data in function mode) and 1.3 ps of hold at FF (the scan outputs). On the
+functional ports it is optimistic by at most 1.2 ps (hold of the symbol
+outputs at FF).
+
+The sample inputs miss hold at FF by 1.7 ps on the sign-off extraction (2.7
+ps on the flow's), because the views' constraints leave out the driving
+cells. With ``subcarrier_eq.drivers.sdc`` read ahead, as the sign-off
+command reads it, the same sessions give 5.8 ps, and the sign-off run's own
+report gives 5.9 ps. The top's wires add to this, and the flat timing of
+both levels judges these paths (Constraints, section Partition budgets).
+
+The difference does not bind. At 889 ps the least port setup slack at SS is
+94.6 ps, and no hold slack moves by more than 1.3 ps at FF. At 833 ps, with
+``grade_1g2.sdc`` read ahead on the same layout, the port paths lose only
+22.4 ps, because the top keeps 60% of the period. The least port setup slack
+at SS is then 72.2 ps (symbol outputs), with the same differences, and hold
+does not depend on the period. What the 1.2 GHz grade must close is the
+partition's internal paths, which lose the whole 56 ps from the 24.9 ps of
+setup slack in release 1.3's sign-off run. The comparison covers the port
+paths alone.
+
 Open items
 ----------
 
@@ -381,7 +436,9 @@ the document named:
 * The Liberty views are written on the flow's own extraction, which leaves out
   via resistance, while the SPEF and the clock report come from the sign-off
   extraction. The flat timing of both levels on the sign-off parasitics meets
-  setup and hold.
+  setup and hold, and on the partition's ports the two extractions differ by
+  at most 4.5 ps, which does not bind (Views and the sign-off extraction
+  above).
 * One control mutant of the top (``capture_control.sv`` line 43 in
   ``u_subcarrier2``) survives the top's bench, whose frame never starts a
   capture window while one is busy. The partition's own bench catches it
