@@ -2,13 +2,15 @@
 
 import argparse
 import glob
+import json
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
 
-from def_reader import DefError, element_box, read_def
+from def_reader import DefError, element_box, read_def, statements
 
 # Window edge of the sign-off drc, whose grid divides the die evenly
 WINDOW_UM = 10
@@ -21,7 +23,12 @@ WINDOW_LAYERS = (1, 2, 7, 17, 18, 21)
 
 def window_box(path):
     layout = db.Layout()
-    layout.read(path)
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise DefError(f"{path}: {str(error).splitlines()[0].split(', in file:')[0]}") from None
+    if not layout.top_cells():
+        raise DefError(f"{path}: no top cell")
     box = db.Box()
     for index in layout.layer_indexes():
         if layout.get_info(index).layer not in WINDOW_LAYERS:
@@ -34,65 +41,210 @@ def window_box(path):
     return box, layout.dbu
 
 
+def read_die(path):
+    """Die of a DEF as (left, bottom, right, top) in um, read from its header alone."""
+    units = None
+    for statement in statements(path):
+        keyword = statement.tokens[0]
+        if keyword == "UNITS":
+            units = int(statement.tokens[3])
+        elif keyword == "DIEAREA":
+            if units is None:
+                statement.fail("DIEAREA ahead of UNITS", 0)
+            statement.take()
+            points = []
+            while not statement.done():
+                points.append(statement.point())
+            xs, ys = [point[0] / units for point in points], [point[1] / units for point in points]
+            return min(xs), min(ys), max(xs), max(ys)
+        elif keyword in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS"):
+            break
+    raise DefError(f"{path}: no DIEAREA or UNITS ahead of its sections")
+
+
+def read_run(folder):
+    """Verdict of the drc of the run that wrote folder, and its windows (checked, of the die)."""
+    path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
+    try:
+        with open(path) as source:
+            check = json.load(source)["checks"]["drc"]
+        status, notes = check["status"], check.get("notes", [])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise DefError(f"{path}: no drc result ({type(error).__name__}: {error})") from None
+    for note in notes:
+        found = re.match(r"the deck ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            return status, (int(found.group(1)), int(found.group(2)))
+    return status, None
+
+
+class Grid:
+    """Window grid of the sign-off drc over a die."""
+
+    def __init__(self, left, bottom, right, top):
+        # The grid has as many columns and lines as 10 um windows need to
+        # cover the die, spread evenly, so a window is a little under 10 um.
+        self.left, self.bottom = left, bottom
+        self.columns, self.lines = math.ceil((right - left) / WINDOW_UM), math.ceil((top - bottom) / WINDOW_UM)
+        self.step_x, self.step_y = (right - left) / self.columns, (top - bottom) / self.lines
+
+    def window(self, square):
+        column, line = square
+        return db.DBox(self.left + column * self.step_x, self.bottom + line * self.step_y,
+                       self.left + (column + 1) * self.step_x, self.bottom + (line + 1) * self.step_y)
+
+    def square_of(self, box):
+        # A window file holds whole cells and wires that reach past the
+        # window, and the nearest tap cell, so its box is larger than its
+        # square. Its square is the one that the box covers most, and on a
+        # tie the nearest to the box's centre.
+        def closeness(square):
+            window = self.window(square)
+            return (window & box).area(), -window.center().distance(box.center())
+        return max(((column, line) for column in range(self.columns) for line in range(self.lines)), key=closeness)
+
+    def touched(self, x1, y1, x2, y2):
+        first_column = max(0, math.ceil((x1 - self.left) / self.step_x) - 1)
+        last_column = min(self.columns - 1, math.floor((x2 - self.left) / self.step_x))
+        first_line = max(0, math.ceil((y1 - self.bottom) / self.step_y) - 1)
+        last_line = min(self.lines - 1, math.floor((y2 - self.bottom) / self.step_y))
+        return [(column, line) for column in range(first_column, last_column + 1)
+                for line in range(first_line, last_line + 1)]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--windows", type=int, required=True, help="windows of the die, as the runs report")
-    parser.add_argument("--def", dest="def_path", help="DEF of the ECO, for the windows that its new wires cross")
-    parser.add_argument("--nets", help="names of the ECO's new and rerouted nets, one a line")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um; with --def it must match the DEF's die")
+    parser.add_argument("--windows", type=int, help="windows of the die, as the runs report")
+    parser.add_argument("--def", dest="def_path",
+                        help="DEF of the layout that the runs checked, whose die gives the window grid")
+    parser.add_argument("--nets", help="names of the ECO's new and rerouted nets, one a line, in the DEF of --def")
     parser.add_argument("--require-all", action="store_true",
                         help="fail unless every window crossed by those nets was checked")
+    parser.add_argument("--require-pass", action="store_true",
+                        help="fail unless the drc of every run passed; each run's report.json, beside its "
+                             "drc folder, also gives the windows of the die")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     arguments = parser.parse_args()
-    if bool(arguments.def_path) != bool(arguments.nets):
-        print("drc_windows: FAIL: --def and --nets go together")
+    if arguments.nets and not arguments.def_path:
+        print("drc_windows: FAIL: --nets needs the ECO's DEF as --def")
+        return 1
+    if not arguments.die and not arguments.def_path:
+        print("drc_windows: FAIL: give the die as --die or --def")
+        return 1
+    try:
+        return count_windows(arguments)
+    except DefError as error:
+        print(f"drc_windows: FAIL: cannot read {error}")
         return 1
 
+
+def count_windows(arguments):
     # Collect each run's windows
-    union = db.Region()
-    seen = set()
-    boxes = []
-    dbu = None
+    runs = []
+    totals = set()
+    failed = []
     for folder in arguments.folders:
+        if not os.path.isdir(folder):
+            print(f"drc_windows: FAIL: no drc folder {folder}")
+            return 1
         files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not files:
             print(f"drc_windows: FAIL: no window GDS in {folder}")
             return 1
+        boxes = []
         for path in files:
             found = window_box(path)
             if found is None:
                 print(f"drc_windows: FAIL: {path} holds none of the window layers")
                 return 1
-            box, dbu = found
-            seen.add((round(box.left * dbu), round(box.bottom * dbu)))
+            boxes.append(found)
+        result = ""
+        if arguments.require_pass:
+            status, sample = read_run(folder)
+            if sample and sample[0] != len(files):
+                print(f"drc_windows: FAIL: the run of {folder} reports {sample[0]} windows and the folder holds {len(files)}")
+                return 1
+            # A die of a few windows is checked whole, and its run gives no count.
+            totals.add(sample[1] if sample else len(files))
+            result = f", drc {status}"
+            if status != "pass":
+                failed.append(folder)
+        print(f"drc_windows: {folder}: {len(files)} windows{result}")
+        runs.append((folder, boxes))
+
+    # Settle the windows of the die
+    if arguments.windows:
+        totals.add(arguments.windows)
+    if len(totals) != 1:
+        print("drc_windows: FAIL: " + (f"the runs and --windows disagree on the die's windows: {sorted(totals)}"
+                                       if totals else "give the die's windows as --windows or --require-pass"))
+        return 1
+    windows = totals.pop()
+
+    # Lay the window grid over the layout's die
+    grid = None
+    if arguments.def_path:
+        if not os.path.isfile(arguments.def_path):
+            print(f"drc_windows: FAIL: missing input {arguments.def_path}")
+            return 1
+        left, bottom, right, top = read_die(arguments.def_path)
+        width, height = right - left, top - bottom
+        if arguments.die and (abs(width - arguments.die[0]) > 0.001 or abs(height - arguments.die[1]) > 0.001):
+            print(f"drc_windows: FAIL: the die of {arguments.def_path} is {width} by {height} um, "
+                  f"not {arguments.die[0]} by {arguments.die[1]}")
+            return 1
+        grid = Grid(left, bottom, right, top)
+        if grid.columns * grid.lines != windows:
+            print(f"drc_windows: FAIL: a grid of {grid.columns} by {grid.lines} windows is not the {windows} windows of the runs")
+            return 1
+        print(f"drc_windows: grid of {grid.columns} by {grid.lines} windows of {grid.step_x:.3f} by {grid.step_y:.3f} um")
+    else:
+        width, height = arguments.die
+
+    # Place each run's windows and add them up
+    # Without a grid a window is known by the corner of its box. One run
+    # checks distinct squares, so two files of a run on one square mean that
+    # the grid is wrong.
+    union = db.Region()
+    checked = set()
+    for folder, boxes in runs:
+        if grid:
+            squares = {grid.square_of(box.to_dtype(dbu)) for box, dbu in boxes}
+        else:
+            squares = {(round(box.left * dbu), round(box.bottom * dbu)) for box, dbu in boxes}
+        if len(squares) != len(boxes):
+            print(f"drc_windows: FAIL: the {len(boxes)} windows of {folder} fall on {len(squares)} squares of the grid")
+            return 1
+        checked |= squares
+        for box, _ in boxes:
             union.insert(box)
-            boxes.append((folder, box.to_dtype(dbu)))
-        print(f"drc_windows: {folder}: {len(files)} windows")
+        if len(runs) > 1:
+            print(f"drc_windows: with {folder}: {len(checked)} of {windows} windows")
 
     # Report the union
     union.merge()
+    dbu = boxes[0][1]
     area = union.area() * dbu * dbu
-    die = arguments.die[0] * arguments.die[1]
-    print(f"drc_windows: {len(seen)} of {arguments.windows} windows checked, "
+    die = width * height
+    print(f"drc_windows: {len(checked)} of {windows} windows checked, "
           f"{area:.0f} um2 of {die:.0f} um2 ({100 * area / die:.1f}%)")
-    if arguments.def_path:
-        return crossed_windows(arguments, boxes)
-    return 0
+    status = crossed_windows(arguments, grid, checked) if arguments.nets else 0
+    if failed:
+        print(f"drc_windows: FAIL: the drc of {len(failed)} of {len(runs)} runs did not pass: {', '.join(failed)}")
+        return 1
+    return status
 
 
-def crossed_windows(arguments, boxes):
+def crossed_windows(arguments, grid, checked):
     """Windows that the ECO's new wires cross, and which of them the runs checked."""
 
     # Read the ECO and its list of nets
-    for path in (arguments.def_path, arguments.nets):
-        if not os.path.isfile(path):
-            print(f"drc_windows: FAIL: missing input {path}")
-            return 1
-    try:
-        design = read_def(arguments.def_path)
-    except DefError as error:
-        print(f"drc_windows: FAIL: cannot read {error}")
+    if not os.path.isfile(arguments.nets):
+        print(f"drc_windows: FAIL: missing input {arguments.nets}")
         return 1
+    design = read_def(arguments.def_path)
     with open(arguments.nets) as source:
         names = [line.strip() for line in source if line.strip()]
     nets = {**design.special_nets, **design.nets}
@@ -102,70 +254,20 @@ def crossed_windows(arguments, boxes):
               f"such as {', '.join(missing[:5])}")
         return 1
 
-    # Lay the window grid over the die
-    # The grid has as many columns and lines as 10 um windows need to
-    # cover the die, spread evenly, so a window is a little under 10 um.
-    left, right = min(point[0] for point in design.die), max(point[0] for point in design.die)
-    bottom, top = min(point[1] for point in design.die), max(point[1] for point in design.die)
-    width, height = (right - left) / design.units, (top - bottom) / design.units
-    if abs(width - arguments.die[0]) > 0.001 or abs(height - arguments.die[1]) > 0.001:
-        print(f"drc_windows: FAIL: the ECO's die is {width} by {height} um, not {arguments.die[0]} by {arguments.die[1]}")
-        return 1
-    columns, lines = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
-    if columns * lines != arguments.windows:
-        print(f"drc_windows: FAIL: a grid of {columns} by {lines} windows is not the {arguments.windows} windows given")
-        return 1
-    step_x, step_y = width / columns, height / lines
-    origin_x, origin_y = left / design.units, bottom / design.units
-
-    def window_of(square):
-        column, line = square
-        return db.DBox(origin_x + column * step_x, origin_y + line * step_y,
-                       origin_x + (column + 1) * step_x, origin_y + (line + 1) * step_y)
-
-    print(f"drc_windows: grid of {columns} by {lines} windows of {step_x:.3f} by {step_y:.3f} um")
-
-    # Place each checked window on the grid by its largest overlap
-    # A window file holds whole cells and wires that reach past the window,
-    # so its box is larger than its square. Its square is the one that the
-    # box covers most, and on a tie the nearest to the box's centre. One run
-    # checks distinct squares, so two files of a run on one square mean that
-    # the grid is wrong.
-    def square_of(box):
-        def closeness(square):
-            window = window_of(square)
-            return (window & box).area(), -window.center().distance(box.center())
-        return max(((column, line) for column in range(columns) for line in range(lines)), key=closeness)
-
-    checked = set()
-    for folder in arguments.folders:
-        files = [box for owner, box in boxes if owner == folder]
-        squares = {square_of(box) for box in files}
-        if len(squares) != len(files):
-            print(f"drc_windows: FAIL: the {len(files)} windows of {folder} fall on {len(squares)} squares of the grid")
-            return 1
-        checked |= squares
-
     # Collect the windows that each net's wires, vias and patches touch
     crossed = {}
     elements = 0
     for name in names:
         for element in nets[name]["wiring"]:
             elements += 1
-            x1, y1, x2, y2 = (value / design.units for value in element_box(element))
-            first_column = max(0, math.ceil((x1 - origin_x) / step_x) - 1)
-            last_column = min(columns - 1, math.floor((x2 - origin_x) / step_x))
-            first_line = max(0, math.ceil((y1 - origin_y) / step_y) - 1)
-            last_line = min(lines - 1, math.floor((y2 - origin_y) / step_y))
-            for column in range(first_column, last_column + 1):
-                for line in range(first_line, last_line + 1):
-                    crossed.setdefault((column, line), set()).add(name)
+            for square in grid.touched(*(value / design.units for value in element_box(element))):
+                crossed.setdefault(square, set()).add(name)
     print(f"drc_windows: {len(names)} new or rerouted nets, {elements} wires, vias and patches")
 
     # Report the crossed windows that no run checked
     unchecked = sorted(set(crossed) - checked)
     for column, line in unchecked:
-        window = window_of((column, line))
+        window = grid.window((column, line))
         nets_here = sorted(crossed[column, line])
         shown = ", ".join(nets_here[:4]) + (f" and {len(nets_here) - 4} more" if len(nets_here) > 4 else "")
         print(f"drc_windows: not checked: column {column} line {line} ({window.left:.3f} {window.bottom:.3f} "
