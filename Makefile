@@ -525,6 +525,44 @@ drc-clip:
 	$(call run_check,drc_clip,$(CHECK_DIR)/drc_clip.log,$(CHECK_PYTHON) scripts/drc_clip.py $(DRC_CLIP_GDS) \
 		--threads $(THREADS) --allow-rules $(DRC_CLIP_ALLOW) --out $(CHECK_DIR)/drc_clip)
 
+# DRC on windows of other seeds
+# The sign-off drc of an ASAP7 die checks a sample of its 10 um windows,
+# drawn from the run's seed. drc-seeds runs the drc of signoff/DRC_LEVEL.toml
+# again with each seed of DRC_SEEDS, and drc-coverage counts the windows of
+# the die that the level's sign-off run and every seed run checked. Each seed
+# runs in a folder of its own, because a run empties its folder first.
+DRC_LEVEL ?=
+DRC_SEEDS ?= 2 3
+DRC_SEED_DIR := $(BUILD)/drc_seeds
+drc_seed_out = $(DRC_SEED_DIR)/$(DRC_LEVEL)/seed$(1)
+DRC_LAYOUT = $(BUILD)/$(DRC_LEVEL)/final.def
+drc_level_check = test -n "$(DRC_LEVEL)" || { echo "$(1): FAIL set DRC_LEVEL to one of $(LEVELS) $(GRADE_LEVELS)"; exit 1; }; \
+	test -f signoff/$(DRC_LEVEL).toml || { echo "$(1): FAIL there is no signoff/$(DRC_LEVEL).toml"; exit 1; }
+
+.PHONY: drc-seeds drc-coverage $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
+drc-seeds: $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
+
+# Run the drc with one seed
+# The run's own exit status is kept as well as its drc line, since a run
+# that stops early prints no drc line at all.
+$(foreach seed,$(DRC_SEEDS),drc-seed-$(seed)): drc-seed-%:
+	@$(call drc_level_check,drc_seeds)
+	@mkdir -p $(DRC_SEED_DIR)/$(DRC_LEVEL)
+	@echo "drc_seeds: $(DRC_LEVEL) seed $*, log in $(call drc_seed_out,$*).log"
+	@signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $* -j $(THREADS) --out $(call drc_seed_out,$*) \
+		> $(call drc_seed_out,$*).log 2>&1; status=$$?; \
+	grep -h '^\(PASS\|FAIL\|ERROR\)  *drc\|^SIGNOFF' $(call drc_seed_out,$*).log | sed 's/^/drc_seeds: $(DRC_LEVEL) seed $*: /'; \
+	if [ $$status != 0 ] || ! grep -q '^PASS  *drc' $(call drc_seed_out,$*).log; then \
+		tail -5 $(call drc_seed_out,$*).log; echo "drc_seeds: FAIL $(DRC_LEVEL) seed $* (exit $$status)"; exit 1; \
+	fi
+
+# Count the windows that the runs checked
+drc-coverage:
+	@$(call drc_level_check,drc_coverage)
+	$(call run_check,drc_windows,$(CHECK_DIR)/drc_coverage_$(DRC_LEVEL).log,$(CHECK_PYTHON) scripts/drc_windows.py \
+		--def $(DRC_LAYOUT) --require-pass \
+		$(SIGNOFF_OUT)/$(DRC_LEVEL)/drc $(foreach seed,$(DRC_SEEDS),$(call drc_seed_out,$(seed))/drc))
+
 # Bad inputs
 # Every check must fail on its own bad case, so that it is seen to catch
 # the fault it looks for.
@@ -539,6 +577,9 @@ bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR
 	CHECK_DB=$(bad_spares)/subcarrier_eq.def
 bad_masks := tests/cases/mask_diff_front_end
 bad_windows := tests/cases/drc_windows_unchecked
+bad_seeds := tests/cases/drc_seeds_failed
+bad_seeds_make = $(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_seeds) \
+	DRC_SEED_DIR=$(bad_seeds)/drc_seeds DRC_LAYOUT=$(bad_seeds)/layout.def CHECK_DIR=$(bad_dir)
 # Layers that the top's change in metal only may change
 metal_layers_cursa_eq := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 define expect_failure
@@ -631,6 +672,9 @@ endif
 		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
 	$(call expect_failure,drc_windows,$(bad_windows),crossed windows not checked,$(CHECK_PYTHON) scripts/drc_windows.py \
 		--die 20 10 --windows 2 $(bad_windows)/drc --def $(bad_windows)/eco.def --nets $(bad_windows)/nets.txt --require-all)
+	$(call expect_failure,drc_windows,$(bad_seeds) seed 2,runs did not pass,$(bad_seeds_make) DRC_SEEDS=2)
+	$(call expect_failure,drc_windows,$(bad_seeds) without seed 3,no drc folder,$(bad_seeds_make) DRC_SEEDS="2 3")
+	$(call expect_failure,drc_windows,$(bad_seeds) seed 4,cannot read,$(bad_seeds_make) DRC_SEEDS=4)
 	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
 		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad

@@ -153,7 +153,7 @@ eco-timing-SS eco-timing-FF: eco-timing-%:
 # route_diff fails on any cell, pin, row or die edge that differs and lists
 # the nets that are new or routed again. mask_diff fails on any layer that
 # changed outside the metal and vias that the router uses.
-.PHONY: route-diff mask-diff drc-windows drc-seeds
+.PHONY: route-diff mask-diff drc-windows
 metal_layers := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 rerouted_nets = $(CHECK_DIR)/rerouted_nets.txt
 
@@ -167,25 +167,16 @@ mask-diff:
 
 # DRC windows of the changed metal
 # The sign-off run checks a sample of the windows. make drc-seeds runs the
-# top's drc again with each seed of DRC_SEEDS, and drc-windows counts the
-# windows that the rerouted nets cross and those of them that some run
-# checked, the sign-off run's and every seed's.
+# top's drc again with each seed of DRC_SEEDS (the Makefile's rule, here on
+# the top and six seeds by default), and drc-windows counts the windows that
+# the rerouted nets cross and those of them that some run checked, the
+# sign-off run's and every seed's.
+DRC_LEVEL ?= cursa_eq
 DRC_SEEDS ?= 1 2 3 4 5 6
-DRC_SEED_DIR := $(BUILD)/drc_seeds
-.PHONY: $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
-drc-seeds: $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
-
-$(foreach seed,$(DRC_SEEDS),drc-seed-$(seed)): drc-seed-%:
-	@mkdir -p $(DRC_SEED_DIR)
-	@echo "drc: seed $*"
-	@signoff run signoff/cursa_eq.toml --only drc --seed $* -j $(THREADS) --out $(DRC_SEED_DIR)/seed$* \
-		> $(DRC_SEED_DIR)/seed$*.log 2>&1; grep -h '^\(PASS\|FAIL\|ERROR\)  *drc' $(DRC_SEED_DIR)/seed$*.log \
-		|| { tail -5 $(DRC_SEED_DIR)/seed$*.log; exit 1; }
-	@! grep -q '^FAIL\|^ERROR' $(DRC_SEED_DIR)/seed$*.log
 
 drc-windows: route-diff
 	$(call run_check,drc_windows,$(CHECK_DIR)/drc_windows.log,$(PYTHON_EXE) scripts/drc_windows.py \
-		--die 246.948 123.9 --windows 325 $(SIGNOFF_OUT)/cursa_eq/drc $(wildcard $(DRC_SEED_DIR)/seed*/drc) \
+		--die 246.948 123.9 --windows 325 $(SIGNOFF_OUT)/cursa_eq/drc $(wildcard $(BUILD)/drc_seeds/cursa_eq/seed*/drc) \
 		--def $(BUILD)/cursa_eq/final.def --nets $(rerouted_nets))
 
 # Compare the partition with the release
