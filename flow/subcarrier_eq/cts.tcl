@@ -52,7 +52,7 @@ puts "cts: [llength $ram_clock_pins] RAM clocks taken off $clock_port"
 # Build the tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf [lindex $kit_clock_buffers end] -buf_list $kit_clock_buffers \
-    -max_skew $clock_skew_limit
+    -max_skew $clock_skew_limit {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # Hang each RAM beside the nearest register leaf

@@ -31,7 +31,9 @@ set setup_margin 10
 set hold_margin 6
 
 # Clock tree
+# A grade may add options of the tree builder in clock_tree_options.
 set clock_skew_limit 30
+set clock_tree_options {}
 
 # Routing
 set routing_adjustment 0.25
