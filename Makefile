@@ -318,7 +318,7 @@ endef
 # The RTL side-by-side runs and the metal-only checks belong to the 1.125 GHz
 # grade alone.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,ram-gates-held $(METAL_CHECKS))
+	drc-clip ram-gate-shift $(if $(CHECK_GRADE),lag-sweep,ram-gates-held $(METAL_CHECKS))
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -533,6 +533,20 @@ side-by-side:
 	@test -n "$(SIDE_CHANGED)" || { echo "side_by_side: FAIL, no tree given as SIDE_CHANGED"; exit 1; }
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_$(call side_name,$(SIDE_CHANGED)).log,\
 		$(call side_by_side,$(SIDE_LEVEL),$(SIDE_CHANGED)))
+
+# Control crossing lag of a grade's failing bench run
+# The bench checks the design against three models, whose control lags are
+# 1 cycle, half and all of the specification's 8 ring_clk periods. The sweep
+# runs one bench run with the middle model at each lag of LAG_SWEEP_LAGS and
+# passes when some lag within the bound lets design and models agree.
+LAG_SWEEP_RUN ?= +test=converge +seed=2
+LAG_SWEEP_LAGS ?= 1,2,4,8,12,16,20,24,28,36,47,60,95
+lag_sweep = $(CHECK_PYTHON) tests/lag_sweep.py --level $(1) --run "$(LAG_SWEEP_RUN)" \
+	--simulator "$(CHECK_SIM)" --jobs $(THREADS)
+
+.PHONY: lag-sweep
+lag-sweep:
+	$(call run_check,lag_sweep,$(CHECK_DIR)/lag_sweep.log,$(call lag_sweep,$(call check_level,cursa_eq)) --lags $(LAG_SWEEP_LAGS) --out $(CHECK_DIR)/lag_sweep)
 
 # RAM clock gates held open cost power and must change no output
 ram-gates-held:
@@ -761,6 +775,8 @@ endif
 	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
 		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad
+	$(call expect_failure,lag_sweep,middle lags 1 and 47 of the 1.2 GHz grade,no middle lag within,\
+		$(call lag_sweep,cursa_eq_1g2) --lags 1,47 --out $(bad_dir)/lag_sweep)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\
 		env $(call flat_env,SS) CHECK_DIR=$(abspath $(bad_dir)) CHECK_EAST_TARGET=250 $(PNR) scripts/clock_report.tcl)
 	$(call expect_failure,grade_design,a clock that the design lacks,has 0 clocks on port,$(CHECK_PYTHON) scripts/grade_design.py \
