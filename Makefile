@@ -387,14 +387,16 @@ exception-compare:
 # Classifies the worst path to each endpoint under PATH_MARGIN ps at the
 # slow corner, on a stage of PATH_LEVEL (a grade level too), by unit and
 # pipeline stage. PATH_BUILD may name another folder of that level's stages,
-# and PATH_SPEF parasitics to read in place of the flow's estimate.
+# and PATH_SPEF parasitics to read in place of the flow's estimate. The
+# table is build/checks/path_table_NAME.txt, NAME given by PATH_NAME or
+# made of the level, the stage and whether a SPEF was read.
 PATH_LEVEL ?= subcarrier_eq_1g2
 PATH_STAGE ?= cts
 PATH_MARGIN ?= 0
 PATH_BUILD ?= $(BUILD)/$(PATH_LEVEL)
 PATH_SPEF ?=
 PATH_AREA_CEILING_subcarrier_eq := 2897
-path_name = $(PATH_LEVEL)_$(PATH_STAGE)$(if $(PATH_SPEF),_spef)
+path_name = $(or $(PATH_NAME),$(PATH_LEVEL)_$(PATH_STAGE)$(if $(PATH_SPEF),_spef))
 path_env = $($(PATH_LEVEL)_env) BUILD_DIR=$(abspath $(PATH_BUILD)) PATH_STAGE=$(PATH_STAGE) PATH_MARGIN=$(PATH_MARGIN) \
 	PATH_SPEF=$(if $(PATH_SPEF),$(abspath $(PATH_SPEF))) PATH_OUT=$(abspath $(CHECK_DIR))/path_table_$(path_name).txt \
 	PATH_AREA_CEILING=$(PATH_AREA_CEILING_$(call module_of,$(PATH_LEVEL)))
@@ -775,6 +777,8 @@ endif
 	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
 		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad
+	$(call expect_failure,path_table,a stage that was never built,missing input,\
+		env $(path_env) PATH_STAGE=unbuilt PATH_OUT=$(abspath $(bad_dir))/path_table.txt $(PNR) scripts/path_table.tcl)
 	$(call expect_failure,lag_sweep,middle lags 1 and 47 of the 1.2 GHz grade,no middle lag within,\
 		$(call lag_sweep,cursa_eq_1g2) --lags 1,47 --out $(bad_dir)/lag_sweep)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\

@@ -468,3 +468,146 @@ so each gate's failing cases have a row of their own.
        pin placer.
      - The frozen check (pins, pin order, outline, placement) at both
        levels, and ``make frozen-bad``, which moves a pin and must fail.
+
+Release 1.3
+-----------
+
+Release 1.3 was read again with its run records before the 1.2 GHz grade
+was laid out, and the plan of that grade was read against the requirements
+(rows 40 to 44 are the five cases of that plan's review). Each class of
+setup path that release 1.3's layout misses at 833 ps has a row with the
+measure that closed it (rows 45 to 50, from the path table of
+``runs/r29_release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The respin of release 1.3 moved the east-edge registers' arrival by
+       17.0 ps at SS with no target in the clock tree, so carrier recovery
+       had to be timed again although the release dropped in.
+     - serious
+     - The clock report judges the east-edge registers' mean arrival against
+       285.4 ps at SS and 165.8 ps at FF, +- 5 ps, at both grades. The 1.2
+       GHz grade's partition tree fills each register leaf with up to 40
+       clock pins, which keeps it at release 1.3's depth.
+     - ``make clock-report`` of each grade in the release run, and its bad
+       case at a target of 250 ps.
+   * - 36
+     - The metal-only stage of the top did not have the partition's views
+       as a prerequisite, so a metal-only build from an empty folder stopped.
+     - minor
+     - The metal stage depends on the partition's abstract and Liberty view,
+       which have a rule of their own, and the GDS merge on the partition's
+       GDS.
+     - ``make -n`` of ``gds-cursa_eq`` with ``LAYOUT_cursa_eq=metal`` from
+       an empty build folder lists the partition's views before the metal
+       stage (``runs/r29_release_1_4.rst``).
+   * - 37
+     - The sign-off drc of release 1.3 drew 36 of the partition's 66
+       windows and 65 of the top's 325, with no other seed.
+     - minor
+     - ``make drc-seeds`` runs the drc with other seeds and
+       ``make drc-coverage`` counts the windows that some run checked.
+     - Seeds 2 and 3 on each final layout of both grades, with the windows
+       covered, in ``runs/r29_release_1_4.rst``.
+   * - 38
+     - No run opened a RAM clock gate through its test enable.
+     - minor
+     - ``make ram-gate-shift`` shifts both levels' netlists with every RAM
+       idle and counts the clock edges at all 18 RAM clock pins. The RAM
+       enables are forced low in that run, because they follow scan flops
+       and toggle while the chains shift.
+     - The check in every release run at both grades, and its bad case with
+       the test enable of every RAM gate tied low.
+   * - 39
+     - The timing views are written on the flow's extraction, which leaves
+       out via resistance, while the margins shrink at 833 ps.
+     - minor
+     - The views stay on the flow's extraction. ``make port-extraction``
+       times the partition's ports on both extractions; they differ by at
+       most 4.5 ps, on ports with 72 ps or more of setup slack at 833 ps.
+     - The comparison on release 1.3's partition (Integration notes,
+       section Views and the sign-off extraction) and on the 1.2 GHz
+       grade's.
+   * - 40
+     - Release 1.3 fills the partition to 55.33% against 56%, about 37 um2
+       of room, so the grade breaks utilization if its measures are judged
+       by slack alone.
+     - serious
+     - The path table gives the cell area against 2,897 um2. The grade's
+       repair swaps threshold flavours, which share a footprint, before it
+       sizes, and the leaf clusters take clock buffers out.
+     - The path table, and the utilization of the 1.2 GHz grade's
+       partition, 55.33% (``make layout-targets``).
+   * - 41
+     - Useful skew on the 1.2 GHz grade could take the flat skew past 100 ps
+       or the top's hold buffers past 10%.
+     - serious
+     - No useful skew was used. The flat skew and the top's hold-buffer
+       share are read for each layout, and the port registers are judged
+       at 41.7 ps from the mean.
+     - ``make clock-report`` (69.6 ps at SS), ``make hold-buffers`` (top
+       7.82%) and the sign-off clocks check of the grade.
+   * - 42
+     - The east-edge arrival was held only at SS.
+     - serious
+     - Targets at both corners (row 35).
+     - The clock report of each grade at SS and FF.
+   * - 43
+     - Retiming would change each chain's length and inversion.
+     - minor
+     - No register was added, removed or moved across logic, so both
+       grades keep release 1.3's chains.
+     - The chain table of the specification and ``make scan-shift`` at
+       each grade.
+   * - 44
+     - Scaling the whole of release 1.3's power by 889/833 would scale the
+       fixed macro power too.
+     - minor
+     - The goals scale all but the macro power: 15.85 mW and 109.34 mW.
+     - The goals check of each 1.2 GHz configuration.
+   * - 45
+     - Butterfly stage 1 (sample registers to the product registers) misses
+       833 ps by 31.2 ps on release 1.3's layout, 59 endpoints, 20 cells
+       deep.
+     - serious
+     - The layout of the grade repairs at 833 ps: threshold swaps and
+       sizing at placement, after the tree and after routing.
+     - The partition's sign-off slack of the grade and the path table of
+       its final layout.
+   * - 46
+     - The derotator (trigonometric table to the derotated registers)
+       misses by 29.0 ps, 28 endpoints.
+     - serious
+     - As row 45.
+     - As row 45.
+   * - 47
+     - The gradient accumulator misses by 24.9 ps, 21 endpoints.
+     - serious
+     - As row 45.
+     - As row 45.
+   * - 48
+     - The error sign (decision to error sign bits) misses by 20.9 ps, 4
+       endpoints.
+     - serious
+     - As row 45.
+     - As row 45.
+   * - 49
+     - Butterfly stages 2 and 3 miss by 15.1 and 14.5 ps, 7 endpoints.
+     - serious
+     - As row 45.
+     - As row 45.
+   * - 50
+     - The top has no endpoint under zero at 833 ps on release 1.3's
+       layout. Its least slack is 36.9 ps, on the tap store RAM reads, whose
+       views are typical only.
+     - minor
+     - The top is laid out again at 833 ps with release 1.3's settings.
+     - The top's sign-off slack of the grade.

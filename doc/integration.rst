@@ -55,30 +55,34 @@ block's own arrival:
   the ring-pin registers.
 
 ============================================ =========== =========== =========== ===========
-Mean arrival after the clock pin             SS (ps)     FF (ps)     SS, 1.2     FF, 1.2
+Mean arrival after the clock pin             1.125, SS   1.125, FF   1.2, SS     1.2, FF
 ============================================ =========== =========== =========== ===========
-East-edge registers (``clk``)                285.4       165.8       268.4       157.8
-Sample-pin registers (``clk``)               287.7       166.6       281.4       163.6
-Every ``clk`` register and RAM               281.0       165.7       281.2       164.3
-Ring-pin registers (``ring_clk``)            126.7       80.1        127.2       79.3
+East-edge registers (``clk``)                285.4       165.8       283.7       166.3
+Sample-pin registers (``clk``)               287.7       166.6       290.1       169.7
+Every ``clk`` register and RAM               281.0       165.7       304.9       177.2
+Ring-pin registers (``ring_clk``)            126.7       80.1        119.5       68.4
 ============================================ =========== =========== =========== ===========
 
-The figures are those of release 1.3 (run 27), with release 1.2's (run 22)
-beside them. The respin built a new clock tree, so the east-edge registers
-now arrive 17.0 ps later at SS (8.0 ps at FF) than in release 1.2, while the
-domain's mean is within 1.4 ps of it. If your carrier recovery clocks its
-registers at release 1.2's arrival, it now arrives 17.0 ps before the
-published figure, which the last paragraph of this section takes from your
-symbol path's setup and your phase path's hold, so you must time it again
-against these figures. They come from the
+The columns give the arrival in ps of each speed grade of release 1.4 at
+the slow (SS) and fast (FF) corner. The 1.125 GHz grade is release 1.3's
+layout, unchanged. The east-edge arrival is a target of both grades' clock
+trees, release 1.3's 285.4 ps at SS and 165.8 ps at FF, each within 5 ps,
+so a carrier recovery timed against release 1.3 serves either grade. The
+1.2 GHz grade meets it with 1.7 ps to spare at SS and 0.5 ps at FF. Release
+1.2's east-edge registers arrived at 268.4 ps at SS and 157.8 ps at FF, 17.0
+and 8.0 ps earlier, so a carrier recovery timed against release 1.2 must be
+timed again. The figures come from the
 clock report that you receive, which gives the
 insertion at every partition clock pin and RAM clock pin as well. It is
 computed on the parasitics of the sign-off runs of the release, which are
 the SPEF files that you receive, and equals the clock report of the
 project's checks on those runs. The east-edge registers are placed at
-their pins and arrive 4.4 ps after the domain's mean at SS (0.1 ps at FF),
-with a spread of 4.0 ps among them, which is inside the 44 ps that the
-sign-off command allows port registers around the mean. They are never
+their pins. In the 1.125 GHz grade they arrive 4.4 ps after the domain's
+mean at SS (0.1 ps at FF), with a spread of 4.0 ps among them, inside the 44
+ps that the sign-off command allows port registers around the mean at 889
+ps. In the 1.2 GHz grade they arrive 21.2 ps before the mean at SS (10.9 ps
+at FF), inside its 41.7 ps, because the partitions' registers are clocked
+later than the top's in that grade's tree. They are never
 skewed to help a partition or a neighbour,
 because their share of the east budget is about 310 ps. The tolerance on
 your side is your own slack: a difference between your arrival and the
@@ -98,6 +102,8 @@ Ports                               Outside, max   Outside, min   Clock
 ``samplek_*`` (input)               400 ps         0              ``clk``
 ``phasek_*`` (input)                580 ps         0              ``clk``
 ``symbolk_*`` (output)              580 ps         0              ``clk``
+``phasek_*`` at 1.2 GHz             542 ps         0              ``clk``
+``symbolk_*`` at 1.2 GHz            542 ps         0              ``clk``
 ``ring_rx_*`` (input)               4 ns           0              ``ring_clk``
 ``ring_tx_*`` (output)              4 ns           0              ``ring_clk``
 every port in shift mode            4 ns           0              its chain's clock

@@ -24,6 +24,13 @@ Clocks and throughput
 cycle and returns one equalized symbol a cycle. ``ring_clk`` runs at 100 MHz
 and is asynchronous to ``clk``. In shift mode both clocks run at 100 MHz.
 
+The same RTL is also built as a 1.2 GHz speed grade, with ``clk`` at 0.833
+ns and the carrier-recovery budget at 0.542 ns (65% of the period). Both
+grades have the same function, latencies in cycles, ports, die, pins and
+macro places. The sign-off configurations of the faster grade are
+``subcarrier_eq_1g2`` and ``cursa_eq_1g2``. Its constraints read
+``constraints/grade_1g2.sdc`` ahead of each level's own.
+
 Number formats
 --------------
 
@@ -561,18 +568,19 @@ chain 9 its ``ring_clk`` registers. Until stitching the scan outputs are 0.
 Each chain holds the flops below. Release 1.2 added the twelve spare flops of
 the adaptation hold to chains 8 and 9, beside the registers of their group
 (Spare cells). Release 1.3 synthesizes those twelve bits as ordinary
-registers, which the stitch puts in the same chains. A chain of an odd
-number of flops inverts, because each flop drives the next scan input from
-QN.
+registers, which the stitch puts in the same chains. Release 1.4 adds no
+register and removes none, so both of its grades keep release 1.3's chains.
+A chain of an odd number of flops inverts, because each flop drives the next
+scan input from QN.
 
-===================== ============ ============ ============ ===========
-Chain                 Release 1.1  Release 1.2  Release 1.3  Inverting
-===================== ============ ============ ============ ===========
-0, 2, 4, 6            1,303        1,303        1,303        yes
-1, 3, 5, 7            1,304        1,304        1,304        no
-8 (``clk``)           1,468        1,472        1,472        no
-9 (``ring_clk``)      245          253          253          yes
-===================== ============ ============ ============ ===========
+===================== ============ ============ ============ ============ ============ ===========
+Chain                 Release 1.1  Release 1.2  Release 1.3  1.4, 1.125   1.4, 1.2     Inverting
+===================== ============ ============ ============ ============ ============ ===========
+0, 2, 4, 6            1,303        1,303        1,303        1,303        1,303        yes
+1, 3, 5, 7            1,304        1,304        1,304        1,304        1,304        no
+8 (``clk``)           1,468        1,472        1,472        1,472        1,472        no
+9 (``ring_clk``)      245          253          253          253          253          yes
+===================== ============ ============ ============ ============ ============ ===========
 
 Clock gates enable the filter pipeline with its valid bits, the tap banks, the
 capture path and the gradient datapath. Each 64x28 RAM, the two capture RAMs
@@ -745,3 +753,10 @@ the top, where the reach needed one cluster beyond the count (464 cells,
 3.98% of its 11,648), 2,000 cells and 2.25% over the whole die. Every
 register is within 16.98 um of a cluster, and every spare is free. Release
 1.3 is the base of the next change in metal only.
+
+Release 1.4 keeps release 1.3's layout for the 1.125 GHz grade, and lays the
+1.2 GHz grade out by the same rules: 24 clusters in the partition (384
+cells, 1.99% of its 19,253 cells) and 28 at the top (448 cells, 3.75% of
+its 11,951), 1,984 cells and 2.23% over the whole die. Every register of
+that grade is within 17.63 um of a cluster. A change in metal only names
+the grade whose layout it starts from.

@@ -6,7 +6,8 @@
 # built. The parasitics come from the sign-off runs in its signoff folder.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_FROM ?=
-HANDOFF_LEVELS := subcarrier_eq cursa_eq
+HANDOFF_LEVELS := subcarrier_eq cursa_eq $(GRADE_LEVELS)
+HANDOFF_GRADES := base $(GRADES)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CLOCK_CORNERS := SS FF
 HANDOFF_PYTHON ?= python3
@@ -19,24 +20,29 @@ handoff_manifest = $(HANDOFF_DIR)/manifest.txt
 # The top's GDS merges the partition's, so the partition's must exist first.
 ifeq ($(HANDOFF_FROM),)
 handoff_builds := $(foreach level,$(HANDOFF_LEVELS),finish-$(level) views-$(level) gds-$(level))
-$(BUILD)/cursa_eq/stamps/gds: $(BUILD)/subcarrier_eq/final.gds
 else
 handoff_builds :=
 endif
 
 # Views of one level
-# Each entry is the file that is taken and its name in the hand-off. The
-# constraints are the copies that the views rule made, with the Tcl files
-# that they source. The SPEF files are those that the level's sign-off run
-# extracted and timed, not the flow's own, whose vias carry no resistance.
+# Each entry is the file that is taken and its name in the hand-off. A
+# grade's level goes in a folder of its own, with the views named after the
+# module. The constraints are the copies that the views rule made, the
+# grade's own among them, with the Tcl files that they source. The SPEF
+# files are those that the level's sign-off run extracted and timed, not the
+# flow's own, whose vias carry no resistance.
 handoff_sourced = $(foreach file,$(notdir $(wildcard constraints/*.tcl)),\
 	$(if $(shell grep -l '$(file)' constraints/$(1).*.sdc 2>/dev/null),$(file)))
-handoff_views = $(addprefix $(handoff_source)/$(1)/,final.gds:$(1).gds $(1).lef:$(1).lef final.v:$(1).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:$(1)_$(corner).lib) \
-	$(foreach file,$(notdir $(wildcard constraints/$(1).*.sdc)) $(call handoff_sourced,$(1)),$(file):$(file))) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_signoff)/$(1)/parasitics/$(corner).spef:$(1)_$(corner).spef)
+handoff_constraints = $(notdir $(wildcard constraints/$(call module_of,$(1)).*.sdc) $(filter constraints/grade_%,$(call sdc_file,$(1)))) \
+	$(call handoff_sourced,$(call module_of,$(1)))
+handoff_views = $(addprefix $(handoff_source)/$(1)/,final.gds:$(call module_of,$(1)).gds \
+	$(addsuffix :$(call module_of,$(1)).lef,$(call module_of,$(1)).lef) final.v:$(call module_of,$(1)).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call module_of,$(1))_$(corner).lib:$(call module_of,$(1))_$(corner).lib) \
+	$(foreach file,$(call handoff_constraints,$(1)),$(file):$(file))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_signoff)/$(1)/parasitics/$(corner).spef:$(call module_of,$(1))_$(corner).spef)
+handoff_clock_name = clock_report_$(if $(filter base,$(1)),,$(1)_)$(2).txt
 handoff_expected = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)),$(level)/$(lastword $(subst :, ,$(view))))) \
-	$(foreach corner,$(HANDOFF_CLOCK_CORNERS),clock_report_$(corner).txt)
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),$(call handoff_clock_name,$(grade),$(corner))))
 
 # Check the sign-off runs
 # Each must exist with its netlist and the parasitics of every corner, and
@@ -47,46 +53,49 @@ handoff_expected = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call hando
 handoff-signoff: $(handoff_builds)
 	@echo "handoff: checking the sign-off runs in $(handoff_signoff)"
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --check-signoff --source $(handoff_source) \
-		--signoff $(handoff_signoff) $(handoff_expected) \
+		--signoff $(handoff_signoff) $(addprefix --grade ,$(GRADES)) $(handoff_expected) \
 		|| { echo "handoff: the views need a sign-off run of each level's final layout (make signoff)"; exit 1; }
 
-# Clock report, one session a corner
+# Clock report, one session a corner and grade
 # It reads what the project checks read after make signoff, the sign-off
 # runs' netlists and parasitics, so that its figures are the signed-off ones.
 # A limit miss still gives a whole table, which is handed off with its
 # result line, so the report goes on with exit 1. Exit 2 means that the
 # table could not be completed, and stops the hand-off.
-handoff_clock_env = CHECK_CORNER=$(1) CHECK_DIR=$(abspath $(handoff_work)) \
-	CHECK_TOP_NETLIST=$(handoff_signoff)/cursa_eq/layout/final.v \
-	CHECK_PARTITION_NETLIST=$(handoff_signoff)/subcarrier_eq/layout/final.v \
-	CHECK_TOP_SPEF=$(handoff_signoff)/cursa_eq/parasitics/$(1).spef \
-	CHECK_PARTITION_SPEF=$(handoff_signoff)/subcarrier_eq/parasitics/$(1).spef
+handoff_suffix = $(if $(filter base,$(1)),,_$(1))
+handoff_clock_env = CHECK_CORNER=$(2) CHECK_DIR=$(abspath $(handoff_work))/$(1) \
+	CHECK_SDC_GRADE=$(if $(filter base,$(1)),,constraints/grade_$(1).sdc) \
+	CHECK_TOP_NETLIST=$(handoff_signoff)/cursa_eq$(call handoff_suffix,$(1))/layout/final.v \
+	CHECK_PARTITION_NETLIST=$(handoff_signoff)/subcarrier_eq$(call handoff_suffix,$(1))/layout/final.v \
+	CHECK_TOP_SPEF=$(handoff_signoff)/cursa_eq$(call handoff_suffix,$(1))/parasitics/$(2).spef \
+	CHECK_PARTITION_SPEF=$(handoff_signoff)/subcarrier_eq$(call handoff_suffix,$(1))/parasitics/$(2).spef
+handoff_clock_targets := $(foreach grade,$(HANDOFF_GRADES),$(addprefix handoff-clock-$(grade)-,$(HANDOFF_CLOCK_CORNERS)))
 
-$(foreach corner,$(HANDOFF_CLOCK_CORNERS),handoff-clock-$(corner)): handoff-clock-%: handoff-signoff
+$(handoff_clock_targets): handoff-clock-%: handoff-signoff
 	@$(foreach level,$(HANDOFF_LEVELS),$(if $(filter final,$(VIEW_STAGE_$(level))),,\
 		echo "handoff: views of $(level) come from the $(VIEW_STAGE_$(level)) stage, not from final"; exit 1;))
-	@mkdir -p $(handoff_work)
-	@rm -f $(handoff_work)/clock_report_$*.txt
-	@echo "handoff: clock report at $* on the sign-off runs in $(handoff_signoff)"
-	@env $(call handoff_clock_env,$*) $(CHECK_TIMEOUT) $(PNR) scripts/clock_report.tcl \
-		> $(handoff_work)/clock_report_$*.log 2>&1; status=$$?; \
+	@grade=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	mkdir -p $(handoff_work)/$$grade; rm -f $(handoff_work)/$$grade/clock_report_$$corner.txt; \
+	echo "handoff: clock report of grade $$grade at $$corner on the sign-off runs in $(handoff_signoff)"
+	@env $(call handoff_clock_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) $(CHECK_TIMEOUT) $(PNR) \
+		scripts/clock_report.tcl > $(handoff_work)/clock_report_$*.log 2>&1; status=$$?; \
 	grep -h '^clock_report: \(PASS\|FAIL\)' $(handoff_work)/clock_report_$*.log; \
-	if [ $$status -gt 1 ] || [ ! -f $(handoff_work)/clock_report_$*.txt ]; then \
-		echo "handoff: the clock report at $* is incomplete (exit $$status), log in $(handoff_work)/clock_report_$*.log"; \
+	if [ $$status -gt 1 ] || [ ! -f $(handoff_work)/$(word 1,$(subst -, ,$*))/clock_report_$(word 2,$(subst -, ,$*)).txt ]; then \
+		echo "handoff: the clock report $* is incomplete (exit $$status), log in $(handoff_work)/clock_report_$*.log"; \
 		exit 1; \
 	fi
 
 # Collect and list the views
 # A missing file is reported and left for the manifest script, which fails
 # on it, so that one run names every missing view.
-handoff: $(foreach corner,$(HANDOFF_CLOCK_CORNERS),handoff-clock-$(corner)) handoff-bad
+handoff: $(handoff_clock_targets) handoff-bad
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
 	@echo "handoff: collecting views from $(handoff_source) into $(HANDOFF_DIR)"
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)),\
 		$(call handoff_copy,$(firstword $(subst :, ,$(view))),$(HANDOFF_DIR)/$(level)/$(lastword $(subst :, ,$(view))))))
-	@$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
-		$(call handoff_copy,$(handoff_work)/clock_report_$(corner).txt,$(HANDOFF_DIR)/clock_report_$(corner).txt))
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
+		$(call handoff_copy,$(handoff_work)/$(grade)/clock_report_$(corner).txt,$(HANDOFF_DIR)/$(call handoff_clock_name,$(grade),$(corner)))))
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --manifest $(handoff_manifest) \
 		--source $(handoff_source) --signoff $(handoff_signoff) $(if $(HANDOFF_FROM),--as-found) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' \
@@ -121,8 +130,8 @@ handoff-bad:
 	@grep -h 'FAIL' $(handoff_bad_log)
 	@echo "handoff-bad: expecting a failure on $(handoff_stale_case)"
 	@if $(HANDOFF_PYTHON) scripts/handoff_manifest.py --check-signoff --source $(handoff_stale_case) \
-		--signoff $(handoff_stale_case)/signoff $(foreach level,$(HANDOFF_LEVELS),\
-			$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef)) \
+		--signoff $(handoff_stale_case)/signoff $(addprefix --grade ,$(GRADES)) $(foreach level,$(HANDOFF_LEVELS),\
+			$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(call module_of,$(level))_$(corner).spef)) \
 		> $(handoff_stale_log) 2>&1; then \
 		echo "handoff-bad: the sign-off check passed runs that are stale or missing"; exit 1; \
 	fi

@@ -27,6 +27,7 @@ def parse_arguments():
     parser.add_argument("--check-signoff", action="store_true", help="check the sign-off runs alone, write nothing")
     parser.add_argument("--as-found", action="store_true", help="the views were taken as found, not built")
     parser.add_argument("--allow-empty", default="", help="regular expression of GDS cells that may be empty")
+    parser.add_argument("--grade", action="append", default=[], help="a speed grade, whose levels are LEVEL_GRADE folders")
     parser.add_argument("views", nargs="+", help="expected files, relative to --dir")
     arguments = parser.parse_args()
     if arguments.check_signoff and not arguments.signoff:
@@ -38,6 +39,18 @@ def parse_arguments():
 
 def say(text):
     print(f"handoff_manifest: {text}", flush=True)
+
+
+# Module of a level's folder
+# A speed grade's folder holds the views of the same module.
+GRADES = []
+
+
+def module_of(level):
+    for grade in GRADES:
+        if level.endswith(f"_{grade}"):
+            return level[:-len(grade) - 1]
+    return level
 
 
 # Content checks by kind
@@ -193,9 +206,9 @@ def sha256(path):
 def signoff_views(views):
     levels = {}
     for view in views:
-        corner = re.fullmatch(r"([\w]+)/\1_([A-Z]{2})\.spef", view)
-        if corner:
-            levels.setdefault(corner.group(1), []).append((view, corner.group(2)))
+        corner = re.fullmatch(r"(\w+)/(\w+)_([A-Z]{2})\.spef", view)
+        if corner and corner.group(2) == module_of(corner.group(1)):
+            levels.setdefault(corner.group(1), []).append((view, corner.group(3)))
     return levels
 
 
@@ -247,12 +260,13 @@ def check_signoff(signoff, source, views):
             elif os.path.getsize(path) == 0:
                 faults.append(f"{path}: empty")
             else:
-                faults += [f"{path}: {fault}" for fault in check(path, level)]
+                faults += [f"{path}: {fault}" for fault in check(path, module_of(level))]
     return faults, origins, summaries
 
 
 def main():
     arguments = parse_arguments()
+    GRADES.extend(arguments.grade)
 
     # Check the sign-off runs first
     faults = []
@@ -282,7 +296,7 @@ def main():
         elif os.path.getsize(path) == 0:
             faults.append(f"{view}: empty")
         else:
-            faults += [f"{view}: {fault}" for fault in check_view(path, level, arguments.allow_empty)]
+            faults += [f"{view}: {fault}" for fault in check_view(path, module_of(level), arguments.allow_empty)]
             if view in origins and os.path.isfile(origins[view]) and sha256(path) != sha256(origins[view]):
                 faults.append(f"{view}: differs from {origins[view]}")
     for fault in faults:

@@ -44,11 +44,10 @@ proc pin_class {pin} {
     if {[string first / [get_full_name $pin]] < 0} {
         return port
     }
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_macro]} {
-        return ram
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
+        return [expr {[string match u_subcarrier* $name] ? "partition" : "ram"}]
     }
-    set name [get_full_name $cell]
     set unit [lindex [split $name .] 0]
     if {$unit eq "u_butterfly_fir"} {
         foreach {base fir_stage} $fir_stages {
