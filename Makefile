@@ -876,6 +876,7 @@ ci-bench:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/subcarrier_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_subcarrier_eq
 	signoff run signoff/cursa_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cursa_eq
+	$(foreach level,$(GRADE_LEVELS),signoff run signoff/$(level).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/design_$(level) &&) true
 
 ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad
 

@@ -5,33 +5,20 @@ import argparse
 import concurrent.futures
 import json
 import os
-import re
-import shlex
-import subprocess
 import sys
 import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import scan_shift  # noqa: E402
+from side_by_side import CheckError, read, run_bench  # noqa: E402
 
 BENCH = "tb/cursa_eq_tb.sv"
 MIDDLE_LAG = "    lags[1] = lag_max / 2;"
 RING_PERIOD_NS = 10.0
 
 
-class CheckError(Exception):
-    pass
-
-
 def say(text):
     print(f"lag_sweep: {text}", flush=True)
-
-
-def read(path):
-    if not os.path.isfile(path):
-        raise CheckError(f"missing input {path}")
-    with open(path) as source:
-        return source.read()
 
 
 # Copy the bench with its middle model lag taken from a plusarg
@@ -49,23 +36,14 @@ def write_bench(root, out):
     return path
 
 
+# Run one lag and read its verdict
 def run(simulator, files, top, plusargs, log):
-    command = shlex.split(simulator) + ["-f", files, "--top", top] + shlex.split(plusargs)
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=900)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{plusargs}: timed out after 900 s")
-    except OSError as error:
-        raise CheckError(f"cannot start the simulator: {error}")
-    with open(log, "w") as output:
-        output.write(result.stdout)
-    lines = result.stdout.splitlines()
-    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    code, _, _, verdicts = run_bench(simulator, files, top, plusargs, log)
     if not verdicts:
         raise CheckError(f"{plusargs}: the bench printed no verdict, log {log}")
-    passed = result.returncode == 0 and verdicts[-1] == "BENCH PASS" and "BENCH FAIL" not in result.stdout
-    failure = next((line for line in lines if line.startswith("BENCH FAIL")), "")
-    return passed, failure
+    failures = [line for line in verdicts if line.startswith("BENCH FAIL")]
+    passed = code == 0 and verdicts[-1] == "BENCH PASS" and not failures
+    return passed, failures[0] if failures else ""
 
 
 def main():
