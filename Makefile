@@ -666,6 +666,7 @@ bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR
 bad_masks := tests/cases/mask_diff_front_end
 bad_gate := tests/cases/ram_gate_shift_se_low
 bad_windows := tests/cases/drc_windows_unchecked
+bad_lags := 1,47
 bad_seeds := tests/cases/drc_seeds_failed
 bad_seeds_make = $(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_seeds) \
 	DRC_SEED_DIR=$(bad_seeds)/drc_seeds DRC_LAYOUT=$(bad_seeds)/layout.def CHECK_DIR=$(bad_dir)
@@ -780,7 +781,7 @@ endif
 	$(call expect_failure,path_table,a stage that was never built,missing input,\
 		env $(path_env) PATH_STAGE=unbuilt PATH_OUT=$(abspath $(bad_dir))/path_table.txt $(PNR) scripts/path_table.tcl)
 	$(call expect_failure,lag_sweep,middle lags 1 and 47 of the 1.2 GHz grade,no middle lag within,\
-		$(call lag_sweep,cursa_eq_1g2) --lags 1,47 --out $(bad_dir)/lag_sweep)
+		$(call lag_sweep,cursa_eq_1g2) --lags $(bad_lags) --out $(bad_dir)/lag_sweep)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\
 		env $(call flat_env,SS) CHECK_DIR=$(abspath $(bad_dir)) CHECK_EAST_TARGET=250 $(PNR) scripts/clock_report.tcl)
 	$(call expect_failure,grade_design,a clock that the design lacks,has 0 clocks on port,$(CHECK_PYTHON) scripts/grade_design.py \

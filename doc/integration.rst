@@ -418,6 +418,17 @@ partition's internal paths, which lose the whole 56 ps from the 24.9 ps of
 setup slack in release 1.3's sign-off run. The comparison covers the port
 paths alone.
 
+On the 1.2 GHz grade's own partition (run 30, ``make port-extraction
+CHECK_GRADE=1g2``) the functional ports differ by at most 2.7 ps between the
+extractions (hold of ``capture_start`` at SS, where the flow's extraction is
+the more optimistic), and the least functional port setup slack at SS is
+115.7 ps. The scan inputs, which carry no data in function mode, are 6.2 ps
+more optimistic on the flow's extraction for hold at SS and 2.1 ps at FF,
+where the view without drivers gives them -2.5 ps and the sign-off
+extraction -4.6 ps. With the drivers read, the partition's sign-off run
+meets that hold with +1.4 ps, and the flat timing of both levels with +6.1
+ps, so the difference does not bind in this grade either.
+
 Open items
 ----------
 

@@ -53,6 +53,10 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 27  0aadf67   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r24_release_1_3.rst``
 28  07d69ae   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r24_release_1_3.rst``
 28  07d69ae   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r24_release_1_3.rst``
+29  445d28a   sc_eq_1g2     sign-off     +31.1      0      +6.0      0        0     2,873      ``r29_release_1_4.rst``
+29  445d28a   cursa_eq_1g2  sign-off     +20.9      0      +7.3      0        0     1,517      ``r29_release_1_4.rst``
+30  2b7ba6f   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r29_release_1_4.rst``
+30  2b7ba6f   cursa_eq_1g2  sign-off     +53.1      0      +8.7      0        0     1,513      ``r29_release_1_4.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -100,3 +104,12 @@ levels but its record. Run 26 hung the RAM clock gates one tree level
 higher, and run 27 is the whole ``make signoff`` from a clean checkout,
 which gave SIGNOFF PASS at both levels, and run 28 the same on the release
 commit 07d69ae, where every check passed too (``r24_release_1_3.rst``).
+
+Runs 29 to 31 made release 1.4, the 1.2 GHz grade (levels
+``subcarrier_eq_1g2``, written ``sc_eq_1g2`` in the table, and
+``cursa_eq_1g2``), whose WNS is at 833 ps. Run 29 laid release 1.3's netlists
+out at 833 ps with release 1.3's settings and met timing, but clocked the
+east-edge registers 23.6 ps after their target. Run 30 gave the partition's
+tree register leaves of up to 40 pins, which brought them back to 283.7 ps.
+Run 31 is the whole ``make signoff`` of both grades from a clean checkout
+of the release commit (``r29_release_1_4.rst``).

@@ -78,8 +78,7 @@ What was not checked
 
 * 14 of the partition's 66 windows and 205 of the top's 325 have not been
   checked by any run of the deck on release 1.3.
-* The 1.2 GHz grade was not run, because its layouts are still being built.
-  Once its sign-off runs are in ``build/signoff``, the same targets apply with
-  ``DRC_LEVEL=subcarrier_eq_1g2`` and ``DRC_LEVEL=cursa_eq_1g2``.
+* The 1.2 GHz grade's layouts were checked with the same seeds later, and
+  their runs are in ``r29_release_1_4.rst``.
 * Each seed run ran the drc alone (``SIGNOFF PARTIAL``, 1 passed), and
   nothing else was run on these layouts.
