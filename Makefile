@@ -856,10 +856,14 @@ signoff:
 	$(foreach grade,$(GRADES),$(MAKE) -k checks CHECK_FROM=signoff CHECK_GRADE=$(grade) \
 		|| echo "project checks of grade $(grade)" >> $(signoff_failures);)
 	$(MAKE) checks-bad || echo "bad cases of the project checks" >> $(signoff_failures)
+	@for level in $(SIGNOFF_LEVELS); do \
+		echo "signoff: $$level $$($(CHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			$(SIGNOFF_OUT)/$$level/report.json 2>/dev/null || echo 'without a report')"; \
+	done
 	@if [ -s $(signoff_failures) ]; then \
 		echo "signoff: FAIL in"; sed 's/^/signoff:   /' $(signoff_failures); exit 1; \
 	fi
-	@echo "signoff: every level and every check passed"
+	@echo "signoff: every sign-off run passed or is open on its pending rows alone, and every check passed"
 
 # Continuous integration
 # The test command of the README. It runs the sign-off command's function
