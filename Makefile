@@ -233,10 +233,13 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level))))
 # the routed DEF with scripts/unit_picture.py (cells coloured by unit, the
 # capture RAMs outlined, spare_* cells highlighted). It reads the DEF as it
 # is and builds no layout, so run finish-subcarrier_eq first.
-.PHONY: picture-subcarrier_eq
+# The 1.2 GHz grade's partition is drawn the same way, as
+# doc/images/subcarrier_eq_1g2.png.
+.PHONY: picture-subcarrier_eq picture-subcarrier_eq_1g2
 picture-subcarrier_eq: doc/images/subcarrier_eq.png
+picture-subcarrier_eq_1g2: doc/images/subcarrier_eq_1g2.png
 
-doc/images/subcarrier_eq.png: $(BUILD)/subcarrier_eq/final.def scripts/unit_picture.py
+doc/images/subcarrier_eq.png doc/images/subcarrier_eq_1g2.png: doc/images/%.png: $(BUILD)/%/final.def scripts/unit_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/unit_picture.py --def $< --out $@ --width 1200 \
 		--lef $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_subcarrier_eq),$(KIT_DIR)/lef/$(macro).lef)

@@ -149,9 +149,9 @@ proc clock_arrival {pin scene} {
 # min_ and max_clock_tree_path on its clock pin, tabled by the slew at that
 # pin. The entry for 20 ps is taken, near what the top's tree delivers.
 proc partition_insertion {scene} {
-  global build_dir
+  global build_dir grade_suffix
   set folder [expr {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""
-    ? $::env(PARTITION_VIEWS) : "$build_dir/../subcarrier_eq"}]
+    ? $::env(PARTITION_VIEWS) : "$build_dir/../subcarrier_eq$grade_suffix"}]
   set source [open $folder/subcarrier_eq_$scene.lib]
   set text [read $source]
   close $source
