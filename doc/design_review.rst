@@ -496,7 +496,9 @@ measure that closed it (rows 45 to 50, from the path table of
      - The clock report judges the east-edge registers' mean arrival against
        285.4 ps at SS and 165.8 ps at FF, +- 5 ps, at both grades. The 1.2
        GHz grade's partition tree fills each register leaf with up to 40
-       clock pins, which keeps it at release 1.3's depth.
+       clock pins, which keeps it at release 1.3's depth, and the top's tree
+       takes the delay at the partition pins from the partition view of its
+       own grade.
      - ``make clock-report`` of each grade in the release run, and its bad
        case at a target of 250 ps.
    * - 36
@@ -553,8 +555,8 @@ measure that closed it (rows 45 to 50, from the path table of
      - No useful skew was used. The flat skew and the top's hold-buffer
        share are read for each layout, and the port registers are judged
        at 41.7 ps from the mean.
-     - ``make clock-report`` (69.6 ps at SS), ``make hold-buffers`` (top
-       7.82%) and the sign-off clocks check of the grade.
+     - ``make clock-report`` (50.1 ps at SS), ``make hold-buffers`` (top
+       8.53%) and the sign-off clocks check of the grade.
    * - 42
      - The east-edge arrival was held only at SS.
      - serious

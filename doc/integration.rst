@@ -57,10 +57,10 @@ block's own arrival:
 ============================================ =========== =========== =========== ===========
 Mean arrival after the clock pin             1.125, SS   1.125, FF   1.2, SS     1.2, FF
 ============================================ =========== =========== =========== ===========
-East-edge registers (``clk``)                285.4       165.8       283.7       166.3
-Sample-pin registers (``clk``)               287.7       166.6       290.1       169.7
-Every ``clk`` register and RAM               281.0       165.7       304.9       177.2
-Ring-pin registers (``ring_clk``)            126.7       80.1        119.5       68.4
+East-edge registers (``clk``)                285.4       165.8       284.1       166.6
+Sample-pin registers (``clk``)               287.7       166.6       290.6       170.2
+Every ``clk`` register and RAM               281.0       165.7       284.1       165.3
+Ring-pin registers (``ring_clk``)            126.7       80.1        120.0       68.7
 ============================================ =========== =========== =========== ===========
 
 The columns give the arrival in ps of each speed grade of release 1.4 at
@@ -68,7 +68,7 @@ the slow (SS) and fast (FF) corner. The 1.125 GHz grade is release 1.3's
 layout, unchanged. The east-edge arrival is a target of both grades' clock
 trees, release 1.3's 285.4 ps at SS and 165.8 ps at FF, each within 5 ps,
 so a carrier recovery timed against release 1.3 serves either grade. The
-1.2 GHz grade meets it with 1.7 ps to spare at SS and 0.5 ps at FF. Release
+1.2 GHz grade is 1.3 ps early at SS and 0.8 ps late at FF. Release
 1.2's east-edge registers arrived at 268.4 ps at SS and 157.8 ps at FF, 17.0
 and 8.0 ps earlier, so a carrier recovery timed against release 1.2 must be
 timed again. The figures come from the
@@ -80,9 +80,8 @@ project's checks on those runs. The east-edge registers are placed at
 their pins. In the 1.125 GHz grade they arrive 4.4 ps after the domain's
 mean at SS (0.1 ps at FF), with a spread of 4.0 ps among them, inside the 44
 ps that the sign-off command allows port registers around the mean at 889
-ps. In the 1.2 GHz grade they arrive 21.2 ps before the mean at SS (10.9 ps
-at FF), inside its 41.7 ps, because the partitions' registers are clocked
-later than the top's in that grade's tree. They are never
+ps. In the 1.2 GHz grade they arrive at the domain's mean at SS (1.3 ps
+after it at FF), inside its 41.7 ps. They are never
 skewed to help a partition or a neighbour,
 because their share of the east budget is about 310 ps. The tolerance on
 your side is your own slack: a difference between your arrival and the

@@ -756,7 +756,7 @@ register is within 16.98 um of a cluster, and every spare is free. Release
 
 Release 1.4 keeps release 1.3's layout for the 1.125 GHz grade, and lays the
 1.2 GHz grade out by the same rules: 24 clusters in the partition (384
-cells, 1.99% of its 19,253 cells) and 28 at the top (448 cells, 3.75% of
-its 11,951), 1,984 cells and 2.23% over the whole die. Every register of
-that grade is within 17.63 um of a cluster. A change in metal only names
+cells, 1.99% of its 19,253 cells) and 28 at the top (448 cells, 3.69% of
+its 12,130), 1,984 cells and 2.23% over the whole die. Every register of
+that grade is within 17.09 um of a cluster. A change in metal only names
 the grade whose layout it starts from.

@@ -57,6 +57,7 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 29  445d28a   cursa_eq_1g2  sign-off     +20.9      0      +7.3      0        0     1,517      ``r29_release_1_4.rst``
 30  2b7ba6f   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r29_release_1_4.rst``
 30  2b7ba6f   cursa_eq_1g2  sign-off     +53.1      0      +8.7      0        0     1,513      ``r29_release_1_4.rst``
+31  1b5c9fd   cursa_eq_1g2  sign-off     +57.7      0      +8.6      0        0     1,530      ``r29_release_1_4.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -111,5 +112,7 @@ Runs 29 to 31 made release 1.4, the 1.2 GHz grade (levels
 out at 833 ps with release 1.3's settings and met timing, but clocked the
 east-edge registers 23.6 ps after their target. Run 30 gave the partition's
 tree register leaves of up to 40 pins, which brought them back to 283.7 ps.
-Run 31 is the whole ``make signoff`` of both grades from a clean checkout
-of the release commit (``r29_release_1_4.rst``).
+A first release run then showed that the top's tree had read the partition
+view of the wrong grade, and run 31 is the top read with its own grade's
+view. Run 32 is the whole ``make signoff`` of both grades from a clean
+checkout of the release commit (``r29_release_1_4.rst``).

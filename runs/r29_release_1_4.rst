@@ -1,4 +1,4 @@
-Runs 29 to 31: release 1.4, the 1.2 GHz grade beside the 1.125 GHz grade
+Runs 29 to 32: release 1.4, the 1.2 GHz grade beside the 1.125 GHz grade
 =========================================================================
 
 Release 1.4 adds a 1.2 GHz speed grade of the same RTL, ``clk`` at 833 ps,
@@ -7,9 +7,10 @@ with the die, pins, pin order, partition places and RAM places of release
 The grade's levels are ``subcarrier_eq_1g2`` and ``cursa_eq_1g2``, built from
 the same synthesized netlists. Timing closed on the first layout at 833 ps,
 with the flow's own repair and no change to the RTL, the constraints'
-structure or the pipeline. One flow setting was then added for the clock
-tree, because the first layout clocked the east-edge registers 23.6 ps after
-the target that carrier recovery is timed to.
+structure or the pipeline. One flow setting was then added for the
+partition's clock tree, because the first layout clocked the east-edge
+registers 23.6 ps after the target that carrier recovery is timed to, and
+the top's tree was made to read its own grade's partition view.
 
 Path table at 833 ps
 --------------------
@@ -68,23 +69,25 @@ to 46 to 79%, and the cell area by 13 um2 in run 29 and by 0 um2 in run 30.
 No useful skew and no retiming was needed, so the specification's stage
 table and the chain table stand as they are.
 
-================================ ========== ========== ========== ==========
-Figure                           Release    Run 29     Run 30     Stage
-                                 1.3 at 833 (first)    (leaves)
-================================ ========== ========== ========== ==========
-Partition setup at SS (ps)       -31.2      +31.1      +35.5      sign-off
-Partition hold at FF (ps)        +5.9       +6.0       +1.4       sign-off
-Top setup at SS (ps)             -          +20.9      +53.1      sign-off
-Top hold at FF (ps)              -          +7.3       +8.7       sign-off
-Flat setup at SS / hold at FF    -          +15.8/+6.0 +31.8/+6.1 sign-off SPEF
-Partition cell area (um2)        2,860.0    2,873.0    2,859.7    finish
-Partition SLVT share             18.3%      30.0%      31.3%      finish
-Partition tree depth, latency    4-5,       5-6,       4-5,       clock tree
-                                 162-184 ps 181-193 ps 164-187 ps
-East-edge arrival, SS / FF (ps)  285.4/     309.0/     283.7/     clock report
-                                 165.8      178.3      166.3
-Flat skew, SS (ps)               70.7       88.9       69.6       clock report
-================================ ========== ========== ========== ==========
+================================ ========== ========== ========== ========== ============
+Figure                           Release    Run 29     Run 30     Run 31     Stage
+                                 1.3 at 833 (first)    (leaves)   (top view)
+================================ ========== ========== ========== ========== ============
+Partition setup at SS (ps)       -31.2      +31.1      +35.5      +35.5      sign-off
+Partition hold at FF (ps)        +5.9       +6.0       +1.4       +1.4       sign-off
+Top setup at SS (ps)             -          +20.9      +53.1      +57.7      sign-off
+Top hold at FF (ps)              -          +7.3       +8.7       +8.6       sign-off
+Flat setup SS / hold FF (ps)     -          +15.8/+6.0 +31.8/+6.1 +31.8/+6.4 sign-off SPEF
+Partition cell area (um2)        2,860.0    2,873.0    2,859.7    2,859.7    finish
+Partition SLVT share             18.3%      30.0%      31.3%      31.3%      finish
+Partition tree depth, latency    4-5,       5-6,       4-5,       4-5,       clock tree
+                                 162-184 ps 181-193 ps 164-187 ps 164-187 ps
+Delay buffers, partition pins    1          2          2          1          top tree
+East-edge arrival, SS / FF (ps)  285.4/     309.0/     283.7/     284.1/     clock report
+                                 165.8      178.3      166.3      166.6
+Flat skew, SS (ps)               70.7       88.9       69.6       50.1       clock report
+Top hold buffers                 7.03%      -          7.82%      8.53%      layout
+================================ ========== ========== ========== ========== ============
 
 Run 29 met timing at both levels, but its partition tree had a sixth level
 and 20 ps more insertion at SS (12 ps at FF) than release 1.3's. The top
@@ -99,7 +102,20 @@ nothing; clusters of at most 60 um across gave four to six levels and 176
 to 191 ps. The first was taken (commit 2b7ba6f). Its repair used more SLVT
 cells (31.3% of the partition's cells against the limit of 32%) and no more
 area, and the hold margin of the partition's scan input port fell to +1.4
-ps, which the flat timing of both levels meets with +6.1 ps.
+ps, which the flat timing of both levels meets with +6.4 ps.
+
+The first whole release run, on commit 2de5381 with run 30's flow, built a top of the 1.2 GHz
+grade that differed from run 30's from the clock tree on, with every input
+of that stage the same. The top's tree delays each partition clock pin by
+half the spread of the partition view's clock insertion, and read that view
+from ``build/subcarrier_eq`` whatever the grade: run 30 found a stale view
+there from an earlier build (spread 89.6 ps, two delay buffers), and the
+release run the 1.125 GHz grade's (62.2 ps, one buffer). The run was
+stopped, and the top now reads its own grade's partition (commit 1b5c9fd,
+run 31): a spread of 40.2 ps and one delay buffer, the east-edge registers
+at the domain's mean, 284.1 ps at SS and 166.6 ps at FF, and a flat skew of
+50.1 ps at SS. The 1.125 GHz grade reads the same folder as before, and its
+DEF files are release 1.3's byte for byte.
 
 Bench at 833 ps
 ---------------
@@ -166,36 +182,38 @@ Level              Sign-off seed With seed 2   With seeds 2 and 3   Result
 ``subcarrier_eq``  36 of 66      49 of 66      52 of 66             pass
 ``cursa_eq``       65 of 325     99 of 325     120 of 325           pass
 ``sc_eq_1g2``      36 of 66      49 of 66      52 of 66 (85.6%)     pass
-``cursa_eq_1g2``   65 of 325     97 of 325     120 of 325 (42.7%)   pass
+``cursa_eq_1g2``   65 of 325     98 of 325     121 of 325 (43.4%)   pass
 ================== ============= ============= ==================== ==========
 
-  The 1.2 GHz grade's seed runs read run 30's layouts, which run 31
-  rebuilds byte for byte (their DEF hashes are below). 14 windows of each
-  partition and 205 of each top were checked by no run.
+  The 1.2 GHz grade's seed runs read run 31's layouts, which run 32
+  rebuilt byte for byte. The top's seeds ran again on run 31's top, and
+  the first seeds of run 30's top (97 and then 120 of 325 windows) passed
+  too. 14 windows of each partition, 205 of the 1.125 GHz top and 204 of the
+  1.2 GHz top were checked by no run.
 
 Figures
 -------
 
-The 1.125 GHz grade of release 1.4 is release 1.3's layout. The 1.2 GHz
-grade's figures are run 30's, on the layout that run 31 rebuilt.
+The 1.125 GHz grade of release 1.4 is release 1.3's layout, and the figures
+of both grades of release 1.4 are run 32's.
 
 ====================================== ============== ============== ==============
 Figure                                 Release 1.3    1.4, 1.125 GHz 1.4, 1.2 GHz
 ====================================== ============== ============== ==============
 Partition power (TT, workload)         14.252 mW      14.252 mW      15.278 mW
-Top power                              98.456 mW      98.456 mW      105.11 mW
+Top power                              98.456 mW      98.456 mW      105.07 mW
 Partition setup SS / hold FF           +24.9 / +5.9   +24.9 / +5.9   +35.5 / +1.4
-Top setup SS / hold FF                 +79.2 / +8.3   +79.2 / +8.3   +53.1 / +8.7
-Flat setup SS / hold FF                +24.8 / +6.3   +24.8 / +6.3   +31.8 / +6.1
-Flat skew SS / FF                      70.7 / 37.9    70.7 / 37.9    69.6 / 35.9
-Flat insertion SS / FF                 341.2 / 192.3  341.2 / 192.3  352.6 / 202.1
-East-edge arrival SS / FF              285.4 / 165.8  285.4 / 165.8  283.7 / 166.3
-Port skew, top / partition (SS)        5.9 / 14.6     5.9 / 14.6     8.1 / 10.4
-Hold buffers, overall / top            4.45 / 7.03%   4.45 / 7.03%   4.08 / 7.82%
-SLVT, overall / partition              17.21 / 18.3%  17.21 / 18.3%  28.56 / 31.25%
+Top setup SS / hold FF                 +79.2 / +8.3   +79.2 / +8.3   +57.7 / +8.6
+Flat setup SS / hold FF                +24.8 / +6.3   +24.8 / +6.3   +31.8 / +6.4
+Flat skew SS / FF                      70.7 / 37.9    70.7 / 37.9    50.1 / 21.6
+Flat insertion SS / FF                 341.2 / 192.3  341.2 / 192.3  330.0 / 187.8
+East-edge arrival SS / FF              285.4 / 165.8  285.4 / 165.8  284.1 / 166.6
+Port skew, top / partition (SS)        5.9 / 14.6     5.9 / 14.6     7.4 / 10.4
+Hold buffers, overall / top            4.45 / 7.03%   4.45 / 7.03%   4.16 / 8.53%
+SLVT, overall / partition              17.21 / 18.3%  17.21 / 18.3%  28.36 / 31.25%
 Partition utilization                  55.33%         55.33%         55.33%
 Partition drop VDD / VSS               0.29 / 0.28%   0.29 / 0.28%   0.39 / 0.33%
-Top drop VDD / VSS (sign-off)          1.24 / 1.41%   1.24 / 1.41%   1.33 / 1.52%
+Top drop VDD / VSS (sign-off)          1.24 / 1.41%   1.24 / 1.41%   1.34 / 1.50%
 Top drop, own check at spec power      1.15%          1.15%          0.78%
 Spare clusters, partition / top        24 / 29        24 / 29        24 / 28
 Widest channel                         11.98 um       11.98 um       11.98 um
@@ -204,6 +222,6 @@ Throughput, refresh (bench)            4.0, 391       4.0, 391       4.0, 391
 Mutants, coverage                      pass           pass           not measured
 ====================================== ============== ============== ==============
 
-Times in ps. The 1.125 GHz grade's column repeats run 27's figures, whose
-layouts run 31 rebuilt byte for byte. Power rests on the RAMs' typical
+Times in ps. The 1.125 GHz grade's figures are run 27's, whose layouts run
+32 rebuilt byte for byte. Power rests on the RAMs' typical
 views and the specification's macro power.
