@@ -58,6 +58,10 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 30  2b7ba6f   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r29_release_1_4.rst``
 30  2b7ba6f   cursa_eq_1g2  sign-off     +53.1      0      +8.7      0        0     1,513      ``r29_release_1_4.rst``
 31  1b5c9fd   cursa_eq_1g2  sign-off     +57.7      0      +8.6      0        0     1,530      ``r29_release_1_4.rst``
+32  1b5c9fd   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r29_release_1_4.rst``
+32  1b5c9fd   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r29_release_1_4.rst``
+32  1b5c9fd   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r29_release_1_4.rst``
+32  1b5c9fd   cursa_eq_1g2  sign-off     +57.7      0      +8.6      0        0     1,530      ``r29_release_1_4.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit

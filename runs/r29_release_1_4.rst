@@ -225,3 +225,36 @@ Mutants, coverage                      pass           pass           not measure
 Times in ps. The 1.125 GHz grade's figures are run 27's, whose layouts run
 32 rebuilt byte for byte. Power rests on the RAMs' typical
 views and the specification's macro power.
+
+Run 32
+------
+
+Run 32 is ``make signoff SIGNOFF_ARGS=--record THREADS=4`` from a clean
+clone of the release commit 1b5c9fd, in 86 minutes. It built all four
+layouts from the RTL, with these ``final.def`` SHA-256:
+
+================== ==================== =========================================
+Level              SHA-256 (first 16)   Against
+================== ==================== =========================================
+``subcarrier_eq``  2b324b6ea0780b18     release 1.3 (run 28), the same
+``cursa_eq``       ca32666cf839c065     release 1.3 (run 28), the same
+``sc_eq_1g2``      8a50ea018aa74ccd     run 30 and run 31, the same
+``cursa_eq_1g2``   ec70b2292545b144     run 31, the same
+================== ==================== =========================================
+
+The verdicts were PASS for ``subcarrier_eq`` (29 passed) and ``cursa_eq``
+(30 passed), and OPEN for ``subcarrier_eq_1g2`` (25 passed; open bench,
+coverage, mutants, gatesim) and ``cursa_eq_1g2`` (25 passed; open bench,
+coverage, mutants, gatesim, and levels, which follows the partition's
+OPEN). Every project check of both grades passed and every bad case failed
+(``excerpts/checks.txt``). The record check wrote the figures of the two new
+configurations to ``signoff.csv``, and those of the 1.125 GHz grade are
+unchanged. The verdict lines of each configuration are in
+``excerpts/signoff_NAME.txt`` and both grades' clock reports in
+``excerpts/clock_report.txt`` and ``excerpts/clock_report_1g2.txt``.
+
+``make handoff`` in the release checkout first failed: the manifest script
+read a grade's folder as the module's name when it checked the views,
+because the hand-off rule gave it the grades only for its sign-off check.
+With that fixed (the record commit), it was run again in the same checkout.
+

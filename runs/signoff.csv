@@ -15,6 +15,22 @@ cursa_eq,setup_slack_ns,0.079179
 cursa_eq,synth_cells,5661
 cursa_eq,timed_endpoints,8582
 cursa_eq,wire_length_um,110278
+cursa_eq_1g2,bench_cycles,4320
+cursa_eq_1g2,bench_symbols_per_cycle,4
+cursa_eq_1g2,bench_tap_refresh_cycles,391
+cursa_eq_1g2,cell_area_um2,1529.78
+cursa_eq_1g2,core_area_um2,30403.5
+cursa_eq_1g2,die_area_um2,30596.9
+cursa_eq_1g2,excepted_endpoints,1180
+cursa_eq_1g2,exceptions,24
+cursa_eq_1g2,hold_slack_ns,0.008573
+cursa_eq_1g2,max_delays_ns,10.833
+cursa_eq_1g2,period_ns,0.833
+cursa_eq_1g2,power_mw,105.07
+cursa_eq_1g2,setup_slack_ns,0.057681
+cursa_eq_1g2,synth_cells,5661
+cursa_eq_1g2,timed_endpoints,8582
+cursa_eq_1g2,wire_length_um,111885
 subcarrier_eq,bench_cycles,4313
 subcarrier_eq,bench_symbols_per_cycle,4
 subcarrier_eq,bench_tap_refresh_cycles,391
@@ -30,3 +46,18 @@ subcarrier_eq,setup_slack_ns,0.02492
 subcarrier_eq,synth_cells,16724
 subcarrier_eq,timed_endpoints,10788
 subcarrier_eq,wire_length_um,88928.1
+subcarrier_eq_1g2,bench_cycles,4320
+subcarrier_eq_1g2,bench_symbols_per_cycle,4
+subcarrier_eq_1g2,bench_tap_refresh_cycles,391
+subcarrier_eq_1g2,cell_area_um2,2859.68
+subcarrier_eq_1g2,core_area_um2,5532.47
+subcarrier_eq_1g2,die_area_um2,5703.7
+subcarrier_eq_1g2,excepted_endpoints,0
+subcarrier_eq_1g2,exceptions,4
+subcarrier_eq_1g2,hold_slack_ns,0.001395
+subcarrier_eq_1g2,period_ns,0.833
+subcarrier_eq_1g2,power_mw,15.278
+subcarrier_eq_1g2,setup_slack_ns,0.035519
+subcarrier_eq_1g2,synth_cells,16724
+subcarrier_eq_1g2,timed_endpoints,10788
+subcarrier_eq_1g2,wire_length_um,89674

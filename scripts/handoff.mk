@@ -97,7 +97,7 @@ handoff: $(handoff_clock_targets) handoff-bad
 	@$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
 		$(call handoff_copy,$(handoff_work)/$(grade)/clock_report_$(corner).txt,$(HANDOFF_DIR)/$(call handoff_clock_name,$(grade),$(corner)))))
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --manifest $(handoff_manifest) \
-		--source $(handoff_source) --signoff $(handoff_signoff) $(if $(HANDOFF_FROM),--as-found) \
+		--source $(handoff_source) --signoff $(handoff_signoff) $(if $(HANDOFF_FROM),--as-found) $(addprefix --grade ,$(GRADES)) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' \
 		$(handoff_expected)
 	@echo "handoff: views and manifest in $(HANDOFF_DIR)"
