@@ -317,7 +317,13 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view below for the partition and for the top
-into ``build/handoff/``, with a manifest of each file's size, SHA-256 and the
+of both speed grades into ``build/handoff/``, the 1.125 GHz grade's in
+``subcarrier_eq/`` and ``cursa_eq/`` and the 1.2 GHz grade's in
+``subcarrier_eq_1g2/`` and ``cursa_eq_1g2/``, where the files keep the
+modules' names. The clock reports are ``clock_report_SS.txt`` and
+``clock_report_FF.txt`` for the 1.125 GHz grade and
+``clock_report_1g2_SS.txt`` and ``clock_report_1g2_FF.txt`` for the 1.2 GHz
+grade. A manifest of each file's size, SHA-256 and the
 commit it was built from. The parasitics and the clock report come from the
 sign-off run of each level, and the manifest names the run and the file
 that each SPEF was taken from. A view that can't be built fails the target,

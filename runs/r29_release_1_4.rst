@@ -256,5 +256,11 @@ unchanged. The verdict lines of each configuration are in
 ``make handoff`` in the release checkout first failed: the manifest script
 read a grade's folder as the module's name when it checked the views,
 because the hand-off rule gave it the grades only for its sign-off check.
-With that fixed (the record commit), it was run again in the same checkout.
+With that fixed (the record commit), it was run again in the same checkout. It
+built nothing again, collected 54 views of the four levels and the four
+clock reports, and wrote a manifest of a clean tree at commit e359f5a. The
+sign-off check of the hand-off names each run: ``subcarrier_eq`` and
+``cursa_eq`` PASS, ``subcarrier_eq_1g2`` and ``cursa_eq_1g2`` OPEN.
 
+``.ci/run`` on e359f5a, with an empty home folder and only ``PATH`` set,
+passed in 9 minutes 44 seconds.
