@@ -321,7 +321,7 @@ endef
 # The RTL side-by-side runs and the metal-only checks belong to the 1.125 GHz
 # grade alone.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gate-shift $(if $(CHECK_GRADE),lag-sweep,ram-gates-held $(METAL_CHECKS))
+	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep ram-gates-held $(METAL_CHECKS))
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -539,19 +539,18 @@ side-by-side:
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_$(call side_name,$(SIDE_CHANGED)).log,\
 		$(call side_by_side,$(SIDE_LEVEL),$(SIDE_CHANGED)))
 
-# Control crossing lag of a grade's failing bench run
-# The bench checks the design against three models, whose control lags are
-# 1 cycle, half and all of the specification's 8 ring_clk periods. The sweep
-# runs one bench run with the middle model at each lag of LAG_SWEEP_LAGS and
-# passes when some lag within the bound lets design and models agree.
-LAG_SWEEP_RUN ?= +test=converge +seed=2
-LAG_SWEEP_LAGS ?= 1,2,4,8,12,16,20,24,28,36,47,60,95
-lag_sweep = $(CHECK_PYTHON) tests/lag_sweep.py --level $(1) --run "$(LAG_SWEEP_RUN)" \
-	--simulator "$(CHECK_SIM)" --jobs $(THREADS)
+# Top bench over a range of clk periods
+# Every run of the top bench runs on the RTL at each period of PERIOD_SWEEP,
+# $(THREADS) side by side. The bench judges the control crossing by the
+# specification's bound, so no verdict may turn on the ratio of the clocks.
+PERIOD_SWEEP ?= 0.800:0.900:0.010,0.833,0.889
+PERIOD_SWEEP_RUNS ?=
+period_sweep = $(CHECK_PYTHON) tests/period_sweep.py --level cursa_eq --simulator "$(CHECK_SIM)" --jobs $(THREADS)
 
-.PHONY: lag-sweep
-lag-sweep:
-	$(call run_check,lag_sweep,$(CHECK_DIR)/lag_sweep.log,$(call lag_sweep,$(call check_level,cursa_eq)) --lags $(LAG_SWEEP_LAGS) --out $(CHECK_DIR)/lag_sweep)
+.PHONY: period-sweep
+period-sweep:
+	$(call run_check,period_sweep,$(CHECK_DIR)/period_sweep.log,$(period_sweep) --periods $(PERIOD_SWEEP) \
+		$(addprefix --run ,$(PERIOD_SWEEP_RUNS)) --out $(CHECK_DIR)/period_sweep)
 
 # RAM clock gates held open cost power and must change no output
 ram-gates-held:
@@ -669,7 +668,6 @@ bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR
 bad_masks := tests/cases/mask_diff_front_end
 bad_gate := tests/cases/ram_gate_shift_se_low
 bad_windows := tests/cases/drc_windows_unchecked
-bad_lags := 1,47
 bad_seeds := tests/cases/drc_seeds_failed
 bad_seeds_make = $(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_seeds) \
 	DRC_SEED_DIR=$(bad_seeds)/drc_seeds DRC_LAYOUT=$(bad_seeds)/layout.def CHECK_DIR=$(bad_dir)
@@ -783,8 +781,8 @@ endif
 	$(MAKE) --no-print-directory frozen-bad
 	$(call expect_failure,path_table,a stage that was never built,missing input,\
 		env $(path_env) PATH_STAGE=unbuilt PATH_OUT=$(abspath $(bad_dir))/path_table.txt $(PNR) scripts/path_table.tcl)
-	$(call expect_failure,lag_sweep,middle lags 1 and 47 of the 1.2 GHz grade,no middle lag within,\
-		$(call lag_sweep,cursa_eq_1g2) --lags $(bad_lags) --out $(bad_dir)/lag_sweep)
+	$(call expect_failure,period_sweep,a period list that cannot be read,cannot read the period list,\
+		$(period_sweep) --periods 0.8:0.9 --out $(bad_dir)/period_sweep)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\
 		env $(call flat_env,SS) CHECK_DIR=$(abspath $(bad_dir)) CHECK_EAST_TARGET=250 $(PNR) scripts/clock_report.tcl)
 	$(call expect_failure,grade_design,a clock that the design lacks,has 0 clocks on port,$(CHECK_PYTHON) scripts/grade_design.py \
@@ -884,6 +882,7 @@ ci-bench:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/subcarrier_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_subcarrier_eq
 	signoff run signoff/cursa_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cursa_eq
+	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
 	$(foreach level,$(GRADE_LEVELS),signoff run signoff/$(level).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/design_$(level) &&) true
 
 ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad
