@@ -1319,6 +1319,30 @@ module cursa_eq_tb;
     expect_register(8'h00, 16'h0001);
   endtask
 
+  // rst_n in the first block of subcarrier k, timed so that the top's registers are cleared between the writes
+  // of taps j and j + 1. The broadcast then holds index j and its new value, with no valid, through the reset
+  // and until the initialization writes subcarrier k again.
+  task automatic reset_between_tap_writes(input int k, input int j);
+    int          written;
+    logic [15:0] value;
+    written = -1;
+    value = 16'h0000;
+    wait_main_cycle(64 + 64 * k + 165 + 2 * j);
+    fork
+      main_reset_pulse(main_reset_cycles);
+      while (g_model[0].u_model.root) begin
+        @(negedge clk);
+        if (g_model[0].u_model.tap_valid_out[k]) begin
+          written = int'(g_model[0].u_model.tap_index_out[k]);
+          value = {g_model[0].u_model.tap_real_out[k], g_model[0].u_model.tap_imag_out[k]};
+        end
+      end
+    join
+    check(written == j && value != 16'h0000,
+          $sformatf("last tap write to subcarrier %0d before rst_n was tap %0d with value %04h, expected tap %0d %s",
+                    k, written, value, j, "with a nonzero value"));
+  endtask
+
   // Each reset alone and both together at their minimum lengths, from a random start
   task automatic test_resets();
     watchdog_ns = 16000.0;
@@ -1379,6 +1403,21 @@ module cursa_eq_tb;
       join
       wait_main_cycle(500 + round * 37);
     end
+
+    // Shift 15 gives tap 12 a nonzero value in the first block. STEP is written while rst_n is low, so that no
+    // block runs while it crosses.
+    progress("rst_n between the writes of taps 12 and 13 of subcarrier 2, STEP written during the rst_n before");
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h02, 16'h10FF);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
+    realign();
+    reset_between_tap_writes(2, 12);
+
+    // Run past the first commit of subcarrier 2 after the cut
+    wait_main_cycle(420);
   endtask
 
   // Sample buffer: threshold start, restart after running empty, starts at a full buffer and the overflow flag
