@@ -1,13 +1,172 @@
 // CURSA-EQ reference model
 
-module cursa_eq_model (
+package cursa_eq_model_pkg;
+
+  localparam int STATUS_ROWS = 10;
+  localparam int LOG_DEPTH = 64;
+
+  typedef struct {
+    logic        run;
+    logic        stage0_valid;
+    logic [47:0] stage0_data;
+    logic [47:0] stage0_previous;
+    logic [9:0]  held_phase;
+    logic signed [7:0] table_cos;
+    logic signed [7:0] table_sin;
+    logic        tap_valid_q;
+    logic        tap_commit_q;
+    logic [3:0]  tap_index_q;
+    logic [7:0]  tap_real_q;
+    logic [7:0]  tap_imag_q;
+    logic        capture_start_q;
+    logic [127:0] shadow_re;
+    logic [127:0] shadow_im;
+    logic [127:0] use_re;
+    logic [127:0] use_im;
+    logic        stage_valid [1:8];
+    logic [47:0] stage_samples [1:8];
+    logic [31:0] stage_symbol [1:4];
+    logic [31:0] stage_derotated [5:7];
+    logic signed [7:0] stage_cos [5:7];
+    logic signed [7:0] stage_sin [5:7];
+    logic [1:0]  stage6_index [4];
+    logic [7:0]  stage6_reliability [4];
+    logic [1:0]  stage7_index [4];
+    logic [3:0]  stage8_signs;
+    logic        busy;
+    int          cycle_c;
+    int          written;
+    logic [51:0] capture_word [64];
+    logic [47:0] capture_history;
+    logic [47:0] last_error_stage;
+    int          gradient_re [16];
+    int          gradient_im [16];
+    logic        capture_short;
+    logic        gradient_valid;
+    logic [3:0]  gradient_index;
+    logic [13:0] gradient_real;
+    logic [13:0] gradient_imag;
+  } partition_state_t;
+
+  typedef struct {
+    logic        sync_first;
+    logic        sync_second;
+    logic        root;
+    logic        partition_reset [4];
+    logic        input_valid [4];
+    logic [47:0] input_data [4];
+    logic [47:0] buffer [4][128];
+    int          fill [4];
+    int          write_pointer [4];
+    int          read_pointer [4];
+    logic        started [4];
+    logic        ram_valid [4];
+    logic [47:0] ram_data [4];
+    logic        read_valid [4];
+    logic [47:0] read_data [4];
+    logic        symbol_station_valid [4];
+    logic [31:0] symbol_station_data [4];
+    logic        east_valid [4];
+    logic [31:0] east_data [4];
+    logic        phase_east_valid [4];
+    logic [9:0]  phase_east_data [4];
+    logic        phase_station_valid [4];
+    logic [9:0]  phase_station_data [4];
+    int          top_cycle;
+    logic        initialized;
+    logic        block_active [4];
+    int          block_time [4];
+    int          block_count [4];
+    logic        gather_valid [4];
+    logic [3:0]  gather_index [4];
+    logic [13:0] gather_real [4];
+    logic [13:0] gather_imag [4];
+    logic        sum_valid [4];
+    logic [3:0]  sum_index [4];
+    logic [13:0] sum_real [4];
+    logic [13:0] sum_imag [4];
+    logic [27:0] store_real [64];
+    logic [27:0] store_imag [64];
+    logic        short_input [4];
+    logic        overflow_flag [4];
+    logic        short_flag [4];
+    logic        first_overflow_flag [4];
+    logic        first_short_flag [4];
+    int          commit_count [4];
+    int          interval [4];
+    int          interval_max [4];
+    logic        tap_valid_out [4];
+    logic        tap_commit_out [4];
+    logic [3:0]  tap_index_out [4];
+    logic [7:0]  tap_real_out [4];
+    logic [7:0]  tap_imag_out [4];
+    logic        capture_start_out [4];
+    real         active_ns;
+    real         last_negedge_ns;
+    logic [15:0] log_value [STATUS_ROWS][LOG_DEPTH];
+    real         log_start [STATUS_ROWS][LOG_DEPTH];
+    int          log_count [STATUS_ROWS];
+    real         status_read_ns;
+    partition_state_t partition [4];
+  } model_state_t;
+
+endpackage
+
+// Copy every register of a partition model
+`define CURSA_EQ_PARTITION_COPY(TO, FROM) \
+  TO.run = FROM.run; \
+  TO.stage0_valid = FROM.stage0_valid; \
+  TO.stage0_data = FROM.stage0_data; \
+  TO.stage0_previous = FROM.stage0_previous; \
+  TO.held_phase = FROM.held_phase; \
+  TO.table_cos = FROM.table_cos; \
+  TO.table_sin = FROM.table_sin; \
+  TO.tap_valid_q = FROM.tap_valid_q; \
+  TO.tap_commit_q = FROM.tap_commit_q; \
+  TO.tap_index_q = FROM.tap_index_q; \
+  TO.tap_real_q = FROM.tap_real_q; \
+  TO.tap_imag_q = FROM.tap_imag_q; \
+  TO.capture_start_q = FROM.capture_start_q; \
+  TO.shadow_re = FROM.shadow_re; \
+  TO.shadow_im = FROM.shadow_im; \
+  TO.use_re = FROM.use_re; \
+  TO.use_im = FROM.use_im; \
+  TO.stage_valid = FROM.stage_valid; \
+  TO.stage_samples = FROM.stage_samples; \
+  TO.stage_symbol = FROM.stage_symbol; \
+  TO.stage_derotated = FROM.stage_derotated; \
+  TO.stage_cos = FROM.stage_cos; \
+  TO.stage_sin = FROM.stage_sin; \
+  TO.stage6_index = FROM.stage6_index; \
+  TO.stage6_reliability = FROM.stage6_reliability; \
+  TO.stage7_index = FROM.stage7_index; \
+  TO.stage8_signs = FROM.stage8_signs; \
+  TO.busy = FROM.busy; \
+  TO.cycle_c = FROM.cycle_c; \
+  TO.written = FROM.written; \
+  TO.capture_word = FROM.capture_word; \
+  TO.capture_history = FROM.capture_history; \
+  TO.last_error_stage = FROM.last_error_stage; \
+  TO.gradient_re = FROM.gradient_re; \
+  TO.gradient_im = FROM.gradient_im; \
+  TO.capture_short = FROM.capture_short; \
+  TO.gradient_valid = FROM.gradient_valid; \
+  TO.gradient_index = FROM.gradient_index; \
+  TO.gradient_real = FROM.gradient_real; \
+  TO.gradient_imag = FROM.gradient_imag;
+
+module cursa_eq_model
+  import cursa_eq_model_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
 
-  // Clock cycles from a ring-side change of a control register to the main copy
-  input  int          control_lag,
+  // Main-domain copy of the control word, and flag clear as the earliest allowed take gives it
+  input  logic [29:0] main_control,
+  input  logic        first_flag_clear,
+  output logic [29:0] ring_word,
 
   input  logic [47:0] sample_data [4],
   input  logic        sample_valid [4],
@@ -27,8 +186,6 @@ module cursa_eq_model (
 );
 
   localparam logic [29:0] CONTROL_DEFAULT = {4'h0, 16'h10B7, 8'd8, 2'b01};
-  localparam int STATUS_REGISTERS = 9;
-  localparam int LOG_DEPTH = 64;
   localparam real STATUS_WINDOW_NS = 90.0;
 
   function automatic logic [27:0] sat28(input longint value);
@@ -66,34 +223,15 @@ module cursa_eq_model (
   // ------------------------------------------------------------------
   // Control copies
   logic [29:0] ring_control;
-  logic [29:0] control_history [128];
-  logic [29:0] main_control;
 
-  // Delay the ring-side value by the lag; a ring reset at the pin counts as a change to defaults
-  always_ff @(posedge clk) begin
-    control_history[0] <= ring_rst_n ? ring_control : CONTROL_DEFAULT;
-    for (int i = 1; i < 128; i++) begin
-      control_history[i] <= control_history[i-1];
-    end
-  end
+  // A ring reset at the pin counts as a write of the reset word
+  assign ring_word = ring_rst_n ? ring_control : CONTROL_DEFAULT;
 
-  assign main_control = control_history[(control_lag < 0) ? 0 : (control_lag > 127) ? 127 : control_lag];
-
-  logic        adapt_enable;
-  logic        flag_clear;
-  logic [7:0]  start_threshold;
-  logic [3:0]  acquisition_shift;
-  logic [3:0]  tracking_shift;
-  logic [7:0]  acquisition_blocks;
-  logic [3:0]  adapt_hold;
+  logic adapt_enable;
+  logic flag_clear;
 
   assign adapt_enable = main_control[0];
   assign flag_clear = main_control[1];
-  assign start_threshold = main_control[9:2];
-  assign acquisition_shift = main_control[13:10];
-  assign tracking_shift = main_control[17:14];
-  assign acquisition_blocks = main_control[25:18];
-  assign adapt_hold = main_control[29:26];
 
   // ------------------------------------------------------------------
   // Partition interfaces
@@ -153,6 +291,8 @@ module cursa_eq_model (
   logic        short_input [4];
   logic        overflow_flag [4];
   logic        short_flag [4];
+  logic        first_overflow_flag [4];
+  logic        first_short_flag [4];
   int          commit_count [4];
   int          interval [4];
   int          interval_max [4];
@@ -163,6 +303,47 @@ module cursa_eq_model (
     assign partition_sample_valid[k] = read_valid[k];
     assign partition_sample_data[k] = read_data[k];
   end
+
+  // ------------------------------------------------------------------
+  // Decisions that depend on the main-domain control word, for the coming clock edge
+  function automatic bit read_decision(input int k, input logic [29:0] control);
+    int threshold;
+    // Take a threshold of 0 as 1 and one above 128 as 128
+    threshold = (control[9:2] == 0) ? 1 : (control[9:2] > 128) ? 128 : int'(control[9:2]);
+    return started[k] ? (fill[k] > 0) : (fill[k] >= threshold);
+  endfunction
+
+  // Skip the slot of a held subcarrier, whose taps and block count stay
+  function automatic bit slot_start(input logic [29:0] control);
+    int frame;
+    if (top_cycle < 64) begin
+      return 1'b0;
+    end
+    frame = (top_cycle - 64) % 256;
+    return frame % 64 == 0 && control[0] && !control[26 + frame / 64];
+  endfunction
+
+  function automatic int update_shift(input int k, input logic [29:0] control);
+    return (block_count[k] < int'(control[25:18])) ? int'(control[13:10]) : int'(control[17:14]);
+  endfunction
+
+  // Every decision above that the edge takes; flag clear feeds only the status flags and is left out
+  function automatic logic [20:0] control_decisions(input logic [29:0] control);
+    logic [20:0] taken;
+    taken = '0;
+    if (root) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!started[k]) begin
+          taken[k] = read_decision(k, control);
+        end
+        if (sum_valid[k]) begin
+          taken[5 + 4 * k +: 4] = 4'(update_shift(k, control));
+        end
+      end
+      taken[4] = slot_start(control);
+    end
+    return taken;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!root) begin
@@ -206,6 +387,8 @@ module cursa_eq_model (
         short_input[k] <= 1'b0;
         overflow_flag[k] <= 1'b0;
         short_flag[k] <= 1'b0;
+        first_overflow_flag[k] <= 1'b0;
+        first_short_flag[k] <= 1'b0;
         commit_count[k] <= 0;
         interval[k] <= 0;
         interval_max[k] <= 0;
@@ -215,18 +398,16 @@ module cursa_eq_model (
       top_cycle <= (top_cycle == 64 + 256 * 4096 - 1) ? 64 : top_cycle + 1;
 
       for (int k = 0; k < 4; k++) begin
-        int threshold;
         logic do_write;
         logic do_read;
+        logic dropped;
 
         // Input register and sample buffer
         input_valid[k] <= sample_valid[k];
         input_data[k] <= sample_data[k];
 
-        // Take a threshold of 0 as 1 and one above 128 as 128
-        threshold = (start_threshold == 0) ? 1 : (start_threshold > 128) ? 128 : int'(start_threshold);
         do_write = input_valid[k] && (fill[k] < 128);
-        do_read = started[k] ? (fill[k] > 0) : (fill[k] >= threshold);
+        do_read = read_decision(k, main_control);
         if (do_write) begin
           buffer[k][write_pointer[k]] <= input_data[k];
           write_pointer[k] <= (write_pointer[k] + 1) % 128;
@@ -238,7 +419,9 @@ module cursa_eq_model (
         end
         ram_valid[k] <= do_read;
         fill[k] <= fill[k] + (do_write ? 1 : 0) - (do_read ? 1 : 0);
-        overflow_flag[k] <= flag_clear ? 1'b0 : (overflow_flag[k] || (input_valid[k] && fill[k] == 128));
+        dropped = input_valid[k] && fill[k] == 128;
+        overflow_flag[k] <= flag_clear ? 1'b0 : (overflow_flag[k] || dropped);
+        first_overflow_flag[k] <= first_flag_clear ? 1'b0 : (first_overflow_flag[k] || dropped);
 
         // Read register and symbol stations
         read_valid[k] <= ram_valid[k];
@@ -274,6 +457,7 @@ module cursa_eq_model (
         // Short window flag
         short_input[k] <= partition_capture_short[k];
         short_flag[k] <= flag_clear ? 1'b0 : (short_flag[k] || short_input[k]);
+        first_short_flag[k] <= first_flag_clear ? 1'b0 : (first_short_flag[k] || short_input[k]);
 
         // Refresh monitor
         if (tap_commit_out[k]) begin
@@ -327,15 +511,12 @@ module cursa_eq_model (
         end
       end
 
-      if (top_cycle >= 64) begin
-        int frame;
-        frame = (top_cycle - 64) % 256;
-        // Skip the slot of a held subcarrier, whose taps and block count stay
-        if (frame % 64 == 0 && adapt_enable && !adapt_hold[frame / 64]) begin
-          capture_start_out[frame / 64] <= 1'b1;
-          block_active[frame / 64] <= 1'b1;
-          block_time[frame / 64] <= 1;
-        end
+      if (slot_start(main_control)) begin
+        int k;
+        k = ((top_cycle - 64) % 256) / 64;
+        capture_start_out[k] <= 1'b1;
+        block_active[k] <= 1'b1;
+        block_time[k] <= 1;
       end
 
       for (int k = 0; k < 4; k++) begin
@@ -355,7 +536,7 @@ module cursa_eq_model (
           logic [27:0] new_real;
           logic [27:0] new_imag;
           word = 16 * k + int'(sum_index[k]);
-          shift = (block_count[k] < int'(acquisition_blocks)) ? int'(acquisition_shift) : int'(tracking_shift);
+          shift = update_shift(k, main_control);
           new_real = sat28(longint'($signed(store_real[word])) + (longint'($signed(sum_real[k])) <<< shift));
           new_imag = sat28(longint'($signed(store_imag[word])) + (longint'($signed(sum_imag[k])) <<< shift));
           store_real[word] <= new_real;
@@ -396,14 +577,15 @@ module cursa_eq_model (
   end
 
   // ------------------------------------------------------------------
-  // Status as the main side holds it, logged against time spent out of reset
+  // Status as the main side holds it, logged against time spent out of reset. Row 9 is STATUS with the flags
+  // that the earliest take of flag clear gives.
   function automatic logic [15:0] main_status(input int index);
     logic [15:0] value;
     value = '0;
-    if (index == 0) begin
+    if (index == 0 || index == 9) begin
       for (int k = 0; k < 4; k++) begin
-        value[k] = overflow_flag[k];
-        value[4 + k] = short_flag[k];
+        value[k] = (index == 0) ? overflow_flag[k] : first_overflow_flag[k];
+        value[4 + k] = (index == 0) ? short_flag[k] : first_short_flag[k];
       end
       value[8] = initialized;
     end else if (index <= 4) begin
@@ -416,26 +598,28 @@ module cursa_eq_model (
 
   real         active_ns;
   real         last_negedge_ns;
-  logic [15:0] log_value [STATUS_REGISTERS][LOG_DEPTH];
-  real         log_start [STATUS_REGISTERS][LOG_DEPTH];
-  int          log_count [STATUS_REGISTERS];
+  logic [15:0] log_value [STATUS_ROWS][LOG_DEPTH];
+  real         log_start [STATUS_ROWS][LOG_DEPTH];
+  int          log_count [STATUS_ROWS];
   real         ring_reset_end_ns;
 
   initial begin
     active_ns = 0.0;
     last_negedge_ns = 0.0;
     ring_reset_end_ns = -1000.0;
-    for (int r = 0; r < STATUS_REGISTERS; r++) begin
+    for (int r = 0; r < STATUS_ROWS; r++) begin
       log_count[r] = 0;
     end
   end
 
-  always @(negedge clk) begin
+  // The bench calls this at every falling clk edge, before it copies any instance, so that a copy carries the
+  // log of that edge
+  function automatic void log_status();
     logic [15:0] value;
     int last;
     if (root) begin
       active_ns += $realtime - last_negedge_ns;
-      for (int r = 0; r < STATUS_REGISTERS; r++) begin
+      for (int r = 0; r < STATUS_ROWS; r++) begin
         value = main_status(r);
         last = (log_count[r] + LOG_DEPTH - 1) % LOG_DEPTH;
         if (log_count[r] == 0 || log_value[r][last] != value) begin
@@ -446,7 +630,7 @@ module cursa_eq_model (
       end
     end
     last_negedge_ns = $realtime;
-  end
+  endfunction
 
   function automatic int status_index(input logic [7:0] address);
     if (address == 8'h03) begin
@@ -462,8 +646,6 @@ module cursa_eq_model (
   function automatic bit status_ok(input logic [7:0] address, input logic [15:0] value, input real read_ns,
                                    input real read_time_ns);
     int r;
-    int first;
-    real ends;
     r = status_index(address);
     if (r < 0) begin
       return 0;
@@ -471,6 +653,12 @@ module cursa_eq_model (
     if (value == 16'h0000 && read_time_ns - ring_reset_end_ns < STATUS_WINDOW_NS) begin
       return 1;
     end
+    return logged_within(r, value, read_ns) || (r == 0 && logged_within(9, value, read_ns));
+  endfunction
+
+  function automatic bit logged_within(input int r, input logic [15:0] value, input real read_ns);
+    int first;
+    real ends;
     first = (log_count[r] > LOG_DEPTH) ? log_count[r] - LOG_DEPTH : 0;
     for (int i = log_count[r] - 1; i >= first; i--) begin
       ends = (i == log_count[r] - 1) ? 1.0e30 : log_start[r][(i + 1) % LOG_DEPTH];
@@ -482,6 +670,10 @@ module cursa_eq_model (
       end
     end
     return 0;
+  endfunction
+
+  function automatic bit status_read_ok(input logic [7:0] address, input logic [15:0] value);
+    return status_ok(address, value, status_read_ns, status_read_time_ns);
   endfunction
 
   function automatic logic [15:0] status_now(input logic [7:0] address);
@@ -607,5 +799,139 @@ module cursa_eq_model (
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // Whole main-domain state, for the bench to copy one instance into another between clock edges
+  function automatic model_state_t get_state();
+    model_state_t state;
+    state.sync_first = sync_first;
+    state.sync_second = sync_second;
+    state.root = root;
+    state.partition_reset = partition_reset;
+    state.input_valid = input_valid;
+    state.input_data = input_data;
+    state.buffer = buffer;
+    state.fill = fill;
+    state.write_pointer = write_pointer;
+    state.read_pointer = read_pointer;
+    state.started = started;
+    state.ram_valid = ram_valid;
+    state.ram_data = ram_data;
+    state.read_valid = read_valid;
+    state.read_data = read_data;
+    state.symbol_station_valid = symbol_station_valid;
+    state.symbol_station_data = symbol_station_data;
+    state.east_valid = east_valid;
+    state.east_data = east_data;
+    state.phase_east_valid = phase_east_valid;
+    state.phase_east_data = phase_east_data;
+    state.phase_station_valid = phase_station_valid;
+    state.phase_station_data = phase_station_data;
+    state.top_cycle = top_cycle;
+    state.initialized = initialized;
+    state.block_active = block_active;
+    state.block_time = block_time;
+    state.block_count = block_count;
+    state.gather_valid = gather_valid;
+    state.gather_index = gather_index;
+    state.gather_real = gather_real;
+    state.gather_imag = gather_imag;
+    state.sum_valid = sum_valid;
+    state.sum_index = sum_index;
+    state.sum_real = sum_real;
+    state.sum_imag = sum_imag;
+    state.store_real = store_real;
+    state.store_imag = store_imag;
+    state.short_input = short_input;
+    state.overflow_flag = overflow_flag;
+    state.short_flag = short_flag;
+    state.first_overflow_flag = first_overflow_flag;
+    state.first_short_flag = first_short_flag;
+    state.commit_count = commit_count;
+    state.interval = interval;
+    state.interval_max = interval_max;
+    state.tap_valid_out = tap_valid_out;
+    state.tap_commit_out = tap_commit_out;
+    state.tap_index_out = tap_index_out;
+    state.tap_real_out = tap_real_out;
+    state.tap_imag_out = tap_imag_out;
+    state.capture_start_out = capture_start_out;
+    state.active_ns = active_ns;
+    state.last_negedge_ns = last_negedge_ns;
+    state.log_value = log_value;
+    state.log_start = log_start;
+    state.log_count = log_count;
+    state.status_read_ns = status_read_ns;
+    `CURSA_EQ_PARTITION_COPY(state.partition[0], g_subcarrier[0].u_subcarrier)
+    `CURSA_EQ_PARTITION_COPY(state.partition[1], g_subcarrier[1].u_subcarrier)
+    `CURSA_EQ_PARTITION_COPY(state.partition[2], g_subcarrier[2].u_subcarrier)
+    `CURSA_EQ_PARTITION_COPY(state.partition[3], g_subcarrier[3].u_subcarrier)
+    return state;
+  endfunction
+
+  function automatic void set_state(input model_state_t state);
+    sync_first = state.sync_first;
+    sync_second = state.sync_second;
+    root = state.root;
+    partition_reset = state.partition_reset;
+    input_valid = state.input_valid;
+    input_data = state.input_data;
+    buffer = state.buffer;
+    fill = state.fill;
+    write_pointer = state.write_pointer;
+    read_pointer = state.read_pointer;
+    started = state.started;
+    ram_valid = state.ram_valid;
+    ram_data = state.ram_data;
+    read_valid = state.read_valid;
+    read_data = state.read_data;
+    symbol_station_valid = state.symbol_station_valid;
+    symbol_station_data = state.symbol_station_data;
+    east_valid = state.east_valid;
+    east_data = state.east_data;
+    phase_east_valid = state.phase_east_valid;
+    phase_east_data = state.phase_east_data;
+    phase_station_valid = state.phase_station_valid;
+    phase_station_data = state.phase_station_data;
+    top_cycle = state.top_cycle;
+    initialized = state.initialized;
+    block_active = state.block_active;
+    block_time = state.block_time;
+    block_count = state.block_count;
+    gather_valid = state.gather_valid;
+    gather_index = state.gather_index;
+    gather_real = state.gather_real;
+    gather_imag = state.gather_imag;
+    sum_valid = state.sum_valid;
+    sum_index = state.sum_index;
+    sum_real = state.sum_real;
+    sum_imag = state.sum_imag;
+    store_real = state.store_real;
+    store_imag = state.store_imag;
+    short_input = state.short_input;
+    overflow_flag = state.overflow_flag;
+    short_flag = state.short_flag;
+    first_overflow_flag = state.first_overflow_flag;
+    first_short_flag = state.first_short_flag;
+    commit_count = state.commit_count;
+    interval = state.interval;
+    interval_max = state.interval_max;
+    tap_valid_out = state.tap_valid_out;
+    tap_commit_out = state.tap_commit_out;
+    tap_index_out = state.tap_index_out;
+    tap_real_out = state.tap_real_out;
+    tap_imag_out = state.tap_imag_out;
+    capture_start_out = state.capture_start_out;
+    active_ns = state.active_ns;
+    last_negedge_ns = state.last_negedge_ns;
+    log_value = state.log_value;
+    log_start = state.log_start;
+    log_count = state.log_count;
+    status_read_ns = state.status_read_ns;
+    `CURSA_EQ_PARTITION_COPY(g_subcarrier[0].u_subcarrier, state.partition[0])
+    `CURSA_EQ_PARTITION_COPY(g_subcarrier[1].u_subcarrier, state.partition[1])
+    `CURSA_EQ_PARTITION_COPY(g_subcarrier[2].u_subcarrier, state.partition[2])
+    `CURSA_EQ_PARTITION_COPY(g_subcarrier[3].u_subcarrier, state.partition[3])
+  endfunction
 
 endmodule

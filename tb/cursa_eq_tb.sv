@@ -4,8 +4,13 @@
 
 module cursa_eq_tb;
 
-  localparam int MODELS = 3;
+  import cursa_eq_model_pkg::*;
+
+  localparam int POOL = 64;
+  localparam int DIAGNOSTICS = 2;
   localparam real RING_PERIOD_NS = 10.0;
+  localparam real CROSSING_NS = 8.0 * RING_PERIOD_NS;
+  localparam logic [29:0] CONTROL_DEFAULT = {4'h0, 16'h10B7, 8'd8, 2'b01};
 
   typedef enum int {VALID_OFF, VALID_FULL, VALID_ONE_IN_8, VALID_ONE_IN_3, VALID_STARVED, VALID_MANUAL} valid_mode_t;
   typedef enum int {DATA_QAM, DATA_CHANNEL, DATA_CONSTANT} data_mode_t;
@@ -20,8 +25,6 @@ module cursa_eq_tb;
   bit    test_mode;
   int    main_reset_cycles;
   int    ring_reset_cycles;
-  int    lag_max;
-  int    lags [MODELS];
 
   // Clocks and resets
   logic clk;
@@ -47,14 +50,24 @@ module cursa_eq_tb;
   logic [9:0]  scan_out;
 
   // Model outputs
-  logic [31:0] model_symbol_data [MODELS][4];
-  logic        model_symbol_valid [MODELS][4];
-  logic [7:0]  model_tx_data [MODELS];
-  logic        model_tx_frame [MODELS];
-  logic        model_tx_status [MODELS];
-  logic [7:0]  model_tx_status_address [MODELS];
+  logic [31:0] model_symbol_data [POOL][4];
+  logic        model_symbol_valid [POOL][4];
+  logic [7:0]  model_tx_data [POOL];
+  logic        model_tx_frame [POOL];
+  logic        model_tx_status [POOL];
+  logic [7:0]  model_tx_status_address [POOL];
+  logic [29:0] model_ring_word [POOL];
 
-  // What the bench measures: the design, or the first model when run alone
+  // Hypotheses on the main-domain control word, one for each live model instance
+  bit          live [POOL];
+  bit          diagnostic [POOL];
+  int          taken [POOL];
+  logic [29:0] main_word [POOL];
+  logic        first_flag_clear;
+  logic        model_clk [POOL];
+  int          lead;
+
+  // What the bench measures: the design, or the leading model when run alone
   logic [31:0] symbol_data [4];
   logic        symbol_valid [4];
   logic [7:0]  ring_tx_data;
@@ -62,8 +75,8 @@ module cursa_eq_tb;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      symbol_data[k] = model_only ? model_symbol_data[0][k] : dut_symbol_data[k];
-      symbol_valid[k] = model_only ? model_symbol_valid[0][k] : dut_symbol_valid[k];
+      symbol_data[k] = model_only ? model_symbol_data[lead][k] : dut_symbol_data[k];
+      symbol_valid[k] = model_only ? model_symbol_valid[lead][k] : dut_symbol_valid[k];
     end
     ring_tx_data = model_only ? model_tx_data[0] : dut_tx_data;
     ring_tx_frame = model_only ? model_tx_frame[0] : dut_tx_frame;
@@ -128,15 +141,20 @@ module cursa_eq_tb;
     .ring_tx_frame (dut_tx_frame)
   );
 
+
   // ------------------------------------------------------------------
-  // Models, one for each control crossing lag
-  for (genvar i = 0; i < MODELS; i++) begin : g_model
+  // Models, one for each hypothesis. An instance without one has its clk stopped.
+  for (genvar i = 0; i < POOL; i++) begin : g_model
+    assign model_clk[i] = clk & live[i];
+
     cursa_eq_model u_model (
-      .clk                    (clk),
+      .clk                    (model_clk[i]),
       .rst_n                  (rst_n),
       .ring_clk               (ring_clk),
       .ring_rst_n             (ring_rst_n),
-      .control_lag            (lags[i]),
+      .main_control           (main_word[i]),
+      .first_flag_clear       (first_flag_clear),
+      .ring_word              (model_ring_word[i]),
       .sample_data            (sample_data),
       .sample_valid           (sample_valid),
       .symbol_data            (model_symbol_data[i]),
@@ -152,59 +170,516 @@ module cursa_eq_tb;
     );
   end
 
+  // Instance access; the index in a hierarchical name must be a constant
+  function automatic model_state_t model_state(input int i);
+    case (i)
+      0: return g_model[0].u_model.get_state();
+      1: return g_model[1].u_model.get_state();
+      2: return g_model[2].u_model.get_state();
+      3: return g_model[3].u_model.get_state();
+      4: return g_model[4].u_model.get_state();
+      5: return g_model[5].u_model.get_state();
+      6: return g_model[6].u_model.get_state();
+      7: return g_model[7].u_model.get_state();
+      8: return g_model[8].u_model.get_state();
+      9: return g_model[9].u_model.get_state();
+      10: return g_model[10].u_model.get_state();
+      11: return g_model[11].u_model.get_state();
+      12: return g_model[12].u_model.get_state();
+      13: return g_model[13].u_model.get_state();
+      14: return g_model[14].u_model.get_state();
+      15: return g_model[15].u_model.get_state();
+      16: return g_model[16].u_model.get_state();
+      17: return g_model[17].u_model.get_state();
+      18: return g_model[18].u_model.get_state();
+      19: return g_model[19].u_model.get_state();
+      20: return g_model[20].u_model.get_state();
+      21: return g_model[21].u_model.get_state();
+      22: return g_model[22].u_model.get_state();
+      23: return g_model[23].u_model.get_state();
+      24: return g_model[24].u_model.get_state();
+      25: return g_model[25].u_model.get_state();
+      26: return g_model[26].u_model.get_state();
+      27: return g_model[27].u_model.get_state();
+      28: return g_model[28].u_model.get_state();
+      29: return g_model[29].u_model.get_state();
+      30: return g_model[30].u_model.get_state();
+      31: return g_model[31].u_model.get_state();
+      32: return g_model[32].u_model.get_state();
+      33: return g_model[33].u_model.get_state();
+      34: return g_model[34].u_model.get_state();
+      35: return g_model[35].u_model.get_state();
+      36: return g_model[36].u_model.get_state();
+      37: return g_model[37].u_model.get_state();
+      38: return g_model[38].u_model.get_state();
+      39: return g_model[39].u_model.get_state();
+      40: return g_model[40].u_model.get_state();
+      41: return g_model[41].u_model.get_state();
+      42: return g_model[42].u_model.get_state();
+      43: return g_model[43].u_model.get_state();
+      44: return g_model[44].u_model.get_state();
+      45: return g_model[45].u_model.get_state();
+      46: return g_model[46].u_model.get_state();
+      47: return g_model[47].u_model.get_state();
+      48: return g_model[48].u_model.get_state();
+      49: return g_model[49].u_model.get_state();
+      50: return g_model[50].u_model.get_state();
+      51: return g_model[51].u_model.get_state();
+      52: return g_model[52].u_model.get_state();
+      53: return g_model[53].u_model.get_state();
+      54: return g_model[54].u_model.get_state();
+      55: return g_model[55].u_model.get_state();
+      56: return g_model[56].u_model.get_state();
+      57: return g_model[57].u_model.get_state();
+      58: return g_model[58].u_model.get_state();
+      59: return g_model[59].u_model.get_state();
+      60: return g_model[60].u_model.get_state();
+      61: return g_model[61].u_model.get_state();
+      62: return g_model[62].u_model.get_state();
+      default: return g_model[63].u_model.get_state();
+    endcase
+  endfunction
+
+  function automatic void load_model(input int i, input model_state_t state);
+    case (i)
+      0: g_model[0].u_model.set_state(state);
+      1: g_model[1].u_model.set_state(state);
+      2: g_model[2].u_model.set_state(state);
+      3: g_model[3].u_model.set_state(state);
+      4: g_model[4].u_model.set_state(state);
+      5: g_model[5].u_model.set_state(state);
+      6: g_model[6].u_model.set_state(state);
+      7: g_model[7].u_model.set_state(state);
+      8: g_model[8].u_model.set_state(state);
+      9: g_model[9].u_model.set_state(state);
+      10: g_model[10].u_model.set_state(state);
+      11: g_model[11].u_model.set_state(state);
+      12: g_model[12].u_model.set_state(state);
+      13: g_model[13].u_model.set_state(state);
+      14: g_model[14].u_model.set_state(state);
+      15: g_model[15].u_model.set_state(state);
+      16: g_model[16].u_model.set_state(state);
+      17: g_model[17].u_model.set_state(state);
+      18: g_model[18].u_model.set_state(state);
+      19: g_model[19].u_model.set_state(state);
+      20: g_model[20].u_model.set_state(state);
+      21: g_model[21].u_model.set_state(state);
+      22: g_model[22].u_model.set_state(state);
+      23: g_model[23].u_model.set_state(state);
+      24: g_model[24].u_model.set_state(state);
+      25: g_model[25].u_model.set_state(state);
+      26: g_model[26].u_model.set_state(state);
+      27: g_model[27].u_model.set_state(state);
+      28: g_model[28].u_model.set_state(state);
+      29: g_model[29].u_model.set_state(state);
+      30: g_model[30].u_model.set_state(state);
+      31: g_model[31].u_model.set_state(state);
+      32: g_model[32].u_model.set_state(state);
+      33: g_model[33].u_model.set_state(state);
+      34: g_model[34].u_model.set_state(state);
+      35: g_model[35].u_model.set_state(state);
+      36: g_model[36].u_model.set_state(state);
+      37: g_model[37].u_model.set_state(state);
+      38: g_model[38].u_model.set_state(state);
+      39: g_model[39].u_model.set_state(state);
+      40: g_model[40].u_model.set_state(state);
+      41: g_model[41].u_model.set_state(state);
+      42: g_model[42].u_model.set_state(state);
+      43: g_model[43].u_model.set_state(state);
+      44: g_model[44].u_model.set_state(state);
+      45: g_model[45].u_model.set_state(state);
+      46: g_model[46].u_model.set_state(state);
+      47: g_model[47].u_model.set_state(state);
+      48: g_model[48].u_model.set_state(state);
+      49: g_model[49].u_model.set_state(state);
+      50: g_model[50].u_model.set_state(state);
+      51: g_model[51].u_model.set_state(state);
+      52: g_model[52].u_model.set_state(state);
+      53: g_model[53].u_model.set_state(state);
+      54: g_model[54].u_model.set_state(state);
+      55: g_model[55].u_model.set_state(state);
+      56: g_model[56].u_model.set_state(state);
+      57: g_model[57].u_model.set_state(state);
+      58: g_model[58].u_model.set_state(state);
+      59: g_model[59].u_model.set_state(state);
+      60: g_model[60].u_model.set_state(state);
+      61: g_model[61].u_model.set_state(state);
+      62: g_model[62].u_model.set_state(state);
+      default: g_model[63].u_model.set_state(state);
+    endcase
+  endfunction
+
+  function automatic logic [20:0] model_decisions(input int i, input logic [29:0] control);
+    case (i)
+      0: return g_model[0].u_model.control_decisions(control);
+      1: return g_model[1].u_model.control_decisions(control);
+      2: return g_model[2].u_model.control_decisions(control);
+      3: return g_model[3].u_model.control_decisions(control);
+      4: return g_model[4].u_model.control_decisions(control);
+      5: return g_model[5].u_model.control_decisions(control);
+      6: return g_model[6].u_model.control_decisions(control);
+      7: return g_model[7].u_model.control_decisions(control);
+      8: return g_model[8].u_model.control_decisions(control);
+      9: return g_model[9].u_model.control_decisions(control);
+      10: return g_model[10].u_model.control_decisions(control);
+      11: return g_model[11].u_model.control_decisions(control);
+      12: return g_model[12].u_model.control_decisions(control);
+      13: return g_model[13].u_model.control_decisions(control);
+      14: return g_model[14].u_model.control_decisions(control);
+      15: return g_model[15].u_model.control_decisions(control);
+      16: return g_model[16].u_model.control_decisions(control);
+      17: return g_model[17].u_model.control_decisions(control);
+      18: return g_model[18].u_model.control_decisions(control);
+      19: return g_model[19].u_model.control_decisions(control);
+      20: return g_model[20].u_model.control_decisions(control);
+      21: return g_model[21].u_model.control_decisions(control);
+      22: return g_model[22].u_model.control_decisions(control);
+      23: return g_model[23].u_model.control_decisions(control);
+      24: return g_model[24].u_model.control_decisions(control);
+      25: return g_model[25].u_model.control_decisions(control);
+      26: return g_model[26].u_model.control_decisions(control);
+      27: return g_model[27].u_model.control_decisions(control);
+      28: return g_model[28].u_model.control_decisions(control);
+      29: return g_model[29].u_model.control_decisions(control);
+      30: return g_model[30].u_model.control_decisions(control);
+      31: return g_model[31].u_model.control_decisions(control);
+      32: return g_model[32].u_model.control_decisions(control);
+      33: return g_model[33].u_model.control_decisions(control);
+      34: return g_model[34].u_model.control_decisions(control);
+      35: return g_model[35].u_model.control_decisions(control);
+      36: return g_model[36].u_model.control_decisions(control);
+      37: return g_model[37].u_model.control_decisions(control);
+      38: return g_model[38].u_model.control_decisions(control);
+      39: return g_model[39].u_model.control_decisions(control);
+      40: return g_model[40].u_model.control_decisions(control);
+      41: return g_model[41].u_model.control_decisions(control);
+      42: return g_model[42].u_model.control_decisions(control);
+      43: return g_model[43].u_model.control_decisions(control);
+      44: return g_model[44].u_model.control_decisions(control);
+      45: return g_model[45].u_model.control_decisions(control);
+      46: return g_model[46].u_model.control_decisions(control);
+      47: return g_model[47].u_model.control_decisions(control);
+      48: return g_model[48].u_model.control_decisions(control);
+      49: return g_model[49].u_model.control_decisions(control);
+      50: return g_model[50].u_model.control_decisions(control);
+      51: return g_model[51].u_model.control_decisions(control);
+      52: return g_model[52].u_model.control_decisions(control);
+      53: return g_model[53].u_model.control_decisions(control);
+      54: return g_model[54].u_model.control_decisions(control);
+      55: return g_model[55].u_model.control_decisions(control);
+      56: return g_model[56].u_model.control_decisions(control);
+      57: return g_model[57].u_model.control_decisions(control);
+      58: return g_model[58].u_model.control_decisions(control);
+      59: return g_model[59].u_model.control_decisions(control);
+      60: return g_model[60].u_model.control_decisions(control);
+      61: return g_model[61].u_model.control_decisions(control);
+      62: return g_model[62].u_model.control_decisions(control);
+      default: return g_model[63].u_model.control_decisions(control);
+    endcase
+  endfunction
+
+  function automatic void log_model_status(input int i);
+    case (i)
+      0: g_model[0].u_model.log_status();
+      1: g_model[1].u_model.log_status();
+      2: g_model[2].u_model.log_status();
+      3: g_model[3].u_model.log_status();
+      4: g_model[4].u_model.log_status();
+      5: g_model[5].u_model.log_status();
+      6: g_model[6].u_model.log_status();
+      7: g_model[7].u_model.log_status();
+      8: g_model[8].u_model.log_status();
+      9: g_model[9].u_model.log_status();
+      10: g_model[10].u_model.log_status();
+      11: g_model[11].u_model.log_status();
+      12: g_model[12].u_model.log_status();
+      13: g_model[13].u_model.log_status();
+      14: g_model[14].u_model.log_status();
+      15: g_model[15].u_model.log_status();
+      16: g_model[16].u_model.log_status();
+      17: g_model[17].u_model.log_status();
+      18: g_model[18].u_model.log_status();
+      19: g_model[19].u_model.log_status();
+      20: g_model[20].u_model.log_status();
+      21: g_model[21].u_model.log_status();
+      22: g_model[22].u_model.log_status();
+      23: g_model[23].u_model.log_status();
+      24: g_model[24].u_model.log_status();
+      25: g_model[25].u_model.log_status();
+      26: g_model[26].u_model.log_status();
+      27: g_model[27].u_model.log_status();
+      28: g_model[28].u_model.log_status();
+      29: g_model[29].u_model.log_status();
+      30: g_model[30].u_model.log_status();
+      31: g_model[31].u_model.log_status();
+      32: g_model[32].u_model.log_status();
+      33: g_model[33].u_model.log_status();
+      34: g_model[34].u_model.log_status();
+      35: g_model[35].u_model.log_status();
+      36: g_model[36].u_model.log_status();
+      37: g_model[37].u_model.log_status();
+      38: g_model[38].u_model.log_status();
+      39: g_model[39].u_model.log_status();
+      40: g_model[40].u_model.log_status();
+      41: g_model[41].u_model.log_status();
+      42: g_model[42].u_model.log_status();
+      43: g_model[43].u_model.log_status();
+      44: g_model[44].u_model.log_status();
+      45: g_model[45].u_model.log_status();
+      46: g_model[46].u_model.log_status();
+      47: g_model[47].u_model.log_status();
+      48: g_model[48].u_model.log_status();
+      49: g_model[49].u_model.log_status();
+      50: g_model[50].u_model.log_status();
+      51: g_model[51].u_model.log_status();
+      52: g_model[52].u_model.log_status();
+      53: g_model[53].u_model.log_status();
+      54: g_model[54].u_model.log_status();
+      55: g_model[55].u_model.log_status();
+      56: g_model[56].u_model.log_status();
+      57: g_model[57].u_model.log_status();
+      58: g_model[58].u_model.log_status();
+      59: g_model[59].u_model.log_status();
+      60: g_model[60].u_model.log_status();
+      61: g_model[61].u_model.log_status();
+      62: g_model[62].u_model.log_status();
+      default: g_model[63].u_model.log_status();
+    endcase
+  endfunction
+
   function automatic bit model_status_ok(input int i, input logic [7:0] address, input logic [15:0] value);
     case (i)
-      0: return g_model[0].u_model.status_ok(address, value, g_model[0].u_model.status_read_ns,
-                                             g_model[0].u_model.status_read_time_ns);
-      1: return g_model[1].u_model.status_ok(address, value, g_model[1].u_model.status_read_ns,
-                                             g_model[1].u_model.status_read_time_ns);
-      default: return g_model[2].u_model.status_ok(address, value, g_model[2].u_model.status_read_ns,
-                                                   g_model[2].u_model.status_read_time_ns);
+      0: return g_model[0].u_model.status_read_ok(address, value);
+      1: return g_model[1].u_model.status_read_ok(address, value);
+      2: return g_model[2].u_model.status_read_ok(address, value);
+      3: return g_model[3].u_model.status_read_ok(address, value);
+      4: return g_model[4].u_model.status_read_ok(address, value);
+      5: return g_model[5].u_model.status_read_ok(address, value);
+      6: return g_model[6].u_model.status_read_ok(address, value);
+      7: return g_model[7].u_model.status_read_ok(address, value);
+      8: return g_model[8].u_model.status_read_ok(address, value);
+      9: return g_model[9].u_model.status_read_ok(address, value);
+      10: return g_model[10].u_model.status_read_ok(address, value);
+      11: return g_model[11].u_model.status_read_ok(address, value);
+      12: return g_model[12].u_model.status_read_ok(address, value);
+      13: return g_model[13].u_model.status_read_ok(address, value);
+      14: return g_model[14].u_model.status_read_ok(address, value);
+      15: return g_model[15].u_model.status_read_ok(address, value);
+      16: return g_model[16].u_model.status_read_ok(address, value);
+      17: return g_model[17].u_model.status_read_ok(address, value);
+      18: return g_model[18].u_model.status_read_ok(address, value);
+      19: return g_model[19].u_model.status_read_ok(address, value);
+      20: return g_model[20].u_model.status_read_ok(address, value);
+      21: return g_model[21].u_model.status_read_ok(address, value);
+      22: return g_model[22].u_model.status_read_ok(address, value);
+      23: return g_model[23].u_model.status_read_ok(address, value);
+      24: return g_model[24].u_model.status_read_ok(address, value);
+      25: return g_model[25].u_model.status_read_ok(address, value);
+      26: return g_model[26].u_model.status_read_ok(address, value);
+      27: return g_model[27].u_model.status_read_ok(address, value);
+      28: return g_model[28].u_model.status_read_ok(address, value);
+      29: return g_model[29].u_model.status_read_ok(address, value);
+      30: return g_model[30].u_model.status_read_ok(address, value);
+      31: return g_model[31].u_model.status_read_ok(address, value);
+      32: return g_model[32].u_model.status_read_ok(address, value);
+      33: return g_model[33].u_model.status_read_ok(address, value);
+      34: return g_model[34].u_model.status_read_ok(address, value);
+      35: return g_model[35].u_model.status_read_ok(address, value);
+      36: return g_model[36].u_model.status_read_ok(address, value);
+      37: return g_model[37].u_model.status_read_ok(address, value);
+      38: return g_model[38].u_model.status_read_ok(address, value);
+      39: return g_model[39].u_model.status_read_ok(address, value);
+      40: return g_model[40].u_model.status_read_ok(address, value);
+      41: return g_model[41].u_model.status_read_ok(address, value);
+      42: return g_model[42].u_model.status_read_ok(address, value);
+      43: return g_model[43].u_model.status_read_ok(address, value);
+      44: return g_model[44].u_model.status_read_ok(address, value);
+      45: return g_model[45].u_model.status_read_ok(address, value);
+      46: return g_model[46].u_model.status_read_ok(address, value);
+      47: return g_model[47].u_model.status_read_ok(address, value);
+      48: return g_model[48].u_model.status_read_ok(address, value);
+      49: return g_model[49].u_model.status_read_ok(address, value);
+      50: return g_model[50].u_model.status_read_ok(address, value);
+      51: return g_model[51].u_model.status_read_ok(address, value);
+      52: return g_model[52].u_model.status_read_ok(address, value);
+      53: return g_model[53].u_model.status_read_ok(address, value);
+      54: return g_model[54].u_model.status_read_ok(address, value);
+      55: return g_model[55].u_model.status_read_ok(address, value);
+      56: return g_model[56].u_model.status_read_ok(address, value);
+      57: return g_model[57].u_model.status_read_ok(address, value);
+      58: return g_model[58].u_model.status_read_ok(address, value);
+      59: return g_model[59].u_model.status_read_ok(address, value);
+      60: return g_model[60].u_model.status_read_ok(address, value);
+      61: return g_model[61].u_model.status_read_ok(address, value);
+      62: return g_model[62].u_model.status_read_ok(address, value);
+      default: return g_model[63].u_model.status_read_ok(address, value);
     endcase
   endfunction
 
-  function automatic logic [15:0] model_status_now(input int i, input logic [7:0] address);
+  function automatic logic [15:0] model_status_row(input int i, input int r);
     case (i)
-      0: return g_model[0].u_model.status_now(address);
-      1: return g_model[1].u_model.status_now(address);
-      default: return g_model[2].u_model.status_now(address);
+      0: return g_model[0].u_model.main_status(r);
+      1: return g_model[1].u_model.main_status(r);
+      2: return g_model[2].u_model.main_status(r);
+      3: return g_model[3].u_model.main_status(r);
+      4: return g_model[4].u_model.main_status(r);
+      5: return g_model[5].u_model.main_status(r);
+      6: return g_model[6].u_model.main_status(r);
+      7: return g_model[7].u_model.main_status(r);
+      8: return g_model[8].u_model.main_status(r);
+      9: return g_model[9].u_model.main_status(r);
+      10: return g_model[10].u_model.main_status(r);
+      11: return g_model[11].u_model.main_status(r);
+      12: return g_model[12].u_model.main_status(r);
+      13: return g_model[13].u_model.main_status(r);
+      14: return g_model[14].u_model.main_status(r);
+      15: return g_model[15].u_model.main_status(r);
+      16: return g_model[16].u_model.main_status(r);
+      17: return g_model[17].u_model.main_status(r);
+      18: return g_model[18].u_model.main_status(r);
+      19: return g_model[19].u_model.main_status(r);
+      20: return g_model[20].u_model.main_status(r);
+      21: return g_model[21].u_model.main_status(r);
+      22: return g_model[22].u_model.main_status(r);
+      23: return g_model[23].u_model.main_status(r);
+      24: return g_model[24].u_model.main_status(r);
+      25: return g_model[25].u_model.main_status(r);
+      26: return g_model[26].u_model.main_status(r);
+      27: return g_model[27].u_model.main_status(r);
+      28: return g_model[28].u_model.main_status(r);
+      29: return g_model[29].u_model.main_status(r);
+      30: return g_model[30].u_model.main_status(r);
+      31: return g_model[31].u_model.main_status(r);
+      32: return g_model[32].u_model.main_status(r);
+      33: return g_model[33].u_model.main_status(r);
+      34: return g_model[34].u_model.main_status(r);
+      35: return g_model[35].u_model.main_status(r);
+      36: return g_model[36].u_model.main_status(r);
+      37: return g_model[37].u_model.main_status(r);
+      38: return g_model[38].u_model.main_status(r);
+      39: return g_model[39].u_model.main_status(r);
+      40: return g_model[40].u_model.main_status(r);
+      41: return g_model[41].u_model.main_status(r);
+      42: return g_model[42].u_model.main_status(r);
+      43: return g_model[43].u_model.main_status(r);
+      44: return g_model[44].u_model.main_status(r);
+      45: return g_model[45].u_model.main_status(r);
+      46: return g_model[46].u_model.main_status(r);
+      47: return g_model[47].u_model.main_status(r);
+      48: return g_model[48].u_model.main_status(r);
+      49: return g_model[49].u_model.main_status(r);
+      50: return g_model[50].u_model.main_status(r);
+      51: return g_model[51].u_model.main_status(r);
+      52: return g_model[52].u_model.main_status(r);
+      53: return g_model[53].u_model.main_status(r);
+      54: return g_model[54].u_model.main_status(r);
+      55: return g_model[55].u_model.main_status(r);
+      56: return g_model[56].u_model.main_status(r);
+      57: return g_model[57].u_model.main_status(r);
+      58: return g_model[58].u_model.main_status(r);
+      59: return g_model[59].u_model.main_status(r);
+      60: return g_model[60].u_model.main_status(r);
+      61: return g_model[61].u_model.main_status(r);
+      62: return g_model[62].u_model.main_status(r);
+      default: return g_model[63].u_model.main_status(r);
     endcase
   endfunction
 
-  // Status history of each model's main side, in real time
+  function automatic int model_cycle(input int i);
+    case (i)
+      0: return g_model[0].u_model.top_cycle;
+      1: return g_model[1].u_model.top_cycle;
+      2: return g_model[2].u_model.top_cycle;
+      3: return g_model[3].u_model.top_cycle;
+      4: return g_model[4].u_model.top_cycle;
+      5: return g_model[5].u_model.top_cycle;
+      6: return g_model[6].u_model.top_cycle;
+      7: return g_model[7].u_model.top_cycle;
+      8: return g_model[8].u_model.top_cycle;
+      9: return g_model[9].u_model.top_cycle;
+      10: return g_model[10].u_model.top_cycle;
+      11: return g_model[11].u_model.top_cycle;
+      12: return g_model[12].u_model.top_cycle;
+      13: return g_model[13].u_model.top_cycle;
+      14: return g_model[14].u_model.top_cycle;
+      15: return g_model[15].u_model.top_cycle;
+      16: return g_model[16].u_model.top_cycle;
+      17: return g_model[17].u_model.top_cycle;
+      18: return g_model[18].u_model.top_cycle;
+      19: return g_model[19].u_model.top_cycle;
+      20: return g_model[20].u_model.top_cycle;
+      21: return g_model[21].u_model.top_cycle;
+      22: return g_model[22].u_model.top_cycle;
+      23: return g_model[23].u_model.top_cycle;
+      24: return g_model[24].u_model.top_cycle;
+      25: return g_model[25].u_model.top_cycle;
+      26: return g_model[26].u_model.top_cycle;
+      27: return g_model[27].u_model.top_cycle;
+      28: return g_model[28].u_model.top_cycle;
+      29: return g_model[29].u_model.top_cycle;
+      30: return g_model[30].u_model.top_cycle;
+      31: return g_model[31].u_model.top_cycle;
+      32: return g_model[32].u_model.top_cycle;
+      33: return g_model[33].u_model.top_cycle;
+      34: return g_model[34].u_model.top_cycle;
+      35: return g_model[35].u_model.top_cycle;
+      36: return g_model[36].u_model.top_cycle;
+      37: return g_model[37].u_model.top_cycle;
+      38: return g_model[38].u_model.top_cycle;
+      39: return g_model[39].u_model.top_cycle;
+      40: return g_model[40].u_model.top_cycle;
+      41: return g_model[41].u_model.top_cycle;
+      42: return g_model[42].u_model.top_cycle;
+      43: return g_model[43].u_model.top_cycle;
+      44: return g_model[44].u_model.top_cycle;
+      45: return g_model[45].u_model.top_cycle;
+      46: return g_model[46].u_model.top_cycle;
+      47: return g_model[47].u_model.top_cycle;
+      48: return g_model[48].u_model.top_cycle;
+      49: return g_model[49].u_model.top_cycle;
+      50: return g_model[50].u_model.top_cycle;
+      51: return g_model[51].u_model.top_cycle;
+      52: return g_model[52].u_model.top_cycle;
+      53: return g_model[53].u_model.top_cycle;
+      54: return g_model[54].u_model.top_cycle;
+      55: return g_model[55].u_model.top_cycle;
+      56: return g_model[56].u_model.top_cycle;
+      57: return g_model[57].u_model.top_cycle;
+      58: return g_model[58].u_model.top_cycle;
+      59: return g_model[59].u_model.top_cycle;
+      60: return g_model[60].u_model.top_cycle;
+      61: return g_model[61].u_model.top_cycle;
+      62: return g_model[62].u_model.top_cycle;
+      default: return g_model[63].u_model.top_cycle;
+    endcase
+  endfunction
+
+  // Status history of each model's main side, in real time. Row 9 is STATUS with the earliest flag clear.
   localparam int STATUS_HISTORY = 64;
   localparam real STATUS_MIN_AGE_NS = 2.5 * RING_PERIOD_NS;
 
-  logic [15:0] history_value [MODELS][9][STATUS_HISTORY];
-  real         history_start [MODELS][9][STATUS_HISTORY];
-  int          history_count [MODELS][9];
+  logic [15:0] history_value [POOL][STATUS_ROWS][STATUS_HISTORY];
+  real         history_start [POOL][STATUS_ROWS][STATUS_HISTORY];
+  int          history_count [POOL][STATUS_ROWS];
 
-  always @(negedge clk) begin
-    for (int i = 0; i < MODELS; i++) begin
-      for (int r = 0; r < 9; r++) begin
-        logic [15:0] value;
-        int count;
-        value = model_status_now(i, 8'(3 + r));
-        count = history_count[i][r];
-        if (count == 0 || history_value[i][r][(count - 1) % STATUS_HISTORY] !== value) begin
-          history_value[i][r][count % STATUS_HISTORY] = value;
-          history_start[i][r][count % STATUS_HISTORY] = $realtime;
-          history_count[i][r] = count + 1;
-        end
+  function automatic void record_status(input int i);
+    for (int r = 0; r < STATUS_ROWS; r++) begin
+      logic [15:0] value;
+      int count;
+      value = model_status_row(i, r);
+      count = history_count[i][r];
+      if (count == 0 || history_value[i][r][(count - 1) % STATUS_HISTORY] !== value) begin
+        history_value[i][r][count % STATUS_HISTORY] = value;
+        history_start[i][r][count % STATUS_HISTORY] = $realtime;
+        history_count[i][r] = count + 1;
       end
     end
-  end
+  endfunction
 
   // A status word reaches byte 2 of a read at least 3 ring_clk periods after the main side loaded it, through two
   // synchronizer flops, the take and the ring node's register. The limit leaves half a period for the clock phases.
-  function automatic bit status_old_enough(input int i, input logic [7:0] address, input logic [15:0] value,
-                                           input real read_time_ns);
-    int r;
+  function automatic bit held_long_enough(input int i, input int r, input logic [15:0] value, input real read_time_ns);
     int first;
-    r = int'(address) - 3;
-    if (value == 16'h0000 && read_time_ns - g_model[0].u_model.ring_reset_end_ns < 8.0 * RING_PERIOD_NS) begin
-      return 1;
-    end
     first = (history_count[i][r] > STATUS_HISTORY) ? history_count[i][r] - STATUS_HISTORY : 0;
     for (int n = history_count[i][r] - 1; n >= first; n--) begin
       if (history_value[i][r][n % STATUS_HISTORY] == value &&
@@ -215,16 +690,46 @@ module cursa_eq_tb;
     return 0;
   endfunction
 
+  function automatic bit status_old_enough(input int i, input logic [7:0] address, input logic [15:0] value,
+                                           input real read_time_ns);
+    int r;
+    r = int'(address) - 3;
+    if (value == 16'h0000 && read_time_ns - g_model[0].u_model.ring_reset_end_ns < 8.0 * RING_PERIOD_NS) begin
+      return 1;
+    end
+    return held_long_enough(i, r, value, read_time_ns) || (r == 0 && held_long_enough(i, 9, value, read_time_ns));
+  endfunction
+
   // Time since the newest main-side change to the value, for messages
   function automatic real status_age(input logic [7:0] address, input logic [15:0] value, input real read_time_ns);
     int r;
     r = int'(address) - 3;
-    for (int n = history_count[0][r] - 1; n >= 0 && n >= history_count[0][r] - STATUS_HISTORY; n--) begin
-      if (history_value[0][r][n % STATUS_HISTORY] == value) begin
-        return read_time_ns - history_start[0][r][n % STATUS_HISTORY];
+    for (int n = history_count[lead][r] - 1; n >= 0 && n >= history_count[lead][r] - STATUS_HISTORY; n--) begin
+      if (history_value[lead][r][n % STATUS_HISTORY] == value) begin
+        return read_time_ns - history_start[lead][r][n % STATUS_HISTORY];
       end
     end
     return -1.0;
+  endfunction
+
+  // Values that the model log and the bench history of instance i hold over the last status window, for merging
+  function automatic string recent_status(input int i);
+    model_state_t state;
+    string text;
+    state = model_state(i);
+    text = "";
+    for (int r = 0; r < STATUS_ROWS; r++) begin
+      for (int n = state.log_count[r] - 1; n >= 0 && n >= state.log_count[r] - LOG_DEPTH; n--) begin
+        text = {text, $sformatf(" %04h", state.log_value[r][n % LOG_DEPTH])};
+        if (state.log_start[r][n % LOG_DEPTH] < state.active_ns - 2.0 * CROSSING_NS) break;
+      end
+      for (int n = history_count[i][r] - 1; n >= 0 && n >= history_count[i][r] - STATUS_HISTORY; n--) begin
+        text = {text, $sformatf(" %04h", history_value[i][r][n % STATUS_HISTORY])};
+        if (history_start[i][r][n % STATUS_HISTORY] < $realtime - 2.0 * CROSSING_NS) break;
+      end
+      text = {text, ";"};
+    end
+    return text;
   endfunction
 
   real watchdog_ns = 1.0e9;
@@ -290,12 +795,251 @@ module cursa_eq_tb;
   end
 
   // ------------------------------------------------------------------
+  // Control words as the ring copy held them, in the order they were served
+  localparam int WORDS = 64;
+
+  logic [29:0] word_value [WORDS] = '{default: CONTROL_DEFAULT};
+  real         word_served [WORDS] = '{default: -1000.0};
+  int          words = 1;
+
+  always @(model_ring_word[0]) begin
+    if (!$isunknown(model_ring_word[0]) && model_ring_word[0] != word_value[(words - 1) % WORDS]) begin
+      word_value[words % WORDS] = model_ring_word[0];
+      word_served[words % WORDS] = $realtime;
+      words++;
+    end
+  end
+
+  function automatic logic [29:0] word(input int n);
+    return word_value[n % WORDS];
+  endfunction
+
+  function automatic real served(input int n);
+    return word_served[n % WORDS];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Hypotheses on the main-domain control word
+  // Each live instance holds one allowed take history. A word is eligible from the second rising clk edge after its
+  // serve, and the newest word must be in use by the first edge at least 80 ns after its serve. An instance keeps
+  // its word until a newer eligible one changes a decision of the coming edge (a buffer start, a slot, the shift of
+  // a read-modify-write), and then a copy takes the oldest word of each other outcome. Diagnostic instances keep a
+  // word past its deadline, so that a failure can name how the crossing went wrong.
+  localparam int DIAGNOSIS_CYCLES = 2000;
+
+  bit     fresh [POOL];
+  int     overdue [POOL];
+  real    spawned_ns [POOL];
+  real    kept_ns [POOL];
+  real    late_ns [POOL];
+  real    edge_ns = 0.0;
+  int     forks = 0;
+  int     slot_forks = 0;
+  int     most_live = 1;
+  int     reset_cycles = 0;
+  bit     pool_full_reported = 1'b0;
+  bit     diagnosing = 1'b0;
+  longint diagnosis_cycle;
+  string  diagnosis_detail;
+
+  always @(posedge clk) begin
+    edge_ns = $realtime;
+  end
+
+  function automatic int live_count(input bit diagnostics);
+    int count;
+    count = 0;
+    for (int i = 0; i < POOL; i++) begin
+      if (live[i] && diagnostic[i] == diagnostics) count++;
+    end
+    return count;
+  endfunction
+
+  // The lead is the first allowed hypothesis, else the first diagnostic one
+  function automatic void choose_lead();
+    for (int i = POOL - 1; i >= 0; i--) begin
+      if (live[i] && (!diagnostic[i] || live_count(1'b0) == 0)) lead = i;
+    end
+  endfunction
+
+  function automatic int free_instance();
+    for (int i = 0; i < POOL; i++) begin
+      if (!live[i]) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int oldest_diagnostic();
+    int oldest;
+    oldest = -1;
+    for (int i = 0; i < POOL; i++) begin
+      if (live[i] && diagnostic[i] && (oldest < 0 || spawned_ns[i] < spawned_ns[oldest])) oldest = i;
+    end
+    return oldest;
+  endfunction
+
+  // Copy a whole hypothesis between falling edges, model, histories and checker state alike
+  function automatic void copy_instance(input int from, input int to);
+    load_model(to, model_state(from));
+    history_value[to] = history_value[from];
+    history_start[to] = history_start[from];
+    history_count[to] = history_count[from];
+    copy_hold_state(from, to);
+    live[to] = 1'b1;
+    fresh[to] = 1'b1;
+    diagnostic[to] = diagnostic[from];
+    taken[to] = taken[from];
+    overdue[to] = overdue[from];
+    spawned_ns[to] = spawned_ns[from];
+    kept_ns[to] = kept_ns[from];
+    late_ns[to] = late_ns[from];
+  endfunction
+
+  // Place an allowed hypothesis, in place of a diagnostic one if no instance is free
+  function automatic int allowed_instance();
+    int i;
+    i = free_instance();
+    if (i < 0) i = oldest_diagnostic();
+    return i;
+  endfunction
+
+  function automatic int diagnostic_instance(input bit twin);
+    if (!diagnosing && live_count(1'b1) >= DIAGNOSTICS) begin
+      return twin ? oldest_diagnostic() : -1;
+    end
+    return free_instance();
+  endfunction
+
+  task automatic fork_hypothesis(input int parent, input int n);
+    int child;
+    child = diagnostic[parent] ? diagnostic_instance(1'b0) : allowed_instance();
+    if (child < 0) begin
+      if (!diagnostic[parent] && !pool_full_reported) begin
+        pool_full_reported = 1'b1;
+        fail($sformatf("control word %08h served at %0.1f ns needs a new hypothesis, but all %0d model instances are taken: the bench cannot follow more than %0d",
+                       word(n), served(n), POOL, POOL));
+      end
+      return;
+    end
+    copy_instance(parent, child);
+    taken[child] = n;
+    if (!diagnostic[child]) forks++;
+    if ($test$plusargs("show_forks")) begin
+      progress($sformatf("instance %0d forks into %0d, which takes %08h in place of %08h", parent, child, word(n),
+                         word(taken[parent])));
+    end
+    if (diagnostic[child]) begin
+      if (n >= overdue[child] && late_ns[child] < 0.0) late_ns[child] = edge_ns;
+      if (n < overdue[child]) kept_ns[child] = edge_ns;
+    end
+  endtask
+
+  // Keep the old word past the deadline in a diagnostic twin
+  function automatic void spawn_diagnostic(input int i, input int newest);
+    int twin;
+    twin = diagnostic_instance(1'b1);
+    if (twin < 0) return;
+    copy_instance(i, twin);
+    diagnostic[twin] = 1'b1;
+    overdue[twin] = newest;
+    spawned_ns[twin] = $realtime;
+    kept_ns[twin] = -1.0;
+    late_ns[twin] = -1.0;
+  endfunction
+
+  task automatic follow_crossing(input int i);
+    int newest;
+    int outcomes;
+    logic [20:0] seen [WORDS];
+    newest = words - 1;
+    if (taken[i] >= newest) return;
+
+    // Take the newest word at its deadline
+    if (!diagnostic[i] && served(newest) + CROSSING_NS <= edge_ns) begin
+      if (!model_only) spawn_diagnostic(i, newest);
+      taken[i] = newest;
+      return;
+    end
+    if (model_only) return;
+
+    // Fork on every other outcome of the eligible words
+    outcomes = 1;
+    seen[0] = model_decisions(i, word(taken[i]));
+    for (int n = taken[i] + 1; n <= newest && served(n) < edge_ns; n++) begin
+      logic [20:0] outcome;
+      bit known;
+      outcome = model_decisions(i, word(n));
+      known = 1'b0;
+      for (int m = 0; m < outcomes; m++) begin
+        if (seen[m] == outcome) known = 1'b1;
+      end
+      if (!known) begin
+        seen[outcomes] = outcome;
+        outcomes++;
+        // A late take of a diagnostic one adds nothing while an allowed one lives
+        if (!(diagnostic[i] && n >= overdue[i] && live_count(1'b0) > 0)) begin
+          if (!diagnostic[i] && outcome[4] != seen[0][4]) slot_forks++;
+          fork_hypothesis(i, n);
+        end
+      end
+    end
+    if (outcomes > 1 && diagnostic[i] && taken[i] < overdue[i]) kept_ns[i] = edge_ns;
+  endtask
+
+  // Merge hypotheses that a main reset has made equal; a diagnostic one gives way to an allowed one
+  function automatic void merge_hypotheses();
+    for (int a = 0; a < POOL; a++) begin
+      for (int b = 0; b < POOL; b++) begin
+        if (a != b && live[a] && live[b] && taken[a] == taken[b] && (diagnostic[b] || !diagnostic[a]) &&
+            (a < b || diagnostic[b] != diagnostic[a]) && recent_status(a) == recent_status(b)) begin
+          live[b] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Verdict on the control crossing, when no allowed hypothesis explains the design
+  function automatic string crossing_fault();
+    int late;
+    int kept;
+    late = -1;
+    kept = -1;
+    for (int i = 0; i < POOL; i++) begin
+      if (live[i] && diagnostic[i] && late_ns[i] >= 0.0 && late < 0) late = i;
+      if (live[i] && diagnostic[i] && late_ns[i] < 0.0 && kept < 0) kept = i;
+    end
+    if (late >= 0) begin
+      return $sformatf("control word %08h, served at %0.1f ns, reached the main domain between %0.1f and %0.1f ns after its serve, later than the 8 ring_clk periods of the crossing (first disagreement %s)",
+                       word(overdue[late]), served(overdue[late]),
+                       ((kept_ns[late] >= 0.0) ? kept_ns[late] : served(overdue[late]) + CROSSING_NS) - served(overdue[late]),
+                       late_ns[late] - served(overdue[late]), diagnosis_detail);
+    end
+    return $sformatf("the main domain kept control word %08h after the later word %08h was served at %0.1f ns, and still used it %0.1f ns after that serve, past the 8 ring_clk periods of the crossing (first disagreement %s)",
+                     word(taken[kept]), word(overdue[kept]), served(overdue[kept]),
+                     ((kept_ns[kept] >= 0.0) ? kept_ns[kept] : $realtime) - served(overdue[kept]), diagnosis_detail);
+  endfunction
+
+  function automatic string never_held(input string detail);
+    return $sformatf("design and model disagree at %s, and no control word that the ring copy held explains it: the main domain used a word that the ring copy never held, or the datapath differs",
+                     detail);
+  endfunction
+
+  task automatic conclude_diagnosis();
+    fail(crossing_fault());
+    diagnosing = 1'b0;
+    for (int i = 0; i < POOL; i++) begin
+      diagnostic[i] = 1'b0;
+    end
+    choose_lead();
+  endtask
+
+  // ------------------------------------------------------------------
   // Comparison of every output in every cycle
   bit          compare_main;
   bit          compare_ring;
-  bit [MODELS-1:0] match;
-  bit          tx_have_high [MODELS];
-  logic [7:0]  tx_high [MODELS];
+  bit          tx_have_high;
+  logic [7:0]  tx_high;
   int          status_reads = 0;
   real         youngest_status_ns = 1.0e9;
 
@@ -303,78 +1047,155 @@ module cursa_eq_tb;
     status_reads++;
   endtask
 
-  task automatic realign();
-    match = '1;
-  endtask
-
-  always @(negedge clk) begin
-    if (compare_main && !model_only) begin
-      bit [MODELS-1:0] previous_match;
-      string detail;
-      previous_match = match;
-      detail = "";
-      for (int i = 0; i < MODELS; i++) begin
-        for (int k = 0; k < 4; k++) begin
-          if (match[i] && (model_symbol_valid[i][k] !== dut_symbol_valid[k] ||
-                           (model_symbol_data[i][k] !== dut_symbol_data[k]))) begin
-            match[i] = 1'b0;
-            detail = $sformatf("cycle %0d: symbol%0d_valid %0b data %08h, model (lag %0d) expects valid %0b data %08h",
-                               cycle, k, dut_symbol_valid[k], dut_symbol_data[k], lags[i],
-                               model_symbol_valid[i][k], model_symbol_data[i][k]);
+  task automatic compare_symbols();
+    bit    died [POOL];
+    int    allowed;
+    string detail;
+    allowed = live_count(1'b0);
+    detail = "";
+    for (int i = 0; i < POOL; i++) begin
+      died[i] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (live[i] && !died[i] && (model_symbol_valid[i][k] !== dut_symbol_valid[k] ||
+                                    model_symbol_data[i][k] !== dut_symbol_data[k])) begin
+          died[i] = 1'b1;
+          if (detail == "" || !diagnostic[i]) begin
+            detail = $sformatf("cycle %0d: symbol%0d_valid %0b data %08h, model expects valid %0b data %08h", cycle, k,
+                               dut_symbol_valid[k], dut_symbol_data[k], model_symbol_valid[i][k],
+                               model_symbol_data[i][k]);
             if (dut_symbol_valid[k] === 1'b0 && model_symbol_valid[i][k] === 1'b0 && model_symbol_data[i][k] == 0) begin
               detail = {detail, " (symbol data not cleared by the main reset)"};
             end
           end
         end
       end
-      if (match == '0 && previous_match != '0) begin
-        fail($sformatf("design and model disagree at %s", detail));
-        realign();
+    end
+    for (int i = 0; i < POOL; i++) begin
+      if (died[i]) live[i] = 1'b0;
+    end
+
+    // Go on from the instances that died last, as if they had matched
+    if (allowed > 0 && live_count(1'b0) == 0) begin
+      if (live_count(1'b1) > 0) begin
+        diagnosing = 1'b1;
+        diagnosis_cycle = cycle;
+        diagnosis_detail = detail;
+      end else begin
+        fail(never_held(detail));
+        for (int i = 0; i < POOL; i++) begin
+          if (died[i]) live[i] = 1'b1;
+        end
+      end
+    end else if (diagnosing && live_count(1'b1) == 0) begin
+      fail(never_held(diagnosis_detail));
+      diagnosing = 1'b0;
+      for (int i = 0; i < POOL; i++) begin
+        if (died[i]) begin
+          live[i] = 1'b1;
+          diagnostic[i] = 1'b0;
+        end
+      end
+    end
+    choose_lead();
+  endtask
+
+  always @(negedge clk) begin
+    int members [POOL];
+    int count;
+
+    for (int i = 0; i < POOL; i++) begin
+      if (live[i]) begin
+        log_model_status(i);
+        record_status(i);
+      end
+    end
+
+    if (compare_main && !model_only) compare_symbols();
+    if (diagnosing && cycle - diagnosis_cycle >= DIAGNOSIS_CYCLES) conclude_diagnosis();
+    if (hold_checking) begin
+      for (int i = 0; i < POOL; i++) begin
+        if (live[i] && !diagnostic[i]) check_holds(i);
+      end
+    end
+
+    // Follow the control crossing, for the instances that were live before this edge
+    count = 0;
+    for (int i = 0; i < POOL; i++) begin
+      fresh[i] = 1'b0;
+      if (live[i]) members[count++] = i;
+    end
+    for (int m = 0; m < count; m++) begin
+      if (live[members[m]] && !fresh[members[m]]) follow_crossing(members[m]);
+    end
+
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (reset_cycles >= 8) merge_hypotheses();
+    choose_lead();
+
+    for (int i = 0; i < POOL; i++) begin
+      if (live[i]) main_word[i] = word(taken[i]);
+      if (live_count(1'b0) + live_count(1'b1) > most_live) most_live = live_count(1'b0) + live_count(1'b1);
+    end
+    for (int n = words - 1; n >= 0; n--) begin
+      if (served(n) < edge_ns) begin
+        first_flag_clear = word(n)[1];
+        break;
       end
     end
   end
 
+  // Every live allowed hypothesis judges a status read, and one that cannot explain it is dropped
   always @(negedge ring_clk) begin
     if (compare_ring && !model_only) begin
       if (model_tx_status[0]) begin
-        if (!tx_have_high[0]) begin
-          tx_high[0] = dut_tx_data;
-          tx_have_high[0] = 1'b1;
+        if (!tx_have_high) begin
+          tx_high = dut_tx_data;
+          tx_have_high = 1'b1;
         end else begin
           bit accepted;
           bit old_enough;
+          bit explains [POOL];
           logic [15:0] value;
+          logic [7:0] address;
           real read_time_ns;
           real age_ns;
-          value = {tx_high[0], dut_tx_data};
+          value = {tx_high, dut_tx_data};
+          address = model_tx_status_address[0];
           read_time_ns = g_model[0].u_model.status_read_time_ns;
-          age_ns = status_age(model_tx_status_address[0], value, read_time_ns);
+          age_ns = status_age(address, value, read_time_ns);
           accepted = 1'b0;
           old_enough = 1'b0;
-          for (int i = 0; i < MODELS; i++) begin
-            if (match[i] && model_status_ok(i, model_tx_status_address[0], value)) begin
+          for (int i = 0; i < POOL; i++) begin
+            explains[i] = 1'b0;
+            if (live[i] && (!diagnostic[i] || diagnosing) && model_status_ok(i, address, value)) begin
               accepted = 1'b1;
-            end
-            if (match[i] && status_old_enough(i, model_tx_status_address[0], value, read_time_ns)) begin
-              old_enough = 1'b1;
+              if (status_old_enough(i, address, value, read_time_ns)) begin
+                old_enough = 1'b1;
+                explains[i] = 1'b1;
+              end
             end
           end
           count_status_read();
           check(accepted, $sformatf("ring cycle %0d: status register %02h read %04h, which the main side did not hold in the last 8 ring_clk periods (now %04h)",
-                                    ring_cycle, model_tx_status_address[0], value,
-                                    g_model[0].u_model.status_now(model_tx_status_address[0])));
+                                    ring_cycle, address, value, model_status_row(lead, int'(address) - 3)));
           if (accepted && age_ns >= 0.0 && age_ns < youngest_status_ns) begin
             youngest_status_ns = age_ns;
           end
           check(!accepted || old_enough,
                 $sformatf("ring cycle %0d: status register %02h read %04h, which the main side took up only %0.1f ns before byte 2, under the %0.1f ns that the crossing needs",
-                          ring_cycle, model_tx_status_address[0], value, age_ns, STATUS_MIN_AGE_NS));
-          tx_have_high[0] = 1'b0;
+                          ring_cycle, address, value, age_ns, STATUS_MIN_AGE_NS));
+          if (accepted && old_enough) begin
+            for (int i = 0; i < POOL; i++) begin
+              if (live[i] && (!diagnostic[i] || diagnosing) && !explains[i]) live[i] = 1'b0;
+            end
+            choose_lead();
+          end
+          tx_have_high = 1'b0;
         end
         check(dut_tx_frame === model_tx_frame[0], $sformatf("ring cycle %0d: ring_tx_frame %0b, model expects %0b",
                                                          ring_cycle, dut_tx_frame, model_tx_frame[0]));
       end else begin
-        tx_have_high[0] = 1'b0;
+        tx_have_high = 1'b0;
         check(dut_tx_frame === model_tx_frame[0] && dut_tx_data === model_tx_data[0],
               $sformatf("ring cycle %0d: ring_tx %0b/%02h, model expects %0b/%02h", ring_cycle,
                         dut_tx_frame, dut_tx_data, model_tx_frame[0], model_tx_data[0]));
@@ -384,89 +1205,103 @@ module cursa_eq_tb;
 
   // ------------------------------------------------------------------
   // Adaptation hold checker
-  // Every model's slot decisions are held against the holds that the test wrote, and over a skipped slot the
+  // Every hypothesis's slot decisions are held against the holds that the test wrote, and over a skipped slot the
   // subcarrier's accumulators, its taps in use and its block count must stay exactly as they were.
-  bit       hold_checking = 1'b0;
-  bit [3:0] expect_hold = 4'b0000;
-  int       started_slots [MODELS][4];
-  int       skipped_slots [MODELS][4];
+  bit            hold_checking = 1'b0;
+  bit [3:0]      expect_hold = 4'b0000;
+  int            hold_slot_forks;
+  int            started_slots [POOL][4];
+  int            skipped_slots [POOL][4];
+  logic [1159:0] saved_taps [POOL][4];
+  bit            saved_valid [POOL][4];
+  bit            last_skipped [POOL][4];
+  int            window_age [POOL][4];
+  int            window_writes [POOL][4];
 
   task automatic clear_slot_counts();
-    for (int i = 0; i < MODELS; i++) begin
+    for (int i = 0; i < POOL; i++) begin
       for (int k = 0; k < 4; k++) begin
         started_slots[i][k] = 0;
         skipped_slots[i][k] = 0;
+        saved_valid[i][k] = 1'b0;
+        last_skipped[i][k] = 1'b0;
+        window_age[i][k] = -1;
+        window_writes[i][k] = 0;
       end
     end
   endtask
 
-  for (genvar i = 0; i < MODELS; i++) begin : g_hold_check
-    for (genvar k = 0; k < 4; k++) begin : g_subcarrier
-      logic [1159:0] state;
-      logic [1159:0] saved;
-      bit            saved_valid = 1'b0;
-      bit            last_skipped = 1'b0;
-      int            age = -1;
-      int            writes = 0;
+  function automatic void copy_hold_state(input int from, input int to);
+    started_slots[to] = started_slots[from];
+    skipped_slots[to] = skipped_slots[from];
+    saved_taps[to] = saved_taps[from];
+    saved_valid[to] = saved_valid[from];
+    last_skipped[to] = last_skipped[from];
+    window_age[to] = window_age[from];
+    window_writes[to] = window_writes[from];
+  endfunction
 
-      always @(negedge clk) begin
-        int  t;
-        bit  started;
-        for (int j = 0; j < 16; j++) begin
-          state[56 * j +: 28] = g_model[i].u_model.store_real[16 * k + j];
-          state[56 * j + 28 +: 28] = g_model[i].u_model.store_imag[16 * k + j];
+  task automatic check_holds(input int i);
+    model_state_t model;
+    model = model_state(i);
+    for (int k = 0; k < 4; k++) begin
+      logic [1159:0] taps;
+      int  t;
+      bit  started;
+      for (int j = 0; j < 16; j++) begin
+        taps[56 * j +: 28] = model.store_real[16 * k + j];
+        taps[56 * j + 28 +: 28] = model.store_imag[16 * k + j];
+      end
+      taps[896 +: 128] = model.partition[k].use_re;
+      taps[1024 +: 128] = model.partition[k].use_im;
+      taps[1152 +: 8] = 8'(model.block_count[k]);
+      t = model.top_cycle;
+      started = model.capture_start_out[k];
+
+      if (!model.root) begin
+        saved_valid[i][k] = 1'b0;
+        window_age[i][k] = -1;
+      end else begin
+        // Tie every tap write and commit after the initialization to a window that a start opened
+        if (window_age[i][k] >= 0) window_age[i][k]++;
+        if (started) begin
+          window_age[i][k] = 0;
+          window_writes[i][k] = 0;
         end
-        state[896 +: 128] = g_model[i].u_model.g_subcarrier[k].u_subcarrier.use_re;
-        state[1024 +: 128] = g_model[i].u_model.g_subcarrier[k].u_subcarrier.use_im;
-        state[1152 +: 8] = 8'(g_model[i].u_model.block_count[k]);
-        t = g_model[i].u_model.top_cycle;
-        started = g_model[i].u_model.capture_start_out[k];
+        if (model.tap_valid_out[k] && t > 64) begin
+          check(window_age[i][k] > 0, $sformatf("model instance %0d: tap write to subcarrier %0d in cycle %0d, outside a window",
+                                                i, k, t));
+          window_writes[i][k]++;
+        end
+        if (model.tap_commit_out[k] && t != 16 * k + 17) begin
+          check(window_age[i][k] == 199 && window_writes[i][k] == 16,
+                $sformatf("model instance %0d: commit of subcarrier %0d in cycle %0d, %0d cycles after its start, %0d writes",
+                          i, k, t, window_age[i][k], window_writes[i][k]));
+        end
+        if (window_age[i][k] >= 199) window_age[i][k] = -1;
 
-        if (!hold_checking || !g_model[i].u_model.root) begin
-          saved_valid = 1'b0;
-          age = -1;
-        end else begin
-          // Tie every tap write and commit after the initialization to a window that a start opened
-          if (age >= 0) age++;
-          if (started) begin
-            age = 0;
-            writes = 0;
+        // Compare with the previous slot in the cycle after f = 64k, where the decision shows
+        if (t >= 65 && (t - 65) % 256 == 64 * k && main_word[i][0]) begin
+          check(started === !expect_hold[k],
+                $sformatf("model instance %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b", i, k,
+                          started ? "started" : "skipped", t - 1, expect_hold[k]));
+          if (saved_valid[i][k] && last_skipped[i][k]) begin
+            check(taps === saved_taps[i][k],
+                  $sformatf("model instance %0d: taps or block count of subcarrier %0d moved over a skipped slot", i, k));
+          end else if (saved_valid[i][k]) begin
+            check(taps[1152 +: 8] == ((saved_taps[i][k][1152 +: 8] == 8'd255) ? 8'd255 : saved_taps[i][k][1152 +: 8] + 8'd1),
+                  $sformatf("model instance %0d: block count of subcarrier %0d went from %0d to %0d over a slot", i,
+                            k, saved_taps[i][k][1152 +: 8], taps[1152 +: 8]));
           end
-          if (g_model[i].u_model.tap_valid_out[k] && t > 64) begin
-            check(age > 0, $sformatf("model lag %0d: tap write to subcarrier %0d in cycle %0d, outside a window",
-                                     lags[i], k, t));
-            writes++;
-          end
-          if (g_model[i].u_model.tap_commit_out[k] && t != 16 * k + 17) begin
-            check(age == 199 && writes == 16,
-                  $sformatf("model lag %0d: commit of subcarrier %0d in cycle %0d, %0d cycles after its start, %0d writes",
-                            lags[i], k, t, age, writes));
-          end
-          if (age >= 199) age = -1;
-
-          // Compare with the previous slot in the cycle after f = 64k, where the decision shows
-          if (t >= 65 && (t - 65) % 256 == 64 * k && g_model[i].u_model.adapt_enable) begin
-            check(started === !expect_hold[k],
-                  $sformatf("model lag %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b", lags[i], k,
-                            started ? "started" : "skipped", t - 1, expect_hold[k]));
-            if (saved_valid && last_skipped) begin
-              check(state === saved, $sformatf("model lag %0d: taps or block count of subcarrier %0d moved over a skipped slot",
-                                               lags[i], k));
-            end else if (saved_valid) begin
-              check(state[1152 +: 8] == ((saved[1152 +: 8] == 8'd255) ? 8'd255 : saved[1152 +: 8] + 8'd1),
-                    $sformatf("model lag %0d: block count of subcarrier %0d went from %0d to %0d over a slot", lags[i],
-                              k, saved[1152 +: 8], state[1152 +: 8]));
-            end
-            last_skipped = !started;
-            if (started) started_slots[i][k]++;
-            else skipped_slots[i][k]++;
-            saved = state;
-            saved_valid = 1'b1;
-          end
+          last_skipped[i][k] = !started;
+          if (started) started_slots[i][k]++;
+          else skipped_slots[i][k]++;
+          saved_taps[i][k] = taps;
+          saved_valid[i][k] = 1'b1;
         end
       end
     end
-  end
+  endtask
 
   // ------------------------------------------------------------------
   // Sample and phase stimulus
@@ -811,7 +1646,6 @@ module cursa_eq_tb;
     expect_register(8'h02, step);
     ring_idle(10);
     main_reset_pulse(main_reset_cycles);
-    realign();
   endtask
 
   task automatic wait_cycles(input int count);
@@ -853,7 +1687,7 @@ module cursa_eq_tb;
   endtask
 
   function automatic logic [15:0] status_value(input logic [7:0] address);
-    return g_model[0].u_model.status_now(address);
+    return model_status_row(lead, int'(address) - 3);
   endfunction
 
   task automatic progress(input string message);
@@ -945,11 +1779,13 @@ module cursa_eq_tb;
       progress($sformatf("cycle %0d: mean distance %0.2f %0.2f %0.2f %0.2f", step * 1024 + 260,
                          mean_distance(0), mean_distance(1), mean_distance(2), mean_distance(3)));
       if ($test$plusargs("show_taps")) begin
+        model_state_t model;
         string line;
+        model = model_state(lead);
         line = "";
         for (int j = 0; j < 16; j++) begin
-          line = {line, $sformatf(" %0d,%0d", $signed(g_model[0].u_model.store_real[j][27:20]),
-                                  $signed(g_model[0].u_model.store_imag[j][27:20]))};
+          line = {line, $sformatf(" %0d,%0d", $signed(model.store_real[j][27:20]),
+                                  $signed(model.store_imag[j][27:20]))};
         end
         progress({"subcarrier 0 taps:", line});
       end
@@ -1119,7 +1955,6 @@ module cursa_eq_tb;
     ring_idle(10);
     @(negedge clk);
     main_release();
-    realign();
     wait_main_cycle(140);
     expect_first_outputs(128, "with threshold 200 written during rst_n");
     wait_main_cycle(700);
@@ -1150,7 +1985,7 @@ module cursa_eq_tb;
       check(values[5 + k] > 900, $sformatf("REFRESH_MAX %0d reads %0d after adaptation resumed, expected over 900", k,
                                            values[5 + k]));
     end
-    progress($sformatf("model lags still matching: %b", match));
+    progress($sformatf("%0d hypotheses live after %0d forks", live_count(1'b0), forks));
   endtask
 
   // rst_n at its minimum length, started in each cycle of a control write's handshake
@@ -1199,6 +2034,7 @@ module cursa_eq_tb;
     int components [8];
     longint reached;
     int blocks;
+    model_state_t model;
     watchdog_ns = 13000.0;
     if (!$value$plusargs("blocks=%d", blocks)) blocks = 36;
     components = '{-1, -1, 0, 0, 0, 0, 0, 0};
@@ -1213,20 +2049,21 @@ module cursa_eq_tb;
     reached = -1;
     for (int block = 1; block <= blocks; block++) begin
       wait_main_cycle(256 + 256 * block + 210);
+      model = model_state(lead);
       if (block % 4 == 0) begin
         progress($sformatf("block %0d: h_xx[1] %07h, h_yx[1] %07h on subcarrier 3", block,
-                           g_model[0].u_model.store_real[16 * 3 + 1], g_model[0].u_model.store_real[16 * 3 + 9]));
+                           model.store_real[16 * 3 + 1], model.store_real[16 * 3 + 9]));
       end
-      if (reached < 0 && g_model[0].u_model.store_real[16 * 3 + 9] == 28'h8000000) begin
+      if (reached < 0 && model.store_real[16 * 3 + 9] == 28'h8000000) begin
         reached = block;
       end
     end
     check(reached > 0 && reached <= blocks - 3, $sformatf("the negative limit was reached in block %0d", reached));
     for (int k = 0; k < 4; k++) begin
-      check(g_model[0].u_model.store_real[16 * k + 1] == 28'h7FFFFFF &&
-            g_model[0].u_model.store_real[16 * k + 3] == 28'h7FFFFFF &&
-            g_model[0].u_model.store_real[16 * k + 9] == 28'h8000000 &&
-            g_model[0].u_model.store_real[16 * k + 11] == 28'h8000000,
+      check(model.store_real[16 * k + 1] == 28'h7FFFFFF &&
+            model.store_real[16 * k + 3] == 28'h7FFFFFF &&
+            model.store_real[16 * k + 9] == 28'h8000000 &&
+            model.store_real[16 * k + 11] == 28'h8000000,
             $sformatf("subcarrier %0d accumulators are not at their limits", k));
       check(symbol_data[k] == 32'h0808F8F8, $sformatf("subcarrier %0d: symbol %08h at the limits, expected 0808F8F8", k,
                                                       symbol_data[k]));
@@ -1271,7 +2108,7 @@ module cursa_eq_tb;
     end
     for (int block = 32; block <= 260; block += 32) begin
       wait_main_cycle(enabled + 256 * block);
-      progress($sformatf("block %0d: block count %0d on subcarrier 0", block, g_model[0].u_model.block_count[0]));
+      progress($sformatf("block %0d: block count %0d on subcarrier 0", block, lead_block_count(0)));
     end
     wait_main_cycle(enabled + 256 * 262);
     read_status_registers(values);
@@ -1279,8 +2116,7 @@ module cursa_eq_tb;
       check(values[1 + k] >= 258, $sformatf("REFRESH_COUNT %0d reads %0d after 262 frames, expected at least 258", k,
                                             values[1 + k]));
     end
-    check(g_model[0].u_model.block_count[0] == 255, $sformatf("model block count %0d, expected 255",
-                                                              g_model[0].u_model.block_count[0]));
+    check(lead_block_count(0) == 255, $sformatf("model block count %0d, expected 255", lead_block_count(0)));
   endtask
 
   logic [15:0] ring_value;
@@ -1648,14 +2484,14 @@ module cursa_eq_tb;
   task automatic wait_frame(input int round, input int f);
     int target;
     target = 64 + 256 * round + f;
-    check(g_model[0].u_model.top_cycle <= target,
-          $sformatf("bench late: cycle %0d is past round %0d frame %0d", g_model[0].u_model.top_cycle, round, f));
-    while (g_model[0].u_model.top_cycle < target) @(negedge clk);
+    check(model_cycle(lead) <= target,
+          $sformatf("bench late: cycle %0d is past round %0d frame %0d", model_cycle(lead), round, f));
+    while (model_cycle(lead) < target) @(negedge clk);
   endtask
 
   // A CONTROL write is served up to 62 cycles after it starts and crosses within 90 more. Each write below starts
   // after the slot of the subcarrier whose hold it changes, and at least 152 cycles before the next one, so that
-  // the crossing lag never decides and every model instance must agree with the design.
+  // the crossing lag never decides and no hypothesis forks.
   task automatic write_control_at(input int round, input int f, input logic [15:0] control);
     wait_frame(round, f);
     ring_write(8'h00, control);
@@ -1687,10 +2523,17 @@ module cursa_eq_tb;
     return 247 + 48 * k + 256 * round;
   endfunction
 
-  task automatic expect_all_matching(input string when);
-    check(match == '1, $sformatf("only model lags %b match the design %s, where the lag should never decide",
-                                 match, when));
+  task automatic expect_lag_undecided(input string when);
+    check(slot_forks == hold_slot_forks && live_count(1'b0) == 1,
+          $sformatf("%0d hypotheses forked on a slot and %0d are live %s, where the crossing lag should never decide a slot",
+                    slot_forks - hold_slot_forks, live_count(1'b0), when));
   endtask
+
+  function automatic int lead_block_count(input int k);
+    model_state_t model;
+    model = model_state(lead);
+    return model.block_count[k];
+  endfunction
 
   task automatic test_adapt_hold();
     watchdog_ns = 14000.0;
@@ -1703,15 +2546,16 @@ module cursa_eq_tb;
     program_quietly(16'h0001, 16'h0008, 16'h04AC);
     clear_slot_counts();
     expect_hold = 4'b0000;
+    hold_slot_forks = slot_forks;
     hold_checking = 1'b1;
 
     // Hold set during a window: that window still commits, and the hold acts from the next slot
     progress("round 1: hold of subcarrier 1 set during its window, with unlisted bits set");
     write_control_at(1, 72, 16'hFFC9);
     wait_frame(2, 100);
-    check(g_model[0].u_model.block_count[1] == 2,
+    check(lead_block_count(1) == 2,
           $sformatf("block count of subcarrier 1 is %0d after the window that ran when its hold was set, expected 2",
-                    g_model[0].u_model.block_count[1]));
+                    lead_block_count(1)));
     expect_status_at(2, 100, 8'h05, 3, "after the window that ran when the hold was set");
 
     progress("round 2: hold of subcarrier 3 added during its window");
@@ -1731,7 +2575,7 @@ module cursa_eq_tb;
     expect_status(8'h09, 1280, "after four skipped slots");
     expect_status(8'h0A, first_interval(2, 0), "with subcarrier 2 never held");
     expect_status(8'h0B, 1280, "after four skipped slots");
-    expect_all_matching("after the first holds");
+    expect_lag_undecided("after the first holds");
 
     // The default STEP goes in before the main reset, so that the ring reset below changes only the hold
     progress("round 11: hold of subcarrier 2, then rst_n");
@@ -1739,12 +2583,11 @@ module cursa_eq_tb;
     ring_write(8'h02, 16'h10B7);
     ring_idle(10);
     main_reset_pulse(main_reset_cycles);
-    realign();
     expect_register(8'h00, 16'h0011);
     expect_commits(2, 2, 1, "with its hold kept through rst_n");
     expect_status(8'h0A, 49, "with its hold kept through rst_n");
-    check(g_model[0].u_model.block_count[2] == 0,
-          $sformatf("block count of subcarrier 2 is %0d while held since rst_n", g_model[0].u_model.block_count[2]));
+    check(lead_block_count(2) == 0,
+          $sformatf("block count of subcarrier 2 is %0d while held since rst_n", lead_block_count(2)));
 
     // No CONTROL write may follow until subcarrier 2 has committed, so that only the reset value of the main
     // copy can release its hold
@@ -1757,7 +2600,7 @@ module cursa_eq_tb;
     expect_register(8'h02, 16'h10B7);
     expect_commits(5, 2, 2, "one round after ring_rst_n released its hold");
     expect_status(8'h0A, first_interval(2, 4), "after ring_rst_n released its hold");
-    expect_all_matching("after rst_n and ring_rst_n with a hold");
+    expect_lag_undecided("after rst_n and ring_rst_n with a hold");
 
     // Subcarrier 3 gets starved input, so that only a window it should not take could set its short flag
     progress("all four held, written during rst_n, subcarrier 3 starved");
@@ -1769,7 +2612,6 @@ module cursa_eq_tb;
     ring_idle(10);
     @(negedge clk);
     main_release();
-    realign();
     expect_hold = 4'b1111;
     expect_register(8'h00, 16'h003D);
     wait_frame(1, 0);
@@ -1787,14 +2629,15 @@ module cursa_eq_tb;
     for (int k = 0; k < 4; k++) begin
       expect_status(8'h08 + 8'(k), first_interval(k, k + 4), "at its first commit since rst_n");
     end
-    expect_all_matching("after all four holds");
+    expect_lag_undecided("after all four holds");
 
     hold_checking = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      progress($sformatf("subcarrier %0d: %0d slots started, %0d skipped", k, started_slots[0][k], skipped_slots[0][k]));
-      for (int i = 1; i < MODELS; i++) begin
-        check(started_slots[i][k] == started_slots[0][k] && skipped_slots[i][k] == skipped_slots[0][k],
-              $sformatf("model lags %0d and %0d disagree on the slots of subcarrier %0d", lags[0], lags[i], k));
+      progress($sformatf("subcarrier %0d: %0d slots started, %0d skipped", k, started_slots[lead][k],
+                         skipped_slots[lead][k]));
+      for (int i = 0; i < POOL; i++) begin
+        check(!live[i] || (started_slots[i][k] == started_slots[lead][k] && skipped_slots[i][k] == skipped_slots[lead][k]),
+              $sformatf("model instances %0d and %0d disagree on the slots of subcarrier %0d", lead, i, k));
       end
     end
   endtask
@@ -1808,13 +2651,19 @@ module cursa_eq_tb;
     ring_rx_frame = 1'b0;
     compare_main = 1'b0;
     compare_ring = 1'b0;
-    match = '1;
-    for (int i = 0; i < MODELS; i++) begin
-      tx_have_high[i] = 1'b0;
-      for (int r = 0; r < 9; r++) begin
+    tx_have_high = 1'b0;
+    for (int i = 0; i < POOL; i++) begin
+      live[i] = (i == 0);
+      diagnostic[i] = 1'b0;
+      fresh[i] = 1'b0;
+      taken[i] = 0;
+      main_word[i] = CONTROL_DEFAULT;
+      for (int r = 0; r < STATUS_ROWS; r++) begin
         history_count[i][r] = 0;
       end
     end
+    lead = 0;
+    first_flag_clear = 1'b0;
     seed = -1;
     for (int k = 0; k < 4; k++) begin
       sample_data[k] = '0;
@@ -1850,14 +2699,10 @@ module cursa_eq_tb;
 
     main_reset_cycles = int'($ceil(8.0 * RING_PERIOD_NS / period_ns));
     ring_reset_cycles = 4;
-    lag_max = int'($floor(8.0 * RING_PERIOD_NS / period_ns)) - 1;
-    lags[0] = 1;
-    lags[1] = lag_max / 2;
-    lags[2] = lag_max;
     settings_ready = 1'b1;
-    $display("%s: seed %0d, clk period %0.3f ns, rst_n minimum %0d cycles, control lags %0d %0d %0d%s%s",
-             test, seed, period_ns, main_reset_cycles, lags[0], lags[1], lags[2],
-             model_only ? ", model alone" : "", test_mode ? ", test mode" : "");
+    $display("%s: seed %0d, clk period %0.3f ns, rst_n minimum %0d cycles, %0d model instances%s%s",
+             test, seed, period_ns, main_reset_cycles, POOL, model_only ? ", model alone" : "",
+             test_mode ? ", test mode" : "");
 
     case (test)
       "workload":        test_workload();
@@ -1880,8 +2725,10 @@ module cursa_eq_tb;
       default:           fail($sformatf("unknown test %s", test));
     endcase
 
-    $display("%s: %0d checks, %0d status reads%s, %0d errors, models matching %b", test, checks, status_reads,
-             (status_reads > 0) ? $sformatf(" (youngest value %0.1f ns)", youngest_status_ns) : "", errors, match);
+    if (diagnosing) conclude_diagnosis();
+    $display("%s: %0d checks, %0d status reads%s, %0d errors, at most %0d hypotheses live, %0d forks", test, checks,
+             status_reads, (status_reads > 0) ? $sformatf(" (youngest value %0.1f ns)", youngest_status_ns) : "",
+             errors, most_live, forks);
     if (model_only) begin
       $display("MODEL ONLY");
     end else if (errors == 0) begin
