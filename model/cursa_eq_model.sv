@@ -144,11 +144,13 @@ endpackage
   TO.busy = FROM.busy; \
   TO.cycle_c = FROM.cycle_c; \
   TO.written = FROM.written; \
-  TO.capture_word = FROM.capture_word; \
+  for (int n = 0; n < 64; n++) TO.capture_word[n] = FROM.capture_word[n]; \
   TO.capture_history = FROM.capture_history; \
   TO.last_error_stage = FROM.last_error_stage; \
-  TO.gradient_re = FROM.gradient_re; \
-  TO.gradient_im = FROM.gradient_im; \
+  for (int n = 0; n < 16; n++) begin \
+    TO.gradient_re[n] = FROM.gradient_re[n]; \
+    TO.gradient_im[n] = FROM.gradient_im[n]; \
+  end \
   TO.capture_short = FROM.capture_short; \
   TO.gradient_valid = FROM.gradient_valid; \
   TO.gradient_index = FROM.gradient_index; \
@@ -182,7 +184,12 @@ module cursa_eq_model
 
   // The byte on ring_tx is a status value that only a time window bounds
   output logic        ring_tx_status,
-  output logic [7:0]  ring_tx_status_address
+  output logic [7:0]  ring_tx_status_address,
+
+  // Main-side values that the bench reads between clock edges
+  output int          main_cycle,
+  output int          main_blocks [4],
+  output logic [15:0] status_rows [STATUS_ROWS]
 );
 
   localparam logic [29:0] CONTROL_DEFAULT = {4'h0, 16'h10B7, 8'd8, 2'b01};
@@ -297,7 +304,10 @@ module cursa_eq_model
   int          interval [4];
   int          interval_max [4];
 
+  assign main_cycle = top_cycle;
+
   for (genvar k = 0; k < 4; k++) begin : g_out
+    assign main_blocks[k] = block_count[k];
     assign symbol_valid[k] = east_valid[k];
     assign symbol_data[k] = east_data[k];
     assign partition_sample_valid[k] = read_valid[k];
@@ -596,6 +606,12 @@ module cursa_eq_model
     return value;
   endfunction
 
+  always_comb begin
+    for (int r = 0; r < STATUS_ROWS; r++) begin
+      status_rows[r] = main_status(r);
+    end
+  end
+
   real         active_ns;
   real         last_negedge_ns;
   logic [15:0] log_value [STATUS_ROWS][LOG_DEPTH];
@@ -801,7 +817,23 @@ module cursa_eq_model
   end
 
   // ------------------------------------------------------------------
-  // Whole main-domain state, for the bench to copy one instance into another between clock edges
+  // Hash of the tap accumulators and block counts, where hypotheses differ first
+  function automatic logic [63:0] state_key();
+    logic [63:0] key;
+    key = 64'hCBF29CE484222325;
+    for (int n = 0; n < 64; n++) begin
+      key = (key ^ 64'({store_real[n], store_imag[n]})) * 64'h100000001B3;
+    end
+    for (int k = 0; k < 4; k++) begin
+      key = (key ^ 64'(block_count[k])) * 64'h100000001B3;
+    end
+    return key;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Whole main-domain state, for the bench to copy one instance into another between clock edges. The large
+  // arrays are copied in loops, because a whole-array copy becomes one statement for each element in the
+  // compiled bench, in every instance.
   function automatic model_state_t get_state();
     model_state_t state;
     state.sync_first = sync_first;
@@ -810,7 +842,9 @@ module cursa_eq_model
     state.partition_reset = partition_reset;
     state.input_valid = input_valid;
     state.input_data = input_data;
-    state.buffer = buffer;
+    for (int n = 0; n < 4 * 128; n++) begin
+      state.buffer[n / 128][n % 128] = buffer[n / 128][n % 128];
+    end
     state.fill = fill;
     state.write_pointer = write_pointer;
     state.read_pointer = read_pointer;
@@ -840,8 +874,10 @@ module cursa_eq_model
     state.sum_index = sum_index;
     state.sum_real = sum_real;
     state.sum_imag = sum_imag;
-    state.store_real = store_real;
-    state.store_imag = store_imag;
+    for (int n = 0; n < 64; n++) begin
+      state.store_real[n] = store_real[n];
+      state.store_imag[n] = store_imag[n];
+    end
     state.short_input = short_input;
     state.overflow_flag = overflow_flag;
     state.short_flag = short_flag;
@@ -858,8 +894,10 @@ module cursa_eq_model
     state.capture_start_out = capture_start_out;
     state.active_ns = active_ns;
     state.last_negedge_ns = last_negedge_ns;
-    state.log_value = log_value;
-    state.log_start = log_start;
+    for (int n = 0; n < STATUS_ROWS * LOG_DEPTH; n++) begin
+      state.log_value[n / LOG_DEPTH][n % LOG_DEPTH] = log_value[n / LOG_DEPTH][n % LOG_DEPTH];
+      state.log_start[n / LOG_DEPTH][n % LOG_DEPTH] = log_start[n / LOG_DEPTH][n % LOG_DEPTH];
+    end
     state.log_count = log_count;
     state.status_read_ns = status_read_ns;
     `CURSA_EQ_PARTITION_COPY(state.partition[0], g_subcarrier[0].u_subcarrier)
@@ -876,7 +914,9 @@ module cursa_eq_model
     partition_reset = state.partition_reset;
     input_valid = state.input_valid;
     input_data = state.input_data;
-    buffer = state.buffer;
+    for (int n = 0; n < 4 * 128; n++) begin
+      buffer[n / 128][n % 128] = state.buffer[n / 128][n % 128];
+    end
     fill = state.fill;
     write_pointer = state.write_pointer;
     read_pointer = state.read_pointer;
@@ -906,8 +946,10 @@ module cursa_eq_model
     sum_index = state.sum_index;
     sum_real = state.sum_real;
     sum_imag = state.sum_imag;
-    store_real = state.store_real;
-    store_imag = state.store_imag;
+    for (int n = 0; n < 64; n++) begin
+      store_real[n] = state.store_real[n];
+      store_imag[n] = state.store_imag[n];
+    end
     short_input = state.short_input;
     overflow_flag = state.overflow_flag;
     short_flag = state.short_flag;
@@ -924,8 +966,10 @@ module cursa_eq_model
     capture_start_out = state.capture_start_out;
     active_ns = state.active_ns;
     last_negedge_ns = state.last_negedge_ns;
-    log_value = state.log_value;
-    log_start = state.log_start;
+    for (int n = 0; n < STATUS_ROWS * LOG_DEPTH; n++) begin
+      log_value[n / LOG_DEPTH][n % LOG_DEPTH] = state.log_value[n / LOG_DEPTH][n % LOG_DEPTH];
+      log_start[n / LOG_DEPTH][n % LOG_DEPTH] = state.log_start[n / LOG_DEPTH][n % LOG_DEPTH];
+    end
     log_count = state.log_count;
     status_read_ns = state.status_read_ns;
     `CURSA_EQ_PARTITION_COPY(g_subcarrier[0].u_subcarrier, state.partition[0])

@@ -6,7 +6,7 @@ module cursa_eq_tb;
 
   import cursa_eq_model_pkg::*;
 
-  localparam int POOL = 64;
+  localparam int POOL = 40;
   localparam int DIAGNOSTICS = 2;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real CROSSING_NS = 8.0 * RING_PERIOD_NS;
@@ -57,8 +57,13 @@ module cursa_eq_tb;
   logic        model_tx_status [POOL];
   logic [7:0]  model_tx_status_address [POOL];
   logic [29:0] model_ring_word [POOL];
+  int          model_cycle [POOL];
+  int          model_blocks [POOL][4];
+  logic [15:0] model_status [POOL][STATUS_ROWS];
 
-  // Hypotheses on the main-domain control word, one for each live model instance
+  // Hypotheses on the main-domain control word, one for each live model instance. Loops over the instances run to
+  // pool_size, a variable, because a constant bound lets the build unroll them with every call inside.
+  int          pool_size = POOL;
   bit          live [POOL];
   bit          diagnostic [POOL];
   int          taken [POOL];
@@ -143,6 +148,65 @@ module cursa_eq_tb;
 
 
   // ------------------------------------------------------------------
+  // Control words as the ring copy held them, in the order they were served
+  localparam int WORDS = 64;
+
+  logic [29:0] word_value [WORDS] = '{default: CONTROL_DEFAULT};
+  real         word_served [WORDS] = '{default: -1000.0};
+  int          words = 1;
+
+  always @(model_ring_word[0]) begin
+    if (!$isunknown(model_ring_word[0]) && model_ring_word[0] != word_value[(words - 1) % WORDS]) begin
+      word_value[words % WORDS] = model_ring_word[0];
+      word_served[words % WORDS] = $realtime;
+      words++;
+    end
+  end
+
+  function automatic logic [29:0] word(input int n);
+    return word_value[n % WORDS];
+  endfunction
+
+  function automatic real served(input int n);
+    return word_served[n % WORDS];
+  endfunction
+
+  real edge_ns = 0.0;
+
+  always @(posedge clk) begin
+    edge_ns = $realtime;
+  end
+
+  // ------------------------------------------------------------------
+  // Requests to the model instances
+  // Every access to an instance's insides sits in that instance's own processes below, so that the bench holds
+  // one copy of each access for each instance. The judge posts a request, triggers its event and waits until
+  // the last instance to answer triggers answered.
+  event         sample_request;
+  event         pull_request;
+  event         push_request;
+  event         status_request;
+  event         key_request;
+  int           pending = 0;
+  event         answered;
+  int           source = 0;
+  int           target = 0;
+  model_state_t stage;
+  logic [20:0]  decisions [POOL][WORDS];
+  logic [63:0]  state_key [POOL];
+  logic [7:0]   asked_address = '0;
+  logic [15:0]  asked_value = '0;
+  bit           status_accepted [POOL];
+  real          status_read_time_ns = 0.0;
+  real          ring_reset_end_ns = -1000.0;
+  bit           judge_busy = 1'b0;
+
+  function automatic void answer();
+    pending--;
+    if (pending == 0) -> answered;
+  endfunction
+
+  // ------------------------------------------------------------------
   // Models, one for each hypothesis. An instance without one has its clk stopped.
   for (genvar i = 0; i < POOL; i++) begin : g_model
     assign model_clk[i] = clk & live[i];
@@ -166,493 +230,105 @@ module cursa_eq_tb;
       .ring_tx_data           (model_tx_data[i]),
       .ring_tx_frame          (model_tx_frame[i]),
       .ring_tx_status         (model_tx_status[i]),
-      .ring_tx_status_address (model_tx_status_address[i])
+      .ring_tx_status_address (model_tx_status_address[i]),
+      .main_cycle             (model_cycle[i]),
+      .main_blocks            (model_blocks[i]),
+      .status_rows            (model_status[i])
     );
+
+    // Log the status of this edge, then give the decisions of the held word and of every newer eligible one
+    always @(sample_request) begin
+      if (live[i]) begin
+        u_model.log_status();
+        for (int n = taken[i]; n < words && (n == taken[i] || served(n) < edge_ns); n++) begin
+          decisions[i][n % WORDS] = u_model.control_decisions(word(n));
+        end
+      end
+      answer();
+    end
+
+    always @(pull_request) begin
+      if (source == i) begin
+        stage = u_model.get_state();
+        answer();
+      end
+    end
+
+    always @(push_request) begin
+      if (target == i) begin
+        u_model.set_state(stage);
+        answer();
+      end
+    end
+
+    always @(key_request) begin
+      if (live[i]) state_key[i] = u_model.state_key();
+      answer();
+    end
+
+    // The ring side is the same in every instance, so instance 0 gives the times of the read
+    always @(status_request) begin
+      status_accepted[i] = live[i] && u_model.status_read_ok(asked_address, asked_value);
+      if (i == 0) begin
+        status_read_time_ns = u_model.status_read_time_ns;
+        ring_reset_end_ns = u_model.ring_reset_end_ns;
+      end
+      answer();
+    end
   end
 
-  // Instance access; the index in a hierarchical name must be a constant
-  function automatic model_state_t model_state(input int i);
-    case (i)
-      0: return g_model[0].u_model.get_state();
-      1: return g_model[1].u_model.get_state();
-      2: return g_model[2].u_model.get_state();
-      3: return g_model[3].u_model.get_state();
-      4: return g_model[4].u_model.get_state();
-      5: return g_model[5].u_model.get_state();
-      6: return g_model[6].u_model.get_state();
-      7: return g_model[7].u_model.get_state();
-      8: return g_model[8].u_model.get_state();
-      9: return g_model[9].u_model.get_state();
-      10: return g_model[10].u_model.get_state();
-      11: return g_model[11].u_model.get_state();
-      12: return g_model[12].u_model.get_state();
-      13: return g_model[13].u_model.get_state();
-      14: return g_model[14].u_model.get_state();
-      15: return g_model[15].u_model.get_state();
-      16: return g_model[16].u_model.get_state();
-      17: return g_model[17].u_model.get_state();
-      18: return g_model[18].u_model.get_state();
-      19: return g_model[19].u_model.get_state();
-      20: return g_model[20].u_model.get_state();
-      21: return g_model[21].u_model.get_state();
-      22: return g_model[22].u_model.get_state();
-      23: return g_model[23].u_model.get_state();
-      24: return g_model[24].u_model.get_state();
-      25: return g_model[25].u_model.get_state();
-      26: return g_model[26].u_model.get_state();
-      27: return g_model[27].u_model.get_state();
-      28: return g_model[28].u_model.get_state();
-      29: return g_model[29].u_model.get_state();
-      30: return g_model[30].u_model.get_state();
-      31: return g_model[31].u_model.get_state();
-      32: return g_model[32].u_model.get_state();
-      33: return g_model[33].u_model.get_state();
-      34: return g_model[34].u_model.get_state();
-      35: return g_model[35].u_model.get_state();
-      36: return g_model[36].u_model.get_state();
-      37: return g_model[37].u_model.get_state();
-      38: return g_model[38].u_model.get_state();
-      39: return g_model[39].u_model.get_state();
-      40: return g_model[40].u_model.get_state();
-      41: return g_model[41].u_model.get_state();
-      42: return g_model[42].u_model.get_state();
-      43: return g_model[43].u_model.get_state();
-      44: return g_model[44].u_model.get_state();
-      45: return g_model[45].u_model.get_state();
-      46: return g_model[46].u_model.get_state();
-      47: return g_model[47].u_model.get_state();
-      48: return g_model[48].u_model.get_state();
-      49: return g_model[49].u_model.get_state();
-      50: return g_model[50].u_model.get_state();
-      51: return g_model[51].u_model.get_state();
-      52: return g_model[52].u_model.get_state();
-      53: return g_model[53].u_model.get_state();
-      54: return g_model[54].u_model.get_state();
-      55: return g_model[55].u_model.get_state();
-      56: return g_model[56].u_model.get_state();
-      57: return g_model[57].u_model.get_state();
-      58: return g_model[58].u_model.get_state();
-      59: return g_model[59].u_model.get_state();
-      60: return g_model[60].u_model.get_state();
-      61: return g_model[61].u_model.get_state();
-      62: return g_model[62].u_model.get_state();
-      default: return g_model[63].u_model.get_state();
-    endcase
-  endfunction
+  // Let one judge at a time use the requests: the clk side, the ring side or a test
+  task automatic claim_judge();
+    while (judge_busy) @(judge_busy);
+    judge_busy = 1'b1;
+  endtask
 
-  function automatic void load_model(input int i, input model_state_t state);
-    case (i)
-      0: g_model[0].u_model.set_state(state);
-      1: g_model[1].u_model.set_state(state);
-      2: g_model[2].u_model.set_state(state);
-      3: g_model[3].u_model.set_state(state);
-      4: g_model[4].u_model.set_state(state);
-      5: g_model[5].u_model.set_state(state);
-      6: g_model[6].u_model.set_state(state);
-      7: g_model[7].u_model.set_state(state);
-      8: g_model[8].u_model.set_state(state);
-      9: g_model[9].u_model.set_state(state);
-      10: g_model[10].u_model.set_state(state);
-      11: g_model[11].u_model.set_state(state);
-      12: g_model[12].u_model.set_state(state);
-      13: g_model[13].u_model.set_state(state);
-      14: g_model[14].u_model.set_state(state);
-      15: g_model[15].u_model.set_state(state);
-      16: g_model[16].u_model.set_state(state);
-      17: g_model[17].u_model.set_state(state);
-      18: g_model[18].u_model.set_state(state);
-      19: g_model[19].u_model.set_state(state);
-      20: g_model[20].u_model.set_state(state);
-      21: g_model[21].u_model.set_state(state);
-      22: g_model[22].u_model.set_state(state);
-      23: g_model[23].u_model.set_state(state);
-      24: g_model[24].u_model.set_state(state);
-      25: g_model[25].u_model.set_state(state);
-      26: g_model[26].u_model.set_state(state);
-      27: g_model[27].u_model.set_state(state);
-      28: g_model[28].u_model.set_state(state);
-      29: g_model[29].u_model.set_state(state);
-      30: g_model[30].u_model.set_state(state);
-      31: g_model[31].u_model.set_state(state);
-      32: g_model[32].u_model.set_state(state);
-      33: g_model[33].u_model.set_state(state);
-      34: g_model[34].u_model.set_state(state);
-      35: g_model[35].u_model.set_state(state);
-      36: g_model[36].u_model.set_state(state);
-      37: g_model[37].u_model.set_state(state);
-      38: g_model[38].u_model.set_state(state);
-      39: g_model[39].u_model.set_state(state);
-      40: g_model[40].u_model.set_state(state);
-      41: g_model[41].u_model.set_state(state);
-      42: g_model[42].u_model.set_state(state);
-      43: g_model[43].u_model.set_state(state);
-      44: g_model[44].u_model.set_state(state);
-      45: g_model[45].u_model.set_state(state);
-      46: g_model[46].u_model.set_state(state);
-      47: g_model[47].u_model.set_state(state);
-      48: g_model[48].u_model.set_state(state);
-      49: g_model[49].u_model.set_state(state);
-      50: g_model[50].u_model.set_state(state);
-      51: g_model[51].u_model.set_state(state);
-      52: g_model[52].u_model.set_state(state);
-      53: g_model[53].u_model.set_state(state);
-      54: g_model[54].u_model.set_state(state);
-      55: g_model[55].u_model.set_state(state);
-      56: g_model[56].u_model.set_state(state);
-      57: g_model[57].u_model.set_state(state);
-      58: g_model[58].u_model.set_state(state);
-      59: g_model[59].u_model.set_state(state);
-      60: g_model[60].u_model.set_state(state);
-      61: g_model[61].u_model.set_state(state);
-      62: g_model[62].u_model.set_state(state);
-      default: g_model[63].u_model.set_state(state);
-    endcase
-  endfunction
+  task automatic release_judge();
+    judge_busy = 1'b0;
+  endtask
 
-  function automatic logic [20:0] model_decisions(input int i, input logic [29:0] control);
-    case (i)
-      0: return g_model[0].u_model.control_decisions(control);
-      1: return g_model[1].u_model.control_decisions(control);
-      2: return g_model[2].u_model.control_decisions(control);
-      3: return g_model[3].u_model.control_decisions(control);
-      4: return g_model[4].u_model.control_decisions(control);
-      5: return g_model[5].u_model.control_decisions(control);
-      6: return g_model[6].u_model.control_decisions(control);
-      7: return g_model[7].u_model.control_decisions(control);
-      8: return g_model[8].u_model.control_decisions(control);
-      9: return g_model[9].u_model.control_decisions(control);
-      10: return g_model[10].u_model.control_decisions(control);
-      11: return g_model[11].u_model.control_decisions(control);
-      12: return g_model[12].u_model.control_decisions(control);
-      13: return g_model[13].u_model.control_decisions(control);
-      14: return g_model[14].u_model.control_decisions(control);
-      15: return g_model[15].u_model.control_decisions(control);
-      16: return g_model[16].u_model.control_decisions(control);
-      17: return g_model[17].u_model.control_decisions(control);
-      18: return g_model[18].u_model.control_decisions(control);
-      19: return g_model[19].u_model.control_decisions(control);
-      20: return g_model[20].u_model.control_decisions(control);
-      21: return g_model[21].u_model.control_decisions(control);
-      22: return g_model[22].u_model.control_decisions(control);
-      23: return g_model[23].u_model.control_decisions(control);
-      24: return g_model[24].u_model.control_decisions(control);
-      25: return g_model[25].u_model.control_decisions(control);
-      26: return g_model[26].u_model.control_decisions(control);
-      27: return g_model[27].u_model.control_decisions(control);
-      28: return g_model[28].u_model.control_decisions(control);
-      29: return g_model[29].u_model.control_decisions(control);
-      30: return g_model[30].u_model.control_decisions(control);
-      31: return g_model[31].u_model.control_decisions(control);
-      32: return g_model[32].u_model.control_decisions(control);
-      33: return g_model[33].u_model.control_decisions(control);
-      34: return g_model[34].u_model.control_decisions(control);
-      35: return g_model[35].u_model.control_decisions(control);
-      36: return g_model[36].u_model.control_decisions(control);
-      37: return g_model[37].u_model.control_decisions(control);
-      38: return g_model[38].u_model.control_decisions(control);
-      39: return g_model[39].u_model.control_decisions(control);
-      40: return g_model[40].u_model.control_decisions(control);
-      41: return g_model[41].u_model.control_decisions(control);
-      42: return g_model[42].u_model.control_decisions(control);
-      43: return g_model[43].u_model.control_decisions(control);
-      44: return g_model[44].u_model.control_decisions(control);
-      45: return g_model[45].u_model.control_decisions(control);
-      46: return g_model[46].u_model.control_decisions(control);
-      47: return g_model[47].u_model.control_decisions(control);
-      48: return g_model[48].u_model.control_decisions(control);
-      49: return g_model[49].u_model.control_decisions(control);
-      50: return g_model[50].u_model.control_decisions(control);
-      51: return g_model[51].u_model.control_decisions(control);
-      52: return g_model[52].u_model.control_decisions(control);
-      53: return g_model[53].u_model.control_decisions(control);
-      54: return g_model[54].u_model.control_decisions(control);
-      55: return g_model[55].u_model.control_decisions(control);
-      56: return g_model[56].u_model.control_decisions(control);
-      57: return g_model[57].u_model.control_decisions(control);
-      58: return g_model[58].u_model.control_decisions(control);
-      59: return g_model[59].u_model.control_decisions(control);
-      60: return g_model[60].u_model.control_decisions(control);
-      61: return g_model[61].u_model.control_decisions(control);
-      62: return g_model[62].u_model.control_decisions(control);
-      default: return g_model[63].u_model.control_decisions(control);
-    endcase
-  endfunction
+  task automatic sample_instances();
+    pending = POOL;
+    -> sample_request;
+    @(answered);
+  endtask
 
-  function automatic void log_model_status(input int i);
-    case (i)
-      0: g_model[0].u_model.log_status();
-      1: g_model[1].u_model.log_status();
-      2: g_model[2].u_model.log_status();
-      3: g_model[3].u_model.log_status();
-      4: g_model[4].u_model.log_status();
-      5: g_model[5].u_model.log_status();
-      6: g_model[6].u_model.log_status();
-      7: g_model[7].u_model.log_status();
-      8: g_model[8].u_model.log_status();
-      9: g_model[9].u_model.log_status();
-      10: g_model[10].u_model.log_status();
-      11: g_model[11].u_model.log_status();
-      12: g_model[12].u_model.log_status();
-      13: g_model[13].u_model.log_status();
-      14: g_model[14].u_model.log_status();
-      15: g_model[15].u_model.log_status();
-      16: g_model[16].u_model.log_status();
-      17: g_model[17].u_model.log_status();
-      18: g_model[18].u_model.log_status();
-      19: g_model[19].u_model.log_status();
-      20: g_model[20].u_model.log_status();
-      21: g_model[21].u_model.log_status();
-      22: g_model[22].u_model.log_status();
-      23: g_model[23].u_model.log_status();
-      24: g_model[24].u_model.log_status();
-      25: g_model[25].u_model.log_status();
-      26: g_model[26].u_model.log_status();
-      27: g_model[27].u_model.log_status();
-      28: g_model[28].u_model.log_status();
-      29: g_model[29].u_model.log_status();
-      30: g_model[30].u_model.log_status();
-      31: g_model[31].u_model.log_status();
-      32: g_model[32].u_model.log_status();
-      33: g_model[33].u_model.log_status();
-      34: g_model[34].u_model.log_status();
-      35: g_model[35].u_model.log_status();
-      36: g_model[36].u_model.log_status();
-      37: g_model[37].u_model.log_status();
-      38: g_model[38].u_model.log_status();
-      39: g_model[39].u_model.log_status();
-      40: g_model[40].u_model.log_status();
-      41: g_model[41].u_model.log_status();
-      42: g_model[42].u_model.log_status();
-      43: g_model[43].u_model.log_status();
-      44: g_model[44].u_model.log_status();
-      45: g_model[45].u_model.log_status();
-      46: g_model[46].u_model.log_status();
-      47: g_model[47].u_model.log_status();
-      48: g_model[48].u_model.log_status();
-      49: g_model[49].u_model.log_status();
-      50: g_model[50].u_model.log_status();
-      51: g_model[51].u_model.log_status();
-      52: g_model[52].u_model.log_status();
-      53: g_model[53].u_model.log_status();
-      54: g_model[54].u_model.log_status();
-      55: g_model[55].u_model.log_status();
-      56: g_model[56].u_model.log_status();
-      57: g_model[57].u_model.log_status();
-      58: g_model[58].u_model.log_status();
-      59: g_model[59].u_model.log_status();
-      60: g_model[60].u_model.log_status();
-      61: g_model[61].u_model.log_status();
-      62: g_model[62].u_model.log_status();
-      default: g_model[63].u_model.log_status();
-    endcase
-  endfunction
+  task automatic pull_instance(input int i);
+    source = i;
+    pending = 1;
+    -> pull_request;
+    @(answered);
+  endtask
 
-  function automatic bit model_status_ok(input int i, input logic [7:0] address, input logic [15:0] value);
-    case (i)
-      0: return g_model[0].u_model.status_read_ok(address, value);
-      1: return g_model[1].u_model.status_read_ok(address, value);
-      2: return g_model[2].u_model.status_read_ok(address, value);
-      3: return g_model[3].u_model.status_read_ok(address, value);
-      4: return g_model[4].u_model.status_read_ok(address, value);
-      5: return g_model[5].u_model.status_read_ok(address, value);
-      6: return g_model[6].u_model.status_read_ok(address, value);
-      7: return g_model[7].u_model.status_read_ok(address, value);
-      8: return g_model[8].u_model.status_read_ok(address, value);
-      9: return g_model[9].u_model.status_read_ok(address, value);
-      10: return g_model[10].u_model.status_read_ok(address, value);
-      11: return g_model[11].u_model.status_read_ok(address, value);
-      12: return g_model[12].u_model.status_read_ok(address, value);
-      13: return g_model[13].u_model.status_read_ok(address, value);
-      14: return g_model[14].u_model.status_read_ok(address, value);
-      15: return g_model[15].u_model.status_read_ok(address, value);
-      16: return g_model[16].u_model.status_read_ok(address, value);
-      17: return g_model[17].u_model.status_read_ok(address, value);
-      18: return g_model[18].u_model.status_read_ok(address, value);
-      19: return g_model[19].u_model.status_read_ok(address, value);
-      20: return g_model[20].u_model.status_read_ok(address, value);
-      21: return g_model[21].u_model.status_read_ok(address, value);
-      22: return g_model[22].u_model.status_read_ok(address, value);
-      23: return g_model[23].u_model.status_read_ok(address, value);
-      24: return g_model[24].u_model.status_read_ok(address, value);
-      25: return g_model[25].u_model.status_read_ok(address, value);
-      26: return g_model[26].u_model.status_read_ok(address, value);
-      27: return g_model[27].u_model.status_read_ok(address, value);
-      28: return g_model[28].u_model.status_read_ok(address, value);
-      29: return g_model[29].u_model.status_read_ok(address, value);
-      30: return g_model[30].u_model.status_read_ok(address, value);
-      31: return g_model[31].u_model.status_read_ok(address, value);
-      32: return g_model[32].u_model.status_read_ok(address, value);
-      33: return g_model[33].u_model.status_read_ok(address, value);
-      34: return g_model[34].u_model.status_read_ok(address, value);
-      35: return g_model[35].u_model.status_read_ok(address, value);
-      36: return g_model[36].u_model.status_read_ok(address, value);
-      37: return g_model[37].u_model.status_read_ok(address, value);
-      38: return g_model[38].u_model.status_read_ok(address, value);
-      39: return g_model[39].u_model.status_read_ok(address, value);
-      40: return g_model[40].u_model.status_read_ok(address, value);
-      41: return g_model[41].u_model.status_read_ok(address, value);
-      42: return g_model[42].u_model.status_read_ok(address, value);
-      43: return g_model[43].u_model.status_read_ok(address, value);
-      44: return g_model[44].u_model.status_read_ok(address, value);
-      45: return g_model[45].u_model.status_read_ok(address, value);
-      46: return g_model[46].u_model.status_read_ok(address, value);
-      47: return g_model[47].u_model.status_read_ok(address, value);
-      48: return g_model[48].u_model.status_read_ok(address, value);
-      49: return g_model[49].u_model.status_read_ok(address, value);
-      50: return g_model[50].u_model.status_read_ok(address, value);
-      51: return g_model[51].u_model.status_read_ok(address, value);
-      52: return g_model[52].u_model.status_read_ok(address, value);
-      53: return g_model[53].u_model.status_read_ok(address, value);
-      54: return g_model[54].u_model.status_read_ok(address, value);
-      55: return g_model[55].u_model.status_read_ok(address, value);
-      56: return g_model[56].u_model.status_read_ok(address, value);
-      57: return g_model[57].u_model.status_read_ok(address, value);
-      58: return g_model[58].u_model.status_read_ok(address, value);
-      59: return g_model[59].u_model.status_read_ok(address, value);
-      60: return g_model[60].u_model.status_read_ok(address, value);
-      61: return g_model[61].u_model.status_read_ok(address, value);
-      62: return g_model[62].u_model.status_read_ok(address, value);
-      default: return g_model[63].u_model.status_read_ok(address, value);
-    endcase
-  endfunction
+  task automatic push_instance(input int i);
+    target = i;
+    pending = 1;
+    -> push_request;
+    @(answered);
+  endtask
 
-  function automatic logic [15:0] model_status_row(input int i, input int r);
-    case (i)
-      0: return g_model[0].u_model.main_status(r);
-      1: return g_model[1].u_model.main_status(r);
-      2: return g_model[2].u_model.main_status(r);
-      3: return g_model[3].u_model.main_status(r);
-      4: return g_model[4].u_model.main_status(r);
-      5: return g_model[5].u_model.main_status(r);
-      6: return g_model[6].u_model.main_status(r);
-      7: return g_model[7].u_model.main_status(r);
-      8: return g_model[8].u_model.main_status(r);
-      9: return g_model[9].u_model.main_status(r);
-      10: return g_model[10].u_model.main_status(r);
-      11: return g_model[11].u_model.main_status(r);
-      12: return g_model[12].u_model.main_status(r);
-      13: return g_model[13].u_model.main_status(r);
-      14: return g_model[14].u_model.main_status(r);
-      15: return g_model[15].u_model.main_status(r);
-      16: return g_model[16].u_model.main_status(r);
-      17: return g_model[17].u_model.main_status(r);
-      18: return g_model[18].u_model.main_status(r);
-      19: return g_model[19].u_model.main_status(r);
-      20: return g_model[20].u_model.main_status(r);
-      21: return g_model[21].u_model.main_status(r);
-      22: return g_model[22].u_model.main_status(r);
-      23: return g_model[23].u_model.main_status(r);
-      24: return g_model[24].u_model.main_status(r);
-      25: return g_model[25].u_model.main_status(r);
-      26: return g_model[26].u_model.main_status(r);
-      27: return g_model[27].u_model.main_status(r);
-      28: return g_model[28].u_model.main_status(r);
-      29: return g_model[29].u_model.main_status(r);
-      30: return g_model[30].u_model.main_status(r);
-      31: return g_model[31].u_model.main_status(r);
-      32: return g_model[32].u_model.main_status(r);
-      33: return g_model[33].u_model.main_status(r);
-      34: return g_model[34].u_model.main_status(r);
-      35: return g_model[35].u_model.main_status(r);
-      36: return g_model[36].u_model.main_status(r);
-      37: return g_model[37].u_model.main_status(r);
-      38: return g_model[38].u_model.main_status(r);
-      39: return g_model[39].u_model.main_status(r);
-      40: return g_model[40].u_model.main_status(r);
-      41: return g_model[41].u_model.main_status(r);
-      42: return g_model[42].u_model.main_status(r);
-      43: return g_model[43].u_model.main_status(r);
-      44: return g_model[44].u_model.main_status(r);
-      45: return g_model[45].u_model.main_status(r);
-      46: return g_model[46].u_model.main_status(r);
-      47: return g_model[47].u_model.main_status(r);
-      48: return g_model[48].u_model.main_status(r);
-      49: return g_model[49].u_model.main_status(r);
-      50: return g_model[50].u_model.main_status(r);
-      51: return g_model[51].u_model.main_status(r);
-      52: return g_model[52].u_model.main_status(r);
-      53: return g_model[53].u_model.main_status(r);
-      54: return g_model[54].u_model.main_status(r);
-      55: return g_model[55].u_model.main_status(r);
-      56: return g_model[56].u_model.main_status(r);
-      57: return g_model[57].u_model.main_status(r);
-      58: return g_model[58].u_model.main_status(r);
-      59: return g_model[59].u_model.main_status(r);
-      60: return g_model[60].u_model.main_status(r);
-      61: return g_model[61].u_model.main_status(r);
-      62: return g_model[62].u_model.main_status(r);
-      default: return g_model[63].u_model.main_status(r);
-    endcase
-  endfunction
+  task automatic ask_keys();
+    pending = POOL;
+    -> key_request;
+    @(answered);
+  endtask
 
-  function automatic int model_cycle(input int i);
-    case (i)
-      0: return g_model[0].u_model.top_cycle;
-      1: return g_model[1].u_model.top_cycle;
-      2: return g_model[2].u_model.top_cycle;
-      3: return g_model[3].u_model.top_cycle;
-      4: return g_model[4].u_model.top_cycle;
-      5: return g_model[5].u_model.top_cycle;
-      6: return g_model[6].u_model.top_cycle;
-      7: return g_model[7].u_model.top_cycle;
-      8: return g_model[8].u_model.top_cycle;
-      9: return g_model[9].u_model.top_cycle;
-      10: return g_model[10].u_model.top_cycle;
-      11: return g_model[11].u_model.top_cycle;
-      12: return g_model[12].u_model.top_cycle;
-      13: return g_model[13].u_model.top_cycle;
-      14: return g_model[14].u_model.top_cycle;
-      15: return g_model[15].u_model.top_cycle;
-      16: return g_model[16].u_model.top_cycle;
-      17: return g_model[17].u_model.top_cycle;
-      18: return g_model[18].u_model.top_cycle;
-      19: return g_model[19].u_model.top_cycle;
-      20: return g_model[20].u_model.top_cycle;
-      21: return g_model[21].u_model.top_cycle;
-      22: return g_model[22].u_model.top_cycle;
-      23: return g_model[23].u_model.top_cycle;
-      24: return g_model[24].u_model.top_cycle;
-      25: return g_model[25].u_model.top_cycle;
-      26: return g_model[26].u_model.top_cycle;
-      27: return g_model[27].u_model.top_cycle;
-      28: return g_model[28].u_model.top_cycle;
-      29: return g_model[29].u_model.top_cycle;
-      30: return g_model[30].u_model.top_cycle;
-      31: return g_model[31].u_model.top_cycle;
-      32: return g_model[32].u_model.top_cycle;
-      33: return g_model[33].u_model.top_cycle;
-      34: return g_model[34].u_model.top_cycle;
-      35: return g_model[35].u_model.top_cycle;
-      36: return g_model[36].u_model.top_cycle;
-      37: return g_model[37].u_model.top_cycle;
-      38: return g_model[38].u_model.top_cycle;
-      39: return g_model[39].u_model.top_cycle;
-      40: return g_model[40].u_model.top_cycle;
-      41: return g_model[41].u_model.top_cycle;
-      42: return g_model[42].u_model.top_cycle;
-      43: return g_model[43].u_model.top_cycle;
-      44: return g_model[44].u_model.top_cycle;
-      45: return g_model[45].u_model.top_cycle;
-      46: return g_model[46].u_model.top_cycle;
-      47: return g_model[47].u_model.top_cycle;
-      48: return g_model[48].u_model.top_cycle;
-      49: return g_model[49].u_model.top_cycle;
-      50: return g_model[50].u_model.top_cycle;
-      51: return g_model[51].u_model.top_cycle;
-      52: return g_model[52].u_model.top_cycle;
-      53: return g_model[53].u_model.top_cycle;
-      54: return g_model[54].u_model.top_cycle;
-      55: return g_model[55].u_model.top_cycle;
-      56: return g_model[56].u_model.top_cycle;
-      57: return g_model[57].u_model.top_cycle;
-      58: return g_model[58].u_model.top_cycle;
-      59: return g_model[59].u_model.top_cycle;
-      60: return g_model[60].u_model.top_cycle;
-      61: return g_model[61].u_model.top_cycle;
-      62: return g_model[62].u_model.top_cycle;
-      default: return g_model[63].u_model.top_cycle;
-    endcase
-  endfunction
+  task automatic ask_status(input logic [7:0] address, input logic [15:0] value);
+    asked_address = address;
+    asked_value = value;
+    pending = POOL;
+    -> status_request;
+    @(answered);
+  endtask
+
+  // Copy of the lead instance's state, for a test
+  task automatic lead_state(output model_state_t state);
+    claim_judge();
+    pull_instance(lead);
+    state = stage;
+    release_judge();
+  endtask
+
 
   // Status history of each model's main side, in real time. Row 9 is STATUS with the earliest flag clear.
   localparam int STATUS_HISTORY = 64;
@@ -661,17 +337,20 @@ module cursa_eq_tb;
   logic [15:0] history_value [POOL][STATUS_ROWS][STATUS_HISTORY];
   real         history_start [POOL][STATUS_ROWS][STATUS_HISTORY];
   int          history_count [POOL][STATUS_ROWS];
+  logic [63:0] history_hash [POOL];
 
   function automatic void record_status(input int i);
     for (int r = 0; r < STATUS_ROWS; r++) begin
       logic [15:0] value;
       int count;
-      value = model_status_row(i, r);
+      value = model_status[i][r];
       count = history_count[i][r];
       if (count == 0 || history_value[i][r][(count - 1) % STATUS_HISTORY] !== value) begin
         history_value[i][r][count % STATUS_HISTORY] = value;
         history_start[i][r][count % STATUS_HISTORY] = $realtime;
         history_count[i][r] = count + 1;
+        history_hash[i] = (history_hash[i] ^ {32'(r), 16'h0, $isunknown(value) ? 16'hFFFF : value}) * 64'h100000001B3;
+        history_hash[i] = (history_hash[i] ^ $realtobits($realtime)) * 64'h100000001B3;
       end
     end
   endfunction
@@ -694,7 +373,7 @@ module cursa_eq_tb;
                                            input real read_time_ns);
     int r;
     r = int'(address) - 3;
-    if (value == 16'h0000 && read_time_ns - g_model[0].u_model.ring_reset_end_ns < 8.0 * RING_PERIOD_NS) begin
+    if (value == 16'h0000 && read_time_ns - ring_reset_end_ns < 8.0 * RING_PERIOD_NS) begin
       return 1;
     end
     return held_long_enough(i, r, value, read_time_ns) || (r == 0 && held_long_enough(i, 9, value, read_time_ns));
@@ -713,10 +392,8 @@ module cursa_eq_tb;
   endfunction
 
   // Values that the model log and the bench history of instance i hold over the last status window, for merging
-  function automatic string recent_status(input int i);
-    model_state_t state;
+  function automatic string recent_status(input int i, input model_state_t state);
     string text;
-    state = model_state(i);
     text = "";
     for (int r = 0; r < STATUS_ROWS; r++) begin
       for (int n = state.log_count[r] - 1; n >= 0 && n >= state.log_count[r] - LOG_DEPTH; n--) begin
@@ -795,30 +472,6 @@ module cursa_eq_tb;
   end
 
   // ------------------------------------------------------------------
-  // Control words as the ring copy held them, in the order they were served
-  localparam int WORDS = 64;
-
-  logic [29:0] word_value [WORDS] = '{default: CONTROL_DEFAULT};
-  real         word_served [WORDS] = '{default: -1000.0};
-  int          words = 1;
-
-  always @(model_ring_word[0]) begin
-    if (!$isunknown(model_ring_word[0]) && model_ring_word[0] != word_value[(words - 1) % WORDS]) begin
-      word_value[words % WORDS] = model_ring_word[0];
-      word_served[words % WORDS] = $realtime;
-      words++;
-    end
-  end
-
-  function automatic logic [29:0] word(input int n);
-    return word_value[n % WORDS];
-  endfunction
-
-  function automatic real served(input int n);
-    return word_served[n % WORDS];
-  endfunction
-
-  // ------------------------------------------------------------------
   // Hypotheses on the main-domain control word
   // Each live instance holds one allowed take history. A word is eligible from the second rising clk edge after its
   // serve, and the newest word must be in use by the first edge at least 80 ns after its serve. An instance keeps
@@ -832,7 +485,6 @@ module cursa_eq_tb;
   real    spawned_ns [POOL];
   real    kept_ns [POOL];
   real    late_ns [POOL];
-  real    edge_ns = 0.0;
   int     forks = 0;
   int     slot_forks = 0;
   int     most_live = 1;
@@ -842,14 +494,10 @@ module cursa_eq_tb;
   longint diagnosis_cycle;
   string  diagnosis_detail;
 
-  always @(posedge clk) begin
-    edge_ns = $realtime;
-  end
-
   function automatic int live_count(input bit diagnostics);
     int count;
     count = 0;
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       if (live[i] && diagnostic[i] == diagnostics) count++;
     end
     return count;
@@ -857,13 +505,15 @@ module cursa_eq_tb;
 
   // The lead is the first allowed hypothesis, else the first diagnostic one
   function automatic void choose_lead();
-    for (int i = POOL - 1; i >= 0; i--) begin
-      if (live[i] && (!diagnostic[i] || live_count(1'b0) == 0)) lead = i;
+    bit any_allowed;
+    any_allowed = live_count(1'b0) > 0;
+    for (int i = pool_size - 1; i >= 0; i--) begin
+      if (live[i] && (!diagnostic[i] || !any_allowed)) lead = i;
     end
   endfunction
 
   function automatic int free_instance();
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       if (!live[i]) return i;
     end
     return -1;
@@ -872,18 +522,20 @@ module cursa_eq_tb;
   function automatic int oldest_diagnostic();
     int oldest;
     oldest = -1;
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       if (live[i] && diagnostic[i] && (oldest < 0 || spawned_ns[i] < spawned_ns[oldest])) oldest = i;
     end
     return oldest;
   endfunction
 
   // Copy a whole hypothesis between falling edges, model, histories and checker state alike
-  function automatic void copy_instance(input int from, input int to);
-    load_model(to, model_state(from));
+  task automatic copy_instance(input int from, input int to);
+    pull_instance(from);
+    push_instance(to);
     history_value[to] = history_value[from];
     history_start[to] = history_start[from];
     history_count[to] = history_count[from];
+    history_hash[to] = history_hash[from];
     copy_hold_state(from, to);
     live[to] = 1'b1;
     fresh[to] = 1'b1;
@@ -893,7 +545,7 @@ module cursa_eq_tb;
     spawned_ns[to] = spawned_ns[from];
     kept_ns[to] = kept_ns[from];
     late_ns[to] = late_ns[from];
-  endfunction
+  endtask
 
   // Place an allowed hypothesis, in place of a diagnostic one if no instance is free
   function automatic int allowed_instance();
@@ -935,7 +587,7 @@ module cursa_eq_tb;
   endtask
 
   // Keep the old word past the deadline in a diagnostic twin
-  function automatic void spawn_diagnostic(input int i, input int newest);
+  task automatic spawn_diagnostic(input int i, input int newest);
     int twin;
     twin = diagnostic_instance(1'b1);
     if (twin < 0) return;
@@ -945,7 +597,7 @@ module cursa_eq_tb;
     spawned_ns[twin] = $realtime;
     kept_ns[twin] = -1.0;
     late_ns[twin] = -1.0;
-  endfunction
+  endtask
 
   task automatic follow_crossing(input int i);
     int newest;
@@ -964,11 +616,11 @@ module cursa_eq_tb;
 
     // Fork on every other outcome of the eligible words
     outcomes = 1;
-    seen[0] = model_decisions(i, word(taken[i]));
+    seen[0] = decisions[i][taken[i] % WORDS];
     for (int n = taken[i] + 1; n <= newest && served(n) < edge_ns; n++) begin
       logic [20:0] outcome;
       bit known;
-      outcome = model_decisions(i, word(n));
+      outcome = decisions[i][n % WORDS];
       known = 1'b0;
       for (int m = 0; m < outcomes; m++) begin
         if (seen[m] == outcome) known = 1'b1;
@@ -987,16 +639,252 @@ module cursa_eq_tb;
   endtask
 
   // Merge hypotheses that a main reset has made equal; a diagnostic one gives way to an allowed one
-  function automatic void merge_hypotheses();
-    for (int a = 0; a < POOL; a++) begin
-      for (int b = 0; b < POOL; b++) begin
+  task automatic merge_hypotheses();
+    string recent [POOL];
+    for (int i = 0; i < pool_size; i++) begin
+      recent[i] = "";
+      if (live[i]) begin
+        pull_instance(i);
+        recent[i] = recent_status(i, stage);
+      end
+    end
+    for (int a = 0; a < pool_size; a++) begin
+      for (int b = 0; b < pool_size; b++) begin
         if (a != b && live[a] && live[b] && taken[a] == taken[b] && (diagnostic[b] || !diagnostic[a]) &&
-            (a < b || diagnostic[b] != diagnostic[a]) && recent_status(a) == recent_status(b)) begin
+            (a < b || diagnostic[b] != diagnostic[a]) && recent[a] == recent[b]) begin
           live[b] = 1'b0;
         end
       end
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Merging of equal hypotheses
+  // Two allowed hypotheses whose model states and bench records are the same will behave alike from now on, so
+  // one of them is dropped. The records and a hash of the tap accumulators pick the pairs, and a comparison of
+  // every field of the two states decides.
+  localparam int MERGE_CYCLES = 8;
+
+  typedef logic [127:0] flat_state_t [$];
+
+  flat_state_t flat_state [POOL];
+  int          merges = 0;
+
+  // List every field of a model state, reals as their bits
+  function automatic flat_state_t flatten(input model_state_t state);
+    flat_state_t words;
+    words = {};
+    words.push_back(128'(state.sync_first));
+    words.push_back(128'(state.sync_second));
+    words.push_back(128'(state.root));
+    words.push_back(128'(state.top_cycle));
+    words.push_back(128'(state.initialized));
+    words.push_back(128'($realtobits(state.active_ns)));
+    words.push_back(128'($realtobits(state.last_negedge_ns)));
+    words.push_back(128'($realtobits(state.status_read_ns)));
+    for (int k = 0; k < 4; k++) begin
+      words.push_back(128'(state.partition_reset[k]));
+      words.push_back(128'(state.input_valid[k]));
+      words.push_back(128'(state.input_data[k]));
+      words.push_back(128'(state.fill[k]));
+      words.push_back(128'(state.write_pointer[k]));
+      words.push_back(128'(state.read_pointer[k]));
+      words.push_back(128'(state.started[k]));
+      words.push_back(128'(state.ram_valid[k]));
+      words.push_back(128'(state.ram_data[k]));
+      words.push_back(128'(state.read_valid[k]));
+      words.push_back(128'(state.read_data[k]));
+      words.push_back(128'(state.symbol_station_valid[k]));
+      words.push_back(128'(state.symbol_station_data[k]));
+      words.push_back(128'(state.east_valid[k]));
+      words.push_back(128'(state.east_data[k]));
+      words.push_back(128'(state.phase_east_valid[k]));
+      words.push_back(128'(state.phase_east_data[k]));
+      words.push_back(128'(state.phase_station_valid[k]));
+      words.push_back(128'(state.phase_station_data[k]));
+      words.push_back(128'(state.block_active[k]));
+      words.push_back(128'(state.block_time[k]));
+      words.push_back(128'(state.block_count[k]));
+      words.push_back(128'(state.gather_valid[k]));
+      words.push_back(128'(state.gather_index[k]));
+      words.push_back(128'(state.gather_real[k]));
+      words.push_back(128'(state.gather_imag[k]));
+      words.push_back(128'(state.sum_valid[k]));
+      words.push_back(128'(state.sum_index[k]));
+      words.push_back(128'(state.sum_real[k]));
+      words.push_back(128'(state.sum_imag[k]));
+      words.push_back(128'(state.short_input[k]));
+      words.push_back(128'(state.overflow_flag[k]));
+      words.push_back(128'(state.short_flag[k]));
+      words.push_back(128'(state.first_overflow_flag[k]));
+      words.push_back(128'(state.first_short_flag[k]));
+      words.push_back(128'(state.commit_count[k]));
+      words.push_back(128'(state.interval[k]));
+      words.push_back(128'(state.interval_max[k]));
+      words.push_back(128'(state.tap_valid_out[k]));
+      words.push_back(128'(state.tap_commit_out[k]));
+      words.push_back(128'(state.tap_index_out[k]));
+      words.push_back(128'(state.tap_real_out[k]));
+      words.push_back(128'(state.tap_imag_out[k]));
+      words.push_back(128'(state.capture_start_out[k]));
+      for (int n = 0; n < 128; n++) words.push_back(128'(state.buffer[k][n]));
+    end
+    for (int n = 0; n < 64; n++) begin
+      words.push_back(128'(state.store_real[n]));
+      words.push_back(128'(state.store_imag[n]));
+    end
+    for (int r = 0; r < STATUS_ROWS; r++) begin
+      words.push_back(128'(state.log_count[r]));
+      for (int n = 0; n < LOG_DEPTH; n++) begin
+        words.push_back(128'(state.log_value[r][n]));
+        words.push_back(128'($realtobits(state.log_start[r][n])));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      words.push_back(128'(state.partition[k].run));
+      words.push_back(128'(state.partition[k].stage0_valid));
+      words.push_back(128'(state.partition[k].stage0_data));
+      words.push_back(128'(state.partition[k].stage0_previous));
+      words.push_back(128'(state.partition[k].held_phase));
+      words.push_back(128'(state.partition[k].table_cos));
+      words.push_back(128'(state.partition[k].table_sin));
+      words.push_back(128'(state.partition[k].tap_valid_q));
+      words.push_back(128'(state.partition[k].tap_commit_q));
+      words.push_back(128'(state.partition[k].tap_index_q));
+      words.push_back(128'(state.partition[k].tap_real_q));
+      words.push_back(128'(state.partition[k].tap_imag_q));
+      words.push_back(128'(state.partition[k].capture_start_q));
+      words.push_back(128'(state.partition[k].shadow_re));
+      words.push_back(128'(state.partition[k].shadow_im));
+      words.push_back(128'(state.partition[k].use_re));
+      words.push_back(128'(state.partition[k].use_im));
+      words.push_back(128'(state.partition[k].stage8_signs));
+      words.push_back(128'(state.partition[k].busy));
+      words.push_back(128'(state.partition[k].cycle_c));
+      words.push_back(128'(state.partition[k].written));
+      words.push_back(128'(state.partition[k].capture_history));
+      words.push_back(128'(state.partition[k].last_error_stage));
+      words.push_back(128'(state.partition[k].capture_short));
+      words.push_back(128'(state.partition[k].gradient_valid));
+      words.push_back(128'(state.partition[k].gradient_index));
+      words.push_back(128'(state.partition[k].gradient_real));
+      words.push_back(128'(state.partition[k].gradient_imag));
+      for (int n = 1; n <= 8; n++) begin
+        words.push_back(128'(state.partition[k].stage_valid[n]));
+        words.push_back(128'(state.partition[k].stage_samples[n]));
+      end
+      for (int n = 1; n <= 4; n++) words.push_back(128'(state.partition[k].stage_symbol[n]));
+      for (int n = 5; n <= 7; n++) begin
+        words.push_back(128'(state.partition[k].stage_derotated[n]));
+        words.push_back(128'(state.partition[k].stage_cos[n]));
+        words.push_back(128'(state.partition[k].stage_sin[n]));
+      end
+      for (int n = 0; n < 4; n++) begin
+        words.push_back(128'(state.partition[k].stage6_index[n]));
+        words.push_back(128'(state.partition[k].stage6_reliability[n]));
+        words.push_back(128'(state.partition[k].stage7_index[n]));
+      end
+      for (int n = 0; n < 64; n++) words.push_back(128'(state.partition[k].capture_word[n]));
+      for (int n = 0; n < 16; n++) begin
+        words.push_back(128'(state.partition[k].gradient_re[n]));
+        words.push_back(128'(state.partition[k].gradient_im[n]));
+      end
+    end
+    return words;
   endfunction
+
+  function automatic bit same_words(input int a, input int b);
+    if (flat_state[a].size() != flat_state[b].size()) return 1'b0;
+    foreach (flat_state[a][n]) begin
+      if (flat_state[a][n] !== flat_state[b][n]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Take, status history and hold checker state, first through the history hash and then in full
+  function automatic bit similar_records(input int a, input int b);
+    if (taken[a] != taken[b] || diagnostic[a] || diagnostic[b] || history_hash[a] !== history_hash[b]) return 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (started_slots[a][k] != started_slots[b][k] || skipped_slots[a][k] != skipped_slots[b][k] ||
+          saved_valid[a][k] != saved_valid[b][k] || last_skipped[a][k] != last_skipped[b][k] ||
+          window_age[a][k] != window_age[b][k] || window_writes[a][k] != window_writes[b][k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit same_records(input int a, input int b);
+    if (!similar_records(a, b)) return 1'b0;
+    for (int r = 0; r < STATUS_ROWS; r++) begin
+      if (history_count[a][r] != history_count[b][r]) return 1'b0;
+      for (int n = history_count[a][r] - 1; n >= 0 && n >= history_count[a][r] - STATUS_HISTORY; n--) begin
+        if (history_value[a][r][n % STATUS_HISTORY] !== history_value[b][r][n % STATUS_HISTORY] ||
+            history_start[a][r][n % STATUS_HISTORY] != history_start[b][r][n % STATUS_HISTORY]) begin
+          return 1'b0;
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (saved_valid[a][k]) begin
+        if (saved_taps[a][k] !== saved_taps[b][k]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic merge_equal_hypotheses();
+    bit candidate [POOL];
+    bit flattened [POOL];
+    bit any;
+    if (live_count(1'b0) < 2) return;
+
+    // Hash the instances that share their records with another
+    any = 1'b0;
+    for (int a = 0; a < pool_size; a++) begin
+      candidate[a] = 1'b0;
+      flattened[a] = 1'b0;
+    end
+    for (int a = 0; a < pool_size; a++) begin
+      for (int b = a + 1; b < pool_size; b++) begin
+        if (live[a] && live[b] && similar_records(a, b)) begin
+          candidate[a] = 1'b1;
+          candidate[b] = 1'b1;
+          any = 1'b1;
+        end
+      end
+    end
+    if (!any) return;
+    ask_keys();
+
+    // Keep the lower instance of each equal pair
+    for (int a = 0; a < pool_size; a++) begin
+      for (int b = a + 1; b < pool_size; b++) begin
+        if (candidate[a] && candidate[b] && live[a] && live[b] && state_key[a] === state_key[b] &&
+            similar_records(a, b) && same_records(a, b)) begin
+          for (int m = 0; m < 2; m++) begin
+            int i;
+            i = (m == 0) ? a : b;
+            if (!flattened[i]) begin
+              pull_instance(i);
+              flat_state[i] = flatten(stage);
+              flattened[i] = 1'b1;
+            end
+          end
+          if (same_words(a, b)) begin
+            live[b] = 1'b0;
+            merges++;
+            if ($test$plusargs("show_forks")) begin
+              progress($sformatf("instance %0d has the same state as %0d and is merged into it", b, a));
+            end
+          end
+        end
+      end
+    end
+    for (int i = 0; i < pool_size; i++) begin
+      if (flattened[i]) flat_state[i] = {};
+    end
+  endtask
 
   // ------------------------------------------------------------------
   // Verdict on the control crossing, when no allowed hypothesis explains the design
@@ -1005,7 +893,7 @@ module cursa_eq_tb;
     int kept;
     late = -1;
     kept = -1;
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       if (live[i] && diagnostic[i] && late_ns[i] >= 0.0 && late < 0) late = i;
       if (live[i] && diagnostic[i] && late_ns[i] < 0.0 && kept < 0) kept = i;
     end
@@ -1028,7 +916,7 @@ module cursa_eq_tb;
   task automatic conclude_diagnosis();
     fail(crossing_fault());
     diagnosing = 1'b0;
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       diagnostic[i] = 1'b0;
     end
     choose_lead();
@@ -1053,7 +941,7 @@ module cursa_eq_tb;
     string detail;
     allowed = live_count(1'b0);
     detail = "";
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       died[i] = 1'b0;
       for (int k = 0; k < 4; k++) begin
         if (live[i] && !died[i] && (model_symbol_valid[i][k] !== dut_symbol_valid[k] ||
@@ -1070,7 +958,7 @@ module cursa_eq_tb;
         end
       end
     end
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       if (died[i]) live[i] = 1'b0;
     end
 
@@ -1082,14 +970,14 @@ module cursa_eq_tb;
         diagnosis_detail = detail;
       end else begin
         fail(never_held(detail));
-        for (int i = 0; i < POOL; i++) begin
+        for (int i = 0; i < pool_size; i++) begin
           if (died[i]) live[i] = 1'b1;
         end
       end
     end else if (diagnosing && live_count(1'b1) == 0) begin
       fail(never_held(diagnosis_detail));
       diagnosing = 1'b0;
-      for (int i = 0; i < POOL; i++) begin
+      for (int i = 0; i < pool_size; i++) begin
         if (died[i]) begin
           live[i] = 1'b1;
           diagnostic[i] = 1'b0;
@@ -1103,24 +991,26 @@ module cursa_eq_tb;
     int members [POOL];
     int count;
 
-    for (int i = 0; i < POOL; i++) begin
-      if (live[i]) begin
-        log_model_status(i);
-        record_status(i);
-      end
+    claim_judge();
+    sample_instances();
+    for (int i = 0; i < pool_size; i++) begin
+      if (live[i]) record_status(i);
     end
 
     if (compare_main && !model_only) compare_symbols();
     if (diagnosing && cycle - diagnosis_cycle >= DIAGNOSIS_CYCLES) conclude_diagnosis();
     if (hold_checking) begin
-      for (int i = 0; i < POOL; i++) begin
-        if (live[i] && !diagnostic[i]) check_holds(i);
+      for (int i = 0; i < pool_size; i++) begin
+        if (live[i] && !diagnostic[i]) begin
+          pull_instance(i);
+          check_holds(i, stage);
+        end
       end
     end
 
     // Follow the control crossing, for the instances that were live before this edge
     count = 0;
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       fresh[i] = 1'b0;
       if (live[i]) members[count++] = i;
     end
@@ -1130,18 +1020,21 @@ module cursa_eq_tb;
 
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
     if (reset_cycles >= 8) merge_hypotheses();
+    if (cycle % MERGE_CYCLES == 0) merge_equal_hypotheses();
     choose_lead();
 
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       if (live[i]) main_word[i] = word(taken[i]);
-      if (live_count(1'b0) + live_count(1'b1) > most_live) most_live = live_count(1'b0) + live_count(1'b1);
     end
+    count = live_count(1'b0) + live_count(1'b1);
+    if (count > most_live) most_live = count;
     for (int n = words - 1; n >= 0; n--) begin
       if (served(n) < edge_ns) begin
         first_flag_clear = word(n)[1];
         break;
       end
     end
+    release_judge();
   end
 
   // Every live allowed hypothesis judges a status read, and one that cannot explain it is dropped
@@ -1161,13 +1054,15 @@ module cursa_eq_tb;
           real age_ns;
           value = {tx_high, dut_tx_data};
           address = model_tx_status_address[0];
-          read_time_ns = g_model[0].u_model.status_read_time_ns;
+          claim_judge();
+          ask_status(address, value);
+          read_time_ns = status_read_time_ns;
           age_ns = status_age(address, value, read_time_ns);
           accepted = 1'b0;
           old_enough = 1'b0;
-          for (int i = 0; i < POOL; i++) begin
+          for (int i = 0; i < pool_size; i++) begin
             explains[i] = 1'b0;
-            if (live[i] && (!diagnostic[i] || diagnosing) && model_status_ok(i, address, value)) begin
+            if (live[i] && (!diagnostic[i] || diagnosing) && status_accepted[i]) begin
               accepted = 1'b1;
               if (status_old_enough(i, address, value, read_time_ns)) begin
                 old_enough = 1'b1;
@@ -1177,7 +1072,7 @@ module cursa_eq_tb;
           end
           count_status_read();
           check(accepted, $sformatf("ring cycle %0d: status register %02h read %04h, which the main side did not hold in the last 8 ring_clk periods (now %04h)",
-                                    ring_cycle, address, value, model_status_row(lead, int'(address) - 3)));
+                                    ring_cycle, address, value, model_status[lead][int'(address) - 3]));
           if (accepted && age_ns >= 0.0 && age_ns < youngest_status_ns) begin
             youngest_status_ns = age_ns;
           end
@@ -1185,11 +1080,12 @@ module cursa_eq_tb;
                 $sformatf("ring cycle %0d: status register %02h read %04h, which the main side took up only %0.1f ns before byte 2, under the %0.1f ns that the crossing needs",
                           ring_cycle, address, value, age_ns, STATUS_MIN_AGE_NS));
           if (accepted && old_enough) begin
-            for (int i = 0; i < POOL; i++) begin
+            for (int i = 0; i < pool_size; i++) begin
               if (live[i] && (!diagnostic[i] || diagnosing) && !explains[i]) live[i] = 1'b0;
             end
             choose_lead();
           end
+          release_judge();
           tx_have_high = 1'b0;
         end
         check(dut_tx_frame === model_tx_frame[0], $sformatf("ring cycle %0d: ring_tx_frame %0b, model expects %0b",
@@ -1219,7 +1115,7 @@ module cursa_eq_tb;
   int            window_writes [POOL][4];
 
   task automatic clear_slot_counts();
-    for (int i = 0; i < POOL; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       for (int k = 0; k < 4; k++) begin
         started_slots[i][k] = 0;
         skipped_slots[i][k] = 0;
@@ -1241,9 +1137,7 @@ module cursa_eq_tb;
     window_writes[to] = window_writes[from];
   endfunction
 
-  task automatic check_holds(input int i);
-    model_state_t model;
-    model = model_state(i);
+  task automatic check_holds(input int i, input model_state_t model);
     for (int k = 0; k < 4; k++) begin
       logic [1159:0] taps;
       int  t;
@@ -1687,7 +1581,7 @@ module cursa_eq_tb;
   endtask
 
   function automatic logic [15:0] status_value(input logic [7:0] address);
-    return model_status_row(lead, int'(address) - 3);
+    return model_status[lead][int'(address) - 3];
   endfunction
 
   task automatic progress(input string message);
@@ -1781,7 +1675,7 @@ module cursa_eq_tb;
       if ($test$plusargs("show_taps")) begin
         model_state_t model;
         string line;
-        model = model_state(lead);
+        lead_state(model);
         line = "";
         for (int j = 0; j < 16; j++) begin
           line = {line, $sformatf(" %0d,%0d", $signed(model.store_real[j][27:20]),
@@ -2049,7 +1943,7 @@ module cursa_eq_tb;
     reached = -1;
     for (int block = 1; block <= blocks; block++) begin
       wait_main_cycle(256 + 256 * block + 210);
-      model = model_state(lead);
+      lead_state(model);
       if (block % 4 == 0) begin
         progress($sformatf("block %0d: h_xx[1] %07h, h_yx[1] %07h on subcarrier 3", block,
                            model.store_real[16 * 3 + 1], model.store_real[16 * 3 + 9]));
@@ -2484,9 +2378,9 @@ module cursa_eq_tb;
   task automatic wait_frame(input int round, input int f);
     int target;
     target = 64 + 256 * round + f;
-    check(model_cycle(lead) <= target,
-          $sformatf("bench late: cycle %0d is past round %0d frame %0d", model_cycle(lead), round, f));
-    while (model_cycle(lead) < target) @(negedge clk);
+    check(model_cycle[lead] <= target,
+          $sformatf("bench late: cycle %0d is past round %0d frame %0d", model_cycle[lead], round, f));
+    while (model_cycle[lead] < target) @(negedge clk);
   endtask
 
   // A CONTROL write is served up to 62 cycles after it starts and crosses within 90 more. Each write below starts
@@ -2530,9 +2424,7 @@ module cursa_eq_tb;
   endtask
 
   function automatic int lead_block_count(input int k);
-    model_state_t model;
-    model = model_state(lead);
-    return model.block_count[k];
+    return model_blocks[lead][k];
   endfunction
 
   task automatic test_adapt_hold();
@@ -2635,7 +2527,7 @@ module cursa_eq_tb;
     for (int k = 0; k < 4; k++) begin
       progress($sformatf("subcarrier %0d: %0d slots started, %0d skipped", k, started_slots[lead][k],
                          skipped_slots[lead][k]));
-      for (int i = 0; i < POOL; i++) begin
+      for (int i = 0; i < pool_size; i++) begin
         check(!live[i] || (started_slots[i][k] == started_slots[lead][k] && skipped_slots[i][k] == skipped_slots[lead][k]),
               $sformatf("model instances %0d and %0d disagree on the slots of subcarrier %0d", lead, i, k));
       end
@@ -2652,7 +2544,8 @@ module cursa_eq_tb;
     compare_main = 1'b0;
     compare_ring = 1'b0;
     tx_have_high = 1'b0;
-    for (int i = 0; i < POOL; i++) begin
+    pool_size = POOL;
+    for (int i = 0; i < pool_size; i++) begin
       live[i] = (i == 0);
       diagnostic[i] = 1'b0;
       fresh[i] = 1'b0;
