@@ -2551,10 +2551,31 @@ module cursa_eq_tb;
       fresh[i] = 1'b0;
       taken[i] = 0;
       main_word[i] = CONTROL_DEFAULT;
+      overdue[i] = 0;
+      spawned_ns[i] = 0.0;
+      kept_ns[i] = -1.0;
+      late_ns[i] = -1.0;
+      status_accepted[i] = 1'b0;
+      state_key[i] = '0;
+      history_hash[i] = '0;
+      for (int n = 0; n < WORDS; n++) begin
+        decisions[i][n] = '0;
+      end
       for (int r = 0; r < STATUS_ROWS; r++) begin
         history_count[i][r] = 0;
+        for (int n = 0; n < STATUS_HISTORY; n++) begin
+          history_value[i][r][n] = '0;
+          history_start[i][r][n] = 0.0;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        saved_taps[i][k] = '0;
       end
     end
+    clear_slot_counts();
+    diagnosis_cycle = 0;
+    diagnosis_detail = "";
+    hold_slot_forks = 0;
     lead = 0;
     first_flag_clear = 1'b0;
     seed = -1;
