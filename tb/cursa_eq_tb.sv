@@ -888,16 +888,21 @@ module cursa_eq_tb;
 
   // ------------------------------------------------------------------
   // Verdict on the control crossing, when no allowed hypothesis explains the design
+  // A survivor that still holds a word from before the one whose deadline it ignored shows that word kept, and
+  // only when every survivor holds that word or a newer one was it taken late
   function automatic string crossing_fault();
     int late;
     int kept;
     late = -1;
     kept = -1;
     for (int i = 0; i < pool_size; i++) begin
-      if (live[i] && diagnostic[i] && late_ns[i] >= 0.0 && late < 0) late = i;
-      if (live[i] && diagnostic[i] && late_ns[i] < 0.0 && kept < 0) kept = i;
+      if (live[i] && diagnostic[i] && taken[i] >= overdue[i] && late < 0) late = i;
+      if (live[i] && diagnostic[i] && taken[i] < overdue[i] && kept < 0) kept = i;
     end
-    if (late >= 0) begin
+    if (kept < 0 && late < 0) begin
+      return never_held(diagnosis_detail);
+    end
+    if (kept < 0) begin
       return $sformatf("control word %08h, served at %0.1f ns, reached the main domain between %0.1f and %0.1f ns after its serve, later than the 8 ring_clk periods of the crossing (first disagreement %s)",
                        word(overdue[late]), served(overdue[late]),
                        ((kept_ns[late] >= 0.0) ? kept_ns[late] : served(overdue[late]) + CROSSING_NS) - served(overdue[late]),
