@@ -2058,18 +2058,23 @@ module cursa_eq_tb;
   // of taps j and j + 1. The broadcast then holds index j and its new value, with no valid, through the reset
   // and until the initialization writes subcarrier k again.
   task automatic reset_between_tap_writes(input int k, input int j);
-    int          written;
-    logic [15:0] value;
+    int           written;
+    logic [15:0]  value;
+    model_state_t model;
     written = -1;
     value = 16'h0000;
     wait_main_cycle(64 + 64 * k + 165 + 2 * j);
     fork
       main_reset_pulse(main_reset_cycles);
-      while (g_model[0].u_model.root) begin
-        @(negedge clk);
-        if (g_model[0].u_model.tap_valid_out[k]) begin
-          written = int'(g_model[0].u_model.tap_index_out[k]);
-          value = {g_model[0].u_model.tap_real_out[k], g_model[0].u_model.tap_imag_out[k]};
+      begin
+        lead_state(model);
+        while (model.root) begin
+          @(negedge clk);
+          lead_state(model);
+          if (model.tap_valid_out[k]) begin
+            written = int'(model.tap_index_out[k]);
+            value = {model.tap_real_out[k], model.tap_imag_out[k]};
+          end
         end
       end
     join
@@ -2148,7 +2153,6 @@ module cursa_eq_tb;
     ring_idle(10);
     @(negedge clk);
     main_release();
-    realign();
     reset_between_tap_writes(2, 12);
 
     // Run past the first commit of subcarrier 2 after the cut
