@@ -552,6 +552,16 @@ period-sweep:
 	$(call run_check,period_sweep,$(CHECK_DIR)/period_sweep.log,$(period_sweep) --periods $(PERIOD_SWEEP) \
 		$(addprefix --run ,$(PERIOD_SWEEP_RUNS)) --out $(CHECK_DIR)/period_sweep)
 
+# Broken control crossings
+# tests/cases/crossing_* change the crossing against the specification: a
+# word later than 8 ring_clk periods, an earlier word kept (loads dropped,
+# or only the first load taken), a bit changed on its way. The top bench
+# must fail each, at both grades' periods, with the message that names the
+# fault.
+CROSSING_PERIODS := 0.833,0.889
+crossing_case = $(make_mutant) && $(period_sweep) --periods $(CROSSING_PERIODS) --changed $(call mutant_tree,$(1)) \
+	--out $(abspath $(CHECK_DIR))/crossing/$(1)
+
 # RAM clock gates held open cost power and must change no output
 ram-gates-held:
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_capture_gate_open.log,\
@@ -781,6 +791,14 @@ endif
 	$(MAKE) --no-print-directory frozen-bad
 	$(call expect_failure,path_table,a stage that was never built,missing input,\
 		env $(path_env) PATH_STAGE=unbuilt PATH_OUT=$(abspath $(bad_dir))/path_table.txt $(PNR) scripts/path_table.tcl)
+	$(call expect_failure,period_sweep,tests/cases/crossing_late,later than the 8 ring_clk periods,\
+		$(call crossing_case,crossing_late))
+	$(call expect_failure,period_sweep,tests/cases/crossing_kept_earlier,the main domain kept control word,\
+		$(call crossing_case,crossing_kept_earlier))
+	$(call expect_failure,period_sweep,tests/cases/crossing_single_load,the main domain kept control word,\
+		$(call crossing_case,crossing_single_load))
+	$(call expect_failure,period_sweep,tests/cases/crossing_bit_changed,the ring copy never held,\
+		$(call crossing_case,crossing_bit_changed))
 	$(call expect_failure,period_sweep,a period list that cannot be read,cannot read the period list,\
 		$(period_sweep) --periods 0.8:0.9 --out $(bad_dir)/period_sweep)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\

@@ -1,0 +1,3 @@
+# Drop every write served within 14 ring_clk cycles of the last one taken, so the main side keeps the earlier word
+s/^  logic \[WIDTH-1:0\] held_word;$/  logic [WIDTH-1:0] held_word;\n  logic [3:0]       hold_off;\n  logic             accepted;\n\n  assign accepted = ring_load \&\& hold_off == 4'd0;\n\n  always_ff @(posedge ring_clk) begin\n    if (!ring_rst_n) begin\n      hold_off <= 4'd0;\n    end else if (accepted) begin\n      hold_off <= 4'd14;\n    end else if (hold_off != 4'd0) begin\n      hold_off <= hold_off - 4'd1;\n    end\n  end/
+s/^      pending <= ring_load | (pending & ~start);$/      pending <= accepted | (pending \& ~start);/
