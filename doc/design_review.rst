@@ -613,3 +613,106 @@ measure that closed it (rows 45 to 50, from the path table of
      - minor
      - The top is laid out again at 833 ps with release 1.3's settings.
      - The top's sign-off slack of the grade.
+
+Release 1.4.1
+-------------
+
+Release 1.4 was read again with its run record. The top bench's failing run
+at 833 ps is a fault of the bench (row 51), and each bad case of the
+corrected bench (rows 52 to 55) and each survivor of the mutant review draws
+(rows 56 to 60) has a row. Run 33 is the release run of release 1.4.1
+(``runs/r33_release_1_4_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - The top bench's verdict turns on the ratio of the clocks. Its three
+       models follow the control crossing at fixed lags of 1 cycle, half and
+       all of 8 ``ring_clk`` periods, where the specification allows any
+       take within the bound. ``converge`` seed 2 fails at 0.830, 0.833,
+       0.850 and 0.900 ns and ``adapt_hold`` at 0.800 ns on the unchanged
+       RTL.
+     - serious
+     - The bench follows every take history that the specification
+       allows, as a pool of model instances pruned by the design's outputs
+       (``tb/README.rst``, Control crossing).
+     - ``make period-sweep`` in run 33: all 156 runs pass from 0.800 to
+       0.900 ns and at 0.833 and 0.889 ns. CI runs ``converge`` seed 2 at
+       0.833 and 0.889 ns.
+   * - 52
+     - A control word that reaches the main domain later than 8
+       ``ring_clk`` periods must fail the bench.
+     - serious
+     - The judge forces the newest word at its deadline, and a diagnostic
+       instance that ignores the deadline names the fault.
+     - ``tests/cases/crossing_late`` in ``make checks-bad`` of run 33:
+       "later than the 8 ring_clk periods".
+   * - 53
+     - A main domain that keeps an earlier write when a later one is served
+       within one bound must fail the bench.
+     - serious
+     - As row 52. The verdict names a kept word when the surviving
+       diagnostic instance still holds a word from before the deadline.
+     - ``tests/cases/crossing_kept_earlier`` in ``make checks-bad`` of run
+       33: "the main domain kept control word".
+   * - 54
+     - A held word that is loaded only once must fail the bench, however
+       long the run goes on after it.
+     - minor
+     - As row 53.
+     - ``tests/cases/crossing_single_load`` in ``make checks-bad`` of run
+       33: "the main domain kept control word".
+   * - 55
+     - A bit of the held word changed on its way must fail the bench.
+     - serious
+     - The judge takes only words that the ring copy held, so no history
+       explains the outputs.
+     - ``tests/cases/crossing_bit_changed`` in ``make checks-bad`` of run
+       33: "the ring copy never held".
+   * - 56
+     - Survivor ``rtl/tap_bank.sv:59`` (``write_valid`` inverted for tap
+       12 of ``u_subcarrier2``, ``--seed 1``).
+     - minor
+     - The ``resets`` run ends with a main reset between the writes of
+       taps 12 and 13 of subcarrier 2.
+     - The ``resets`` run fails on the mutant at 0.833 and 0.889 ns, and
+       passes on the RTL in the bench of run 33.
+   * - 57
+     - Survivor ``rtl/gradient_gather.sv:133`` (``rmw_valid`` loses its
+       reset, ``--seed 1``).
+     - minor
+     - None: the extra tap store write in the first cycle of a main reset
+       is written again by the initialization before any read
+       (``tb/README.rst``, Survivors of the review draws).
+     - The argument, and all twelve runs passing on the mutant.
+   * - 58
+     - Survivor ``rtl/tap_store_ram.sv:12`` (tap store RAM clock
+       inverted, ``--seed 1``, drawn before the RAM had its clock gate).
+     - minor
+     - None in simulation. Only timing shows it.
+     - The sign-off command's timing of the RAM clock pin, not run on the
+       mutant. The same inversion behind today's clock gate fails all
+       twelve runs.
+   * - 59
+     - Survivor ``rtl/butterfly_fir.sv:41`` (saturation limit 127 read as
+       126 in ``u_subcarrier1``, ``--seed 2``).
+     - minor
+     - None: a rounded value of 127 gives 8'h7f on either branch, so the
+       mutant is equivalent.
+     - A SAT proof of both saturation functions over every 18-bit sum, run
+       while analysing and not part of the project's checks.
+   * - 60
+     - Survivor ``rtl/status_crossing.sv:71`` (``~acknowledge_seen`` stuck
+       at 1, ``--seed 2``).
+     - minor
+     - None: the extra takes load the same word, and the one difference,
+       after a ring reset that ends during a handshake, lies within the
+       specification's bounds.
+     - The argument in ``tb/README.rst``.
