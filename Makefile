@@ -891,17 +891,30 @@ signoff:
 # constraint checks of every level.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-bench ci-flow ci-early gate-subcarrier_eq
+.PHONY: ci ci-parts ci-bench ci-flow ci-early gate-subcarrier_eq $(addprefix ci-bench-,subcarrier_eq cursa_eq grades) ci-sweep
 
-ci: ci-bench ci-flow ci-early grade-designs-current
+# The function checks of the two levels, the crossing sweep and the flow run
+# side by side, since the top bench's build and mutant runs take most of the
+# time. Each part keeps its own output together.
+ci:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
 	@echo "ci: PASS"
 
-ci-bench:
+ci-parts: ci-bench ci-flow ci-early grade-designs-current
+
+ci-bench: $(addprefix ci-bench-,subcarrier_eq cursa_eq grades) ci-sweep
+
+$(addprefix ci-bench-,subcarrier_eq cursa_eq):
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/subcarrier_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_subcarrier_eq
-	signoff run signoff/cursa_eq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cursa_eq
-	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
+	signoff run signoff/$(patsubst ci-bench-%,%,$@).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(CI_OUT)/bench_$(patsubst ci-bench-%,%,$@)
+
+ci-bench-grades:
 	$(foreach level,$(GRADE_LEVELS),signoff run signoff/$(level).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/design_$(level) &&) true
+
+ci-sweep:
+	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
 
 ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad
 
