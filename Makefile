@@ -935,7 +935,8 @@ gate-bad: $(BUILD)/subcarrier_eq/place.odb
 	@grep -E '$(PNR_UNMATCHED)' $(BUILD)/subcarrier_eq/gate_bad.log || { echo "gate-bad: the dead name was not seen"; exit 1; }
 	@echo "gate-bad: failed as expected"
 
-ci-early: $(BUILD)/subcarrier_eq/place.def $(BUILD)/cursa_eq/synth/cursa_eq.v
+# The placement stage writes its DEF beside its database.
+ci-early: $(BUILD)/subcarrier_eq/place.odb $(BUILD)/cursa_eq/synth/cursa_eq.v
 	signoff run signoff/subcarrier_eq.toml --early $(BUILD)/subcarrier_eq/place.def -j $(THREADS) --out $(CI_OUT)/early_subcarrier_eq
 	signoff run signoff/cursa_eq.toml --early $(BUILD)/cursa_eq/synth/cursa_eq.v -j $(THREADS) --out $(CI_OUT)/early_cursa_eq
 
