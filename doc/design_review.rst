@@ -620,7 +620,7 @@ Release 1.4.1
 Release 1.4 was read again with its run record. The top bench's failing run
 at 833 ps is a fault of the bench (row 51), and each bad case of the
 corrected bench (rows 52 to 55) and each survivor of the mutant review draws
-(rows 56 to 60) has a row. Run 33 is the release run of release 1.4.1
+(rows 56 to 61) has a row. Run 33 is the release run of release 1.4.1
 (``runs/r33_release_1_4_1.rst``).
 
 .. list-table::
@@ -716,3 +716,14 @@ corrected bench (rows 52 to 55) and each survivor of the mutant review draws
        after a ring reset that ends during a handshake, lies within the
        specification's bounds.
      - The argument in ``tb/README.rst``.
+   * - 61
+     - Mutant ``rtl/control_crossing.sv:44`` (``pending`` stuck at 1,
+       ``--seed 2``), which the bench of release 1.4 caught in ``phase``,
+       survives the corrected bench.
+     - minor
+     - None: the ring side then repeats its handshake with the ring copy,
+       every word taken is one the ring copy held and every write arrives
+       within the bound, as the specification allows. The old bench caught
+       it only because its fixed lags did not fit the longer waits.
+     - The ``--seed 2`` draw on the corrected bench, and the judge's
+       deadline check in every run.
