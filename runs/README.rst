@@ -120,3 +120,8 @@ A first release run then showed that the top's tree had read the partition
 view of the wrong grade, and run 31 is the top read with its own grade's
 view. Run 32 is the whole ``make signoff`` of both grades from a clean
 checkout of the release commit (``r29_release_1_4.rst``).
+
+Run 33 is the whole ``make signoff`` of both grades from a clean checkout of
+the commit of release 1.4.1, whose top bench judges the control crossing by
+the specification's bound (``r33_release_1_4_1.rst``). It rebuilt release
+1.4's four layouts byte for byte.
