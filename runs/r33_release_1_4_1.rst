@@ -265,7 +265,8 @@ the top bench too. The CI parts now run side by side in one make: the first
 try stopped, because the early checks asked for the partition's placement
 DEF, which no rule makes, before the stage had run; with the early checks
 waiting for the placement database, ``.ci/run`` passed in 12 min 34 s, with
-an empty home folder and only ``PATH`` set, on a loaded machine.
+an empty home folder and only ``PATH`` set, on a loaded machine. On the
+record commit 53744be, on an idle machine, it passed in 9 min 21 s.
 
 
 Block views one corner a session
