@@ -1,5 +1,136 @@
 // CURSA-EQ reference model
 
+// Main-domain state, declared by the model and held by the state type
+`define CURSA_EQ_MAIN_STATE \
+    logic        sync_first;                          \
+    logic        sync_second;                         \
+    logic        root;                                \
+    logic        partition_reset [4];                 \
+    logic        input_valid [4];                     \
+    logic [47:0] input_data [4];                      \
+    logic [47:0] buffer [4][128];                     \
+    int          fill [4];                            \
+    int          write_pointer [4];                   \
+    int          read_pointer [4];                    \
+    logic        started [4];                         \
+    logic        ram_valid [4];                       \
+    logic [47:0] ram_data [4];                        \
+    logic        read_valid [4];                      \
+    logic [47:0] read_data [4];                       \
+    logic        symbol_station_valid [4];            \
+    logic [31:0] symbol_station_data [4];             \
+    logic        east_valid [4];                      \
+    logic [31:0] east_data [4];                       \
+    logic        phase_east_valid [4];                \
+    logic [9:0]  phase_east_data [4];                 \
+    logic        phase_station_valid [4];             \
+    logic [9:0]  phase_station_data [4];              \
+    int          top_cycle;                           \
+    logic        initialized;                         \
+    logic        block_active [4];                    \
+    int          block_time [4];                      \
+    int          block_count [4];                     \
+    logic        gather_valid [4];                    \
+    logic [3:0]  gather_index [4];                    \
+    logic [13:0] gather_real [4];                     \
+    logic [13:0] gather_imag [4];                     \
+    logic        sum_valid [4];                       \
+    logic [3:0]  sum_index [4];                       \
+    logic [13:0] sum_real [4];                        \
+    logic [13:0] sum_imag [4];                        \
+    logic [27:0] store_real [64];                     \
+    logic [27:0] store_imag [64];                     \
+    logic        short_input [4];                     \
+    logic        overflow_flag [4];                   \
+    logic        short_flag [4];                      \
+    logic        first_overflow_flag [4];             \
+    logic        first_short_flag [4];                \
+    int          commit_count [4];                    \
+    int          interval [4];                        \
+    int          interval_max [4];                    \
+    logic        tap_valid_out [4];                   \
+    logic        tap_commit_out [4];                  \
+    logic [3:0]  tap_index_out [4];                   \
+    logic [7:0]  tap_real_out [4];                    \
+    logic [7:0]  tap_imag_out [4];                    \
+    logic        capture_start_out [4];               \
+    real         active_ns;                           \
+    real         last_negedge_ns;                     \
+    logic [15:0] log_value [STATUS_ROWS][LOG_DEPTH];  \
+    real         log_start [STATUS_ROWS][LOG_DEPTH];  \
+    int          log_count [STATUS_ROWS];             \
+    real         status_read_ns;
+
+// Copy the main-domain state
+// TO and FROM are "state." for the state type and empty for the model's own variables. The large arrays are
+// copied in loops, because a whole-array copy becomes one statement for each element in the compiled bench, in
+// every instance.
+`define CURSA_EQ_MAIN_COPY(TO, FROM) \
+  TO``sync_first = FROM``sync_first; \
+  TO``sync_second = FROM``sync_second; \
+  TO``root = FROM``root; \
+  TO``partition_reset = FROM``partition_reset; \
+  TO``input_valid = FROM``input_valid; \
+  TO``input_data = FROM``input_data; \
+  for (int n = 0; n < 4 * 128; n++) begin \
+    TO``buffer[n / 128][n % 128] = FROM``buffer[n / 128][n % 128]; \
+  end \
+  TO``fill = FROM``fill; \
+  TO``write_pointer = FROM``write_pointer; \
+  TO``read_pointer = FROM``read_pointer; \
+  TO``started = FROM``started; \
+  TO``ram_valid = FROM``ram_valid; \
+  TO``ram_data = FROM``ram_data; \
+  TO``read_valid = FROM``read_valid; \
+  TO``read_data = FROM``read_data; \
+  TO``symbol_station_valid = FROM``symbol_station_valid; \
+  TO``symbol_station_data = FROM``symbol_station_data; \
+  TO``east_valid = FROM``east_valid; \
+  TO``east_data = FROM``east_data; \
+  TO``phase_east_valid = FROM``phase_east_valid; \
+  TO``phase_east_data = FROM``phase_east_data; \
+  TO``phase_station_valid = FROM``phase_station_valid; \
+  TO``phase_station_data = FROM``phase_station_data; \
+  TO``top_cycle = FROM``top_cycle; \
+  TO``initialized = FROM``initialized; \
+  TO``block_active = FROM``block_active; \
+  TO``block_time = FROM``block_time; \
+  TO``block_count = FROM``block_count; \
+  TO``gather_valid = FROM``gather_valid; \
+  TO``gather_index = FROM``gather_index; \
+  TO``gather_real = FROM``gather_real; \
+  TO``gather_imag = FROM``gather_imag; \
+  TO``sum_valid = FROM``sum_valid; \
+  TO``sum_index = FROM``sum_index; \
+  TO``sum_real = FROM``sum_real; \
+  TO``sum_imag = FROM``sum_imag; \
+  for (int n = 0; n < 64; n++) begin \
+    TO``store_real[n] = FROM``store_real[n]; \
+    TO``store_imag[n] = FROM``store_imag[n]; \
+  end \
+  TO``short_input = FROM``short_input; \
+  TO``overflow_flag = FROM``overflow_flag; \
+  TO``short_flag = FROM``short_flag; \
+  TO``first_overflow_flag = FROM``first_overflow_flag; \
+  TO``first_short_flag = FROM``first_short_flag; \
+  TO``commit_count = FROM``commit_count; \
+  TO``interval = FROM``interval; \
+  TO``interval_max = FROM``interval_max; \
+  TO``tap_valid_out = FROM``tap_valid_out; \
+  TO``tap_commit_out = FROM``tap_commit_out; \
+  TO``tap_index_out = FROM``tap_index_out; \
+  TO``tap_real_out = FROM``tap_real_out; \
+  TO``tap_imag_out = FROM``tap_imag_out; \
+  TO``capture_start_out = FROM``capture_start_out; \
+  TO``active_ns = FROM``active_ns; \
+  TO``last_negedge_ns = FROM``last_negedge_ns; \
+  for (int n = 0; n < STATUS_ROWS * LOG_DEPTH; n++) begin \
+    TO``log_value[n / LOG_DEPTH][n % LOG_DEPTH] = FROM``log_value[n / LOG_DEPTH][n % LOG_DEPTH]; \
+    TO``log_start[n / LOG_DEPTH][n % LOG_DEPTH] = FROM``log_start[n / LOG_DEPTH][n % LOG_DEPTH]; \
+  end \
+  TO``log_count = FROM``log_count; \
+  TO``status_read_ns = FROM``status_read_ns;
+
 package cursa_eq_model_pkg;
 
   localparam int STATUS_ROWS = 10;
@@ -49,64 +180,7 @@ package cursa_eq_model_pkg;
   } partition_state_t;
 
   typedef struct {
-    logic        sync_first;
-    logic        sync_second;
-    logic        root;
-    logic        partition_reset [4];
-    logic        input_valid [4];
-    logic [47:0] input_data [4];
-    logic [47:0] buffer [4][128];
-    int          fill [4];
-    int          write_pointer [4];
-    int          read_pointer [4];
-    logic        started [4];
-    logic        ram_valid [4];
-    logic [47:0] ram_data [4];
-    logic        read_valid [4];
-    logic [47:0] read_data [4];
-    logic        symbol_station_valid [4];
-    logic [31:0] symbol_station_data [4];
-    logic        east_valid [4];
-    logic [31:0] east_data [4];
-    logic        phase_east_valid [4];
-    logic [9:0]  phase_east_data [4];
-    logic        phase_station_valid [4];
-    logic [9:0]  phase_station_data [4];
-    int          top_cycle;
-    logic        initialized;
-    logic        block_active [4];
-    int          block_time [4];
-    int          block_count [4];
-    logic        gather_valid [4];
-    logic [3:0]  gather_index [4];
-    logic [13:0] gather_real [4];
-    logic [13:0] gather_imag [4];
-    logic        sum_valid [4];
-    logic [3:0]  sum_index [4];
-    logic [13:0] sum_real [4];
-    logic [13:0] sum_imag [4];
-    logic [27:0] store_real [64];
-    logic [27:0] store_imag [64];
-    logic        short_input [4];
-    logic        overflow_flag [4];
-    logic        short_flag [4];
-    logic        first_overflow_flag [4];
-    logic        first_short_flag [4];
-    int          commit_count [4];
-    int          interval [4];
-    int          interval_max [4];
-    logic        tap_valid_out [4];
-    logic        tap_commit_out [4];
-    logic [3:0]  tap_index_out [4];
-    logic [7:0]  tap_real_out [4];
-    logic [7:0]  tap_imag_out [4];
-    logic        capture_start_out [4];
-    real         active_ns;
-    real         last_negedge_ns;
-    logic [15:0] log_value [STATUS_ROWS][LOG_DEPTH];
-    real         log_start [STATUS_ROWS][LOG_DEPTH];
-    int          log_count [STATUS_ROWS];
-    real         status_read_ns;
+    `CURSA_EQ_MAIN_STATE
     partition_state_t partition [4];
   } model_state_t;
 
@@ -212,12 +286,11 @@ module cursa_eq_model
   endfunction
 
   // ------------------------------------------------------------------
-  // Main reset tree
-  logic sync_first;
-  logic sync_second;
-  logic root;
-  logic partition_reset [4];
+  // Main-domain registers
+  `CURSA_EQ_MAIN_STATE
 
+  // ------------------------------------------------------------------
+  // Main reset tree
   always_ff @(posedge clk) begin
     sync_first <= rst_n;
     sync_second <= sync_first;
@@ -246,63 +319,11 @@ module cursa_eq_model
   logic        partition_sample_valid [4];
   logic [31:0] partition_symbol_data [4];
   logic        partition_symbol_valid [4];
-  logic        tap_valid_out [4];
-  logic        tap_commit_out [4];
-  logic [3:0]  tap_index_out [4];
-  logic [7:0]  tap_real_out [4];
-  logic [7:0]  tap_imag_out [4];
-  logic        capture_start_out [4];
   logic        partition_capture_short [4];
   logic        partition_gradient_valid [4];
   logic [3:0]  partition_gradient_index [4];
   logic [13:0] partition_gradient_real [4];
   logic [13:0] partition_gradient_imag [4];
-
-  // Top registers, per subcarrier
-  logic        input_valid [4];
-  logic [47:0] input_data [4];
-  logic [47:0] buffer [4][128];
-  int          fill [4];
-  int          write_pointer [4];
-  int          read_pointer [4];
-  logic        started [4];
-  logic        ram_valid [4];
-  logic [47:0] ram_data [4];
-  logic        read_valid [4];
-  logic [47:0] read_data [4];
-  logic        symbol_station_valid [4];
-  logic [31:0] symbol_station_data [4];
-  logic        east_valid [4];
-  logic [31:0] east_data [4];
-  logic        phase_east_valid [4];
-  logic [9:0]  phase_east_data [4];
-  logic        phase_station_valid [4];
-  logic [9:0]  phase_station_data [4];
-
-  // Sequencer, gather, monitor and flags
-  int          top_cycle;
-  logic        initialized;
-  logic        block_active [4];
-  int          block_time [4];
-  int          block_count [4];
-  logic        gather_valid [4];
-  logic [3:0]  gather_index [4];
-  logic [13:0] gather_real [4];
-  logic [13:0] gather_imag [4];
-  logic        sum_valid [4];
-  logic [3:0]  sum_index [4];
-  logic [13:0] sum_real [4];
-  logic [13:0] sum_imag [4];
-  logic [27:0] store_real [64];
-  logic [27:0] store_imag [64];
-  logic        short_input [4];
-  logic        overflow_flag [4];
-  logic        short_flag [4];
-  logic        first_overflow_flag [4];
-  logic        first_short_flag [4];
-  int          commit_count [4];
-  int          interval [4];
-  int          interval_max [4];
 
   assign main_cycle = top_cycle;
 
@@ -612,11 +633,6 @@ module cursa_eq_model
     end
   end
 
-  real         active_ns;
-  real         last_negedge_ns;
-  logic [15:0] log_value [STATUS_ROWS][LOG_DEPTH];
-  real         log_start [STATUS_ROWS][LOG_DEPTH];
-  int          log_count [STATUS_ROWS];
   real         ring_reset_end_ns;
 
   initial begin
@@ -709,7 +725,6 @@ module cursa_eq_model
   logic [7:0]  data_high;
   logic [7:0]  read_low;
   logic        status_high_pending;
-  real         status_read_ns;
   real         status_read_time_ns;
 
   always_ff @(posedge ring_clk) begin
@@ -831,75 +846,10 @@ module cursa_eq_model
   endfunction
 
   // ------------------------------------------------------------------
-  // Whole main-domain state, for the bench to copy one instance into another between clock edges. The large
-  // arrays are copied in loops, because a whole-array copy becomes one statement for each element in the
-  // compiled bench, in every instance.
+  // Whole main-domain state, for the bench to copy one instance into another between clock edges
   function automatic model_state_t get_state();
     model_state_t state;
-    state.sync_first = sync_first;
-    state.sync_second = sync_second;
-    state.root = root;
-    state.partition_reset = partition_reset;
-    state.input_valid = input_valid;
-    state.input_data = input_data;
-    for (int n = 0; n < 4 * 128; n++) begin
-      state.buffer[n / 128][n % 128] = buffer[n / 128][n % 128];
-    end
-    state.fill = fill;
-    state.write_pointer = write_pointer;
-    state.read_pointer = read_pointer;
-    state.started = started;
-    state.ram_valid = ram_valid;
-    state.ram_data = ram_data;
-    state.read_valid = read_valid;
-    state.read_data = read_data;
-    state.symbol_station_valid = symbol_station_valid;
-    state.symbol_station_data = symbol_station_data;
-    state.east_valid = east_valid;
-    state.east_data = east_data;
-    state.phase_east_valid = phase_east_valid;
-    state.phase_east_data = phase_east_data;
-    state.phase_station_valid = phase_station_valid;
-    state.phase_station_data = phase_station_data;
-    state.top_cycle = top_cycle;
-    state.initialized = initialized;
-    state.block_active = block_active;
-    state.block_time = block_time;
-    state.block_count = block_count;
-    state.gather_valid = gather_valid;
-    state.gather_index = gather_index;
-    state.gather_real = gather_real;
-    state.gather_imag = gather_imag;
-    state.sum_valid = sum_valid;
-    state.sum_index = sum_index;
-    state.sum_real = sum_real;
-    state.sum_imag = sum_imag;
-    for (int n = 0; n < 64; n++) begin
-      state.store_real[n] = store_real[n];
-      state.store_imag[n] = store_imag[n];
-    end
-    state.short_input = short_input;
-    state.overflow_flag = overflow_flag;
-    state.short_flag = short_flag;
-    state.first_overflow_flag = first_overflow_flag;
-    state.first_short_flag = first_short_flag;
-    state.commit_count = commit_count;
-    state.interval = interval;
-    state.interval_max = interval_max;
-    state.tap_valid_out = tap_valid_out;
-    state.tap_commit_out = tap_commit_out;
-    state.tap_index_out = tap_index_out;
-    state.tap_real_out = tap_real_out;
-    state.tap_imag_out = tap_imag_out;
-    state.capture_start_out = capture_start_out;
-    state.active_ns = active_ns;
-    state.last_negedge_ns = last_negedge_ns;
-    for (int n = 0; n < STATUS_ROWS * LOG_DEPTH; n++) begin
-      state.log_value[n / LOG_DEPTH][n % LOG_DEPTH] = log_value[n / LOG_DEPTH][n % LOG_DEPTH];
-      state.log_start[n / LOG_DEPTH][n % LOG_DEPTH] = log_start[n / LOG_DEPTH][n % LOG_DEPTH];
-    end
-    state.log_count = log_count;
-    state.status_read_ns = status_read_ns;
+    `CURSA_EQ_MAIN_COPY(state., )
     `CURSA_EQ_PARTITION_COPY(state.partition[0], g_subcarrier[0].u_subcarrier)
     `CURSA_EQ_PARTITION_COPY(state.partition[1], g_subcarrier[1].u_subcarrier)
     `CURSA_EQ_PARTITION_COPY(state.partition[2], g_subcarrier[2].u_subcarrier)
@@ -908,70 +858,7 @@ module cursa_eq_model
   endfunction
 
   function automatic void set_state(input model_state_t state);
-    sync_first = state.sync_first;
-    sync_second = state.sync_second;
-    root = state.root;
-    partition_reset = state.partition_reset;
-    input_valid = state.input_valid;
-    input_data = state.input_data;
-    for (int n = 0; n < 4 * 128; n++) begin
-      buffer[n / 128][n % 128] = state.buffer[n / 128][n % 128];
-    end
-    fill = state.fill;
-    write_pointer = state.write_pointer;
-    read_pointer = state.read_pointer;
-    started = state.started;
-    ram_valid = state.ram_valid;
-    ram_data = state.ram_data;
-    read_valid = state.read_valid;
-    read_data = state.read_data;
-    symbol_station_valid = state.symbol_station_valid;
-    symbol_station_data = state.symbol_station_data;
-    east_valid = state.east_valid;
-    east_data = state.east_data;
-    phase_east_valid = state.phase_east_valid;
-    phase_east_data = state.phase_east_data;
-    phase_station_valid = state.phase_station_valid;
-    phase_station_data = state.phase_station_data;
-    top_cycle = state.top_cycle;
-    initialized = state.initialized;
-    block_active = state.block_active;
-    block_time = state.block_time;
-    block_count = state.block_count;
-    gather_valid = state.gather_valid;
-    gather_index = state.gather_index;
-    gather_real = state.gather_real;
-    gather_imag = state.gather_imag;
-    sum_valid = state.sum_valid;
-    sum_index = state.sum_index;
-    sum_real = state.sum_real;
-    sum_imag = state.sum_imag;
-    for (int n = 0; n < 64; n++) begin
-      store_real[n] = state.store_real[n];
-      store_imag[n] = state.store_imag[n];
-    end
-    short_input = state.short_input;
-    overflow_flag = state.overflow_flag;
-    short_flag = state.short_flag;
-    first_overflow_flag = state.first_overflow_flag;
-    first_short_flag = state.first_short_flag;
-    commit_count = state.commit_count;
-    interval = state.interval;
-    interval_max = state.interval_max;
-    tap_valid_out = state.tap_valid_out;
-    tap_commit_out = state.tap_commit_out;
-    tap_index_out = state.tap_index_out;
-    tap_real_out = state.tap_real_out;
-    tap_imag_out = state.tap_imag_out;
-    capture_start_out = state.capture_start_out;
-    active_ns = state.active_ns;
-    last_negedge_ns = state.last_negedge_ns;
-    for (int n = 0; n < STATUS_ROWS * LOG_DEPTH; n++) begin
-      log_value[n / LOG_DEPTH][n % LOG_DEPTH] = state.log_value[n / LOG_DEPTH][n % LOG_DEPTH];
-      log_start[n / LOG_DEPTH][n % LOG_DEPTH] = state.log_start[n / LOG_DEPTH][n % LOG_DEPTH];
-    end
-    log_count = state.log_count;
-    status_read_ns = state.status_read_ns;
+    `CURSA_EQ_MAIN_COPY(, state.)
     `CURSA_EQ_PARTITION_COPY(g_subcarrier[0].u_subcarrier, state.partition[0])
     `CURSA_EQ_PARTITION_COPY(g_subcarrier[1].u_subcarrier, state.partition[1])
     `CURSA_EQ_PARTITION_COPY(g_subcarrier[2].u_subcarrier, state.partition[2])

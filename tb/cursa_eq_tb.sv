@@ -180,13 +180,11 @@ module cursa_eq_tb;
   // ------------------------------------------------------------------
   // Requests to the model instances
   // Every access to an instance's insides sits in that instance's own processes below, so that the bench holds
-  // one copy of each access for each instance. The judge posts a request, triggers its event and waits until
-  // the last instance to answer triggers answered.
-  event         sample_request;
-  event         pull_request;
-  event         push_request;
-  event         status_request;
-  event         key_request;
+  // one copy of each access for each instance. The judge names its request in asked, triggers request and waits
+  // until the last instance to answer triggers answered.
+  typedef enum {SAMPLE, PULL, PUSH, KEYS, STATUS} request_t;
+  request_t     asked = SAMPLE;
+  event         request;
   int           pending = 0;
   event         answered;
   int           source = 0;
@@ -236,44 +234,44 @@ module cursa_eq_tb;
       .status_rows            (model_status[i])
     );
 
-    // Log the status of this edge, then give the decisions of the held word and of every newer eligible one
-    always @(sample_request) begin
-      if (live[i]) begin
-        u_model.log_status();
-        for (int n = taken[i]; n < words && (n == taken[i] || served(n) < edge_ns); n++) begin
-          decisions[i][n % WORDS] = u_model.control_decisions(word(n));
+    // Answer the request of the judge
+    // The ring side is the same in every instance, so instance 0 gives the times of a status read.
+    always @(request) begin
+      case (asked)
+        SAMPLE: begin
+          if (live[i]) begin
+            u_model.log_status();
+            for (int n = taken[i]; n < words && (n == taken[i] || served(n) < edge_ns); n++) begin
+              decisions[i][n % WORDS] = u_model.control_decisions(word(n));
+            end
+          end
+          answer();
         end
-      end
-      answer();
-    end
-
-    always @(pull_request) begin
-      if (source == i) begin
-        stage = u_model.get_state();
-        answer();
-      end
-    end
-
-    always @(push_request) begin
-      if (target == i) begin
-        u_model.set_state(stage);
-        answer();
-      end
-    end
-
-    always @(key_request) begin
-      if (live[i]) state_key[i] = u_model.state_key();
-      answer();
-    end
-
-    // The ring side is the same in every instance, so instance 0 gives the times of the read
-    always @(status_request) begin
-      status_accepted[i] = live[i] && u_model.status_read_ok(asked_address, asked_value);
-      if (i == 0) begin
-        status_read_time_ns = u_model.status_read_time_ns;
-        ring_reset_end_ns = u_model.ring_reset_end_ns;
-      end
-      answer();
+        PULL: begin
+          if (source == i) begin
+            stage = u_model.get_state();
+            answer();
+          end
+        end
+        PUSH: begin
+          if (target == i) begin
+            u_model.set_state(stage);
+            answer();
+          end
+        end
+        KEYS: begin
+          if (live[i]) state_key[i] = u_model.state_key();
+          answer();
+        end
+        STATUS: begin
+          status_accepted[i] = live[i] && u_model.status_read_ok(asked_address, asked_value);
+          if (i == 0) begin
+            status_read_time_ns = u_model.status_read_time_ns;
+            ring_reset_end_ns = u_model.ring_reset_end_ns;
+          end
+          answer();
+        end
+      endcase
     end
   end
 
@@ -287,38 +285,28 @@ module cursa_eq_tb;
     judge_busy = 1'b0;
   endtask
 
-  task automatic sample_instances();
-    pending = POOL;
-    -> sample_request;
+  // Post a request and wait for the instances' answers
+  task automatic ask(input request_t kind, input int answers);
+    asked = kind;
+    pending = answers;
+    -> request;
     @(answered);
   endtask
 
   task automatic pull_instance(input int i);
     source = i;
-    pending = 1;
-    -> pull_request;
-    @(answered);
+    ask(PULL, 1);
   endtask
 
   task automatic push_instance(input int i);
     target = i;
-    pending = 1;
-    -> push_request;
-    @(answered);
-  endtask
-
-  task automatic ask_keys();
-    pending = POOL;
-    -> key_request;
-    @(answered);
+    ask(PUSH, 1);
   endtask
 
   task automatic ask_status(input logic [7:0] address, input logic [15:0] value);
     asked_address = address;
     asked_value = value;
-    pending = POOL;
-    -> status_request;
-    @(answered);
+    ask(STATUS, POOL);
   endtask
 
   // Copy of the lead instance's state, for a test
@@ -855,7 +843,7 @@ module cursa_eq_tb;
       end
     end
     if (!any) return;
-    ask_keys();
+    ask(KEYS, POOL);
 
     // Keep the lower instance of each equal pair
     for (int a = 0; a < pool_size; a++) begin
@@ -997,7 +985,7 @@ module cursa_eq_tb;
     int count;
 
     claim_judge();
-    sample_instances();
+    ask(SAMPLE, POOL);
     for (int i = 0; i < pool_size; i++) begin
       if (live[i]) record_status(i);
     end
