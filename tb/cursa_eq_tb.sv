@@ -180,11 +180,15 @@ module cursa_eq_tb;
   // ------------------------------------------------------------------
   // Requests to the model instances
   // Every access to an instance's insides sits in that instance's own processes below, so that the bench holds
-  // one copy of each access for each instance. The judge names its request in asked, triggers request and waits
-  // until the last instance to answer triggers answered.
+  // one copy of each access for each instance. The judge posts a request, triggers its event and waits until
+  // the last instance to answer triggers answered. Each kind of request keeps an event and a process of its own,
+  // because one process for all of them makes Verilator's runs several times slower.
   typedef enum {SAMPLE, PULL, PUSH, KEYS, STATUS} request_t;
-  request_t     asked = SAMPLE;
-  event         request;
+  event         sample_request;
+  event         pull_request;
+  event         push_request;
+  event         status_request;
+  event         key_request;
   int           pending = 0;
   event         answered;
   int           source = 0;
@@ -234,44 +238,44 @@ module cursa_eq_tb;
       .status_rows            (model_status[i])
     );
 
-    // Answer the request of the judge
-    // The ring side is the same in every instance, so instance 0 gives the times of a status read.
-    always @(request) begin
-      case (asked)
-        SAMPLE: begin
-          if (live[i]) begin
-            u_model.log_status();
-            for (int n = taken[i]; n < words && (n == taken[i] || served(n) < edge_ns); n++) begin
-              decisions[i][n % WORDS] = u_model.control_decisions(word(n));
-            end
-          end
-          answer();
+    // Log the status of this edge, then give the decisions of the held word and of every newer eligible one
+    always @(sample_request) begin
+      if (live[i]) begin
+        u_model.log_status();
+        for (int n = taken[i]; n < words && (n == taken[i] || served(n) < edge_ns); n++) begin
+          decisions[i][n % WORDS] = u_model.control_decisions(word(n));
         end
-        PULL: begin
-          if (source == i) begin
-            stage = u_model.get_state();
-            answer();
-          end
-        end
-        PUSH: begin
-          if (target == i) begin
-            u_model.set_state(stage);
-            answer();
-          end
-        end
-        KEYS: begin
-          if (live[i]) state_key[i] = u_model.state_key();
-          answer();
-        end
-        STATUS: begin
-          status_accepted[i] = live[i] && u_model.status_read_ok(asked_address, asked_value);
-          if (i == 0) begin
-            status_read_time_ns = u_model.status_read_time_ns;
-            ring_reset_end_ns = u_model.ring_reset_end_ns;
-          end
-          answer();
-        end
-      endcase
+      end
+      answer();
+    end
+
+    always @(pull_request) begin
+      if (source == i) begin
+        stage = u_model.get_state();
+        answer();
+      end
+    end
+
+    always @(push_request) begin
+      if (target == i) begin
+        u_model.set_state(stage);
+        answer();
+      end
+    end
+
+    always @(key_request) begin
+      if (live[i]) state_key[i] = u_model.state_key();
+      answer();
+    end
+
+    // The ring side is the same in every instance, so instance 0 gives the times of the read
+    always @(status_request) begin
+      status_accepted[i] = live[i] && u_model.status_read_ok(asked_address, asked_value);
+      if (i == 0) begin
+        status_read_time_ns = u_model.status_read_time_ns;
+        ring_reset_end_ns = u_model.ring_reset_end_ns;
+      end
+      answer();
     end
   end
 
@@ -287,9 +291,14 @@ module cursa_eq_tb;
 
   // Post a request and wait for the instances' answers
   task automatic ask(input request_t kind, input int answers);
-    asked = kind;
     pending = answers;
-    -> request;
+    case (kind)
+      SAMPLE: -> sample_request;
+      PULL: -> pull_request;
+      PUSH: -> push_request;
+      KEYS: -> key_request;
+      STATUS: -> status_request;
+    endcase
     @(answered);
   endtask
 
