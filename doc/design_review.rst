@@ -620,8 +620,10 @@ Release 1.4.1
 Release 1.4 was read again with its run record. The top bench's failing run
 at 833 ps is a fault of the bench (row 51), and each bad case of the
 corrected bench (rows 52 to 55) and each survivor of the mutant review draws
-(rows 56 to 61) has a row. Run 33 is the release run of release 1.4.1
-(``runs/r33_release_1_4_1.rst``).
+(rows 56 to 61) has a row. Row 62 is the duplicate listing of that bench.
+Run 33 is the first release run of release 1.4.1
+(``runs/r33_release_1_4_1.rst``), and run 34 the one on its release commit
+(``runs/r34_release_1_4_1_rerun.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -727,3 +729,14 @@ corrected bench (rows 52 to 55) and each survivor of the mutant review draws
        it only because its fixed lags did not fit the longer waits.
      - The ``--seed 2`` draw on the corrected bench, and the judge's
        deadline check in every run.
+   * - 62
+     - The duplicate listing of the corrected bench shows the top model's
+       main-domain state written out four times (state type, declarations,
+       copy out, copy in) and five request tasks of one shape.
+     - minor
+     - One field list gives the declarations and the state type, one
+       macro copies both ways, and one task posts every request. One
+       process for every request ran ``tap_limits`` in 34 s instead of
+       7.5 s, so each kind of request keeps its own process.
+     - Run 34: the period sweep and the crossing bad cases print what run
+       33's printed, line for line, and all four configurations pass.

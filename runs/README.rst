@@ -62,6 +62,14 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 32  1b5c9fd   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r29_release_1_4.rst``
 32  1b5c9fd   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r29_release_1_4.rst``
 32  1b5c9fd   cursa_eq_1g2  sign-off     +57.7      0      +8.6      0        0     1,530      ``r29_release_1_4.rst``
+33  e93aaa3   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r33_release_1_4_1.rst``
+33  e93aaa3   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r33_release_1_4_1.rst``
+33  e93aaa3   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r33_release_1_4_1.rst``
+33  e93aaa3   cursa_eq_1g2  sign-off     +57.7      0      +8.6      0        0     1,530      ``r33_release_1_4_1.rst``
+34  ccb96b9   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r34_release_1_4_1_rerun.rst``
+34  ccb96b9   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r34_release_1_4_1_rerun.rst``
+34  ccb96b9   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r34_release_1_4_1_rerun.rst``
+34  ccb96b9   cursa_eq_1g2  sign-off     +57.7      0      +8.6      0        0     1,530      ``r34_release_1_4_1_rerun.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -122,6 +130,8 @@ view. Run 32 is the whole ``make signoff`` of both grades from a clean
 checkout of the release commit (``r29_release_1_4.rst``).
 
 Run 33 is the whole ``make signoff`` of both grades from a clean checkout of
-the commit of release 1.4.1, whose top bench judges the control crossing by
-the specification's bound (``r33_release_1_4_1.rst``). It rebuilt release
-1.4's four layouts byte for byte.
+e93aaa3, whose top bench judges the control crossing by the specification's
+bound (``r33_release_1_4_1.rst``). It rebuilt release 1.4's four layouts byte
+for byte. Run 34 is the same on the release commit ccb96b9 of release 1.4.1,
+after the top model and bench were tidied with the same output line for line
+(``r34_release_1_4_1_rerun.rst``).
