@@ -213,8 +213,12 @@ every one of its 54 mutants has the verdict that run 32's 1.125 GHz draw gave,
 Run 33
 ------
 
+Commit e93aaa3 was the release commit until the top model and bench were
+tidied. Run 34 repeats this run on the release commit ccb96b9
+(``r34_release_1_4_1_rerun.rst``).
+
 Run 33 is ``make signoff SIGNOFF_ARGS=--record THREADS=4`` from a clean
-clone of the release commit e93aaa3, in 136 minutes. CI runs and the two
+clone of e93aaa3, in 136 minutes. CI runs and the two
 review draws ran on the same machine during the first 80 minutes. The
 sign-off runs took 27 to 33 minutes each (1,654, 1,955, 1,626 and 1,785 s),
 against 15 to 20 in run 32, mostly in the top bench's build and its gate and
