@@ -7,10 +7,12 @@ module adapt_monitor (
 
   input  logic [3:0]       commit,
   input  logic [3:0]       capture_short,
+  input  logic [3:0]       phase_missing,
 
   output logic [3:0][15:0] refresh_count,
   output logic [3:0][15:0] refresh_max,
-  output logic [3:0]       short_window
+  output logic [3:0]       short_window,
+  output logic [3:0]       phase_flags
 );
 
   logic [3:0][15:0] elapsed;
@@ -62,6 +64,17 @@ module adapt_monitor (
         short_window[k] <= 1'b0;
       end else if (short_event[k]) begin
         short_window[k] <= 1'b1;
+      end
+    end
+
+    // Sticky phase missing flag, set at a slot of k without a phase word
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase_flags[k] <= 1'b0;
+      end else if (flag_clear) begin
+        phase_flags[k] <= 1'b0;
+      end else if (phase_missing[k]) begin
+        phase_flags[k] <= 1'b1;
       end
     end
   end

@@ -47,11 +47,13 @@ module cursa_eq (
   output logic        ring_tx_frame
 );
 
-  // The adaptation hold bits were added after release, so they take the top
-  // of the crossing word and the earlier fields keep their places.
-  localparam int CONTROL_WIDTH = 30;
-  localparam int STATUS_WIDTH = 137;
-  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {4'd0, 16'h10b7, 8'd8, 2'b01};
+  // The adaptation hold bits and then the phase hold were added after
+  // release, so each takes the top of the crossing word and the earlier
+  // fields keep their places. The phase missing flags take the top of the
+  // status word in the same way.
+  localparam int CONTROL_WIDTH = 31;
+  localparam int STATUS_WIDTH = 141;
+  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {1'b0, 4'd0, 16'h10b7, 8'd8, 2'b01};
 
   // Resets
   logic       main_rst_n;
@@ -60,7 +62,7 @@ module cursa_eq (
   logic       control_rst_n;
 
   // Ring and crossings
-  logic [5:0]               ring_control;
+  logic [6:0]               ring_control;
   logic [7:0]               ring_threshold;
   logic [15:0]              ring_step;
   logic                     ring_control_load;
@@ -69,6 +71,7 @@ module cursa_eq (
   logic [STATUS_WIDTH-1:0]  ring_status;
   logic                     adapt_enable;
   logic [3:0]               adapt_hold;
+  logic                     phase_hold;
   logic                     flag_clear;
   logic [7:0]               start_threshold;
   logic [3:0]               acquisition_shift;
@@ -124,6 +127,8 @@ module cursa_eq (
   logic [3:0][15:0] refresh_count;
   logic [3:0][15:0] refresh_max;
   logic [3:0]       short_window;
+  logic [3:0]       phase_missing;
+  logic [3:0]       phase_flags;
 
   // Resets
   reset_tree u_reset_tree (
@@ -150,7 +155,7 @@ module cursa_eq (
     .threshold     (ring_threshold),
     .step          (ring_step),
     .control_load  (ring_control_load),
-    .status        ({7'd0, ring_status[8:0]}),
+    .status        ({3'd0, ring_status[140:137], ring_status[8:0]}),
     .refresh_count (ring_status[72:9]),
     .refresh_max   (ring_status[136:73])
   );
@@ -163,7 +168,7 @@ module cursa_eq (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_node_rst_n),
     .ring_load     (ring_control_load),
-    .ring_word     ({ring_control[5:2], ring_step, ring_threshold, ring_control[1:0]}),
+    .ring_word     ({ring_control[6:2], ring_step, ring_threshold, ring_control[1:0]}),
     .clk           (clk),
     .control_rst_n (control_rst_n),
     .scan_en       (scan_en),
@@ -177,9 +182,10 @@ module cursa_eq (
   assign tracking_shift = main_control[17:14];
   assign acquisition_blocks = main_control[25:18];
   assign adapt_hold = main_control[29:26];
+  assign phase_hold = main_control[30];
 
   // Status registers into the ring domain
-  assign main_status = {refresh_max, refresh_count, initialized, short_window, overflow};
+  assign main_status = {phase_flags, refresh_max, refresh_count, initialized, short_window, overflow};
 
   status_crossing #(
     .WIDTH (STATUS_WIDTH)
@@ -248,10 +254,13 @@ module cursa_eq (
     .rst_n         (main_rst_n),
     .adapt_enable  (adapt_enable),
     .adapt_hold    (adapt_hold),
+    .phase_hold    (phase_hold),
+    .phase_valid   (partition_phase_valid),
     .init_write    (init_write),
     .init_address  (init_address),
     .initialized   (initialized),
-    .capture_start (capture_start)
+    .capture_start (capture_start),
+    .phase_missing (phase_missing)
   );
 
   gradient_gather u_gradient_gather (
@@ -315,9 +324,11 @@ module cursa_eq (
     .flag_clear    (flag_clear),
     .commit        (tap_commit),
     .capture_short (capture_short),
+    .phase_missing (phase_missing),
     .refresh_count (refresh_count),
     .refresh_max   (refresh_max),
-    .short_window  (short_window)
+    .short_window  (short_window),
+    .phase_flags   (phase_flags)
   );
 
   // Partitions

@@ -10,7 +10,7 @@ module register_ring (
   output logic             tx_frame,
 
   // Ring copies of the control registers
-  output logic [5:0]       control,
+  output logic [6:0]       control,
   output logic [7:0]       threshold,
   output logic [15:0]      step,
   output logic             control_load,
@@ -21,7 +21,7 @@ module register_ring (
   input  logic [3:0][15:0] refresh_max
 );
 
-  localparam logic [5:0] CONTROL_RESET = 6'b000001;
+  localparam logic [6:0] CONTROL_RESET = 7'b0000001;
   localparam logic [7:0] THRESHOLD_RESET = 8'd8;
   localparam logic [15:0] STEP_RESET = 16'h10b7;
 
@@ -110,7 +110,7 @@ module register_ring (
   // Register map
   always_comb begin
     case (address)
-      8'h00: read_value = {10'd0, control};
+      8'h00: read_value = {9'd0, control};
       8'h01: read_value = {8'd0, threshold};
       8'h02: read_value = step;
       8'h03: read_value = status;
@@ -134,7 +134,7 @@ module register_ring (
     if (!ring_rst_n) begin
       control <= CONTROL_RESET;
     end else if (write_strobe && address == 8'h00) begin
-      control <= input_data[5:0];
+      control <= input_data[6:0];
     end
   end
 
