@@ -453,12 +453,13 @@ Register map
 Address Name             Mode Fields                                  Reset
 ======= ================ ==== ======================================= =========
 0x00    CONTROL          rw   [0] adapt enable, [1] flag clear,       0x0001
-                              [5:2] adaptation hold
+                              [5:2] adaptation hold, [6] phase hold
 0x01    THRESHOLD        rw   [7:0] buffer start threshold            0x0008
 0x02    STEP             rw   [3:0] acquisition shift, [7:4] tracking 0x10B7
                               shift, [15:8] acquisition blocks
 0x03    STATUS           ro   [3:0] overflow, [7:4] short window,     0x0000
-                              [8] tap store initialized
+                              [8] tap store initialized,
+                              [12:9] phase missing
 0x04+k  REFRESH_COUNT k  ro   commits of subcarrier k                 0x0000
 0x08+k  REFRESH_MAX k    ro   longest refresh interval of k, cycles   0x0000
 ======= ================ ==== ======================================= =========
@@ -472,13 +473,16 @@ Bit   CONTROL field     Reset Effect while 1
 3     hold 1            0     Subcarrier 1 keeps its taps.
 4     hold 2            0     Subcarrier 2 keeps its taps.
 5     hold 3            0     Subcarrier 3 keeps its taps.
+6     phase hold        0     A subcarrier whose phase words have stopped keeps
+                              its taps (see Phase hold).
 ===== ================= ===== ==================================================
 
-Unlisted bits read 0 and are ignored on a write. The overflow and short window
-flags are sticky per subcarrier. They are held clear while the flag clear bit
-is 1 and set when their event occurs while it is 0. The initialized bit is 0
-during a main reset and in cycles 0 to 63, and 1 from cycle 64. The block
-count of a subcarrier saturates at 255. A write served during a main reset is
+Unlisted bits read 0 and are ignored on a write, among them CONTROL bits 15:7
+and STATUS bits 15:13. The overflow, short window and phase missing flags
+(STATUS bit ``9 + k`` for subcarrier ``k``) are sticky per subcarrier. They
+are held clear while the flag clear bit is 1 and set when their event occurs
+while it is 0. The initialized bit is 0 during a main reset and in cycles 0
+to 63, and 1 from cycle 64. The block count of a subcarrier saturates at 255. A write served during a main reset is
 taken by both copies and used from cycle 0. Only the last of several control
 writes within one crossing time is sure to reach the main domain, so flag
 clear must stay 1 for at least 8 ``ring_clk`` periods.
@@ -487,28 +491,45 @@ Crossings
 ~~~~~~~~~
 
 The ring copy of CONTROL, THRESHOLD and STEP changes when a write is served.
-The three registers cross to the main domain together as one 30-bit word by a
+The three registers cross to the main domain together as one 31-bit word by a
 four-phase request and acknowledge handshake with the data held stable: the
 ring side loads the held word and raises the request only while the
 acknowledge reads low, and the main side takes the word while it raises its
 acknowledge. The main-domain copy follows a write within 8 ``ring_clk``
-periods. The status registers cross the other way by the same scheme,
-repeated without pause, so a status read returns a value no older than 8
-``ring_clk`` periods. The held words of both crossings have no reset and
-change only when a new request starts with the acknowledge low. The
-synchronizer flops have no reset.
+periods. The status registers cross the other way as one 141-bit word by the
+same scheme, repeated without pause, so a status read returns a value no
+older than 8 ``ring_clk`` periods. The held words of both crossings have no
+reset and change only when a new request starts with the acknowledge low.
+The synchronizer flops have no reset.
 
-========== ============================================
-Word bits  Field
-========== ============================================
-1:0        CONTROL bits 1:0 (adapt enable, flag clear)
-9:2        THRESHOLD bits 7:0
-25:10      STEP bits 15:0
-29:26      CONTROL bits 5:2 (hold 0 to 3)
-========== ============================================
+============ ============================================
+Control word Field
+============ ============================================
+1:0          CONTROL bits 1:0 (adapt enable, flag clear)
+9:2          THRESHOLD bits 7:0
+25:10        STEP bits 15:0
+29:26        CONTROL bits 5:2 (hold 0 to 3)
+30           CONTROL bit 6 (phase hold)
+============ ============================================
 
-The hold bits stand above STEP, apart from the rest of CONTROL, and the other
-fields keep the bit positions that they had before the hold was added.
+The hold bits stand above STEP, apart from the rest of CONTROL, and the phase
+hold stands above them. Each was added at the top of the word, so every
+earlier field keeps its bit positions.
+
+============ ============================================
+Status word  Field
+============ ============================================
+3:0          STATUS bits 3:0 (overflow 0 to 3)
+7:4          STATUS bits 7:4 (short window 0 to 3)
+8            STATUS bit 8 (tap store initialized)
+72:9         REFRESH_COUNT 0 to 3, 16 bits each
+136:73       REFRESH_MAX 0 to 3, 16 bits each
+140:137      STATUS bits 12:9 (phase missing 0 to 3)
+============ ============================================
+
+REFRESH_COUNT ``k`` takes word bits ``16 k + 24`` to ``16 k + 9`` and
+REFRESH_MAX ``k`` bits ``16 k + 88`` to ``16 k + 73``. The phase missing
+flags were added at the top of the status word in the same way.
 
 Resets
 ------
