@@ -325,9 +325,11 @@ in cycle ``i + 1`` and ``tap_commit`` of subcarrier ``k`` in cycle
 ``16 k + 17``. These taps equal the reset taps of the partitions.
 
 From cycle 64 a frame counter ``f`` counts 0 to 255 and wraps. The cycle with
-``f = 64 k`` is the slot of subcarrier ``k``. If adaptation is enabled and
-subcarrier ``k`` is not held in that cycle, the top sends ``capture_start`` to
-subcarrier ``k`` in the next cycle. Taking ``T`` as the cycle of the slot:
+``f = 64 k`` is the slot of subcarrier ``k``, and the slots follow each other
+every 64 cycles whether adaptation is enabled or not. If adaptation is enabled
+and subcarrier ``k`` is held neither by its hold bit nor by the phase hold in
+that cycle, the top sends ``capture_start`` to subcarrier ``k`` in the next
+cycle. Taking ``T`` as the cycle of the slot:
 
 =============== ===========================================================
 Cycle           Event
@@ -354,7 +356,9 @@ Decision-directed adaptation relies on correct decisions. When carrier
 recovery loses lock on a subcarrier, its decisions and sign errors are wrong.
 Its taps then walk away from the channel, and the subcarrier does not recover
 when the phase loop locks again. The hold bits of CONTROL freeze the taps of
-single subcarriers while the others go on adapting.
+single subcarriers while the others go on adapting. The phase hold does the
+same for a subcarrier whose carrier recovery has stopped sending phase words
+(Phase hold below).
 
 The hold of subcarrier ``k`` is taken from the main-domain copy of CONTROL in
 the cycle of its slot, together with adapt enable. When it is 1 the slot is
@@ -379,10 +383,10 @@ Use the hold as follows:
 
 1. When carrier recovery reports loss of lock on subcarrier ``k``, write
    CONTROL with bit ``2 + k`` set. Because CONTROL is written whole, write
-   adapt enable, flag clear and the other hold bits with their current
-   values. Set the hold as soon as the loss is reported, because every window
-   that starts before the hold reaches the main domain still commits its
-   update.
+   adapt enable, flag clear, the other hold bits and the phase hold with
+   their current values. Set the hold as soon as the loss is reported,
+   because every window that starts before the hold reaches the main domain
+   still commits its update.
 2. REFRESH_COUNT ``k`` stops rising once the hold is in effect, which you can
    read to confirm it.
 3. When carrier recovery reports that it has locked again, clear bit
@@ -393,9 +397,95 @@ Use the hold as follows:
 A main reset keeps the hold bits. The tap store is initialized again, and a
 held subcarrier takes the initial taps with the others in cycles 0 to 63 and
 restarts its block count at 0. It keeps the initial taps until its hold is
-cleared. A ring reset clears every hold bit, and every subcarrier adapts
-again from its next slot. If carrier recovery is still out of lock after a
-ring reset, you must write the hold again.
+cleared. A ring reset clears every hold bit and the phase hold, and every
+subcarrier adapts again from its next slot. If carrier recovery is still out
+of lock after a ring reset, you must write the hold again.
+
+Phase hold
+^^^^^^^^^^
+
+A hold bit acts only after software has learnt of the loss of lock and its
+write has crossed the ring. The phase hold (CONTROL bit 6) lets the top hold
+a subcarrier by itself. Carrier recovery sends phase words for a subcarrier
+while it is in lock on it and none while it is out of lock (the interface,
+section Top ports), so a subcarrier whose phase words have stopped is taken
+to be out of lock.
+
+For each subcarrier the sequencer keeps a phase record
+(``u_adapt_sequencer.phase_seen[k]``). The record takes the valid bit of the
+phase station of ``k``, the register that drives the partition's
+``phase_valid`` pin (``u_east_stations.partition_phase_valid[k]``), and not
+the pin. A word at ``phasek_valid`` in cycle ``p`` is in the east register in
+cycle ``p + 1`` and in the station in cycle ``p + 2``. In the cycle of every
+slot, whichever subcarrier it belongs to, the four records load the station
+valid bits of that cycle. In every other cycle they OR them in. At the slot
+of ``k`` in cycle ``s`` the record of ``k`` is therefore 1 exactly when the
+station held a valid word of ``k`` in one of the cycles ``s - 64`` to
+``s - 1``, which were at the pins in cycles ``s - 66`` to ``s - 3``. The
+phase of ``k`` is missing at that slot when its record is 0. Only the valid
+bit counts, and a word that repeats the held phase is as good as any other.
+
+A word that the station holds in the slot's own cycle ``s`` (at the pins in
+cycle ``s - 2``) does not count for slot ``s``. It is loaded into the record
+by that slot and counts for the next slot, in cycle ``s + 64``, which belongs
+to the next subcarrier and reads only that subcarrier's record. For
+subcarrier ``k`` itself only the 64 cycles before each of its slots count,
+and the station cycles ``s`` to ``s + 191`` count for no slot of ``k``.
+
+The phase hold is taken from the main-domain copy of CONTROL in the cycle of
+the slot, as the hold bits are. If it is 1 and the phase of ``k`` is missing,
+the slot of ``k`` is skipped with every effect of its hold bit given above:
+no ``capture_start``, no window, no gradient, no ``capture_short``, no
+read-modify-write, no ``tap_valid`` or ``tap_commit``, the block count kept
+and REFRESH_COUNT ``k`` unchanged. The other subcarriers are still refreshed
+every 256 cycles. A slot is skipped when either its hold bit or the phase
+hold asks for it, and when both do it is skipped once. Adaptation of ``k``
+resumes by itself at its first slot with the record at 1, from the held taps
+and the held block count. With the phase hold at 0 the design behaves in
+every cycle as release 1.4.1 did, apart from STATUS bits 12:9.
+
+The records and the flags run whatever the phase hold, adapt enable and the
+hold bits are. When the phase hold is set, the first slot that reads it
+therefore decides on a full record of 64 cycles.
+
+The phase missing flag of ``k`` (STATUS bit ``9 + k``,
+``u_adapt_monitor.phase_flags[k]``) is set in the cycle after a slot of ``k``
+at which the phase of ``k`` is missing. It is set whether the phase hold is 1
+or 0, whether adaptation is enabled and whether ``k`` is held by its hold
+bit. Like the other sticky flags it is held clear while the main-domain copy
+of flag clear is 1, and flag clear wins over a set in the same cycle. A slot
+with a missing phase in a cycle in which flag clear is 1 leaves no trace in
+the flag, which is set again only by a later slot of ``k`` with a missing
+phase.
+
+The table gives the reaction to silence on the phase input of ``k``. The
+station held the last word in cycle ``s - N - 1`` and none in the ``N``
+cycles ``s - N`` to ``s - 1`` before the slot of ``k`` in cycle ``s``.
+
+=============== ============================================================
+Silence ``N``   Slot of ``k`` in cycle ``s``
+=============== ============================================================
+0 to 63         sees the word, and starts a window unless adaptation is
+                disabled or the hold bit of ``k`` is set
+64 or more      phase missing, flag set in ``s + 1``, skipped if phase hold
+                is 1
+=============== ============================================================
+
+Counted at the pins, the last word at ``phasek_valid`` in cycle ``p`` is seen
+by the one slot of ``k`` in cycles ``p + 3`` to ``p + 66``. The first slot of
+``k`` at or after cycle ``p + 67``, which lies in cycles ``p + 259`` to
+``p + 322``, is the first with the phase missing. At most one window of
+``k`` starts after the last word, the one of the slot that still sees it, at
+most 64 cycles after the station took the word. That window commits as usual
+in cycle ``T + 200`` of its slot, between cycles ``p + 203`` and ``p + 266``,
+and it is the last.
+
+After a main reset the first slot (subcarrier 0, cycle 64) reads the station
+cycles 0 to 63. Because the east register takes nothing during the reset,
+the station can hold a word from cycle 2 on, which was at the pins in cycle
+0. The first slot of subcarrier ``k``, in cycle ``64 k + 64``, therefore
+sees the words at the pins in cycles ``64 k - 2`` to ``64 k + 61``, from
+cycle 0 for subcarrier 0.
 
 Adaptation monitor
 ~~~~~~~~~~~~~~~~~~
@@ -407,7 +497,8 @@ running, the longest interval is 391 cycles (subcarrier 3, from the
 initialization commit to the first adaptation commit) and every later
 interval is 256.
 
-The monitor goes on counting while a subcarrier is held. The commit count of
+The monitor goes on counting while a subcarrier is held, by its hold bit or
+by the phase hold. The commit count of
 that subcarrier stops, and its counter of cycles since the last commit keeps
 running until it stops at 65535. REFRESH_MAX is compared with that counter at
 a commit only and does not change during the hold. The first commit after the
@@ -554,16 +645,18 @@ Reset alone     Effect
 =============== ==================================================================
 ``rst_n``       Clears the buffers (their contents are lost), the pipelines,
                 the tap store (initialized again), the tap banks, the held
-                phases, the sequencer, the monitor and the status flags. The
+                phases, the sequencer with its phase records, the monitor and
+                the status flags, the phase missing flags included. The
                 control registers keep their values on both sides, the hold
-                bits of CONTROL included. The ring keeps forwarding, and a
-                status read returns the last word that crossed before the
-                reset until a new one crosses.
+                bits and the phase hold of CONTROL included. The ring keeps
+                forwarding, and a status read returns the last word that
+                crossed before the reset until a new one crosses.
 ``ring_rst_n``  Clears the ring node and the control registers on both sides
-                to their reset values, which releases every adaptation hold.
-                The main domain keeps running with those values. Bytes
-                arriving during the reset are not forwarded, and
-                ``ring_tx_*`` is 0.
+                to their reset values (CONTROL 0x0001), which releases every
+                adaptation hold and clears the phase hold. The main domain
+                keeps running with those values, and its phase records and
+                flags go on. Bytes arriving during the reset are not
+                forwarded, and ``ring_tx_*`` is 0.
 =============== ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Samples and
