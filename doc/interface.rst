@@ -151,7 +151,10 @@ timed.
      - ``clk``
      - 580 ps, 0
      - A word with valid 1 replaces the held phase of subcarrier ``k``. A word
-       with valid 0 is ignored.
+       with valid 0 is ignored. While carrier recovery is in lock on
+       subcarrier ``k`` it must send at least one word with valid 1 in every
+       64 cycles, and it must send none while it is out of lock. A word that
+       repeats the held phase counts.
    * - ``ring_rx_data``, ``ring_rx_frame``
      - in
      - 8, 1
@@ -200,6 +203,17 @@ Cycle of each effect at the top
        ``symbolk_*`` in cycle t + 6 for ``k`` = 0 and 1, and in cycle t + 5
        for ``k`` = 2 and 3. You see the effect only in the decisions and the
        gradients.
+   * - Valid phase word at ``phasek_valid`` in cycle p
+     - It is in the phase station of ``k`` in cycle p + 2 and is seen by the
+       one slot of ``k`` (frame cycle ``f`` = 64k) in cycles p + 3 to p + 66
+       (the specification, section Phase hold).
+   * - Last valid phase word of ``k`` at ``phasek_valid`` in cycle p
+     - The first slot of ``k`` at or after cycle p + 67, in one of the cycles
+       p + 259 to p + 322, finds the phase missing. If the phase hold is 1 it
+       sends no ``capture_start``. A window started by the slot that saw the
+       word still commits, at the latest in cycle p + 266, and after that
+       no ``tap_valid`` or ``tap_commit`` reaches the subcarrier until phase
+       words return.
    * - ``tap_commit`` to subcarrier ``k`` in cycle T + 200 (the specification,
        section Adaptation frame)
      - The first symbol filtered with the new taps leaves at ``symbolk_*``
@@ -215,10 +229,21 @@ Cycle of each effect at the top
      - With adaptation enabled, the next ``capture_start`` to subcarrier
        ``k`` is in one of the cycles X + 1 to X + 256, and its ``tap_commit``
        follows 199 cycles later, at the latest in cycle X + 455.
+   * - Phase hold set, with the main-domain copy changed in cycle X
+     - Every slot in cycle X or later whose subcarrier has its phase missing
+       is skipped. The record runs while the phase hold is 0, so the first
+       slot in cycle X or later already decides on its full 64 cycles.
+   * - Phase hold cleared, with the main-domain copy changed in cycle X
+     - Every slot in cycle X or later starts its window as with release
+       1.4.1, unless adaptation is disabled or its hold bit is set.
    * - Overflow or short window of subcarrier ``k``
      - The sticky STATUS bit is set in the main domain in the cycle of the
        event and can be read over the ring as the specification, section
        Crossings, bounds.
+   * - Slot of ``k`` in cycle s with the phase of ``k`` missing
+     - STATUS bit 9 + k is set in the main domain in cycle s + 1, whatever
+       the phase hold, adapt enable and the hold bit of ``k``, and can be
+       read over the ring within the same bound.
 
 Partition ports
 ---------------
@@ -373,15 +398,16 @@ status read is fresh, within the bounds of the specification, section
 Crossings. Because the two bounds add, a STATUS read reflects a CONTROL write
 (for example a flag clear) once twice that bound has passed since byte 3.
 
-CONTROL holds adapt enable, flag clear and the adaptation holds of the four
-subcarriers in bits 5:0, and a read returns 0 in bits 15:6. Every write
-replaces all six bits, so you must keep a copy of the value you last wrote,
-or read CONTROL first, and change only the bit of the subcarrier that you
-mean to hold or release. A hold acts from the first slot of its subcarrier
+CONTROL holds adapt enable, flag clear, the adaptation holds of the four
+subcarriers and the phase hold in bits 6:0, and a read returns 0 in bits
+15:7. Every write replaces all seven bits, so you must keep a copy of the
+value you last wrote, or read CONTROL first, and change only the bit that you
+mean to set or clear. A hold acts from the first slot of its subcarrier
 after the main-domain copy has changed, which is at most one crossing bound
 and 256 cycles after byte 3. REFRESH_COUNT ``k`` rises at most once more
 after that change, for the window that was already running, and then stays
-until the hold is cleared.
+until the hold is cleared. The phase hold acts from the first slot of each
+subcarrier after the main-domain copy has changed, in the same way.
 
 Resets
 ------
@@ -405,12 +431,17 @@ specification, section Resets. At the ports you see the following.
        0. At the partition pins the first transfer taken is in cycle 2.
        ``symbolk_data`` is 0 and ``symbolk_valid`` 0 until the first symbol
        leaves. The tap store is initialized in cycles 0 to 63, and STATUS bit
-       8 is 1 from cycle 64. The hold bits keep their values, and a held
-       subcarrier keeps the initial taps until its hold is cleared.
+       8 is 1 from cycle 64. The hold bits and the phase hold keep their
+       values, and a held subcarrier keeps the initial taps until its hold is
+       cleared. The phase records and STATUS bits 12:9 start at 0, and the
+       first slot of subcarrier ``k``, in cycle 64k + 64, sees the phase
+       words at the pins in cycles 64k - 2 to 64k + 61 (from cycle 0 for
+       ``k`` = 0).
    * - ``ring_rst_n`` low
      - ``ring_tx_*`` is 0 and received bytes are dropped. The control
        registers hold their reset values on both sides, and the main domain
-       keeps running with them. Every adaptation hold is released.
+       keeps running with them. Every adaptation hold and the phase hold are
+       released.
    * - ``ring_rst_n`` released, taken high at ``ring_clk`` edge R by the first
        synchronizer flop
      - The first byte taken is the one at ``ring_rx_*`` in the cycle that
@@ -488,6 +519,57 @@ Where requests meet
        initializes them. The monitor's commit counts stop and its interval
        counters run on.
      - Adaptation monitor
+
+   * - Valid phase word in the cycle of a slot, at ``phasek_valid`` in
+       cycle s - 2 for the slot of ``k`` in cycle s
+     - The station holds it in cycle s, and slot s loads it into the record
+       without counting it. It counts for the slot in cycle s + 64, which
+       reads only the record of the next subcarrier, so it counts for no
+       slot of ``k``. The last pin cycle that counts for slot s is s - 3.
+     - Phase hold
+
+   * - Phase hold written, with the main-domain copy changed in the cycle
+       of a slot
+     - The copy in the slot's own cycle decides. If the new value is there
+       in the slot's cycle s, it decides slot s and ``capture_start`` in
+       s + 1 follows it. If it arrives in s + 1, slot s was decided with the
+       old value. A window that has started runs to its commit.
+     - Phase hold
+
+   * - Main reset with the phase hold at 1
+     - The phase hold stays 1, and the records and STATUS bits 12:9 are
+       cleared. The first slot of subcarrier ``k``, in cycle 64k + 64, finds
+       the phase missing unless a word of ``k`` was at the pins in cycles
+       64k - 2 to 64k + 61 (from 0 for ``k`` = 0). It is then skipped, the
+       subcarrier keeps the initial taps with a block count of 0, and STATUS
+       bit 9 + k is set in cycle 64k + 65.
+     - Phase hold
+
+   * - Flag clear while a phase is missing
+     - With the main-domain flag clear at 1 in the cycle s of a slot with a
+       missing phase, STATUS bit 9 + k is 0 in s + 1, and the event is not
+       kept. The skip does not depend on flag clear. The first later slot
+       of ``k`` with the phase still missing and flag clear at 0, 256 cycles
+       or more later, sets the flag in the cycle after it.
+     - Phase hold
+
+   * - Hold bit of ``k`` and phase hold at 1 together, with the phase of
+       ``k`` missing
+     - The slot is skipped once, with the same effects as either alone, and
+       STATUS bit 9 + k is set. When only the hold bit is cleared, the slots
+       of ``k`` stay skipped until one sees a phase word. When only the phase
+       hold is cleared, they stay skipped until the hold bit is cleared.
+     - Phase hold
+
+   * - Ring reset with the phase hold at 1
+     - CONTROL returns to 0x0001 in the ring copy and in the main-domain
+       copy, so the phase hold and every hold bit are 0. Every slot decided
+       with the main-domain copy at its reset value starts its window, even
+       with the phase missing. The records and STATUS bits 12:9 are
+       main-domain state and go on, so once the next status word has crossed
+       the flags still report missing phases. You must write the phase hold
+       again.
+     - Resets
 
    * - ``tap_valid`` and ``tap_commit`` in the same cycle
      - The written value is committed.
