@@ -119,8 +119,19 @@ Carrier recovery
 Carrier recovery receives the equalized symbol before the derotator, one per
 subcarrier and cycle with a valid bit, and returns a 10-bit phase word with a
 valid bit. The block holds the last valid phase of each subcarrier, and a
-phase word with its valid bit at 0 is ignored, so you only need to send a
-word when the phase changes.
+phase word with its valid bit at 0 is ignored.
+
+While carrier recovery is in lock on a subcarrier, it must send at least one
+phase word with valid 1 for that subcarrier in every 64 consecutive cycles,
+and while it is out of lock it must send none. A word that repeats the held phase is
+enough. The block reads a subcarrier whose phase words have stopped as out
+of lock, and with the phase hold set it stops adapting that subcarrier's taps
+by itself (the specification, section Phase hold). Up to release 1.4.1 a word
+was needed only when the phase changed, and that note is withdrawn. A carrier
+recovery built to the old rule must run with the phase hold at 0 and ignore
+STATUS bits 12:9, which would report a missing phase whenever the phase
+stood still through the 64 cycles before a slot. The block then behaves as
+release 1.4.1.
 
 The phase path from the pin to the derotator is 5 cycles, which is the limit
 of the requirements, so no register can be added on it. Drive each
@@ -149,6 +160,46 @@ arrive against the published figure, less your own clock-to-output delay
 and wire. The cells cost the phase paths about 140 ps of setup at SS, which
 the paths keep (in run 18 the worst phase path met setup with 72.6 ps at
 SS).
+
+Loss of lock
+~~~~~~~~~~~~
+
+At each slot of a subcarrier, once in 256 cycles, the block looks at the
+phase words of the 64 cycles before it. If your last word for subcarrier
+``k`` is at the pin in cycle p, the slot of ``k`` in cycles p + 3 to p + 66
+still sees it. The next slot of ``k``, the first at or after cycle p + 67
+and so in one of the cycles p + 259 to p + 322, finds the phase missing.
+With the phase hold at 1 that slot is skipped, and so is every later one
+that has no word in the 64 cycles before it. The window started by the last
+slot that saw a word commits at the latest in cycle p + 266, so the taps of
+``k`` can change once more after your last word. The time that carrier
+recovery takes to detect the loss of lock adds to these figures. When you
+send words again, adaptation of ``k`` resumes from the held taps at the first
+slot that sees one of them (the CURSA-EQ interface, section Cycle of each
+effect at the top).
+
+Holding the taps
+~~~~~~~~~~~~~~~~
+
+CONTROL has two ways to hold a subcarrier's taps (the specification, section
+Adaptation hold). Software sets and clears the hold bits (bits 5:2), for
+example when carrier recovery reports a loss of lock by another path, and
+they act from the first slot after the write has crossed to the main domain.
+The phase hold (bit 6) needs no write once it is set, and it holds and
+releases each subcarrier with its phase words. The two can be used together,
+and a slot is skipped when either asks for it.
+
+CONTROL is written whole. When you write a hold bit, write bit 6 with its
+current value, and when you write the phase hold, write adapt enable and
+bits 5:2 with theirs. A write of flag clear must carry both in the same way.
+Keep a copy of the value you last wrote, or read CONTROL first.
+
+STATUS bits 12:9 flag each subcarrier whose phase was missing at one of its
+slots since the last flag clear or main reset, whether the phase hold is set
+or not. After a main reset they also flag every subcarrier on which carrier
+recovery was not yet in lock at its first slot, so clear them once carrier
+recovery reports lock on all four. A ring reset returns CONTROL to 0x0001,
+which clears the phase hold with the hold bits, and you must write it again.
 
 Demultiplexer
 -------------
@@ -194,12 +245,16 @@ release them in either order. If you want the block to start with programmed
 values, release ``ring_rst_n`` first, write CONTROL, THRESHOLD and STEP over
 the ring, wait for the crossing bound of the specification, section
 Crossings, and then release ``rst_n``. Writes during a main reset are taken.
-Otherwise the block starts with the reset values of the register map.
+Otherwise the block starts with the reset values of the register map. With
+the phase hold set before ``rst_n`` is released, each subcarrier keeps the
+initial taps until its first slot that sees a phase word, so adaptation
+waits for carrier recovery to lock.
 
 Later, either reset can be applied alone. ``rst_n`` alone keeps the
-programmed control values and clears the buffers, the taps and the flags.
-``ring_rst_n`` alone returns the control values to their reset values while
-traffic goes on.
+programmed control values, the holds and the phase hold included, and clears
+the buffers, the taps and the flags. ``ring_rst_n`` alone returns the control
+values to their reset values while traffic goes on, which releases the hold
+bits and the phase hold.
 
 Scan
 ----
