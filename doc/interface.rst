@@ -153,7 +153,7 @@ timed.
      - A word with valid 1 replaces the held phase of subcarrier ``k``. A word
        with valid 0 is ignored. While carrier recovery is in lock on
        subcarrier ``k`` it must send at least one word with valid 1 in every
-       64 cycles, and it must send none while it is out of lock. A word that
+       64 consecutive cycles, and it must send none while it is out of lock. A word that
        repeats the held phase counts.
    * - ``ring_rx_data``, ``ring_rx_frame``
      - in
