@@ -123,15 +123,15 @@ phase word with its valid bit at 0 is ignored.
 
 While carrier recovery is in lock on a subcarrier, it must send at least one
 phase word with valid 1 for that subcarrier in every 64 consecutive cycles,
-and while it is out of lock it must send none. A word that repeats the held phase is
-enough. The block reads a subcarrier whose phase words have stopped as out
-of lock, and with the phase hold set it stops adapting that subcarrier's taps
-by itself (the specification, section Phase hold). Up to release 1.4.1 a word
-was needed only when the phase changed, and that note is withdrawn. A carrier
-recovery built to the old rule must run with the phase hold at 0 and ignore
-STATUS bits 12:9, which would report a missing phase whenever the phase
-stood still through the 64 cycles before a slot. The block then behaves as
-release 1.4.1.
+and while it is out of lock it must send none. A word that repeats the held
+phase is enough. The block reads a subcarrier whose phase words have stopped
+as out of lock, and with the phase hold set it stops adapting that
+subcarrier's taps by itself (the specification, section Phase hold). Up to
+release 1.4.1 a word was needed only when the phase changed, and that note is
+withdrawn. A carrier recovery built to the old rule must run with the phase
+hold at 0 and ignore STATUS bits 12:9, which would report a missing phase
+whenever the phase stood still through the 64 cycles before a slot. The block
+then behaves as release 1.4.1.
 
 The phase path from the pin to the derotator is 5 cycles, which is the limit
 of the requirements, so no register can be added on it. Drive each

@@ -153,8 +153,8 @@ timed.
      - A word with valid 1 replaces the held phase of subcarrier ``k``. A word
        with valid 0 is ignored. While carrier recovery is in lock on
        subcarrier ``k`` it must send at least one word with valid 1 in every
-       64 consecutive cycles, and it must send none while it is out of lock. A word that
-       repeats the held phase counts.
+       64 consecutive cycles, and it must send none while it is out of lock.
+       A word that repeats the held phase counts.
    * - ``ring_rx_data``, ``ring_rx_frame``
      - in
      - 8, 1
