@@ -497,18 +497,17 @@ running, the longest interval is 391 cycles (subcarrier 3, from the
 initialization commit to the first adaptation commit) and every later
 interval is 256.
 
-The monitor goes on counting while a subcarrier is held, by its hold bit or
-by the phase hold. The commit count of
-that subcarrier stops, and its counter of cycles since the last commit keeps
-running until it stops at 65535. REFRESH_MAX is compared with that counter at
-a commit only and does not change during the hold. The first commit after the
-hold closes the held interval, and REFRESH_MAX takes its length if it is
-longer than the value held. Each skipped slot adds 256 cycles to the interval
-that contains it. One skipped slot between two adaptation commits gives 512,
-and REFRESH_MAX can exceed 512 after a longer hold. The counter reaches 65535
-after 65535 cycles (about 58.3 us) without a commit, and an interval that long or
-longer reads 65535. REFRESH_MAX keeps the held interval until the next main
-reset.
+The monitor goes on counting while a subcarrier is held, by its hold bit or by
+the phase hold. The commit count of that subcarrier stops, and its counter of
+cycles since the last commit keeps running until it stops at 65535.
+REFRESH_MAX is compared with that counter at a commit only and does not change
+during the hold. The first commit after the hold closes the held interval, and
+REFRESH_MAX takes its length if it is longer than the value held. Each skipped
+slot adds 256 cycles to the interval that contains it. One skipped slot
+between two adaptation commits gives 512, and REFRESH_MAX can exceed 512 after
+a longer hold. The counter reaches 65535 after 65535 cycles (about 58.3 us)
+without a commit, and an interval that long or longer reads 65535. REFRESH_MAX
+keeps the held interval until the next main reset.
 
 Register ring
 -------------
