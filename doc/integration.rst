@@ -166,9 +166,10 @@ Loss of lock
 
 At each slot of a subcarrier, once in 256 cycles, the block looks at the
 phase words of the 64 cycles before it. If your last word for subcarrier
-``k`` is at the pin in cycle p, the slot of ``k`` in cycles p + 3 to p + 66
-still sees it. The next slot of ``k``, the first at or after cycle p + 67
-and so in one of the cycles p + 259 to p + 322, finds the phase missing.
+``k`` is at the pin in cycle p, a slot of ``k`` in cycles p + 3 to p + 66,
+if there is one, still sees it. The first slot of ``k`` at or after cycle
+p + 67 finds the phase missing. It lies in cycles p + 67 to p + 322, and in
+cycles p + 259 to p + 322 when a slot saw the last word.
 With the phase hold at 1 that slot is skipped, and so is every later one
 that has no word in the 64 cycles before it. The window started by the last
 slot that saw a word commits at the latest in cycle p + 266, so the taps of

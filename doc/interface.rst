@@ -209,7 +209,7 @@ Cycle of each effect at the top
        (the specification, section Phase hold).
    * - Last valid phase word of ``k`` at ``phasek_valid`` in cycle p
      - The first slot of ``k`` at or after cycle p + 67, in one of the cycles
-       p + 259 to p + 322, finds the phase missing. If the phase hold is 1 it
+       p + 67 to p + 322, finds the phase missing. If the phase hold is 1 it
        sends no ``capture_start``. A window started by the slot that saw the
        word still commits, at the latest in cycle p + 266, and after that
        no ``tap_valid`` or ``tap_commit`` reaches the subcarrier until phase

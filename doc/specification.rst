@@ -473,8 +473,9 @@ Silence ``N``   Slot of ``k`` in cycle ``s``
 
 Counted at the pins, the last word at ``phasek_valid`` in cycle ``p`` is seen
 by the one slot of ``k`` in cycles ``p + 3`` to ``p + 66``. The first slot of
-``k`` at or after cycle ``p + 67``, which lies in cycles ``p + 259`` to
-``p + 322``, is the first with the phase missing. At most one window of
+``k`` at or after cycle ``p + 67``, which lies in cycles ``p + 67`` to
+``p + 322`` (``p + 259`` to ``p + 322`` when a slot saw the last word), is the
+first with the phase missing. At most one window of
 ``k`` starts after the last word, the one of the slot that still sees it, at
 most 64 cycles after the station took the word. That window commits as usual
 in cycle ``T + 200`` of its slot, between cycles ``p + 203`` and ``p + 266``,
