@@ -45,8 +45,18 @@ module adapt_sequencer (
   assign initialized = ~initializing;
 
   // Frame cycle 64k is the slot of subcarrier k
-  assign slot = ~initializing & (count[5:0] == 6'd0);
-  assign frame_slot = slot & adapt_enable;
+  assign frame_slot = ~initializing & adapt_enable & (count[5:0] == 6'd0);
+
+  // Mark every slot from the cycle before it
+  // The phase logic was added in metal only, on spare gates spread over the
+  // channels, so it starts from this flop and not from the count's decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= count[5:0] == 6'd63;
+    end
+  end
 
   // Phase words since the last slot of any subcarrier
   // The record takes the phase valid of the stations that feed the
