@@ -25,6 +25,9 @@
     logic [9:0]  phase_east_data [4];                 \
     logic        phase_station_valid [4];             \
     logic [9:0]  phase_station_data [4];              \
+    logic        phase_seen [4];                      \
+    logic        phase_flag [4];                      \
+    logic        first_phase_flag [4];                \
     int          top_cycle;                           \
     logic        initialized;                         \
     logic        block_active [4];                    \
@@ -91,6 +94,9 @@
   TO``phase_east_data = FROM``phase_east_data; \
   TO``phase_station_valid = FROM``phase_station_valid; \
   TO``phase_station_data = FROM``phase_station_data; \
+  TO``phase_seen = FROM``phase_seen; \
+  TO``phase_flag = FROM``phase_flag; \
+  TO``first_phase_flag = FROM``first_phase_flag; \
   TO``top_cycle = FROM``top_cycle; \
   TO``initialized = FROM``initialized; \
   TO``block_active = FROM``block_active; \
@@ -240,9 +246,9 @@ module cursa_eq_model
   input  logic        ring_rst_n,
 
   // Main-domain copy of the control word, and flag clear as the earliest allowed take gives it
-  input  logic [29:0] main_control,
+  input  logic [30:0] main_control,
   input  logic        first_flag_clear,
-  output logic [29:0] ring_word,
+  output logic [30:0] ring_word,
 
   input  logic [47:0] sample_data [4],
   input  logic        sample_valid [4],
@@ -263,10 +269,11 @@ module cursa_eq_model
   // Main-side values that the bench reads between clock edges
   output int          main_cycle,
   output int          main_blocks [4],
+  output logic        main_starts [4],
   output logic [15:0] status_rows [STATUS_ROWS]
 );
 
-  localparam logic [29:0] CONTROL_DEFAULT = {4'h0, 16'h10B7, 8'd8, 2'b01};
+  localparam logic [30:0] CONTROL_DEFAULT = {1'b0, 4'h0, 16'h10B7, 8'd8, 2'b01};
   localparam real STATUS_WINDOW_NS = 90.0;
 
   function automatic logic [27:0] sat28(input longint value);
@@ -302,7 +309,7 @@ module cursa_eq_model
 
   // ------------------------------------------------------------------
   // Control copies
-  logic [29:0] ring_control;
+  logic [30:0] ring_control;
 
   // A ring reset at the pin counts as a write of the reset word
   assign ring_word = ring_rst_n ? ring_control : CONTROL_DEFAULT;
@@ -329,6 +336,7 @@ module cursa_eq_model
 
   for (genvar k = 0; k < 4; k++) begin : g_out
     assign main_blocks[k] = block_count[k];
+    assign main_starts[k] = capture_start_out[k];
     assign symbol_valid[k] = east_valid[k];
     assign symbol_data[k] = east_data[k];
     assign partition_sample_valid[k] = read_valid[k];
@@ -337,29 +345,43 @@ module cursa_eq_model
 
   // ------------------------------------------------------------------
   // Decisions that depend on the main-domain control word, for the coming clock edge
-  function automatic bit read_decision(input int k, input logic [29:0] control);
+  function automatic bit read_decision(input int k, input logic [30:0] control);
     int threshold;
     // Take a threshold of 0 as 1 and one above 128 as 128
     threshold = (control[9:2] == 0) ? 1 : (control[9:2] > 128) ? 128 : int'(control[9:2]);
     return started[k] ? (fill[k] > 0) : (fill[k] >= threshold);
   endfunction
 
-  // Skip the slot of a held subcarrier, whose taps and block count stay
-  function automatic bit slot_start(input logic [29:0] control);
-    int frame;
-    if (top_cycle < 64) begin
-      return 1'b0;
-    end
-    frame = (top_cycle - 64) % 256;
-    return frame % 64 == 0 && control[0] && !control[26 + frame / 64];
+  // Frame cycle 64k is the slot of subcarrier k, and every slot loads the phase records
+  function automatic bit slot_cycle();
+    return top_cycle >= 64 && (top_cycle - 64) % 64 == 0;
   endfunction
 
-  function automatic int update_shift(input int k, input logic [29:0] control);
+  function automatic int slot_subcarrier();
+    return ((top_cycle - 64) % 256) / 64;
+  endfunction
+
+  // No phase word reached the station of k in the 64 cycles before its slot
+  function automatic bit phase_missing(input int k);
+    return slot_cycle() && slot_subcarrier() == k && !phase_seen[k];
+  endfunction
+
+  // Skip the slot of a subcarrier held by its hold bit, or by the phase hold while its phase is missing
+  function automatic bit slot_start(input logic [30:0] control);
+    int k;
+    if (!slot_cycle()) begin
+      return 1'b0;
+    end
+    k = slot_subcarrier();
+    return control[0] && !control[26 + k] && !(control[30] && phase_missing(k));
+  endfunction
+
+  function automatic int update_shift(input int k, input logic [30:0] control);
     return (block_count[k] < int'(control[25:18])) ? int'(control[13:10]) : int'(control[17:14]);
   endfunction
 
   // Every decision above that the edge takes; flag clear feeds only the status flags and is left out
-  function automatic logic [20:0] control_decisions(input logic [29:0] control);
+  function automatic logic [20:0] control_decisions(input logic [30:0] control);
     logic [20:0] taken;
     taken = '0;
     if (root) begin
@@ -398,6 +420,9 @@ module cursa_eq_model
         phase_east_data[k] <= '0;
         phase_station_valid[k] <= 1'b0;
         phase_station_data[k] <= '0;
+        phase_seen[k] <= 1'b0;
+        phase_flag[k] <= 1'b0;
+        first_phase_flag[k] <= 1'b0;
         block_active[k] <= 1'b0;
         block_time[k] <= 0;
         block_count[k] <= 0;
@@ -484,6 +509,11 @@ module cursa_eq_model
         if (phase_east_valid[k]) begin
           phase_station_data[k] <= phase_east_data[k];
         end
+
+        // Phase record and the sticky phase missing flag
+        phase_seen[k] <= phase_station_valid[k] || (!slot_cycle() && phase_seen[k]);
+        phase_flag[k] <= flag_clear ? 1'b0 : (phase_flag[k] || phase_missing(k));
+        first_phase_flag[k] <= first_flag_clear ? 1'b0 : (first_phase_flag[k] || phase_missing(k));
 
         // Short window flag
         short_input[k] <= partition_capture_short[k];
@@ -617,6 +647,7 @@ module cursa_eq_model
       for (int k = 0; k < 4; k++) begin
         value[k] = (index == 0) ? overflow_flag[k] : first_overflow_flag[k];
         value[4 + k] = (index == 0) ? short_flag[k] : first_short_flag[k];
+        value[9 + k] = (index == 0) ? phase_flag[k] : first_phase_flag[k];
       end
       value[8] = initialized;
     end else if (index <= 4) begin
@@ -743,7 +774,7 @@ module cursa_eq_model
 
   function automatic logic [15:0] control_read(input logic [7:0] address);
     case (address)
-      8'h00: return {10'b0, ring_control[29:26], ring_control[1:0]};
+      8'h00: return {9'b0, ring_control[30:26], ring_control[1:0]};
       8'h01: return {8'b0, ring_control[9:2]};
       8'h02: return ring_control[25:10];
       default: return 16'h0000;
@@ -820,7 +851,7 @@ module cursa_eq_model
           case (frame_address)
             8'h00: begin
               ring_control[1:0] <= rx_data_q[1:0];
-              ring_control[29:26] <= rx_data_q[5:2];
+              ring_control[30:26] <= rx_data_q[6:2];
             end
             8'h01: ring_control[9:2] <= rx_data_q;
             8'h02: ring_control[25:10] <= {data_high, rx_data_q};

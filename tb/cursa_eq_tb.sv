@@ -10,7 +10,7 @@ module cursa_eq_tb;
   localparam int DIAGNOSTICS = 2;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real CROSSING_NS = 8.0 * RING_PERIOD_NS;
-  localparam logic [29:0] CONTROL_DEFAULT = {4'h0, 16'h10B7, 8'd8, 2'b01};
+  localparam logic [30:0] CONTROL_DEFAULT = {1'b0, 4'h0, 16'h10B7, 8'd8, 2'b01};
 
   typedef enum int {VALID_OFF, VALID_FULL, VALID_ONE_IN_8, VALID_ONE_IN_3, VALID_STARVED, VALID_MANUAL} valid_mode_t;
   typedef enum int {DATA_QAM, DATA_CHANNEL, DATA_CONSTANT} data_mode_t;
@@ -56,9 +56,10 @@ module cursa_eq_tb;
   logic        model_tx_frame [POOL];
   logic        model_tx_status [POOL];
   logic [7:0]  model_tx_status_address [POOL];
-  logic [29:0] model_ring_word [POOL];
+  logic [30:0] model_ring_word [POOL];
   int          model_cycle [POOL];
   int          model_blocks [POOL][4];
+  logic        model_starts [POOL][4];
   logic [15:0] model_status [POOL][STATUS_ROWS];
 
   // Hypotheses on the main-domain control word, one for each live model instance. Loops over the instances run to
@@ -67,7 +68,7 @@ module cursa_eq_tb;
   bit          live [POOL];
   bit          diagnostic [POOL];
   int          taken [POOL];
-  logic [29:0] main_word [POOL];
+  logic [30:0] main_word [POOL];
   logic        first_flag_clear;
   logic        model_clk [POOL];
   int          lead;
@@ -151,7 +152,7 @@ module cursa_eq_tb;
   // Control words as the ring copy held them, in the order they were served
   localparam int WORDS = 64;
 
-  logic [29:0] word_value [WORDS] = '{default: CONTROL_DEFAULT};
+  logic [30:0] word_value [WORDS] = '{default: CONTROL_DEFAULT};
   real         word_served [WORDS] = '{default: -1000.0};
   int          words = 1;
 
@@ -163,7 +164,7 @@ module cursa_eq_tb;
     end
   end
 
-  function automatic logic [29:0] word(input int n);
+  function automatic logic [30:0] word(input int n);
     return word_value[n % WORDS];
   endfunction
 
@@ -235,6 +236,7 @@ module cursa_eq_tb;
       .ring_tx_status_address (model_tx_status_address[i]),
       .main_cycle             (model_cycle[i]),
       .main_blocks            (model_blocks[i]),
+      .main_starts            (model_starts[i]),
       .status_rows            (model_status[i])
     );
 
@@ -534,6 +536,8 @@ module cursa_eq_tb;
     history_count[to] = history_count[from];
     history_hash[to] = history_hash[from];
     copy_hold_state(from, to);
+    phase_flags_now[to] = phase_flags_now[from];
+    first_phase_flags_now[to] = first_phase_flags_now[from];
     live[to] = 1'b1;
     fresh[to] = 1'b1;
     diagnostic[to] = diagnostic[from];
@@ -699,6 +703,9 @@ module cursa_eq_tb;
       words.push_back(128'(state.phase_east_data[k]));
       words.push_back(128'(state.phase_station_valid[k]));
       words.push_back(128'(state.phase_station_data[k]));
+      words.push_back(128'(state.phase_seen[k]));
+      words.push_back(128'(state.phase_flag[k]));
+      words.push_back(128'(state.first_phase_flag[k]));
       words.push_back(128'(state.block_active[k]));
       words.push_back(128'(state.block_time[k]));
       words.push_back(128'(state.block_count[k]));
@@ -998,6 +1005,8 @@ module cursa_eq_tb;
     for (int i = 0; i < pool_size; i++) begin
       if (live[i]) record_status(i);
     end
+    track_phase_pins();
+    check_phase_record();
 
     if (compare_main && !model_only) compare_symbols();
     if (diagnosing && cycle - diagnosis_cycle >= DIAGNOSIS_CYCLES) conclude_diagnosis();
@@ -1036,6 +1045,7 @@ module cursa_eq_tb;
         break;
       end
     end
+    expect_phase_record();
     release_judge();
   end
 
@@ -1107,6 +1117,7 @@ module cursa_eq_tb;
   // subcarrier's accumulators, its taps in use and its block count must stay exactly as they were.
   bit            hold_checking = 1'b0;
   bit [3:0]      expect_hold = 4'b0000;
+  bit            expect_phase_hold = 1'b0;
   int            hold_slot_forks;
   int            started_slots [POOL][4];
   int            skipped_slots [POOL][4];
@@ -1178,9 +1189,10 @@ module cursa_eq_tb;
 
         // Compare with the previous slot in the cycle after f = 64k, where the decision shows
         if (t >= 65 && (t - 65) % 256 == 64 * k && main_word[i][0]) begin
-          check(started === !expect_hold[k],
-                $sformatf("model instance %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b", i, k,
-                          started ? "started" : "skipped", t - 1, expect_hold[k]));
+          check(started === !(expect_hold[k] || (expect_phase_hold && slot_missing[k])),
+                $sformatf("model instance %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b, phase hold %0b and phase missing %0b",
+                          i, k, started ? "started" : "skipped", t - 1, expect_hold[k], expect_phase_hold,
+                          slot_missing[k]));
           if (saved_valid[i][k] && last_skipped[i][k]) begin
             check(taps === saved_taps[i][k],
                   $sformatf("model instance %0d: taps or block count of subcarrier %0d moved over a skipped slot", i, k));
@@ -1198,6 +1210,93 @@ module cursa_eq_tb;
       end
     end
   endtask
+
+
+  // ------------------------------------------------------------------
+  // Phase record checker
+  // The bench keeps the phase valid that the top took at the pins in each main cycle. A word at the pins in cycle
+  // p reaches the phase station in cycle p + 2, and the slot in cycle s sees the station's cycles s - 64 to s - 1,
+  // so its phase is missing when no word came in pin cycles s - 66 to s - 3. From that alone, and from each
+  // instance's own control word and flag clear, every live instance's capture starts and phase missing flags are
+  // predicted for the next edge and checked at the next falling edge.
+  logic        pin_phase [4];
+  logic [69:0] pin_history [4];
+  bit          slot_now = 1'b0;
+  int          slot_owner = 0;
+  bit          missing_now = 1'b0;
+  bit          slot_missing [4] = '{default: 1'b0};
+  int          missing_slots [4] = '{default: 0};
+  bit          phase_expected [POOL];
+  logic [3:0]  phase_flags_now [POOL];
+  logic [3:0]  first_phase_flags_now [POOL];
+  logic [3:0]  expected_flags [POOL];
+  logic [3:0]  expected_first_flags [POOL];
+  logic [3:0]  expected_starts [POOL];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      pin_phase[k] = phase_valid[k];
+    end
+  end
+
+  // Take the pins of the cycle before into the history, and find the slot of this cycle
+  function automatic void track_phase_pins();
+    int t;
+    t = model_cycle[lead];
+    for (int k = 0; k < 4; k++) begin
+      pin_history[k] = (t >= 1) ? {pin_history[k][68:0], pin_phase[k] === 1'b1} : '0;
+    end
+    slot_now = t >= 64 && (t - 64) % 64 == 0;
+    slot_owner = slot_now ? ((t - 64) % 256) / 64 : 0;
+    missing_now = slot_now && pin_history[slot_owner][65:2] == '0;
+    if (slot_now) begin
+      slot_missing[slot_owner] = missing_now;
+      if (missing_now) missing_slots[slot_owner]++;
+    end
+  endfunction
+
+  task automatic check_phase_record();
+    for (int i = 0; i < pool_size; i++) begin
+      logic [3:0] flags;
+      logic [3:0] first_flags;
+      logic [3:0] starts;
+      for (int k = 0; k < 4; k++) begin
+        flags[k] = model_status[i][0][9 + k];
+        first_flags[k] = model_status[i][9][9 + k];
+        starts[k] = model_starts[i][k];
+      end
+      if (live[i] && phase_expected[i] && compare_main) begin
+        if (model_cycle[i] == 0) begin
+          expected_flags[i] = '0;
+          expected_first_flags[i] = '0;
+          expected_starts[i] = '0;
+        end
+        check(flags === expected_flags[i] && first_flags === expected_first_flags[i],
+              $sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
+                        i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
+        check(starts === expected_starts[i],
+              $sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
+                        i, starts, model_cycle[i], expected_starts[i]));
+      end
+      phase_flags_now[i] = flags;
+      first_phase_flags_now[i] = first_flags;
+    end
+  endtask
+
+  // Predict the next edge from each instance's word for it
+  function automatic void expect_phase_record();
+    for (int i = 0; i < pool_size; i++) begin
+      phase_expected[i] = live[i];
+      for (int k = 0; k < 4; k++) begin
+        bit missing;
+        missing = slot_now && slot_owner == k && missing_now;
+        expected_flags[i][k] = !main_word[i][1] && (phase_flags_now[i][k] || missing);
+        expected_first_flags[i][k] = !first_flag_clear && (first_phase_flags_now[i][k] || missing);
+        expected_starts[i][k] = slot_now && slot_owner == k && main_word[i][0] && !main_word[i][26 + k] &&
+                                !(main_word[i][30] && missing);
+      end
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // Sample and phase stimulus
@@ -1537,7 +1636,7 @@ module cursa_eq_tb;
     ring_write(8'h00, control);
     ring_write(8'h01, threshold);
     ring_write(8'h02, step);
-    expect_register(8'h00, control & 16'h003F);
+    expect_register(8'h00, control & 16'h007F);
     expect_register(8'h01, threshold & 16'h00FF);
     expect_register(8'h02, step);
     ring_idle(10);
@@ -1630,7 +1729,7 @@ module cursa_eq_tb;
     $display("FIGURE symbols_per_cycle %0.3f", real'(total) / real'(statistics_cycles));
     check(total == 4 * statistics_cycles, $sformatf("%0d valid symbols in %0d cycles", total, statistics_cycles));
 
-    check(values[0] == 16'h0100, $sformatf("STATUS reads %04h, expected 0100", values[0]));
+    check(values[0][8:0] == 9'h100, $sformatf("STATUS reads %04h, expected 100 in bits 8:0", values[0]));
     refresh_max = 0;
     for (int k = 0; k < 4; k++) begin
       progress($sformatf("subcarrier %0d: %0d commits, longest refresh interval %0d cycles", k, values[1 + k],
@@ -1763,7 +1862,7 @@ module cursa_eq_tb;
     wait_main_cycle(800);
     ring_read(8'h03, value);
     progress($sformatf("STATUS %04h", value));
-    check(value == 16'h0130, $sformatf("STATUS reads %04h, expected 0130 (short windows on 0 and 1)", value));
+    check(value[8:0] == 9'h130, $sformatf("STATUS reads %04h, expected 130 in bits 8:0 (short windows on 0 and 1)", value));
 
     progress("flag clear set");
     ring_write(8'h00, 16'h0003);
@@ -1780,7 +1879,7 @@ module cursa_eq_tb;
     ring_write(8'h00, 16'h0001);
     wait_cycles(700);
     ring_read(8'h03, value);
-    check(value == 16'h0110, $sformatf("STATUS reads %04h, expected 0110 (short window on 0 only)", value));
+    check(value[8:0] == 9'h110, $sformatf("STATUS reads %04h, expected 110 in bits 8:0 (short window on 0 only)", value));
     ring_read(8'h05, value);
     check(value >= 5, $sformatf("REFRESH_COUNT 1 reads %0d", value));
     wait_cycles(600);
@@ -1814,8 +1913,8 @@ module cursa_eq_tb;
     expect_first_outputs(128, "with threshold 148");
     wait_main_cycle(1200);
     read_status_registers(values);
-    check(values[0] == 16'h011F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 011F",
-                                           values[0]));
+    check(values[0][8:0] == 9'h11F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 11F in bits 8:0",
+                                              values[0]));
 
     progress("THRESHOLD 20 written after the first start");
     ring_write(8'h01, 16'hFF14);
@@ -1831,7 +1930,7 @@ module cursa_eq_tb;
     ring_read(8'h07, value);
     check(value == 4, $sformatf("REFRESH_COUNT 3 reads %0d after rst_n, expected 4", value));
     ring_read(8'h03, value);
-    check(value == 16'h0100, $sformatf("STATUS reads %04h after rst_n, expected 0100", value));
+    check(value[8:0] == 9'h100, $sformatf("STATUS reads %04h after rst_n, expected 100 in bits 8:0", value));
 
     progress("adaptation disabled in mid-traffic");
     ring_write(8'h00, 16'h0000);
@@ -1857,7 +1956,8 @@ module cursa_eq_tb;
     ring_read(8'h04, value);
     check(value == 1, $sformatf("REFRESH_COUNT 0 reads %0d with adaptation off, expected 1", value));
     ring_read(8'h03, value);
-    check(value == 16'h010F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 010F", value));
+    check(value[8:0] == 9'h10F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 10F in bits 8:0",
+                                          value));
 
     progress("ring_rst_n alone in mid-traffic, with a write during it");
     fork
@@ -2396,7 +2496,8 @@ module cursa_eq_tb;
     wait_frame(round, f);
     ring_write(8'h00, control);
     expect_hold = control[5:2];
-    expect_register(8'h00, control & 16'h003F);
+    expect_phase_hold = control[6];
+    expect_register(8'h00, control & 16'h007F);
   endtask
 
   task automatic expect_status(input logic [7:0] address, input int expected, input string what);
@@ -2516,14 +2617,14 @@ module cursa_eq_tb;
     for (int k = 0; k < 4; k++) begin
       expect_status(8'h04 + 8'(k), 1, "with all four held since rst_n");
     end
-    expect_status(8'h03, 16'h0100, "with all four held");
+    expect_status(8'h03, 16'h1F00, "with all four held and no phase words");
 
     progress("holds cleared one at a time in rounds 3 to 6");
     write_control_at(3, 8, 16'h0039);
     write_control_at(4, 72, 16'h0031);
     write_control_at(5, 136, 16'h0021);
     write_control_at(6, 200, 16'h0001);
-    expect_status_at(8, 250, 8'h03, 16'h0180, "after subcarrier 3 resumed with starved input");
+    expect_status_at(8, 250, 8'h03, 16'h1F80, "after subcarrier 3 resumed with starved input");
     for (int k = 0; k < 4; k++) begin
       expect_status(8'h08 + 8'(k), first_interval(k, k + 4), "at its first commit since rst_n");
     end
@@ -2562,6 +2663,9 @@ module cursa_eq_tb;
       kept_ns[i] = -1.0;
       late_ns[i] = -1.0;
       status_accepted[i] = 1'b0;
+      phase_expected[i] = 1'b0;
+      phase_flags_now[i] = '0;
+      first_phase_flags_now[i] = '0;
       state_key[i] = '0;
       history_hash[i] = '0;
       for (int n = 0; n < WORDS; n++) begin
@@ -2596,6 +2700,8 @@ module cursa_eq_tb;
       phase_percent[k] = 0;
       phase_spread[k] = 0;
       phase_on_bubble[k] = 1'b0;
+      pin_phase[k] = 1'b0;
+      pin_history[k] = '0;
       group_slot[k] = 0;
       group_bubble[k] = 0;
       for (int i = 0; i < 4; i++) begin
