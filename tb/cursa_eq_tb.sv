@@ -1904,7 +1904,7 @@ module cursa_eq_tb;
     set_phases(5, 2);
     start_up(5, main_reset_cycles + 20);
     progress("writing CONTROL, THRESHOLD 148 and STEP, with unlisted bits set");
-    program_quietly(16'hFFC1, 16'hFF94, 16'h0396);
+    program_quietly(16'hFF81, 16'hFF94, 16'h0396);
     check(first_output[0] < 0, "output before the threshold was reached");
 
     // Take a threshold above 128 as 128: every buffer starts full and drops the sample of that cycle, and the
@@ -1940,6 +1940,13 @@ module cursa_eq_tb;
     ring_read(8'h04, values[1]);
     check(values[0] == values[1], $sformatf("REFRESH_COUNT 0 went from %0d to %0d with adaptation off", values[0],
                                             values[1]));
+    expect_register(8'h00, 16'h0000);
+
+    // Phase hold decides no slot while adaptation is off
+    progress("phase hold written and read back with adaptation off");
+    ring_write(8'h00, 16'h0040);
+    expect_register(8'h00, 16'h0040);
+    ring_write(8'h00, 16'h0000);
     expect_register(8'h00, 16'h0000);
 
     // The write is served while rst_n is low and has crossed before the release
@@ -2550,7 +2557,7 @@ module cursa_eq_tb;
 
     // Hold set during a window: that window still commits, and the hold acts from the next slot
     progress("round 1: hold of subcarrier 1 set during its window, with unlisted bits set");
-    write_control_at(1, 72, 16'hFFC9);
+    write_control_at(1, 72, 16'hFF89);
     wait_frame(2, 100);
     check(lead_block_count(1) == 2,
           $sformatf("block count of subcarrier 1 is %0d after the window that ran when its hold was set, expected 2",
@@ -2602,11 +2609,13 @@ module cursa_eq_tb;
     expect_lag_undecided("after rst_n and ring_rst_n with a hold");
 
     // Subcarrier 3 gets starved input, so that only a window it should not take could set its short flag
-    progress("all four held, written during rst_n, subcarrier 3 starved");
+    progress("all four held, written during rst_n after a readback of phase hold, subcarrier 3 starved");
     valid_mode[3] = VALID_STARVED;
     wait_frame(6, 100);
     @(negedge clk);
     rst_n <= 1'b0;
+    ring_write(8'h00, 16'h007D);
+    expect_register(8'h00, 16'h007D);
     ring_write(8'h00, 16'h003D);
     ring_idle(10);
     @(negedge clk);
