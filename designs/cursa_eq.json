@@ -78,7 +78,7 @@
       "+test=buffer +seed=10",
       "+test=ring +seed=11",
       "+test=phase +seed=12 +test_mode",
-      "+test=adapt_hold +seed=13"
+      "+test=adapt_hold,phase_bounds,phase_control,phase_resets +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

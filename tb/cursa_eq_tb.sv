@@ -18,6 +18,7 @@ module cursa_eq_tb;
   // ------------------------------------------------------------------
   // Run settings
   string test;
+  string part;
   int    seed;
   real   period_ns;
   bit    settings_ready = 1'b0;
@@ -1299,6 +1300,60 @@ module cursa_eq_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Planned phase words
+  // A run of words at the pins every `every` cycles from main cycle `first` to `last`, counted from cycle 0 of the
+  // last main reset. The plan drives every subcarrier whose phase_percent is negative.
+  localparam int PLAN_OPEN = 32'h7FFFFFFF;
+  localparam int STEADY_CYCLES = 16;
+
+  typedef struct {
+    int first;
+    int last;
+    int every;
+  } phase_run_t;
+
+  bit         phase_planned = 1'b0;
+  phase_run_t phase_plan [4][$];
+
+  function automatic bit planned_word(input int k, input int n);
+    foreach (phase_plan[k][m]) begin
+      if (n >= phase_plan[k][m].first && n <= phase_plan[k][m].last &&
+          (n - phase_plan[k][m].first) % phase_plan[k][m].every == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void plan_clear(input int k);
+    phase_plan[k].delete();
+  endfunction
+
+  function automatic void plan_every(input int k, input int first, input int last, input int every);
+    phase_run_t run;
+    run.first = first;
+    run.last = last;
+    run.every = every;
+    phase_plan[k].push_back(run);
+  endfunction
+
+  function automatic void plan_steady(input int k, input int first);
+    plan_every(k, first, PLAN_OPEN, STEADY_CYCLES);
+  endfunction
+
+  function automatic void plan_word(input int k, input int n);
+    plan_every(k, n, n, 1);
+  endfunction
+
+  // Send nothing after cycle n, and a word in n itself
+  function automatic void plan_stop(input int k, input int n);
+    foreach (phase_plan[k][m]) begin
+      if (phase_plan[k][m].last > n) phase_plan[k][m].last = n;
+    end
+    plan_word(k, n);
+  endfunction
+
+  // ------------------------------------------------------------------
   // Sample and phase stimulus
   valid_mode_t valid_mode [4];
   data_mode_t  data_mode [4];
@@ -1448,6 +1503,9 @@ module cursa_eq_tb;
                (phase_on_bubble[k] && valid_mode[k] != VALID_MANUAL && !valid);
         phase_valid[k] <= send;
         phase_data[k] <= (phase_spread[k] >= 512) ? 10'($urandom) : 10'(noise(phase_spread[k]));
+      end else if (phase_planned) begin
+        phase_valid[k] <= planned_word(k, int'(cycle - cycle0));
+        phase_data[k] <= 10'(noise(phase_spread[k]));
       end
     end
   end
@@ -1686,7 +1744,7 @@ module cursa_eq_tb;
   endfunction
 
   task automatic progress(input string message);
-    $display("[%0.1f ns] %s: %s", $realtime, test, message);
+    $display("[%0.1f ns] %s: %s", $realtime, part, message);
   endtask
 
   // ------------------------------------------------------------------
@@ -2651,7 +2709,334 @@ module cursa_eq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phase hold
+  function automatic int slot_of(input int round, input int k);
+    return 64 + 256 * round + 64 * k;
+  endfunction
+
+  task automatic restart_phase_checks(input logic [15:0] control);
+    clear_slot_counts();
+    for (int k = 0; k < 4; k++) begin
+      missing_slots[k] = 0;
+    end
+    expect_hold = control[5:2];
+    expect_phase_hold = control[6];
+    hold_slot_forks = slot_forks;
+    hold_checking = 1'b1;
+  endtask
+
+  // Channel input and the planned phase words, CONTROL, THRESHOLD 8 and STEP, then the hold checker from cycle 0
+  // The registers are written during rst_n, where no decision depends on them, so that no hypothesis forks
+  task automatic phase_start(input bit first, input logic [15:0] control, input logic [15:0] step);
+    set_traffic(VALID_FULL, DATA_CHANNEL);
+    set_phases(-1, 2);
+    phase_planned = 1'b1;
+    hold_checking = 1'b0;
+    if (first) start_up(5, main_reset_cycles + 20);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h00, control);
+    ring_write(8'h01, 16'h0008);
+    ring_write(8'h02, step);
+    expect_register(8'h00, control & 16'h007F);
+    expect_register(8'h02, step);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
+    restart_phase_checks(control);
+  endtask
+
+  task automatic expect_phase_flags(input logic [3:0] flags, input string what);
+    logic [15:0] value;
+    logic [15:0] expected;
+    expected = {3'b000, flags, 9'h100};
+    ring_read(8'h03, value);
+    check(value === expected, $sformatf("STATUS reads %04h %s, expected %04h", value, what, expected));
+  endtask
+
+  // Flag clear held for 20 ring_clk periods, long enough for the cleared flags to cross back
+  task automatic clear_flags(input logic [15:0] control);
+    ring_write(8'h00, control | 16'h0002);
+    ring_idle(20);
+    expect_phase_flags(4'b0000, "with flag clear held");
+    ring_write(8'h00, control);
+  endtask
+
+  // A read takes more than 64 cycles, so each starts up to 100 cycles after the frame cycle that expect_commits
+  // aims at, still before the next commit of its subcarrier
+  task automatic expect_commit_counts(input int round, input int counts [4], input string what);
+    for (int k = 0; k < 4; k++) begin
+      int target;
+      target = 64 + 256 * round + 64 * k + 54;
+      check(model_cycle[lead] <= target + 100,
+            $sformatf("bench late: cycle %0d is past the read of REFRESH_COUNT %0d in round %0d", model_cycle[lead], k,
+                      round));
+      while (model_cycle[lead] < target) @(negedge clk);
+      expect_status(8'h04 + 8'(k), counts[k], what);
+    end
+  endtask
+
+  // REFRESH_COUNT in round r: the initialization's commit and one for each slot before r that was not skipped
+  task automatic expect_refresh_counts(input int round, input int skipped [4], input string what);
+    int counts [4];
+    for (int k = 0; k < 4; k++) begin
+      counts[k] = 1 + round - skipped[k];
+    end
+    expect_commit_counts(round, counts, what);
+  endtask
+
+  // The bench's own count of slots without a phase word, against what the stimulus was planned to give
+  task automatic expect_missing(input int counts [4], input string what);
+    for (int k = 0; k < 4; k++) begin
+      check(missing_slots[k] == counts[k],
+            $sformatf("subcarrier %0d: %0d slots without a phase word %s, the stimulus was planned for %0d", k,
+                      missing_slots[k], what, counts[k]));
+    end
+  endtask
+
+  // Silence of N cycles at the station before the slot of each subcarrier in round r: the last word at the pins
+  // in cycle s - N - 3, the next one in s - 2, which reaches the station in the slot's own cycle and must count
+  // only for the next slot
+  task automatic silence_round(input int round, input int silence [4], input logic [15:0] control, input string what);
+    logic [3:0] missing;
+    int earliest;
+    earliest = PLAN_OPEN;
+    for (int k = 0; k < 4; k++) begin
+      int s;
+      s = slot_of(round, k);
+      plan_stop(k, s - silence[k] - 3);
+      plan_word(k, s - 2);
+      plan_steady(k, s + 14);
+      missing[k] = silence[k] >= 64;
+      if (s - silence[k] - 3 < earliest) earliest = s - silence[k] - 3;
+    end
+    check(model_cycle[lead] < earliest, $sformatf("bench late: silences of round %0d planned in cycle %0d, the first from cycle %0d",
+                                                round, model_cycle[lead], earliest));
+    progress($sformatf("round %0d: %0d, %0d, %0d and %0d cycles without phase words before the slots, %s", round,
+                       silence[0], silence[1], silence[2], silence[3], what));
+    for (int k = 0; k < 4; k++) begin
+      wait_frame(round, 64 * k + 2);
+      check(slot_missing[k] == missing[k],
+            $sformatf("subcarrier %0d: the slot of round %0d found phase missing %0b after %0d silent cycles", k, round,
+                      slot_missing[k], silence[k]));
+    end
+    wait_frame(round + 1, 60);
+    expect_phase_flags(missing, $sformatf("after the silences of round %0d", round));
+    clear_flags(control);
+  endtask
+
+  // Minimum phase rate at both edges of the slots' windows, then silences on both sides of 64 cycles
+  task automatic test_phase_bounds(input bit first);
+    watchdog_ns = $realtime + 14000.0;
+
+    // Pin cycle 0, then 62 mod 64 up to the slot of round 3, the first pin cycle that each slot sees, then 61 mod
+    // 64, the last one
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_word(k, 0);
+      plan_every(k, 62, slot_of(3, 0) - 66, 64);
+      plan_every(k, slot_of(3, 0) - 3, PLAN_OPEN, 64);
+    end
+    phase_start(first, 16'h0041, 16'h04AC);
+    progress("phase hold set, one phase word in 64 cycles at the first and, from round 3, the last pin cycle that a slot sees");
+    wait_frame(5, 60);
+    expect_phase_flags(4'b0000, "at the minimum phase rate");
+    expect_refresh_counts(6, '{0, 0, 0, 0}, "at the minimum phase rate");
+    expect_missing('{0, 0, 0, 0}, "at the minimum phase rate");
+    expect_lag_undecided("at the minimum phase rate");
+
+    // Silences with phase hold 0: the flags follow the bound, and every slot starts
+    for (int k = 0; k < 4; k++) begin
+      plan_steady(k, slot_of(7, 0));
+    end
+    write_control_at(7, 100, 16'h0001);
+    silence_round(9, '{62, 63, 64, 65}, 16'h0001, "phase hold 0");
+    silence_round(14, '{64, 254, 63, 62}, 16'h0001, "phase hold 0");
+
+    // The same with phase hold 1: slots after 64 silent cycles or more are skipped
+    write_control_at(17, 120, 16'h0041);
+    silence_round(19, '{62, 63, 64, 65}, 16'h0041, "phase hold 1");
+    silence_round(24, '{64, 254, 63, 62}, 16'h0041, "phase hold 1");
+
+    // One skipped slot each, so every refresh interval that contains one is 512 cycles
+    expect_refresh_counts(28, '{1, 1, 1, 1}, "after one skipped slot each");
+    for (int k = 0; k < 4; k++) begin
+      expect_status(8'h08 + 8'(k), 512, "after one skipped slot");
+    end
+    expect_missing('{2, 2, 2, 2}, "after the silences");
+    expect_lag_undecided("after the silences");
+  endtask
+
+  // Phase hold through the ring, with hold bits, resumed and stopped phase words, and flag clear
+  task automatic test_phase_control(input bit first);
+    watchdog_ns = $realtime + 14000.0;
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_steady(k, 0);
+    end
+    phase_start(first, 16'h0001, 16'h04AC);
+
+    // Subcarrier 2 misses its phase from round 2 and adapts on until phase hold reaches it
+    progress("subcarrier 2 without phase words from round 2, phase hold set in round 2");
+    plan_stop(2, slot_of(1, 2) - 1);
+    write_control_at(2, 136, 16'h0041);
+
+    progress("hold 1 with phase hold in round 4, subcarrier 3 without phase words from round 5");
+    plan_stop(3, slot_of(4, 3) - 1);
+    write_control_at(4, 72, 16'h0049);
+
+    progress("hold 3 added in round 5, where the phase of subcarrier 3 is missing");
+    write_control_at(5, 200, 16'h0069);
+
+    progress("phase hold cleared in round 6 with holds 1 and 3 kept");
+    write_control_at(6, 136, 16'h0029);
+
+    progress("holds cleared and phase hold set again in round 7");
+    write_control_at(7, 136, 16'h0041);
+
+    // Resume at the first pin cycle that the slot of round 9 sees on subcarrier 2, at the last on subcarrier 3
+    progress("phase words of subcarriers 2 and 3 resumed for round 9");
+    plan_steady(2, slot_of(9, 2) - 66);
+    plan_steady(3, slot_of(9, 3) - 3);
+    wait_frame(9, 100);
+    expect_phase_flags(4'b1100, "after subcarriers 2 and 3 missed their phase");
+    expect_refresh_counts(10, '{0, 3, 5, 4}, "after the holds");
+    expect_missing('{0, 0, 7, 4}, "after the holds");
+
+    // The last word of all four counts for the slot of subcarrier 3 in round 11
+    progress("all four without phase words in rounds 12 and 13");
+    for (int k = 0; k < 4; k++) begin
+      plan_stop(k, slot_of(11, 3) - 3);
+      plan_steady(k, slot_of(14, 0) - 66);
+    end
+    wait_frame(13, 100);
+    expect_phase_flags(4'b1111, "with all four phases missing");
+
+    // Flag clear held over a slot of subcarrier 1 that misses its phase, and released a round before the next
+    // such slot
+    progress("subcarrier 1 without phase words in rounds 16 and 18, flag clear held over the first");
+    plan_stop(1, slot_of(15, 1) - 1);
+    plan_word(1, slot_of(17, 1) - 30);
+    plan_steady(1, slot_of(19, 1) - 40);
+    expect_refresh_counts(14, '{2, 5, 7, 6}, "after all four phases were missing for two rounds");
+    wait_frame(15, 120);
+    ring_write(8'h00, 16'h0043);
+    wait_frame(16, 100);
+    expect_phase_flags(4'b0000, "with flag clear held over a slot that missed its phase");
+    ring_write(8'h00, 16'h0041);
+    wait_frame(18, 160);
+    expect_phase_flags(4'b0010, "after flag clear was released");
+    expect_refresh_counts(20, '{2, 7, 7, 6}, "after subcarrier 1 missed its phase for two more rounds");
+    expect_missing('{2, 4, 9, 6}, "at the end");
+    expect_lag_undecided("at the end");
+  endtask
+
+  // Phase hold with adaptation off, through main resets and cleared by a ring reset
+  task automatic test_phase_resets(input bit first);
+    watchdog_ns = $realtime + 10000.0;
+
+    // Flags are set with adaptation off, and no window starts
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_steady(k, 0);
+    end
+    plan_stop(1, 100);
+    phase_start(first, 16'h0040, 16'h10B7);
+    progress("phase hold with adaptation off, subcarrier 1 without phase words from round 1");
+    wait_frame(1, 200);
+    expect_phase_flags(4'b0010, "with adaptation off");
+    expect_commit_counts(2, '{1, 1, 1, 1}, "with adaptation off");
+
+    // The pins take no word in the last cycle before cycle 0
+    progress("adaptation on, written during rst_n, with a phase word of subcarrier 0 only in the last cycle of the reset");
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_steady(k, (k == 0) ? 62 : 0);
+    end
+    plan_word(0, -1);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h00, 16'h0041);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
+    restart_phase_checks(16'h0041);
+    expect_register(8'h00, 16'h0041);
+    wait_frame(1, 60);
+    expect_phase_flags(4'b0001, "after rst_n with no phase word of subcarrier 0 from cycle 0");
+    expect_refresh_counts(2, '{1, 0, 0, 0}, "after rst_n");
+    expect_missing('{1, 0, 0, 0}, "after rst_n");
+
+    // Lone words at both edges of the first slots' windows; the one of subcarrier 3 reaches its station in the
+    // slot's own cycle
+    progress("rst_n with phase hold, lone phase words in pin cycles 0, 62, 189 and 254");
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+    end
+    plan_word(0, 0);
+    plan_steady(0, 126);
+    plan_word(1, 62);
+    plan_steady(1, 190);
+    plan_word(2, 189);
+    plan_steady(2, 254);
+    plan_word(3, 254);
+    plan_steady(3, 270);
+    main_reset_pulse(main_reset_cycles);
+    restart_phase_checks(16'h0041);
+    wait_frame(1, 60);
+    expect_phase_flags(4'b1000, "after rst_n with lone phase words");
+    expect_missing('{0, 0, 0, 1}, "after rst_n with lone phase words");
+
+    // A ring reset returns CONTROL to 0x0001, so subcarrier 2 adapts again without phase words
+    progress("subcarrier 2 without phase words from round 3, ring_rst_n in round 3");
+    plan_stop(2, slot_of(2, 2) - 1);
+    wait_frame(3, 136);
+    ring_reset_pulse(ring_reset_cycles);
+    expect_hold = 4'b0000;
+    expect_phase_hold = 1'b0;
+    @(negedge ring_clk);
+    expect_register(8'h00, 16'h0001);
+    wait_frame(5, 60);
+    expect_phase_flags(4'b1100, "after ring_rst_n released the phase hold");
+    expect_refresh_counts(6, '{0, 0, 1, 1}, "after ring_rst_n released the phase hold");
+    expect_missing('{0, 0, 4, 1}, "after ring_rst_n");
+    expect_lag_undecided("after ring_rst_n");
+    hold_checking = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Run control
+  task automatic run_test(input string name, input bit first);
+    part = name;
+    if (!first && name.substr(0, 5) != "phase_") begin
+      fail($sformatf("test %s starts from time zero and must come first", name));
+      return;
+    end
+    case (name)
+      "workload":        test_workload();
+      "converge":        test_converge();
+      "bursty8":         bursty(VALID_ONE_IN_8, 8);
+      "bursty3":         bursty(VALID_ONE_IN_3, 3);
+      "bursty":          begin
+                           bursty(VALID_ONE_IN_8, 8);
+                           bursty(VALID_ONE_IN_3, 3, 1'b0);
+                         end
+      "starved":         test_starved();
+      "control_resets":  test_control_resets();
+      "reset_handshake": test_reset_handshake();
+      "tap_limits":      test_tap_limits();
+      "resets":          test_resets();
+      "phase":           test_phase();
+      "buffer":          test_buffer();
+      "ring":            test_ring();
+      "adapt_hold":      test_adapt_hold();
+      "phase_bounds":    test_phase_bounds(first);
+      "phase_control":   test_phase_control(first);
+      "phase_resets":    test_phase_resets(first);
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2726,6 +3111,7 @@ module cursa_eq_tb;
     cycle0 = 0;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    part = test;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     model_only = $test$plusargs("model_only");
@@ -2739,26 +3125,18 @@ module cursa_eq_tb;
              test, seed, period_ns, main_reset_cycles, POOL, model_only ? ", model alone" : "",
              test_mode ? ", test mode" : "");
 
-    case (test)
-      "workload":        test_workload();
-      "converge":        test_converge();
-      "bursty8":         bursty(VALID_ONE_IN_8, 8);
-      "bursty3":         bursty(VALID_ONE_IN_3, 3);
-      "bursty":          begin
-                           bursty(VALID_ONE_IN_8, 8);
-                           bursty(VALID_ONE_IN_3, 3, 1'b0);
-                         end
-      "starved":         test_starved();
-      "control_resets":  test_control_resets();
-      "reset_handshake": test_reset_handshake();
-      "tap_limits":      test_tap_limits();
-      "resets":          test_resets();
-      "phase":           test_phase();
-      "buffer":          test_buffer();
-      "ring":            test_ring();
-      "adapt_hold":      test_adapt_hold();
-      default:           fail($sformatf("unknown test %s", test));
-    endcase
+    // Run each test of a comma-separated list, the later ones from where the one before ended
+    begin
+      int from;
+      from = 0;
+      for (int c = 0; c <= test.len(); c++) begin
+        if (c == test.len() || test[c] == ",") begin
+          run_test(test.substr(from, c - 1), from == 0);
+          from = c + 1;
+        end
+      end
+      part = test;
+    end
 
     if (diagnosing) conclude_diagnosis();
     $display("%s: %0d checks, %0d status reads%s, %0d errors, at most %0d hypotheses live, %0d forks", test, checks,
