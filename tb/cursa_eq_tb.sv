@@ -1261,23 +1261,28 @@ module cursa_eq_tb;
       logic [3:0] flags;
       logic [3:0] first_flags;
       logic [3:0] starts;
+      if (!live[i]) continue;
       for (int k = 0; k < 4; k++) begin
         flags[k] = model_status[i][0][9 + k];
         first_flags[k] = model_status[i][9][9 + k];
         starts[k] = model_starts[i][k];
       end
-      if (live[i] && phase_expected[i] && compare_main) begin
+      if (phase_expected[i] && compare_main) begin
         if (model_cycle[i] == 0) begin
           expected_flags[i] = '0;
           expected_first_flags[i] = '0;
           expected_starts[i] = '0;
         end
-        check(flags === expected_flags[i] && first_flags === expected_first_flags[i],
-              $sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
-                        i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
-        check(starts === expected_starts[i],
-              $sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
-                        i, starts, model_cycle[i], expected_starts[i]));
+        // Format a message only on a failure, because this runs in every cycle
+        checks += 2;
+        if (flags !== expected_flags[i] || first_flags !== expected_first_flags[i]) begin
+          fail($sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
+                         i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
+        end
+        if (starts !== expected_starts[i]) begin
+          fail($sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
+                         i, starts, model_cycle[i], expected_starts[i]));
+        end
       end
       phase_flags_now[i] = flags;
       first_phase_flags_now[i] = first_flags;
@@ -1288,6 +1293,7 @@ module cursa_eq_tb;
   function automatic void expect_phase_record();
     for (int i = 0; i < pool_size; i++) begin
       phase_expected[i] = live[i];
+      if (!live[i]) continue;
       for (int k = 0; k < 4; k++) begin
         bit missing;
         missing = slot_now && slot_owner == k && missing_now;
@@ -2568,7 +2574,9 @@ module cursa_eq_tb;
   task automatic expect_status(input logic [7:0] address, input int expected, input string what);
     logic [15:0] value;
     ring_read(address, value);
-    check(value == expected, $sformatf("register %02h reads %0d %s, expected %0d", address, value, what, expected));
+    check(value == expected, (address == 8'h03) ?
+          $sformatf("STATUS reads %04h %s, expected %04h", value, what, expected) :
+          $sformatf("register %02h reads %0d %s, expected %0d", address, value, what, expected));
   endtask
 
   // Read a status register from frame cycle f of round r on
