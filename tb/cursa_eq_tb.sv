@@ -10,7 +10,7 @@ module cursa_eq_tb;
   localparam int DIAGNOSTICS = 2;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real CROSSING_NS = 8.0 * RING_PERIOD_NS;
-  localparam logic [29:0] CONTROL_DEFAULT = {4'h0, 16'h10B7, 8'd8, 2'b01};
+  localparam logic [30:0] CONTROL_DEFAULT = {1'b0, 4'h0, 16'h10B7, 8'd8, 2'b01};
 
   typedef enum int {VALID_OFF, VALID_FULL, VALID_ONE_IN_8, VALID_ONE_IN_3, VALID_STARVED, VALID_MANUAL} valid_mode_t;
   typedef enum int {DATA_QAM, DATA_CHANNEL, DATA_CONSTANT} data_mode_t;
@@ -18,6 +18,7 @@ module cursa_eq_tb;
   // ------------------------------------------------------------------
   // Run settings
   string test;
+  string part;
   int    seed;
   real   period_ns;
   bit    settings_ready = 1'b0;
@@ -56,9 +57,10 @@ module cursa_eq_tb;
   logic        model_tx_frame [POOL];
   logic        model_tx_status [POOL];
   logic [7:0]  model_tx_status_address [POOL];
-  logic [29:0] model_ring_word [POOL];
+  logic [30:0] model_ring_word [POOL];
   int          model_cycle [POOL];
   int          model_blocks [POOL][4];
+  logic        model_starts [POOL][4];
   logic [15:0] model_status [POOL][STATUS_ROWS];
 
   // Hypotheses on the main-domain control word, one for each live model instance. Loops over the instances run to
@@ -67,7 +69,7 @@ module cursa_eq_tb;
   bit          live [POOL];
   bit          diagnostic [POOL];
   int          taken [POOL];
-  logic [29:0] main_word [POOL];
+  logic [30:0] main_word [POOL];
   logic        first_flag_clear;
   logic        model_clk [POOL];
   int          lead;
@@ -151,7 +153,7 @@ module cursa_eq_tb;
   // Control words as the ring copy held them, in the order they were served
   localparam int WORDS = 64;
 
-  logic [29:0] word_value [WORDS] = '{default: CONTROL_DEFAULT};
+  logic [30:0] word_value [WORDS] = '{default: CONTROL_DEFAULT};
   real         word_served [WORDS] = '{default: -1000.0};
   int          words = 1;
 
@@ -163,7 +165,7 @@ module cursa_eq_tb;
     end
   end
 
-  function automatic logic [29:0] word(input int n);
+  function automatic logic [30:0] word(input int n);
     return word_value[n % WORDS];
   endfunction
 
@@ -235,6 +237,7 @@ module cursa_eq_tb;
       .ring_tx_status_address (model_tx_status_address[i]),
       .main_cycle             (model_cycle[i]),
       .main_blocks            (model_blocks[i]),
+      .main_starts            (model_starts[i]),
       .status_rows            (model_status[i])
     );
 
@@ -534,6 +537,8 @@ module cursa_eq_tb;
     history_count[to] = history_count[from];
     history_hash[to] = history_hash[from];
     copy_hold_state(from, to);
+    phase_flags_now[to] = phase_flags_now[from];
+    first_phase_flags_now[to] = first_phase_flags_now[from];
     live[to] = 1'b1;
     fresh[to] = 1'b1;
     diagnostic[to] = diagnostic[from];
@@ -699,6 +704,9 @@ module cursa_eq_tb;
       words.push_back(128'(state.phase_east_data[k]));
       words.push_back(128'(state.phase_station_valid[k]));
       words.push_back(128'(state.phase_station_data[k]));
+      words.push_back(128'(state.phase_seen[k]));
+      words.push_back(128'(state.phase_flag[k]));
+      words.push_back(128'(state.first_phase_flag[k]));
       words.push_back(128'(state.block_active[k]));
       words.push_back(128'(state.block_time[k]));
       words.push_back(128'(state.block_count[k]));
@@ -998,6 +1006,8 @@ module cursa_eq_tb;
     for (int i = 0; i < pool_size; i++) begin
       if (live[i]) record_status(i);
     end
+    track_phase_pins();
+    check_phase_record();
 
     if (compare_main && !model_only) compare_symbols();
     if (diagnosing && cycle - diagnosis_cycle >= DIAGNOSIS_CYCLES) conclude_diagnosis();
@@ -1036,6 +1046,7 @@ module cursa_eq_tb;
         break;
       end
     end
+    expect_phase_record();
     release_judge();
   end
 
@@ -1107,6 +1118,7 @@ module cursa_eq_tb;
   // subcarrier's accumulators, its taps in use and its block count must stay exactly as they were.
   bit            hold_checking = 1'b0;
   bit [3:0]      expect_hold = 4'b0000;
+  bit            expect_phase_hold = 1'b0;
   int            hold_slot_forks;
   int            started_slots [POOL][4];
   int            skipped_slots [POOL][4];
@@ -1178,9 +1190,10 @@ module cursa_eq_tb;
 
         // Compare with the previous slot in the cycle after f = 64k, where the decision shows
         if (t >= 65 && (t - 65) % 256 == 64 * k && main_word[i][0]) begin
-          check(started === !expect_hold[k],
-                $sformatf("model instance %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b", i, k,
-                          started ? "started" : "skipped", t - 1, expect_hold[k]));
+          check(started === !(expect_hold[k] || (expect_phase_hold && slot_missing[k])),
+                $sformatf("model instance %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b, phase hold %0b and phase missing %0b",
+                          i, k, started ? "started" : "skipped", t - 1, expect_hold[k], expect_phase_hold,
+                          slot_missing[k]));
           if (saved_valid[i][k] && last_skipped[i][k]) begin
             check(taps === saved_taps[i][k],
                   $sformatf("model instance %0d: taps or block count of subcarrier %0d moved over a skipped slot", i, k));
@@ -1198,6 +1211,153 @@ module cursa_eq_tb;
       end
     end
   endtask
+
+
+  // ------------------------------------------------------------------
+  // Phase record checker
+  // The bench keeps the phase valid that the top took at the pins in each main cycle. A word at the pins in cycle
+  // p reaches the phase station in cycle p + 2, and the slot in cycle s sees the station's cycles s - 64 to s - 1,
+  // so its phase is missing when no word came in pin cycles s - 66 to s - 3. From that alone, and from each
+  // instance's own control word and flag clear, every live instance's capture starts and phase missing flags are
+  // predicted for the next edge and checked at the next falling edge.
+  logic        pin_phase [4];
+  logic [69:0] pin_history [4];
+  bit          slot_now = 1'b0;
+  int          slot_owner = 0;
+  bit          missing_now = 1'b0;
+  bit          slot_missing [4] = '{default: 1'b0};
+  int          missing_slots [4] = '{default: 0};
+  bit          phase_expected [POOL];
+  logic [3:0]  phase_flags_now [POOL];
+  logic [3:0]  first_phase_flags_now [POOL];
+  logic [3:0]  expected_flags [POOL];
+  logic [3:0]  expected_first_flags [POOL];
+  logic [3:0]  expected_starts [POOL];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      pin_phase[k] = phase_valid[k];
+    end
+  end
+
+  // Take the pins of the cycle before into the history, and find the slot of this cycle
+  function automatic void track_phase_pins();
+    int t;
+    t = model_cycle[lead];
+    for (int k = 0; k < 4; k++) begin
+      pin_history[k] = (t >= 1) ? {pin_history[k][68:0], pin_phase[k] === 1'b1} : '0;
+    end
+    slot_now = t >= 64 && (t - 64) % 64 == 0;
+    slot_owner = slot_now ? ((t - 64) % 256) / 64 : 0;
+    missing_now = slot_now && pin_history[slot_owner][65:2] == '0;
+    if (slot_now) begin
+      slot_missing[slot_owner] = missing_now;
+      if (missing_now) missing_slots[slot_owner]++;
+    end
+  endfunction
+
+  task automatic check_phase_record();
+    for (int i = 0; i < pool_size; i++) begin
+      logic [3:0] flags;
+      logic [3:0] first_flags;
+      logic [3:0] starts;
+      if (!live[i]) continue;
+      for (int k = 0; k < 4; k++) begin
+        flags[k] = model_status[i][0][9 + k];
+        first_flags[k] = model_status[i][9][9 + k];
+        starts[k] = model_starts[i][k];
+      end
+      if (phase_expected[i] && compare_main) begin
+        if (model_cycle[i] == 0) begin
+          expected_flags[i] = '0;
+          expected_first_flags[i] = '0;
+          expected_starts[i] = '0;
+        end
+        // Format a message only on a failure, because this runs in every cycle
+        checks += 2;
+        if (flags !== expected_flags[i] || first_flags !== expected_first_flags[i]) begin
+          fail($sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
+                         i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
+        end
+        if (starts !== expected_starts[i]) begin
+          fail($sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
+                         i, starts, model_cycle[i], expected_starts[i]));
+        end
+      end
+      phase_flags_now[i] = flags;
+      first_phase_flags_now[i] = first_flags;
+    end
+  endtask
+
+  // Predict the next edge from each instance's word for it
+  function automatic void expect_phase_record();
+    for (int i = 0; i < pool_size; i++) begin
+      phase_expected[i] = live[i];
+      if (!live[i]) continue;
+      for (int k = 0; k < 4; k++) begin
+        bit missing;
+        missing = slot_now && slot_owner == k && missing_now;
+        expected_flags[i][k] = !main_word[i][1] && (phase_flags_now[i][k] || missing);
+        expected_first_flags[i][k] = !first_flag_clear && (first_phase_flags_now[i][k] || missing);
+        expected_starts[i][k] = slot_now && slot_owner == k && main_word[i][0] && !main_word[i][26 + k] &&
+                                !(main_word[i][30] && missing);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Planned phase words
+  // A run of words at the pins every `every` cycles from main cycle `first` to `last`, counted from cycle 0 of the
+  // last main reset. The plan drives every subcarrier whose phase_percent is negative.
+  localparam int PLAN_OPEN = 32'h7FFFFFFF;
+  localparam int STEADY_CYCLES = 16;
+
+  typedef struct {
+    int first;
+    int last;
+    int every;
+  } phase_run_t;
+
+  bit         phase_planned = 1'b0;
+  phase_run_t phase_plan [4][$];
+
+  function automatic bit planned_word(input int k, input int n);
+    foreach (phase_plan[k][m]) begin
+      if (n >= phase_plan[k][m].first && n <= phase_plan[k][m].last &&
+          (n - phase_plan[k][m].first) % phase_plan[k][m].every == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void plan_clear(input int k);
+    phase_plan[k].delete();
+  endfunction
+
+  function automatic void plan_every(input int k, input int first, input int last, input int every);
+    phase_run_t run;
+    run.first = first;
+    run.last = last;
+    run.every = every;
+    phase_plan[k].push_back(run);
+  endfunction
+
+  function automatic void plan_steady(input int k, input int first);
+    plan_every(k, first, PLAN_OPEN, STEADY_CYCLES);
+  endfunction
+
+  function automatic void plan_word(input int k, input int n);
+    plan_every(k, n, n, 1);
+  endfunction
+
+  // Send nothing after cycle n, and a word in n itself
+  function automatic void plan_stop(input int k, input int n);
+    foreach (phase_plan[k][m]) begin
+      if (phase_plan[k][m].last > n) phase_plan[k][m].last = n;
+    end
+    plan_word(k, n);
+  endfunction
 
   // ------------------------------------------------------------------
   // Sample and phase stimulus
@@ -1349,6 +1509,9 @@ module cursa_eq_tb;
                (phase_on_bubble[k] && valid_mode[k] != VALID_MANUAL && !valid);
         phase_valid[k] <= send;
         phase_data[k] <= (phase_spread[k] >= 512) ? 10'($urandom) : 10'(noise(phase_spread[k]));
+      end else if (phase_planned) begin
+        phase_valid[k] <= planned_word(k, int'(cycle - cycle0));
+        phase_data[k] <= 10'(noise(phase_spread[k]));
       end
     end
   end
@@ -1537,7 +1700,7 @@ module cursa_eq_tb;
     ring_write(8'h00, control);
     ring_write(8'h01, threshold);
     ring_write(8'h02, step);
-    expect_register(8'h00, control & 16'h003F);
+    expect_register(8'h00, control & 16'h007F);
     expect_register(8'h01, threshold & 16'h00FF);
     expect_register(8'h02, step);
     ring_idle(10);
@@ -1587,7 +1750,7 @@ module cursa_eq_tb;
   endfunction
 
   task automatic progress(input string message);
-    $display("[%0.1f ns] %s: %s", $realtime, test, message);
+    $display("[%0.1f ns] %s: %s", $realtime, part, message);
   endtask
 
   // ------------------------------------------------------------------
@@ -1630,7 +1793,7 @@ module cursa_eq_tb;
     $display("FIGURE symbols_per_cycle %0.3f", real'(total) / real'(statistics_cycles));
     check(total == 4 * statistics_cycles, $sformatf("%0d valid symbols in %0d cycles", total, statistics_cycles));
 
-    check(values[0] == 16'h0100, $sformatf("STATUS reads %04h, expected 0100", values[0]));
+    check(values[0][8:0] == 9'h100, $sformatf("STATUS reads %04h, expected 100 in bits 8:0", values[0]));
     refresh_max = 0;
     for (int k = 0; k < 4; k++) begin
       progress($sformatf("subcarrier %0d: %0d commits, longest refresh interval %0d cycles", k, values[1 + k],
@@ -1763,7 +1926,7 @@ module cursa_eq_tb;
     wait_main_cycle(800);
     ring_read(8'h03, value);
     progress($sformatf("STATUS %04h", value));
-    check(value == 16'h0130, $sformatf("STATUS reads %04h, expected 0130 (short windows on 0 and 1)", value));
+    check(value[8:0] == 9'h130, $sformatf("STATUS reads %04h, expected 130 in bits 8:0 (short windows on 0 and 1)", value));
 
     progress("flag clear set");
     ring_write(8'h00, 16'h0003);
@@ -1780,7 +1943,7 @@ module cursa_eq_tb;
     ring_write(8'h00, 16'h0001);
     wait_cycles(700);
     ring_read(8'h03, value);
-    check(value == 16'h0110, $sformatf("STATUS reads %04h, expected 0110 (short window on 0 only)", value));
+    check(value[8:0] == 9'h110, $sformatf("STATUS reads %04h, expected 110 in bits 8:0 (short window on 0 only)", value));
     ring_read(8'h05, value);
     check(value >= 5, $sformatf("REFRESH_COUNT 1 reads %0d", value));
     wait_cycles(600);
@@ -1805,7 +1968,7 @@ module cursa_eq_tb;
     set_phases(5, 2);
     start_up(5, main_reset_cycles + 20);
     progress("writing CONTROL, THRESHOLD 148 and STEP, with unlisted bits set");
-    program_quietly(16'hFFC1, 16'hFF94, 16'h0396);
+    program_quietly(16'hFF81, 16'hFF94, 16'h0396);
     check(first_output[0] < 0, "output before the threshold was reached");
 
     // Take a threshold above 128 as 128: every buffer starts full and drops the sample of that cycle, and the
@@ -1814,8 +1977,8 @@ module cursa_eq_tb;
     expect_first_outputs(128, "with threshold 148");
     wait_main_cycle(1200);
     read_status_registers(values);
-    check(values[0] == 16'h011F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 011F",
-                                           values[0]));
+    check(values[0][8:0] == 9'h11F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 11F in bits 8:0",
+                                              values[0]));
 
     progress("THRESHOLD 20 written after the first start");
     ring_write(8'h01, 16'hFF14);
@@ -1831,7 +1994,7 @@ module cursa_eq_tb;
     ring_read(8'h07, value);
     check(value == 4, $sformatf("REFRESH_COUNT 3 reads %0d after rst_n, expected 4", value));
     ring_read(8'h03, value);
-    check(value == 16'h0100, $sformatf("STATUS reads %04h after rst_n, expected 0100", value));
+    check(value[8:0] == 9'h100, $sformatf("STATUS reads %04h after rst_n, expected 100 in bits 8:0", value));
 
     progress("adaptation disabled in mid-traffic");
     ring_write(8'h00, 16'h0000);
@@ -1841,6 +2004,13 @@ module cursa_eq_tb;
     ring_read(8'h04, values[1]);
     check(values[0] == values[1], $sformatf("REFRESH_COUNT 0 went from %0d to %0d with adaptation off", values[0],
                                             values[1]));
+    expect_register(8'h00, 16'h0000);
+
+    // Phase hold decides no slot while adaptation is off
+    progress("phase hold written and read back with adaptation off");
+    ring_write(8'h00, 16'h0040);
+    expect_register(8'h00, 16'h0040);
+    ring_write(8'h00, 16'h0000);
     expect_register(8'h00, 16'h0000);
 
     // The write is served while rst_n is low and has crossed before the release
@@ -1857,7 +2027,8 @@ module cursa_eq_tb;
     ring_read(8'h04, value);
     check(value == 1, $sformatf("REFRESH_COUNT 0 reads %0d with adaptation off, expected 1", value));
     ring_read(8'h03, value);
-    check(value == 16'h010F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 010F", value));
+    check(value[8:0] == 9'h10F, $sformatf("STATUS reads %04h after starts at a full buffer, expected 10F in bits 8:0",
+                                          value));
 
     progress("ring_rst_n alone in mid-traffic, with a write during it");
     fork
@@ -2396,13 +2567,16 @@ module cursa_eq_tb;
     wait_frame(round, f);
     ring_write(8'h00, control);
     expect_hold = control[5:2];
-    expect_register(8'h00, control & 16'h003F);
+    expect_phase_hold = control[6];
+    expect_register(8'h00, control & 16'h007F);
   endtask
 
   task automatic expect_status(input logic [7:0] address, input int expected, input string what);
     logic [15:0] value;
     ring_read(address, value);
-    check(value == expected, $sformatf("register %02h reads %0d %s, expected %0d", address, value, what, expected));
+    check(value == expected, (address == 8'h03) ?
+          $sformatf("STATUS reads %04h %s, expected %04h", value, what, expected) :
+          $sformatf("register %02h reads %0d %s, expected %0d", address, value, what, expected));
   endtask
 
   // Read a status register from frame cycle f of round r on
@@ -2449,7 +2623,7 @@ module cursa_eq_tb;
 
     // Hold set during a window: that window still commits, and the hold acts from the next slot
     progress("round 1: hold of subcarrier 1 set during its window, with unlisted bits set");
-    write_control_at(1, 72, 16'hFFC9);
+    write_control_at(1, 72, 16'hFF89);
     wait_frame(2, 100);
     check(lead_block_count(1) == 2,
           $sformatf("block count of subcarrier 1 is %0d after the window that ran when its hold was set, expected 2",
@@ -2501,11 +2675,13 @@ module cursa_eq_tb;
     expect_lag_undecided("after rst_n and ring_rst_n with a hold");
 
     // Subcarrier 3 gets starved input, so that only a window it should not take could set its short flag
-    progress("all four held, written during rst_n, subcarrier 3 starved");
+    progress("all four held, written during rst_n after a readback of phase hold, subcarrier 3 starved");
     valid_mode[3] = VALID_STARVED;
     wait_frame(6, 100);
     @(negedge clk);
     rst_n <= 1'b0;
+    ring_write(8'h00, 16'h007D);
+    expect_register(8'h00, 16'h007D);
     ring_write(8'h00, 16'h003D);
     ring_idle(10);
     @(negedge clk);
@@ -2516,14 +2692,14 @@ module cursa_eq_tb;
     for (int k = 0; k < 4; k++) begin
       expect_status(8'h04 + 8'(k), 1, "with all four held since rst_n");
     end
-    expect_status(8'h03, 16'h0100, "with all four held");
+    expect_status(8'h03, 16'h1F00, "with all four held and no phase words");
 
     progress("holds cleared one at a time in rounds 3 to 6");
     write_control_at(3, 8, 16'h0039);
     write_control_at(4, 72, 16'h0031);
     write_control_at(5, 136, 16'h0021);
     write_control_at(6, 200, 16'h0001);
-    expect_status_at(8, 250, 8'h03, 16'h0180, "after subcarrier 3 resumed with starved input");
+    expect_status_at(8, 250, 8'h03, 16'h1F80, "after subcarrier 3 resumed with starved input");
     for (int k = 0; k < 4; k++) begin
       expect_status(8'h08 + 8'(k), first_interval(k, k + 4), "at its first commit since rst_n");
     end
@@ -2541,7 +2717,334 @@ module cursa_eq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phase hold
+  function automatic int slot_of(input int round, input int k);
+    return 64 + 256 * round + 64 * k;
+  endfunction
+
+  task automatic restart_phase_checks(input logic [15:0] control);
+    clear_slot_counts();
+    for (int k = 0; k < 4; k++) begin
+      missing_slots[k] = 0;
+    end
+    expect_hold = control[5:2];
+    expect_phase_hold = control[6];
+    hold_slot_forks = slot_forks;
+    hold_checking = 1'b1;
+  endtask
+
+  // Channel input and the planned phase words, CONTROL, THRESHOLD 8 and STEP, then the hold checker from cycle 0
+  // The registers are written during rst_n, where no decision depends on them, so that no hypothesis forks
+  task automatic phase_start(input bit first, input logic [15:0] control, input logic [15:0] step);
+    set_traffic(VALID_FULL, DATA_CHANNEL);
+    set_phases(-1, 2);
+    phase_planned = 1'b1;
+    hold_checking = 1'b0;
+    if (first) start_up(5, main_reset_cycles + 20);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h00, control);
+    ring_write(8'h01, 16'h0008);
+    ring_write(8'h02, step);
+    expect_register(8'h00, control & 16'h007F);
+    expect_register(8'h02, step);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
+    restart_phase_checks(control);
+  endtask
+
+  task automatic expect_phase_flags(input logic [3:0] flags, input string what);
+    logic [15:0] value;
+    logic [15:0] expected;
+    expected = {3'b000, flags, 9'h100};
+    ring_read(8'h03, value);
+    check(value === expected, $sformatf("STATUS reads %04h %s, expected %04h", value, what, expected));
+  endtask
+
+  // Flag clear held for 20 ring_clk periods, long enough for the cleared flags to cross back
+  task automatic clear_flags(input logic [15:0] control);
+    ring_write(8'h00, control | 16'h0002);
+    ring_idle(20);
+    expect_phase_flags(4'b0000, "with flag clear held");
+    ring_write(8'h00, control);
+  endtask
+
+  // A read takes more than 64 cycles, so each starts up to 100 cycles after the frame cycle that expect_commits
+  // aims at, still before the next commit of its subcarrier
+  task automatic expect_commit_counts(input int round, input int counts [4], input string what);
+    for (int k = 0; k < 4; k++) begin
+      int target;
+      target = 64 + 256 * round + 64 * k + 54;
+      check(model_cycle[lead] <= target + 100,
+            $sformatf("bench late: cycle %0d is past the read of REFRESH_COUNT %0d in round %0d", model_cycle[lead], k,
+                      round));
+      while (model_cycle[lead] < target) @(negedge clk);
+      expect_status(8'h04 + 8'(k), counts[k], what);
+    end
+  endtask
+
+  // REFRESH_COUNT in round r: the initialization's commit and one for each slot before r that was not skipped
+  task automatic expect_refresh_counts(input int round, input int skipped [4], input string what);
+    int counts [4];
+    for (int k = 0; k < 4; k++) begin
+      counts[k] = 1 + round - skipped[k];
+    end
+    expect_commit_counts(round, counts, what);
+  endtask
+
+  // The bench's own count of slots without a phase word, against what the stimulus was planned to give
+  task automatic expect_missing(input int counts [4], input string what);
+    for (int k = 0; k < 4; k++) begin
+      check(missing_slots[k] == counts[k],
+            $sformatf("subcarrier %0d: %0d slots without a phase word %s, the stimulus was planned for %0d", k,
+                      missing_slots[k], what, counts[k]));
+    end
+  endtask
+
+  // Silence of N cycles at the station before the slot of each subcarrier in round r: the last word at the pins
+  // in cycle s - N - 3, the next one in s - 2, which reaches the station in the slot's own cycle and must count
+  // only for the next slot
+  task automatic silence_round(input int round, input int silence [4], input logic [15:0] control, input string what);
+    logic [3:0] missing;
+    int earliest;
+    earliest = PLAN_OPEN;
+    for (int k = 0; k < 4; k++) begin
+      int s;
+      s = slot_of(round, k);
+      plan_stop(k, s - silence[k] - 3);
+      plan_word(k, s - 2);
+      plan_steady(k, s + 14);
+      missing[k] = silence[k] >= 64;
+      if (s - silence[k] - 3 < earliest) earliest = s - silence[k] - 3;
+    end
+    check(model_cycle[lead] < earliest, $sformatf("bench late: silences of round %0d planned in cycle %0d, the first from cycle %0d",
+                                                round, model_cycle[lead], earliest));
+    progress($sformatf("round %0d: %0d, %0d, %0d and %0d cycles without phase words before the slots, %s", round,
+                       silence[0], silence[1], silence[2], silence[3], what));
+    for (int k = 0; k < 4; k++) begin
+      wait_frame(round, 64 * k + 2);
+      check(slot_missing[k] == missing[k],
+            $sformatf("subcarrier %0d: the slot of round %0d found phase missing %0b after %0d silent cycles", k, round,
+                      slot_missing[k], silence[k]));
+    end
+    wait_frame(round + 1, 60);
+    expect_phase_flags(missing, $sformatf("after the silences of round %0d", round));
+    clear_flags(control);
+  endtask
+
+  // Minimum phase rate at both edges of the slots' windows, then silences on both sides of 64 cycles
+  task automatic test_phase_bounds(input bit first);
+    watchdog_ns = $realtime + 14000.0;
+
+    // Pin cycle 0, then 62 mod 64 up to the slot of round 3, the first pin cycle that each slot sees, then 61 mod
+    // 64, the last one
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_word(k, 0);
+      plan_every(k, 62, slot_of(3, 0) - 66, 64);
+      plan_every(k, slot_of(3, 0) - 3, PLAN_OPEN, 64);
+    end
+    phase_start(first, 16'h0041, 16'h04AC);
+    progress("phase hold set, one phase word in 64 cycles at the first and, from round 3, the last pin cycle that a slot sees");
+    wait_frame(5, 60);
+    expect_phase_flags(4'b0000, "at the minimum phase rate");
+    expect_refresh_counts(6, '{0, 0, 0, 0}, "at the minimum phase rate");
+    expect_missing('{0, 0, 0, 0}, "at the minimum phase rate");
+    expect_lag_undecided("at the minimum phase rate");
+
+    // Silences with phase hold 0: the flags follow the bound, and every slot starts
+    for (int k = 0; k < 4; k++) begin
+      plan_steady(k, slot_of(7, 0));
+    end
+    write_control_at(7, 100, 16'h0001);
+    silence_round(9, '{62, 63, 64, 65}, 16'h0001, "phase hold 0");
+    silence_round(14, '{64, 254, 63, 62}, 16'h0001, "phase hold 0");
+
+    // The same with phase hold 1: slots after 64 silent cycles or more are skipped
+    write_control_at(17, 120, 16'h0041);
+    silence_round(19, '{62, 63, 64, 65}, 16'h0041, "phase hold 1");
+    silence_round(24, '{64, 254, 63, 62}, 16'h0041, "phase hold 1");
+
+    // One skipped slot each, so every refresh interval that contains one is 512 cycles
+    expect_refresh_counts(28, '{1, 1, 1, 1}, "after one skipped slot each");
+    for (int k = 0; k < 4; k++) begin
+      expect_status(8'h08 + 8'(k), 512, "after one skipped slot");
+    end
+    expect_missing('{2, 2, 2, 2}, "after the silences");
+    expect_lag_undecided("after the silences");
+  endtask
+
+  // Phase hold through the ring, with hold bits, resumed and stopped phase words, and flag clear
+  task automatic test_phase_control(input bit first);
+    watchdog_ns = $realtime + 14000.0;
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_steady(k, 0);
+    end
+    phase_start(first, 16'h0001, 16'h04AC);
+
+    // Subcarrier 2 misses its phase from round 2 and adapts on until phase hold reaches it
+    progress("subcarrier 2 without phase words from round 2, phase hold set in round 2");
+    plan_stop(2, slot_of(1, 2) - 1);
+    write_control_at(2, 136, 16'h0041);
+
+    progress("hold 1 with phase hold in round 4, subcarrier 3 without phase words from round 5");
+    plan_stop(3, slot_of(4, 3) - 1);
+    write_control_at(4, 72, 16'h0049);
+
+    progress("hold 3 added in round 5, where the phase of subcarrier 3 is missing");
+    write_control_at(5, 200, 16'h0069);
+
+    progress("phase hold cleared in round 6 with holds 1 and 3 kept");
+    write_control_at(6, 136, 16'h0029);
+
+    progress("holds cleared and phase hold set again in round 7");
+    write_control_at(7, 136, 16'h0041);
+
+    // Resume at the first pin cycle that the slot of round 9 sees on subcarrier 2, at the last on subcarrier 3
+    progress("phase words of subcarriers 2 and 3 resumed for round 9");
+    plan_steady(2, slot_of(9, 2) - 66);
+    plan_steady(3, slot_of(9, 3) - 3);
+    wait_frame(9, 100);
+    expect_phase_flags(4'b1100, "after subcarriers 2 and 3 missed their phase");
+    expect_refresh_counts(10, '{0, 3, 5, 4}, "after the holds");
+    expect_missing('{0, 0, 7, 4}, "after the holds");
+
+    // The last word of all four counts for the slot of subcarrier 3 in round 11
+    progress("all four without phase words in rounds 12 and 13");
+    for (int k = 0; k < 4; k++) begin
+      plan_stop(k, slot_of(11, 3) - 3);
+      plan_steady(k, slot_of(14, 0) - 66);
+    end
+    wait_frame(13, 100);
+    expect_phase_flags(4'b1111, "with all four phases missing");
+
+    // Flag clear held over a slot of subcarrier 1 that misses its phase, and released a round before the next
+    // such slot
+    progress("subcarrier 1 without phase words in rounds 16 and 18, flag clear held over the first");
+    plan_stop(1, slot_of(15, 1) - 1);
+    plan_word(1, slot_of(17, 1) - 30);
+    plan_steady(1, slot_of(19, 1) - 40);
+    expect_refresh_counts(14, '{2, 5, 7, 6}, "after all four phases were missing for two rounds");
+    wait_frame(15, 120);
+    ring_write(8'h00, 16'h0043);
+    wait_frame(16, 100);
+    expect_phase_flags(4'b0000, "with flag clear held over a slot that missed its phase");
+    ring_write(8'h00, 16'h0041);
+    wait_frame(18, 160);
+    expect_phase_flags(4'b0010, "after flag clear was released");
+    expect_refresh_counts(20, '{2, 7, 7, 6}, "after subcarrier 1 missed its phase for two more rounds");
+    expect_missing('{2, 4, 9, 6}, "at the end");
+    expect_lag_undecided("at the end");
+  endtask
+
+  // Phase hold with adaptation off, through main resets and cleared by a ring reset
+  task automatic test_phase_resets(input bit first);
+    watchdog_ns = $realtime + 10000.0;
+
+    // Flags are set with adaptation off, and no window starts
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_steady(k, 0);
+    end
+    plan_stop(1, 100);
+    phase_start(first, 16'h0040, 16'h10B7);
+    progress("phase hold with adaptation off, subcarrier 1 without phase words from round 1");
+    wait_frame(1, 200);
+    expect_phase_flags(4'b0010, "with adaptation off");
+    expect_commit_counts(2, '{1, 1, 1, 1}, "with adaptation off");
+
+    // The pins take no word in the last cycle before cycle 0
+    progress("adaptation on, written during rst_n, with a phase word of subcarrier 0 only in the last cycle of the reset");
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+      plan_steady(k, (k == 0) ? 62 : 0);
+    end
+    plan_word(0, -1);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h00, 16'h0041);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
+    restart_phase_checks(16'h0041);
+    expect_register(8'h00, 16'h0041);
+    wait_frame(1, 60);
+    expect_phase_flags(4'b0001, "after rst_n with no phase word of subcarrier 0 from cycle 0");
+    expect_refresh_counts(2, '{1, 0, 0, 0}, "after rst_n");
+    expect_missing('{1, 0, 0, 0}, "after rst_n");
+
+    // Lone words at both edges of the first slots' windows; the one of subcarrier 3 reaches its station in the
+    // slot's own cycle
+    progress("rst_n with phase hold, lone phase words in pin cycles 0, 62, 189 and 254");
+    for (int k = 0; k < 4; k++) begin
+      plan_clear(k);
+    end
+    plan_word(0, 0);
+    plan_steady(0, 126);
+    plan_word(1, 62);
+    plan_steady(1, 190);
+    plan_word(2, 189);
+    plan_steady(2, 254);
+    plan_word(3, 254);
+    plan_steady(3, 270);
+    main_reset_pulse(main_reset_cycles);
+    restart_phase_checks(16'h0041);
+    wait_frame(1, 60);
+    expect_phase_flags(4'b1000, "after rst_n with lone phase words");
+    expect_missing('{0, 0, 0, 1}, "after rst_n with lone phase words");
+
+    // A ring reset returns CONTROL to 0x0001, so subcarrier 2 adapts again without phase words
+    progress("subcarrier 2 without phase words from round 3, ring_rst_n in round 3");
+    plan_stop(2, slot_of(2, 2) - 1);
+    wait_frame(3, 136);
+    ring_reset_pulse(ring_reset_cycles);
+    expect_hold = 4'b0000;
+    expect_phase_hold = 1'b0;
+    @(negedge ring_clk);
+    expect_register(8'h00, 16'h0001);
+    wait_frame(5, 60);
+    expect_phase_flags(4'b1100, "after ring_rst_n released the phase hold");
+    expect_refresh_counts(6, '{0, 0, 1, 1}, "after ring_rst_n released the phase hold");
+    expect_missing('{0, 0, 4, 1}, "after ring_rst_n");
+    expect_lag_undecided("after ring_rst_n");
+    hold_checking = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Run control
+  task automatic run_test(input string name, input bit first);
+    part = name;
+    if (!first && name.substr(0, 5) != "phase_") begin
+      fail($sformatf("test %s starts from time zero and must come first", name));
+      return;
+    end
+    case (name)
+      "workload":        test_workload();
+      "converge":        test_converge();
+      "bursty8":         bursty(VALID_ONE_IN_8, 8);
+      "bursty3":         bursty(VALID_ONE_IN_3, 3);
+      "bursty":          begin
+                           bursty(VALID_ONE_IN_8, 8);
+                           bursty(VALID_ONE_IN_3, 3, 1'b0);
+                         end
+      "starved":         test_starved();
+      "control_resets":  test_control_resets();
+      "reset_handshake": test_reset_handshake();
+      "tap_limits":      test_tap_limits();
+      "resets":          test_resets();
+      "phase":           test_phase();
+      "buffer":          test_buffer();
+      "ring":            test_ring();
+      "adapt_hold":      test_adapt_hold();
+      "phase_bounds":    test_phase_bounds(first);
+      "phase_control":   test_phase_control(first);
+      "phase_resets":    test_phase_resets(first);
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2562,6 +3065,9 @@ module cursa_eq_tb;
       kept_ns[i] = -1.0;
       late_ns[i] = -1.0;
       status_accepted[i] = 1'b0;
+      phase_expected[i] = 1'b0;
+      phase_flags_now[i] = '0;
+      first_phase_flags_now[i] = '0;
       state_key[i] = '0;
       history_hash[i] = '0;
       for (int n = 0; n < WORDS; n++) begin
@@ -2596,6 +3102,8 @@ module cursa_eq_tb;
       phase_percent[k] = 0;
       phase_spread[k] = 0;
       phase_on_bubble[k] = 1'b0;
+      pin_phase[k] = 1'b0;
+      pin_history[k] = '0;
       group_slot[k] = 0;
       group_bubble[k] = 0;
       for (int i = 0; i < 4; i++) begin
@@ -2611,6 +3119,7 @@ module cursa_eq_tb;
     cycle0 = 0;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    part = test;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     model_only = $test$plusargs("model_only");
@@ -2624,26 +3133,18 @@ module cursa_eq_tb;
              test, seed, period_ns, main_reset_cycles, POOL, model_only ? ", model alone" : "",
              test_mode ? ", test mode" : "");
 
-    case (test)
-      "workload":        test_workload();
-      "converge":        test_converge();
-      "bursty8":         bursty(VALID_ONE_IN_8, 8);
-      "bursty3":         bursty(VALID_ONE_IN_3, 3);
-      "bursty":          begin
-                           bursty(VALID_ONE_IN_8, 8);
-                           bursty(VALID_ONE_IN_3, 3, 1'b0);
-                         end
-      "starved":         test_starved();
-      "control_resets":  test_control_resets();
-      "reset_handshake": test_reset_handshake();
-      "tap_limits":      test_tap_limits();
-      "resets":          test_resets();
-      "phase":           test_phase();
-      "buffer":          test_buffer();
-      "ring":            test_ring();
-      "adapt_hold":      test_adapt_hold();
-      default:           fail($sformatf("unknown test %s", test));
-    endcase
+    // Run each test of a comma-separated list, the later ones from where the one before ended
+    begin
+      int from;
+      from = 0;
+      for (int c = 0; c <= test.len(); c++) begin
+        if (c == test.len() || test[c] == ",") begin
+          run_test(test.substr(from, c - 1), from == 0);
+          from = c + 1;
+        end
+      end
+      part = test;
+    end
 
     if (diagnosing) conclude_diagnosis();
     $display("%s: %0d checks, %0d status reads%s, %0d errors, at most %0d hypotheses live, %0d forks", test, checks,
