@@ -76,7 +76,7 @@
       "+test=tap_limits +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=buffer +seed=10",
-      "+test=ring +seed=11",
+      "+test=ring_bursts +seed=11",
       "+test=phase +seed=12 +test_mode",
       "+test=adapt_hold +seed=13"
     ]

@@ -178,6 +178,62 @@ module cursa_eq_tb;
   end
 
   // ------------------------------------------------------------------
+  // Control handshake as the specification states it
+  // The design's request is not visible, so the bench runs the four-phase handshake with two-flop synchronizers
+  // on the loads of the model's ring node, and counts the control writes served while the request is up.
+  logic       handshake_pending = 1'b0;
+  logic       handshake_request = 1'b0;
+  logic [1:0] handshake_request_sync = 2'b00;
+  logic       handshake_acknowledge = 1'b0;
+  logic [1:0] handshake_acknowledge_sync = 2'b00;
+  int         request_age = 0;
+  int         control_loads = 0;
+  int         loads_with_request [3] = '{0, 0, 0};
+  int         loads_with_acknowledge = 0;
+  bit         last_load_with_request = 1'b0;
+
+  always @(posedge clk) begin
+    handshake_request_sync <= {handshake_request_sync[0], handshake_request};
+    handshake_acknowledge <= handshake_request_sync[1];
+  end
+
+  always @(posedge ring_clk) begin
+    bit load;
+    bit start;
+    load = g_model[0].u_model.ring_sync_second && !g_model[0].u_model.rx_frame_q &&
+           g_model[0].u_model.position == 3 && g_model[0].u_model.served && g_model[0].u_model.serve_write &&
+           g_model[0].u_model.frame_address <= 8'h02;
+    start = handshake_pending && !handshake_request && !handshake_acknowledge_sync[1];
+
+    // Count the load by the state of the handshake before this edge
+    if (load) begin
+      control_loads++;
+      last_load_with_request = handshake_request;
+      if (handshake_request) begin
+        loads_with_request[request_age]++;
+      end else if (handshake_acknowledge_sync[1]) begin
+        loads_with_acknowledge++;
+      end
+    end
+
+    handshake_acknowledge_sync <= {handshake_acknowledge_sync[0], handshake_acknowledge};
+    if (!g_model[0].u_model.ring_sync_second) begin
+      handshake_pending <= 1'b0;
+      handshake_request <= 1'b0;
+    end else begin
+      handshake_pending <= load || (handshake_pending && !start);
+      if (start) begin
+        handshake_request <= 1'b1;
+        request_age = 0;
+      end else if (handshake_acknowledge_sync[1]) begin
+        handshake_request <= 1'b0;
+      end else if (handshake_request) begin
+        request_age = (request_age < 2) ? request_age + 1 : 2;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Requests to the model instances
   // Every access to an instance's insides sits in that instance's own processes below, so that the bench holds
   // one copy of each access for each instance. The judge posts a request, triggers its event and waits until
@@ -2315,14 +2371,14 @@ module cursa_eq_tb;
     end
   endtask
 
-  task automatic test_ring();
+  task automatic test_ring(input bit from_start = 1'b1);
     logic [15:0] value;
-    watchdog_ns = 12000.0;
+    watchdog_ns = $realtime + 12000.0;
     set_traffic(VALID_FULL, DATA_QAM);
     valid_mode[2] = VALID_ONE_IN_3;
     set_phases(5, 512);
     phase_on_bubble[2] = 1'b1;
-    start_up(5, main_reset_cycles + 20);
+    if (from_start) start_up(5, main_reset_cycles + 20);
     program_quietly(16'h0001, 16'h0008, 16'h10B7);
 
     progress("frames for other nodes");
@@ -2378,6 +2434,106 @@ module cursa_eq_tb;
     progress("status reads just after commits");
     reads_after_commits(24);
     wait_cycles(300);
+  endtask
+
+  // Back-to-back control writes
+  // Each burst ends with a CONTROL write that toggles the hold of the subcarrier whose slot has just passed, so
+  // only that write decides anything, and only at the next slot of that subcarrier, after its deadline. The
+  // writes before it change THRESHOLD and the acquisition shift, which decide nothing while every buffer runs and
+  // the acquisition blocks are 0. A write that never crosses is named as kept only if no later write carries the
+  // ring copy before the diagnosis ends, so each burst is followed by 2600 quiet cycles.
+  localparam int BURSTS = 7;
+  localparam int QUIET_CYCLES = 2600;
+
+  task automatic write_bursts(input bit from_start = 1'b1);
+    int          gaps [BURSTS][4];
+    int          frames [BURSTS];
+    logic [15:0] control;
+    logic [15:0] threshold;
+    logic [15:0] step;
+    int          loads;
+    int          with_request [3];
+    int          with_acknowledge;
+    int          queued_ends;
+
+    // Idle bytes between the frames of each burst
+    gaps = '{'{0, 0, 0, 0}, '{1, 0, 0, 0}, '{1, 1, 0, 0}, '{2, 0, 0, 0}, '{0, 1, 0, 0}, '{0, 0, 0, 0},
+             '{0, 0, 0, 0}};
+    frames = '{2, 3, 3, 3, 4, 4, 6};
+
+    watchdog_ns = $realtime + 30000.0;
+    set_traffic(VALID_FULL, DATA_CHANNEL);
+    set_phases(0, 0);
+    if (from_start) start_up(5, main_reset_cycles + 20);
+    control = 16'h0001;
+    threshold = 16'h0008;
+    step = 16'h00AC;
+    program_quietly(control, threshold, step);
+    wait_main_cycle(400);
+    progress($sformatf("%0d bursts of back-to-back control writes, the last of each toggling a hold", BURSTS));
+    loads = control_loads;
+    with_request = loads_with_request;
+    with_acknowledge = loads_with_acknowledge;
+    queued_ends = 0;
+
+    for (int b = 0; b < BURSTS; b++) begin
+      int span;
+      int k;
+      int frame_cycle;
+      span = 0;
+      for (int n = 0; n < frames[b] - 1; n++) span += 4 + gaps[b][n];
+
+      // Start so that the last write is served 8 to 40 cycles after a slot; its header goes out at the next
+      // falling edge plus the span, and byte 3 is registered 4.5 periods after that
+      forever begin
+        @(negedge ring_clk);
+        frame_cycle = model_cycle[lead] - 64 + int'((span + 5.5) * RING_PERIOD_NS / period_ns);
+        if (frame_cycle % 64 >= 8 && frame_cycle % 64 <= 40) break;
+      end
+      k = (frame_cycle % 256) / 64;
+
+      for (int n = 0; n < frames[b] - 1; n++) begin
+        case (int'($urandom_range(2, 0)))
+          0: ring_frame(1'b1, 1'b0, 0, 8'h00, control);
+          1: begin
+            threshold = 16'($urandom_range(255, 1));
+            ring_frame(1'b1, 1'b0, 0, 8'h01, threshold);
+          end
+          default: begin
+            step = {12'h00A, 4'($urandom)};
+            ring_frame(1'b1, 1'b0, 0, 8'h02, step);
+          end
+        endcase
+        ring_idle(gaps[b][n]);
+      end
+      control[2 + k] = !control[2 + k];
+      ring_frame(1'b1, 1'b0, 0, 8'h00, control);
+      repeat (2) @(posedge ring_clk);
+      #1ps;
+      if (last_load_with_request) queued_ends++;
+      expect_register(8'h00, control);
+      wait_cycles(QUIET_CYCLES);
+    end
+    expect_register(8'h01, threshold);
+    expect_register(8'h02, step);
+
+    // Show that the bursts reached every edge of a request
+    for (int n = 0; n < 3; n++) with_request[n] = loads_with_request[n] - with_request[n];
+    progress($sformatf("%0d control writes, %0d served at the first, %0d at the second and %0d at the third edge of a request, %0d with the acknowledge up, %0d bursts ending with the request up",
+                       control_loads - loads, with_request[0], with_request[1], with_request[2],
+                       loads_with_acknowledge - with_acknowledge, queued_ends));
+    check(with_request[0] > 0 && with_request[1] > 0 && with_request[2] > 0 && queued_ends >= 4,
+          "the bursts served no write at some edge of a request, or fewer than 4 ended with the request up");
+
+    // Write the reset settings back during a main reset, where they decide nothing, for the part that follows
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_write(8'h00, 16'h0001);
+    ring_write(8'h01, 16'h0008);
+    ring_write(8'h02, 16'h10B7);
+    ring_idle(10);
+    @(negedge clk);
+    main_release();
   endtask
 
   // Wait for frame cycle f of round r, counted from the model's cycle 64; f may run past 255
@@ -2641,6 +2797,11 @@ module cursa_eq_tb;
       "phase":           test_phase();
       "buffer":          test_buffer();
       "ring":            test_ring();
+      "write_bursts":    write_bursts();
+      "ring_bursts":     begin
+                           write_bursts();
+                           test_ring(1'b0);
+                         end
       "adapt_hold":      test_adapt_hold();
       default:           fail($sformatf("unknown test %s", test));
     endcase
