@@ -555,7 +555,8 @@ period-sweep:
 # Broken control crossings
 # tests/cases/crossing_* change the crossing against the specification: a
 # word later than 8 ring_clk periods, an earlier word kept (loads dropped,
-# or only the first load taken), a bit changed on its way. The top bench
+# only the first load taken, or a write served while the request is up not
+# loaded), a bit changed on its way. The top bench
 # must fail each, at both grades' periods, with the message that names the
 # fault.
 CROSSING_PERIODS := 0.833,0.889
@@ -799,6 +800,8 @@ endif
 		$(call crossing_case,crossing_single_load))
 	$(call expect_failure,period_sweep,tests/cases/crossing_bit_changed,the ring copy never held,\
 		$(call crossing_case,crossing_bit_changed))
+	$(call expect_failure,period_sweep,tests/cases/crossing_dropped_write,the main domain kept control word,\
+		$(call crossing_case,crossing_dropped_write))
 	$(call expect_failure,period_sweep,a period list that cannot be read,cannot read the period list,\
 		$(period_sweep) --periods 0.8:0.9 --out $(bad_dir)/period_sweep)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\
