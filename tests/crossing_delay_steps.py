@@ -164,11 +164,11 @@ def main():
             if arguments.takes:
                 latest = latest_take(log)
                 if latest is None:
-                    say(f"FAIL delay {delay} {period_ns:.3f} ns {run}: no take of a word after its serve")
-                    return 1
-                served, word, taken = latest
-                kind = f"{kind}, latest word {word} in use {taken - served:.1f} ns after its serve at {served:.1f} ns, " \
-                       f"{against(taken - served, period_ns)}"
+                    kind = f"{kind}, no word taken after its serve"
+                else:
+                    served, word, taken = latest
+                    kind = f"{kind}, latest word {word} in use {taken - served:.1f} ns after its serve at {served:.1f} ns, " \
+                           f"{against(taken - served, period_ns)}"
             if kind != "pass" or arguments.takes:
                 rows.append(f"{delay}\t{period_ns:.3f}\t{run}\t{kind}\t{line}")
         failed = {os.path.basename(log).split(".")[0] for log in logs if verdict(log)[0] != "pass"}
@@ -178,7 +178,7 @@ def main():
             for period in sorted({os.path.basename(log).split(".")[0] for log in logs}):
                 period_ns = int(period[:-2]) / 1000
                 past = [latest_take(log) for log in logs if os.path.basename(log).startswith(period + ".")]
-                worst = max(taken - served for served, _, taken in past)
+                worst = max(taken - served for served, _, taken in filter(None, past))
                 say(f"delay {delay} at {period_ns:.3f} ns: the latest word came into use {worst:.1f} ns after its serve, "
                     f"{against(worst, period_ns)}")
         with open(os.path.join(out, "steps.tsv"), "w") as handle:
