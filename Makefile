@@ -559,9 +559,10 @@ period-sweep:
 # loaded), a bit changed on its way. The top bench
 # must fail each, at both grades' periods, with the message that names the
 # fault.
+# A case whose message differs between the periods runs once at each, with the period as the second argument.
 CROSSING_PERIODS := 0.833,0.889
-crossing_case = $(make_mutant) && $(period_sweep) --periods $(CROSSING_PERIODS) --changed $(call mutant_tree,$(1)) \
-	--out $(abspath $(CHECK_DIR))/crossing/$(1)
+crossing_case = $(make_mutant) && $(period_sweep) --periods $(or $(2),$(CROSSING_PERIODS)) --changed $(call mutant_tree,$(1)) \
+	--out $(abspath $(CHECK_DIR))/crossing/$(1)$(if $(2),_$(2))
 
 # RAM clock gates held open cost power and must change no output
 ram-gates-held:
@@ -794,6 +795,10 @@ endif
 		env $(path_env) PATH_STAGE=unbuilt PATH_OUT=$(abspath $(bad_dir))/path_table.txt $(PNR) scripts/path_table.tcl)
 	$(call expect_failure,period_sweep,tests/cases/crossing_late,later than the 8 ring_clk periods,\
 		$(call crossing_case,crossing_late))
+	$(call expect_failure,period_sweep,tests/cases/crossing_late_edge at 0.833 ns,later than the 8 ring_clk periods,\
+		$(call crossing_case,crossing_late_edge,0.833))
+	$(call expect_failure,period_sweep,tests/cases/crossing_late_edge at 0.889 ns,the ring copy never held,\
+		$(call crossing_case,crossing_late_edge,0.889))
 	$(call expect_failure,period_sweep,tests/cases/crossing_kept_earlier,the main domain kept control word,\
 		$(call crossing_case,crossing_kept_earlier))
 	$(call expect_failure,period_sweep,tests/cases/crossing_single_load,the main domain kept control word,\
