@@ -537,8 +537,10 @@ module cursa_eq_tb;
     history_count[to] = history_count[from];
     history_hash[to] = history_hash[from];
     copy_hold_state(from, to);
-    phase_flags_now[to] = phase_flags_now[from];
-    first_phase_flags_now[to] = first_phase_flags_now[from];
+    phase_expected[to] = phase_expected[from];
+    expected_flags[to] = expected_flags[from];
+    expected_first_flags[to] = expected_first_flags[from];
+    expected_starts[to] = expected_starts[from];
     live[to] = 1'b1;
     fresh[to] = 1'b1;
     diagnostic[to] = diagnostic[from];
@@ -1006,9 +1008,6 @@ module cursa_eq_tb;
     for (int i = 0; i < pool_size; i++) begin
       if (live[i]) record_status(i);
     end
-    track_phase_pins();
-    check_phase_record();
-
     if (compare_main && !model_only) compare_symbols();
     if (diagnosing && cycle - diagnosis_cycle >= DIAGNOSIS_CYCLES) conclude_diagnosis();
     if (hold_checking) begin
@@ -1046,7 +1045,6 @@ module cursa_eq_tb;
         break;
       end
     end
-    expect_phase_record();
     release_judge();
   end
 
@@ -1219,8 +1217,9 @@ module cursa_eq_tb;
   // p reaches the phase station in cycle p + 2, and the slot in cycle s sees the station's cycles s - 64 to s - 1,
   // so its phase is missing when no word came in pin cycles s - 66 to s - 3. From that alone, and from each
   // instance's own control word and flag clear, every live instance's capture starts and phase missing flags are
-  // predicted for the next edge and checked at the next falling edge.
-  logic        pin_phase [4];
+  // predicted at each rising clk edge for the next one.
+  // This runs in a process of its own at the rising edge, where every model still holds the cycle before the
+  // edge, because the sign-off build compiles the long judge process without optimization.
   logic [69:0] pin_history [4];
   bit          slot_now = 1'b0;
   int          slot_owner = 0;
@@ -1228,68 +1227,63 @@ module cursa_eq_tb;
   bit          slot_missing [4] = '{default: 1'b0};
   int          missing_slots [4] = '{default: 0};
   bit          phase_expected [POOL];
-  logic [3:0]  phase_flags_now [POOL];
-  logic [3:0]  first_phase_flags_now [POOL];
   logic [3:0]  expected_flags [POOL];
   logic [3:0]  expected_first_flags [POOL];
   logic [3:0]  expected_starts [POOL];
 
   always @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      pin_phase[k] = phase_valid[k];
-    end
+    track_phase_pins();
+    check_phase_record();
+    expect_phase_record();
   end
 
-  // Take the pins of the cycle before into the history, and find the slot of this cycle
+  // Take the pins of this cycle into the history, and find the slot of this cycle. The model's cycle count is
+  // 0 both in cycle 0 and in reset, so only the word of the last such cycle is kept.
   function automatic void track_phase_pins();
     int t;
     t = model_cycle[lead];
     for (int k = 0; k < 4; k++) begin
-      pin_history[k] = (t >= 1) ? {pin_history[k][68:0], pin_phase[k] === 1'b1} : '0;
+      pin_history[k] = {(t >= 1) ? pin_history[k][68:0] : 69'b0, phase_valid[k] === 1'b1};
     end
     slot_now = t >= 64 && (t - 64) % 64 == 0;
     slot_owner = slot_now ? ((t - 64) % 256) / 64 : 0;
-    missing_now = slot_now && pin_history[slot_owner][65:2] == '0;
+    missing_now = slot_now && pin_history[slot_owner][66:3] == '0;
     if (slot_now) begin
       slot_missing[slot_owner] = missing_now;
       if (missing_now) missing_slots[slot_owner]++;
     end
   endfunction
 
+  // Format a message only on a failure, because this runs in every cycle
   task automatic check_phase_record();
     for (int i = 0; i < pool_size; i++) begin
       logic [3:0] flags;
       logic [3:0] first_flags;
       logic [3:0] starts;
-      if (!live[i]) continue;
+      if (!live[i] || !phase_expected[i] || !compare_main) continue;
       for (int k = 0; k < 4; k++) begin
         flags[k] = model_status[i][0][9 + k];
         first_flags[k] = model_status[i][9][9 + k];
         starts[k] = model_starts[i][k];
       end
-      if (phase_expected[i] && compare_main) begin
-        if (model_cycle[i] == 0) begin
-          expected_flags[i] = '0;
-          expected_first_flags[i] = '0;
-          expected_starts[i] = '0;
-        end
-        // Format a message only on a failure, because this runs in every cycle
-        checks += 2;
-        if (flags !== expected_flags[i] || first_flags !== expected_first_flags[i]) begin
-          fail($sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
-                         i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
-        end
-        if (starts !== expected_starts[i]) begin
-          fail($sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
-                         i, starts, model_cycle[i], expected_starts[i]));
-        end
+      if (model_cycle[i] == 0) begin
+        expected_flags[i] = '0;
+        expected_first_flags[i] = '0;
+        expected_starts[i] = '0;
       end
-      phase_flags_now[i] = flags;
-      first_phase_flags_now[i] = first_flags;
+      checks += 2;
+      if (flags !== expected_flags[i] || first_flags !== expected_first_flags[i]) begin
+        fail($sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
+                       i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
+      end
+      if (starts !== expected_starts[i]) begin
+        fail($sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
+                       i, starts, model_cycle[i], expected_starts[i]));
+      end
     end
   endtask
 
-  // Predict the next edge from each instance's word for it
+  // Predict the cycle after this edge from each instance's word for the edge
   function automatic void expect_phase_record();
     for (int i = 0; i < pool_size; i++) begin
       phase_expected[i] = live[i];
@@ -1297,8 +1291,8 @@ module cursa_eq_tb;
       for (int k = 0; k < 4; k++) begin
         bit missing;
         missing = slot_now && slot_owner == k && missing_now;
-        expected_flags[i][k] = !main_word[i][1] && (phase_flags_now[i][k] || missing);
-        expected_first_flags[i][k] = !first_flag_clear && (first_phase_flags_now[i][k] || missing);
+        expected_flags[i][k] = !main_word[i][1] && (model_status[i][0][9 + k] || missing);
+        expected_first_flags[i][k] = !first_flag_clear && (model_status[i][9][9 + k] || missing);
         expected_starts[i][k] = slot_now && slot_owner == k && main_word[i][0] && !main_word[i][26 + k] &&
                                 !(main_word[i][30] && missing);
       end
@@ -3066,8 +3060,6 @@ module cursa_eq_tb;
       late_ns[i] = -1.0;
       status_accepted[i] = 1'b0;
       phase_expected[i] = 1'b0;
-      phase_flags_now[i] = '0;
-      first_phase_flags_now[i] = '0;
       state_key[i] = '0;
       history_hash[i] = '0;
       for (int n = 0; n < WORDS; n++) begin
@@ -3102,7 +3094,6 @@ module cursa_eq_tb;
       phase_percent[k] = 0;
       phase_spread[k] = 0;
       phase_on_bubble[k] = 1'b0;
-      pin_phase[k] = 1'b0;
       pin_history[k] = '0;
       group_slot[k] = 0;
       group_bubble[k] = 0;
