@@ -270,6 +270,9 @@ module cursa_eq_model
   output int          main_cycle,
   output int          main_blocks [4],
   output logic        main_starts [4],
+  output logic        main_tap_valid [4],
+  output logic        main_tap_commit [4],
+  output logic        main_running,
   output logic [15:0] status_rows [STATUS_ROWS]
 );
 
@@ -333,10 +336,13 @@ module cursa_eq_model
   logic [13:0] partition_gradient_imag [4];
 
   assign main_cycle = top_cycle;
+  assign main_running = root;
 
   for (genvar k = 0; k < 4; k++) begin : g_out
     assign main_blocks[k] = block_count[k];
     assign main_starts[k] = capture_start_out[k];
+    assign main_tap_valid[k] = tap_valid_out[k];
+    assign main_tap_commit[k] = tap_commit_out[k];
     assign symbol_valid[k] = east_valid[k];
     assign symbol_data[k] = east_data[k];
     assign partition_sample_valid[k] = read_valid[k];

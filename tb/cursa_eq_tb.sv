@@ -61,6 +61,9 @@ module cursa_eq_tb;
   int          model_cycle [POOL];
   int          model_blocks [POOL][4];
   logic        model_starts [POOL][4];
+  logic        model_tap_valid [POOL][4];
+  logic        model_tap_commit [POOL][4];
+  logic        model_running [POOL];
   logic [15:0] model_status [POOL][STATUS_ROWS];
 
   // Hypotheses on the main-domain control word, one for each live model instance. Loops over the instances run to
@@ -238,6 +241,9 @@ module cursa_eq_tb;
       .main_cycle             (model_cycle[i]),
       .main_blocks            (model_blocks[i]),
       .main_starts            (model_starts[i]),
+      .main_tap_valid         (model_tap_valid[i]),
+      .main_tap_commit        (model_tap_commit[i]),
+      .main_running           (model_running[i]),
       .status_rows            (model_status[i])
     );
 
@@ -1012,10 +1018,7 @@ module cursa_eq_tb;
     if (diagnosing && cycle - diagnosis_cycle >= DIAGNOSIS_CYCLES) conclude_diagnosis();
     if (hold_checking) begin
       for (int i = 0; i < pool_size; i++) begin
-        if (live[i] && !diagnostic[i]) begin
-          pull_instance(i);
-          check_holds(i, stage);
-        end
+        if (live[i] && !diagnostic[i]) check_holds(i);
       end
     end
 
@@ -1149,22 +1152,31 @@ module cursa_eq_tb;
     window_writes[to] = window_writes[from];
   endfunction
 
-  task automatic check_holds(input int i, input model_state_t model);
+  // The accumulators, the taps in use and the block count of subcarrier k
+  function automatic logic [1159:0] held_taps(input model_state_t model, input int k);
+    logic [1159:0] taps;
+    for (int j = 0; j < 16; j++) begin
+      taps[56 * j +: 28] = model.store_real[16 * k + j];
+      taps[56 * j + 28 +: 28] = model.store_imag[16 * k + j];
+    end
+    taps[896 +: 128] = model.partition[k].use_re;
+    taps[1024 +: 128] = model.partition[k].use_im;
+    taps[1152 +: 8] = 8'(model.block_count[k]);
+    return taps;
+  endfunction
+
+  // Only the cycle after a slot needs the instance's whole state, so it is pulled only then
+  task automatic check_holds(input int i);
+    bit pulled;
+    pulled = 1'b0;
     for (int k = 0; k < 4; k++) begin
       logic [1159:0] taps;
       int  t;
       bit  started;
-      for (int j = 0; j < 16; j++) begin
-        taps[56 * j +: 28] = model.store_real[16 * k + j];
-        taps[56 * j + 28 +: 28] = model.store_imag[16 * k + j];
-      end
-      taps[896 +: 128] = model.partition[k].use_re;
-      taps[1024 +: 128] = model.partition[k].use_im;
-      taps[1152 +: 8] = 8'(model.block_count[k]);
-      t = model.top_cycle;
-      started = model.capture_start_out[k];
+      t = model_cycle[i];
+      started = model_starts[i][k];
 
-      if (!model.root) begin
+      if (!model_running[i]) begin
         saved_valid[i][k] = 1'b0;
         window_age[i][k] = -1;
       end else begin
@@ -1174,12 +1186,12 @@ module cursa_eq_tb;
           window_age[i][k] = 0;
           window_writes[i][k] = 0;
         end
-        if (model.tap_valid_out[k] && t > 64) begin
+        if (model_tap_valid[i][k] && t > 64) begin
           check(window_age[i][k] > 0, $sformatf("model instance %0d: tap write to subcarrier %0d in cycle %0d, outside a window",
                                                 i, k, t));
           window_writes[i][k]++;
         end
-        if (model.tap_commit_out[k] && t != 16 * k + 17) begin
+        if (model_tap_commit[i][k] && t != 16 * k + 17) begin
           check(window_age[i][k] == 199 && window_writes[i][k] == 16,
                 $sformatf("model instance %0d: commit of subcarrier %0d in cycle %0d, %0d cycles after its start, %0d writes",
                           i, k, t, window_age[i][k], window_writes[i][k]));
@@ -1188,6 +1200,11 @@ module cursa_eq_tb;
 
         // Compare with the previous slot in the cycle after f = 64k, where the decision shows
         if (t >= 65 && (t - 65) % 256 == 64 * k && main_word[i][0]) begin
+          if (!pulled) begin
+            pull_instance(i);
+            pulled = 1'b1;
+          end
+          taps = held_taps(stage, k);
           check(started === !(expect_hold[k] || (expect_phase_hold && slot_missing[k])),
                 $sformatf("model instance %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b, phase hold %0b and phase missing %0b",
                           i, k, started ? "started" : "skipped", t - 1, expect_hold[k], expect_phase_hold,
