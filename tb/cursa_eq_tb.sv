@@ -61,6 +61,9 @@ module cursa_eq_tb;
   int          model_cycle [POOL];
   int          model_blocks [POOL][4];
   logic        model_starts [POOL][4];
+  logic        model_tap_valid [POOL][4];
+  logic        model_tap_commit [POOL][4];
+  logic        model_running [POOL];
   logic [15:0] model_status [POOL][STATUS_ROWS];
 
   // Hypotheses on the main-domain control word, one for each live model instance. Loops over the instances run to
@@ -294,6 +297,9 @@ module cursa_eq_tb;
       .main_cycle             (model_cycle[i]),
       .main_blocks            (model_blocks[i]),
       .main_starts            (model_starts[i]),
+      .main_tap_valid         (model_tap_valid[i]),
+      .main_tap_commit        (model_tap_commit[i]),
+      .main_running           (model_running[i]),
       .status_rows            (model_status[i])
     );
 
@@ -593,8 +599,10 @@ module cursa_eq_tb;
     history_count[to] = history_count[from];
     history_hash[to] = history_hash[from];
     copy_hold_state(from, to);
-    phase_flags_now[to] = phase_flags_now[from];
-    first_phase_flags_now[to] = first_phase_flags_now[from];
+    phase_expected[to] = phase_expected[from];
+    expected_flags[to] = expected_flags[from];
+    expected_first_flags[to] = expected_first_flags[from];
+    expected_starts[to] = expected_starts[from];
     live[to] = 1'b1;
     fresh[to] = 1'b1;
     diagnostic[to] = diagnostic[from];
@@ -1062,17 +1070,11 @@ module cursa_eq_tb;
     for (int i = 0; i < pool_size; i++) begin
       if (live[i]) record_status(i);
     end
-    track_phase_pins();
-    check_phase_record();
-
     if (compare_main && !model_only) compare_symbols();
     if (diagnosing && cycle - diagnosis_cycle >= DIAGNOSIS_CYCLES) conclude_diagnosis();
     if (hold_checking) begin
       for (int i = 0; i < pool_size; i++) begin
-        if (live[i] && !diagnostic[i]) begin
-          pull_instance(i);
-          check_holds(i, stage);
-        end
+        if (live[i] && !diagnostic[i]) check_holds(i);
       end
     end
 
@@ -1102,7 +1104,6 @@ module cursa_eq_tb;
         break;
       end
     end
-    expect_phase_record();
     release_judge();
   end
 
@@ -1207,22 +1208,31 @@ module cursa_eq_tb;
     window_writes[to] = window_writes[from];
   endfunction
 
-  task automatic check_holds(input int i, input model_state_t model);
+  // The accumulators, the taps in use and the block count of subcarrier k
+  function automatic logic [1159:0] held_taps(input model_state_t model, input int k);
+    logic [1159:0] taps;
+    for (int j = 0; j < 16; j++) begin
+      taps[56 * j +: 28] = model.store_real[16 * k + j];
+      taps[56 * j + 28 +: 28] = model.store_imag[16 * k + j];
+    end
+    taps[896 +: 128] = model.partition[k].use_re;
+    taps[1024 +: 128] = model.partition[k].use_im;
+    taps[1152 +: 8] = 8'(model.block_count[k]);
+    return taps;
+  endfunction
+
+  // Only the cycle after a slot needs the instance's whole state, so it is pulled only then
+  task automatic check_holds(input int i);
+    bit pulled;
+    pulled = 1'b0;
     for (int k = 0; k < 4; k++) begin
       logic [1159:0] taps;
       int  t;
       bit  started;
-      for (int j = 0; j < 16; j++) begin
-        taps[56 * j +: 28] = model.store_real[16 * k + j];
-        taps[56 * j + 28 +: 28] = model.store_imag[16 * k + j];
-      end
-      taps[896 +: 128] = model.partition[k].use_re;
-      taps[1024 +: 128] = model.partition[k].use_im;
-      taps[1152 +: 8] = 8'(model.block_count[k]);
-      t = model.top_cycle;
-      started = model.capture_start_out[k];
+      t = model_cycle[i];
+      started = model_starts[i][k];
 
-      if (!model.root) begin
+      if (!model_running[i]) begin
         saved_valid[i][k] = 1'b0;
         window_age[i][k] = -1;
       end else begin
@@ -1232,12 +1242,12 @@ module cursa_eq_tb;
           window_age[i][k] = 0;
           window_writes[i][k] = 0;
         end
-        if (model.tap_valid_out[k] && t > 64) begin
+        if (model_tap_valid[i][k] && t > 64) begin
           check(window_age[i][k] > 0, $sformatf("model instance %0d: tap write to subcarrier %0d in cycle %0d, outside a window",
                                                 i, k, t));
           window_writes[i][k]++;
         end
-        if (model.tap_commit_out[k] && t != 16 * k + 17) begin
+        if (model_tap_commit[i][k] && t != 16 * k + 17) begin
           check(window_age[i][k] == 199 && window_writes[i][k] == 16,
                 $sformatf("model instance %0d: commit of subcarrier %0d in cycle %0d, %0d cycles after its start, %0d writes",
                           i, k, t, window_age[i][k], window_writes[i][k]));
@@ -1246,6 +1256,11 @@ module cursa_eq_tb;
 
         // Compare with the previous slot in the cycle after f = 64k, where the decision shows
         if (t >= 65 && (t - 65) % 256 == 64 * k && main_word[i][0]) begin
+          if (!pulled) begin
+            pull_instance(i);
+            pulled = 1'b1;
+          end
+          taps = held_taps(stage, k);
           check(started === !(expect_hold[k] || (expect_phase_hold && slot_missing[k])),
                 $sformatf("model instance %0d: subcarrier %0d %s its slot in cycle %0d with hold %0b, phase hold %0b and phase missing %0b",
                           i, k, started ? "started" : "skipped", t - 1, expect_hold[k], expect_phase_hold,
@@ -1275,8 +1290,9 @@ module cursa_eq_tb;
   // p reaches the phase station in cycle p + 2, and the slot in cycle s sees the station's cycles s - 64 to s - 1,
   // so its phase is missing when no word came in pin cycles s - 66 to s - 3. From that alone, and from each
   // instance's own control word and flag clear, every live instance's capture starts and phase missing flags are
-  // predicted for the next edge and checked at the next falling edge.
-  logic        pin_phase [4];
+  // predicted at each rising clk edge for the next one.
+  // This runs in a process of its own at the rising edge, where every model still holds the cycle before the
+  // edge, because the sign-off build compiles the long judge process without optimization.
   logic [69:0] pin_history [4];
   bit          slot_now = 1'b0;
   int          slot_owner = 0;
@@ -1284,68 +1300,63 @@ module cursa_eq_tb;
   bit          slot_missing [4] = '{default: 1'b0};
   int          missing_slots [4] = '{default: 0};
   bit          phase_expected [POOL];
-  logic [3:0]  phase_flags_now [POOL];
-  logic [3:0]  first_phase_flags_now [POOL];
   logic [3:0]  expected_flags [POOL];
   logic [3:0]  expected_first_flags [POOL];
   logic [3:0]  expected_starts [POOL];
 
   always @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      pin_phase[k] = phase_valid[k];
-    end
+    track_phase_pins();
+    check_phase_record();
+    expect_phase_record();
   end
 
-  // Take the pins of the cycle before into the history, and find the slot of this cycle
+  // Take the pins of this cycle into the history, and find the slot of this cycle. The model's cycle count is
+  // 0 both in cycle 0 and in reset, so only the word of the last such cycle is kept.
   function automatic void track_phase_pins();
     int t;
     t = model_cycle[lead];
     for (int k = 0; k < 4; k++) begin
-      pin_history[k] = (t >= 1) ? {pin_history[k][68:0], pin_phase[k] === 1'b1} : '0;
+      pin_history[k] = {(t >= 1) ? pin_history[k][68:0] : 69'b0, phase_valid[k] === 1'b1};
     end
     slot_now = t >= 64 && (t - 64) % 64 == 0;
     slot_owner = slot_now ? ((t - 64) % 256) / 64 : 0;
-    missing_now = slot_now && pin_history[slot_owner][65:2] == '0;
+    missing_now = slot_now && pin_history[slot_owner][66:3] == '0;
     if (slot_now) begin
       slot_missing[slot_owner] = missing_now;
       if (missing_now) missing_slots[slot_owner]++;
     end
   endfunction
 
+  // Format a message only on a failure, because this runs in every cycle
   task automatic check_phase_record();
     for (int i = 0; i < pool_size; i++) begin
       logic [3:0] flags;
       logic [3:0] first_flags;
       logic [3:0] starts;
-      if (!live[i]) continue;
+      if (!live[i] || !phase_expected[i] || !compare_main) continue;
       for (int k = 0; k < 4; k++) begin
         flags[k] = model_status[i][0][9 + k];
         first_flags[k] = model_status[i][9][9 + k];
         starts[k] = model_starts[i][k];
       end
-      if (phase_expected[i] && compare_main) begin
-        if (model_cycle[i] == 0) begin
-          expected_flags[i] = '0;
-          expected_first_flags[i] = '0;
-          expected_starts[i] = '0;
-        end
-        // Format a message only on a failure, because this runs in every cycle
-        checks += 2;
-        if (flags !== expected_flags[i] || first_flags !== expected_first_flags[i]) begin
-          fail($sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
-                         i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
-        end
-        if (starts !== expected_starts[i]) begin
-          fail($sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
-                         i, starts, model_cycle[i], expected_starts[i]));
-        end
+      if (model_cycle[i] == 0) begin
+        expected_flags[i] = '0;
+        expected_first_flags[i] = '0;
+        expected_starts[i] = '0;
       end
-      phase_flags_now[i] = flags;
-      first_phase_flags_now[i] = first_flags;
+      checks += 2;
+      if (flags !== expected_flags[i] || first_flags !== expected_first_flags[i]) begin
+        fail($sformatf("model instance %0d: phase missing flags %04b (earliest flag clear %04b) in cycle %0d, the phase record gives %04b (%04b)",
+                       i, flags, first_flags, model_cycle[i], expected_flags[i], expected_first_flags[i]));
+      end
+      if (starts !== expected_starts[i]) begin
+        fail($sformatf("model instance %0d: capture starts %04b in cycle %0d, the slot, its control word and the phase record give %04b",
+                       i, starts, model_cycle[i], expected_starts[i]));
+      end
     end
   endtask
 
-  // Predict the next edge from each instance's word for it
+  // Predict the cycle after this edge from each instance's word for the edge
   function automatic void expect_phase_record();
     for (int i = 0; i < pool_size; i++) begin
       phase_expected[i] = live[i];
@@ -1353,8 +1364,8 @@ module cursa_eq_tb;
       for (int k = 0; k < 4; k++) begin
         bit missing;
         missing = slot_now && slot_owner == k && missing_now;
-        expected_flags[i][k] = !main_word[i][1] && (phase_flags_now[i][k] || missing);
-        expected_first_flags[i][k] = !first_flag_clear && (first_phase_flags_now[i][k] || missing);
+        expected_flags[i][k] = !main_word[i][1] && (model_status[i][0][9 + k] || missing);
+        expected_first_flags[i][k] = !first_flag_clear && (model_status[i][9][9 + k] || missing);
         expected_starts[i][k] = slot_now && slot_owner == k && main_word[i][0] && !main_word[i][26 + k] &&
                                 !(main_word[i][30] && missing);
       end
@@ -3227,8 +3238,6 @@ module cursa_eq_tb;
       late_ns[i] = -1.0;
       status_accepted[i] = 1'b0;
       phase_expected[i] = 1'b0;
-      phase_flags_now[i] = '0;
-      first_phase_flags_now[i] = '0;
       state_key[i] = '0;
       history_hash[i] = '0;
       for (int n = 0; n < WORDS; n++) begin
@@ -3263,7 +3272,6 @@ module cursa_eq_tb;
       phase_percent[k] = 0;
       phase_spread[k] = 0;
       phase_on_bubble[k] = 1'b0;
-      pin_phase[k] = 1'b0;
       pin_history[k] = '0;
       group_slot[k] = 0;
       group_bubble[k] = 0;
