@@ -740,3 +740,147 @@ Run 33 is the first release run of release 1.4.1
        7.5 s, so each kind of request keeps its own process.
      - Run 34: the period sweep and the crossing bad cases print what run
        33's printed, line for line, and all four configurations pass.
+   * - 63
+     - When carrier recovery loses lock on a subcarrier, every window that
+       starts before software's hold bit reaches the main domain commits
+       taps computed from wrong decisions.
+     - serious
+     - Phase hold (CONTROL bit 6): the slot of a subcarrier whose phase
+       station held no word in the 64 cycles before it is skipped as its
+       hold bit skips it, and STATUS bits 12:9 flag the missing phase
+       (specification, Phase hold).
+     - ``phase_bounds`` in run 35: with phase hold 1, silences of 64, 65
+       and 254 cycles skip the slot, the taps and block count stay, the
+       other subcarriers refresh every 256 cycles, and REFRESH_MAX reads
+       512. The phase record check of every run compares each slot with
+       the words that the bench drove.
+   * - 64
+     - A phase word that reaches the station in a slot's own cycle could
+       count for that slot or for the next.
+     - minor
+     - It counts for the next slot, which belongs to the next subcarrier,
+       so for its own subcarrier it counts for no slot.
+     - ``phase_bounds`` and ``phase_resets`` in run 35, a word in the
+       slot's own cycle only: the slot misses its phase.
+   * - 65
+     - Phase hold written during a slot: the slot could take the old or
+       the new value.
+     - minor
+     - The main-domain copy is taken in the slot's cycle, as the hold bits
+       are (interface, Where requests meet).
+     - ``phase_control`` in run 35 sets and clears phase hold through the
+       ring with hold bits set, each write away from a slot. No run lands
+       a write in a slot's cycle. The crossing judge forks on any write
+       that would change a decision.
+   * - 66
+     - A main reset with phase hold 1 could skip the first slots on words
+       sent before the reset.
+     - minor
+     - The main reset clears the records, and the east register takes no
+       word during the reset, so the first slot sees pin cycles 0 to 61.
+     - ``phase_resets`` in run 35: a word in pin cycle 0 is seen, one in
+       cycle -1 is not.
+   * - 67
+     - Flag clear while a phase is missing could leave a phase missing flag
+       set or lose the next one.
+     - minor
+     - The flags are held clear while flag clear is 1, as the other sticky
+       flags are, and set again at the next slot with the phase missing.
+     - ``phase_control`` in run 35. Flag clear is held over the slot, so a
+       set in the same cycle is not shown apart (``tb/README.rst``, Known
+       limits).
+   * - 68
+     - The hold bit and phase hold together could skip a slot twice or
+       leave a hold in force when the other is cleared.
+     - minor
+     - A slot is skipped when either asks for it, once.
+     - ``phase_control`` in run 35: hold 1 with phase hold, then hold 3
+       added where the phase of subcarrier 3 is missing, then phase hold
+       cleared with both hold bits kept.
+   * - 69
+     - A ring reset must clear phase hold, or a reset ring leaves the top
+       holding subcarriers by itself.
+     - minor
+     - CONTROL resets to 0x0001 on both sides of the crossing.
+     - ``phase_resets`` in run 35.
+   * - 70
+     - All four phases stopped at once.
+     - minor
+     - Each slot reads only its own record, so all four are skipped and
+       flagged, and the tap store stays idle.
+     - ``phase_control`` in run 35, rounds 12 and 13.
+   * - 71
+     - Words resumed after a silence must restart adaptation at the first
+       slot that sees one, from the held taps and block count.
+     - minor
+     - The record is set by any word in the 64 cycles before a slot.
+     - ``phase_control`` in run 35: words resumed at the first and at the
+       last pin cycle that the slot of round 9 sees.
+   * - 72
+     - Plan review: a carrier recovery that sends words only when the
+       phase changes would set the flags and, with phase hold on, stop a
+       locked subcarrier's adaptation.
+     - serious
+     - A new interface rule: at least one word with valid 1 in every 64
+       cycles while in lock, none out of lock. A carrier recovery built to
+       the old rule runs with phase hold 0 and ignores STATUS bits 12:9
+       (integration notes, Carrier recovery).
+     - ``phase_bounds`` in run 35: one word in 64 cycles at the first and
+       at the last pin cycle that each slot sees, with phase hold 1. No
+       slot is skipped and no flag is set.
+   * - 73
+     - Plan review: a record kept since the subcarrier's own previous slot
+       reacts only after up to 512 cycles, and a stop of 300 cycles skips
+       nothing.
+     - serious
+     - The record covers the 64 cycles before each slot and is cleared at
+       every slot of any subcarrier.
+     - ``phase_bounds`` in run 35: silences of 62, 63, 64 and 65 cycles
+       before a slot, with phase hold 0 (flags) and 1 (skips).
+   * - 74
+     - Plan review: ``control_resets`` and ``adapt_hold`` wrote CONTROL
+       bits 15:6 to show that unlisted bits read 0, which now sets phase
+       hold.
+     - minor
+     - Their patterns moved to bits 15:7 (0xFF81, 0xFF89), with bit 6
+       written 1 and 0 and read back (``tb/README.rst``). No other run
+       changed its stimulus.
+     - ``control_resets`` and ``adapt_hold`` in run 35.
+   * - 75
+     - Plan review: routing a touched net that has wire above the reach
+       again from scratch changes layers outside the named set.
+     - serious
+     - The named set is computed before the run from every layer that the
+       touched nets use in the base, with the nets behind each layer in
+       the stage's log, and the stage stops unless it equals the set in
+       the configuration (``flow/README.rst``, Changes in metal only).
+     - The metal stage, ``make mask-diff`` and the frozen check of both
+       tops in run 35.
+   * - 76
+     - Plan review: a late bad case at the bound's edge passes the judge.
+     - serious
+     - ``tests/cases/crossing_late_edge`` delays the request by 22 cycles,
+       the smallest delay that the bench reports at both periods (row 78).
+     - ``make checks-bad`` in run 35.
+   * - 77
+     - Release 1.4.1 review: no run served a control write while the
+       request of the previous one was up, so a design that drops that
+       write passes.
+     - serious
+     - ``ring_bursts`` sends seven bursts of back-to-back write frames, and
+       five of them end with a write served while the request is up, at
+       0.833 and 0.889 ns.
+     - ``tests/cases/crossing_dropped_write`` fails ``ring_bursts`` at both
+       periods with "the main domain kept control word" (run 35).
+   * - 78
+     - Release 1.4.1 review: the late crossing bad case delayed the request
+       by 120 cycles, far past the bound, and the smallest late delay need
+       not fail.
+     - serious
+     - Stepped one cycle at a time from 8 to 66 at 0.833 and 0.889 ns: the
+       bound is first broken at 9 cycles (0.889 ns) and 10 (0.833 ns), and
+       the bench first reports at 21 (0.889 ns) and 22 (0.833 ns). At 22
+       cycles the STEP word lands 32.1 and 30.6 ns past 80 ns. Failing is
+       not monotonic (``tb/README.rst``, Late request stepped).
+     - ``tests/cases/crossing_late_edge`` at 22 cycles, once at each
+       period, in ``make checks-bad`` of run 35.
