@@ -30,11 +30,22 @@ SPARE_PINS = {
     "oa22": (["A1", "A2", "B1", "B2"], "Y"),
 }
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+?)$")
+DUALS = {"and2": "nor2", "nor2": "and2", "or2": "nand2", "nand2": "or2"}
 SYMMETRIC = {"nand2", "nor2", "and2", "or2", "xor2", "xnor2"}
 
-# Kinds that serve for another with each input given twice: AO22 (a, b, a, b)
-# is AND2 (a, b), OA22 (a, b, a, b) is OR2 and NAND2 (a, a) is INV.
-STAND_INS = {"and2": ["ao22"], "or2": ["oa22"], "inv": ["nand2", "nor2"], "buf4": ["buf2"]}
+# Kinds that serve for another, and how their pins take the inputs (a, b).
+# Tied: AO22 (a, b, -, -) and OA22 (a, -, b, -) as AND2, each pin marked -
+# left on its tie. Paired: AO22 (a, a, b, b) as OR2. Doubled: NAND2 or NOR2
+# (a, a) as INV. Interleaved: OA22 (a, b, a, b) as OR2. The nets of paired
+# and interleaved pins must pass each other inside the cell, which the
+# router could not always do in a crowded cluster, so interleaved comes last.
+STAND_INS = {"and2": ["ao22", "oa22"], "or2": ["ao22", "oa22"], "inv": ["nand2", "nor2"], "buf4": ["buf2"]}
+WIRING = {("and2", "ao22"): ["A1", "A2"], ("and2", "oa22"): ["A1", "B1"], ("or2", "ao22"): "paired",
+          ("or2", "oa22"): "interleaved"}
+INTERLEAVED_PENALTY = 10.0
+
+# AND2, OR2, AO22 and OA22 each serve for the others, so they are counted as one supply
+POOLS = {"and2": "and_or", "or2": "and_or", "ao22": "and_or", "oa22": "and_or"}
 
 # Longest net (half perimeter, um) that the patch leaves without a buffer
 BUFFER_LENGTH = 75.0
@@ -646,6 +657,44 @@ def read_places(path):
     return places
 
 
+def penalty_of(kind, master):
+    if master == kind:
+        return 0.0
+    return STAND_IN_PENALTY + (INTERLEAVED_PENALTY if WIRING.get((kind, master)) == "interleaved" else 0.0)
+
+
+def pins_of(kind, master, inputs):
+    """Each pin of the master with its input, or None for a pin that stays on its tie."""
+    pins, _ = SPARE_PINS[master]
+    copies = len(pins) // len(inputs)
+    wiring = WIRING.get((kind, master), "doubled")
+    if wiring == "paired":
+        signals = [item for item in inputs for _ in range(copies)]
+    elif isinstance(wiring, list):
+        signals = [inputs[wiring.index(pin)] if pin in wiring else None for pin in pins]
+    else:
+        signals = list(inputs) * copies
+    return list(zip(pins, signals))
+
+
+def stands_for(kind, master, wired, inputs):
+    """Whether a master with its pins wired so gives the kind's function of the inputs."""
+    functions = {
+        "inv": lambda v: not v[0], "buf2": lambda v: v[0], "buf4": lambda v: v[0],
+        "and2": lambda v: v[0] and v[1], "nand2": lambda v: not (v[0] and v[1]),
+        "or2": lambda v: v[0] or v[1], "nor2": lambda v: not (v[0] or v[1]),
+        "xor2": lambda v: v[0] != v[1], "xnor2": lambda v: v[0] == v[1],
+        "ao22": lambda v: (v[0] and v[1]) or (v[2] and v[3]),
+        "oa22": lambda v: (v[0] or v[1]) and (v[2] or v[3]),
+    }
+    for values in range(1 << len(inputs)):
+        value_of = {repr(item): bool(values >> position & 1) for position, item in enumerate(inputs)}
+        value_of[repr(("const", 0))] = False
+        if functions[master]([value_of[repr(item)] for item in wired]) != functions[kind]([value_of[repr(item)] for item in inputs]):
+            return False
+    return True
+
+
 def distance(first, second):
     return math.hypot(first[0] - second[0], first[1] - second[1])
 
@@ -668,11 +717,17 @@ def group_of(register):
     return re.sub(r"\[\d+\](\$\S*)?$", "", register)
 
 
+def module_of(register):
+    return register.rsplit(".", 1)[0] if "." in register else ""
+
+
 # Logic of the patch in spare kinds
 class Patch:
-    def __init__(self):
+    def __init__(self, supply):
         self.nodes = []
         self.keys = {}
+        self.supply = dict(supply)
+        self.trees = {}
 
     def node(self, kind, inputs):
         if kind in SYMMETRIC:
@@ -681,7 +736,46 @@ class Patch:
         if key not in self.keys:
             self.keys[key] = ("node", len(self.nodes))
             self.nodes.append({"kind": kind, "inputs": list(inputs)})
+            pool = POOLS.get(kind, kind)
+            self.supply[pool] = self.supply.get(pool, 0) - 1
         return self.keys[key]
+
+    def left(self, kind):
+        return self.supply.get(POOLS.get(kind, kind), 0)
+
+    def compact(self, results):
+        """Drop the gates that no patched next state reaches, such as an inverter that a dual level made needless."""
+        order = {}
+
+        def visit(signal):
+            if signal[0] != "node" or signal[1] in order:
+                return
+            for item in self.nodes[signal[1]]["inputs"]:
+                visit(item)
+            order[signal[1]] = len(order)
+
+        for signal in results.values():
+            visit(signal)
+
+        def renamed(signal):
+            return ("node", order[signal[1]]) if signal[0] == "node" else signal
+
+        nodes = [None] * len(order)
+        for index, position in order.items():
+            node = self.nodes[index]
+            nodes[position] = dict(node, inputs=[renamed(item) for item in node["inputs"]])
+        self.nodes = nodes
+        self.keys = {}
+        self.trees = {}
+        for name in results:
+            results[name] = renamed(results[name])
+
+    def free_inverse(self, signal, complements):
+        if signal[0] == "const":
+            return True
+        if signal[0] == "node":
+            return self.nodes[signal[1]]["kind"] == "inv"
+        return signal[0] == "base" and signal[1] in complements
 
     def invert(self, signal, complements):
         if signal[0] == "const":
@@ -720,17 +814,32 @@ class Patch:
         return self.tree(kind, signals, negate, complements)
 
     def tree(self, kind, signals, negate, complements):
-        """A balanced tree of NAND2 and NOR2 levels, so that no one kind runs out first."""
+        """A balanced tree of two-input gates, each level of the kind with most spares left."""
+        # Each level is either its own kind or its De Morgan dual on inverted
+        # subtrees (AND2 or NOR2, NAND2 or OR2), whichever leaves more spares
+        # of its own kind and of its subtrees' kind. A level above a leaf
+        # takes the dual only where the leaf's inverse costs no gate.
         simple, inverted = ("and2", "nand2") if kind == "and" else ("or2", "nor2")
         if len(signals) == 1:
             return self.invert(signals[0], complements) if negate else signals[0]
-        if len(signals) == 2:
-            return self.gate2(inverted if negate else simple, signals[0], signals[1], complements)
+        key = (kind, tuple(signals), negate)
+        if key in self.trees:
+            return self.trees[key]
         half = (len(signals) + 1) // 2
-        left = self.tree(kind, signals[:half], True, complements)
-        right = self.tree(kind, signals[half:], True, complements)
-        other, other_inverted = ("or2", "nor2") if kind == "and" else ("and2", "nand2")
-        return self.gate2(other if negate else other_inverted, left, right, complements)
+        own = inverted if negate else simple
+        dual = DUALS[own]
+        if len(signals) >= 4:
+            kept = min(self.left(own), self.left(simple) / 2)
+            flipped = min(self.left(dual), self.left(inverted) / 2)
+            flip = flipped > kept
+        else:
+            leaves = [signals[0]] + ([signals[1]] if len(signals) == 2 else [])
+            flip = (self.left(dual) > self.left(own)
+                    and all(self.free_inverse(item, complements) for item in leaves))
+        left = self.tree(kind, signals[:half], flip, complements)
+        right = self.tree(kind, signals[half:], flip, complements)
+        self.trees[key] = self.gate2(dual if flip else own, left, right, complements)
+        return self.trees[key]
 
     def gate2(self, kind, first, second, complements):
         # Fold constant inputs
@@ -895,7 +1004,7 @@ def main():
 
         def nearest_gate(kind, near):
             """The nearest free spare of a kind, or of a kind that gives the same function with its inputs doubled."""
-            choices = [(distance(item[1], near) + (STAND_IN_PENALTY if choice != kind else 0), item[0], choice, item)
+            choices = [(distance(item[1], near) + penalty_of(kind, choice), item[0], choice, item)
                        for choice in [kind] + STAND_INS.get(kind, []) for item in free.get(choice, [])]
             return min(choices) if choices else None
 
@@ -912,7 +1021,13 @@ def main():
             group = group_of(name)
             neighbours = [other for other in base_sim.registers if group_of(other) == group]
             if not neighbours:
-                raise EcoError(f"new register {name} has no register of its group in the base")
+                # A register of a new signal stands by the registers of its own module.
+                module = module_of(name)
+                neighbours = [other for other in base_sim.registers
+                              if module_of(other) == module and not other.startswith("spare_")]
+                if not neighbours:
+                    raise EcoError(f"new register {name} has no register of its group or module {module} in the base")
+                say(f"  {name} is a new signal, placed by the {len(neighbours)} registers of {module}")
             centre = tuple(sum(places[other][axis + 1] for other in neighbours) / len(neighbours) for axis in (0, 1))
             spare, where = take_spare("flop", centre, name)
             new_clock = new.resolve(new.instances[name][1]["CLK"][0])
@@ -923,8 +1038,46 @@ def main():
             flop_of[name] = {"spare": spare, "place": where, "neighbour": neighbour}
             say(f"  {name} -> {spare}, clocked and scanned beside {neighbour}")
 
+        # Scan chains of the base that end on a scan output port
+        # Each chain is traced back from its port through single-input cells
+        # to a register's QN, and then from that register's SI, until a port
+        # or a block ends it.
+        chain_of, chain_length = {}, {}
+        for port in arguments.scan_ports:
+            for bit in base.bits_of(port) if port in base.ports else []:
+                current, members = base.resolve(bit), []
+                for _ in range(100000):
+                    driver = base_sim.drivers.get(current)
+                    if driver is None or driver[0] == "":
+                        break
+                    cell, pins = base.instances[driver[0]]
+                    if driver[0] in base_sim.registers:
+                        members.append(driver[0])
+                        current = base.resolve(pins["SI"][0]) if "SI" in pins else None
+                    else:
+                        inputs = [other for other in pins if library[cell]["pins"].get(other) == "input"]
+                        current = base.resolve(pins[inputs[0]][0]) if len(inputs) == 1 else None
+                    if current is None:
+                        break
+                for member in members:
+                    chain_of[member] = bit
+                chain_length[bit] = len(members)
+        grown = {}
+        for name, flop in flop_of.items():
+            chain = chain_of.get(flop["neighbour"])
+            if chain is None:
+                raise EcoError(f"{flop['neighbour']}, the scan neighbour of {name}, is on no chain that ends on a scan port")
+            grown[chain] = grown.get(chain, 0) + 1
+            flop["chain"] = chain
+        for chain in sorted(grown):
+            say(f"chain {chain}: {chain_length[chain]} flops of the top before, {chain_length[chain] + grown[chain]} after")
+
         # Cut each changed cone at the nets that the base already has
-        patch = Patch()
+        supply = {}
+        for kind, items in free.items():
+            pool = POOLS.get(kind, kind)
+            supply[pool] = supply.get(pool, 0) + len(items)
+        patch = Patch(supply)
         cones = {}
         endpoints = added + changed
 
@@ -1050,6 +1203,19 @@ def main():
                 return None
             return patch.tree("and", [signal for _, signal in literals], False, complements)
 
+        def find_select(cofactors, literal, base_literal, assume, near, cone):
+            """A base net that, ORed with the old next state, gives the new one, such as an address decode."""
+            candidates = [bits for word, bits in by_word.items()
+                          if word & ~cofactors[0] and (word | cofactors[0]) == cofactors[1]]
+            candidates = sorted((bit for bits in candidates for bit in bits),
+                                key=lambda net: (distance(place_of_net(net) or near, near), net))
+            for choice in candidates[:8]:
+                joined = proof.gate("or", [base_literal, proof.net(base_sim, choice)])
+                if proof.equal(literal, joined, assume):
+                    cones[cone]["cuts"].add(choice)
+                    return ("base", choice)
+            return None
+
         def shannon(name, near):
             """A changed register as its old next state and one new register."""
             d_bit = new.instances[name][1]["D"][0]
@@ -1077,8 +1243,10 @@ def main():
                 base_literal = patch_literal(base_0)
                 if not proof.unsat([[base_literal], [-literal], [state]]):
                     continue
-                delta = proof.gate("and", [literal, -base_literal])
-                cube = find_cube(cofactors[1] & ~cofactors[0], delta, [state], registers - {other}, name)
+                cube = find_select(cofactors, literal, base_literal, [state], near, name)
+                if cube is None:
+                    delta = proof.gate("and", [literal, -base_literal])
+                    cube = find_cube(cofactors[1] & ~cofactors[0], delta, [state], registers - {other}, name)
                 if cube is not None:
                     term = patch.gate2("and2", cube, patch.invert(held, complements), complements)
                     return patch.gate2("or2", base_0, term, complements)
@@ -1126,6 +1294,11 @@ def main():
             if not proof.equal(patch_literal(signal), proof.net(new_sim, new.instances[name][1]["D"][0])):
                 raise EcoError(f"the patched cone of {name} is not proved equal to the new netlist's")
         say(f"every patched next state is proved equal to the new netlist's ({proof.calls} SAT calls in all)")
+        patch.compact(results)
+        kinds = {}
+        for node in patch.nodes:
+            kinds[node["kind"]] = kinds.get(node["kind"], 0) + 1
+        say(f"{len(patch.nodes)} gates to map: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
 
         # Map the gates onto spares by distance, the largest cone first
         owner = {}
@@ -1231,7 +1404,7 @@ def main():
                     best = nearest_gate(node["kind"], target)
                     if best is None:
                         continue
-                    penalty = STAND_IN_PENALTY if node["master"] != node["kind"] else 0
+                    penalty = penalty_of(node["kind"], node["master"])
                     if best[0] < distance(here, target) + penalty - 0.01:
                         free[best[2]].remove(best[3])
                         free[node["master"]].append((node["spare"], here))
@@ -1267,23 +1440,41 @@ def main():
             for item in node["inputs"]:
                 if item[0] in ("base", "flop") and item not in drivers:
                     drivers.append(item)
+        # A base net is extended from the pin of its own nearest the patch's loads
+        def anchor(signal):
+            if signal[0] != "base":
+                return point(signal)
+            targets = [load_point(load) for load in patch_loads(signal)]
+            if not targets:
+                return point(signal)
+            centre = tuple(sum(item[axis] for item in targets) / len(targets) for axis in (0, 1))
+            pins = [point(signal)] + [places[instance][1:] for instance, _, _ in base_sim.loads.get(signal[1], [])
+                                      if instance in places]
+            pins = [item for item in pins if item]
+            return min(pins, key=lambda item: (distance(item, centre), item)) if pins else None
+
         def driven_length(signal):
-            points = [point(signal)] + [load_point(load) for load in patch_loads(signal)]
+            points = [anchor(signal)] + [load_point(load) for load in patch_loads(signal)]
             if points[0] is None or len(points) < 2:
                 return 0.0
             return (max(item[0] for item in points) - min(item[0] for item in points)
                     + max(item[1] for item in points) - min(item[1] for item in points))
 
         buffered = 0
+        unbuffered = []
         for signal in sorted(drivers, key=lambda item: (-driven_length(item), repr(item))):
-            start = point(signal)
+            start = anchor(signal)
             loads = patch_loads(signal)
             length = driven_length(signal)
             if length <= BUFFER_LENGTH:
                 continue
             best = nearest_gate("buf4", start)
             if best is None:
-                raise EcoError(f"net of {signal[1]} is {length:.0f} um long and no spare buffer is free")
+                # The longest nets have the buffers. The rest are left to the
+                # slew check of the timing on the sign-off parasitics.
+                unbuffered.append({"net": str(signal[1]), "um": round(length, 1)})
+                say(f"  net of {signal[1]}, {length:.0f} um, left without a buffer: no spare buffer is free")
+                continue
             free[best[2]].remove(best[3])
             patch.nodes.append({"kind": "buf4", "inputs": [signal], "spare": best[3][0], "master": best[2]})
             buffer = ("node", len(patch.nodes) - 1)
@@ -1295,7 +1486,7 @@ def main():
                     results[load[1]] = buffer
             buffered += 1
             say(f"  net of {signal[1]}, {length:.0f} um, buffered by {best[3][0]}")
-        say(f"buffered {buffered} nets over {BUFFER_LENGTH:.0f} um")
+        say(f"buffered {buffered} nets over {BUFFER_LENGTH:.0f} um, {len(unbuffered)} left without a buffer")
         if buffered:
             refine()
 
@@ -1329,10 +1520,14 @@ def main():
             return re.sub(r"_tie(\d)$", r"_low\1", tie[0])
 
         for index, node in enumerate(patch.nodes):
-            pins, output = SPARE_PINS[node["master"]]
-            inputs = node["inputs"] * (len(pins) // len(node["inputs"]))
-            for pin, signal in zip(pins, inputs):
-                lines.append(f"eco_connect {node['spare']} {pin} {{{net_name(signal, places[node['spare']][1:])}}}")
+            _, output = SPARE_PINS[node["master"]]
+            wired = pins_of(node["kind"], node["master"], node["inputs"])
+            if not stands_for(node["kind"], node["master"], [("const", 0) if signal is None else signal
+                                                             for _, signal in wired], node["inputs"]):
+                raise EcoError(f"{node['spare']} ({node['master']}) does not give {node['kind']} with its inputs as wired")
+            for pin, signal in wired:
+                if signal is not None:
+                    lines.append(f"eco_connect {node['spare']} {pin} {{{net_name(signal, places[node['spare']][1:])}}}")
             lines.append(f"eco_connect {node['spare']} {output} {net_of_node[index]}")
         for name in added:
             spare = flop_of[name]["spare"]
@@ -1364,6 +1559,9 @@ def main():
             "gates": [{"kind": node["kind"], "spare": node["spare"], "master": node["master"]} for node in patch.nodes],
             "used": {kind: sorted(names) for kind, names in used.items()},
             "free_by_cluster": dict(sorted(clusters.items())),
+            "unbuffered": unbuffered,
+            "chains": {chain: {"before": chain_length[chain], "after": chain_length[chain] + count}
+                       for chain, count in grown.items()},
         }
         with open(arguments.report, "w") as out:
             json.dump(report, out, indent=1, sort_keys=True)
