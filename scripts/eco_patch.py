@@ -44,8 +44,8 @@ WIRING = {("and2", "ao22"): ["A1", "A2"], ("and2", "oa22"): ["A1", "B1"], ("or2"
           ("or2", "oa22"): "interleaved"}
 INTERLEAVED_PENALTY = 10.0
 
-# AND2, OR2, AO22 and OA22 each serve for the others, so they are counted as one supply
-POOLS = {"and2": "and_or", "or2": "and_or", "ao22": "and_or", "oa22": "and_or"}
+# AND2 and OR2 share AO22 and OA22, which count as one supply
+SHARED_BY = {"and2", "or2", "ao22", "oa22"}
 
 # Longest net (half perimeter, um) that the patch leaves without a buffer
 BUFFER_LENGTH = 75.0
@@ -721,6 +721,27 @@ def module_of(register):
     return register.rsplit(".", 1)[0] if "." in register else ""
 
 
+# Nets of the base that are complements
+# Equal words of the random simulation only suggest a complement, so each
+# pair is proved by SAT before the patch takes it.
+class Complements:
+    def __init__(self, candidates, proved):
+        self.candidates = candidates
+        self.proved = proved
+        self.known = {}
+
+    def __contains__(self, bit):
+        if bit not in self.known:
+            self.known[bit] = next((other for other in self.candidates.get(bit, [])
+                                    if self.proved(bit, other)), None)
+        return self.known[bit] is not None
+
+    def __getitem__(self, bit):
+        if bit not in self:
+            raise KeyError(bit)
+        return self.known[bit]
+
+
 # Logic of the patch in spare kinds
 class Patch:
     def __init__(self, supply):
@@ -736,12 +757,15 @@ class Patch:
         if key not in self.keys:
             self.keys[key] = ("node", len(self.nodes))
             self.nodes.append({"kind": kind, "inputs": list(inputs)})
-            pool = POOLS.get(kind, kind)
-            self.supply[pool] = self.supply.get(pool, 0) - 1
+            if kind in ("and2", "or2") and self.supply.get(kind, 0) > 0 or kind not in SHARED_BY:
+                self.supply[kind] = self.supply.get(kind, 0) - 1
+            else:
+                self.supply["shared"] = self.supply.get("shared", 0) - 1
         return self.keys[key]
 
     def left(self, kind):
-        return self.supply.get(POOLS.get(kind, kind), 0)
+        own = self.supply.get(kind, 0) if kind not in ("ao22", "oa22") else 0
+        return own + (self.supply.get("shared", 0) if kind in SHARED_BY else 0)
 
     def compact(self, results):
         """Drop the gates that no patched next state reaches, such as an inverter that a dual level made needless."""
@@ -970,12 +994,14 @@ def main():
             if word in (0, MASK):
                 continue
             by_word.setdefault(word, []).append(bit)
-        complements = {}
+        candidates = {}
         for word, bits in by_word.items():
             other = by_word.get(~word & MASK)
             if other:
                 for bit in bits:
-                    complements[bit] = other[0]
+                    candidates[bit] = other
+        complements = Complements(candidates, lambda first, second: proof.equal(
+            proof.net(base_sim, first), -proof.net(base_sim, second)))
 
         def place_of_net(bit):
             driver = base_sim.drivers.get(bit)
@@ -1002,17 +1028,37 @@ def main():
             free[kind].remove(best)
             return best
 
-        def nearest_gate(kind, near):
-            """The nearest free spare of a kind, or of a kind that gives the same function with its inputs doubled."""
+        # Stand-ins each kind may take while spares of its own are free
+        # AND2 and OR2 share AO22 and OA22, and INV takes NAND2 and NOR2, so
+        # a kind takes no more stand-ins than it lacks of its own, and leaves
+        # the rest to the kind that needs them. A kind's own gates not yet
+        # mapped keep their spares from the others.
+        stand_in_budget, stand_ins_used, demand_left = {}, {}, {}
+
+        def nearest_gate(kind, near, moving=None):
+            """The nearest free spare of a kind, or of a kind that can stand in for it."""
+            kinds = [kind]
+            over = kind in stand_in_budget and (
+                stand_ins_used.get(kind, 0) - (moving is not None and moving != kind) >= stand_in_budget[kind])
+            if not free.get(kind) or not over:
+                kinds += [other for other in STAND_INS.get(kind, []) if len(free.get(other, [])) > demand_left.get(other, 0)]
             choices = [(distance(item[1], near) + penalty_of(kind, choice), item[0], choice, item)
-                       for choice in [kind] + STAND_INS.get(kind, []) for item in free.get(choice, [])]
+                       for choice in kinds for item in free.get(choice, [])]
             return min(choices) if choices else None
+
+        def count_stand_in(kind, master, step):
+            if master != kind:
+                stand_ins_used[kind] = stand_ins_used.get(kind, 0) + step
 
         def take_gate(kind, near, cone):
             best = nearest_gate(kind, near)
             if best is None:
-                raise EcoError(f"cone of {cone} needs a spare of kind {kind} and none of that kind or a stand-in is free")
+                left = ", ".join(f"{len(free.get(other, []))} {other}" for other in [kind] + STAND_INS.get(kind, []))
+                raise EcoError(f"cone of {cone} needs a spare of kind {kind} and none of that kind or a stand-in is free "
+                               f"({left} left)")
             free[best[2]].remove(best[3])
+            count_stand_in(kind, best[2], 1)
+            demand_left[kind] = demand_left.get(kind, 0) - 1
             return best[2], best[3]
 
         # Place each new register in a spare flop beside its group
@@ -1073,10 +1119,8 @@ def main():
             say(f"chain {chain}: {chain_length[chain]} flops of the top before, {chain_length[chain] + grown[chain]} after")
 
         # Cut each changed cone at the nets that the base already has
-        supply = {}
-        for kind, items in free.items():
-            pool = POOLS.get(kind, kind)
-            supply[pool] = supply.get(pool, 0) + len(items)
+        supply = {kind: len(items) for kind, items in free.items() if kind not in ("ao22", "oa22")}
+        supply["shared"] = len(free.get("ao22", [])) + len(free.get("oa22", []))
         patch = Patch(supply)
         cones = {}
         endpoints = added + changed
@@ -1299,6 +1343,9 @@ def main():
         for node in patch.nodes:
             kinds[node["kind"]] = kinds.get(node["kind"], 0) + 1
         say(f"{len(patch.nodes)} gates to map: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+        for kind, count in kinds.items():
+            stand_in_budget[kind] = max(0, count - len(free.get(kind, [])))
+            demand_left[kind] = count
 
         # Map the gates onto spares by distance, the largest cone first
         owner = {}
@@ -1401,13 +1448,15 @@ def main():
                         continue
                     target = (median([item[0] for item in points]), median([item[1] for item in points]))
                     here = places[node["spare"]][1:]
-                    best = nearest_gate(node["kind"], target)
+                    best = nearest_gate(node["kind"], target, node["master"])
                     if best is None:
                         continue
                     penalty = penalty_of(node["kind"], node["master"])
                     if best[0] < distance(here, target) + penalty - 0.01:
                         free[best[2]].remove(best[3])
                         free[node["master"]].append((node["spare"], here))
+                        count_stand_in(node["kind"], node["master"], -1)
+                        count_stand_in(node["kind"], best[2], 1)
                         node["spare"] = best[3][0]
                         node["master"] = best[2]
                         moved += 1
