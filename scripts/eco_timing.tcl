@@ -19,7 +19,7 @@ proc stop {text} {
 }
 
 # Read the layout and the sign-off parasitics
-foreach file [list $database $spef $sdc $views/subcarrier_eq_$corner.lib] {
+foreach file [concat [list $database $spef] $sdc [list $views/subcarrier_eq_$corner.lib]] {
     if {![file readable $file]} {
         stop "missing input $file"
     }
@@ -32,7 +32,9 @@ foreach file [concat [kit_liberty $corner] [kit_macro_liberty {fakeram7_64x28 fa
 read_db $database
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-read_sdc $sdc
+foreach file $sdc {
+    read_sdc $file
+}
 if {$extra_sdc ne ""} {
     if {![file readable $extra_sdc]} {
         stop "missing input $extra_sdc"

@@ -110,6 +110,7 @@ def main():
     parser.add_argument("base", help="DEF of the released layout")
     parser.add_argument("eco", help="DEF of the changed layout")
     parser.add_argument("--nets-out", help="file for the names of new and rerouted nets")
+    parser.add_argument("--expect-nets", help="file of the nets that may differ, one a line; any other fails")
     arguments = parser.parse_args()
 
     # Read both layouts
@@ -166,8 +167,29 @@ def main():
             out.writelines(f"{name}\n" for name in changed)
         say(f"{plural(len(changed), 'new or rerouted net')} written to {arguments.nets_out}")
 
+    # Compare the nets that differ with the touched list
+    if arguments.expect_nets:
+        if not os.path.isfile(arguments.expect_nets):
+            say(f"FAIL: missing input {arguments.expect_nets}")
+            return 1
+        with open(arguments.expect_nets) as source:
+            expected = {line.strip().replace("\\", "") for line in source if line.strip()}
+        differing = set(special[0]) | set(special[1]) | set(signal[0]) | set(signal[1])
+        differing |= {item[0] for item in special[2] + special[3] + signal[2] + signal[3]}
+        differing = {name.replace("\\", "") for name in differing}
+        unexpected, unchanged = sorted(differing - expected), sorted(expected - differing)
+        for name in unexpected[:SHOWN]:
+            say(f"FAIL: net {name} differs from the base and is not in {arguments.expect_nets}")
+        for name in unchanged[:SHOWN]:
+            say(f"FAIL: net {name} of {arguments.expect_nets} is as the base has it")
+        if unexpected or unchanged:
+            faults.append(f"{len(unexpected)} nets differ outside the list, {len(unchanged)} of the list do not")
+        else:
+            say(f"the {len(differing)} nets that differ are exactly the {len(expected)} of {arguments.expect_nets}")
+
     if faults:
-        say(f"FAIL: {plural(len(faults), 'difference')} outside the wiring, {plural(len(changed), 'net')} new or rerouted")
+        say(f"FAIL: {plural(len(faults), 'difference')} outside the wiring or the list, "
+            f"{plural(len(changed), 'net')} new or rerouted")
         return 1
     say(f"PASS: components, pins, rows and die held, {plural(len(changed), 'net')} new or rerouted")
     return 0
