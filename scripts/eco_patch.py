@@ -764,8 +764,9 @@ class Patch:
         return self.keys[key]
 
     def left(self, kind):
+        """Spares left of a kind, with its half of those that AND2 and OR2 share."""
         own = self.supply.get(kind, 0) if kind not in ("ao22", "oa22") else 0
-        return own + (self.supply.get("shared", 0) if kind in SHARED_BY else 0)
+        return own + (self.supply.get("shared", 0) / 2 if kind in SHARED_BY else 0)
 
     def compact(self, results):
         """Drop the gates that no patched next state reaches, such as an inverter that a dual level made needless."""
