@@ -318,10 +318,10 @@ define run_check
 endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
-# The RTL side-by-side runs and the metal-only checks belong to the 1.125 GHz
-# grade alone.
+# The RTL side-by-side runs belong to the 1.125 GHz grade alone. The checks
+# of the change in metal only run at each grade.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep ram-gates-held $(METAL_CHECKS))
+	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep ram-gates-held) $(METAL_CHECKS)
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -681,8 +681,6 @@ bad_windows := tests/cases/drc_windows_unchecked
 bad_seeds := tests/cases/drc_seeds_failed
 bad_seeds_make = $(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_seeds) \
 	DRC_SEED_DIR=$(bad_seeds)/drc_seeds DRC_LAYOUT=$(bad_seeds)/layout.def CHECK_DIR=$(bad_dir)
-# Layers that the top's change in metal only may change
-metal_layers_cursa_eq := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 define expect_failure
 	@mkdir -p $(bad_dir)
 	@echo "checks-bad: $(1), expecting a failure on $(2)"
@@ -778,7 +776,7 @@ endif
 	$(call expect_failure,route_diff,tests/cases/route_diff_unparsed,cannot read,$(CHECK_PYTHON) scripts/route_diff.py \
 		tests/cases/route_diff_moved/base.def tests/cases/route_diff_unparsed/eco.def)
 	$(call expect_failure,mask_diff,$(bad_masks),outside the expected ones: GATE,$(CHECK_PYTHON) scripts/mask_diff.py \
-		$(bad_masks)/base.gds $(bad_masks)/eco.gds --expect-only $(metal_layers_cursa_eq))
+		$(bad_masks)/base.gds $(bad_masks)/eco.gds --expect-only $(METAL_LAYERS_cursa_eq))
 	$(call expect_failure,mask_diff,a missing layout,missing ECO,$(CHECK_PYTHON) scripts/mask_diff.py \
 		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
 	$(call expect_failure,drc_windows,$(bad_windows),crossed windows not checked,$(CHECK_PYTHON) scripts/drc_windows.py \
