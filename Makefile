@@ -756,16 +756,10 @@ checks-bad:
 		--def tests/cases/static_drop_bump_far/floorplan.def --lef $(KIT_DIR)/lef/fakeram7_64x28.lef \
 		--pitch 30 --least 4 --out $(bad_dir)/bumps.toml)
 ifeq ($(LAYOUT_cursa_eq),metal)
-	$(call expect_failure,base,a wrong release hash,FAIL cursa_eq final.def has SHA-256,\
-		$(MAKE) --no-print-directory base-hashes BASE_SHA256_cursa_eq=$(subst a,b,$(BASE_SHA256_cursa_eq)))
-	$(call expect_failure,partition_unchanged,the top's final.def,FAIL,\
-		$(MAKE) --no-print-directory partition-unchanged PARTITION_DEF=$(BUILD)/cursa_eq/final.def)
 	$(call expect_failure,eco_timing,a slew limit of 20 ps,pins over a slew or load limit,\
 		env $(call eco_timing_env,SS) ECO_REPORT=$(abspath $(bad_dir))/eco_timing.txt \
 			ECO_EXTRA_SDC=tests/cases/eco_timing_slew/tight.sdc $(PNR) scripts/eco_timing.tcl)
-	$(call expect_failure,eco_patch,spares without and2 or ao22,needs a spare of kind and2,\
-		$(PYTHON_EXE) scripts/eco_patch.py $(patch_args) --tcl $(bad_dir)/patch.tcl --report $(bad_dir)/patch.json \
-			--exclude 'spare_*_and2' 'spare_*_ao22')
+	$(MAKE) --no-print-directory metal-bad
 endif
 	$(call expect_failure,scan_shift,release 1.1 chain lengths,differ from the specification,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(bad_dir)/scan_lengths $(macro_models) \

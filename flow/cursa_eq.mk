@@ -322,6 +322,32 @@ partition-unchanged:
 	fi; \
 	echo "partition_unchanged: $(PARTITION_DEF) is the final.def of release $(BASE_COMMIT)"
 
+# Bad inputs of the change's checks, at the grade of CHECK_GRADE
+# checks-bad runs them at the 1.125 GHz grade, and make metal-bad
+# CHECK_GRADE=1g2 at the other.
+.PHONY: metal-bad
+metal-bad:
+	$(call expect_failure,base,a wrong release hash of $(metal_level),FAIL $(metal_level) final.def has SHA-256,\
+		$(MAKE) --no-print-directory base-hashes BASE_SHA256_$(metal_level)=$(subst a,b,$(BASE_SHA256_$(metal_level))))
+	$(call expect_failure,partition_unchanged,the top's final.def at $(metal_level),FAIL,\
+		$(MAKE) --no-print-directory partition-unchanged PARTITION_DEF=$(BUILD)/$(metal_level)/final.def)
+	$(call expect_failure,eco_patch,$(metal_level) spares without and2 or its stand-ins,cone of .* needs a spare of kind and2,\
+		$(PYTHON_EXE) scripts/eco_patch.py $($(metal_level)_patch_args) --tcl $(bad_dir)/patch.tcl \
+			--report $(bad_dir)/patch.json --exclude 'spare_*_and2' 'spare_*_ao22' 'spare_*_oa22')
+	$(call expect_failure,route_diff,an untouched wire moved in $(metal_level),differs from the base and is not in,\
+		$(CHECK_PYTHON) tests/cases/route_diff_untouched/move_wire.py $(BUILD)/$(metal_level)/final.def \
+			--touched $(BUILD)/$(metal_level)/metal/touched.txt --out $(bad_dir)/route_diff_untouched.def \
+		&& $(CHECK_PYTHON) scripts/route_diff.py $(base_build)/$(metal_level)/final.def $(bad_dir)/route_diff_untouched.def \
+			--expect-nets $(BUILD)/$(metal_level)/metal/touched.txt)
+	$(call expect_failure,metal,a patch of $(metal_level) that adds a cell,the base holds .* cells and the layout,\
+		mkdir -p $(bad_dir)/metal_added_cell/metal \
+		&& cat $(BUILD)/$(metal_level)/metal/patch.tcl tests/cases/metal_added_cell/added_cell.tcl > $(bad_dir)/metal_added_cell/patch.tcl \
+		&& ln -sf $(abspath $(BUILD)/$(metal_level)/metal/spliced.def) $(bad_dir)/metal_added_cell/metal/spliced.def \
+		&& env $($(metal_level)_metal_env) BUILD_DIR=$(abspath $(bad_dir)/metal_added_cell) \
+			METAL_DIR=$(abspath $(bad_dir)/metal_added_cell/metal) PARTITION_VIEWS=$(abspath $(BUILD)/$(metal_partition)) \
+			METAL_PATCH=$(abspath $(bad_dir)/metal_added_cell/patch.tcl) METAL_STEP=save $(PNR) flow/cursa_eq/metal.tcl)
+	@echo "metal-bad: every check of the change at $(metal_level) failed on its bad input"
+
 # Liberty of the patch, the partition's view added by each level
 patch_liberty = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
 	$(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
