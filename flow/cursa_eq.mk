@@ -86,7 +86,8 @@ VIEW_STAGE_cursa_eq := final
 # layout of release 1.4.1 (commit ccb96b9, run 34). The base is rebuilt from
 # that commit in build/base, each level's final.def must have the hash of the
 # release record before the patch is made, and the tops have no layout
-# stages of their own. flow/README.rst gives the procedure.
+# stages of their own. The Layout flow document (Changes in metal only)
+# gives the procedure.
 LAYOUT_cursa_eq := metal
 LAYOUT_cursa_eq_1g2 := metal
 BASE_COMMIT := ccb96b9
@@ -98,9 +99,10 @@ BASE_SHA256_cursa_eq_1g2 := ec70b2292545b144c4e3c1f42b31945dc20b7a88dc621e538826
 # Layers that the change may use
 # The spares' pins are on M1, and M2 to M4 reach them from the touched nets
 # through the channels (METAL_REACH, routed on METAL_ROUTE_LAYERS). The
-# touched nets keep their base wiring, and 15 of them (clock leaves, scan
-# enables and long nets) have wiring on M5 to M7, which the router either
-# takes anew or joins from above. So the named set is the reach with every
+# touched nets keep their base wiring, and 16 of them at 1.125 GHz and 20 at
+# 1.2 GHz (clock leaves, scan enable branches and long nets) have wiring on
+# M5 to M7, which the router either takes anew or joins from above, when its
+# top layer is M4. So the named set is the reach with every
 # layer of the touched nets' kept wiring, which the scratch step computes
 # and checks against this list, naming the nets behind each layer
 # (build/LEVEL/metal/scratch.log). Every other layer goes into the frozen
