@@ -115,9 +115,11 @@ METAL_ROUTE_LAYERS := M2-M4
 # Spares that the route could not reach
 # The 1.2 GHz grade's first route left markers on M2 at the input of
 # spare_c22_oa22, between that input's wire and the spare's tie, which
-# keeps its two middle pins.
+# keeps its two middle pins. Two routes of the timing-driven patch in a row
+# left three markers on M2 between the nets on B1 and B2 of spare_c24_ao22,
+# whichever nets those pins took.
 METAL_EXCLUDE_cursa_eq :=
-METAL_EXCLUDE_cursa_eq_1g2 := spare_c22_oa22
+METAL_EXCLUDE_cursa_eq_1g2 := spare_c22_oa22 spare_c24_ao22
 
 # Clock periods of each grade, for the order in which cones take spares
 METAL_PERIODS_cursa_eq := clk=0.889 ring_clk=10
@@ -205,7 +207,7 @@ $$($(1)_metal)/patch.tcl: $$(BUILD)/$(1)/stamps/patch
 	$$(PYTHON_EXE) scripts/eco_patch.py $$($(1)_patch_args) --tcl $$@ --report $$($(1)_metal)/patch.json \
 		--exclude $$$$(cat $$($(1)_metal)/shut.txt) $$(METAL_EXCLUDE_$(1)) > $$($(1)_metal)/patch.log 2>&1 \
 		|| { tail -20 $$($(1)_metal)/patch.log; rm -f $$@; exit 1; }
-	@grep -h 'new registers\|gates to map\|spares used\|proved\|without a buffer' $$($(1)_metal)/patch.log
+	@grep -h 'new registers\|gates to map\|spares used\|proved\|buffered' $$($(1)_metal)/patch.log
 
 patch-$(1): $$($(1)_metal)/patch.tcl
 

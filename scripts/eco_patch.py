@@ -36,22 +36,19 @@ SYMMETRIC = {"nand2", "nor2", "and2", "or2", "xor2", "xnor2"}
 # Kinds that serve for another, and how their pins take the inputs (a, b).
 # Tied: AO22 (a, b, -, -) and OA22 (a, -, b, -) as AND2, each pin marked -
 # left on its tie. Paired: AO22 (a, a, b, b) as OR2. Doubled: NAND2 or NOR2
-# (a, a) as INV. Interleaved: OA22 (a, b, a, b) as OR2. The nets of paired
+# (a, a) as INV, and XNOR2 (a, -) as INV, its B pin on the tie low. Interleaved:
+# OA22 (a, b, a, b) as OR2. The nets of paired
 # and interleaved pins must pass each other inside the cell, which the
-# router could not always do in a crowded cluster, so interleaved comes last.
-STAND_INS = {"and2": ["ao22", "oa22"], "or2": ["ao22", "oa22"], "inv": ["nand2", "nor2"], "buf4": ["buf2"]}
+# router could not always do in a crowded cluster, so the mapping charges an
+# interleaved stand-in as much as 30 ps of lateness.
+STAND_INS = {"and2": ["ao22", "oa22"], "or2": ["ao22", "oa22"], "inv": ["nand2", "nor2", "xnor2"], "buf4": ["buf2"]}
 WIRING = {("and2", "ao22"): ["A1", "A2"], ("and2", "oa22"): ["A1", "B1"], ("or2", "ao22"): "paired",
-          ("or2", "oa22"): "interleaved"}
-INTERLEAVED_PENALTY = 10.0
+          ("or2", "oa22"): "interleaved", ("inv", "xnor2"): ["A"]}
+INTERLEAVED_PENALTY = 0.03
 
 # AND2 and OR2 share AO22 and OA22, which count as one supply
 SHARED_BY = {"and2", "or2", "ao22", "oa22"}
 
-# Longest net (half perimeter, um) that the patch leaves without a buffer
-BUFFER_LENGTH = 75.0
-
-# A stand-in is taken over its own kind when it stands this much nearer (um)
-STAND_IN_PENALTY = 3.0
 
 
 class EcoError(Exception):
@@ -657,12 +654,6 @@ def read_places(path):
     return places
 
 
-def penalty_of(kind, master):
-    if master == kind:
-        return 0.0
-    return STAND_IN_PENALTY + (INTERLEAVED_PENALTY if WIRING.get((kind, master)) == "interleaved" else 0.0)
-
-
 def pins_of(kind, master, inputs):
     """Each pin of the master with its input, or None for a pin that stays on its tie."""
     pins, _ = SPARE_PINS[master]
@@ -697,24 +688,6 @@ def stands_for(kind, master, wired, inputs):
 
 def distance(first, second):
     return math.hypot(first[0] - second[0], first[1] - second[1])
-
-
-def item_of_node(index):
-    return ("node", index)
-
-
-def net_length(point, index, loads_of):
-    """Half perimeter of the box round a gate's output net."""
-    points = [point(("node", index))] + [point(item) for item in loads_of[index]]
-    points = [item for item in points if item]
-    xs = [item[0] for item in points]
-    ys = [item[1] for item in points]
-    return max(xs) - min(xs) + max(ys) - min(ys)
-
-
-def group_of(register):
-    """Registers of one RTL signal share its name up to the bit index."""
-    return re.sub(r"\[\d+\](\$\S*)?$", "", register)
 
 
 def module_of(register):
@@ -884,6 +857,318 @@ class Patch:
         return self.node(kind, [first, second])
 
 
+# Delay model of the mapping
+# Each master drives with an intrinsic delay (ns) and a resistance (ns per
+# fF) read off the SS Liberty at small loads, and each wire adds its
+# capacitance to the driver and its distributed RC to the far pin. The
+# figures only rank places against each other, and the sign-off parasitics
+# judge the result.
+DRIVE = {"inv": (0.020, 0.0095), "nand2": (0.025, 0.010), "nor2": (0.030, 0.013), "and2": (0.040, 0.004),
+         "or2": (0.045, 0.004), "ao22": (0.040, 0.009), "oa22": (0.045, 0.005), "xor2": (0.045, 0.010),
+         "xnor2": (0.045, 0.010), "buf2": (0.035, 0.0035), "buf4": (0.040, 0.0018), "flop": (0.075, 0.006),
+         "base": (0.100, 0.004)}
+WIRE_CAP = 0.25
+DRIVE_UNIT = 0.008
+PIN_CAP = 0.7
+WIRE_RC = 0.0000067
+SETUP = 0.04
+
+# The mapping aims below the slew limit of 0.227 ns and ahead of the setup
+# edge by these margins, because the model is rough
+SLEW_AIM = 0.16
+SLACK_AIM = 0.15
+
+# Spares searched round a gate on each move (um)
+SEARCH_RADIUS = 60.0
+
+
+class Mapper:
+    """Spares for the patch's gates, placed to shorten the worst estimated path of every cone."""
+
+    def __init__(self, nodes, ends, flop_points, scan_points, base_pins, spots, free, period):
+        self.nodes = nodes
+        self.scan_points = scan_points
+        self.ends = ends
+        self.flop_points = flop_points
+        self.base_pins = base_pins
+        self.spots = spots
+        self.free = free
+        self.period = period
+        self.order = None
+
+    def masters(self, kind):
+        return [kind] + STAND_INS.get(kind, [])
+
+    def point(self, signal):
+        if signal[0] == "node":
+            return self.spots[self.nodes[signal[1]]["spare"]][1]
+        if signal[0] == "flop":
+            return self.flop_points[signal[1]]
+        return None
+
+    def topological(self):
+        order, state = [], {}
+
+        def visit(index):
+            if state.get(index) == 2:
+                return
+            if state.get(index) == 1:
+                raise EcoError("the patch has a loop of gates")
+            state[index] = 1
+            for item in self.nodes[index]["inputs"]:
+                if item[0] == "node":
+                    visit(item[1])
+            state[index] = 2
+            order.append(index)
+
+        for index in range(len(self.nodes)):
+            visit(index)
+        self.order = order
+
+    def sinks(self):
+        found = {}
+        for index, node in enumerate(self.nodes):
+            where = self.point(("node", index))
+            for position, item in enumerate(node["inputs"]):
+                if item[0] != "const":
+                    found.setdefault(item, []).append((("node", index), where))
+        for name, (signal, where) in self.ends.items():
+            if signal[0] != "const":
+                found.setdefault(signal, []).append((("end", name), where))
+        # Each new register's QN also drives the scan input of its neighbour
+        for name, where in self.scan_points.items():
+            found.setdefault(("flop", name), []).append((("scan", name), where))
+        return found
+
+    def net(self, signal, sinks, start):
+        """Arrival at each sink, slew at the driver and wire length of one net."""
+        if signal[0] == "base":
+            pins, resistance, own_load = self.base_pins(signal[1])
+            intrinsic = DRIVE["base"][0]
+            reach = [min(abs(pin[0] - where[0]) + abs(pin[1] - where[1]) for pin in pins) if pins else 0.0
+                     for _, where in sinks]
+            added = WIRE_CAP * sum(reach) + PIN_CAP * len(sinks)
+            load = own_load + added
+            times = [start + intrinsic + resistance * load + WIRE_RC * length * length for length in reach]
+            # The base's own wire is taken as the half perimeter of its pins, which overstates it, so its
+            # slew takes a smaller factor than a spare's net
+            slew = 1.5 * resistance * load + WIRE_RC * max(reach) ** 2
+            return times, slew, sum(reach)
+        master = "flop" if signal[0] == "flop" else self.nodes[signal[1]]["master"]
+        here = self.point(signal)
+        xs = [here[0]] + [where[0] for _, where in sinks]
+        ys = [here[1]] + [where[1] for _, where in sinks]
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        intrinsic, resistance = DRIVE[master]
+        load = WIRE_CAP * length + PIN_CAP * len(sinks)
+        drive = start + intrinsic + resistance * load
+        times = [drive + WIRE_RC * ((abs(here[0] - where[0]) + abs(here[1] - where[1])) ** 2) for _, where in sinks]
+        slew = 2.2 * resistance * load + 2.0 * WIRE_RC * max((abs(here[0] - where[0]) + abs(here[1] - where[1])) ** 2
+                                                           for _, where in sinks)
+        return times, slew, length
+
+    def timing(self):
+        """Arrival at every endpoint, the slew of every net and the wire length."""
+        if self.order is None:
+            self.topological()
+        sinks = self.sinks()
+        arrival = {}
+        pin_time = {}
+        slews = {}
+        wire = 0.0
+
+        def drive(signal, start):
+            nonlocal wire
+            loads = sinks.get(signal, [])
+            if not loads:
+                return
+            times, slew, length = self.net(signal, loads, start)
+            slews[signal] = slew
+            wire += length
+            for (load, _), time in zip(loads, times):
+                pin_time[(signal, load)] = time
+
+        for signal in sinks:
+            if signal[0] in ("base", "flop"):
+                drive(signal, 0.0)
+        for index in self.order:
+            node = self.nodes[index]
+            start = max((pin_time.get((item, ("node", index)), 0.0) for item in node["inputs"]), default=0.0)
+            arrival[index] = start
+            drive(("node", index), start)
+        ends = {name: pin_time.get((signal, ("end", name)), 0.0) for name, (signal, _) in self.ends.items()}
+        return ends, slews, wire
+
+    def cost(self):
+        ends, slews, wire = self.timing()
+        required = self.period - SETUP - SLACK_AIM
+        late = sum(max(0.0, time - required) for time in ends.values())
+        worst = max(ends.values(), default=0.0)
+        slow = sum(max(0.0, slew - SLEW_AIM) for slew in slews.values())
+        penalty = sum(INTERLEAVED_PENALTY for node in self.nodes
+                      if WIRING.get((node["kind"], node["master"])) == "interleaved")
+        return 20.0 * late + 5.0 * max(0.0, worst - required) + 200.0 * slow + 0.02 * sum(ends.values()) \
+            + 0.0002 * wire + penalty
+
+    def place(self, index, spare):
+        node = self.nodes[index]
+        master = self.spots[spare][0]
+        self.free[master].discard(spare)
+        node["spare"], node["master"] = spare, master
+
+    def release(self, index):
+        node = self.nodes[index]
+        self.free[node["master"]].add(node["spare"])
+
+    def initial(self, order_of_ends, cone_of):
+        """Each gate takes the free spare nearest a point between its inputs and its endpoint."""
+        self.topological()
+        end_point = {name: where for name, (_, where) in self.ends.items()}
+        for name in order_of_ends:
+            for index in self.order:
+                if cone_of.get(index) != name or "spare" in self.nodes[index]:
+                    continue
+                node = self.nodes[index]
+                points = []
+                for item in node["inputs"]:
+                    if item[0] == "base":
+                        pins = self.base_pins(item[1])[0]
+                        if pins:
+                            points.append(min(pins, key=lambda pin: distance(pin, end_point[name])))
+                    elif item[0] in ("flop", "node") and (item[0] == "flop" or "spare" in self.nodes[item[1]]):
+                        points.append(self.point(item))
+                target = end_point[name]
+                if points:
+                    centre = tuple(sum(item[axis] for item in points) / len(points) for axis in (0, 1))
+                    target = ((centre[0] + target[0]) / 2, (centre[1] + target[1]) / 2)
+                choices = [(distance(self.spots[spare][1], target), spare) for master in self.masters(node["kind"])
+                           for spare in self.free.get(master, ())]
+                if not choices:
+                    left = ", ".join(f"{len(self.free.get(other, ()))} {other}" for other in self.masters(node["kind"]))
+                    raise EcoError(f"cone of {name} needs a spare of kind {node['kind']} and none of that kind "
+                                   f"or a stand-in is free ({left} left)")
+                self.place(index, min(choices)[1])
+
+    def improve(self, rounds=8):
+        """Move or swap gates while the cost falls."""
+        best = self.cost()
+        for round_index in range(rounds):
+            moved = 0
+            for index in range(len(self.nodes)):
+                node = self.nodes[index]
+                here = self.spots[node["spare"]][1]
+                options = [("move", spare) for master in self.masters(node["kind"])
+                           for spare in sorted(self.free.get(master, ()))
+                           if distance(self.spots[spare][1], here) <= SEARCH_RADIUS]
+                options += [("swap", other) for other in range(len(self.nodes)) if other != index
+                            and self.nodes[other]["master"] in self.masters(node["kind"])
+                            and node["master"] in self.masters(self.nodes[other]["kind"])
+                            and distance(self.spots[self.nodes[other]["spare"]][1], here) <= SEARCH_RADIUS]
+                choice, chosen = best, None
+                for action, target in options:
+                    undo = self.apply(index, action, target)
+                    value = self.cost()
+                    self.apply(*undo)
+                    if value < choice - 1e-6:
+                        choice, chosen = value, (action, target)
+                if chosen:
+                    self.apply(index, *chosen)
+                    best = choice
+                    moved += 1
+            if not moved:
+                break
+        return best, round_index + 1
+
+    def apply(self, index, action, target):
+        """Make a move or a swap and give the step that undoes it."""
+        node = self.nodes[index]
+        if action == "move":
+            old = node["spare"]
+            self.release(index)
+            self.place(index, target)
+            return index, "move", old
+        other = self.nodes[target]
+        node["spare"], other["spare"] = other["spare"], node["spare"]
+        node["master"], other["master"] = other["master"], node["master"]
+        return index, "swap", target
+
+    def buffer(self, say):
+        """Split the nets over the slew aim with the free buffer that lowers the cost most."""
+        added = 0
+        while True:
+            _, slews, _ = self.timing()
+            sinks = self.sinks()
+            base = self.cost()
+            best = None
+            for signal, slew in sorted(slews.items(), key=lambda item: -item[1]):
+                if slew <= SLEW_AIM or len(sinks.get(signal, [])) == 0:
+                    continue
+                loads = sinks[signal]
+                xs = [where[0] for _, where in loads]
+                ys = [where[1] for _, where in loads]
+                start = self.point(signal)
+                if start is None:
+                    pins = self.base_pins(signal[1])[0]
+                    start = min(pins, key=lambda pin: distance(pin, (sum(xs) / len(xs), sum(ys) / len(ys)))) if pins else None
+                if start is None:
+                    continue
+                xs.append(start[0])
+                ys.append(start[1])
+                box = (min(xs) - 10, max(xs) + 10, min(ys) - 10, max(ys) + 10)
+                for master in ("buf4", "buf2"):
+                    for spare in sorted(self.free.get(master, ())):
+                        where = self.spots[spare][1]
+                        if not (box[0] <= where[0] <= box[1] and box[2] <= where[1] <= box[3]):
+                            continue
+                        # The buffer takes either the loads nearer to it than to the driver, or every load
+                        # but a scan input, which stays on the register's own QN
+                        movable = [(load, place) for load, place in loads if load[0] != "scan"]
+                        nearer = [load for load, place in movable if distance(place, where) < distance(place, start)]
+                        for taken in (nearer, [load for load, _ in movable]):
+                            if not taken:
+                                continue
+                            value = self.try_buffer(signal, spare, taken)
+                            if value < base - 1e-6 and (best is None or value < best[0]):
+                                best = (value, signal, spare, taken)
+            if best is None:
+                return added
+            _, signal, spare, taken = best
+            self.insert(signal, spare, taken)
+            added += 1
+            say(f"  net of {signal[1]} split by {spare} before {len(taken)} of its loads")
+
+    def insert(self, signal, spare, taken):
+        self.nodes.append({"kind": "buf4", "inputs": [signal]})
+        index = len(self.nodes) - 1
+        self.place(index, spare)
+        buffer = ("node", index)
+        for load in taken:
+            if load[0] == "node":
+                node = self.nodes[load[1]]
+                node["inputs"] = [buffer if item == signal else item for item in node["inputs"]]
+            else:
+                self.ends[load[1]] = (buffer, self.ends[load[1]][1])
+        self.order = None
+        return index
+
+    def try_buffer(self, signal, spare, taken):
+        saved_inputs = {load[1]: list(self.nodes[load[1]]["inputs"]) for load in taken if load[0] == "node"}
+        saved_ends = {load[1]: self.ends[load[1]] for load in taken if load[0] == "end"}
+        index = self.insert(signal, spare, taken)
+        value = self.cost()
+        self.release(index)
+        self.nodes.pop()
+        for position, inputs in saved_inputs.items():
+            self.nodes[position]["inputs"] = inputs
+        self.ends.update(saved_ends)
+        self.order = None
+        return value
+
+    def report(self):
+        ends, slews, wire = self.timing()
+        return ends, slews, wire
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist of the base layout")
@@ -986,13 +1271,14 @@ def main():
         for name in base_sim.registers:
             for pin in ("CLK",):
                 clock_nets.update(base.resolve(bit) for bit in base.instances[name][1].get(pin, []))
-        by_word = {}
+        by_word, rare = {}, {0: [], MASK: []}
         for bit in list(base_sim.drivers):
             driver = base_sim.drivers[bit]
             if driver[0].startswith("spare_") or bit in clock_nets or driver[0] in base_sim.gates:
                 continue
             word = base_sim.value(bit)
             if word in (0, MASK):
+                rare[word].append(bit)
                 continue
             by_word.setdefault(word, []).append(bit)
         candidates = {}
@@ -1022,69 +1308,6 @@ def main():
         free = {kind: list(items) for kind, items in spares.items()}
         say("free spares: " + ", ".join(f"{len(items)} {kind}" for kind, items in sorted(free.items())))
 
-        def take_spare(kind, near, cone):
-            if not free.get(kind):
-                raise EcoError(f"cone of {cone} needs a spare of kind {kind} and none is free")
-            best = min(free[kind], key=lambda item: (distance(item[1], near), item[0]))
-            free[kind].remove(best)
-            return best
-
-        # Stand-ins each kind may take while spares of its own are free
-        # AND2 and OR2 share AO22 and OA22, and INV takes NAND2 and NOR2, so
-        # a kind takes no more stand-ins than it lacks of its own, and leaves
-        # the rest to the kind that needs them. A kind's own gates not yet
-        # mapped keep their spares from the others.
-        stand_in_budget, stand_ins_used, demand_left = {}, {}, {}
-
-        def nearest_gate(kind, near, moving=None):
-            """The nearest free spare of a kind, or of a kind that can stand in for it."""
-            kinds = [kind]
-            over = kind in stand_in_budget and (
-                stand_ins_used.get(kind, 0) - (moving is not None and moving != kind) >= stand_in_budget[kind])
-            if not free.get(kind) or not over:
-                kinds += [other for other in STAND_INS.get(kind, []) if len(free.get(other, [])) > demand_left.get(other, 0)]
-            choices = [(distance(item[1], near) + penalty_of(kind, choice), item[0], choice, item)
-                       for choice in kinds for item in free.get(choice, [])]
-            return min(choices) if choices else None
-
-        def count_stand_in(kind, master, step):
-            if master != kind:
-                stand_ins_used[kind] = stand_ins_used.get(kind, 0) + step
-
-        def take_gate(kind, near, cone):
-            best = nearest_gate(kind, near)
-            if best is None:
-                left = ", ".join(f"{len(free.get(other, []))} {other}" for other in [kind] + STAND_INS.get(kind, []))
-                raise EcoError(f"cone of {cone} needs a spare of kind {kind} and none of that kind or a stand-in is free "
-                               f"({left} left)")
-            free[best[2]].remove(best[3])
-            count_stand_in(kind, best[2], 1)
-            demand_left[kind] = demand_left.get(kind, 0) - 1
-            return best[2], best[3]
-
-        # Place each new register in a spare flop beside its group
-        flop_of = {}
-        for name in added:
-            group = group_of(name)
-            neighbours = [other for other in base_sim.registers if group_of(other) == group]
-            if not neighbours:
-                # A register of a new signal stands by the registers of its own module.
-                module = module_of(name)
-                neighbours = [other for other in base_sim.registers
-                              if module_of(other) == module and not other.startswith("spare_")]
-                if not neighbours:
-                    raise EcoError(f"new register {name} has no register of its group or module {module} in the base")
-                say(f"  {name} is a new signal, placed by the {len(neighbours)} registers of {module}")
-            centre = tuple(sum(places[other][axis + 1] for other in neighbours) / len(neighbours) for axis in (0, 1))
-            spare, where = take_spare("flop", centre, name)
-            new_clock = new.resolve(new.instances[name][1]["CLK"][0])
-            twins = [other for other in neighbours if new.resolve(new.instances[other][1]["CLK"][0]) == new_clock]
-            if not twins:
-                raise EcoError(f"new register {name} has no neighbour on its clock {new_clock}")
-            neighbour = min(twins, key=lambda other: (distance(places[other][1:], where), other))
-            flop_of[name] = {"spare": spare, "place": where, "neighbour": neighbour}
-            say(f"  {name} -> {spare}, clocked and scanned beside {neighbour}")
-
         # Scan chains of the base that end on a scan output port
         # Each chain is traced back from its port through single-input cells
         # to a register's QN, and then from that register's SI, until a port
@@ -1109,6 +1332,119 @@ def main():
                 for member in members:
                     chain_of[member] = bit
                 chain_length[bit] = len(members)
+        # Registers that feed a new register and that it feeds
+        def fan_in(name):
+            found, seen, stack = set(), set(), [new.instances[name][1]["D"][0]]
+            while stack:
+                bit = new.resolve(stack.pop())
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                driver = new_sim.drivers.get(bit)
+                if not driver or not driver[0] or driver[0] in new_sim.gates:
+                    continue
+                if driver[0] in new_sim.registers:
+                    found.add(driver[0])
+                    continue
+                cell, pins = new.instances[driver[0]]
+                stack += [bits[0] for other, bits in pins.items()
+                          if bits and library[cell]["pins"].get(other) != "output"]
+            return found - {name}
+
+        def fan_out(name):
+            found, seen = set(), set()
+            stack = [bit for pin, bits in new.instances[name][1].items()
+                     if library[new.instances[name][0]]["pins"].get(pin) == "output" for bit in bits]
+            while stack:
+                bit = new.resolve(stack.pop())
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                for instance, pin, _ in new_sim.loads.get(bit, []):
+                    if not instance or instance in new_sim.gates:
+                        continue
+                    if instance in new_sim.registers:
+                        if pin == "D":
+                            found.add(instance)
+                        continue
+                    cell, pins = new.instances[instance]
+                    stack += [item for other, bits in pins.items()
+                              if library[cell]["pins"].get(other) == "output" for item in bits]
+            return found - {name}
+
+        def weighted_median(points):
+            centre = []
+            for axis in (0, 1):
+                ordered = sorted(points, key=lambda item: item[0][axis])
+                half, total = sum(weight for _, weight in ordered) / 2, 0.0
+                for index, (where, weight) in enumerate(ordered):
+                    total += weight
+                    if abs(total - half) < 1e-9 and index + 1 < len(ordered):
+                        centre.append((where[axis] + ordered[index + 1][0][axis]) / 2)
+                        break
+                    if total > half:
+                        centre.append(where[axis])
+                        break
+            return tuple(centre)
+
+        # Place each new register by its cone
+        # A new register stands at the weighted median of the registers that
+        # feed it and those that it feeds, each side weighing the same. The
+        # places of new registers depend on each other, so they are found
+        # round after round from their modules' centroids.
+        estimate, feeds, fed = {}, {}, {}
+        for name in added:
+            module = module_of(name)
+            members = [other for other in base_sim.registers if module_of(other) == module and not other.startswith("spare_")]
+            if not members:
+                raise EcoError(f"new register {name} has no register of its module {module} in the base")
+            estimate[name] = tuple(sum(places[other][axis + 1] for other in members) / len(members) for axis in (0, 1))
+            feeds[name], fed[name] = fan_in(name), fan_out(name)
+        for _ in range(20):
+            moved = 0.0
+            for name in added:
+                points = []
+                for side in (feeds[name], fed[name]):
+                    known = [estimate[other] if other in estimate else places[other][1:] for other in sorted(side)
+                             if other in estimate or other in places]
+                    points += [(where, 1.0 / len(known)) for where in known]
+                if not points:
+                    continue
+                centre = weighted_median(points)
+                moved = max(moved, distance(centre, estimate[name]))
+                estimate[name] = centre
+            if moved < 0.5:
+                break
+
+        # Scan neighbours are the nearest registers on the same clock net that lie on a chain
+        clock_members = {}
+        for other in base_sim.registers:
+            # Reset synchronizers keep their own stages, so no new register joins them
+            if other.startswith("u_reset_tree.") or "sync" in other:
+                continue
+            if other in new.instances and not other.startswith("spare_") and other in chain_of and other in places:
+                clock_members.setdefault(new.resolve(new.instances[other][1]["CLK"][0]), []).append(other)
+        flop_of = {}
+        # The spare flop is chosen nearest the median and a register on its clock net together, because
+        # that register's leaf net clocks it and its scan input takes the flop's QN
+        for name in sorted(added, key=lambda item: (-len(feeds[item]) - len(fed[item]), item)):
+            new_clock = new.resolve(new.instances[name][1]["CLK"][0])
+            twins = clock_members.get(new_clock, [])
+            if not twins:
+                raise EcoError(f"new register {name} has no neighbour on its clock {new_clock}")
+            if not free.get("flop"):
+                raise EcoError(f"cone of {name} needs a spare of kind flop and none is free")
+
+            def reach(item):
+                return distance(item[1], estimate[name]) + min(distance(item[1], places[other][1:]) for other in twins)
+
+            spare, where = min(free["flop"], key=lambda item: (reach(item), item[0]))
+            free["flop"].remove((spare, where))
+            neighbour = min(twins, key=lambda other: (distance(places[other][1:], where), other))
+            flop_of[name] = {"spare": spare, "place": where, "neighbour": neighbour}
+            say(f"  {name} -> {spare} at ({where[0]:.0f}, {where[1]:.0f}), fed by {len(feeds[name])} and feeding "
+                f"{len(fed[name])} registers, clocked and scanned beside {neighbour}")
+
         grown = {}
         for name, flop in flop_of.items():
             chain = chain_of.get(flop["neighbour"])
@@ -1125,6 +1461,51 @@ def main():
         patch = Patch(supply)
         cones = {}
         endpoints = added + changed
+
+        # Nets that random words seldom set, such as address decodes
+        # Their words are constant, so a base net of the same support near the
+        # cone is proved equal or complement by SAT instead.
+        supports = {}
+
+        def support(sim, bit):
+            netlist = sim.netlist
+            key = (id(sim), bit)
+            if key in supports:
+                return supports[key]
+            found, seen, stack = set(), set(), [bit]
+            while stack and len(seen) < 400:
+                current = netlist.resolve(stack.pop())
+                if current in seen:
+                    continue
+                seen.add(current)
+                driver = sim.drivers.get(current)
+                if not driver or not driver[0] or driver[0] in sim.registers or driver[0] in sim.gates:
+                    found.add(driver[0] if driver and driver[0] else current)
+                    continue
+                cell, pins = netlist.instances[driver[0]]
+                if not library[cell]["functions"]:
+                    found.add((driver[0], driver[1]))
+                    continue
+                stack += [bits[0] for other, bits in pins.items()
+                          if bits and library[cell]["pins"].get(other) != "output"]
+            supports[key] = frozenset(found) if not stack else None
+            return supports[key]
+
+        def find_rare(bit, word, literal, near, radius=40.0):
+            wanted = support(new_sim, bit)
+            if not wanted:
+                return None
+            for target, inverted in ((word, False), (~word & MASK, True)):
+                candidates = sorted((net for net in rare[target] if place_of_net(net)
+                                     and distance(place_of_net(net), near) <= radius),
+                                    key=lambda net: (distance(place_of_net(net), near), net))
+                for choice in candidates:
+                    if support(base_sim, choice) != wanted:
+                        continue
+                    other = proof.net(base_sim, choice)
+                    if proof.equal(literal, -other if inverted else other):
+                        return choice, inverted
+            return None
 
         def signal_of(bit, near, cone, visiting):
             bit = new.resolve(bit)
@@ -1149,6 +1530,12 @@ def main():
                     cones[cone]["cuts"].add(choice)
                     signal = ("base", choice)
                     return patch.invert(signal, complements) if inverted else signal
+            if word in (0, MASK):
+                found = find_rare(bit, word, literal, near)
+                if found:
+                    choice, inverted = found
+                    cones[cone]["cuts"].add(choice)
+                    return patch.invert(("base", choice), complements) if inverted else ("base", choice)
             if driver is None or driver[0] == "":
                 raise EcoError(f"cone of {cone}: net {bit} has no driver that the base knows")
             name, pin = driver[0], driver[1]
@@ -1225,6 +1612,45 @@ def main():
                         return patch.invert(signal, complements) if inverted else signal
             return None
 
+        def find_inner(d_bit, literal, base_literal, state, near, cone):
+            """One or two nets of the new cone whose AND, with a new register's state, ORed with the old next state
+            gives the new one, such as a read select and the reset."""
+            covering, frontier, seen = [], [new.resolve(d_bit)], set()
+            for _ in range(6):
+                following = []
+                for bit in frontier:
+                    if bit in seen:
+                        continue
+                    seen.add(bit)
+                    driver = new_sim.drivers.get(bit)
+                    if not driver or not driver[0] or driver[0] in new_sim.registers or driver[0] in new_sim.gates:
+                        continue
+                    cell, pins = new.instances[driver[0]]
+                    following += [new.resolve(bits[0]) for other, bits in pins.items()
+                                  if bits and library[cell]["pins"].get(other) != "output"]
+                    if bit == new.resolve(d_bit) or reaches_new(bit):
+                        continue
+                    # Keep the nets that every new case of the next state sets
+                    for inverted in (False, True):
+                        term = -proof.net(new_sim, bit) if inverted else proof.net(new_sim, bit)
+                        if proof.unsat([[literal], [-base_literal], [state], [-term]]):
+                            covering.append((bit, inverted, term))
+                frontier = following
+            choices = [[item] for item in covering]
+            choices += [[first, second] for position, first in enumerate(covering) for second in covering[position + 1:]]
+            for choice in choices:
+                term = proof.gate("and", [item[2] for item in choice] + [state])
+                if not proof.equal(literal, proof.gate("or", [base_literal, term]), [state]):
+                    continue
+                try:
+                    signals = [signal_of(bit, near, cone, frozenset()) for bit, _, _ in choice]
+                except EcoError:
+                    continue
+                signals = [patch.invert(signal, complements) if inverted else signal
+                           for signal, (_, inverted, _) in zip(signals, choice)]
+                return patch.tree("and", signals, False, complements)
+            return None
+
         def find_cube(delta_word, delta, assume, registers, cone):
             """Leaf literals whose conjunction is delta, or None."""
             literals = []
@@ -1290,6 +1716,8 @@ def main():
                     continue
                 cube = find_select(cofactors, literal, base_literal, [state], near, name)
                 if cube is None:
+                    cube = find_inner(d_bit, literal, base_literal, state, near, name)
+                if cube is None:
                     delta = proof.gate("and", [literal, -base_literal])
                     cube = find_cube(cofactors[1] & ~cofactors[0], delta, [state], registers - {other}, name)
                 if cube is not None:
@@ -1297,12 +1725,84 @@ def main():
                     return patch.gate2("or2", base_0, term, complements)
             return None
 
+        def masked(name, near):
+            """The old next state ANDed with a NAND, or ORed with an AND, of new registers and at most one base net."""
+            d_bit = new.instances[name][1]["D"][0]
+            base_d = base.resolve(base.instances[name][1]["D"][0])
+            new_word, old_word = new_sim.value(d_bit), base_sim.value(base_d)
+            if new_word & ~old_word and old_word & ~new_word:
+                return None
+            joins = "or2" if new_word & ~old_word else "and2"
+            found = set()
+            leaves_of(d_bit, found, set())
+            # Registers that feed more endpoints come first, so that cones share their trees
+            states = []
+            for other in sorted(found & set(added) - {name}, key=lambda item: (-len(fed[item]), item)):
+                qn_bit = new.instances[other][1]["QN"][0]
+                word = new_sim.value(qn_bit)
+                states.append((other, ~word & MASK, -proof.net(new_sim, qn_bit)))
+            literal, old_literal = proof.net(new_sim, d_bit), proof.net(base_sim, base_d)
+
+            def works(word):
+                return ((old_word | word) if joins == "or2" else (old_word & ~word & MASK)) == new_word
+
+            def proved(term):
+                if joins == "or2":
+                    return proof.equal(literal, proof.gate("or", [old_literal, term]))
+                return proof.equal(literal, proof.gate("and", [old_literal, -term]))
+
+            cubes = []
+            for size in range(1, len(states) + 1):
+                for mask in range(1 << len(states)):
+                    if bin(mask).count("1") != size:
+                        continue
+                    chosen = [item for position, item in enumerate(states) if mask >> position & 1]
+                    for signs in range(1 << size):
+                        cubes.append([(other, bool(signs >> position & 1), word, state)
+                                      for position, (other, word, state) in enumerate(chosen)])
+            for with_base in (False, True):
+                for cube in cubes:
+                    if with_base and len(cube) > 2:
+                        continue
+                    word = MASK
+                    for _, negative, state_word, _ in cube:
+                        word &= ~state_word & MASK if negative else state_word
+                    choices = [()]
+                    if with_base:
+                        choices = [((bit, False),) for bit in sorted(
+                            (bit for other, bits in by_word.items() if works(word & other) for bit in bits),
+                            key=lambda net: (distance(place_of_net(net) or near, near), net))[:8]]
+                    elif not works(word):
+                        continue
+                    for choice in choices:
+                        term = [-state if negative else state for _, negative, _, state in cube]
+                        term += [-proof.net(base_sim, bit) if inverted else proof.net(base_sim, bit)
+                                 for bit, inverted in choice]
+                        term_literal = proof.gate("and", term) if len(term) > 1 else term[0]
+                        if not proved(term_literal):
+                            continue
+                        # A register's true state is the complement of its spare's QN
+                        signals = [("flop", other) if negative else patch.invert(("flop", other), complements)
+                                   for other, negative, _, _ in cube]
+                        for bit, inverted in choice:
+                            signals.append(patch.invert(("base", bit), complements) if inverted else ("base", bit))
+                            cones[name]["cuts"].add(bit)
+                        cones[name]["cuts"].add(base_d)
+                        if joins == "or2":
+                            return patch.gate2("or2", ("base", base_d), patch.tree("and", signals, False, complements),
+                                               complements)
+                        return patch.gate2("and2", ("base", base_d), patch.tree("and", signals, True, complements),
+                                           complements)
+            return None
+
         results = {}
         for name in endpoints:
             near = flop_of[name]["place"] if name in flop_of else places[name][1:]
             cones[name] = {"cells": set(), "cuts": set(), "near": near}
             before = len(patch.nodes)
-            results[name] = shannon(name, near) if name in changed else None
+            results[name] = None
+            if name in changed:
+                results[name] = masked(name, near) or shannon(name, near)
             if results[name] is None:
                 results[name] = signal_of(new.instances[name][1]["D"][0], near, name, frozenset())
             say(f"  cone of {name}: {len(cones[name]['cells'])} cells of the new netlist, "
@@ -1344,9 +1844,6 @@ def main():
         for node in patch.nodes:
             kinds[node["kind"]] = kinds.get(node["kind"], 0) + 1
         say(f"{len(patch.nodes)} gates to map: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
-        for kind, count in kinds.items():
-            stand_in_budget[kind] = max(0, count - len(free.get(kind, [])))
-            demand_left[kind] = count
 
         # Map the gates onto spares by distance, the largest cone first
         owner = {}
@@ -1390,155 +1887,71 @@ def main():
         order = sorted(endpoints, key=lambda name: (period_of[name], -gate_count(results[name], set()), name))
         for name in order:
             mark(results[name], name)
-        used = {}
-        for name in order:
-            points = [cones[name]["near"]] + [place_of_net(net) for net in cones[name]["cuts"] if place_of_net(net)]
-            centre = tuple(sum(point[axis] for point in points) / len(points) for axis in (0, 1))
-            for index in sorted(node for node, cone in owner.items() if cone == name):
-                kind, (spare, where) = take_gate(patch.nodes[index]["kind"], centre, name)
-                patch.nodes[index]["spare"] = spare
-                patch.nodes[index]["master"] = kind
-                used.setdefault(kind, []).append(spare)
+        # Map the gates by their estimated paths
+        # Every endpoint is timed at the shortest period, because the paths
+        # between the clocks are held to it as well. Each gate first takes
+        # the free spare nearest a point between its inputs and its
+        # endpoint, cone by cone, and then gates move or swap while the
+        # estimated lateness, slew and wire fall.
+        spots, spare_sets = {}, {}
+        for kind, items in free.items():
+            for spare, where in items:
+                spots[spare] = (kind, where)
+                spare_sets.setdefault(kind, set()).add(spare)
+        pin_places = {}
 
-        # Refine the places
-        # Cones share gates and compete for the nearest spares, so a gate
-        # can stand far from what it connects. Each gate moves to the free
-        # spare of its kind nearest the median of its driver and its loads,
-        # round after round, until none moves.
-        def loads_by_node():
-            loads_of = {index: [] for index in range(len(patch.nodes))}
-            for index, node in enumerate(patch.nodes):
-                for item in node["inputs"]:
-                    if item[0] == "node":
-                        loads_of[item[1]].append(item_of_node(index))
-            for name in endpoints:
-                signal = results[name]
-                if signal[0] == "node":
-                    target = flop_of[name]["spare"] if name in flop_of else name
-                    loads_of[signal[1]].append(("place", places[target][1:]))
-            return loads_of
+        def base_pins(bit):
+            """Pin places of a base net, its driver's resistance and the load that it has already."""
+            if bit not in pin_places:
+                pins = [place_of_net(bit)] + [places[instance][1:] for instance, _, _ in base_sim.loads.get(bit, [])
+                                              if instance in places]
+                pins = [item for item in pins if item]
+                driver = base_sim.drivers.get(bit)
+                master = places[driver[0]][0] if driver and driver[0] in places else ""
+                size = re.search(r"x(\d*)(?:p(\d+))?f?$", master.split("_")[0])
+                strength = 2.0
+                if size:
+                    strength = float(f"{size.group(1) or 0}.{size.group(2) or 0}") or 0.5
+                own = PIN_CAP * len(pins)
+                if pins:
+                    own += WIRE_CAP * (max(item[0] for item in pins) - min(item[0] for item in pins)
+                                       + max(item[1] for item in pins) - min(item[1] for item in pins))
+                pin_places[bit] = (pins, DRIVE_UNIT / strength, own)
+            return pin_places[bit]
 
-        def point(signal):
-            if signal[0] == "node":
-                return places[patch.nodes[signal[1]]["spare"]][1:]
-            if signal[0] == "flop":
-                return flop_of[signal[1]]["place"]
-            if signal[0] == "base":
-                return place_of_net(signal[1])
-            if signal[0] == "place":
-                return signal[1]
-            return None
+        ends = {}
+        for name in endpoints:
+            target = flop_of[name]["spare"] if name in flop_of else name
+            ends[name] = (results[name], places[target][1:])
+        mapper = Mapper(patch.nodes, ends, {name: flop["place"] for name, flop in flop_of.items()},
+                        {name: places[flop["neighbour"]][1:] for name, flop in flop_of.items()}, base_pins, spots,
+                        spare_sets, min(periods.values()))
+        mapper.initial(order, owner)
+        say(f"mapped {len(patch.nodes)} gates by distance, cost {mapper.cost():.3f}")
+        value, rounds = mapper.improve()
+        say(f"moved and swapped gates in {rounds} rounds, cost {value:.3f}")
 
-        def median(values):
-            values = sorted(values)
-            middle = len(values) // 2
-            return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
-
-        def refine():
-            """Move each gate to the free spare nearest the median of its pins, until none moves."""
-            loads_of = loads_by_node()
-            before = sum(net_length(point, index, loads_of) for index in range(len(patch.nodes)))
-            for round_index in range(50):
-                moved = 0
-                for index, node in enumerate(patch.nodes):
-                    if node["kind"] == "buf4":
-                        continue
-                    points = [point(item) for item in node["inputs"] + loads_of[index]]
-                    points = [item for item in points if item]
-                    if not points:
-                        continue
-                    target = (median([item[0] for item in points]), median([item[1] for item in points]))
-                    here = places[node["spare"]][1:]
-                    best = nearest_gate(node["kind"], target, node["master"])
-                    if best is None:
-                        continue
-                    penalty = penalty_of(node["kind"], node["master"])
-                    if best[0] < distance(here, target) + penalty - 0.01:
-                        free[best[2]].remove(best[3])
-                        free[node["master"]].append((node["spare"], here))
-                        count_stand_in(node["kind"], node["master"], -1)
-                        count_stand_in(node["kind"], best[2], 1)
-                        node["spare"] = best[3][0]
-                        node["master"] = best[2]
-                        moved += 1
-                if not moved:
-                    break
-            after = sum(net_length(point, index, loads_of) for index in range(len(patch.nodes)))
-            say(f"refined the places in {round_index + 1} rounds: gate nets {before:.0f} um before, {after:.0f} um after")
-
-        refine()
-
-        # Buffer the long nets
-        # A spare gate of the smallest size cannot drive a net much over
-        # BUFFER_LENGTH um within the slew limit at SS, so each longer net
-        # that the patch drives or extends gets the free spare buffer nearest
-        # its driver, and the buffer drives the patch's loads.
-        def patch_loads(signal):
-            found = [("node", index) for index, node in enumerate(patch.nodes) if signal in node["inputs"]]
-            found += [("end", name) for name in endpoints if results[name] == signal]
-            return found
-
-        def load_point(load):
-            if load[0] == "node":
-                return point(load)
-            target = flop_of[load[1]]["spare"] if load[1] in flop_of else load[1]
-            return places[target][1:]
-
-        drivers = []
-        for index, node in enumerate(patch.nodes):
-            drivers.append(("node", index))
-            for item in node["inputs"]:
-                if item[0] in ("base", "flop") and item not in drivers:
-                    drivers.append(item)
-        # A base net is extended from the pin of its own nearest the patch's loads
-        def anchor(signal):
-            if signal[0] != "base":
-                return point(signal)
-            targets = [load_point(load) for load in patch_loads(signal)]
-            if not targets:
-                return point(signal)
-            centre = tuple(sum(item[axis] for item in targets) / len(targets) for axis in (0, 1))
-            pins = [point(signal)] + [places[instance][1:] for instance, _, _ in base_sim.loads.get(signal[1], [])
-                                      if instance in places]
-            pins = [item for item in pins if item]
-            return min(pins, key=lambda item: (distance(item, centre), item)) if pins else None
-
-        def driven_length(signal):
-            points = [anchor(signal)] + [load_point(load) for load in patch_loads(signal)]
-            if points[0] is None or len(points) < 2:
-                return 0.0
-            return (max(item[0] for item in points) - min(item[0] for item in points)
-                    + max(item[1] for item in points) - min(item[1] for item in points))
-
+        # Split the nets that are still slow
+        # Moves after a split can slow another net, so splits and moves
+        # take turns until no split helps.
         buffered = 0
-        unbuffered = []
-        for signal in sorted(drivers, key=lambda item: (-driven_length(item), repr(item))):
-            start = anchor(signal)
-            loads = patch_loads(signal)
-            length = driven_length(signal)
-            if length <= BUFFER_LENGTH:
-                continue
-            best = nearest_gate("buf4", start)
-            if best is None:
-                # The longest nets have the buffers. The rest are left to the
-                # slew check of the timing on the sign-off parasitics.
-                unbuffered.append({"net": str(signal[1]), "um": round(length, 1)})
-                say(f"  net of {signal[1]}, {length:.0f} um, left without a buffer: no spare buffer is free")
-                continue
-            free[best[2]].remove(best[3])
-            patch.nodes.append({"kind": "buf4", "inputs": [signal], "spare": best[3][0], "master": best[2]})
-            buffer = ("node", len(patch.nodes) - 1)
-            for load in loads:
-                if load[0] == "node":
-                    node = patch.nodes[load[1]]
-                    node["inputs"] = [buffer if item == signal else item for item in node["inputs"]]
-                else:
-                    results[load[1]] = buffer
-            buffered += 1
-            say(f"  net of {signal[1]}, {length:.0f} um, buffered by {best[3][0]}")
-        say(f"buffered {buffered} nets over {BUFFER_LENGTH:.0f} um, {len(unbuffered)} left without a buffer")
-        if buffered:
-            refine()
+        for _ in range(4):
+            more = mapper.buffer(say)
+            if not more:
+                break
+            buffered += more
+            value, rounds = mapper.improve()
+            say(f"moved and swapped gates again in {rounds} rounds, cost {value:.3f}")
+        for name, (signal, _) in ends.items():
+            results[name] = signal
+        arrivals, slews, wire = mapper.report()
+        unbuffered = [{"net": str(signal[1]), "over_ns": round(slew - SLEW_AIM, 3)}
+                      for signal, slew in sorted(slews.items(), key=repr) if slew > SLEW_AIM]
+        say(f"buffered {buffered} nets, {len(unbuffered)} left over the slew aim of {SLEW_AIM} ns, "
+            f"{wire:.0f} um of patch wire by estimate")
+        for name in sorted(arrivals, key=lambda item: -arrivals[item])[:8]:
+            say(f"  estimated arrival {arrivals[name]:.3f} ns at {name}")
+        free = {kind: [(spare, spots[spare][1]) for spare in sorted(names)] for kind, names in spare_sets.items()}
 
         used = {}
         for node in patch.nodes:
@@ -1606,10 +2019,14 @@ def main():
             "changed": changed,
             "flops": flop_of,
             "cones": {name: {"cells": sorted(cone["cells"]), "cuts": sorted(cone["cuts"])} for name, cone in cones.items()},
-            "gates": [{"kind": node["kind"], "spare": node["spare"], "master": node["master"]} for node in patch.nodes],
+            "gates": [{"kind": node["kind"], "spare": node["spare"], "master": node["master"],
+                       "inputs": [list(item) for item in node["inputs"]]} for node in patch.nodes],
+            "results": {name: list(signal) for name, signal in results.items()},
             "used": {kind: sorted(names) for kind, names in used.items()},
             "free_by_cluster": dict(sorted(clusters.items())),
             "unbuffered": unbuffered,
+            "estimates": {net_name(signal, None) if signal[0] != "const" else "const": round(slew, 3)
+                          for signal, slew in slews.items()},
             "chains": {chain: {"before": chain_length[chain], "after": chain_length[chain] + count}
                        for chain, count in grown.items()},
         }
