@@ -943,16 +943,17 @@ class Mapper:
     def net(self, signal, sinks, start):
         """Arrival at each sink, slew at the driver and wire length of one net."""
         if signal[0] == "base":
-            pins, resistance, own_load = self.base_pins(signal[1])
+            pins, resistance, own_load, source = self.base_pins(signal[1])
             intrinsic = DRIVE["base"][0]
             reach = [min(abs(pin[0] - where[0]) + abs(pin[1] - where[1]) for pin in pins) if pins else 0.0
                      for _, where in sinks]
             added = WIRE_CAP * sum(reach) + PIN_CAP * len(sinks)
             load = own_load + added
             times = [start + intrinsic + resistance * load + WIRE_RC * length * length for length in reach]
-            # The base's own wire is taken as the half perimeter of its pins, which overstates it, so its
-            # slew takes a smaller factor than a spare's net
-            slew = 1.5 * resistance * load + WIRE_RC * max(reach) ** 2
+            # A tap far along the base's own wire sees the slew that the wire
+            # has there, so the distributed RC runs from the base driver
+            far = max(abs(source[0] - where[0]) + abs(source[1] - where[1]) for _, where in sinks) if source else max(reach)
+            slew = 2.0 * resistance * load + WIRE_RC * far ** 2
             return times, slew, sum(reach)
         master = "flop" if signal[0] == "flop" else self.nodes[signal[1]]["master"]
         here = self.point(signal)
@@ -1108,8 +1109,11 @@ class Mapper:
                 ys = [where[1] for _, where in loads]
                 start = self.point(signal)
                 if start is None:
-                    pins = self.base_pins(signal[1])[0]
+                    pins, _, _, source = self.base_pins(signal[1])
                     start = min(pins, key=lambda pin: distance(pin, (sum(xs) / len(xs), sum(ys) / len(ys)))) if pins else None
+                    if source:
+                        xs.append(source[0])
+                        ys.append(source[1])
                 if start is None:
                     continue
                 xs.append(start[0])
@@ -1901,7 +1905,7 @@ def main():
         pin_places = {}
 
         def base_pins(bit):
-            """Pin places of a base net, its driver's resistance and the load that it has already."""
+            """Pin places of a base net, its driver's resistance, the load that it has already and its driver's place."""
             if bit not in pin_places:
                 pins = [place_of_net(bit)] + [places[instance][1:] for instance, _, _ in base_sim.loads.get(bit, [])
                                               if instance in places]
@@ -1916,7 +1920,10 @@ def main():
                 if pins:
                     own += WIRE_CAP * (max(item[0] for item in pins) - min(item[0] for item in pins)
                                        + max(item[1] for item in pins) - min(item[1] for item in pins))
-                pin_places[bit] = (pins, DRIVE_UNIT / strength, own)
+                # Hold buffers drive about half as hard as their size says
+                if master.startswith("HB"):
+                    strength /= 2
+                pin_places[bit] = (pins, DRIVE_UNIT / strength, own, place_of_net(bit))
             return pin_places[bit]
 
         ends = {}
