@@ -243,7 +243,7 @@ $$($(1)_metal)/routed.def: $$(BUILD)/$(1)/stamps/route_metal
 	@grep -h '^metal: ' $$($(1)_metal)/route.log
 
 # Splice the route into the base
-$$($(1)_metal)/spliced.def: $$($(1)_metal)/routed.def
+$$($(1)_metal)/spliced.def: $$($(1)_metal)/routed.def scripts/eco_route.py
 	$$(PYTHON_EXE) scripts/eco_route.py splice --base $$($(1)_base)/final.def --routed $$< \
 		--scratch $$($(1)_metal)/scratch.def --touched $$($(1)_metal)/touched.txt --layers $$(METAL_LAYERS_$(1)) \
 		--out $$@ > $$($(1)_metal)/splice.log 2>&1 || { tail -20 $$($(1)_metal)/splice.log; rm -f $$@; exit 1; }
@@ -343,6 +343,13 @@ metal-bad:
 			--touched $(BUILD)/$(metal_level)/metal/touched.txt --out $(bad_dir)/route_diff_untouched.def \
 		&& $(CHECK_PYTHON) scripts/route_diff.py $(base_build)/$(metal_level)/final.def $(bad_dir)/route_diff_untouched.def \
 			--expect-nets $(BUILD)/$(metal_level)/metal/touched.txt)
+	$(call expect_failure,eco_route,a route of $(metal_level) with a wire taken out,wiring of 1 touched nets falls apart,\
+		$(CHECK_PYTHON) tests/cases/splice_open/drop_wire.py $(BUILD)/$(metal_level)/metal/routed.def \
+			--out $(bad_dir)/routed_open.def \
+		&& $(CHECK_PYTHON) scripts/eco_route.py splice --base $(base_build)/$(metal_level)/final.def \
+			--routed $(bad_dir)/routed_open.def --scratch $(BUILD)/$(metal_level)/metal/scratch.def \
+			--touched $(BUILD)/$(metal_level)/metal/touched.txt --layers $(METAL_LAYERS_$(metal_level)) \
+			--out $(bad_dir)/spliced_open.def)
 	$(call expect_failure,metal,a patch of $(metal_level) that adds a cell,the base holds .* cells and the layout,\
 		mkdir -p $(bad_dir)/metal_added_cell/metal \
 		&& cat $(BUILD)/$(metal_level)/metal/patch.tcl tests/cases/metal_added_cell/added_cell.tcl > $(bad_dir)/metal_added_cell/patch.tcl \

@@ -161,8 +161,8 @@ def split_net(record):
     wiring = []
     for line in record["lines"]:
         stripped = line.strip().rstrip(";").strip()
-        if stripped.startswith("+ ROUTED "):
-            wiring.append(stripped[len("+ ROUTED "):])
+        if stripped.startswith(("+ ROUTED ", "+ FIXED ")):
+            wiring.append(stripped.split(" ", 2)[2])
         elif stripped.startswith("NEW "):
             wiring.append(stripped[len("NEW "):])
     record["wiring"] = wiring
@@ -508,6 +508,61 @@ def prepare(arguments):
     return 0
 
 
+def split_junctions(wiring):
+    """Split each plain wire at the nodes of its own net that lie inside it.
+
+    A wire that the route joins in its middle, by a via or the end of a new
+    wire, has no node there, and the sign-off extraction then leaves the new
+    branch without a resistor to the driver. The pieces cover the same
+    shapes, because each piece's end extension lies on its neighbour.
+    """
+    plain = re.compile(r"^(\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$")
+    elements = [element_of(text) for text in wiring]
+    nodes = {node for element in elements for node in nodes_of(element)}
+    result, splits = [], 0
+    for text, element in zip(wiring, elements):
+        if element[0] != "wire" or element[2] or element[5] is not None or element[6] is not None \
+                or not plain.match(text):
+            result.append(text)
+            continue
+        layer, start, end = element[1], element[3], element[4]
+        inside = sorted({(x, y) for node_layer, x, y in nodes if node_layer == layer and (x, y) not in (start, end)
+                         and on_wire((node_layer, x, y), element)},
+                        key=lambda point: abs(point[0] - start[0]) + abs(point[1] - start[1]))
+        points = [start] + inside + [end]
+        result += [f"{layer} ( {first[0]} {first[1]} ) ( {second[0]} {second[1]} )"
+                   for first, second in zip(points, points[1:])]
+        splits += len(inside)
+    return result, splits
+
+
+def pieces(wiring):
+    """Groups of a net's wiring that touch each other, at a shared node or a node on a wire."""
+    elements = [element_of(text) for text in wiring]
+    elements = [element for element in elements if element[0] != "rect"]
+    group = list(range(len(elements)))
+
+    def root(index):
+        while group[index] != index:
+            group[index] = group[group[index]]
+            index = group[index]
+        return index
+
+    at = {}
+    for index, element in enumerate(elements):
+        for node in nodes_of(element):
+            at.setdefault(node, []).append(index)
+    for indices in at.values():
+        for index in indices[1:]:
+            group[root(index)] = root(indices[0])
+    if len({root(index) for index in range(len(elements))}) > 1:
+        for node, indices in at.items():
+            for index, element in enumerate(elements):
+                if root(index) != root(indices[0]) and on_wire(node, element):
+                    group[root(index)] = root(indices[0])
+    return len({root(index) for index in range(len(elements))})
+
+
 def splice(arguments):
     base = Layout(arguments.base)
     routed = Layout(arguments.routed)
@@ -544,6 +599,7 @@ def splice(arguments):
     names = base.order + sorted(set(touched) - set(base.order))
     lines = base.lines[:base.nets_range[0]]
     lines.append(f"NETS {len(names)} ;")
+    junctions, broken = 0, []
     for name in names:
         if name not in touched:
             lines += base.nets[name]["lines"]
@@ -551,12 +607,19 @@ def splice(arguments):
         record = routed.nets[name]
         head = [line for line in record["lines"] if not re.match(r"^\s+(\+ (ROUTED|FIXED)|NEW) ", line)]
         head[-1] = head[-1].rstrip(" ;")
-        wiring = [f"      {'+ ROUTED' if index == 0 else 'NEW'} {text}" for index, text in enumerate(record["wiring"])]
+        texts, splits = split_junctions(record["wiring"])
+        junctions += splits
+        if pieces(texts) > 1:
+            broken.append(name)
+        wiring = [f"      {'+ ROUTED' if index == 0 else 'NEW'} {text}" for index, text in enumerate(texts)]
         lines += head + wiring
         lines[-1] += " ;"
     lines += base.lines[base.nets_range[1]:]
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines))
+    say(f"split wires at {junctions} junctions inside them")
+    if broken:
+        raise RouteError(f"the wiring of {len(broken)} touched nets falls apart, such as {broken[0]}")
     say(f"wrote {arguments.out}: {len(names)} nets, {len(touched)} from the route and the rest as the base has them")
     return 0
 
