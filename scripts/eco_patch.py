@@ -36,12 +36,14 @@ SYMMETRIC = {"nand2", "nor2", "and2", "or2", "xor2", "xnor2"}
 # Kinds that serve for another, and how their pins take the inputs (a, b).
 # Tied: AO22 (a, b, -, -) and OA22 (a, -, b, -) as AND2, each pin marked -
 # left on its tie. Paired: AO22 (a, a, b, b) as OR2. Doubled: NAND2 or NOR2
-# (a, a) as INV, and XNOR2 (a, -) as INV, its B pin on the tie low. Interleaved:
+# (a, a) as INV, AND2 or OR2 (a, a) and OA22 (a, a, a, a) as BUF, and XNOR2
+# (a, -) as INV, its B pin on the tie low. Interleaved:
 # OA22 (a, b, a, b) as OR2. The nets of paired
 # and interleaved pins must pass each other inside the cell, which the
 # router could not always do in a crowded cluster, so the mapping charges an
 # interleaved stand-in as much as 30 ps of lateness.
-STAND_INS = {"and2": ["ao22", "oa22"], "or2": ["ao22", "oa22"], "inv": ["nand2", "nor2", "xnor2"], "buf4": ["buf2"]}
+STAND_INS = {"and2": ["ao22", "oa22"], "or2": ["ao22", "oa22"], "inv": ["nand2", "nor2", "xnor2"],
+             "buf4": ["buf2", "and2", "or2", "oa22"]}
 WIRING = {("and2", "ao22"): ["A1", "A2"], ("and2", "oa22"): ["A1", "B1"], ("or2", "ao22"): "paired",
           ("or2", "oa22"): "interleaved", ("inv", "xnor2"): ["A"]}
 INTERLEAVED_PENALTY = 0.03
@@ -1008,7 +1010,7 @@ class Mapper:
         slow = sum(max(0.0, slew - SLEW_AIM) for slew in slews.values())
         penalty = sum(INTERLEAVED_PENALTY for node in self.nodes
                       if WIRING.get((node["kind"], node["master"])) == "interleaved")
-        return 20.0 * late + 5.0 * max(0.0, worst - required) + 200.0 * slow + 0.02 * sum(ends.values()) \
+        return 20.0 * late + 5.0 * max(0.0, worst - required) + 400.0 * slow + 0.02 * sum(ends.values()) \
             + 0.0002 * wire + penalty
 
     def place(self, index, spare):
@@ -1119,7 +1121,7 @@ class Mapper:
                 xs.append(start[0])
                 ys.append(start[1])
                 box = (min(xs) - 10, max(xs) + 10, min(ys) - 10, max(ys) + 10)
-                for master in ("buf4", "buf2"):
+                for master in self.masters("buf4"):
                     for spare in sorted(self.free.get(master, ())):
                         where = self.spots[spare][1]
                         if not (box[0] <= where[0] <= box[1] and box[2] <= where[1] <= box[3]):
@@ -1907,10 +1909,14 @@ def main():
         def base_pins(bit):
             """Pin places of a base net, its driver's resistance, the load that it has already and its driver's place."""
             if bit not in pin_places:
-                pins = [place_of_net(bit)] + [places[instance][1:] for instance, _, _ in base_sim.loads.get(bit, [])
-                                              if instance in places]
-                pins = [item for item in pins if item]
+                # A macro's place is its corner, not its pin, so macros give no pin place
+                def cell_place(instance):
+                    return places[instance][1:] if instance in places and "_ASAP7_" in places[instance][0] else None
+
                 driver = base_sim.drivers.get(bit)
+                source = cell_place(driver[0]) if driver else None
+                pins = [source] + [cell_place(instance) for instance, _, _ in base_sim.loads.get(bit, [])]
+                pins = [item for item in pins if item]
                 master = places[driver[0]][0] if driver and driver[0] in places else ""
                 size = re.search(r"x(\d*)(?:p(\d+))?f?$", master.split("_")[0])
                 strength = 2.0
@@ -1923,7 +1929,7 @@ def main():
                 # Hold buffers drive about half as hard as their size says
                 if master.startswith("HB"):
                     strength /= 2
-                pin_places[bit] = (pins, DRIVE_UNIT / strength, own, place_of_net(bit))
+                pin_places[bit] = (pins, DRIVE_UNIT / strength, own, source)
             return pin_places[bit]
 
         ends = {}
