@@ -99,41 +99,43 @@ start = "build/base/src/build/cursa_eq/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  # u_control_crossing.main_word[30], a new register, clocked from clknet_leaf_3__02311_ beside its scan neighbour
-  "spare_c02_flop0",
-  # u_adapt_monitor.phase_flags[0], a new register, clocked from clknet_leaf_51_clk beside its scan neighbour
+  # u_status_crossing.ring_word[137], a new register, clocked from clknet_leaf_6_ring_clk beside its scan neighbour
   "spare_c05_flop0",
-  # u_adapt_monitor.phase_flags[1], a new register, clocked from clknet_leaf_51_clk beside its scan neighbour
+  # u_status_crossing.ring_word[138], a new register, clocked from clknet_leaf_6_ring_clk beside its scan neighbour
   "spare_c05_flop1",
-  # u_status_crossing.held_word[140], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
+  # u_adapt_sequencer.phase_seen[3], a new register, clocked from clknet_leaf_11_clk beside its scan neighbour
+  "spare_c06_flop1",
+  # u_control_crossing.held_word[30], a new register, clocked from clknet_leaf_0_ring_clk beside its scan neighbour
   "spare_c10_flop0",
-  # u_status_crossing.held_word[139], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
+  # u_adapt_monitor.phase_flags[3], a new register, clocked from clknet_leaf_43_clk beside its scan neighbour
   "spare_c10_flop1",
-  # u_adapt_sequencer.phase_seen[0], a new register, clocked from clknet_leaf_27_clk beside its scan neighbour
+  # u_adapt_sequencer.slot, a new register, clocked from clknet_leaf_26_clk beside its scan neighbour
   "spare_c12_flop0",
-  # u_adapt_sequencer.phase_seen[1], a new register, clocked from clknet_leaf_27_clk beside its scan neighbour
+  # u_adapt_sequencer.phase_seen[1], a new register, clocked from clknet_leaf_26_clk beside its scan neighbour
   "spare_c12_flop1",
-  # u_status_crossing.ring_word[139], a new register, clocked from clknet_leaf_7_ring_clk beside its scan neighbour
-  "spare_c14_flop0",
-  # u_status_crossing.ring_word[140], a new register, clocked from clknet_leaf_7_ring_clk beside its scan neighbour
-  "spare_c14_flop1",
-  # u_control_crossing.held_word[30], a new register, clocked from clknet_leaf_1_ring_clk beside its scan neighbour
+  # u_adapt_monitor.phase_flags[0], a new register, clocked from clknet_leaf_45_clk beside its scan neighbour
   "spare_c16_flop0",
-  # u_register_ring.control[6], a new register, clocked from clknet_leaf_3_ring_clk beside its scan neighbour
+  # u_adapt_monitor.phase_flags[1], a new register, clocked from clknet_leaf_45_clk beside its scan neighbour
   "spare_c16_flop1",
-  # u_adapt_sequencer.phase_seen[3], a new register, clocked from clknet_leaf_14_clk beside its scan neighbour
+  # u_control_crossing.main_word[30], a new register, clocked from clknet_leaf_1__02311_ beside its scan neighbour
+  "spare_c17_flop1",
+  # u_status_crossing.held_word[138], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
+  "spare_c21_flop0",
+  # u_status_crossing.held_word[137], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
+  "spare_c21_flop1",
+  # u_adapt_sequencer.phase_seen[2], a new register, clocked from clknet_leaf_11_clk beside its scan neighbour
   "spare_c23_flop0",
-  # u_adapt_sequencer.phase_seen[2], a new register, clocked from clknet_leaf_14_clk beside its scan neighbour
+  # u_adapt_sequencer.phase_seen[0], a new register, clocked from clknet_leaf_12_clk beside its scan neighbour
   "spare_c23_flop1",
-  # u_status_crossing.held_word[137], a new register, clocked from clknet_leaf_3__02306_ beside its scan neighbour
+  # u_status_crossing.ring_word[139], a new register, clocked from clknet_leaf_7_ring_clk beside its scan neighbour
   "spare_c24_flop0",
-  # u_status_crossing.held_word[138], a new register, clocked from clknet_leaf_3__02306_ beside its scan neighbour
+  # u_status_crossing.ring_word[140], a new register, clocked from clknet_leaf_7_ring_clk beside its scan neighbour
   "spare_c24_flop1",
-  # u_status_crossing.ring_word[137], a new register, clocked from clknet_leaf_7_ring_clk beside its scan neighbour
+  # u_status_crossing.held_word[139], a new register, clocked from clknet_leaf_3__02306_ beside its scan neighbour
   "spare_c27_flop0",
-  # u_status_crossing.ring_word[138], a new register, clocked from clknet_leaf_7_ring_clk beside its scan neighbour
+  # u_status_crossing.held_word[140], a new register, clocked from clknet_leaf_3__02306_ beside its scan neighbour
   "spare_c27_flop1",
-  # u_adapt_monitor.phase_flags[3], a new register, clocked from clknet_leaf_46_clk beside its scan neighbour
+  # u_register_ring.control[6], a new register, clocked from clknet_leaf_3_ring_clk beside its scan neighbour
   "spare_c28_flop0",
   # u_adapt_monitor.phase_flags[2], a new register, clocked from clknet_leaf_46_clk beside its scan neighbour
   "spare_c28_flop1",

@@ -103,43 +103,45 @@ start = "build/base/src/build/cursa_eq_1g2/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  # u_control_crossing.main_word[30], a new register, clocked from clknet_leaf_1__02311_ beside its scan neighbour
-  "spare_c02_flop1",
-  # u_adapt_monitor.phase_flags[1], a new register, clocked from clknet_leaf_37_clk beside its scan neighbour
+  # u_register_ring.control[6], a new register, clocked from clknet_leaf_5_ring_clk beside its scan neighbour
   "spare_c04_flop0",
-  # u_adapt_monitor.phase_flags[0], a new register, clocked from clknet_leaf_37_clk beside its scan neighbour
+  # u_status_crossing.ring_word[137], a new register, clocked from clknet_leaf_5_ring_clk beside its scan neighbour
   "spare_c04_flop1",
-  # u_status_crossing.ring_word[138], a new register, clocked from clknet_leaf_2_ring_clk beside its scan neighbour
+  # u_status_crossing.ring_word[140], a new register, clocked from clknet_leaf_2_ring_clk beside its scan neighbour
   "spare_c09_flop0",
-  # u_status_crossing.ring_word[137], a new register, clocked from clknet_leaf_2_ring_clk beside its scan neighbour
+  # u_control_crossing.held_word[30], a new register, clocked from clknet_leaf_2_ring_clk beside its scan neighbour
   "spare_c09_flop1",
-  # u_adapt_sequencer.phase_seen[0], a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
+  # u_adapt_sequencer.slot, a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
   "spare_c10_flop0",
-  # u_adapt_sequencer.phase_seen[1], a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
+  # u_control_crossing.main_word[30], a new register, clocked from clknet_leaf_3__02311_ beside its scan neighbour
   "spare_c10_flop1",
   # u_status_crossing.held_word[139], a new register, clocked from clknet_leaf_5__02306_ beside its scan neighbour
   "spare_c11_flop0",
   # u_status_crossing.held_word[140], a new register, clocked from clknet_leaf_5__02306_ beside its scan neighbour
   "spare_c11_flop1",
-  # u_adapt_monitor.phase_flags[2], a new register, clocked from clknet_leaf_43_clk beside its scan neighbour
+  # u_status_crossing.ring_word[138], a new register, clocked from clknet_leaf_10_ring_clk beside its scan neighbour
   "spare_c16_flop0",
-  # u_adapt_monitor.phase_flags[3], a new register, clocked from clknet_leaf_43_clk beside its scan neighbour
-  "spare_c16_flop1",
-  # u_adapt_sequencer.phase_seen[2], a new register, clocked from clknet_leaf_22_clk beside its scan neighbour
-  "spare_c17_flop1",
-  # u_control_crossing.held_word[30], a new register, clocked from clknet_leaf_2_ring_clk beside its scan neighbour
-  "spare_c18_flop0",
-  # u_register_ring.control[6], a new register, clocked from clknet_leaf_4_ring_clk beside its scan neighbour
-  "spare_c18_flop1",
-  # u_adapt_sequencer.phase_seen[3], a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
-  "spare_c22_flop0",
-  # u_status_crossing.ring_word[140], a new register, clocked from clknet_leaf_10_ring_clk beside its scan neighbour
-  "spare_c23_flop0",
-  # u_status_crossing.held_word[138], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
-  "spare_c26_flop0",
-  # u_status_crossing.held_word[137], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
-  "spare_c26_flop1",
   # u_status_crossing.ring_word[139], a new register, clocked from clknet_leaf_10_ring_clk beside its scan neighbour
-  "spare_c27_flop0",
+  "spare_c16_flop1",
+  # u_adapt_sequencer.phase_seen[1], a new register, clocked from clknet_leaf_20_clk beside its scan neighbour
+  "spare_c17_flop0",
+  # u_adapt_sequencer.phase_seen[0], a new register, clocked from clknet_leaf_20_clk beside its scan neighbour
+  "spare_c17_flop1",
+  # u_adapt_monitor.phase_flags[1], a new register, clocked from clknet_leaf_36_clk beside its scan neighbour
+  "spare_c18_flop0",
+  # u_adapt_monitor.phase_flags[2], a new register, clocked from clknet_leaf_36_clk beside its scan neighbour
+  "spare_c18_flop1",
+  # u_adapt_sequencer.phase_seen[2], a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
+  "spare_c22_flop0",
+  # u_adapt_sequencer.phase_seen[3], a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
+  "spare_c22_flop1",
+  # u_status_crossing.held_word[138], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
+  "spare_c24_flop0",
+  # u_status_crossing.held_word[137], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
+  "spare_c24_flop1",
+  # u_adapt_monitor.phase_flags[3], a new register, clocked from clknet_leaf_28_clk beside its scan neighbour
+  "spare_c26_flop0",
+  # u_adapt_monitor.phase_flags[0], a new register, clocked from clknet_leaf_28_clk beside its scan neighbour
+  "spare_c26_flop1",
 ]
 reason = "change in metal only on release 1.4.1 (commit ccb96b9): the base's cells, pins, outline and clock tree stay, and V7 to M9 are the base's"
