@@ -99,7 +99,7 @@ BASE_SHA256_cursa_eq_1g2 := ec70b2292545b144c4e3c1f42b31945dc20b7a88dc621e538826
 # Layers that the change may use
 # The spares' pins are on M1, and M2 to M4 reach them from the touched nets
 # through the channels (METAL_REACH, routed on METAL_ROUTE_LAYERS). The
-# touched nets keep their base wiring, and 16 of them at 1.125 GHz and 20 at
+# touched nets keep their base wiring, and 19 of them at 1.125 GHz and 12 at
 # 1.2 GHz (clock leaves, scan enable branches and long nets) have wiring on
 # M5 to M7, which the router either takes anew or joins from above, when its
 # top layer is M4. So the named set is the reach with every
@@ -335,7 +335,7 @@ metal-bad:
 		$(MAKE) --no-print-directory base-hashes BASE_SHA256_$(metal_level)=$(subst a,b,$(BASE_SHA256_$(metal_level))))
 	$(call expect_failure,partition_unchanged,the top's final.def at $(metal_level),FAIL,\
 		$(MAKE) --no-print-directory partition-unchanged PARTITION_DEF=$(BUILD)/$(metal_level)/final.def)
-	$(call expect_failure,eco_patch,$(metal_level) spares without and2 or its stand-ins,cone of .* needs a spare of kind and2,\
+	$(call expect_failure,eco_patch,$(metal_level) spares without and2 or its stand-ins,cone of .* needs a spare of kind \(and2\|ao22\|oa22\),\
 		$(PYTHON_EXE) scripts/eco_patch.py $($(metal_level)_patch_args) --tcl $(bad_dir)/patch.tcl \
 			--report $(bad_dir)/patch.json --exclude 'spare_*_and2' 'spare_*_ao22' 'spare_*_oa22')
 	$(call expect_failure,route_diff,an untouched wire moved in $(metal_level),differs from the base and is not in,\
