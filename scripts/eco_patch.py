@@ -975,7 +975,6 @@ class Mapper:
         if self.order is None:
             self.topological()
         sinks = self.sinks()
-        arrival = {}
         pin_time = {}
         slews = {}
         wire = 0.0
@@ -997,7 +996,6 @@ class Mapper:
         for index in self.order:
             node = self.nodes[index]
             start = max((pin_time.get((item, ("node", index)), 0.0) for item in node["inputs"]), default=0.0)
-            arrival[index] = start
             drive(("node", index), start)
         ends = {name: pin_time.get((signal, ("end", name)), 0.0) for name, (signal, _) in self.ends.items()}
         return ends, slews, wire
@@ -1169,10 +1167,6 @@ class Mapper:
         self.ends.update(saved_ends)
         self.order = None
         return value
-
-    def report(self):
-        ends, slews, wire = self.timing()
-        return ends, slews, wire
 
 
 def main():
@@ -1957,7 +1951,7 @@ def main():
             say(f"moved and swapped gates again in {rounds} rounds, cost {value:.3f}")
         for name, (signal, _) in ends.items():
             results[name] = signal
-        arrivals, slews, wire = mapper.report()
+        arrivals, slews, wire = mapper.timing()
         unbuffered = [{"net": str(signal[1]), "over_ns": round(slew - SLEW_AIM, 3)}
                       for signal, slew in sorted(slews.items(), key=repr) if slew > SLEW_AIM]
         say(f"buffered {buffered} nets, {len(unbuffered)} left over the slew aim of {SLEW_AIM} ns, "
