@@ -318,10 +318,10 @@ define run_check
 endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
-# The RTL side-by-side runs and the metal-only checks belong to the 1.125 GHz
-# grade alone.
+# The RTL side-by-side runs belong to the 1.125 GHz grade alone. The checks
+# of the change in metal only run at each grade.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep ram-gates-held $(METAL_CHECKS))
+	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep ram-gates-held) $(METAL_CHECKS)
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -683,8 +683,6 @@ bad_windows := tests/cases/drc_windows_unchecked
 bad_seeds := tests/cases/drc_seeds_failed
 bad_seeds_make = $(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_seeds) \
 	DRC_SEED_DIR=$(bad_seeds)/drc_seeds DRC_LAYOUT=$(bad_seeds)/layout.def CHECK_DIR=$(bad_dir)
-# Layers that the top's change in metal only may change
-metal_layers_cursa_eq := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 define expect_failure
 	@mkdir -p $(bad_dir)
 	@echo "checks-bad: $(1), expecting a failure on $(2)"
@@ -760,16 +758,10 @@ checks-bad:
 		--def tests/cases/static_drop_bump_far/floorplan.def --lef $(KIT_DIR)/lef/fakeram7_64x28.lef \
 		--pitch 30 --least 4 --out $(bad_dir)/bumps.toml)
 ifeq ($(LAYOUT_cursa_eq),metal)
-	$(call expect_failure,base,a wrong release hash,FAIL cursa_eq final.def has SHA-256,\
-		$(MAKE) --no-print-directory base-hashes BASE_SHA256_cursa_eq=$(subst a,b,$(BASE_SHA256_cursa_eq)))
-	$(call expect_failure,partition_unchanged,the top's final.def,FAIL,\
-		$(MAKE) --no-print-directory partition-unchanged PARTITION_DEF=$(BUILD)/cursa_eq/final.def)
 	$(call expect_failure,eco_timing,a slew limit of 20 ps,pins over a slew or load limit,\
 		env $(call eco_timing_env,SS) ECO_REPORT=$(abspath $(bad_dir))/eco_timing.txt \
 			ECO_EXTRA_SDC=tests/cases/eco_timing_slew/tight.sdc $(PNR) scripts/eco_timing.tcl)
-	$(call expect_failure,eco_patch,spares without and2 or ao22,needs a spare of kind and2,\
-		$(PYTHON_EXE) scripts/eco_patch.py $(patch_args) --tcl $(bad_dir)/patch.tcl --report $(bad_dir)/patch.json \
-			--exclude 'spare_*_and2' 'spare_*_ao22')
+	$(MAKE) --no-print-directory metal-bad
 endif
 	$(call expect_failure,scan_shift,release 1.1 chain lengths,differ from the specification,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(bad_dir)/scan_lengths $(macro_models) \
@@ -780,7 +772,7 @@ endif
 	$(call expect_failure,route_diff,tests/cases/route_diff_unparsed,cannot read,$(CHECK_PYTHON) scripts/route_diff.py \
 		tests/cases/route_diff_moved/base.def tests/cases/route_diff_unparsed/eco.def)
 	$(call expect_failure,mask_diff,$(bad_masks),outside the expected ones: GATE,$(CHECK_PYTHON) scripts/mask_diff.py \
-		$(bad_masks)/base.gds $(bad_masks)/eco.gds --expect-only $(metal_layers_cursa_eq))
+		$(bad_masks)/base.gds $(bad_masks)/eco.gds --expect-only $(METAL_LAYERS_cursa_eq))
 	$(call expect_failure,mask_diff,a missing layout,missing ECO,$(CHECK_PYTHON) scripts/mask_diff.py \
 		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
 	$(call expect_failure,drc_windows,$(bad_windows),crossed windows not checked,$(CHECK_PYTHON) scripts/drc_windows.py \
