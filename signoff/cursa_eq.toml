@@ -70,6 +70,11 @@ scheme = "qualified"
 from = ["u_control_crossing.held_word*", "u_status_crossing.held_word*"]
 reason = "held control and status words, stable from before each request until its acknowledge, loaded only on the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["spare_c10_flop0", "spare_c21_flop1", "spare_c21_flop0", "spare_c27_flop0", "spare_c27_flop1"]
+reason = "bit 30 of the held control word (phase hold) and bits 137 to 140 of the held status word (phase missing), spare flops of the change in metal only, in that order, loaded and sampled by the same handshakes as the rest of their words"
+
 # Scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
