@@ -466,7 +466,7 @@ scan-shift: scan-shift-subcarrier_eq scan-shift-cursa_eq
 
 # Chain lengths of the specification (Scan and clock gating)
 SCAN_LENGTHS_subcarrier_eq := 1303,1304
-SCAN_LENGTHS_cursa_eq := 1303,1304,1303,1304,1303,1304,1303,1304,1472,253
+SCAN_LENGTHS_cursa_eq := 1303,1304,1303,1304,1303,1304,1303,1304,1486,259
 
 scan-shift-subcarrier_eq:
 	$(call run_check,scan_shift,$(CHECK_DIR)/scan_shift_subcarrier_eq.log,\

@@ -685,17 +685,20 @@ the adaptation hold to chains 8 and 9, beside the registers of their group
 (Spare cells). Release 1.3 synthesizes those twelve bits as ordinary
 registers, which the stitch puts in the same chains. Release 1.4 adds no
 register and removes none, so both of its grades keep release 1.3's chains.
-A chain of an odd number of flops inverts, because each flop drives the next
+Release 1.5 adds the twenty registers of the phase hold on spare flops at
+both grades, each in the chain of the register that clocks it: fourteen
+``clk`` flops in chain 8 and six ``ring_clk`` flops in chain 9. The
+inversion column holds for release 1.5. A chain of an odd number of flops inverts, because each flop drives the next
 scan input from QN.
 
-===================== ============ ============ ============ ============ ============ ===========
-Chain                 Release 1.1  Release 1.2  Release 1.3  1.4, 1.125   1.4, 1.2     Inverting
-===================== ============ ============ ============ ============ ============ ===========
-0, 2, 4, 6            1,303        1,303        1,303        1,303        1,303        yes
-1, 3, 5, 7            1,304        1,304        1,304        1,304        1,304        no
-8 (``clk``)           1,468        1,472        1,472        1,472        1,472        no
-9 (``ring_clk``)      245          253          253          253          253          yes
-===================== ============ ============ ============ ============ ============ ===========
+===================== ============ ============ ============ ============ ============ ============ ===========
+Chain                 Release 1.1  Release 1.2  Release 1.3  1.4, 1.125   1.4, 1.2     1.5, both    Inverting
+===================== ============ ============ ============ ============ ============ ============ ===========
+0, 2, 4, 6            1,303        1,303        1,303        1,303        1,303        1,303        yes
+1, 3, 5, 7            1,304        1,304        1,304        1,304        1,304        1,304        no
+8 (``clk``)           1,468        1,472        1,472        1,472        1,472        1,486        no
+9 (``ring_clk``)      245          253          253          253          253          259          yes
+===================== ============ ============ ============ ============ ============ ============ ===========
 
 Clock gates enable the filter pipeline with its valid bits, the tap banks, the
 capture path and the gradient datapath. Each 64x28 RAM, the two capture RAMs
