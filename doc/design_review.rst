@@ -884,3 +884,72 @@ Run 33 is the first release run of release 1.4.1
        not monotonic (``tb/README.rst``, Late request stepped).
      - ``tests/cases/crossing_late_edge`` at 22 cycles, once at each
        period, in ``make checks-bad`` of run 35.
+   * - 79
+     - A change in metal only made on a base that differs from the
+       release would change layers that the release does not show.
+     - serious
+     - ``make base-hashes`` compares each of the four rebuilt ``final.def``
+       files with run 34's SHA-256, and no step runs after a mismatch.
+     - ``make metal-bad`` in run 35 at both grades, and ``make
+       checks-bad`` of run 36: "final.def has SHA-256".
+   * - 80
+     - A partition that changes with a change at the top alone breaks the
+       drop-in.
+     - serious
+     - ``make partition-unchanged`` compares each grade's partition
+       ``final.def`` with the release's, byte for byte.
+     - The top's DEF given as the partition's fails, in ``make metal-bad``
+       of run 35 at both grades and in run 36.
+   * - 81
+     - A cone that no free spare fits must stop the patch, not leave a
+       net open.
+     - serious
+     - ``scripts/eco_patch.py`` stops with the cone and the kind named.
+     - Every AND2 and its stand-ins taken away, in ``make metal-bad`` of
+       run 35 at both grades and in run 36.
+   * - 82
+     - A route that moves an untouched wire changes a mask that the change
+       does not name.
+     - serious
+     - Only the touched nets are routed, every other net is fixed, and the
+       splice keeps every other net's text. ``make route-diff`` fails
+       unless the nets whose wiring differs are exactly the touched ones.
+     - One untouched M2 wire moved by 36 nm, in ``make metal-bad`` of run
+       35 at both grades and in run 36: "differs from the base and is not
+       in" the touched list.
+   * - 83
+     - A change in metal only must add, remove, move or resize no cell.
+     - serious
+     - The stage counts the cells after the route and after the save and
+       stops on a difference. The frozen check keeps ``base_layers``.
+     - A patch that adds a cell stops the stage, in ``make metal-bad`` of
+       run 35 at both grades and in run 36.
+   * - 84
+     - The first splice dropped the first element of each touched net's
+       kept wiring. Loads of 16 nets (1.125 GHz) and 17 (1.2 GHz) were cut
+       from their drivers, and route-diff and the pin check did not see it.
+     - serious
+     - The splice keeps those elements, splits kept wires where new wiring
+       joins them, and stops on a net whose wiring falls apart.
+     - ``tests/cases/splice_open`` (a route with a wire removed) in ``make
+       metal-bad`` of run 35. Every load of both SPEFs is joined to its
+       driver.
+   * - 85
+     - The first mapping of the patch missed setup at SS by 558 ps (1.125
+       GHz) and 672 ps (1.2 GHz): a phase flag's cone ran from the frame
+       count through twelve spare cells in twelve clusters.
+     - serious
+     - The slot of the phase logic comes from a flop (commit 115761d), the
+       new registers stand by their cones, and the gates are mapped by
+       estimated path delay.
+     - Run 35: setup +78.4 and +56.2 ps, hold +8.2 and +7.2 ps, no pin over
+       a slew or load limit, with no repair.
+   * - 86
+     - The spare flops that hold the new bits of the held control and
+       status words carry spare names, which the held-word crossing
+       patterns do not match. The crossings check of both tops failed on
+       five unlisted crossings.
+     - minor
+     - Each top's configuration lists those flops as qualified crossings,
+       by grade, with the reason.
+     - The crossings check of both tops in run 35 and run 36.
