@@ -878,3 +878,15 @@ cells, 1.99% of its 19,253 cells) and 28 at the top (448 cells, 3.69% of
 its 12,130), 1,984 cells and 2.23% over the whole die. Every register of
 that grade is within 17.09 um of a cluster. A change in metal only names
 the grade whose layout it starts from.
+
+Release 1.5 adds the phase hold at the top of both grades in this way, on
+release 1.4.1's layouts. It uses 151 spares of the 1.125 GHz top (20 flops,
+18 AND2, 16 OR2, 17 AO22, 16 OA22, 6 NAND2, 5 NOR2, 7 XNOR2, 11 inverters, 19
+BUFx4 and 16 BUFx2) and 152 of the 1.2 GHz top (20 flops, 17 AND2, 18 OR2,
+18 AO22, 14 OA22, 7 NAND2, 5 NOR2, 6 XNOR2, 9 inverters, 20 BUFx4 and 18
+BUFx2), run 35. The fourteen new ``clk`` flops are on the leaves of their
+nearest ``clk`` registers and in chain 8, and the six ``ring_clk`` flops on
+``ring_clk`` leaves and in chain 9. The clusters beside the ring, the
+crossings and the monitor are down to two spares, so a later change in that
+part of the row channel will have to reach farther. The partitions' spares
+are all free.
