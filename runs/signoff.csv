@@ -5,32 +5,32 @@ cursa_eq,bench_tap_refresh_cycles,391
 cursa_eq,cell_area_um2,1488.94
 cursa_eq,core_area_um2,30403.5
 cursa_eq,die_area_um2,30596.9
-cursa_eq,excepted_endpoints,1180
+cursa_eq,excepted_endpoints,1212
 cursa_eq,exceptions,24
-cursa_eq,hold_slack_ns,0.0083
+cursa_eq,hold_slack_ns,0.008214
 cursa_eq,max_delays_ns,10.889
 cursa_eq,period_ns,0.889
-cursa_eq,power_mw,98.4562
-cursa_eq,setup_slack_ns,0.079179
-cursa_eq,synth_cells,5661
-cursa_eq,timed_endpoints,8582
-cursa_eq,wire_length_um,110278
+cursa_eq,power_mw,98.5135
+cursa_eq,setup_slack_ns,0.078426
+cursa_eq,synth_cells,5697
+cursa_eq,timed_endpoints,8662
+cursa_eq,wire_length_um,117406
 cursa_eq_1g2,bench_cycles,4320
 cursa_eq_1g2,bench_symbols_per_cycle,4
 cursa_eq_1g2,bench_tap_refresh_cycles,391
 cursa_eq_1g2,cell_area_um2,1529.78
 cursa_eq_1g2,core_area_um2,30403.5
 cursa_eq_1g2,die_area_um2,30596.9
-cursa_eq_1g2,excepted_endpoints,1180
+cursa_eq_1g2,excepted_endpoints,1212
 cursa_eq_1g2,exceptions,24
-cursa_eq_1g2,hold_slack_ns,0.008573
+cursa_eq_1g2,hold_slack_ns,0.00719
 cursa_eq_1g2,max_delays_ns,10.833
 cursa_eq_1g2,period_ns,0.833
-cursa_eq_1g2,power_mw,105.07
-cursa_eq_1g2,setup_slack_ns,0.057681
-cursa_eq_1g2,synth_cells,5661
-cursa_eq_1g2,timed_endpoints,8582
-cursa_eq_1g2,wire_length_um,111885
+cursa_eq_1g2,power_mw,105.131
+cursa_eq_1g2,setup_slack_ns,0.056161
+cursa_eq_1g2,synth_cells,5697
+cursa_eq_1g2,timed_endpoints,8662
+cursa_eq_1g2,wire_length_um,118618
 subcarrier_eq,bench_cycles,4313
 subcarrier_eq,bench_symbols_per_cycle,4
 subcarrier_eq,bench_tap_refresh_cycles,391
