@@ -211,11 +211,103 @@ with a wire removed.
 DRC of the changed metal
 ------------------------
 
-Seeds 2 and 3 of the top's drc were run on each development layout with
-``make drc-seeds``; their result is in run 36's section below.
+Seeds 2 to 5 of the top's drc were run on each development layout with
+``make drc-seeds`` (two threads a run, 23 to 26 minutes each), and every
+run passed. With run 36's own drc, ``scripts/drc_windows.py`` counts the
+windows that the rerouted nets cross and those of them that some run
+checked:
+
+.. code-block:: text
+
+   drc_windows: 76 of 94 windows crossed by rerouted nets checked      (1.125 GHz)
+   drc_windows: 77 of 93 windows crossed by rerouted nets checked      (1.2 GHz)
+
+So 18 windows at 1.125 GHz and 16 at 1.2 GHz that a rerouted net crosses
+have been checked by no drc run, most of them in the east half of the row
+channel and the east column, where the patch's clusters are. More seeds
+were not run in this session.
 
 Run 36
 ------
 
 Run 36 is ``make signoff SIGNOFF_ARGS=--record THREADS=4`` from a clean
-clone of 8da490f. Its result is given below when the run has ended.
+clone of 8da490f, the release commit of release 1.5, in 163 minutes, with
+CI and four drc seed runs beside it during its first hour. It rebuilt the
+base from ccb96b9, checked its four hashes, formed the patch, routed and
+spliced both tops, and gave the same ``final.def`` files as the development
+build, byte for byte:
+
+================== ==================== =========================================
+Level              SHA-256 (first 16)   Against
+================== ==================== =========================================
+``subcarrier_eq``  2b324b6ea0780b18     release 1.4.1 (run 34), the same
+``cursa_eq``       b17e565d2dbf3c55     run 35's development layout, the same
+``sc_eq_1g2``      8a50ea018aa74ccd     release 1.4.1 (run 34), the same
+``cursa_eq_1g2``   117cd6c203018507     run 35's development layout, the same
+================== ==================== =========================================
+
+.. code-block:: text
+
+   SIGNOFF PASS subcarrier_eq: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cursa_eq: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS subcarrier_eq_1g2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cursa_eq_1g2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passed at both tops with ``base_layers``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree`` kept against the rebuilt
+base, V7, M8, V8 and M9 held, and the 20 newly clocked flops excepted.
+``equiv`` and ``rtl`` passed at both. The record check wrote the figures
+to ``runs/signoff.csv``, which changed in the tops' rows only:
+
+=================================== ================== ================== ==================
+Figure                              Release 1.4.1      1.5, 1.125 GHz     1.5, 1.2 GHz
+=================================== ================== ================== ==================
+Setup at SS, top (sign-off)         +79.2, +57.7 ps    +78.4 ps           +56.2 ps
+Hold, top (sign-off)                +8.3, +8.6 ps      +8.2 ps            +7.2 ps
+Power, top (goal 102.74, 109.34)    98.46, 105.07 mW   98.51 mW           105.13 mW
+Wire length, top                    110,278 um         117,406 um         118,620 um
+Timed endpoints, top (1.125 GHz)    8,582              8,662
+Excepted endpoints, top (1.125 GHz) 1,180              1,212
+=================================== ================== ================== ==================
+
+The project's checks of the 1.125 GHz grade (``runs/excerpts/checks.txt``):
+
+.. code-block:: text
+
+   flat_timing: PASS (worst setup 24.8 ps, worst hold 22.5 ps at SS)
+   flat_timing: PASS (worst setup 172.0 ps, worst hold 6.3 ps at FF)
+   clock_report: PASS (clk skew 69.1 ps (limit 100), insertion 341.3 ps (limit 600) at SS)
+   clock_report: PASS (clk skew 37.1 ps (limit 100), insertion 192.4 ps (limit 600) at FF)
+   hold_buffers: PASS (overall 4.45%, cursa_eq 7.03%, limit 10%)
+   layout_targets: PASS (overall SLVT 17.21%, cursa_eq SLVT 10.19%, aspect 1.993, die 30596.9 um2, widest channel 11.976 um)
+   spare_cells: PASS (cursa_eq 464 spares in 29 clusters, 3.98% of 11648 cells, 151 in use, overall 2000, 2.25%, worst register 16.98 um from a cluster)
+   scan_shift: PASS (10 chains, 24346 bits, none lost or inverted)
+   static_drop: PASS, worst drop 1.156% within 2.5%
+   period_sweep: PASS all 156 runs pass at every period
+   eco_timing: PASS setup 154.8 ps, hold 41.0 ps, 0 pins over a slew or load limit
+   eco_timing: PASS setup 444.6 ps, hold 14.1 ps, 0 pins over a slew or load limit
+   route_diff: PASS: components, pins, rows and die held, 274 nets new or rerouted
+
+The same checks of the 1.2 GHz grade:
+
+.. code-block:: text
+
+   flat_timing: PASS (worst setup 31.8 ps, worst hold 23.7 ps at SS)
+   flat_timing: PASS (worst setup 159.6 ps, worst hold 6.4 ps at FF)
+   clock_report: PASS (clk skew 50.8 ps (limit 100), insertion 331.2 ps (limit 600) at SS)
+   clock_report: PASS (clk skew 25.6 ps (limit 100), insertion 191.2 ps (limit 600) at FF)
+   hold_buffers: PASS (overall 4.16%, cursa_eq 8.53%, limit 10%)
+   layout_targets: PASS (overall SLVT 28.36%, cursa_eq SLVT 9.98%, aspect 1.993, die 30596.9 um2, widest channel 11.976 um)
+   spare_cells: PASS (cursa_eq 448 spares in 28 clusters, 3.69% of 12130 cells, 152 in use, overall 1984, 2.23%, worst register 17.09 um from a cluster)
+   static_drop: PASS, worst drop 0.783% within 2.5%
+   eco_timing: PASS setup 172.5 ps, hold 44.4 ps, 0 pins over a slew or load limit
+   eco_timing: PASS setup 462.0 ps, hold 16.7 ps, 0 pins over a slew or load limit
+   route_diff: PASS: components, pins, rows and die held, 263 nets new or rerouted
+   mask_diff: PASS: only expected layers changed (11 of 13 expected)
+   partition_unchanged: build/subcarrier_eq_1g2/final.def is the final.def of release ccb96b9
+
+Run 36's own drc checked 43 of the 94 and 93 crossed windows; the seed
+runs of run 35 bring that to the counts above. The clock report gives the new flops rows of their own: 14 ``clk`` flops
+arrive at 286.7 to 305.7 ps at SS, inside the top registers' 285.1 to
+305.7 ps, and 6 ``ring_clk`` flops at 127.8 to 130.4 ps. The east-edge
+registers arrive at a mean of 287.9 ps at SS, and the check holds them within 5 ps of their target.
