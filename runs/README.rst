@@ -135,3 +135,12 @@ bound (``r33_release_1_4_1.rst``). It rebuilt release 1.4's four layouts byte
 for byte. Run 34 is the same on the release commit ccb96b9 of release 1.4.1,
 after the top model and bench were tidied with the same output line for line
 (``r34_release_1_4_1_rerun.rst``).
+
+Runs 35 and 36 made release 1.5, the phase hold at the top of both grades
+in metal only on release 1.4.1's layouts (``r35_release_1_5.rst``). Run 35
+is the development of the change: the bench and its mutants, the patch,
+whose first mapping missed setup by 558 and 672 ps, the route of the
+touched nets alone and the sign-off timing of both tops. Run 36 is the whole
+``make signoff`` from a clean checkout of the release commit 8da490f, which
+rebuilt the base, made the change and gave SIGNOFF PASS for all four
+configurations.
