@@ -70,6 +70,12 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 34  ccb96b9   cursa_eq      sign-off     +79.2      0      +8.3      0        0     1,489      ``r34_release_1_4_1_rerun.rst``
 34  ccb96b9   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r34_release_1_4_1_rerun.rst``
 34  ccb96b9   cursa_eq_1g2  sign-off     +57.7      0      +8.6      0        0     1,530      ``r34_release_1_4_1_rerun.rst``
+35  4294739   cursa_eq      sign-off     +78.4      0      +8.2      0        0     1,489      ``r35_release_1_5.rst``
+35  4294739   cursa_eq_1g2  sign-off     +56.2      0      +7.2      0        0     1,530      ``r35_release_1_5.rst``
+36  8da490f   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r35_release_1_5.rst``
+36  8da490f   cursa_eq      sign-off     +78.4      0      +8.2      0        0     1,489      ``r35_release_1_5.rst``
+36  8da490f   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r35_release_1_5.rst``
+36  8da490f   cursa_eq_1g2  sign-off     +56.2      0      +7.2      0        0     1,530      ``r35_release_1_5.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
