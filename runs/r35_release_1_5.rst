@@ -311,3 +311,21 @@ runs of run 35 bring that to the counts above. The clock report gives the new fl
 arrive at 286.7 to 305.7 ps at SS, inside the top registers' 285.1 to
 305.7 ps, and 6 ``ring_clk`` flops at 127.8 to 130.4 ps. The east-edge
 registers arrive at a mean of 287.9 ps at SS, and the check holds them within 5 ps of their target.
+
+``make handoff`` in the same checkout, pulled forward to the record commit
+1af56a3 (documents and ``runs/signoff.csv`` only), built nothing again and
+collected 54 views and the four clock reports, with the manifest of a clean
+tree:
+
+.. code-block:: text
+
+   handoff_manifest: PASS (54 files, commit 1af56a3cf237, clean tree), manifest in build/handoff/manifest.txt
+
+``.ci/run`` on 8da490f passed in 13 min 4 s (784 s), with an empty home
+folder and only ``PATH`` set, while run 36 and four drc seed runs ran
+beside it. ``duplicates`` on the change since ccb96b9 lists three pairs of
+like shape, none worth a shared piece: the opening of two phase tests that
+plan different words, the phase flag beside the short window flag in the
+monitor (the RTL mirrors the existing flag), and the last lines of two bad
+cases' DEF editors.
+
