@@ -48,8 +48,9 @@ as in release 1.4.1, with the same survivor. The 1.2 GHz grade's design
 and bench checks passed on the same commit. Extra mutant seeds 3, 4 and 5
 drew three mutants in the new logic, and each was caught; twenty mutants
 of the new logic made by hand each failed the ``adapt_hold`` run
-(``tb/README.rst``, Mutants). The slot flop (below) came after these
-runs; it changes no output in any cycle, and the bench passed on it.
+(``tb/README.rst``, Mutants). The extra seeds and the hand-made mutants
+ran on the RTL before the slot flop (below); commit 7920f22 holds it, and
+run 36's mutants and coverage passed on it again.
 
 Two findings of release 1.4.1's review were answered in the bench.
 ``ring_bursts`` serves control writes while the request of the previous
