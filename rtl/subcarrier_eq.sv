@@ -1,7 +1,13 @@
 // Subcarrier equalizer partition
 
+// Taps per filter: 4, or 3 for the three-tap derivative, whose design
+// descriptions define CURSA_NUM_TAPS for the design and its benches.
+`ifndef CURSA_NUM_TAPS
+`define CURSA_NUM_TAPS 4
+`endif
+
 module subcarrier_eq #(
-  parameter int NUM_TAPS = 4
+  parameter int NUM_TAPS = `CURSA_NUM_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,82 @@
+include = "signoff/cursa_eq_t3.limits.toml"
+design = "designs/cursa_eq_t3.json"
+
+# The three-tap derivative: its own netlist, synthesized with CURSA_NUM_TAPS at 3,
+# laid out afresh on an outline of its own with the partition of the derivative
+
+[files]
+synth = "build/cursa_eq_t3/synth.v"
+def = "build/cursa_eq_t3/final.def"
+gds = "build/cursa_eq_t3/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cursa_eq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cursa_eq.shift.sdc"]
+
+# Ports the specification leaves to the implementation
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Macros
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "subcarrier_eq"
+lef = "build/subcarrier_eq_t3/subcarrier_eq.lef"
+gds = "build/subcarrier_eq_t3/final.gds"
+report = "build/signoff/subcarrier_eq_t3/report.json"
+lib = { SS = "build/subcarrier_eq_t3/subcarrier_eq_SS.lib", TT = "build/subcarrier_eq_t3/subcarrier_eq_TT.lib", FF = "build/subcarrier_eq_t3/subcarrier_eq_FF.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_tree.u_ring_sync.u_sync.stage2*"]
+reason = "the synchronized ring reset enters clk through its own reset synchronizer to reset the main-domain control copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_crossing.request*", "u_control_crossing.acknowledge*", "u_status_crossing.request*", "u_status_crossing.u_request_sync.stage2*"]
+reason = "request and acknowledge of the four-phase control and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_crossing.held_word*", "u_status_crossing.held_word*"]
+reason = "held control and status words, stable from before each request until its acknowledge, loaded only on the synchronized request"
+
+# Scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
