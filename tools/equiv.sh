@@ -32,6 +32,7 @@ arguments=(--top "$EQUIV_TOP" -o "$work/in/reference.v" --findings "$work/refere
 for file in "${libraries[@]}"; do arguments+=(--lib "$file"); done
 for box in $blackboxes; do arguments+=(--blackbox "$box"); done
 for port in $removed; do arguments+=(--remove-port "$port"); done
+for define in ${EQUIV_DEFINES:-}; do arguments+=(-D "$define"); done
 gatesyn ref "${arguments[@]}" --threads "$threads" "${sources[@]}" > "$work/reference.log" 2>&1 || {
     tail -20 "$work/reference.log"; exit 1; }
 

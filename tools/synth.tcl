@@ -38,7 +38,13 @@ close $list
 foreach box $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$sources
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 # Keep registers as written
 # Signoff's RTL check pairs registers by name, so constant and equal
