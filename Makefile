@@ -4,6 +4,7 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
+CHECK_PYTHON ?= python3
 
 # Kit layouts for the GDS
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -32,8 +33,27 @@ CORNERS := SS FF TT
 GRADES := 1g2
 GRADE_LEVELS := $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(LEVELS)))
 grade_of = $(firstword $(foreach grade,$(GRADES),$(if $(filter %_$(grade),$(1)),$(grade))))
-module_of = $(if $(call grade_of,$(1)),$(patsubst %_$(call grade_of,$(1)),%,$(1)),$(1))
-grade_suffix = $(if $(call grade_of,$(1)),_$(call grade_of,$(1)))
+
+# Derivatives
+# A derivative builds the same RTL with the defines of its design
+# description (designs/LEVEL_NAME.json), so it has a netlist of its own as
+# well as its own folder, settings (flow/LEVEL/setup_NAME.tcl) and outline.
+# The flow takes a derivative's name where it takes a grade's.
+DERIVATIVES := t3
+DERIVATIVE_DEFINES_t3 := CURSA_NUM_TAPS=3
+DERIVATIVE_LEVELS := $(foreach derivative,$(DERIVATIVES),$(addsuffix _$(derivative),$(LEVELS)))
+derivative_of = $(firstword $(foreach derivative,$(DERIVATIVES),$(if $(filter %_$(derivative),$(1)),$(derivative))))
+
+# A variant is a grade or a derivative.
+VARIANTS := $(GRADES) $(DERIVATIVES)
+VARIANT_LEVELS := $(GRADE_LEVELS) $(DERIVATIVE_LEVELS)
+variant_of = $(firstword $(foreach variant,$(VARIANTS),$(if $(filter %_$(variant),$(1)),$(variant))))
+module_of = $(if $(call variant_of,$(1)),$(patsubst %_$(call variant_of,$(1)),%,$(1)),$(1))
+variant_suffix = $(if $(call variant_of,$(1)),_$(call variant_of,$(1)))
+# The level whose synthesis a level lays out
+netlist_level = $(if $(call derivative_of,$(1)),$(1),$(call module_of,$(1)))
+# Defines of a level's design, read from its design description
+design_defines = $(CHECK_PYTHON) scripts/design_defines.py designs/$(1).json
 
 .PHONY: all FORCE
 all: place-subcarrier_eq
@@ -55,29 +75,32 @@ BLACKBOXES_cursa_eq := subcarrier_eq
 SCAN_PORTS_cursa_eq := scan_out
 CLOCKS_cursa_eq := clk ring_clk
 
-# Design descriptions of a grade
-# designs/LEVEL_GRADE.json is generated from designs/LEVEL.json by
-# scripts/grade_design.py, with the grade's clk period, which the sign-off
-# benches run at, and its constraints. make grade-designs writes them again,
-# and grade-designs-current fails where a committed one differs.
+# Design descriptions of a grade or a derivative
+# designs/LEVEL_VARIANT.json is generated from designs/LEVEL.json by
+# scripts/grade_design.py, with a grade's clk period, which the sign-off
+# benches run at, and its constraints, or with a derivative's defines.
+# make grade-designs writes them again, and grade-designs-current fails
+# where a committed one differs.
 GRADE_PERIOD_NS_1g2 := 0.833
-grade_designs := $(foreach level,$(GRADE_LEVELS),designs/$(level).json)
-grade_design = $(CHECK_PYTHON) scripts/grade_design.py designs/$(call module_of,$(1)).json --clock clk \
-	--period-ns $(GRADE_PERIOD_NS_$(call grade_of,$(1))) --grade-sdc constraints/grade_$(call grade_of,$(1)).sdc
+grade_designs := $(foreach level,$(VARIANT_LEVELS),designs/$(level).json)
+grade_design = $(CHECK_PYTHON) scripts/grade_design.py designs/$(call module_of,$(1)).json \
+	$(if $(call grade_of,$(1)),--clock clk --period-ns $(GRADE_PERIOD_NS_$(call grade_of,$(1))) \
+		--grade-sdc constraints/grade_$(call grade_of,$(1)).sdc) \
+	$(addprefix --define ,$(DERIVATIVE_DEFINES_$(call derivative_of,$(1))))
 
 .PHONY: grade-designs grade-designs-current
 grade-designs:
-	$(foreach level,$(GRADE_LEVELS),$(call grade_design,$(level)) --out designs/$(level).json &&) true
+	$(foreach level,$(VARIANT_LEVELS),$(call grade_design,$(level)) --out designs/$(level).json &&) true
 
 grade-designs-current:
 	@mkdir -p $(BUILD)/grade_designs
-	@$(foreach level,$(GRADE_LEVELS),$(call grade_design,$(level)) --out $(BUILD)/grade_designs/$(level).json > /dev/null \
+	@$(foreach level,$(VARIANT_LEVELS),$(call grade_design,$(level)) --out $(BUILD)/grade_designs/$(level).json > /dev/null \
 		&& { cmp -s designs/$(level).json $(BUILD)/grade_designs/$(level).json \
 			|| { echo "grade_design: FAIL designs/$(level).json differs from what scripts/grade_design.py writes"; exit 1; }; } &&) true
 	@echo "grade_design: $(grade_designs) are current"
 
-# Each grade's level takes the module's macros, blocks, ports and clocks
-$(foreach level,$(GRADE_LEVELS),$(foreach kind,MACROS BLACKBOXES SCAN_PORTS CLOCKS,\
+# Each variant's level takes the module's macros, blocks, ports and clocks
+$(foreach level,$(VARIANT_LEVELS),$(foreach kind,MACROS BLACKBOXES SCAN_PORTS CLOCKS,\
 	$(eval $(kind)_$(level) := $($(kind)_$(call module_of,$(level))))))
 
 -include flow/cursa_eq.mk
@@ -108,27 +131,31 @@ layout_stages = $(if $(filter metal,$(LAYOUT_$(1))),,$(STAGES))
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
 $(1)_module := $(call module_of,$(1))
-$(1)_grade := $(call grade_of,$(1))
-$(1)_netlist := $(BUILD)/$$($(1)_module)/synth/$$($(1)_module).v
+$(1)_grade := $(call variant_of,$(1))
+$(1)_netlist := $(BUILD)/$(call netlist_level,$(1))/synth/$$($(1)_module).v
 $(1)_rtl = $$(call rtl_files,$$($(1)_module))
 $(1)_sdc = $$(call sdc_file,$(1))
 $(1)_flow = $$(wildcard flow/common/*.tcl) flow/$$($(1)_module)/setup.tcl $$(if $$($(1)_grade),flow/$$($(1)_module)/setup_$$($(1)_grade).tcl)
 $(1)_env = LEVEL=$$($(1)_module) GRADE=$$($(1)_grade) FLOW_DIR=flow BUILD_DIR=$$(abspath $$($(1)_dir)) \
-	FROZEN_REFERENCE=$$(abspath signoff/$$($(1)_module).frozen.def) \
+	FROZEN_REFERENCE=$$(if $$(call derivative_of,$(1)),,$$(abspath signoff/$$($(1)_module).frozen.def)) \
 	NETLIST=$$($(1)_netlist) SDC="$$($(1)_sdc)" THREADS=$(THREADS)
 
 .PHONY: synth-$(1) views-$(1) equiv-$(1) check-$(1) clean-$(1)
 
-ifeq ($(1),$(call module_of,$(1)))
+# A level synthesizes with the defines of its design description, which
+# the stamp holds, so a derivative's netlist is its own.
+ifeq ($(1),$(call netlist_level,$(1)))
 $$($(1)_dir)/stamps/synth: FORCE
-	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.tcl $(BLOCK_LIBERTY_$(1)),$(1) $(MACROS_$(1)) $(BLACKBOXES_$(1)))
+	@$(call design_defines,$(1)) > /dev/null
+	$$(call stamp,$$($(1)_rtl) $$($(1)_sdc) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.tcl $(BLOCK_LIBERTY_$(1)),$(1) $(MACROS_$(1)) $(BLACKBOXES_$(1)) $$$$($(call design_defines,$(1))))
 
-$$($(1)_dir)/synth/$(1).v: $$($(1)_dir)/stamps/synth
+$$($(1)_netlist): $$($(1)_dir)/stamps/synth
 	@mkdir -p $$(@D)
 	@printf '%s\n' $$($(1)_rtl) > $$(@D)/rtl.f
-	@echo "synth: $(1)"
+	@defines="$$$$($(call design_defines,$(1)))" || exit 1; echo "synth: $(1)$$$${defines:+ with $$$$defines}"
 	@rm -rf $$(@D)/stages
-	env SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL_LIST=$$(@D)/rtl.f SYNTH_SDC="$$($(1)_sdc)" \
+	defines="$$$$($(call design_defines,$(1)))" && env SYNTH_TOP=$$($(1)_module) SYNTH_OUT=$$(@D) SYNTH_RTL_LIST=$$(@D)/rtl.f \
+		SYNTH_SDC="$$($(1)_sdc)" SYNTH_DEFINES="$$$$defines" \
 		SYNTH_MACROS="$(MACROS_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 		SYNTH_BLOCK_LIBERTY="$(BLOCK_LIBERTY_$(1))" \
 		FLOW_COMMON=flow/common THREADS=$(THREADS) \
@@ -171,22 +198,23 @@ $$($(1)_dir)/$$($(1)_module)_SS.lib: $$($(1)_dir)/stamps/views
 gds-$(1): $$($(1)_dir)/final.gds
 
 $$($(1)_dir)/stamps/gds: $$($(1)_dir)/final.odb \
-		$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/final.gds) FORCE
-	$$(call stamp,$$($(1)_dir)/final.def $(GDS_SCRIPT) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/final.gds),$(1))
+		$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call variant_suffix,$(1))/final.gds) FORCE
+	$$(call stamp,$$($(1)_dir)/final.def $(GDS_SCRIPT) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call variant_suffix,$(1))/final.gds),$(1))
 
 $$($(1)_dir)/final.gds: $$($(1)_dir)/stamps/gds
 	@echo "gds: $(1)"
 	$(PYTHON_EXE) $(GDS_SCRIPT) --def $$($(1)_dir)/final.def --out $$@ --tech $(KIT_LYT) \
 		--lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lef/$(macro).lef) \
-			$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/$$(block).lef) \
-		--gds $(KIT_CELL_GDS) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call grade_suffix,$(1))/final.gds) \
+			$$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call variant_suffix,$(1))/$$(block).lef) \
+		--gds $(KIT_CELL_GDS) $$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$$(block)$(call variant_suffix,$(1))/final.gds) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' > $$($(1)_dir)/gds.log 2>&1 \
 		|| { tail -20 $$($(1)_dir)/gds.log; rm -f $$@; exit 1; }
 	@tail -1 $$($(1)_dir)/gds.log
 
 equiv-$(1): $$($(1)_dir)/$$(EQUIV_STAGE_$(1)).odb
-	env EQUIV_TOP=$$($(1)_module) EQUIV_RTL_LIST=$(BUILD)/$$($(1)_module)/synth/rtl.f EQUIV_NETLIST=$$($(1)_dir)/$$(EQUIV_STAGE_$(1)).v \
-		EQUIV_STAGES=$(BUILD)/$$($(1)_module)/synth/stages EQUIV_DIR=$$($(1)_dir)/equiv \
+	defines="$$$$($(call design_defines,$(1)))" && env EQUIV_TOP=$$($(1)_module) EQUIV_DEFINES="$$$$defines" \
+		EQUIV_RTL_LIST=$(BUILD)/$(call netlist_level,$(1))/synth/rtl.f EQUIV_NETLIST=$$($(1)_dir)/$$(EQUIV_STAGE_$(1)).v \
+		EQUIV_STAGES=$(BUILD)/$(call netlist_level,$(1))/synth/stages EQUIV_DIR=$$($(1)_dir)/equiv \
 		EQUIV_MACROS="$(MACROS_$(1))" EQUIV_BLACKBOXES="$(BLACKBOXES_$(1))" \
 		EQUIV_REMOVE_PORTS="$(SCAN_PORTS_$(1))" EQUIV_CONSTANTS="scan_en: 0" EQUIV_CLOCKS="$(CLOCKS_$(1))" \
 		EQUIV_IGNORED_CELLS="$(PHYSICAL_CELLS)" THREADS=$(THREADS) \
@@ -224,9 +252,9 @@ VIEW_STAGE_cursa_eq ?= place
 EQUIV_STAGE_cursa_eq ?= place
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 
-$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),\
-	$(eval VIEW_STAGE_$(level)_$(grade) ?= $(VIEW_STAGE_$(level)))$(eval EQUIV_STAGE_$(level)_$(grade) ?= $(EQUIV_STAGE_$(level)))))
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach variant,$(VARIANTS),$(foreach level,$(LEVELS),\
+	$(eval VIEW_STAGE_$(level)_$(variant) ?= $(VIEW_STAGE_$(level)))$(eval EQUIV_STAGE_$(level)_$(variant) ?= $(EQUIV_STAGE_$(level)))))
+$(foreach level,$(LEVELS) $(VARIANT_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Unit picture of the partition
 # doc/images/subcarrier_eq.png is a generated file: this rule writes it from
@@ -283,7 +311,6 @@ CHECK_DIR := $(BUILD)/checks$(check_suffix)
 CHECK_CORNERS := SS FF
 CHECK_FROM ?= build
 CHECK_STAGE ?= final
-CHECK_PYTHON ?= python3
 CHECK_TIMEOUT := timeout 3600
 SIGNOFF_OUT := $(BUILD)/signoff
 ifeq ($(CHECK_FROM),signoff)

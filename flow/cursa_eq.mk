@@ -12,12 +12,12 @@ GDS_ALLOW_EMPTY := fake(ram|regfile).*
 # The top reads build/subcarrier_eq by default. PARTITION_VIEWS may name
 # another folder of the partition's views, for example one kept from an
 # earlier layout.
-# Each grade's top reads the partition of its own grade.
+# Each grade's or derivative's top reads the partition of its own variant.
 export PARTITION_VIEWS ?=
 define top_views
-$(1)_views = $$(or $$(PARTITION_VIEWS),$$(BUILD)/subcarrier_eq$(call grade_suffix,$(1)))/subcarrier_eq
+$(1)_views = $$(or $$(PARTITION_VIEWS),$$(BUILD)/subcarrier_eq$(call variant_suffix,$(1)))/subcarrier_eq
 
-EXTRA_floorplan_$(1) = $$($(1)_views).lef $$($(1)_views)_SS.lib
+EXTRA_floorplan_$(1) = $$($(1)_views).lef $$($(1)_views)_SS.lib $$(BUMPS_$(1))
 EXTRA_place_$(1) = $$($(1)_views)_SS.lib
 EXTRA_cts_$(1) = $$($(1)_views)_SS.lib $$($(1)_views)_FF.lib
 EXTRA_route_$(1) = $$($(1)_views)_SS.lib $$($(1)_views)_FF.lib
@@ -26,7 +26,11 @@ EXTRA_finish_$(1) = $$($(1)_views)_SS.lib
 
 $$(BUILD)/$(1)/stamps/floorplan: $$($(1)_views).lef $$($(1)_views)_SS.lib
 endef
-$(foreach level,cursa_eq $(addprefix cursa_eq_,$(GRADES)),$(eval $(call top_views,$(level))))
+# The grid lies under the bumps of the level's map (flow/cursa_eq/setup*.tcl).
+BUMPS_cursa_eq := signoff/cursa_eq.bumps.toml
+BUMPS_cursa_eq_1g2 := signoff/cursa_eq.bumps.toml
+BUMPS_cursa_eq_t3 := signoff/cursa_eq_t3.bumps.toml
+$(foreach level,cursa_eq $(addprefix cursa_eq_,$(VARIANTS)),$(eval $(call top_views,$(level))))
 
 # Base of the change in metal only
 # The release that the top's layout starts from is rebuilt here, as the
@@ -175,7 +179,7 @@ base-hashes:
 define metal_rules
 $(1)_metal := $$(BUILD)/$(1)/metal
 $(1)_base := $$(base_build)/$(1)
-$(1)_partition := $$(base_build)/subcarrier_eq$$(call grade_suffix,$(1))
+$(1)_partition := $$(base_build)/subcarrier_eq$$(call variant_suffix,$(1))
 
 .PHONY: patch-$(1) metal-$(1) finish-$(1)
 

@@ -247,9 +247,7 @@ foreach inst $tap_rams {
 # register file they overflowed global routing where the west partition's
 # symbol and phase pins face it.
 set fence_gap 2.0
-set buffer_reach 8.0
-set crossing_reach 42.0
-set ring_west [expr {$middle_right + $crossing_reach}]
+set ring_west [expr {$middle_right + $ring_offset}]
 set ring_east [expr {[ord::dbu_to_microns [[[lindex $tap_rams 1] getBBox] xMin]] - 2 * $fence_gap}]
 set regions [dict create \
   row_channel [list \
@@ -407,13 +405,16 @@ place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_t
 # Hold the released pins
 # A respin is a drop-in for the chip, so every pin takes its shape from the
 # reference of the released layout, and the die must be the reference's.
-source $flow_dir/common/frozen.tcl
-lassign [read_frozen_reference $::env(FROZEN_REFERENCE)] frozen_die frozen_pins
-set die [$block getDieArea]
-if {$frozen_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
-  error "floorplan: die [$die xMin] [$die yMin] [$die xMax] [$die yMax] differs from the reference's $frozen_die"
+# A derivative's first layout has no reference.
+if {$::env(FROZEN_REFERENCE) ne ""} {
+  source $flow_dir/common/frozen.tcl
+  lassign [read_frozen_reference $::env(FROZEN_REFERENCE)] frozen_die frozen_pins
+  set die [$block getDieArea]
+  if {$frozen_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+    error "floorplan: die [$die xMin] [$die yMin] [$die xMax] [$die yMax] differs from the reference's $frozen_die"
+  }
+  hold_frozen_pins $frozen_pins
 }
-hold_frozen_pins $frozen_pins
 
 source [file dirname [info script]]/pdn.tcl
 

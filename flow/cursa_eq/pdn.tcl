@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Read the bump map
 # The map is the sign-off command's list of source points, written by
 # scripts/bump_map.py. The M9 straps are laid under those points.
-set bump_file [file join $flow_dir .. signoff cursa_eq.bumps.toml]
+set bump_file [file join $flow_dir .. $bump_map]
 set source [open $bump_file]
 set bump_text [read $source]
 close $source

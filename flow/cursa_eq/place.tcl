@@ -37,9 +37,8 @@ set_placement_padding -instances $row_channel_cells -left 2 -right 2
 # Thin out the channel crossing
 # The wires between the halves of the die, the vertical channel's and the
 # clock's all meet where the channels cross, so the row channel there and
-# 40 um either side are held to 25% while the cells spread. The blockage is
-# removed again, because a DEF can't carry a partial one.
-set crossing_reach 40.0
+# crossing_reach either side are held to 25% while the cells spread. The
+# blockage is removed again, because a DEF can't carry a partial one.
 set boxes [lmap inst [instances_of subcarrier_eq] {$inst getBBox}]
 set vertical_left [lindex [lsort -integer [lmap box $boxes {$box xMax}]] 0]
 set vertical_right [lindex [lsort -integer [lmap box $boxes {$box xMin}]] end]

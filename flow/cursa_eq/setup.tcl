@@ -30,6 +30,19 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Bump map
+# The sign-off command's power sources, from the project's root.
+set bump_map signoff/cursa_eq.bumps.toml
+
+# Fences
+# A sample buffer's logic reaches buffer_reach past its register file in
+# the vertical channel. Placement keeps the row channel sparse within
+# crossing_reach of the vertical channel, and the ring's fence starts
+# ring_offset east of it.
+set buffer_reach 8.0
+set crossing_reach 40.0
+set ring_offset 42.0
+
 # Routing layers
 # The top routes signals to M7 over the partitions. M8 and M9 carry power
 # alone. Clock estimates take M5, where the tree is routed.

@@ -26,35 +26,38 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# Clock tree, repair and hold buffers add 8.3% to the scan netlist, as
-# measured on the first routed partition (2,579 um2 to 2,793 um2), so the
-# core is sized for 9% growth and a final layout 54% full. The outline fixes
-# the partition at 200 rows (54 um), so that two rows and a channel make the
-# die about half as tall as it is wide, and the width follows from the area.
-set growth 1.09
+# The core holds the scan netlist grown by outline_growth and the RAMs at
+# 54%. The outline's height is fixed at outline_rows, so that two rows and a
+# channel make the die about half as tall as it is wide, and the width
+# follows from the area.
 set utilization 0.54
-set outline_rows 200
 set site [[lindex [$db getLibs] 0] findSite $kit_site]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set margin_rows 2
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set margin_sites 10
+set core_area [expr {($cell_area * $outline_growth + $macro_area) / $utilization}]
 set rows [expr {$outline_rows - 2 * $margin_rows}]
 set core_width [expr {$core_area / ($rows * $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
 
 # Keep the released outline
 # A respin is a drop-in for the top, so the die is the reference's and the
-# area above only reports the utilization that it gives.
-source $flow_dir/common/frozen.tcl
-lassign [read_frozen_reference $::env(FROZEN_REFERENCE)] frozen_die frozen_pins
-lassign $frozen_die die_x1 die_y1 die_x2 die_y2
-set margin_sites 10
-set sites [expr {round(double($die_x2 - $die_x1) / $dbu / $site_width) - 2 * $margin_sites}]
-set rows [expr {round(double($die_y2 - $die_y1) / $dbu / $row_height) - 2 * $margin_rows}]
-set core_area [expr {$sites * $site_width * $rows * $row_height}]
+# area above only reports the utilization that it gives. A level without a
+# reference (a derivative's first layout) keeps the outline sized above.
+set frozen [expr {$::env(FROZEN_REFERENCE) ne ""}]
+if {$frozen} {
+    source $flow_dir/common/frozen.tcl
+    lassign [read_frozen_reference $::env(FROZEN_REFERENCE)] frozen_die frozen_pins
+    lassign $frozen_die die_x1 die_y1 die_x2 die_y2
+    set sites [expr {round(double($die_x2 - $die_x1) / $dbu / $site_width) - 2 * $margin_sites}]
+    set rows [expr {round(double($die_y2 - $die_y1) / $dbu / $row_height) - 2 * $margin_rows}]
+    set core_area [expr {$sites * $site_width * $rows * $row_height}]
+}
 puts [format "floorplan: scan cells %.1f um2, macros %.1f um2, core %.1f um2, %d rows of %d sites" \
     $cell_area $macro_area $core_area $rows $sites]
+puts [format "floorplan: die %.3f x %.3f um" [expr {($sites + 2 * $margin_sites) * $site_width}] \
+    [expr {($rows + 2 * $margin_rows) * $row_height}]]
 
 # Make the rows
 set margin_y [expr {$margin_rows * $row_height}]
@@ -143,16 +146,18 @@ foreach port [get_ports *] {
     }
 }
 # The symbol and phase pins keep to the south part of the east edge, beside
-# the row channel. The rest of that edge faces a register file in the
-# vertical channel, which blocks M1 to M4 at the west partitions. The
-# samples take the part of the west edge that faces their register file.
-set facing_edge 20.5
+# the row channel, within facing_edge of it. The rest of that edge faces a
+# register file in the vertical channel, which blocks M1 to M4 at the west
+# partitions. The samples take the part of the west edge that faces their
+# register file.
 set edge_length [expr {[[$block getDieArea] dy] / double($dbu)}]
 set_io_pin_constraint -pin_names $west_pins -region "left:[expr {$facing_edge + 1.0}]-[expr {$edge_length - 2.0}]"
 set_io_pin_constraint -pin_names $east_pins -region "right:2.0-[expr {$facing_edge - 1.0}]"
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
-hold_frozen_pins $frozen_pins
+if {$frozen} {
+    hold_frozen_pins $frozen_pins
+}
 
 source [file dirname [info script]]/pdn.tcl
 

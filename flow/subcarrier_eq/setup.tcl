@@ -6,6 +6,18 @@ source [file dirname [info script]]/../common/report.tcl
 set design subcarrier_eq
 set macros fakeram7_64x28
 
+# Outline
+# Clock tree, repair and hold buffers added 8.3% to the scan netlist of the
+# first routed partition (2,579 um2 to 2,793 um2), so its core was sized for
+# 9% growth, at 200 rows (54 um). The released outline is kept since.
+set outline_growth 1.09
+set outline_rows 200
+
+# East pins
+# The west partitions' symbol and phase pins stay within this distance of
+# the row channel, beside the register file in the vertical channel.
+set facing_edge 20.5
+
 # Routing layers
 # The partition keeps to M6, so that the top can route M7 over it. Clock
 # estimates take M5, where the tree is routed.

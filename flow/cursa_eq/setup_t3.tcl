@@ -1,0 +1,12 @@
+# Top settings of the three-tap derivative
+
+# Bump map
+set bump_map signoff/cursa_eq_t3.bumps.toml
+
+# Fences
+# The partitions are 10.2 um narrower, so the row channel east of the
+# crossing is too. The ring, its crossings and the monitor (about 350 um2)
+# keep their 43 um of it by starting 9 um further west, and the sparse
+# crossing gives up those 9 um.
+set crossing_reach 31.0
+set ring_offset 33.0
