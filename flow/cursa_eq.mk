@@ -42,18 +42,20 @@ base_build := $(base_dir)/src/build
 # The placed top is drawn from its DEF with the metal hidden, so that the
 # cells show in the channels.
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
-cursa_eq_picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(foreach macro,$(MACROS_cursa_eq),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
-	$(cursa_eq_views).lef
+	$($(1)_views).lef
+cursa_eq_picture_lefs = $(call picture_lefs,cursa_eq)
 
-.PHONY: picture-cursa_eq
+.PHONY: picture-cursa_eq picture-cursa_eq_t3
 picture-cursa_eq: doc/images/cursa_eq_placed.png
+picture-cursa_eq_t3: doc/images/cursa_eq_t3_placed.png
 
-doc/images/cursa_eq_placed.png: $(BUILD)/cursa_eq/place.def scripts/layout_picture.tcl
+doc/images/cursa_eq_placed.png doc/images/cursa_eq_t3_placed.png: doc/images/%_placed.png: $(BUILD)/%/place.def scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(BUILD)/cursa_eq/place.def \
+	env PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=$(BUILD)/$*/place.def \
 		PICTURE_IMAGE=$@ PICTURE_WIDTH=900 PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 		$(PICTURE) scripts/layout_picture.tcl
 
