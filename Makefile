@@ -923,12 +923,13 @@ signoff:
 
 # Continuous integration
 # The test command of the README. It runs the sign-off command's function
-# checks on both levels, the partition's flow through placement with its
-# gate and floorplan check, the equivalence of that netlist, and the early
-# constraint checks of every level.
+# checks on both levels and on the derivative's partition, the partition's
+# flow through placement with its gate and floorplan check, the equivalence
+# of that netlist, and the early constraint checks of every level.
 CI_OUT := $(BUILD)/ci
+CI_BENCH_LEVELS := subcarrier_eq cursa_eq subcarrier_eq_t3
 
-.PHONY: ci ci-parts ci-bench ci-flow ci-early gate-subcarrier_eq $(addprefix ci-bench-,subcarrier_eq cursa_eq grades) ci-sweep
+.PHONY: ci ci-parts ci-bench ci-flow ci-early gate-subcarrier_eq $(addprefix ci-bench-,$(CI_BENCH_LEVELS) grades) ci-sweep
 
 # The function checks of the two levels, the crossing sweep and the flow run
 # side by side, since the top bench's build and mutant runs take most of the
@@ -940,15 +941,16 @@ ci:
 
 ci-parts: ci-bench ci-flow ci-early grade-designs-current
 
-ci-bench: $(addprefix ci-bench-,subcarrier_eq cursa_eq grades) ci-sweep
+ci-bench: $(addprefix ci-bench-,$(CI_BENCH_LEVELS) grades) ci-sweep
 
-$(addprefix ci-bench-,subcarrier_eq cursa_eq):
+$(addprefix ci-bench-,$(CI_BENCH_LEVELS)):
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$(patsubst ci-bench-%,%,$@).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out $(CI_OUT)/bench_$(patsubst ci-bench-%,%,$@)
 
+# The other variants' levels: lock and design
 ci-bench-grades:
-	$(foreach level,$(GRADE_LEVELS),signoff run signoff/$(level).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/design_$(level) &&) true
+	$(foreach level,$(filter-out $(CI_BENCH_LEVELS),$(VARIANT_LEVELS)),signoff run signoff/$(level).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/design_$(level) &&) true
 
 ci-sweep:
 	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
@@ -972,10 +974,14 @@ gate-bad: $(BUILD)/subcarrier_eq/place.odb
 	@grep -E '$(PNR_UNMATCHED)' $(BUILD)/subcarrier_eq/gate_bad.log || { echo "gate-bad: the dead name was not seen"; exit 1; }
 	@echo "gate-bad: failed as expected"
 
-# The placement stage writes its DEF beside its database.
-ci-early: $(BUILD)/subcarrier_eq/place.odb $(BUILD)/cursa_eq/synth/cursa_eq.v
+# The placement stage writes its DEF beside its database. The tops are
+# judged on their netlists, since CI builds no partition views.
+ci-early: $(BUILD)/subcarrier_eq/place.odb $(BUILD)/cursa_eq/synth/cursa_eq.v \
+		$(BUILD)/subcarrier_eq_t3/place.odb $(BUILD)/cursa_eq_t3/synth/cursa_eq.v
 	signoff run signoff/subcarrier_eq.toml --early $(BUILD)/subcarrier_eq/place.def -j $(THREADS) --out $(CI_OUT)/early_subcarrier_eq
 	signoff run signoff/cursa_eq.toml --early $(BUILD)/cursa_eq/synth/cursa_eq.v -j $(THREADS) --out $(CI_OUT)/early_cursa_eq
+	signoff run signoff/subcarrier_eq_t3.toml --early $(BUILD)/subcarrier_eq_t3/place.def -j $(THREADS) --out $(CI_OUT)/early_subcarrier_eq_t3
+	signoff run signoff/cursa_eq_t3.toml --early $(BUILD)/cursa_eq_t3/synth/cursa_eq.v -j $(THREADS) --out $(CI_OUT)/early_cursa_eq_t3
 
 # Hand-off views
 include scripts/handoff.mk
