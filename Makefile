@@ -955,7 +955,18 @@ ci-bench-grades:
 ci-sweep:
 	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
 
-ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad
+ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad \
+	equiv-subcarrier_eq_t3 equiv-bad-subcarrier_eq_t3
+
+# Show that the derivative's netlist differs from the RTL built without its define
+.PHONY: equiv-bad-subcarrier_eq_t3
+equiv-bad-subcarrier_eq_t3: $(BUILD)/subcarrier_eq_t3/$(EQUIV_STAGE_subcarrier_eq_t3).odb
+	$(call expect_failure,equiv,the derivative's netlist against the RTL without CURSA_NUM_TAPS,not equivalent,\
+		env EQUIV_TOP=subcarrier_eq EQUIV_DEFINES= EQUIV_RTL_LIST=$(BUILD)/subcarrier_eq_t3/synth/rtl.f \
+		EQUIV_NETLIST=$(BUILD)/subcarrier_eq_t3/$(EQUIV_STAGE_subcarrier_eq_t3).v \
+		EQUIV_STAGES=$(BUILD)/subcarrier_eq_t3/synth/stages EQUIV_DIR=$(bad_dir)/equiv_without_define \
+		EQUIV_MACROS="$(MACROS_subcarrier_eq)" EQUIV_REMOVE_PORTS="$(SCAN_PORTS_subcarrier_eq)" EQUIV_CONSTANTS="scan_en: 0" \
+		EQUIV_CLOCKS="$(CLOCKS_subcarrier_eq)" EQUIV_IGNORED_CELLS="$(PHYSICAL_CELLS)" THREADS=$(THREADS) $(EQUIV))
 
 gate-subcarrier_eq: $(BUILD)/subcarrier_eq/place.odb
 	@echo "gate: subcarrier_eq"
