@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import design_description
+
 KIT_MODELS = "platforms/asap7/verilog/stdcell"
 KIT_FILES = ["asap7sc7p5t_*_RVT_*.v", "empty.v"]
 CELL_NAME = re.compile(r"\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b")
@@ -429,28 +431,42 @@ def main():
     parser.add_argument("--model", dest="models", action="append", default=[], help="model of a macro, once for each file")
     parser.add_argument("--bench", action="append", default=[], help="testbench file, read last, once for each file")
     parser.add_argument("--lengths", help="flops of each chain as the specification gives them, comma-separated")
-    parser.add_argument("files", nargs="+", help="netlists, or RTL for the wrappers alone")
+    parser.add_argument("--design", help="design description whose RTL files and defines follow the files given")
+    parser.add_argument("files", nargs="*", help="netlists, or RTL for the wrappers alone")
     arguments = parser.parse_args()
     LABEL = arguments.label
     try:
-        for path in arguments.files + arguments.models + arguments.bench:
+        # Take the RTL and its defines from a design description
+        files = list(arguments.files)
+        options = []
+        if arguments.design:
+            description = design_description.read(".", None, arguments.design)
+            defines = design_description.design_defines(description)
+            files += description["files"]
+            options = design_description.options(".", description.get("inc", []), defines)
+            if defines:
+                say(f"defines of {arguments.design}: {design_description.summary(defines)}")
+        if not files:
+            raise CheckError("no netlist or RTL file given")
+
+        for path in files + arguments.models + arguments.bench:
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
         os.makedirs(arguments.out, exist_ok=True)
         models = kit_models(arguments.flow_home)
         wrappers = os.path.join(arguments.out, "cells.v")
-        count = write_wrappers(arguments.files, models, wrappers)
+        count = write_wrappers(files, models, wrappers)
         say(f"{count} cells mapped onto the kit's RVT models in {wrappers}")
         generated = []
         if arguments.top:
             generated = [os.path.join(arguments.out, "dut.sv")]
-        listed = models + [wrappers] + arguments.models + arguments.files + generated + arguments.bench
+        listed = models + [wrappers] + arguments.models + files + generated + arguments.bench
         with open(os.path.join(arguments.out, "files.f"), "w") as out:
-            out.write(f"+incdir+{os.path.abspath(arguments.out)}\n")
+            out.write("\n".join([f"+incdir+{os.path.abspath(arguments.out)}"] + options) + "\n")
             out.write("\n".join(os.path.abspath(path) for path in listed) + "\n")
         if not arguments.top:
             return 0
-        design = Design(read_netlists(arguments.files))
+        design = Design(read_netlists(files))
         if arguments.top not in design.modules:
             raise CheckError(f"no module {arguments.top} in the netlists")
         found = chains(design, arguments.top)
@@ -468,7 +484,7 @@ def main():
                 raise CheckError(f"chain lengths {lengths} differ from the specification's {expected}")
             say(f"chain lengths as the specification gives them: {', '.join(str(item) for item in lengths)}")
         write_bench_files(design, arguments.top, found, arguments.out)
-    except CheckError as error:
+    except (CheckError, design_description.DescriptionError) as error:
         print(f"{LABEL}: FAIL: {error}")
         return 1
     return 0

@@ -110,6 +110,7 @@ def against(lag, period_ns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", default="cursa_eq", help="top level as designs/ names it, swept with its defines")
     parser.add_argument("--delays", required=True, help="delays in clk cycles: single values and FIRST:LAST ranges")
     parser.add_argument("--periods", default="0.833,0.889")
     parser.add_argument("--simulator", required=True)
@@ -143,7 +144,7 @@ def main():
 
         # Run the twelve runs at both periods
         sweep = os.path.join(tree, "sweep")
-        code = subprocess.run([sys.executable, "tests/period_sweep.py", "--level", "cursa_eq",
+        code = subprocess.run([sys.executable, "tests/period_sweep.py", "--level", arguments.level,
                                "--simulator", arguments.simulator, "--jobs", str(arguments.jobs),
                                "--periods", arguments.periods, "--changed", tree, "--out", sweep]
                               + [word for text in arguments.run for word in ("--run", text)],

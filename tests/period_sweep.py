@@ -3,13 +3,13 @@
 
 import argparse
 import concurrent.futures
-import json
 import os
 import shutil
 import sys
 import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import design_description  # noqa: E402
 import scan_shift  # noqa: E402
 from side_by_side import CheckError, read, run_bench  # noqa: E402
 
@@ -72,7 +72,8 @@ def run_name(plusargs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, help="configuration whose design description gives files and runs")
+    parser.add_argument("--level", required=True, help="configuration whose design description gives files, defines and runs")
+    parser.add_argument("--design", help="design description to read in place of designs/LEVEL.json")
     parser.add_argument("--periods", required=True, help="periods in ns: single values and FIRST:LAST:STEP ranges")
     parser.add_argument("--run", action="append", default=[], help="only runs whose plusargs contain this text")
     parser.add_argument("--changed", help="tree whose rtl/ files replace the project's")
@@ -87,7 +88,8 @@ def main():
         out = os.path.abspath(arguments.out)
         shutil.rmtree(out, ignore_errors=True)
         os.makedirs(out)
-        design = json.loads(read(os.path.join(root, "designs", f"{arguments.level}.json")))
+        design = design_description.read(root, arguments.level, arguments.design)
+        defines = design_description.bench_defines(design)
         config = tomllib.loads(read(os.path.join(root, "signoff", f"{arguments.level}.toml")))
         sweep = periods(arguments.periods)
         runs = [plusargs for plusargs in design["bench"]["plusargs"]
@@ -103,9 +105,12 @@ def main():
         kit = scan_shift.kit_models(arguments.flow_home)
         cells = os.path.join(out, "cells.v")
         scan_shift.write_wrappers(paths, kit, cells)
+        options = design_description.options(root, design.get("inc", []) + design["bench"].get("inc", []), defines)
+        if defines:
+            say(f"defines of {os.path.relpath(design['path'], root)}: {design_description.summary(defines)}")
         files = os.path.join(out, "files.f")
         with open(files, "w") as listing:
-            listing.write("\n".join(kit + [cells] + paths) + "\n")
+            listing.write("\n".join(options + kit + [cells] + paths) + "\n")
 
         # Run every run at every period, a few side by side
         say(f"{len(runs)} runs of {design['bench']['top']} at {len(sweep)} periods, {arguments.jobs} at a time")
@@ -125,7 +130,7 @@ def main():
                         say(f"{period / 1000:.3f} ns {run_name(plusargs)}: {verdict} {detail}")
                 passed = sum(results[(period, plusargs)][0] == "PASS" for plusargs in runs)
                 say(f"{period / 1000:.3f} ns: {passed} of {len(runs)} runs pass")
-    except CheckError as error:
+    except (CheckError, design_description.DescriptionError, scan_shift.CheckError) as error:
         say(f"FAIL {error}")
         return 1
 

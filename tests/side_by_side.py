@@ -2,7 +2,6 @@
 """Two versions of a level side by side on its benches"""
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -11,6 +10,7 @@ import sys
 import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import design_description  # noqa: E402
 import scan_shift  # noqa: E402
 
 LABEL = "side_by_side"
@@ -35,18 +35,23 @@ def read(path):
 
 
 # Design description and bench list of a level
+# Each bench takes the design's defines and its own, as in sign-off.
 
-def level_benches(root, level):
-    design = json.loads(read(os.path.join(root, "designs", f"{level}.json")))
-    config = tomllib.loads(read(os.path.join(root, "signoff", f"{level}.toml")))
+def level_benches(root, level, path=None):
+    design = design_description.read(root, level, path)
+    configuration = os.path.join(root, "signoff", f"{level}.toml")
+    config = tomllib.loads(read(configuration))
     period = design["clocks"][0]["period_ns"]
     macros = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
     bench = design["bench"]
-    benches = [(bench["top"], bench["files"], bench["plusargs"])]
+    inc = design.get("inc", [])
+    benches = [(bench["top"], bench["files"], bench["plusargs"], inc + bench.get("inc", []),
+                design_description.bench_defines(design))]
     for extra in config.get("extra_bench", []):
-        benches.append((extra["top"], extra["files"], extra["plusargs"]))
+        defines = design_description.merged(design, extra.get("defines"), f"{configuration} bench {extra['top']}")
+        benches.append((extra["top"], extra["files"], extra["plusargs"], inc + extra.get("inc", []), defines))
     clocks = [clock["port"] for clock in design["clocks"]]
-    return design["files"], clocks, period, macros, benches
+    return design["top"], design["files"], clocks, period, macros, benches
 
 
 # Rename every module of the level with a prefix
@@ -140,7 +145,8 @@ def run_bench(simulator, files, top, plusargs, log):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, help="top module of the level, as named in designs/")
+    parser.add_argument("--level", required=True, help="level as designs/ names it, whose top module runs side by side")
+    parser.add_argument("--design", help="design description to read in place of designs/LEVEL.json")
     parser.add_argument("--changed", required=True, help="tree whose rtl/ files replace the reference's; missing files are the reference's")
     parser.add_argument("--reference", default=".", help="project root of the reference")
     parser.add_argument("--out", required=True, help="folder for the generated files and logs")
@@ -155,7 +161,7 @@ def main():
         return 1
     out = os.path.abspath(arguments.out)
     try:
-        files, clocks, period, macros, benches = level_benches(root, arguments.level)
+        top, files, clocks, period, macros, benches = level_benches(root, arguments.level, arguments.design)
         os.makedirs(out, exist_ok=True)
 
         # Rename both versions of the level's modules
@@ -165,8 +171,8 @@ def main():
             own = os.path.join(changed_root, path)
             changed[path] = read(own if os.path.isfile(own) else os.path.join(root, path))
         names = module_names(reference.values())
-        if arguments.level not in names:
-            raise CheckError(f"no module {arguments.level} in the level's files")
+        if top not in names:
+            raise CheckError(f"no module {top} in the level's files")
         if module_names(changed.values()) != names:
             raise CheckError("the changed files define other modules than the reference's")
         edited = [path for path in files if changed[path] != reference[path]]
@@ -184,17 +190,19 @@ def main():
                 generated.append(target)
 
         # Keep the reference's own modules for the benches above the level
-        top_file = next(path for path in files if re.search(rf"^\s*module\s+{arguments.level}\b", reference[path], re.M))
+        top_file = next(path for path in files if re.search(rf"^\s*module\s+{top}\b", reference[path], re.M))
         plain = [os.path.join(root, path) for path in files if path != top_file]
-        wrapper = os.path.join(out, f"{arguments.level}_side_by_side.sv")
-        write_wrapper(wrapper, arguments.level, top_header(reference[top_file], arguments.level), clocks)
+        wrapper = os.path.join(out, f"{top}_side_by_side.sv")
+        write_wrapper(wrapper, top, top_header(reference[top_file], top), clocks)
         say(f"wrapper {wrapper} compares every output at both edges of {', '.join(clocks)}")
 
         # Simulate every run of every bench
         failures = []
         total = 0
-        for top, bench_files, plusargs_list in benches:
-            folder = os.path.join(out, top)
+        for bench_top, bench_files, plusargs_list, inc, defines in benches:
+            if defines:
+                say(f"{bench_top} defines: {design_description.summary(defines)}")
+            folder = os.path.join(out, bench_top)
             os.makedirs(folder, exist_ok=True)
             bench_paths = [os.path.join(root, path) for path in bench_files]
             for path in bench_paths:
@@ -203,7 +211,8 @@ def main():
             cells = os.path.join(folder, "cells.v")
             kit = scan_shift.kit_models(arguments.flow_home)
             scan_shift.write_wrappers(sources, kit, cells)
-            listed = kit + [cells] + [os.path.join(root, model) for model in macros] + sources
+            options = design_description.options(root, inc, defines)
+            listed = options + kit + [cells] + [os.path.join(root, model) for model in macros] + sources
             with open(os.path.join(folder, "files.f"), "w") as listing:
                 listing.write("\n".join(listed) + "\n")
             for plusargs in plusargs_list:
@@ -213,28 +222,28 @@ def main():
                 name = re.sub(r"[^\w=]+", "_", plusargs.replace("+", " ").strip())
                 log = os.path.join(folder, f"{name}.log")
                 code, summaries, differences, verdicts = run_bench(
-                    arguments.simulator, os.path.join(folder, "files.f"), top, f"{plusargs} +period_ns={period}", log)
+                    arguments.simulator, os.path.join(folder, "files.f"), bench_top, f"{plusargs} +period_ns={period}", log)
                 samples = sum(int(match.group(2)) for match in summaries)
                 differing = sum(int(match.group(4)) for match in summaries)
                 bench = verdicts[-1] if verdicts else "no verdict"
                 failed = any(line.startswith("BENCH FAIL") for line in verdicts)
                 if code != 0 or not summaries or samples == 0 or failed or bench != "BENCH PASS":
-                    failures.append(f"{top} {plusargs}")
-                    say(f"FAIL {top} {plusargs}: exit {code}, {len(summaries)} comparisons, bench says '{bench}', log {log}")
+                    failures.append(f"{bench_top} {plusargs}")
+                    say(f"FAIL {bench_top} {plusargs}: exit {code}, {len(summaries)} comparisons, bench says '{bench}', log {log}")
                 elif differing:
-                    failures.append(f"{top} {plusargs}")
-                    say(f"FAIL {top} {plusargs}: {differing} of {samples} samples differ in {len(summaries)} instances")
+                    failures.append(f"{bench_top} {plusargs}")
+                    say(f"FAIL {bench_top} {plusargs}: {differing} of {samples} samples differ in {len(summaries)} instances")
                     for line in differences[:3]:
                         say(f"  {line[len(LABEL) + 2:]}")
                 else:
-                    say(f"{top} {plusargs}: {samples} samples in {len(summaries)} instances, none differs")
+                    say(f"{bench_top} {plusargs}: {samples} samples in {len(summaries)} instances, none differs")
         if total == 0:
             raise CheckError("no run was selected")
         if failures:
             say(f"FAIL: {len(failures)} of {total} runs differ or could not be judged")
             return 1
         say(f"all {total} runs give the same outputs on both versions")
-    except (CheckError, scan_shift.CheckError) as error:
+    except (CheckError, scan_shift.CheckError, design_description.DescriptionError) as error:
         say(f"FAIL: {error}")
         return 1
     return 0
