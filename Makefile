@@ -296,6 +296,14 @@ check_layout = $(BUILD)/$(call check_level,$(1))/$(CHECK_STAGE).odb
 check_spef = $(BUILD)/$(call check_level,$(1))/$(1)_$(2).spef
 endif
 
+# Level of the RTL checks
+# The period sweep, its crossing cases and xcheck-rtl read the files and
+# defines of designs/$(CHECK_RTL_LEVEL).json. CHECK_RTL_LEVEL=cursa_eq_t3
+# runs them on the three-tap derivative, whose results and logs then carry
+# its name after the check's.
+CHECK_RTL_LEVEL ?= cursa_eq
+rtl_suffix := $(if $(filter-out cursa_eq,$(CHECK_RTL_LEVEL)),_$(CHECK_RTL_LEVEL))
+
 # Hold the simulator to $(THREADS) cores, because it starts a thread for
 # every core that it may use.
 CHECK_SIM = taskset -c 0-$(shell expr $(THREADS) - 1) $(SIM)
@@ -496,14 +504,15 @@ ram-gate-shift:
 		$(call ram_gate_shift,$(CHECK_DIR)/ram_gate_shift,$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq)))
 
 # Unknown outputs after reset, on the RTL and on the final netlists
+# The RTL is that of CHECK_RTL_LEVEL's design description, with its defines.
 .PHONY: xcheck-rtl xcheck-netlist
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	$(call run_check,xcheck,$(CHECK_DIR)/xcheck_rtl.log,\
-		$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck --out $(CHECK_DIR)/xcheck/rtl \
-			$(macro_models) --bench tests/xcheck_tb.sv $(call rtl_files,cursa_eq) \
-		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/xcheck/rtl/files.f)
+	$(call run_check,xcheck,$(CHECK_DIR)/xcheck_rtl$(rtl_suffix).log,\
+		$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck --out $(CHECK_DIR)/xcheck/rtl$(rtl_suffix) \
+			$(macro_models) --bench tests/xcheck_tb.sv --design designs/$(CHECK_RTL_LEVEL).json \
+		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/xcheck/rtl$(rtl_suffix)/files.f)
 
 xcheck-netlist:
 	$(call run_check,xcheck,$(CHECK_DIR)/xcheck_netlist.log,\
@@ -514,8 +523,9 @@ xcheck-netlist:
 
 # Two versions of a level on its benches
 # SIDE_CHANGED is a tree whose rtl/ files replace the project's own. Both
-# versions run every bench of SIDE_LEVEL side by side, and the check fails
-# when any output of the level differs at any clock edge.
+# versions run every bench of SIDE_LEVEL side by side, with the defines of
+# its design description, and the check fails when any output of the level
+# differs at any clock edge.
 SIDE_LEVEL ?= subcarrier_eq
 side_name = $(subst /,_,$(patsubst /%,%,$(patsubst %/,%,$(1))))
 side_by_side = $(CHECK_PYTHON) tests/side_by_side.py --level $(1) --changed $(2) \
@@ -540,17 +550,18 @@ side-by-side:
 		$(call side_by_side,$(SIDE_LEVEL),$(SIDE_CHANGED)))
 
 # Top bench over a range of clk periods
-# Every run of the top bench runs on the RTL at each period of PERIOD_SWEEP,
-# $(THREADS) side by side. The bench judges the control crossing by the
-# specification's bound, so no verdict may turn on the ratio of the clocks.
+# Every run of the top bench runs on the RTL of CHECK_RTL_LEVEL at each
+# period of PERIOD_SWEEP, $(THREADS) side by side. The bench judges the
+# control crossing by the specification's bound, so no verdict may turn on
+# the ratio of the clocks.
 PERIOD_SWEEP ?= 0.800:0.900:0.010,0.833,0.889
 PERIOD_SWEEP_RUNS ?=
-period_sweep = $(CHECK_PYTHON) tests/period_sweep.py --level cursa_eq --simulator "$(CHECK_SIM)" --jobs $(THREADS)
+period_sweep = $(CHECK_PYTHON) tests/period_sweep.py --level $(CHECK_RTL_LEVEL) --simulator "$(CHECK_SIM)" --jobs $(THREADS)
 
 .PHONY: period-sweep
 period-sweep:
-	$(call run_check,period_sweep,$(CHECK_DIR)/period_sweep.log,$(period_sweep) --periods $(PERIOD_SWEEP) \
-		$(addprefix --run ,$(PERIOD_SWEEP_RUNS)) --out $(CHECK_DIR)/period_sweep)
+	$(call run_check,period_sweep,$(CHECK_DIR)/period_sweep$(rtl_suffix).log,$(period_sweep) --periods $(PERIOD_SWEEP) \
+		$(addprefix --run ,$(PERIOD_SWEEP_RUNS)) --out $(CHECK_DIR)/period_sweep$(rtl_suffix))
 
 # Broken control crossings
 # tests/cases/crossing_* change the crossing against the specification: a
@@ -681,6 +692,7 @@ bad_masks := tests/cases/mask_diff_front_end
 bad_gate := tests/cases/ram_gate_shift_se_low
 bad_windows := tests/cases/drc_windows_unchecked
 bad_seeds := tests/cases/drc_seeds_failed
+bad_defines := tests/cases/design_defines_list
 bad_seeds_make = $(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_seeds) \
 	DRC_SEED_DIR=$(bad_seeds)/drc_seeds DRC_LAYOUT=$(bad_seeds)/layout.def CHECK_DIR=$(bad_dir)
 define expect_failure
@@ -801,6 +813,13 @@ endif
 		$(call crossing_case,crossing_dropped_write))
 	$(call expect_failure,period_sweep,a period list that cannot be read,cannot read the period list,\
 		$(period_sweep) --periods 0.8:0.9 --out $(bad_dir)/period_sweep)
+	$(call expect_failure,period_sweep,$(bad_defines),cannot read the defines,\
+		$(period_sweep) --design $(bad_defines)/cursa_eq_t3.json --periods 0.889 --out $(bad_dir)/period_sweep)
+	$(call expect_failure,side_by_side,$(bad_defines),cannot read the defines,$(CHECK_PYTHON) tests/side_by_side.py \
+		--level cursa_eq_t3 --design $(bad_defines)/cursa_eq_t3.json --changed $(bad_defines) \
+		--out $(bad_dir)/side_by_side --simulator "$(CHECK_SIM)")
+	$(call expect_failure,xcheck,$(bad_defines),cannot read the defines,$(CHECK_PYTHON) scripts/scan_shift.py --label xcheck \
+		--out $(bad_dir)/xcheck_defines $(macro_models) --bench tests/xcheck_tb.sv --design $(bad_defines)/cursa_eq_t3.json)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\
 		env $(call flat_env,SS) CHECK_DIR=$(abspath $(bad_dir)) CHECK_EAST_TARGET=250 $(PNR) scripts/clock_report.tcl)
 	$(call expect_failure,grade_design,a clock that the design lacks,has 0 clocks on port,$(CHECK_PYTHON) scripts/grade_design.py \
