@@ -2,19 +2,11 @@
 """Defines of a design description"""
 
 import argparse
-import json
+import os
 import sys
 
-
-def words(table, where):
-    defines = table.get("defines")
-    if defines is None:
-        return []
-    if isinstance(defines, dict):
-        return [f"{name}={value}" for name, value in defines.items()]
-    if isinstance(defines, list) and all(isinstance(word, str) for word in defines):
-        return list(defines)
-    sys.exit(f"design_defines: FAIL cannot read the defines of {where}")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from design_description import DescriptionError, bench_defines, design_defines, read  # noqa: E402
 
 
 def main():
@@ -24,18 +16,11 @@ def main():
     args = parser.parse_args()
 
     try:
-        with open(args.design) as handle:
-            design = json.load(handle)
-    except (OSError, ValueError) as error:
-        sys.exit(f"design_defines: FAIL cannot read {args.design}: {error}")
-
-    found = words(design, args.design)
-    if args.bench:
-        found += words(design.get("bench") or {}, f"the bench of {args.design}")
-    for word in found:
-        if "=" not in word or " " in word or not word.split("=", 1)[0]:
-            sys.exit(f"design_defines: FAIL cannot read the define '{word}' of {args.design}")
-    print(" ".join(dict.fromkeys(found)))
+        design = read(".", None, args.design)
+        defines = bench_defines(design) if args.bench else design_defines(design)
+    except DescriptionError as error:
+        sys.exit(f"design_defines: FAIL {error}")
+    print(" ".join(f"{name}={value}" for name, value in defines.items()))
 
 
 if __name__ == "__main__":
