@@ -713,6 +713,22 @@ drc-coverage:
 		--def $(DRC_LAYOUT) --require-pass \
 		$(SIGNOFF_OUT)/$(DRC_LEVEL)/drc $(foreach seed,$(DRC_SEEDS),$(call drc_seed_out,$(seed))/drc))
 
+# Pin edges and order of the derivative
+# Each derivative level keeps every pin of its four-tap level on the same
+# edge and in the same order, which signoff/LEVEL.frozen.def holds.
+PIN_ORDER_STAGE ?= place
+
+.PHONY: pin-order pin-order-bad $(addprefix pin-order-,$(DERIVATIVE_LEVELS))
+pin-order: $(addprefix pin-order-,$(DERIVATIVE_LEVELS))
+
+$(addprefix pin-order-,$(DERIVATIVE_LEVELS)): pin-order-%: $(BUILD)/%/$(PIN_ORDER_STAGE).odb
+	$(call run_check,pin_order,$(CHECK_DIR)/pin_order_$*.log,$(CHECK_PYTHON) scripts/pin_order.py \
+		signoff/$(call module_of,$*).frozen.def $(BUILD)/$*/$(PIN_ORDER_STAGE).def)
+
+pin-order-bad:
+	$(call expect_failure,pin_order,tests/cases/pin_order_swapped,order differs,$(CHECK_PYTHON) scripts/pin_order.py \
+		signoff/subcarrier_eq.frozen.def tests/cases/pin_order_swapped/layout.def)
+
 # Bad inputs
 # Every check must fail on its own bad case, so that it is seen to catch
 # the fault it looks for.
@@ -866,6 +882,7 @@ endif
 		tests/cases/drc_clip_narrow_m4/narrow_m4.gds --box 0 0 4 2 --threads $(THREADS) --out $(bad_dir)/drc_clip)
 	$(call expect_failure,drc_clip,a missing layout,missing input,$(CHECK_PYTHON) scripts/drc_clip.py \
 		$(bad_dir)/missing.gds --out $(bad_dir)/drc_clip)
+	$(MAKE) --no-print-directory pin-order-bad
 	@echo "checks-bad: every check failed on its bad input, as it must"
 
 # Frozen reference of release 1.2
@@ -975,7 +992,7 @@ ci-sweep:
 	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
 
 ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad \
-	equiv-subcarrier_eq_t3 equiv-bad-subcarrier_eq_t3
+	equiv-subcarrier_eq_t3 equiv-bad-subcarrier_eq_t3 pin-order-subcarrier_eq_t3 pin-order-bad
 
 # Show that the derivative's netlist differs from the RTL built without its define
 .PHONY: equiv-bad-subcarrier_eq_t3

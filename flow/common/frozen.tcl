@@ -77,3 +77,69 @@ proc hold_frozen_pins {pins} {
     }
     puts "frozen: $held pins held at the reference's shapes"
 }
+
+# Put the pins in the reference's order
+# A derivative with an outline of its own keeps each pin on its reference
+# edge and in its reference order along that edge. The pin placer's places
+# on each edge are kept as slots, and the pins are dealt to them in the
+# reference's order, so that every slot stays inside its group's region.
+proc pin_side {shapes die} {
+    lassign $die die_x1 die_y1 die_x2 die_y2
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        if {$x1 <= $die_x1} { return [list left [expr {($y1 + $y2) / 2}]] }
+        if {$x2 >= $die_x2} { return [list right [expr {($y1 + $y2) / 2}]] }
+        if {$y1 <= $die_y1} { return [list bottom [expr {($x1 + $x2) / 2}]] }
+        if {$y2 >= $die_y2} { return [list top [expr {($x1 + $x2) / 2}]] }
+    }
+    return {}
+}
+
+proc order_pins_as {reference_die reference_pins} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die_box [$block getDieArea]
+    set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+    set wanted [dict create]
+    set slots [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $reference_pins $name]} {
+            error "frozen: pin $name is not in the order reference"
+        }
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lassign [pin_side $shapes $die] side place
+        lassign [pin_side [dict get $reference_pins $name] $reference_die] reference_side reference_place
+        if {$side eq "" || $side ne $reference_side} {
+            error "frozen: pin $name is on the '$side' edge, and on the '$reference_side' edge in the order reference"
+        }
+        dict lappend wanted $side [list $reference_place $name]
+        dict lappend slots $side [list $place $shapes]
+    }
+    set moved 0
+    dict for {side names} $wanted {
+        set names [lsort -integer -index 0 $names]
+        set places [lsort -integer -index 0 [dict get $slots $side]]
+        foreach entry $names slot $places {
+            set bterm [$block findBTerm [lindex $entry 1]]
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            foreach shape [lindex $slot 1] {
+                lassign $shape layer x1 y1 x2 y2
+                odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+            }
+            $bpin setPlacementStatus PLACED
+            incr moved
+        }
+        puts "frozen: [llength $names] pins on the $side edge in the reference's order"
+    }
+    return $moved
+}

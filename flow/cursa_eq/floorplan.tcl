@@ -405,7 +405,8 @@ place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_t
 # Hold the released pins
 # A respin is a drop-in for the chip, so every pin takes its shape from the
 # reference of the released layout, and the die must be the reference's.
-# A derivative's first layout has no reference.
+# A derivative's first layout has no reference of its own, and takes its
+# pin order from the four-tap part's.
 if {$::env(FROZEN_REFERENCE) ne ""} {
   source $flow_dir/common/frozen.tcl
   lassign [read_frozen_reference $::env(FROZEN_REFERENCE)] frozen_die frozen_pins
@@ -414,6 +415,9 @@ if {$::env(FROZEN_REFERENCE) ne ""} {
     error "floorplan: die [$die xMin] [$die yMin] [$die xMax] [$die yMax] differs from the reference's $frozen_die"
   }
   hold_frozen_pins $frozen_pins
+} elseif {$pin_order_reference ne ""} {
+  source $flow_dir/common/frozen.tcl
+  order_pins_as {*}[read_frozen_reference [file join $flow_dir .. $pin_order_reference]]
 }
 
 source [file dirname [info script]]/pdn.tcl

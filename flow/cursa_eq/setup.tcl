@@ -30,6 +30,11 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Pin order
+# A level without a frozen reference may take its pin order from another
+# level's reference (from the project's root).
+set pin_order_reference ""
+
 # Bump map
 # The sign-off command's power sources, from the project's root.
 set bump_map signoff/cursa_eq.bumps.toml

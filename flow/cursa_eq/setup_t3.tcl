@@ -1,5 +1,9 @@
 # Top settings of the three-tap derivative
 
+# Pin order
+# Every pin on the four-tap top's edge and in its order.
+set pin_order_reference signoff/cursa_eq.frozen.def
+
 # Bump map
 set bump_map signoff/cursa_eq_t3.bumps.toml
 

@@ -157,6 +157,9 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 if {$frozen} {
     hold_frozen_pins $frozen_pins
+} elseif {$pin_order_reference ne ""} {
+    source $flow_dir/common/frozen.tcl
+    order_pins_as {*}[read_frozen_reference [file join $flow_dir .. $pin_order_reference]]
 }
 
 source [file dirname [info script]]/pdn.tcl

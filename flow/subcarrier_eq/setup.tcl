@@ -13,6 +13,11 @@ set macros fakeram7_64x28
 set outline_growth 1.09
 set outline_rows 200
 
+# Pin order
+# A level without a frozen reference may take its pin order from another
+# level's reference (from the project's root).
+set pin_order_reference ""
+
 # East pins
 # The west partitions' symbol and phase pins stay within this distance of
 # the row channel, beside the register file in the vertical channel.

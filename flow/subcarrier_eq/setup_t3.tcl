@@ -16,3 +16,7 @@ set facing_edge 17.1
 # Spare cells
 # About 2% of the derivative's cells in clusters of 16.
 set spare_clusters 20
+
+# Pin order
+# Every pin on the four-tap partition's edge and in its order.
+set pin_order_reference signoff/subcarrier_eq.frozen.def
