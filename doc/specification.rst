@@ -31,6 +31,11 @@ macro places. The sign-off configurations of the faster grade are
 ``subcarrier_eq_1g2`` and ``cursa_eq_1g2``. Its constraints read
 ``constraints/grade_1g2.sdc`` ahead of each level's own.
 
+A three-tap derivative for links that need fewer taps is built from the same
+RTL with ``NUM_TAPS`` at 3 and runs at the 1.125 GHz grade. Its levels are
+``subcarrier_eq_t3`` and ``cursa_eq_t3``, and it is laid out on a die of its
+own (Three-tap derivative).
+
 Number formats
 --------------
 
@@ -41,7 +46,7 @@ Quantity                     Bits    Scale
 ============================ ======= ============================================
 Input sample component       6       integer, -32 to 31
 Tap component                8       1.0 is 64
-Filter sum                   18      exact sum of 8 complex products
+Filter sum                   18      exact sum of 2 x NUM_TAPS complex products
 Equalized symbol component   8       ``sat8((sum + 16) >>> 5)``
 Phase word                   10      unsigned, angle 2*pi*p/1024
 Cosine and sine              8       ``round(127 cos)``, ``round(127 sin)``
@@ -87,23 +92,27 @@ polarization ``q`` (X or Y) the filter input is the complex vector
 ``x_q[0] = s1`` of the current symbol, ``x_q[1] = s0`` of the current symbol,
 ``x_q[2] = s1`` of the previous symbol, ``x_q[3] = s0`` of the previous symbol.
 
-Each sample is the complex number I + jQ. With ``NUM_TAPS`` = 4 there are four
-filters of four complex taps: ``h_xx``, ``h_xy``, ``h_yx`` and ``h_yy``. The
-outputs are
+Each sample is the complex number I + jQ. There are four filters, ``h_xx``,
+``h_xy``, ``h_yx`` and ``h_yy``, each of ``NUM_TAPS`` complex taps
+``h[0]`` to ``h[NUM_TAPS - 1]``. ``NUM_TAPS`` is 4 in the four-tap part and 3
+in the three-tap derivative, whose filters have taps 0 to 2 and leave
+``x_q[3]`` out. The outputs are
 
 ``y_X = sum_n (h_xx[n] x_X[n] + h_xy[n] x_Y[n])``
 
 ``y_Y = sum_n (h_yx[n] x_X[n] + h_yy[n] x_Y[n])``
 
-with complex products, and each component of ``y`` is rounded and saturated to
-8 bits as in the table above. At the unity tap (64 on ``h_xx[1]`` and
-``h_yy[1]``) an input sample ``v`` gives an output of ``2v``. The 16QAM
-levels at the filter output are -48, -16, 16 and 48, so they are -24, -8, 8
-and 24 at the input.
+with ``n`` from 0 to ``NUM_TAPS - 1`` and complex products, and each component
+of ``y`` is rounded and saturated to 8 bits as in the table above. At the
+unity tap (64 on ``h_xx[1]`` and ``h_yy[1]``) an input sample ``v`` gives an
+output of ``2v``. The 16QAM levels at the filter output are -48, -16, 16 and
+48, so they are -24, -8, 8 and 24 at the input.
 
 Tap index ``j`` (0 to 15) names filter ``j[3:2]`` (0 xx, 1 xy, 2 yx, 3 yy) and
 tap ``n = j[1:0]``. The same index is used by the tap broadcast, the gradient
-return and the tap store.
+return and the tap store. The index keeps this meaning in the three-tap
+derivative, where the four indexes with ``n`` = 3 (3, 7, 11 and 15) name
+taps that the partition holds at zero.
 
 The previous symbol is the last valid symbol before the current one. After a
 main reset it is zero until the first valid symbol has passed.
@@ -169,6 +178,9 @@ The previous symbol of the first word in a window is the valid symbol that
 reached the error stage just before it, whether or not that symbol was in the
 last window. After a main reset it is zero until one exists.
 
+The three-tap derivative returns ``G_j = 0``, real and imaginary, for the
+indexes with ``n`` = 3, whatever the window holds.
+
 Tap update
 ----------
 
@@ -188,6 +200,9 @@ the initialization. The tap in use is ``a[27:20]``.
 
 After a main reset every accumulator is 0, except the real part of ``h_xx[1]``
 and ``h_yy[1]`` of every subcarrier, which is ``64 * 2^20`` (tap value 64).
+In the three-tap derivative the accumulators of tap 3 start at 0 and never
+move, because every gradient returned for them is 0 and the ring has no
+access to the tap store.
 
 Partition pipeline
 ------------------
@@ -240,7 +255,7 @@ Cycle          Action
 97 to 160      Readback of addresses 0 to 63, one a cycle; only the words
                that were written are accumulated.
 164 + 2j       ``gradient_valid`` is 1 with ``gradient_index = j`` and its
-               gradient, for j from 0 to 15.
+               gradient, for every j from 0 to 15 with either tap count.
 ============== ================================================================
 
 A capture word is ``{error sign bits, samples}``: bits 27:0 go to the first
@@ -252,12 +267,17 @@ Tap bank
 ~~~~~~~~
 
 ``tap_valid`` (as registered at the pin) writes ``tap_real`` and ``tap_imag``
-into the shadow copy of tap ``tap_index``. ``tap_commit`` copies all 16
-shadow taps into the taps in use at one clock edge, so the filter never mixes
+into the shadow copy of tap ``tap_index``. ``tap_commit`` copies every
+shadow tap into the taps in use at one clock edge, so the filter never mixes
 two sets. A write and a commit in the same cycle commit the written value.
 Both copies reset to the initial taps (64 on the real part of ``h_xx[1]`` and
 ``h_yy[1]``, 0 elsewhere). The taps in use at a clock edge are the ones that
 the stage 1 register multiplies with at that edge.
+
+In the three-tap derivative the bank holds a shadow and an in-use copy of
+taps 0 to 2 of each filter only, 12 taps in each. A ``tap_valid`` with
+``tap_index[1:0]`` = 3 is registered at the pin and writes nothing, and tap 3
+of every filter is 0 in use at every edge, before and after a commit.
 
 Top
 ---
@@ -728,14 +748,58 @@ which is fed evenly over its M6 supply pins, and 2.5% at the top. Macro power
 for the drop is 1.5 mW for each 128x64 register file and 0.8 mW for each
 64x28 RAM.
 
+Three-tap derivative
+--------------------
+
+The three-tap derivative serves links that need fewer taps. It is the same
+RTL with ``NUM_TAPS`` at 3, at the 1.125 GHz grade, laid out afresh on an
+outline of its own (Floorplan and sizes). Its levels are ``subcarrier_eq_t3``
+and ``cursa_eq_t3``. The four-tap part, ``subcarrier_eq`` and ``cursa_eq``
+with the 1.2 GHz grade ``subcarrier_eq_1g2`` and ``cursa_eq_1g2``, is
+unchanged.
+
+The partition's ``NUM_TAPS`` takes its default from the define
+``CURSA_NUM_TAPS``, and is 4 when the define is not given. Only the
+derivative's design descriptions (``designs/subcarrier_eq_t3.json`` and
+``designs/cursa_eq_t3.json``) set it, for the design and for the testbench.
+
+Inside the partition the derivative differs only where the tap count shows:
+the filter (Butterfly filter), the gradient of tap 3 (Gradient) and the tap
+bank (Tap bank). Its ports, their widths and the cycle of every port event
+are the four-tap partition's.
+
+The top is the four-tap top. Its RTL does not depend on the tap count, so
+the derivative keeps the 64 tap store words, the 256-cycle frame with its
+slots and events, the refresh interval of 256 cycles, the throughput of one
+symbol a cycle for each subcarrier and the latencies: 8 cycles from a buffer
+read to the east register for subcarriers 0 and 1, 7 for subcarriers 2 and
+3, and 5 cycles on the phase path. The read-modify-write of a tap 3 word adds
+a zero gradient, so the word keeps its initial 0, and the broadcast still
+sends it with its ``tap_valid``, which the partition ignores. The register
+map and the software that drives it are the four-tap part's. No register or
+pin tells the two parts apart, so the chip must tell software which part it
+holds.
+
+The derivative has the 14 RAMs of the four-tap part at the same sizes: four
+128x64 register files for the sample buffers, eight 64x28 capture RAMs and
+the two 64x28 tap store RAMs. The kit has no smaller RAM that holds a 28-bit
+accumulator, and the capture window is unchanged.
+
+The scan chains of the partition hold 1,087 flops (top chains 0, 2, 4 and 6,
+which invert) and 1,088 flops (1, 3, 5 and 7). Chains 8 and 9 of the top are
+release 1.5's, 1,486 and 259 flops (run 37, stitched at placement).
+
+The derivative is placed (run 37). Its clock tree, routing and sign-off are
+still to be done.
+
 Floorplan and sizes
 -------------------
 
-``NUM_TAPS`` is 4, the upper end of the range that the architects accept.
-The first synthesis gave 16,605 cells a partition and 6,081 at the top,
-against estimates of 27,000 and 9,000, with every unit at its full width and
-depth, so the planned size is about 17,000 cells a partition and 6,100 at
-the top. The outline follows from that size and is fixed.
+In the four-tap part ``NUM_TAPS`` is 4, the upper end of the range that the
+architects accept. The first synthesis gave 16,605 cells a partition and
+6,081 at the top, against estimates of 27,000 and 9,000, with every unit at
+its full width and depth, so the planned size is about 17,000 cells a
+partition and 6,100 at the top. The outline follows from that size and is fixed.
 
 =============================== ===================== =========================
 Item                            Estimate              Measured
