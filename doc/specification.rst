@@ -743,6 +743,10 @@ every other site a VSS bump, which gives 18 bumps on each rail. A bump pad is
 map follows from the die by ``scripts/bump_map.py``. Each register file and
 each tap store RAM has a bump of each rail within one pitch.
 
+The three-tap derivative's smaller die takes a checkerboard of 8 columns and
+4 rows, 28.331 um apart across and 29.355 um up, which gives 16 bumps on each
+rail against the 14 that are required (``signoff/cursa_eq_t3.bumps.toml``).
+
 The static drop limit of 3% per rail is shared as 0.5% inside a partition,
 which is fed evenly over its M6 supply pins, and 2.5% at the top. Macro power
 for the drop is 1.5 mW for each 128x64 register file and 0.8 mW for each
@@ -789,8 +793,8 @@ The scan chains of the partition hold 1,087 flops (top chains 0, 2, 4 and 6,
 which invert) and 1,088 flops (1, 3, 5 and 7). Chains 8 and 9 of the top are
 release 1.5's, 1,486 and 259 flops (run 37, stitched at placement).
 
-The derivative is placed (run 37). Its clock tree, routing and sign-off are
-still to be done.
+The derivative is placed (run 37, Outline of the three-tap derivative). Its
+clock tree, routing and sign-off are still to be done.
 
 Floorplan and sizes
 -------------------
@@ -954,3 +958,126 @@ nearest ``clk`` registers and in chain 8, and the six ``ring_clk`` flops on
 crossings and the monitor are down to two spares, so a later change in that
 part of the row channel will have to reach farther. The partitions' spares
 are all free.
+
+Outline of the three-tap derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis is that of commit 2aa6953, the RTL with
+``CURSA_NUM_TAPS`` at 3 and every unit at its full width and depth. The
+four-tap part synthesized at the same commit is given beside it. The top's
+netlist is the same file, byte for byte, in both parts, because the partition
+is a black box at the top and the top's own RTL does not depend on the tap
+count.
+
+=============================== ===================== =========================
+Synthesis at commit 2aa6953     Three-tap derivative  Four-tap part
+=============================== ===================== =========================
+Partition cells                 13,593                16,726
+Partition registers             2,175                 2,607
+Partition cell area             2,110.7 um2           2,555.4 um2
+Top cells                       5,707                 5,707
+Top registers                   1,745                 1,745
+Top cell area                   2,092.6 um2           2,092.6 um2
+Whole block                     60,079                72,611
+=============================== ===================== =========================
+
+The planned size of the derivative is therefore about 13,600 cells a
+partition and 5,700 at the top, about 60,100 for the whole block, against
+the plan's estimate of about 13,700 a partition and the locked ceilings of
+44,000 cells a partition and 18,000 at the top.
+
+The partition core is sized by the rule of the four-tap part, with the
+growth of release 1.5. Release 1.5's routed four-tap partition with its
+spares holds 2,885.5 um2 of cells and taps, 55.33% of its 5,532.5 um2 core
+with the RAMs, over 2,595.0 um2 of scan netlist, a growth of 11.2%. The
+derivative's scan netlist is 2,118.8 um2, each flop counted at the area of
+its scan twin. Grown by 11.2%, with the two capture RAMs (175.6 um2), at 54%
+it gives a core of 4,688.2 um2.
+
+At the four-tap part's 200 rows (54.0 um) the partition would be 89.7 um
+wide and the die about 215 by 124 um, 1.74 to 1, under the least aspect of
+1.8 that the layout targets allow. The partition therefore comes down to 188
+rows (50.76 um), two margin rows at each edge and 184 rows of 1,748 sites in
+the core, and widens to 95.472 um. The partition is 95.472 by 50.760 um.
+
+The die is 2 x 95.472 + 3 x 11.9 = 226.644 um wide and 2 x 50.76 + 11.9 +
+2 x 2.0 = 117.420 um tall, 26,613 um2 and 1.93 times as wide as it is tall,
+inside the four-tap part's 30,597 um2. The die area will be locked from this
+figure. After the blocks are snapped to the top's tracks, the channels
+measure 11.856 um (west column), 11.952 um (vertical channel), 11.976 um (row
+channel) and 11.892 um (east column).
+
+=============================== =========== ===========
+Strip                           Derivative  Four-tap
+=============================== =========== ===========
+South and north edge margins    2.0 um      2.0 um
+Partition rows                  50.76 um    54.0 um
+Row channel                     11.9 um     11.9 um
+West column                     11.9 um     11.9 um
+Partition columns               95.472 um   105.6 um
+Vertical channel                11.9 um     11.9 um
+East column                     11.9 um     11.9 um
+=============================== =========== ===========
+
+Each strip holds what it holds in the four-tap part, and the floorplan keeps
+the four-tap part's structure and data flow. Two rows of two partitions
+stand with the south row mirrored. The register files of subcarriers 0 and
+1 stand in the west column and those of subcarriers 2 and 3, mirrored, in
+the vertical channel. The tap store RAMs stand at the two ends of the row
+channel, and the east column holds the east registers and stations. Every
+channel is at most 12 um wide, and every pin group is on the same edge and
+in the same order as in the four-tap part.
+
+The shorter rows leave less room beside the register files. Each register
+file (8.36 by 33.6 um) still stands against the outer edge of its row, which
+leaves 50.76 - 33.6 = 17.16 um beside it for the west partitions' symbol and
+phase pins and for the stations (20.4 um in the four-tap part). The 44
+symbol and phase pins of the partition (M4) are kept to the part of its east
+edge from 2.0 to 16.1 um above the south edge, which faces the row channel,
+so that they lie within 17.1 um of the channel (20.5 um in the four-tap
+part). In run 37 they lie between 5.3 and 16.0 um. The stations' fence in
+the vertical channel north of the row channel runs from the row channel up
+to 8 um below the register file of subcarrier 3. It is 9.16 um tall and
+108.7 um2, and holds 34.4 um2 of cells at the floorplan, 31.6% of it (147.2
+um2 and 23.3% in the four-tap part).
+
+The narrower partitions also shorten the row channel east of the crossing.
+The ring, its two crossings and the adaptation monitor take about 349 um2 of
+cells. At the four-tap part's offsets, with the ring's fence starting 42 um
+east of the vertical channel, they had 403 um2 of fence, 86.7% full, and
+legalization failed 1,511 sites short. In the derivative the band of the row
+channel that placement keeps sparse at the channel crossing shrinks from 40
+to 31 um on either side of the vertical channel, and the ring's fence starts
+33 um east of it. The fence is then 509.8 um2 and 68.5% full (523.5 um2 and
+65.5% in the four-tap part).
+
+The spare clusters follow release 1.1's rules. The partition has 20 clusters
+of 16 cells, about 2% of its cells, and the top has 28, as the four-tap top.
+In run 37 every register of the partition is within 17.6 um of a cluster and
+every register of the top within 16.7 um.
+
+Run 37 placed both levels. The partition's utilization is 51.65%, with the
+RAMs and the tap cells in. The worst setup slack at SS is the placement's
+estimate, with the scan flops, the clock gates, the derates and the clock
+uncertainty in.
+
+=============================== ================= =================
+Placement (run 37)              Partition         Top
+=============================== ================= =================
+Cells                           14,447            8,414
+Cell area                       2,225.6 um2       1,250.6 um2
+Worst setup at SS               +39.6 ps          +70.7 ps
+=============================== ================= =================
+
+=============================== ==================
+Path class                      Worst setup at SS
+=============================== ==================
+Partition, butterfly stage 1    +39.6 ps
+Partition, derotator            +44.0 ps
+Partition, error sign           +44.7 ps
+Partition, gradient accumulator +51.2 ps
+Partition, butterfly stage 2    +57.2 ps
+Partition, butterfly stage 3    +61.9 ps
+Top, RAM write                  +70.7 ps
+Top, tap broadcast              +76.1 ps
+=============================== ==================
