@@ -55,7 +55,9 @@ Top ports
 ---------
 
 ``k`` runs from 0 to 3. Budgets are the outside delay as a maximum and a
-minimum, against the clock in the Clock column. In ``shift`` mode every
+minimum, against the clock in the Clock column. The top of the three-tap
+derivative (``cursa_eq_t3``) has exactly these ports, widths and budgets, and
+every effect at its ports comes in the same cycle as in the four-tap top. In ``shift`` mode every
 clocked port has the 4 ns budget of the scan ports. The scan ports carry no
 data in ``func`` mode and keep a short budget there only so that they stay
 timed.
@@ -321,7 +323,7 @@ the partition repairs hold on its own inputs.
      - 1
      - south
      - ``clk``
-     - Copies all 16 shadow taps into the taps in use at one edge.
+     - Copies the shadow taps into the taps in use at one edge.
    * - ``capture_start``
      - in
      - 1
@@ -386,6 +388,39 @@ partition output in the same cycle as the partition drives it.
    * - ``capture_start`` at the pin in cycles ``c`` = 0 to 193
      - Ignored. A ``capture_start`` in cycle 194 or later starts the next
        window.
+
+Three-tap derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The partition of the three-tap derivative (``subcarrier_eq_t3``) has the
+same ports and widths as the four-tap partition, with ``tap_index`` and
+``gradient_index`` at 4 bits, and every effect above comes in the same
+cycle. Only the indexes with ``j[1:0]`` = 3 (3, 7, 11 and 15), which name
+tap 3 of each filter, behave differently at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Event
+     - Four-tap partition
+     - Three-tap derivative
+   * - ``tap_valid`` with ``tap_index[1:0]`` = 3
+     - Writes the shadow tap.
+     - Registered at the pin and ignored. Nothing is written.
+   * - ``tap_commit``
+     - Copies the 16 shadow taps.
+     - Copies the 12 shadow taps of taps 0 to 2. Tap 3 of every filter
+       stays 0 in use.
+   * - Gradient ``j`` with ``j[1:0]`` = 3
+     - ``G_j`` of the window.
+     - ``gradient_valid`` is 1 with ``gradient_index`` = ``j`` in cycle
+       ``c`` = 164 + 2j, as for every index, with ``gradient_real`` and
+       ``gradient_imag`` at 0.
+
+The top gathers these zero gradients and broadcasts these indexes as
+before, so their tap store words stay at 0 (the specification, section
+Three-tap derivative).
 
 Register ring
 -------------
