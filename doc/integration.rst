@@ -9,29 +9,58 @@ and the cycle of every effect are given in the CURSA-EQ interface, and the
 behaviour in the CURSA-EQ specification. This note says what the block needs
 from the chip around it and what you receive from it.
 
+Parts
+-----
+
+The block comes in two parts built from the same RTL, and the four-tap part
+in two speed grades. The three-tap derivative serves links that need fewer
+taps. Each of its filters has taps 0 to 2, and tap 3 of every filter is
+held at zero (the CURSA-EQ interface, section Three-tap derivative).
+
+=========================== ===== ========== ============================================ ===================
+Part                        Taps  ``clk``    Configurations                               Die (um)
+=========================== ===== ========== ============================================ ===================
+Four-tap, 1.125 GHz         4     0.889 ns   ``subcarrier_eq``, ``cursa_eq``              246.9 x 123.9
+Four-tap, 1.2 GHz           4     0.833 ns   ``subcarrier_eq_1g2``, ``cursa_eq_1g2``      246.9 x 123.9
+Three-tap derivative        3     0.889 ns   ``subcarrier_eq_t3``, ``cursa_eq_t3``        226.644 x 117.420
+=========================== ===== ========== ============================================ ===================
+
+All parts have the same ports, register map and cycle of every effect at
+the ports, so the same software drives each of them. The derivative has the
+port budgets of the 1.125 GHz grade. The block carries no part identity,
+and no register or pin tells the parts apart. The chip must therefore tell
+its software which part it holds.
+
+The derivative is placed only. Its clock tree, routing and sign-off are
+still to be done (Open items).
+
 Outline and pins
 ----------------
 
-The block is 246.9 um wide and 123.9 um tall. Its signal pins are on M3, M4
-and M5, and its supply pins are the M9 straps under the bumps. The table
-gives each group's edge and span, measured from the lower left corner of the
-routed block.
+The four-tap part is 246.9 um wide and 123.9 um tall, and the three-tap
+derivative 226.644 um wide and 117.420 um tall, with partitions of 95.472 by
+50.760 um. The signal pins are on M3, M4 and M5, and the supply pins are
+the M9 straps under the bumps. The table gives each group's edge and span,
+measured at the pin centres from the lower left corner of the routed
+four-tap block and of the placed derivative (run 37).
 
-==================================== ====== ================== ===========================
-Pins                                 Edge   Span (um)          Layer
-==================================== ====== ================== ===========================
-``sample0_*`` (49)                   west   y 10.4 to 35.1     M4
-``sample2_*``, ``sample3_*`` (98)    west   y 56.5 to 67.4     M4
-``sample1_*`` (49)                   west   y 88.9 to 104.7    M4
-``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     M4
-``symbol0_*``, ``phase0_*`` (44)     east   y 51.3 to 55.5     M4
-``symbol1_*``, ``phase1_*`` (44)     east   y 68.4 to 72.5     M4
-``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     M4
-clocks, resets, ring, scan (44)      south  x 118.0 to 128.9   M3 and M5
-==================================== ====== ================== ===========================
+==================================== ====== ================== ================== ===========
+Pins                                 Edge   Four-tap (um)      Derivative (um)    Layer
+==================================== ====== ================== ================== ===========
+``sample0_*`` (49)                   west   y 10.4 to 35.1     y 11.7 to 35.1     M4
+``sample2_*``, ``sample3_*`` (98)    west   y 56.5 to 67.4     y 53.3 to 64.1     M4
+``sample1_*`` (49)                   west   y 88.9 to 104.7    y 82.3 to 98.8     M4
+``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     y 36.5 to 47.1     M4
+``symbol0_*``, ``phase0_*`` (44)     east   y 51.3 to 55.5     y 48.1 to 52.2     M4
+``symbol1_*``, ``phase1_*`` (44)     east   y 68.4 to 72.5     y 65.2 to 69.4     M4
+``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     y 70.3 to 80.8     M4
+clocks, resets, ring, scan (44)      south  x 118.0 to 128.9   x 107.9 to 118.7   M3 and M5
+==================================== ====== ================== ================== ===========
 
 The south pins stand at the foot of the vertical channel between the two
-columns of partitions.
+columns of partitions. In the derivative every group is on the same edge
+and in the same order as in the four-tap part. The order of single pins
+within a group is set by the pin placer and differs between the parts.
 
 Clocks
 ------
@@ -88,6 +117,13 @@ your side is your own slack: a difference between your arrival and the
 published one is taken from your side of the budget, from your phase path's
 setup and symbol path's hold if you arrive later, and from the other two if
 you arrive earlier.
+
+The three-tap derivative takes the same east-edge arrival as the target of
+its clock tree: 285.4 ps at SS and 165.8 ps at FF, each within 5 ps, as in
+both released grades. A carrier recovery timed for the four-tap part
+therefore serves the derivative. The derivative is placed only, so this
+figure is its target and not yet a measurement. Its clock report will give
+the measured arrival once the tree is built and routed.
 
 Both clocks must run during either reset, because the minimum reset lengths
 are counted in ``ring_clk`` periods and a handshake in flight must settle.
@@ -275,15 +311,17 @@ Power
 
 The supply is 0.63 V at the slow corner and 0.7 V typical. The block is fed
 from 36 bumps on M9, 18 VDD and 18 VSS in a checkerboard of 9 columns and 4
-rows, each a 16 um pad (the specification, section Power). M8 and M9 carry
-power only. The top routes signals on M1 to M7 and the partitions on M1 to
+rows, each a 16 um pad (the specification, section Power). The derivative's
+smaller die is fed from 32 bumps, 16 VDD and 16 VSS in 8 columns and 4
+rows. M8 and M9 carry power only. The top routes signals on M1 to M7 and the partitions on M1 to
 M6, with their supply pins on M6. The static drop limit of 3% per rail is
 shared as 0.5% inside a partition and 2.5% at the top. On the sign-off
 layout of release 1.3 the block draws 98.5 mW in the workload at the
 typical corner (114.2 mW in release 1.2), and the drop is 1.24% on VDD and
 1.41% on VSS at the top, with the sign-off command's own RAM power added,
-and 0.29% on VDD and 0.28% on VSS inside a partition (run 27). If the chip's bump map differs from this one, the drop must be
-checked again with the chip's map.
+and 0.29% on VDD and 0.28% on VSS inside a partition (run 27). The
+derivative's drop has not been computed yet. If the chip's bump map differs
+from this one, the drop must be checked again with the chip's map.
 
 VSS drop above the capture RAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,7 +418,8 @@ modules' names. The clock reports are ``clock_report_SS.txt`` and
 ``clock_report_FF.txt`` for the 1.125 GHz grade and
 ``clock_report_1g2_SS.txt`` and ``clock_report_1g2_FF.txt`` for the 1.2 GHz
 grade. A manifest of each file's size, SHA-256 and the
-commit it was built from. The parasitics and the clock report come from the
+commit it was built from. ``make handoff`` builds no view of the three-tap
+derivative yet. The parasitics and the clock report come from the
 sign-off run of each level, and the manifest names the run and the file
 that each SPEF was taken from. A view that can't be built fails the target,
 and so does a sign-off run that is missing, incomplete or of another layout.
@@ -493,10 +532,14 @@ ps, so the difference does not bind in this grade either.
 Open items
 ----------
 
-The sign-off command gives SIGNOFF PASS at both levels and the pending list
-is empty. These limits of what was checked remain, and each is written in
-the document named:
+The sign-off command gives SIGNOFF PASS at both levels of the four-tap part
+and the pending list is empty. These limits of what was checked remain, and
+each is written in the document named:
 
+* The three-tap derivative is placed only (run 37). Its clock tree, routing,
+  sign-off, drop and hand-off views are still to come, so its east-edge
+  arrival is a target and every figure of its layout is a placement figure
+  (the specification, section Outline of the three-tap derivative).
 * Every figure that rests on the RAMs is an estimate (RAM models above).
 * The equivalence check of the top runs with its control rule off, because
   the top has two clocks, so glitches on clocks and resets are not looked
