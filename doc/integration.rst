@@ -47,20 +47,19 @@ four-tap block and of the placed derivative (run 37).
 ==================================== ====== ================== ================== ===========
 Pins                                 Edge   Four-tap (um)      Derivative (um)    Layer
 ==================================== ====== ================== ================== ===========
-``sample0_*`` (49)                   west   y 10.4 to 35.1     y 11.7 to 35.1     M4
+``sample0_*`` (49)                   west   y 10.4 to 35.1     y 11.0 to 35.1     M4
 ``sample2_*``, ``sample3_*`` (98)    west   y 56.5 to 67.4     y 53.3 to 64.1     M4
-``sample1_*`` (49)                   west   y 88.9 to 104.7    y 82.3 to 98.8     M4
-``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     y 36.5 to 47.1     M4
+``sample1_*`` (49)                   west   y 88.9 to 104.7    y 82.3 to 98.5     M4
+``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     y 36.5 to 46.0     M4
 ``symbol0_*``, ``phase0_*`` (44)     east   y 51.3 to 55.5     y 48.1 to 52.2     M4
 ``symbol1_*``, ``phase1_*`` (44)     east   y 68.4 to 72.5     y 65.2 to 69.4     M4
-``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     y 70.3 to 80.8     M4
+``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     y 71.3 to 80.7     M4
 clocks, resets, ring, scan (44)      south  x 118.0 to 128.9   x 107.9 to 118.7   M3 and M5
 ==================================== ====== ================== ================== ===========
 
 The south pins stand at the foot of the vertical channel between the two
-columns of partitions. In the derivative every group is on the same edge
-and in the same order as in the four-tap part. The order of single pins
-within a group is set by the pin placer and differs between the parts.
+columns of partitions. In the derivative every pin is on the same edge
+and in the same order as in the four-tap part, though the spans differ.
 
 Clocks
 ------

@@ -1025,8 +1025,10 @@ stand with the south row mirrored. The register files of subcarriers 0 and
 1 stand in the west column and those of subcarriers 2 and 3, mirrored, in
 the vertical channel. The tap store RAMs stand at the two ends of the row
 channel, and the east column holds the east registers and stations. Every
-channel is at most 12 um wide, and every pin group is on the same edge and
-in the same order as in the four-tap part.
+channel is at most 12 um wide, and every pin is on the same edge and in the
+same order as in the four-tap part. The pin placer chooses the places within
+each group's span, and the pins are then dealt to those places in the order
+of the four-tap level's released reference (``make pin-order`` checks it).
 
 The shorter rows leave less room beside the register files. Each register
 file (8.36 by 33.6 um) still stands against the outer edge of its row, which
@@ -1053,10 +1055,10 @@ to 31 um on either side of the vertical channel, and the ring's fence starts
 
 The spare clusters follow release 1.1's rules. The partition has 20 clusters
 of 16 cells, about 2% of its cells, and the top has 28, as the four-tap top.
-In run 37 every register of the partition is within 17.6 um of a cluster and
-every register of the top within 16.7 um.
+In run 37 every register of the partition is within 17.4 um of a cluster and
+every register of the top within 14.7 um.
 
-Run 37 placed both levels. The partition's utilization is 51.65%, with the
+Run 37 placed both levels. The partition's utilization is 51.57%, with the
 RAMs and the tap cells in. The worst setup slack at SS is the placement's
 estimate, with the scan flops, the clock gates, the derates and the clock
 uncertainty in.
@@ -1064,20 +1066,20 @@ uncertainty in.
 =============================== ================= =================
 Placement (run 37)              Partition         Top
 =============================== ================= =================
-Cells                           14,447            8,414
-Cell area                       2,225.6 um2       1,250.6 um2
-Worst setup at SS               +39.6 ps          +70.7 ps
+Cells                           14,438            8,493
+Cell area                       2,221.8 um2       1,262.3 um2
+Worst setup at SS               +30.8 ps          +78.4 ps
 =============================== ================= =================
 
 =============================== ==================
 Path class                      Worst setup at SS
 =============================== ==================
-Partition, butterfly stage 1    +39.6 ps
-Partition, derotator            +44.0 ps
-Partition, error sign           +44.7 ps
-Partition, gradient accumulator +51.2 ps
-Partition, butterfly stage 2    +57.2 ps
-Partition, butterfly stage 3    +61.9 ps
-Top, RAM write                  +70.7 ps
-Top, tap broadcast              +76.1 ps
+Partition, butterfly stage 1    +30.8 ps
+Partition, butterfly stage 2    +38.9 ps
+Partition, derotator            +39.4 ps
+Partition, error sign           +46.3 ps
+Partition, gradient accumulator +46.3 ps
+Partition, butterfly stage 3    +46.9 ps
+Top, tap broadcast              +78.4 ps
+Top, RAM write                  +79.7 ps
 =============================== ==================
