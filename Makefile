@@ -453,6 +453,21 @@ path_env = $($(PATH_LEVEL)_env) BUILD_DIR=$(abspath $(PATH_BUILD)) PATH_STAGE=$(
 path-table:
 	$(call run_check,path_table,$(CHECK_DIR)/path_table_$(path_name).log,env $(path_env) $(CHECK_TIMEOUT) $(PNR) scripts/path_table.tcl)
 
+# Global route of a stage, not part of checks
+# Routes CONGESTION_STAGE of CONGESTION_LEVEL globally with the route stage's
+# adjustments and shows the router's overflow counts and layer usage, so
+# that a floorplan is judged before detailed routing. It judges nothing.
+CONGESTION_LEVEL ?= cursa_eq_t3
+CONGESTION_STAGE ?= cts
+congestion_log = $(BUILD)/$(CONGESTION_LEVEL)/congestion_$(CONGESTION_STAGE).log
+
+.PHONY: congestion
+congestion:
+	env $($(CONGESTION_LEVEL)_env) CONGESTION_STAGE=$(CONGESTION_STAGE) $(PNR) -log $(congestion_log) \
+		scripts/congestion.tcl > /dev/null 2>&1 || { tail -5 $(congestion_log); exit 1; }
+	@grep -h 'GRT-9038\|^Total \|^M[2-9] .*%' $(congestion_log) | tail -12
+	@grep -h '^congestion:' $(congestion_log)
+
 # Partition port timing on both extractions, not part of checks
 # Times the partition's ports at each corner on the flow's SPEF, on which its
 # Liberty views are written, and on the sign-off run's own SPEF, one session
