@@ -321,7 +321,7 @@ endef
 # The RTL side-by-side runs belong to the 1.125 GHz grade alone. The checks
 # of the change in metal only run at each grade.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep ram-gates-held) $(METAL_CHECKS)
+	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep crossing-bench ram-gates-held) $(METAL_CHECKS)
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -551,6 +551,33 @@ period_sweep = $(CHECK_PYTHON) tests/period_sweep.py --level cursa_eq --simulato
 period-sweep:
 	$(call run_check,period_sweep,$(CHECK_DIR)/period_sweep.log,$(period_sweep) --periods $(PERIOD_SWEEP) \
 		$(addprefix --run ,$(PERIOD_SWEEP_RUNS)) --out $(CHECK_DIR)/period_sweep)
+
+# Crossings on their own bench
+# tests/crossing_tb.sv drives the control and status crossings alone and
+# judges the words at their boundaries by the bounds of the specification,
+# at each period of PERIOD_SWEEP and each seed of CROSSING_SEEDS, which sets
+# the phase of ring_clk. crossing-steps delays the main side's request of
+# tests/cases/crossing_late by each of CROSSING_DELAYS clk cycles and gives
+# the delay from which each period breaks the bound.
+CROSSING_SEEDS ?= 1:8
+CROSSING_DELAYS ?= 0:12
+VERILATOR ?= verilator
+crossing_bench = $(CHECK_PYTHON) tests/crossing_bench.py --simulator "$(CHECK_SIM)" --jobs $(THREADS) \
+	--seeds $(CROSSING_SEEDS) --periods $(or $(1),$(PERIOD_SWEEP))
+crossing_bench_case = $(make_mutant) && $(call crossing_bench,$(2)) --changed $(call mutant_tree,$(1)) \
+	--out $(abspath $(CHECK_DIR))/crossing_bench/$(1)
+
+.PHONY: crossing-bench crossing-bench-verilator crossing-steps
+crossing-bench:
+	$(call run_check,crossing_bench,$(CHECK_DIR)/crossing_bench.log,$(crossing_bench) --out $(CHECK_DIR)/crossing_bench/rtl)
+
+crossing-bench-verilator:
+	$(call run_check,crossing_bench,$(CHECK_DIR)/crossing_bench_verilator.log,$(crossing_bench) --verilator "$(VERILATOR)" \
+		--out $(CHECK_DIR)/crossing_bench/verilator)
+
+crossing-steps:
+	$(call run_check,crossing_bench,$(CHECK_DIR)/crossing_steps.log,$(crossing_bench) --delays $(CROSSING_DELAYS) \
+		--out $(CHECK_DIR)/crossing_bench/steps)
 
 # Broken control crossings
 # tests/cases/crossing_* change the crossing against the specification: a

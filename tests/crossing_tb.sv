@@ -1,0 +1,428 @@
+// Crossing testbench
+
+`timescale 1ns/1ps
+
+module crossing_tb;
+
+  localparam int CONTROL_WIDTH = 31;
+  localparam int STATUS_WIDTH = 141;
+  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {1'b0, 4'h0, 16'h10B7, 8'd8, 2'b01};
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real CROSSING_NS = 8.0 * RING_PERIOD_NS;
+  localparam int MAX_ERRORS = 10;
+
+  // Run settings
+  real period_ns;
+  int  seed;
+  int  writes;
+  bit  settings_ready = 1'b0;
+  int  errors = 0;
+
+  // Clocks, resets and ports
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic control_rst_n;
+  logic ring_rst_n;
+  logic ring_load;
+  logic [CONTROL_WIDTH-1:0] ring_control;
+  logic [CONTROL_WIDTH-1:0] main_control;
+  logic [STATUS_WIDTH-1:0]  main_status;
+  logic [STATUS_WIDTH-1:0]  ring_status;
+
+  control_crossing #(
+    .WIDTH      (CONTROL_WIDTH),
+    .RESET_WORD (CONTROL_RESET)
+  ) u_control_crossing (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_load     (ring_load),
+    .ring_word     (ring_control),
+    .clk           (clk),
+    .control_rst_n (control_rst_n),
+    .scan_en       (1'b0),
+    .main_word     (main_control)
+  );
+
+  status_crossing #(
+    .WIDTH (STATUS_WIDTH)
+  ) u_status_crossing (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .main_word  (main_status),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_word  (ring_status)
+  );
+
+  // ------------------------------------------------------------------
+  // Messages
+
+  task automatic progress(input string message);
+    $display("[%0.1f ns] crossing: %s", $realtime, message);
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("CROSSING FAIL at %0.1f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      summary();
+      $display("CROSSING FAIL after %0d errors, stopping", errors);
+      $finish;
+    end
+  endtask
+
+  // Draw from xorshift generators of the bench's own, one for each side, so that every simulator draws the same
+  // stimulus whatever order it runs the two sides in
+  int unsigned control_state = 32'h1;
+  int unsigned status_state = 32'h1;
+
+  function automatic int unsigned draw(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int range(ref int unsigned state, input int low, input int high);
+    return low + int'(draw(state) % (high - low + 1));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // The ring_clk phase follows the seed. Where 10 ns is close to a whole number of clk periods the phase hardly
+  // moves within a run, so each seed starts the ring at its own offset.
+  realtime clk_edge;
+  realtime ring_edge;
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    clk = 1'b0;
+    clk_edge = 0.0;
+    wait (settings_ready);
+    high_ps = int'(period_ns * 500.0);
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      clk = 1'b1;
+      clk_edge = $realtime;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    int offset_ps;
+    ring_clk = 1'b0;
+    ring_edge = 0.0;
+    wait (settings_ready);
+    offset_ps = 1000 + (seed * 7919) % 10000;
+    progress($sformatf("clk period %0.3f ns, ring_clk 10 ns, first ring_clk edge at %0.3f ns", period_ns,
+                       offset_ps / 1000.0));
+    #(offset_ps * 1ps);
+    forever begin
+      ring_clk = 1'b1;
+      ring_edge = $realtime;
+      #5ns;
+      ring_clk = 1'b0;
+      #5ns;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Control words served on the ring side
+  // Index 0 is the reset word. A word is served at the ring_clk edge at which the ring copy changes, with the load
+  // high in the cycle before, as the register ring does.
+  // The bench drives every input at a falling edge, half a period before the rising edge that samples it, because
+  // an input driven at the rising edge reached the design's registers at that same edge in a Verilator build. The
+  // new word therefore appears half a ring period after its serve, which no register of the crossing can see.
+  logic [CONTROL_WIDTH-1:0] control_words [$];
+  realtime                  control_served [$];
+  int                       control_index [logic [CONTROL_WIDTH-1:0]];
+  bit                       control_missed [$];
+  bit                       control_reported [$];
+  bit                       writes_done = 1'b0;
+  int                       burst_writes = 0;
+
+  task automatic serve(input logic [CONTROL_WIDTH-1:0] word);
+    @(negedge ring_clk);
+    ring_load = 1'b1;
+    @(negedge ring_clk);
+    ring_load = 1'b0;
+    ring_control = word;
+    control_index[word] = control_words.size();
+    control_words.push_back(word);
+    control_served.push_back(ring_edge);
+    control_missed.push_back(1'b0);
+    control_reported.push_back(1'b0);
+  endtask
+
+  function automatic logic [CONTROL_WIDTH-1:0] new_control_word();
+    logic [CONTROL_WIDTH-1:0] word;
+    do begin
+      word = CONTROL_WIDTH'(draw(control_state));
+    end while (control_index.exists(word));
+    return word;
+  endfunction
+
+  // Write in three patterns: alone, in bursts of writes four to seven edges apart, which are served while a request
+  // is up, and 8 to 14 edges apart
+  initial begin
+    int count;
+    int burst;
+    int reported;
+    ring_load = 1'b0;
+    ring_control = CONTROL_RESET;
+    control_index[CONTROL_RESET] = 0;
+    control_words.push_back(CONTROL_RESET);
+    control_served.push_back(0.0);
+    control_missed.push_back(1'b0);
+    control_reported.push_back(1'b0);
+    wait (settings_ready);
+    wait (rst_n && control_rst_n && ring_rst_n);
+    repeat (20) @(posedge ring_clk);
+    progress($sformatf("%0d control writes", writes));
+
+    count = 0;
+    reported = 0;
+    while (count < writes) begin
+      case (range(control_state, 0, 3))
+        0: begin
+          serve(new_control_word());
+          count++;
+          repeat (range(control_state, 12, 30) - 2) @(posedge ring_clk);
+        end
+        1, 2: begin
+          burst = range(control_state, 2, 5);
+          for (int n = 0; n < burst && count < writes; n++) begin
+            serve(new_control_word());
+            count++;
+            burst_writes++;
+            if (n < burst - 1) repeat (range(control_state, 4, 7) - 2) @(posedge ring_clk);
+          end
+          repeat (range(control_state, 12, 30) - 2) @(posedge ring_clk);
+        end
+        default: begin
+          serve(new_control_word());
+          count++;
+          repeat (range(control_state, 8, 14) - 2) @(posedge ring_clk);
+        end
+      endcase
+      if (count >= reported + 100) begin
+        reported = count - count % 100;
+        progress($sformatf("%0d control writes served, %0d of them in bursts", count, burst_writes));
+      end
+    end
+    repeat (30) @(posedge ring_clk);
+    writes_done = 1'b1;
+  end
+
+  // ------------------------------------------------------------------
+  // Control judge
+  // At every clk edge the newest word whose serve lies at least 80 ns back must be in use, the word in use must be
+  // one that the ring copy held, and it may never go back to an older one. A word that misses its deadline is
+  // reported when the main domain takes it or passes over it.
+  int      main_index = 0;
+  int      due = 0;
+  int      control_takes = 0;
+  real     latest_take_ns = 0.0;
+  int      latest_take_index = 0;
+
+  task automatic judge_take(input int index, input realtime edge_time);
+    for (int k = main_index + 1; k <= index; k++) begin
+      if (control_missed[k] && !control_reported[k]) begin
+        control_reported[k] = 1'b1;
+        if (k == index) begin
+          fail($sformatf("control word %08h, served at %0.1f ns, reached the main domain %0.1f ns after its serve, later than the 8 ring_clk periods",
+                         control_words[k], control_served[k], edge_time - control_served[k]));
+        end else begin
+          fail($sformatf("control word %08h, served at %0.1f ns, never reached the main domain, which kept the earlier word %08h past its deadline",
+                         control_words[k], control_served[k], control_words[main_index]));
+        end
+      end
+    end
+    if (index + 1 >= control_words.size() || control_served[index + 1] >= control_served[index] + CROSSING_NS) begin
+      if (edge_time - control_served[index] > latest_take_ns) begin
+        latest_take_ns = edge_time - control_served[index];
+        latest_take_index = index;
+      end
+    end
+    control_takes++;
+  endtask
+
+  always @(negedge clk) begin
+    if (settings_ready && control_rst_n && errors < MAX_ERRORS) begin
+      if (!control_index.exists(main_control)) begin
+        fail($sformatf("the main domain uses control word %08h, which the ring copy never held", main_control));
+      end else if (control_index[main_control] < main_index) begin
+        fail($sformatf("the main domain went back from control word %08h, served at %0.1f ns, to the older word %08h, served at %0.1f ns",
+                       control_words[main_index], control_served[main_index], main_control,
+                       control_served[control_index[main_control]]));
+        main_index = control_index[main_control];
+      end else if (control_index[main_control] > main_index) begin
+        judge_take(control_index[main_control], clk_edge);
+        main_index = control_index[main_control];
+      end
+
+      // Mark the newest word past its deadline
+      while (due + 1 < control_words.size() && control_served[due + 1] + CROSSING_NS <= clk_edge) begin
+        due++;
+      end
+      if (main_index < due && !control_missed[due]) begin
+        control_missed[due] = 1'b1;
+        progress($sformatf("control word %08h, served at %0.1f ns, is not in use 80 ns after its serve, the main domain holds %08h",
+                           control_words[due], control_served[due], control_words[main_index]));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Status words from the main side
+  // The low 32 bits of each word count the words, so every word is new and none is 0, the ring copy's reset
+  // value. The rate of change moves between every cycle and one change in about 200 cycles.
+  // A word is driven at the falling clk edge and counts as replaced at the rising edge before, where a register's
+  // output would change.
+  logic [STATUS_WIDTH-1:0] status_words [$];
+  realtime                 status_replaced [$];
+
+  function automatic logic [STATUS_WIDTH-1:0] new_status_word(input int number);
+    logic [STATUS_WIDTH-1:0] word;
+    word = STATUS_WIDTH'(number);
+    for (int part = 1; part < 5; part++) begin
+      word |= STATUS_WIDTH'(draw(status_state)) << (32 * part);
+    end
+    return word;
+  endfunction
+
+  initial begin
+    int chance;
+    logic [STATUS_WIDTH-1:0] word;
+    main_status = new_status_word(1);
+    status_words.push_back(main_status);
+    status_replaced.push_back(0.0);
+    wait (settings_ready);
+    wait (rst_n);
+    @(negedge clk);
+    while (!writes_done) begin
+      chance = (range(status_state, 0, 3) == 0) ? 1 : (range(status_state, 0, 1) == 0) ? 4 : 200;
+      repeat (range(status_state, 200, 800)) begin
+        @(negedge clk);
+        if (range(status_state, 1, chance) == 1) begin
+          word = new_status_word(status_words.size() + 1);
+          status_replaced[status_replaced.size() - 1] = clk_edge;
+          status_words.push_back(word);
+          status_replaced.push_back(0.0);
+          main_status = word;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Status judge
+  // The ring side reads the word at every ring_clk edge, so the word that it holds after an edge is judged at the
+  // next edge, 10 ns later. It must be a word that the main side held no more than 80 ns before that read.
+  realtime main_released;
+  int      ring_number = 0;
+  int      status_reads = 0;
+  real     oldest_read_ns = 0.0;
+
+  always @(negedge ring_clk) begin
+    realtime read_time;
+    int      number;
+    read_time = $realtime + RING_PERIOD_NS / 2.0;
+    if (settings_ready && rst_n && ring_rst_n && errors < MAX_ERRORS) begin
+      number = int'(ring_status[31:0]);
+      if (ring_status == '0) begin
+        if (read_time > main_released + CROSSING_NS) begin
+          fail($sformatf("the ring side still reads the status reset value %0.1f ns after the main reset ended",
+                         read_time - main_released));
+        end
+      end else if (number < 1 || number > status_words.size() || status_words[number - 1] !== ring_status) begin
+        fail($sformatf("the ring side reads status %h, a word that the main side never held", ring_status));
+      end else if (number < ring_number) begin
+        fail($sformatf("the ring side went back from status word %0d to the older word %0d", ring_number, number));
+        ring_number = number;
+      end else begin
+        ring_number = number;
+        status_reads++;
+        if (status_replaced[number - 1] > 0.0 && read_time - status_replaced[number - 1] > oldest_read_ns) begin
+          oldest_read_ns = read_time - status_replaced[number - 1];
+        end
+        if (status_replaced[number - 1] > 0.0 && read_time - status_replaced[number - 1] > CROSSING_NS) begin
+          fail($sformatf("status word %0d, replaced on the main side at %0.1f ns, is read on the ring side %0.1f ns later, older than the 8 ring_clk periods",
+                         number, status_replaced[number - 1], read_time - status_replaced[number - 1]));
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Run
+
+  function automatic void summary();
+    $display("CROSSING control: %0d words served, %0d taken, latest %0.1f ns after its serve (word %08h), bound 80 ns",
+             control_words.size() - 1, control_takes, latest_take_ns, control_words[latest_take_index]);
+    $display("CROSSING status: %0d words on the main side, the oldest read %0.1f ns after it was replaced, bound 80 ns",
+             status_words.size(), oldest_read_ns);
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("CROSSING FAIL: no +period_ns given");
+      $finish;
+    end
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("writes=%d", writes)) writes = 400;
+    control_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    status_state = 32'h7F4A7C15 ^ (seed * 32'hC2B2AE35);
+    rst_n = 1'b0;
+    control_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    settings_ready = 1'b1;
+
+    // Release the ring reset, then the main resets
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    control_rst_n = 1'b1;
+    main_released = $realtime;
+    progress("resets released");
+
+    wait (writes_done);
+    if (control_takes == 0) fail("the main domain took no control word");
+    for (int k = 1; k < control_words.size(); k++) begin
+      if (control_missed[k] && !control_reported[k]) begin
+        fail($sformatf("control word %08h, served at %0.1f ns, never reached the main domain, which kept the earlier word %08h past its deadline",
+                       control_words[k], control_served[k], control_words[main_index]));
+      end
+    end
+    if (main_index != control_words.size() - 1) begin
+      fail($sformatf("the main domain ends with control word %08h, not the last one served, %08h",
+                     control_words[main_index], control_words[control_words.size() - 1]));
+    end
+    if (status_reads == 0) fail("the ring side read no status word");
+
+    summary();
+    if (errors == 0) begin
+      $display("CROSSING PASS");
+    end else begin
+      $display("CROSSING FAIL");
+    end
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #1ms;
+    fail("watchdog: the run did not end within 1 ms");
+    $display("CROSSING FAIL");
+    $finish;
+  end
+
+endmodule
