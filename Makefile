@@ -826,6 +826,22 @@ endif
 		$(call crossing_case,crossing_bit_changed))
 	$(call expect_failure,period_sweep,tests/cases/crossing_dropped_write,the main domain kept control word,\
 		$(call crossing_case,crossing_dropped_write))
+	$(call expect_failure,crossing_bench,tests/cases/crossing_late_9 over the period sweep,later than the 8 ring_clk periods,\
+		$(call crossing_bench_case,crossing_late_9))
+	$(call expect_failure,crossing_bench,tests/cases/crossing_late_10 over the period sweep,later than the 8 ring_clk periods,\
+		$(call crossing_bench_case,crossing_late_10))
+	$(call expect_failure,crossing_bench,tests/cases/crossing_kept_earlier,kept the earlier word,\
+		$(call crossing_bench_case,crossing_kept_earlier,$(CROSSING_PERIODS)))
+	$(call expect_failure,crossing_bench,tests/cases/crossing_went_back,the main domain went back,\
+		$(call crossing_bench_case,crossing_went_back,$(CROSSING_PERIODS)))
+	$(call expect_failure,crossing_bench,tests/cases/crossing_bit_changed,which the ring copy never held,\
+		$(call crossing_bench_case,crossing_bit_changed,$(CROSSING_PERIODS)))
+	$(call expect_failure,crossing_bench,tests/cases/status_ack_late,older than the 8 ring_clk periods,\
+		$(call crossing_bench_case,status_ack_late,$(CROSSING_PERIODS)))
+	$(call expect_failure,crossing_bench,tests/cases/status_went_back,the ring side went back,\
+		$(call crossing_bench_case,status_went_back,$(CROSSING_PERIODS)))
+	$(call expect_failure,crossing_bench,tests/cases/crossing_unbuilt,without a verdict,\
+		$(call crossing_bench_case,crossing_unbuilt,$(CROSSING_PERIODS)))
 	$(call expect_failure,period_sweep,a period list that cannot be read,cannot read the period list,\
 		$(period_sweep) --periods 0.8:0.9 --out $(bad_dir)/period_sweep)
 	$(call expect_failure,clock_report,the east-edge registers against a target of 250 ps,off its target,\
