@@ -1048,6 +1048,7 @@ ci-bench-grades:
 
 ci-sweep:
 	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
+	$(MAKE) --no-print-directory crossing-bench CHECK_DIR=$(CI_OUT)
 
 ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad \
 	equiv-subcarrier_eq_t3 equiv-bad-subcarrier_eq_t3 pin-order-subcarrier_eq_t3 pin-order-bad
