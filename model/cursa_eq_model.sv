@@ -1,5 +1,10 @@
 // CURSA-EQ reference model
 
+// Taps per filter: 4, or 3 for the three-tap derivative
+`ifndef CURSA_NUM_TAPS
+`define CURSA_NUM_TAPS 4
+`endif
+
 // Main-domain state, declared by the model and held by the state type
 `define CURSA_EQ_MAIN_STATE \
     logic        sync_first;                          \
@@ -141,6 +146,10 @@ package cursa_eq_model_pkg;
 
   localparam int STATUS_ROWS = 10;
   localparam int LOG_DEPTH = 64;
+
+  // The tap store keeps all 16 words of a subcarrier. Words of taps from NUM_TAPS up take only the zero gradients
+  // that the partitions return for them, so they keep their initial value of 0.
+  localparam int NUM_TAPS = `CURSA_NUM_TAPS;
 
   typedef struct {
     logic        run;

@@ -1,5 +1,10 @@
 // Subcarrier equalizer model
 
+// Taps per filter: 4, or 3 for the three-tap derivative
+`ifndef CURSA_NUM_TAPS
+`define CURSA_NUM_TAPS 4
+`endif
+
 module subcarrier_eq_model (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +30,13 @@ module subcarrier_eq_model (
   output logic [13:0] gradient_real,
   output logic [13:0] gradient_imag
 );
+
+  // Taps from NUM_TAPS to 3 of each filter stay at zero, take no write and return a zero gradient
+  localparam int NUM_TAPS = `CURSA_NUM_TAPS;
+
+  function automatic bit tap_used(input int j);
+    return j % 4 < NUM_TAPS;
+  endfunction
 
   // Cosine and sine tables
   logic signed [7:0] cos_table [1024];
@@ -88,7 +100,7 @@ module subcarrier_eq_model (
       sum_i = 0;
       sum_q = 0;
       for (int q = 0; q < 2; q++) begin
-        for (int n = 0; n < 4; n++) begin
+        for (int n = 0; n < NUM_TAPS; n++) begin
           j = (2 * p + q) * 4 + n;
           hr = int'(tap_part(taps_re, j));
           hi = int'(tap_part(taps_im, j));
@@ -229,7 +241,7 @@ module subcarrier_eq_model (
         logic [127:0] next_im;
         next_re = shadow_re;
         next_im = shadow_im;
-        if (tap_valid_q) begin
+        if (tap_valid_q && tap_used(int'(tap_index_q))) begin
           next_re[8*tap_index_q +: 8] = tap_real_q;
           next_im[8*tap_index_q +: 8] = tap_imag_q;
         end
@@ -453,8 +465,10 @@ module subcarrier_eq_model (
             filter_input(current, previous, q, n, xr, xi);
             si = signs[2*p] ? -1 : 1;
             sq = signs[2*p+1] ? -1 : 1;
-            gradient_re[j] <= gradient_re[j] + si * xr + sq * xi;
-            gradient_im[j] <= gradient_im[j] + sq * xr - si * xi;
+            if (tap_used(j)) begin
+              gradient_re[j] <= gradient_re[j] + si * xr + sq * xi;
+              gradient_im[j] <= gradient_im[j] + sq * xr - si * xi;
+            end
           end
         end
 

@@ -2164,6 +2164,14 @@ module cursa_eq_tb;
   endtask
 
   // A constant-sign gradient drives taps to both accumulator limits
+  // Without tap 3 the symbol at the limits has half the sum, -127 on X and 128 on Y.
+  localparam logic [31:0] LIMIT_SYMBOL = (NUM_TAPS > 3) ? 32'h0808F8F8 : 32'h0404FCFC;
+
+  // Accumulators of taps that the partitions leave out never move from 0
+  function automatic logic [27:0] limit_or_zero(input int n, input logic [27:0] limit);
+    return (n < NUM_TAPS) ? limit : 28'd0;
+  endfunction
+
   task automatic test_tap_limits();
     int components [8];
     longint reached;
@@ -2195,12 +2203,12 @@ module cursa_eq_tb;
     check(reached > 0 && reached <= blocks - 3, $sformatf("the negative limit was reached in block %0d", reached));
     for (int k = 0; k < 4; k++) begin
       check(model.store_real[16 * k + 1] == 28'h7FFFFFF &&
-            model.store_real[16 * k + 3] == 28'h7FFFFFF &&
+            model.store_real[16 * k + 3] == limit_or_zero(3, 28'h7FFFFFF) &&
             model.store_real[16 * k + 9] == 28'h8000000 &&
-            model.store_real[16 * k + 11] == 28'h8000000,
+            model.store_real[16 * k + 11] == limit_or_zero(3, 28'h8000000),
             $sformatf("subcarrier %0d accumulators are not at their limits", k));
-      check(symbol_data[k] == 32'h0808F8F8, $sformatf("subcarrier %0d: symbol %08h at the limits, expected 0808F8F8", k,
-                                                      symbol_data[k]));
+      check(symbol_data[k] == LIMIT_SYMBOL, $sformatf("subcarrier %0d: symbol %08h at the limits, expected %08h", k,
+                                                      symbol_data[k], LIMIT_SYMBOL));
     end
 
     // Full-scale samples on the saturated taps drive the filter and the derotator into saturation
@@ -3301,6 +3309,9 @@ module cursa_eq_tb;
     $display("%s: seed %0d, clk period %0.3f ns, rst_n minimum %0d cycles, %0d model instances%s%s",
              test, seed, period_ns, main_reset_cycles, POOL, model_only ? ", model alone" : "",
              test_mode ? ", test mode" : "");
+    if (NUM_TAPS != 4) begin
+      $display("FIGURE taps_per_filter %0d", NUM_TAPS);
+    end
 
     // Run each test of a comma-separated list, the later ones from where the one before ended
     begin

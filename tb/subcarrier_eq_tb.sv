@@ -2,7 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Taps per filter: 4, or 3 for the three-tap derivative
+`ifndef CURSA_NUM_TAPS
+`define CURSA_NUM_TAPS 4
+`endif
+
 module subcarrier_eq_tb;
+
+  localparam int NUM_TAPS = `CURSA_NUM_TAPS;
 
   string test;
   int    seed;
@@ -149,8 +156,22 @@ module subcarrier_eq_tb;
   int short_windows = 0;
   int valid_symbols = 0;
 
+  // Nonzero writes of each tap index that a commit then took into use
+  // They are counted here because a process of their own would move the random streams of the stimulus.
+  int tap_writes [16] = '{default: 0};
+  bit tap_pending [16] = '{default: 1'b0};
+
   always @(negedge clk) begin
     if (compare) begin
+      for (int j = 0; j < 16; j++) begin
+        if (tap_valid && tap_index == 4'(j)) begin
+          tap_pending[j] = ({tap_real, tap_imag} != '0);
+        end
+        if (tap_commit && tap_pending[j]) begin
+          tap_writes[j]++;
+          tap_pending[j] = 1'b0;
+        end
+      end
       checks++;
       if (dut_symbol_valid !== model_symbol_valid || dut_symbol_data !== model_symbol_data) begin
         fail($sformatf("cycle %0d: symbol valid %0b data %08h, model expects %0b %08h", cycle, dut_symbol_valid,
@@ -323,6 +344,9 @@ module subcarrier_eq_tb;
     settings_ready = 1'b1;
     $display("%s: seed %0d, clk period %0.3f ns, %0d cycles%s", test, seed, period_ns, cycles,
              test_mode ? ", test mode" : "");
+    if (NUM_TAPS != 4) begin
+      $display("FIGURE taps_per_filter %0d", NUM_TAPS);
+    end
 
     case (test)
       "random": test_random();
@@ -333,6 +357,17 @@ module subcarrier_eq_tb;
              valid_symbols, windows, short_windows, errors);
     if (windows == 0 || short_windows == 0) begin
       fail("the run returned no window, or no short one");
+    end
+
+    // Every index, the taps that the partition leaves out included, must have had a nonzero value committed
+    for (int j = 0; j < 16; j++) begin
+      if (tap_writes[j] == 0) begin
+        fail($sformatf("no nonzero write of tap index %0d was committed", j));
+      end
+    end
+    if (NUM_TAPS != 4) begin
+      $display("%s: committed nonzero writes of tap 3 of each filter: %0d %0d %0d %0d", test,
+               tap_writes[3], tap_writes[7], tap_writes[11], tap_writes[15]);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
