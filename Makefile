@@ -575,6 +575,67 @@ ram-gates-held:
 	$(call run_check,side_by_side,$(CHECK_DIR)/side_by_side_tap_store_gate_test.log,\
 		$(call mutant_side_by_side,tap_store_gate_test,cursa_eq))
 
+# Benches of a level with its design description's defines
+# Every run of BENCH_LEVEL's benches, the extra benches of its sign-off
+# configuration included, in the simulator. The three-tap derivative's
+# descriptions define CURSA_NUM_TAPS, so this is the quick check of its
+# models and benches ahead of the sign-off command's own build.
+BENCH_LEVEL ?= subcarrier_eq_t3
+bench_runs = $(CHECK_PYTHON) tests/bench_runs.py --simulator "$(CHECK_SIM)" --jobs $(THREADS)
+
+.PHONY: bench-runs four-tap-compare bench-bad
+
+bench-runs:
+	$(call run_check,bench_runs,$(CHECK_DIR)/bench_runs_$(BENCH_LEVEL).log,\
+		$(bench_runs) --level $(BENCH_LEVEL) --out $(CHECK_DIR)/bench_runs/$(BENCH_LEVEL))
+
+# Four-tap runs against release 1.5
+# The top bench's runs at both grades' periods and the partition bench's
+# runs, on this tree and on the RTL, models and benches of release 1.5, must
+# print the same lines. The release is taken out of git into a folder of its
+# own under the comparison's.
+FOUR_TAP_RELEASE := 8da490f
+four_tap_compare = $(CHECK_PYTHON) tests/four_tap_compare.py --release $(FOUR_TAP_RELEASE) \
+	--simulator "$(CHECK_SIM)" --jobs $(THREADS)
+
+four-tap-compare:
+	$(call run_check,four_tap_compare,$(CHECK_DIR)/four_tap_compare.log,$(four_tap_compare) --out $(BUILD)/four_tap_compare)
+
+# Bad cases of the derivative's benches
+# A partition that uses tap 3 must fail the partition bench at three taps,
+# a filter that finds its taps at NUM_TAPS*f must fail the top bench, a
+# partition bench that prints one line more must fail the four-tap
+# comparison, and a bench built without the define must fail the
+# derivative's goal. Each runs one run or one bench, so that the target
+# stays cheap.
+t3_no_define_log = $(bad_dir)/t3_no_define.log
+t3_no_define_checks := design,bench,goals
+
+bench-bad:
+	$(call expect_failure,bench_runs,tests/cases/t3_tap3_used,model expects,$(call make_mutant,t3_tap3_used) \
+		&& $(bench_runs) --level subcarrier_eq_t3 --bench subcarrier_eq_tb --run seed=1 \
+			--changed $(call mutant_tree,t3_tap3_used) --out $(bad_dir)/bench_runs/t3_tap3_used)
+	$(call expect_failure,bench_runs,tests/cases/t3_tap_stride,design and model disagree,$(call make_mutant,t3_tap_stride) \
+		&& $(bench_runs) --level cursa_eq_t3 --run workload \
+			--changed $(call mutant_tree,t3_tap_stride) --out $(bad_dir)/bench_runs/t3_tap_stride)
+	$(call expect_failure,four_tap_compare,tests/cases/four_tap_extra_line,line 2 changed,\
+		mkdir -p $(bad_dir)/four_tap_extra_line \
+		&& sed -f tests/cases/four_tap_extra_line/bench.sed $$(cat tests/cases/four_tap_extra_line/file) \
+			> $(bad_dir)/four_tap_extra_line/subcarrier_eq_tb.sv \
+		&& $(four_tap_compare) --bench subcarrier_eq:subcarrier_eq_tb --periods 0.889 --run seed=1 \
+			--replace $$(cat tests/cases/four_tap_extra_line/file)=$(bad_dir)/four_tap_extra_line/subcarrier_eq_tb.sv \
+			--out $(bad_dir)/four_tap_compare)
+	@echo "bench-bad: t3_no_define, expecting the goal bench_taps_per_filter to fail"
+	@if signoff run tests/cases/t3_no_define/subcarrier_eq_t3.toml --only $(t3_no_define_checks) -j $(THREADS) \
+			--out $(bad_dir)/t3_no_define > $(t3_no_define_log) 2>&1; then \
+		echo "bench-bad: the derivative's goals passed on a bench built without the define, which they must not"; exit 1; \
+	fi; \
+	if ! grep -q '\(fail\|error\) bench_taps_per_filter' $(t3_no_define_log); then \
+		echo "bench-bad: the sign-off run failed without naming bench_taps_per_filter, see $(t3_no_define_log)"; exit 1; \
+	fi; \
+	grep -h '^\(PASS\|FAIL\|ERROR\)\|bench_taps_per_filter:\|^SIGNOFF' $(t3_no_define_log)
+	@echo "bench-bad: every bad case failed as it must"
+
 # Static drop at the specification's macro power
 # Each partition draws what its own sign-off run recorded.
 DROP_MACRO_MW = fakeregfile_128x64 1.5 fakeram7_64x28 0.8 \
@@ -887,8 +948,9 @@ signoff:
 # Continuous integration
 # The test command of the README. It runs the sign-off command's function
 # checks on both levels, the partition's flow through placement with its
-# gate and floorplan check, the equivalence of that netlist, and the early
-# constraint checks of every level.
+# gate and floorplan check, the equivalence of that netlist, the early
+# constraint checks of every level, the four-tap comparison with release 1.5
+# and the bad cases of the three-tap derivative's benches.
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-parts ci-bench ci-flow ci-early gate-subcarrier_eq $(addprefix ci-bench-,subcarrier_eq cursa_eq grades) ci-sweep
@@ -901,7 +963,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
 	@echo "ci: PASS"
 
-ci-parts: ci-bench ci-flow ci-early grade-designs-current
+ci-parts: ci-bench ci-flow ci-early grade-designs-current bench-bad four-tap-compare
 
 ci-bench: $(addprefix ci-bench-,subcarrier_eq cursa_eq grades) ci-sweep
 
