@@ -602,8 +602,9 @@ four-tap-compare:
 	$(call run_check,four_tap_compare,$(CHECK_DIR)/four_tap_compare.log,$(four_tap_compare) --out $(BUILD)/four_tap_compare)
 
 # Bad cases of the derivative's benches
-# A partition that uses tap 3 must fail the partition bench at three taps,
-# a filter that finds its taps at NUM_TAPS*f must fail the top bench, a
+# A partition that uses tap 3, or returns a gradient for it, must fail the
+# partition bench at three taps, a filter that finds its taps at NUM_TAPS*f
+# must fail the top bench, a
 # partition bench that prints one line more must fail the four-tap
 # comparison, and a bench built without the define must fail the
 # derivative's goal. Each runs one run or one bench, so that the target
@@ -615,6 +616,9 @@ bench-bad:
 	$(call expect_failure,bench_runs,tests/cases/t3_tap3_used,model expects,$(call make_mutant,t3_tap3_used) \
 		&& $(bench_runs) --level subcarrier_eq_t3 --bench subcarrier_eq_tb --run seed=1 \
 			--changed $(call mutant_tree,t3_tap3_used) --out $(bad_dir)/bench_runs/t3_tap3_used)
+	$(call expect_failure,bench_runs,tests/cases/t3_tap3_gradient,model expects 1 3 0000 0000,$(call make_mutant,t3_tap3_gradient) \
+		&& $(bench_runs) --level subcarrier_eq_t3 --bench subcarrier_eq_tb --run seed=1 \
+			--changed $(call mutant_tree,t3_tap3_gradient) --out $(bad_dir)/bench_runs/t3_tap3_gradient)
 	$(call expect_failure,bench_runs,tests/cases/t3_tap_stride,design and model disagree,$(call make_mutant,t3_tap_stride) \
 		&& $(bench_runs) --level cursa_eq_t3 --run workload \
 			--changed $(call mutant_tree,t3_tap_stride) --out $(bad_dir)/bench_runs/t3_tap_stride)
