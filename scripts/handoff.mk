@@ -110,11 +110,16 @@ endef
 # The first case lacks a SPEF and holds an incomplete clock report, and the
 # manifest script must fail on both. In the second, the partition's sign-off
 # run timed another layout and lacks the TT parasitics, and the top
-# has no sign-off run at all.
+# has no sign-off run at all. The third holds two tops changed in metal
+# only, whose runs record the base's final.def as well: the 1.125 GHz top's
+# source holds the base's layout, and the 1.2 GHz top's run records the
+# base's alone.
 handoff_bad_case := tests/cases/handoff_missing_view
 handoff_bad_log = $(CHECK_DIR)/bad/handoff_manifest.log
 handoff_stale_case := tests/cases/handoff_signoff_missing
 handoff_stale_log = $(CHECK_DIR)/bad/handoff_signoff.log
+handoff_metal_case := tests/cases/handoff_metal_base
+handoff_metal_log = $(CHECK_DIR)/bad/handoff_metal.log
 
 handoff-bad:
 	@mkdir -p $(dir $(handoff_bad_log))
@@ -141,5 +146,15 @@ handoff-bad:
 		&& grep -q 'cursa_eq/parasitics/SS.spef: missing' $(handoff_stale_log) \
 		|| { echo "handoff-bad: the expected faults were not named, see $(handoff_stale_log)"; exit 1; }
 	@grep -h 'FAIL' $(handoff_stale_log)
+	@echo "handoff-bad: expecting a failure on $(handoff_metal_case)"
+	@if $(HANDOFF_PYTHON) scripts/handoff_manifest.py --check-signoff --source $(handoff_metal_case) \
+		--signoff $(handoff_metal_case)/signoff $(addprefix --grade ,$(GRADES)) cursa_eq/cursa_eq_SS.spef \
+		$(foreach grade,$(GRADES),cursa_eq_$(grade)/cursa_eq_SS.spef) > $(handoff_metal_log) 2>&1; then \
+		echo "handoff-bad: the sign-off check took a base's layout for the top's own"; exit 1; \
+	fi
+	@grep -q 'signoff/cursa_eq: the sign-off run timed another layout' $(handoff_metal_log) \
+		&& grep -q 'cursa_eq_1g2/report.json: records no layout of cursa_eq_1g2 under build/cursa_eq_1g2/final.def' $(handoff_metal_log) \
+		|| { echo "handoff-bad: the expected faults were not named, see $(handoff_metal_log)"; exit 1; }
+	@grep -h 'FAIL' $(handoff_metal_log)
 
 checks-bad: handoff-bad

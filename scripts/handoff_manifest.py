@@ -9,6 +9,7 @@ import re
 import struct
 import subprocess
 import sys
+import tomllib
 
 # GDSII record types
 GDS_HEADER = 0x00
@@ -24,6 +25,8 @@ def parse_arguments():
     parser.add_argument("--manifest", help="manifest to write")
     parser.add_argument("--source", required=True, help="folder the views were taken from")
     parser.add_argument("--signoff", help="folder of the sign-off runs, one a level, whose parasitics are handed off")
+    parser.add_argument("--configs", default="signoff",
+                        help="folder of the sign-off configurations, LEVEL.toml, whose [files] def each run timed")
     parser.add_argument("--check-signoff", action="store_true", help="check the sign-off runs alone, write nothing")
     parser.add_argument("--as-found", action="store_true", help="the views were taken as found, not built")
     parser.add_argument("--allow-empty", default="", help="regular expression of GDS cells that may be empty")
@@ -202,7 +205,7 @@ def sha256(path):
 
 # Check the sign-off runs
 # A run must have timed the layout that is handed off. Its report records
-# the hash of the level's final.def among its inputs.
+# the hash of each input under the input's path in the run's own checkout.
 def signoff_views(views):
     levels = {}
     for view in views:
@@ -212,7 +215,18 @@ def signoff_views(views):
     return levels
 
 
-def check_signoff(signoff, source, views):
+def layout_name(configs, level):
+    """Name of the level's layout in its sign-off report, or a fault."""
+    path = os.path.join(configs, f"{level}.toml")
+    try:
+        with open(path, "rb") as file:
+            name = tomllib.load(file)["files"]["def"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        return None, f"{path}: no [files] def ({type(error).__name__}: {error})"
+    return name, None
+
+
+def check_signoff(signoff, source, views, configs):
     """Return the faults and, for each SPEF view, the sign-off file it is taken from."""
     faults = []
     origins = {}
@@ -221,34 +235,35 @@ def check_signoff(signoff, source, views):
         run = os.path.join(signoff, level)
         report = os.path.join(run, "report.json")
         layout = os.path.join(source, level, "final.def")
-        verdict = None
-        if not os.path.isfile(report):
+        name, fault = layout_name(configs, level)
+        recorded = None
+        if fault:
+            faults.append(fault)
+        elif not os.path.isfile(report):
             faults.append(f"{report}: missing")
         else:
+            # Look the layout up by the configuration's name for it. A change
+            # in metal only also records its base's final.def, and the source
+            # can be another checkout's build folder, so neither the ending of
+            # a name nor the source's path relative to this checkout picks the
+            # level's own layout.
             try:
                 with open(report) as file:
                     data = json.load(file)
                 verdict = data["verdict"]
-                recorded = {name: digest for name, digest in data["inputs"].items()
-                            if name == f"{level}/final.def" or name.endswith(f"/{level}/final.def")}
-                # A change in metal only also records its base's final.def, so
-                # the level's own layout is the one at the hand-off's source
-                if len(recorded) > 1:
-                    own = os.path.normpath(os.path.relpath(layout))
-                    recorded = {name: digest for name, digest in recorded.items() if os.path.normpath(name) == own}
-                recorded = list(recorded.values())
-            except (OSError, ValueError, KeyError, AttributeError) as error:
+                recorded = data["inputs"].get(name)
+                if recorded is None:
+                    faults.append(f"{report}: records no layout of {level} under {name}")
+            except (OSError, ValueError, KeyError, AttributeError, TypeError) as error:
                 faults.append(f"{report}: unreadable ({error})")
                 recorded = None
-            if recorded is not None and len(recorded) != 1:
-                faults.append(f"{report}: records no single layout of {level}")
-            elif recorded is not None:
-                if not os.path.isfile(layout):
-                    faults.append(f"{layout}: missing")
-                elif sha256(layout) != recorded[0]:
-                    faults.append(f"{run}: the sign-off run timed another layout than {layout}")
-                else:
-                    summaries.append(f"{level}: {verdict} in {run}, layout final.def {recorded[0][:12]}")
+        if recorded is not None:
+            if not os.path.isfile(layout):
+                faults.append(f"{layout}: missing")
+            elif sha256(layout) != recorded:
+                faults.append(f"{run}: the sign-off run timed another layout than {layout}")
+            else:
+                summaries.append(f"{level}: {verdict} in {run}, layout final.def {recorded[:12]}")
         files = [(os.path.join(run, "layout", "final.v"), check_netlist)]
         for view, corner in spefs:
             path = os.path.join(run, "parasitics", f"{corner}.spef")
@@ -273,7 +288,7 @@ def main():
     origins = {}
     summaries = []
     if arguments.signoff:
-        faults, origins, summaries = check_signoff(arguments.signoff, arguments.source, arguments.views)
+        faults, origins, summaries = check_signoff(arguments.signoff, arguments.source, arguments.views, arguments.configs)
         if not origins:
             faults.append("no SPEF view is expected, so no sign-off run is read")
     if arguments.check_signoff:
