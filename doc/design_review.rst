@@ -953,3 +953,107 @@ Run 33 is the first release run of release 1.4.1
      - Each top's configuration lists those flops as qualified crossings,
        by grade, with the reason.
      - The crossings check of both tops in run 35 and run 36.
+
+Release 1.5 and the three-tap derivative
+----------------------------------------
+
+The plan's review of the three-tap derivative (findings 24 to 28 above) and
+the reading of release 1.5 with its run record gave these rows. Run 37
+(``runs/r37_release_1_6_step1.rst``) is the derivative's first synthesis,
+outline and placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 87
+     - Plan finding 24: the register map has no tap access, so a top-bench
+       run that writes tap 3 over the ring and reads it back describes a
+       path that does not exist.
+     - serious
+     - Tap 3 accumulators start at 0 and never move, the register map and
+       software are the four-tap part's, and the block carries no part
+       identity (specification, Three-tap derivative; integration notes,
+       Parts). The partition bench writes every tap index directly, tap 3
+       included, and fails a run in which an index never had a nonzero
+       value committed.
+     - ``t3_tap3_used`` and ``t3_tap3_gradient`` fail the partition bench
+       at three taps (``make bench-bad``, run 37).
+   * - 88
+     - Plan finding 25: at three taps the four-tap models apply tap 3, and
+       editing the locked bench or model for the derivative could change
+       the four-tap runs unseen.
+     - serious
+     - Both models and benches take the taps per filter from
+       ``CURSA_NUM_TAPS``, and every four-tap run is compared with release
+       1.5's, line for line.
+     - ``make four-tap-compare`` in run 37 and in CI: 32 runs, the same
+       738 lines as 8da490f; its bad case fails with "line 2 changed".
+   * - 89
+     - Plan finding 26: the project's scripts took files and plusargs from
+       the design description and ignored defines, so on the derivative
+       they would build four taps against a four-tap model and pass.
+     - serious
+     - Synthesis, the equivalence reference, the period sweep, the
+       side-by-side runs, the RTL X check and the crossing delay steps take
+       the defines of the level's design description. The benches print
+       ``FIGURE taps_per_filter 3`` under the define, and both derivative
+       limits hold the figure at 3.
+     - ``t3_no_define`` fails the goal (``make bench-bad``);
+       ``make equiv-bad-subcarrier_eq_t3`` finds the derivative's netlist
+       not equivalent to the RTL without the define;
+       ``tests/cases/design_defines_list`` stops the scripts. Run 37.
+   * - 90
+     - Plan finding 27: a change such as ``tap_real[NUM_TAPS*f + n]`` is
+       identical at four taps and breaks three filters at three taps, which
+       CI would not see.
+     - serious
+     - CI runs the derivative partition's lock, design, bench, coverage and
+       mutants as one more side-by-side part, the early checks of both
+       derivative levels, its equivalence and the derivative's bad cases.
+     - ``t3_tap_stride`` fails the top bench's workload run; ``.ci/run``
+       passed in run 37 (time in the run record).
+   * - 91
+     - Plan finding 28: a die area copied from the derivative's own
+       measured layout cannot fail, and at 200 rows the die is 1.74 to 1,
+       under the 1.8 minimum.
+     - serious
+     - The outline is sized from the first synthesis with release 1.5's
+       measured growth (11.2%) at 54%, on 188 rows: 226.644 by 117.420 um,
+       26,613 um2, 1.93 to 1. The room beside each register file (17.16 um)
+       and the ring's fence are re-planned (specification, Outline of the
+       three-tap derivative).
+     - Run 37's floorplan, the layout targets of the placed top, and the
+       die area to be locked as a goal of ``cursa_eq_t3``.
+   * - 92
+     - The top bench reports a late control crossing only from 21 or 22
+       ``clk`` cycles of delay, where the bound breaks from 9 or 10.
+     - serious
+     - A bench of the control and status crossings alone
+       (``tests/crossing_tb.sv``) judges the words at the module
+       boundaries by the bound, at the sweep's 13 periods and 8 clock
+       phases.
+     - ``make crossing-bench`` (104 runs pass on the RTL) and the bad cases
+       ``crossing_late_9`` and ``crossing_late_10``, which fail from the
+       delay at which the bound breaks, 10 cycles at 0.833 ns and 9 at
+       0.889 ns (run 37).
+   * - 93
+     - ``make handoff HANDOFF_FROM=DIR`` from another checkout fails at a
+       top changed in metal only, because the hand-off script matched the
+       recorded layout by its path relative to the current checkout.
+     - minor
+     - The script takes each level's layout from ``[files] def`` of its
+       sign-off configuration, which works from any folder.
+     - The hand-off from a second checkout of 8da490f in run 37, and the
+       bad case ``handoff_metal_base``.
+   * - 94
+     - 18 (1.125 GHz) and 16 (1.2 GHz) drc windows crossed by a net that
+       release 1.5 rerouted were checked by no run.
+     - minor
+     - Further seeds of the sign-off drc on release 1.5's tops.
+     - The seed runs of run 37 (counts in the run record).
