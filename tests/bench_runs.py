@@ -3,14 +3,15 @@
 
 import argparse
 import concurrent.futures
-import json
 import os
 import shutil
 import sys
 import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import design_description  # noqa: E402
 import scan_shift  # noqa: E402
+import side_by_side  # noqa: E402
 from side_by_side import CheckError, read  # noqa: E402
 from period_sweep import periods, run, run_name, source_list  # noqa: E402
 
@@ -21,26 +22,23 @@ def say(text):
     print(f"{LABEL}: {text}", flush=True)
 
 
-# Benches of a level: the design description's own and each extra bench of its configuration
+# Benches of a level: the design description's own and each extra bench of its configuration,
+# each with its include folders and defines, as the side-by-side runs read them
 def level_benches(root, level):
-    design = json.loads(read(os.path.join(root, "designs", f"{level}.json")))
+    design = design_description.read(root, level)
     config = tomllib.loads(read(os.path.join(root, "signoff", f"{level}.toml")))
-    defines = dict(design.get("defines") or {})
-    defines.update(design["bench"].get("defines") or {})
-    benches = [(design["bench"]["top"], design["bench"]["files"], design["bench"]["plusargs"])]
-    for extra in config.get("extra_bench", []):
-        benches.append((extra["top"], extra["files"], extra["plusargs"]))
-    return design, config, defines, benches
+    benches = side_by_side.level_benches(root, level)[-1]
+    return design, config, benches
 
 
 # Write the file list of one bench: defines, the kit's cells, the design, the macro models and the bench
 # A changed tree's rtl/ files, and each replaced file that the bench reads, stand in for the root's own.
 def write_listing(root, level, bench_top, folder, flow_home, changed=None, replace=None):
-    design, config, defines, benches = level_benches(root, level)
+    design, config, benches = level_benches(root, level)
     found = [bench for bench in benches if bench[0] == bench_top]
     if not found:
         raise CheckError(f"{level} has no bench {bench_top}")
-    _, bench_files, plusargs = found[0]
+    _, bench_files, plusargs, inc, defines = found[0]
     paths, replaced = source_list(root, changed, {"files": design["files"], "bench": {"files": bench_files}}, config, folder)
     for path, source in (replace or {}).items():
         target = os.path.abspath(os.path.join(root, path))
@@ -55,7 +53,7 @@ def write_listing(root, level, bench_top, folder, flow_home, changed=None, repla
     scan_shift.write_wrappers(paths, kit, cells)
     listing = os.path.join(folder, "files.f")
     with open(listing, "w") as out:
-        out.write("\n".join([f"-D{name}={value}" for name, value in defines.items()] + kit + [cells] + paths) + "\n")
+        out.write("\n".join(design_description.options(root, inc, defines) + kit + [cells] + paths) + "\n")
     return listing, plusargs, defines, replaced, design["clocks"][0]["period_ns"]
 
 
@@ -78,12 +76,14 @@ def main():
         out = os.path.abspath(arguments.out)
         shutil.rmtree(out, ignore_errors=True)
         os.makedirs(out)
-        _, _, defines, benches = level_benches(root, arguments.level)
+        _, _, benches = level_benches(root, arguments.level)
         tops = [bench[0] for bench in benches if not arguments.bench or bench[0] in arguments.bench]
         if not tops:
             raise CheckError(f"no bench of {arguments.level} is named {', '.join(arguments.bench)}")
         changed = os.path.abspath(arguments.changed) if arguments.changed else None
-        say(f"{arguments.level} with {' '.join(f'{name}={value}' for name, value in defines.items()) or 'no define'}")
+        for top, _, _, _, defines in benches:
+            if top in tops:
+                say(f"{arguments.level} {top} with {design_description.summary(defines) or 'no define'}")
 
         # List the files of each bench and pick its runs
         jobs = []
@@ -114,7 +114,7 @@ def main():
                 results[name] = future.result()
                 verdict, detail = results[name]
                 say(f"{name}: {verdict}{' ' + detail if detail else ''}")
-    except (CheckError, scan_shift.CheckError) as error:
+    except (CheckError, scan_shift.CheckError, design_description.DescriptionError) as error:
         say(f"FAIL {error}")
         return 1
 

@@ -12,6 +12,7 @@ import sys
 import tarfile
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import design_description  # noqa: E402
 import scan_shift  # noqa: E402
 from side_by_side import CheckError, read, run_bench  # noqa: E402
 from period_sweep import periods, run_name  # noqa: E402
@@ -155,7 +156,7 @@ def main():
                     say(f"  this tree: {new}")
                 else:
                     say(f"{name}: {len(results['this'][2])} lines, identical")
-    except (CheckError, scan_shift.CheckError) as error:
+    except (CheckError, scan_shift.CheckError, design_description.DescriptionError) as error:
         say(f"FAIL {error}")
         return 1
 
