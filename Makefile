@@ -720,14 +720,8 @@ bench-bad:
 			--replace $$(cat tests/cases/four_tap_extra_line/file)=$(bad_dir)/four_tap_extra_line/subcarrier_eq_tb.sv \
 			--out $(bad_dir)/four_tap_compare)
 	@echo "bench-bad: t3_no_define, expecting the goal bench_taps_per_filter to fail"
-	@if signoff run tests/cases/t3_no_define/subcarrier_eq_t3.toml --only $(t3_no_define_checks) -j $(THREADS) \
-			--out $(bad_dir)/t3_no_define > $(t3_no_define_log) 2>&1; then \
-		echo "bench-bad: the derivative's goals passed on a bench built without the define, which they must not"; exit 1; \
-	fi; \
-	if ! grep -q '\(fail\|error\) bench_taps_per_filter' $(t3_no_define_log); then \
-		echo "bench-bad: the sign-off run failed without naming bench_taps_per_filter, see $(t3_no_define_log)"; exit 1; \
-	fi; \
-	grep -h '^\(PASS\|FAIL\|ERROR\)\|bench_taps_per_filter:\|^SIGNOFF' $(t3_no_define_log)
+	$(call expect_signoff_failure,bench-bad,tests/cases/t3_no_define/subcarrier_eq_t3.toml,$(t3_no_define_checks),\
+		$(t3_no_define_log),\(fail\|error\) bench_taps_per_filter,^\(PASS\|FAIL\|ERROR\)\|bench_taps_per_filter:\|^SIGNOFF)
 	@echo "bench-bad: every bad case failed as it must"
 
 # Static drop at the specification's macro power
@@ -839,6 +833,20 @@ pin-order-bad:
 # Bad inputs
 # Every check must fail on its own bad case, so that it is seen to catch
 # the fault it looks for.
+
+# A sign-off run that must fail with a message
+# The arguments are the label, the configuration, the checks, the log (its
+# folder without .log is the run's), the message and the lines to show.
+define expect_signoff_failure
+	@mkdir -p $(dir $(4))
+	@if signoff run $(2) --only $(3) -j $(THREADS) --out $(basename $(4)) > $(4) 2>&1; then \
+		echo "$(1): signoff run $(2) --only $(3) passed, which it must not"; exit 1; \
+	fi; \
+	if ! grep -q '$(5)' $(4); then \
+		echo "$(1): signoff run $(2) failed without '$(5)', see $(4)"; exit 1; \
+	fi; \
+	grep -h '$(6)' $(4)
+endef
 bad_dir := $(CHECK_DIR)/bad
 bad_scan_lengths := 1303,1304,1303,1304,1303,1304,1303,1304,1468,245
 bad_small := tests/cases/flat_timing_slack
@@ -1032,14 +1040,8 @@ frozen-bad:
 	$(CHECK_PYTHON) scripts/frozen_reference.py $(BUILD)/subcarrier_eq/final.def \
 		--move-pin clk 0.144 --out $(BUILD)/frozen_moved_pin/final.def
 	@echo "frozen-bad: expecting the frozen check to fail on the moved clk pin"
-	@if signoff run tests/cases/frozen_moved_pin/subcarrier_eq.toml --only frozen -j $(THREADS) \
-			--out $(bad_dir)/frozen_moved_pin > $(frozen_bad_log) 2>&1; then \
-		echo "frozen-bad: the frozen check passed on a moved pin, which it must not"; exit 1; \
-	fi; \
-	if ! grep -q 'fail pins: 1 changes: clk ' $(frozen_bad_log); then \
-		echo "frozen-bad: the frozen check failed without naming clk, see $(frozen_bad_log)"; exit 1; \
-	fi; \
-	grep -h 'frozen\|fail ' $(frozen_bad_log)
+	$(call expect_signoff_failure,frozen-bad,tests/cases/frozen_moved_pin/subcarrier_eq.toml,frozen,\
+		$(frozen_bad_log),fail pins: 1 changes: clk ,frozen\|fail )
 
 # Sign-off
 # Every level is built to GDS with its views, each gets a whole sign-off run

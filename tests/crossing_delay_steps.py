@@ -8,6 +8,10 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from crossing_bench import numbers  # noqa: E402
+from side_by_side import CheckError  # noqa: E402
+
 LABEL = "crossing_delay_steps"
 CROSSING_NS = 80.0
 CASE = "tests/cases/crossing_late"
@@ -31,17 +35,6 @@ EVENT = re.compile(r"^CROSSING (serve|take|main reset) at ([0-9.]+) ns, word ([0
 
 def say(text):
     print(f"{LABEL}: {text}", flush=True)
-
-
-def delays(text):
-    found = set()
-    for part in text.split(","):
-        fields = [int(field) for field in part.split(":")]
-        if len(fields) == 1:
-            found.add(fields[0])
-        else:
-            found.update(range(fields[0], fields[1] + 1))
-    return sorted(found)
 
 
 # Write the late request case with its register length set to the delay
@@ -123,7 +116,12 @@ def main():
     source = open("rtl/control_crossing.sv").read()
 
     rows = []
-    for delay in delays(arguments.delays):
+    try:
+        steps = numbers(arguments.delays)
+    except CheckError as error:
+        say(f"FAIL {error}")
+        return 1
+    for delay in steps:
         if delay < 3:
             say(f"FAIL a delay of {delay} cannot be written as this case")
             return 1
