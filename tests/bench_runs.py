@@ -13,7 +13,7 @@ import design_description  # noqa: E402
 import scan_shift  # noqa: E402
 import side_by_side  # noqa: E402
 from side_by_side import CheckError, read  # noqa: E402
-from period_sweep import periods, run, run_name, source_list  # noqa: E402
+from period_sweep import periods, runner_options, run, run_name, source_list  # noqa: E402
 
 LABEL = "bench_runs"
 
@@ -64,10 +64,7 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="only runs whose plusargs contain this text")
     parser.add_argument("--periods", help="periods in ns; default the design's first clock")
     parser.add_argument("--changed", help="tree whose rtl/ files replace the project's")
-    parser.add_argument("--simulator", required=True, help="simulator command, taking -f FILES --top TOP and plusargs")
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""), help="flow folder that holds the kit's cell models")
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--out", required=True)
+    runner_options(parser)
     arguments = parser.parse_args()
 
     root = os.getcwd()

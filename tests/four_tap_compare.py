@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import design_description  # noqa: E402
 import scan_shift  # noqa: E402
 from side_by_side import CheckError, read, run_bench  # noqa: E402
-from period_sweep import periods, run_name  # noqa: E402
+from period_sweep import periods, runner_options, run_name  # noqa: E402
 from bench_runs import write_listing  # noqa: E402
 
 LABEL = "four_tap_compare"
@@ -72,10 +72,7 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="only runs whose plusargs contain this text")
     parser.add_argument("--replace", action="append", default=[],
                         help="PATH=FILE, a file of this tree that FILE stands in for")
-    parser.add_argument("--simulator", required=True, help="simulator command, taking -f FILES --top TOP and plusargs")
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""), help="flow folder that holds the kit's cell models")
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--out", required=True)
+    runner_options(parser)
     arguments = parser.parse_args()
 
     root = os.getcwd()

@@ -70,6 +70,14 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
+# Options of every runner of bench runs
+def runner_options(parser):
+    parser.add_argument("--simulator", required=True, help="simulator command, taking -f FILES --top TOP and plusargs")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""), help="flow folder that holds the kit's cell models")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--out", required=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, help="configuration whose design description gives files, defines and runs")
@@ -77,10 +85,7 @@ def main():
     parser.add_argument("--periods", required=True, help="periods in ns: single values and FIRST:LAST:STEP ranges")
     parser.add_argument("--run", action="append", default=[], help="only runs whose plusargs contain this text")
     parser.add_argument("--changed", help="tree whose rtl/ files replace the project's")
-    parser.add_argument("--simulator", required=True, help="simulator command, taking -f FILES --top TOP and plusargs")
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""), help="flow folder that holds the kit's cell models")
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--out", required=True)
+    runner_options(parser)
     arguments = parser.parse_args()
 
     root = os.getcwd()
