@@ -982,9 +982,11 @@ Whole block                     60,079                72,611
 =============================== ===================== =========================
 
 The planned size of the derivative is therefore about 13,600 cells a
-partition and 5,700 at the top, about 60,100 for the whole block, against
-the plan's estimate of about 13,700 a partition and the locked ceilings of
-44,000 cells a partition and 18,000 at the top.
+partition and 5,700 at the top, about 60,100 for the whole block, beside the
+four-tap part's planned 17,000 a partition and 6,100 at the top (Floorplan
+and sizes, from release 1.0's first synthesis). The plan estimated about
+13,700 a partition, and the locked ceilings are 44,000 cells a partition and
+18,000 at the top.
 
 The partition core is sized by the rule of the four-tap part, with the
 growth of release 1.5. Release 1.5's routed four-tap partition with its
