@@ -76,6 +76,14 @@ Run Commit    Level         Stage        WNS (ps)   TNS    Hold (ps) Overflow DR
 36  8da490f   cursa_eq      sign-off     +78.4      0      +8.2      0        0     1,489      ``r35_release_1_5.rst``
 36  8da490f   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r35_release_1_5.rst``
 36  8da490f   cursa_eq_1g2  sign-off     +56.2      0      +7.2      0        0     1,530      ``r35_release_1_5.rst``
+37  16db2f5   sc_eq_t3      place        +30.8 flow 0      -         -        -     2,222      ``r37_release_1_6_step1.rst``
+37  16db2f5   cursa_eq_t3   place        +78.4 flow 0      -         -        -     1,262      ``r37_release_1_6_step1.rst``
+37  8328329   sc_eq_t3      global route -          -      -         0        -     2,315      ``r37_release_1_6_step1.rst``
+37  8328329   cursa_eq_t3   global route -          -      -         0        -     1,354      ``r37_release_1_6_step1.rst``
+38  43b1693   subcarrier_eq sign-off     +24.9      0      +5.9      0        0     2,860      ``r37_release_1_6_step1.rst``
+38  43b1693   cursa_eq      sign-off     +78.4      0      +8.2      0        0     1,489      ``r37_release_1_6_step1.rst``
+38  43b1693   sc_eq_1g2     sign-off     +35.5      0      +1.4      0        0     2,860      ``r37_release_1_6_step1.rst``
+38  43b1693   cursa_eq_1g2  sign-off     +56.2      0      +7.2      0        0     1,530      ``r37_release_1_6_step1.rst``
 === ========= ============= ============ ========== ====== ========= ======== ===== ========== ===================
 
 Run 01 used the flow's scripts of the working tree just before commit
@@ -150,3 +158,11 @@ touched nets alone and the sign-off timing of both tops. Run 36 is the whole
 ``make signoff`` from a clean checkout of the release commit 8da490f, which
 rebuilt the base, made the change and gave SIGNOFF PASS for all four
 configurations.
+
+Runs 37 and 38 are step one of release 1.6, the three-tap derivative
+(``r37_release_1_6_step1.rst``). Run 37 synthesized ``subcarrier_eq_t3`` and
+``cursa_eq_t3``, fixed their outline and placed them. Its global-route rows
+are ``make congestion`` on the clock-tree stage, with no repair, and their
+area is that stage's. Run 38 is the whole ``make signoff`` of the four
+released configurations from a clean checkout of 43b1693, which rebuilt
+release 1.5's four layouts byte for byte and gave SIGNOFF PASS for each.
