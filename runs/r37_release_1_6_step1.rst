@@ -376,6 +376,21 @@ that checkout collected 54 views and the four clock reports with a manifest
 of a clean tree at 43b1693. Its files are run 36's, except that the SPEF
 files' DATE line and the GDS files' creation times differ.
 
+Duplicates
+----------
+
+``duplicates --change --base 8da490f`` first listed nine pairs. Three were
+fixed: the bench runner's own reader of the design description (now the
+side-by-side reader, which also checks the defines), the two rules that run
+a sign-off configuration that must fail (now ``expect_signoff_failure``),
+and the list readers and runner options of the bench scripts. Seven pairs
+are left and judged not worth a shared file: the crossing bench's
+declarations and its ``ring_clk`` generator, which follow the sign-off
+benches' (a shared include would tie the project's bench to the sign-off
+benches, which are locked again for the next step), and five matches of
+the scripts' closing verdict lines and ``__main__`` guard, which the tool
+marks as boilerplate.
+
 Not run or left open
 --------------------
 
