@@ -79,8 +79,9 @@ figure = "bench_taps_per_filter"
 min = 3
 max = 3
 
-# outline: inside the four-tap part's 30,597 um2 until the derivative's own,
-# from its partitions at 54%, is fixed before its full pass
+# outline: the derivative's die, 226.644 by 117.420 um (two partitions of 95.472 um
+# and three channels of 11.9 um across; two rows of 50.76 um, the row channel
+# and two edge margins of 2.0 um down), sized from its partitions at 54%
 [[goal]]
 figure = "die_area_um2"
-max = 30597
+max = 26613
