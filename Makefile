@@ -312,11 +312,19 @@ FORCE:
 # CHECK_STAGE=place runs them on an earlier stage where its files exist.
 # CHECK_GRADE names a speed grade other than the 1.125 GHz one, whose
 # levels and results are then read, with its constraints ahead of the
-# level's. Each grade keeps its results in a folder of its own.
+# level's. CHECK_VARIANT names a grade or a derivative (CHECK_VARIANT=t3):
+# a derivative's levels are read with their own constraints, bump map,
+# limits and chain lengths, and its RTL checks take its design description.
+# Each variant keeps its results in a folder of its own.
 CHECK_GRADE ?=
-check_suffix := $(if $(CHECK_GRADE),_$(CHECK_GRADE))
+CHECK_VARIANT ?= $(CHECK_GRADE)
+check_suffix := $(if $(CHECK_VARIANT),_$(CHECK_VARIANT))
 check_level = $(1)$(check_suffix)
-check_grade_sdc := $(if $(CHECK_GRADE),constraints/grade_$(CHECK_GRADE).sdc)
+check_grade_sdc := $(if $(filter $(CHECK_VARIANT),$(GRADES)),constraints/grade_$(CHECK_VARIANT).sdc)
+check_derivative := $(filter $(CHECK_VARIANT),$(DERIVATIVES))
+# The top whose die, bump map and limits a variant takes: a grade keeps the
+# 1.125 GHz grade's die.
+check_die_level := $(if $(check_derivative),cursa_eq_$(check_derivative),cursa_eq)
 CHECK_DIR := $(BUILD)/checks$(check_suffix)
 CHECK_CORNERS := SS FF
 CHECK_FROM ?= build
@@ -338,7 +346,7 @@ endif
 # defines of designs/$(CHECK_RTL_LEVEL).json. CHECK_RTL_LEVEL=cursa_eq_t3
 # runs them on the three-tap derivative, whose results and logs then carry
 # its name after the check's.
-CHECK_RTL_LEVEL ?= cursa_eq
+CHECK_RTL_LEVEL ?= $(if $(check_derivative),cursa_eq_$(check_derivative),cursa_eq)
 rtl_suffix := $(if $(filter-out cursa_eq,$(CHECK_RTL_LEVEL)),_$(CHECK_RTL_LEVEL))
 
 # Hold the simulator to $(THREADS) cores, because it starts a thread for
@@ -349,6 +357,7 @@ flat_env = CHECK_CORNER=$(1) CHECK_DIR=$(abspath $(CHECK_DIR)) CHECK_SDC_GRADE=$
 	CHECK_TOP_NETLIST=$(call check_netlist,cursa_eq) CHECK_PARTITION_NETLIST=$(call check_netlist,subcarrier_eq) \
 	CHECK_TOP_SPEF=$(call check_spef,cursa_eq,$(1)) CHECK_PARTITION_SPEF=$(call check_spef,subcarrier_eq,$(1))
 layout_env = CHECK_LEVEL=$(1) CHECK_DB=$(call check_layout,$(1)) CHECK_DIR=$(abspath $(CHECK_DIR)) \
+	CHECK_LIMITS=$(abspath signoff/$(check_die_level).limits.toml) \
 	CHECK_PARTITION_LEF=$(abspath $(BUILD)/$(call check_level,subcarrier_eq)/subcarrier_eq.lef)
 macro_models := $(foreach macro,fakeram7_64x28 fakeregfile_128x64,--model model/macros/$(macro).sv)
 
@@ -365,8 +374,11 @@ endef
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
 # The RTL side-by-side runs belong to the 1.125 GHz grade alone. The checks
 # of the change in metal only run at each grade.
+# A derivative is laid out afresh, so it has no checks of a change in metal
+# only, and its pins are checked against the four-tap part's edges and order.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gate-shift $(if $(CHECK_GRADE),,period-sweep crossing-bench ram-gates-held) $(METAL_CHECKS)
+	drc-clip ram-gate-shift $(if $(CHECK_VARIANT),,period-sweep crossing-bench ram-gates-held) \
+	$(if $(check_derivative),pin-order,$(METAL_CHECKS))
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -524,21 +536,25 @@ spare-cells-subcarrier_eq spare-cells-cursa_eq: spare-cells-%:
 .PHONY: scan-shift-subcarrier_eq scan-shift-cursa_eq
 scan-shift: scan-shift-subcarrier_eq scan-shift-cursa_eq
 
-# Chain lengths of the specification (Scan and clock gating)
+# Chain lengths of the specification (Scan and clock gating, and the
+# three-tap derivative's in Three-tap derivative). A grade has its module's.
 SCAN_LENGTHS_subcarrier_eq := 1303,1304
 SCAN_LENGTHS_cursa_eq := 1303,1304,1303,1304,1303,1304,1303,1304,1486,259
+SCAN_LENGTHS_subcarrier_eq_t3 := 1087,1088
+SCAN_LENGTHS_cursa_eq_t3 := 1087,1088,1087,1088,1087,1088,1087,1088,1486,259
+scan_lengths = $(or $(SCAN_LENGTHS_$(call check_level,$(1))),$(SCAN_LENGTHS_$(1)))
 
 scan-shift-subcarrier_eq:
 	$(call run_check,scan_shift,$(CHECK_DIR)/scan_shift_subcarrier_eq.log,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top subcarrier_eq --out $(CHECK_DIR)/scan_shift/subcarrier_eq \
-			--lengths $(SCAN_LENGTHS_subcarrier_eq) \
+			--lengths $(call scan_lengths,subcarrier_eq) \
 			$(macro_models) --bench scripts/scan_shift_tb.sv $(call check_netlist,subcarrier_eq) \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/scan_shift/subcarrier_eq/files.f)
 
 scan-shift-cursa_eq:
 	$(call run_check,scan_shift,$(CHECK_DIR)/scan_shift_cursa_eq.log,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(CHECK_DIR)/scan_shift/cursa_eq \
-			--lengths $(SCAN_LENGTHS_cursa_eq) \
+			--lengths $(call scan_lengths,cursa_eq) \
 			$(macro_models) --bench scripts/scan_shift_tb.sv \
 			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq) \
 		&& $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(CHECK_DIR)/scan_shift/cursa_eq/files.f)
@@ -729,7 +745,7 @@ bench-bad:
 DROP_MACRO_MW = fakeregfile_128x64 1.5 fakeram7_64x28 0.8 \
 	subcarrier_eq $(shell grep -h '^$(call check_level,subcarrier_eq),power_mw,' runs/signoff.csv | cut -d, -f3)
 DROP_POWER ?= $(or $(wildcard $(SIGNOFF_OUT)/$(call check_level,cursa_eq)/power/instances.tsv),none)
-drop_env = DROP_BUMPS=signoff/cursa_eq.bumps.toml DROP_MACRO_MW="$(DROP_MACRO_MW)" \
+drop_env = DROP_BUMPS=signoff/$(check_die_level).bumps.toml DROP_MACRO_MW="$(DROP_MACRO_MW)" \
 	DROP_DIR=$(abspath $(CHECK_DIR))/static_drop
 
 .PHONY: static-drop bump-map
@@ -740,14 +756,19 @@ static-drop:
 		DROP_SDC="$(check_grade_sdc) constraints/cursa_eq.func.sdc" DROP_POWER=$(DROP_POWER) $(CHECK_TIMEOUT) $(PNR) scripts/static_drop.tcl)
 
 # Bump map against the die
+# The options of each map are those on its second line. The derivative's
+# die takes an 8 by 4 map with square pitch and at least 14 bumps a rail.
+BUMP_ARGS_cursa_eq := --pitch 27
+BUMP_ARGS_cursa_eq_t3 := --pitch 27 --pitch-y 27 --least 14
 bump-map:
 	$(call run_check,bump_map,$(CHECK_DIR)/bump_map.log,mkdir -p $(CHECK_DIR) && $(CHECK_PYTHON) scripts/bump_map.py \
-		--def $(or $(FLOORPLAN_DEF_cursa_eq),$(BUILD)/cursa_eq/floorplan.def) --lef $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(MACROS_cursa_eq))) \
-		--pitch 27 --out $(CHECK_DIR)/bumps.toml \
-		&& tail -n +3 signoff/cursa_eq.bumps.toml > $(CHECK_DIR)/bumps.committed \
+		--def $(or $(FLOORPLAN_DEF_$(check_die_level)),$(BUILD)/$(check_die_level)/floorplan.def) \
+		--lef $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(MACROS_cursa_eq))) \
+		$(BUMP_ARGS_$(check_die_level)) --out $(CHECK_DIR)/bumps.toml \
+		&& tail -n +3 signoff/$(check_die_level).bumps.toml > $(CHECK_DIR)/bumps.committed \
 		&& if tail -n +3 $(CHECK_DIR)/bumps.toml | cmp -s - $(CHECK_DIR)/bumps.committed; then \
 			echo "bump_map: the committed map matches the die"; \
-		else echo "bump_map: FAIL signoff/cursa_eq.bumps.toml is not the map of this die"; exit 1; fi)
+		else echo "bump_map: FAIL signoff/$(check_die_level).bumps.toml is not the map of this die"; exit 1; fi)
 
 # Power breakdown of the sign-off runs
 # Reads what make signoff wrote under $(SIGNOFF_OUT). POWER_BASE names the
@@ -829,6 +850,8 @@ $(addprefix pin-order-,$(DERIVATIVE_LEVELS)): pin-order-%: $(BUILD)/%/$(PIN_ORDE
 pin-order-bad:
 	$(call expect_failure,pin_order,tests/cases/pin_order_swapped,order differs,$(CHECK_PYTHON) scripts/pin_order.py \
 		signoff/subcarrier_eq.frozen.def tests/cases/pin_order_swapped/layout.def)
+	$(call expect_failure,pin_order,tests/cases/pin_order_lef_direction,differ in direction,$(CHECK_PYTHON) scripts/pin_order.py \
+		tests/cases/pin_order_lef_direction/reference.lef tests/cases/pin_order_lef_direction/layout.lef)
 
 # Bad inputs
 # Every check must fail on its own bad case, so that it is seen to catch
@@ -1049,8 +1072,9 @@ frozen-bad:
 # wrote. A stage that is not written yet stops the build with its name. The
 # runs and checks all go on past a failure, so that one pass shows every
 # miss, and the target fails if any of them failed.
-# Both speed grades are signed off, each partition ahead of its top.
-SIGNOFF_LEVELS := subcarrier_eq cursa_eq $(GRADE_LEVELS)
+# Both speed grades and the derivative are signed off, each partition ahead
+# of its top.
+SIGNOFF_LEVELS := subcarrier_eq cursa_eq $(GRADE_LEVELS) $(DERIVATIVE_LEVELS)
 SIGNOFF_BUILD ?= $(foreach level,$(SIGNOFF_LEVELS),gds-$(level) views-$(level))
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -1070,8 +1094,8 @@ signoff:
 			|| echo "sign-off run of $$level" >> $(signoff_failures); \
 	done
 	$(MAKE) -k checks CHECK_FROM=signoff || echo "project checks" >> $(signoff_failures)
-	$(foreach grade,$(GRADES),$(MAKE) -k checks CHECK_FROM=signoff CHECK_GRADE=$(grade) \
-		|| echo "project checks of grade $(grade)" >> $(signoff_failures);)
+	$(foreach variant,$(VARIANTS),$(MAKE) -k checks CHECK_FROM=signoff CHECK_VARIANT=$(variant) \
+		|| echo "project checks of $(variant)" >> $(signoff_failures);)
 	$(MAKE) checks-bad || echo "bad cases of the project checks" >> $(signoff_failures)
 	@for level in $(SIGNOFF_LEVELS); do \
 		echo "signoff: $$level $$($(CHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \

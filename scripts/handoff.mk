@@ -6,8 +6,9 @@
 # built. The parasitics come from the sign-off runs in its signoff folder.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_FROM ?=
-HANDOFF_LEVELS := subcarrier_eq cursa_eq $(GRADE_LEVELS)
-HANDOFF_GRADES := base $(GRADES)
+# A variant (a speed grade or a derivative) has a folder of its own.
+HANDOFF_LEVELS := subcarrier_eq cursa_eq $(GRADE_LEVELS) $(DERIVATIVE_LEVELS)
+HANDOFF_GRADES := base $(VARIANTS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CLOCK_CORNERS := SS FF
 HANDOFF_PYTHON ?= python3
@@ -16,7 +17,7 @@ handoff_signoff = $(handoff_source)/signoff
 handoff_work = $(CHECK_DIR)/handoff
 handoff_manifest = $(HANDOFF_DIR)/manifest.txt
 
-# Build both levels
+# Build every level
 # The top's GDS merges the partition's, so the partition's must exist first.
 ifeq ($(HANDOFF_FROM),)
 handoff_builds := $(foreach level,$(HANDOFF_LEVELS),finish-$(level) views-$(level) gds-$(level))
@@ -53,7 +54,7 @@ handoff_expected = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call hando
 handoff-signoff: $(handoff_builds)
 	@echo "handoff: checking the sign-off runs in $(handoff_signoff)"
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --check-signoff --source $(handoff_source) \
-		--signoff $(handoff_signoff) $(addprefix --grade ,$(GRADES)) $(handoff_expected) \
+		--signoff $(handoff_signoff) $(addprefix --grade ,$(VARIANTS)) $(handoff_expected) \
 		|| { echo "handoff: the views need a sign-off run of each level's final layout (make signoff)"; exit 1; }
 
 # Clock report, one session a corner and grade
@@ -64,7 +65,7 @@ handoff-signoff: $(handoff_builds)
 # table could not be completed, and stops the hand-off.
 handoff_suffix = $(if $(filter base,$(1)),,_$(1))
 handoff_clock_env = CHECK_CORNER=$(2) CHECK_DIR=$(abspath $(handoff_work))/$(1) \
-	CHECK_SDC_GRADE=$(if $(filter base,$(1)),,constraints/grade_$(1).sdc) \
+	CHECK_SDC_GRADE=$(if $(filter $(1),$(GRADES)),constraints/grade_$(1).sdc) \
 	CHECK_TOP_NETLIST=$(handoff_signoff)/cursa_eq$(call handoff_suffix,$(1))/layout/final.v \
 	CHECK_PARTITION_NETLIST=$(handoff_signoff)/subcarrier_eq$(call handoff_suffix,$(1))/layout/final.v \
 	CHECK_TOP_SPEF=$(handoff_signoff)/cursa_eq$(call handoff_suffix,$(1))/parasitics/$(2).spef \
@@ -87,7 +88,9 @@ $(handoff_clock_targets): handoff-clock-%: handoff-signoff
 
 # Collect and list the views
 # A missing file is reported and left for the manifest script, which fails
-# on it, so that one run names every missing view.
+# on it, so that one run names every missing view. Each derivative's
+# abstract is then read back against the four-tap part's, as an integrator
+# would swap one for the other: the same pins, directions, edges and order.
 handoff: $(handoff_clock_targets) handoff-bad
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
@@ -97,9 +100,14 @@ handoff: $(handoff_clock_targets) handoff-bad
 	@$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
 		$(call handoff_copy,$(handoff_work)/$(grade)/clock_report_$(corner).txt,$(HANDOFF_DIR)/$(call handoff_clock_name,$(grade),$(corner)))))
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --manifest $(handoff_manifest) \
-		--source $(handoff_source) --signoff $(handoff_signoff) $(if $(HANDOFF_FROM),--as-found) $(addprefix --grade ,$(GRADES)) \
+		--source $(handoff_source) --signoff $(handoff_signoff) $(if $(HANDOFF_FROM),--as-found) $(addprefix --grade ,$(VARIANTS)) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' \
 		$(handoff_expected)
+	@$(foreach level,$(DERIVATIVE_LEVELS),\
+		$(CHECK_PYTHON) scripts/pin_order.py $(HANDOFF_DIR)/$(call module_of,$(level))/$(call module_of,$(level)).lef \
+			$(HANDOFF_DIR)/$(level)/$(call module_of,$(level)).lef > $(HANDOFF_DIR)/readback_$(level).txt \
+		|| { cat $(HANDOFF_DIR)/readback_$(level).txt; echo "handoff: the abstract of $(level) leaves the four-tap part's pins"; exit 1; }; \
+		grep -h 'outline\|PASS\|layer' $(HANDOFF_DIR)/readback_$(level).txt | sed 's/^/handoff: /';)
 	@echo "handoff: views and manifest in $(HANDOFF_DIR)"
 
 define handoff_copy
@@ -135,7 +143,7 @@ handoff-bad:
 	@grep -h 'FAIL' $(handoff_bad_log)
 	@echo "handoff-bad: expecting a failure on $(handoff_stale_case)"
 	@if $(HANDOFF_PYTHON) scripts/handoff_manifest.py --check-signoff --source $(handoff_stale_case) \
-		--signoff $(handoff_stale_case)/signoff $(addprefix --grade ,$(GRADES)) $(foreach level,$(HANDOFF_LEVELS),\
+		--signoff $(handoff_stale_case)/signoff $(addprefix --grade ,$(VARIANTS)) $(foreach level,$(HANDOFF_LEVELS),\
 			$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(call module_of,$(level))_$(corner).spef)) \
 		> $(handoff_stale_log) 2>&1; then \
 		echo "handoff-bad: the sign-off check passed runs that are stale or missing"; exit 1; \
@@ -148,7 +156,7 @@ handoff-bad:
 	@grep -h 'FAIL' $(handoff_stale_log)
 	@echo "handoff-bad: expecting a failure on $(handoff_metal_case)"
 	@if $(HANDOFF_PYTHON) scripts/handoff_manifest.py --check-signoff --source $(handoff_metal_case) \
-		--signoff $(handoff_metal_case)/signoff $(addprefix --grade ,$(GRADES)) cursa_eq/cursa_eq_SS.spef \
+		--signoff $(handoff_metal_case)/signoff $(addprefix --grade ,$(VARIANTS)) cursa_eq/cursa_eq_SS.spef \
 		$(foreach grade,$(GRADES),cursa_eq_$(grade)/cursa_eq_SS.spef) > $(handoff_metal_log) 2>&1; then \
 		echo "handoff-bad: the sign-off check took a base's layout for the top's own"; exit 1; \
 	fi

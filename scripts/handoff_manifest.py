@@ -30,7 +30,7 @@ def parse_arguments():
     parser.add_argument("--check-signoff", action="store_true", help="check the sign-off runs alone, write nothing")
     parser.add_argument("--as-found", action="store_true", help="the views were taken as found, not built")
     parser.add_argument("--allow-empty", default="", help="regular expression of GDS cells that may be empty")
-    parser.add_argument("--grade", action="append", default=[], help="a speed grade, whose levels are LEVEL_GRADE folders")
+    parser.add_argument("--grade", action="append", default=[], help="a speed grade or derivative, whose levels are LEVEL_NAME folders")
     parser.add_argument("views", nargs="+", help="expected files, relative to --dir")
     arguments = parser.parse_args()
     if arguments.check_signoff and not arguments.signoff:

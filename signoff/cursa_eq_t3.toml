@@ -1,4 +1,4 @@
-include = "signoff/cursa_eq_t3.limits.toml"
+include = ["signoff/cursa_eq_t3.limits.toml", "signoff/cursa_eq_t3.bumps.toml"]
 design = "designs/cursa_eq_t3.json"
 
 # The three-tap derivative: its own netlist, synthesized with CURSA_NUM_TAPS at 3,
@@ -51,6 +51,14 @@ lef = "build/subcarrier_eq_t3/subcarrier_eq.lef"
 gds = "build/subcarrier_eq_t3/final.gds"
 report = "build/signoff/subcarrier_eq_t3/report.json"
 lib = { SS = "build/subcarrier_eq_t3/subcarrier_eq_SS.lib", TT = "build/subcarrier_eq_t3/subcarrier_eq_TT.lib", FF = "build/subcarrier_eq_t3/subcarrier_eq_FF.lib" }
+
+# Power of the derivative: no more than the four-tap top's 98.51 mW (release
+# 1.5's sign-off, 98.5135 mW), on the same workload, corner and macro power.
+# The bump map, the sources of the ir check, is in
+# signoff/cursa_eq_t3.bumps.toml, which scripts/bump_map.py writes from the die.
+[[goal]]
+figure = "power_mw"
+max = 98.51
 
 # Crossings
 [[crossing]]

@@ -55,3 +55,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 top = "subcarrier_eq_tb"
 files = ["model/subcarrier_eq_model.sv", "tb/subcarrier_eq_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4 +test_mode"]
+
+# Power of the derivative: no more than the four-tap partition's 14.252 mW
+# (release 1.5's sign-off), on the same workload, corner and macro power
+[[goal]]
+figure = "power_mw"
+max = 14.252
