@@ -358,6 +358,7 @@ flat_env = CHECK_CORNER=$(1) CHECK_DIR=$(abspath $(CHECK_DIR)) CHECK_SDC_GRADE=$
 	CHECK_TOP_SPEF=$(call check_spef,cursa_eq,$(1)) CHECK_PARTITION_SPEF=$(call check_spef,subcarrier_eq,$(1))
 layout_env = CHECK_LEVEL=$(1) CHECK_DB=$(call check_layout,$(1)) CHECK_DIR=$(abspath $(CHECK_DIR)) \
 	CHECK_LIMITS=$(abspath signoff/$(check_die_level).limits.toml) \
+	CHECK_VARIANT_SETUP=$(if $(check_derivative),$(abspath flow/$(1)/setup_$(check_derivative).tcl)) \
 	CHECK_PARTITION_LEF=$(abspath $(BUILD)/$(call check_level,subcarrier_eq)/subcarrier_eq.lef)
 macro_models := $(foreach macro,fakeram7_64x28 fakeregfile_128x64,--model model/macros/$(macro).sv)
 

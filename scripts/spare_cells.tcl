@@ -46,16 +46,31 @@ if {[llength $kit_spare_cells] % 2 || ![llength $kit_spare_cells]} {
 }
 set spare_kinds [dict create {*}$kit_spare_cells]
 lassign $kit_tie_low tie_master tie_pin
-set source [open $setup_file]
-set setup_text [read $source]
-close $source
-set spare_reach ""
-regexp -line {^\s*set\s+spare_reach\s+([0-9.]+)\s*$} $setup_text -> spare_reach
+# Read the level's settings
+# A variant's own settings (CHECK_VARIANT_SETUP) come after the level's and
+# override them, as in the flow.
+set setup_files [concat [list $setup_file] [setting CHECK_VARIANT_SETUP ""]]
+set setup_text ""
+foreach file $setup_files {
+    if {![file exists $file]} {
+        stop "missing settings $file"
+    }
+    set source [open $file]
+    append setup_text [read $source] "\n"
+    close $source
+}
+proc last_setting {name text} {
+    set values [regexp -all -inline -line "^\\s*set\\s+$name\\s+(\\S+)\\s*\$" $text]
+    return [lindex $values end]
+}
+set spare_reach [last_setting spare_reach $setup_text]
+set setting_clusters [last_setting spare_clusters $setup_text]
 if {[info exists ::env(CHECK_SPARE_CLUSTERS)]} {
     set expected_clusters $::env(CHECK_SPARE_CLUSTERS)
     set count_from "CHECK_SPARE_CLUSTERS"
-} elseif {[regexp -line {^\s*set\s+spare_clusters\s+(\S+)\s*$} $setup_text -> expected_clusters]} {
-    set count_from "flow/$level/setup.tcl"
+} elseif {$setting_clusters ne ""} {
+    set expected_clusters $setting_clusters
+    set count_from [join [lmap file $setup_files {file join flow $level [file tail $file]}] " and "]
 } else {
     stop "[file tail [file dirname $setup_file]]/[file tail $setup_file] sets no spare_clusters"
 }

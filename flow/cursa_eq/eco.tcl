@@ -73,7 +73,135 @@ proc pad_port_holds {ends} {
   puts "eco: [llength $ends] input port ends padded with $cell"
 }
 
+# East-edge registers
+# The registers that take a phase input or drive a symbol output, inside
+# u_east_stations, as the clock report counts them.
+proc east_register_pins {} {
+  set pins {}
+  foreach start [get_fanin -to [get_ports {symbol*_data* symbol*_valid}] -startpoints_only] {
+    if {[get_property $start is_port]} continue
+    lappend pins $start
+  }
+  foreach end [get_fanout -from [get_ports {phase*_data* phase*_valid}] -endpoints_only] {
+    if {[get_property $end is_port]} continue
+    lappend pins {*}[get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock"]
+  }
+  lsort -unique [lmap pin $pins {
+    set name [get_full_name $pin]
+    if {![string match u_east_stations.* $name]} continue
+    set name
+  }]
+}
+
+# Distance of the mean east-edge arrival from each target
+proc east_arrival_offsets {pins} {
+  global east_arrival_target
+  set offsets {}
+  dict for {scene target} $east_arrival_target {
+    set total 0.0
+    foreach pin $pins {
+      lassign [clock_arrival [get_pins $pin] $scene] early late
+      set total [expr {$total + ($early + $late) / 2.0}]
+    }
+    dict set offsets $scene [expr {$target - $total / [llength $pins]}]
+  }
+  return $offsets
+}
+
+# Route the changed cells again and extract
+proc reroute_changed {before name} {
+  global build_dir bottom_layer top_layer
+  detailed_placement
+  set unrouted [unroute_changed $before]
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/$name.drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  extract_layout $name
+  return $unrouted
+}
+
+# Add clock buffers ahead of the root
+# Each new buffer drives the one added before it, or the root buffer, and
+# stands beside it, so the whole clk domain moves by the chain's delay.
+proc add_root_stages {cell count} {
+  set root_net [[[ord::get_db_block] findBTerm clk] getNet]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set load [lindex [$root_net getITerms] 0]
+    lassign [[$load getInst] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]] \
+      -buffer_name clk_lead -net_name clk_lead
+  }
+}
+
+# Buffers ahead of the root, from the clk pin on
+proc root_stages {} {
+  set stages {}
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match clk_lead* [$inst getName]]} break
+    lappend stages $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $stages
+}
+
 extract_layout eco_before
+
+# Bring the east-edge arrival to its targets
+# A single stage of each candidate buffer is routed and measured, and the chain
+# is then built of the cell and count whose delays come nearest to every
+# target, within east_arrival_stages.
+if {[llength $east_arrival_target]} {
+  set east_pins [east_register_pins]
+  set offsets [east_arrival_offsets $east_pins]
+  puts "eco: [llength $east_pins] east-edge registers, [join [lmap {scene offset} $offsets {
+    format "%s %.1f ps short of its target" $scene $offset}] {, }]"
+  if {[tcl::mathfunc::min {*}[dict values $offsets]] > $east_arrival_tolerance} {
+    set best {}
+    set best_error 1e30
+    foreach cell $east_arrival_cells {
+      set before [cell_places]
+      global_route -start_incremental
+      if {[llength [root_stages]]} {
+        replace_cell [get_cells [[lindex [root_stages] 0] getName]] [lindex [get_lib_cells */$cell] 0]
+      } else {
+        add_root_stages $cell 1
+      }
+      reroute_changed $before eco_east
+      set after [east_arrival_offsets $east_pins]
+      for {set count 1} {$count <= $east_arrival_stages} {incr count} {
+        set error 0.0
+        dict for {scene offset} $offsets {
+          set stage_delay [expr {$offset - [dict get $after $scene]}]
+          set error [expr {max($error, abs($offset - $count * $stage_delay))}]
+        }
+        if {$error < $best_error} {
+          set best [list $cell $count]
+          set best_error $error
+        }
+      }
+      puts [format "eco: one %s ahead of the root, %s" $cell [join [lmap {scene offset} $offsets {
+        format "%s %.1f ps" $scene [expr {$offset - [dict get $after $scene]}]}] {, }]]
+    }
+    lassign $best cell count
+    set before [cell_places]
+    global_route -start_incremental
+    replace_cell [get_cells [[lindex [root_stages] 0] getName]] [lindex [get_lib_cells */$cell] 0]
+    add_root_stages $cell [expr {$count - 1}]
+    reroute_changed $before eco_east
+    set after [east_arrival_offsets $east_pins]
+    puts "eco: $count $cell ahead of the root, [join [lmap {scene offset} $after {
+      format "%s %.1f ps from its target" $scene [expr {-$offset}]}] {, }]"
+
+    # Count the port budgets from the later mean arrival
+    load_constraints
+    set_power_layer_rc
+    set_propagated_clock [all_clocks]
+  }
+}
+
 lassign [worst_slacks] setup_slack hold_slack
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 report_corners eco_before
@@ -94,12 +222,7 @@ while {($setup_slack < 0 || $hold_slack < 0 || [llength $port_ends]) && $round <
   repair_timing -hold -hold_margin $eco_hold_margin
   pad_port_holds $port_ends
   set_dont_use $hold_delay_cells
-  detailed_placement
-  set unrouted [unroute_changed $before]
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
-  extract_layout eco
+  set unrouted [reroute_changed $before eco]
   lassign [worst_slacks] setup_slack hold_slack
   set port_ends [short_port_holds]
   puts [format "eco: round %d, %d nets routed again, setup %.1f ps, hold %.1f ps" \

@@ -108,6 +108,65 @@ proc snap_to_tracks {inst orient x y x_sense y_sense} {
   $inst setPlacementStatus FIRM
 }
 
+# Keep the next layer's tracks off the pins
+# A register file's M4 pins are 24 nm squares at its edge, and its M4
+# supply bars end 48 nm inside. Where an M5 track crosses a pin, the router
+# takes it by a via whose M4 pad reaches a bar (774 spacing faults beside
+# the vertical channel's files of the three-tap top). The file moves by
+# whole pitches of the layer below, towards its column, until no track of
+# the layer above crosses a pin, so that its pins are reached on M4 or from
+# below.
+proc clear_upper_tracks {inst x_sense} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
+  set spans {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        set layer [$pin_box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+        set low [expr {$mirrored ? $width - [$pin_box xMax] : [$pin_box xMin]}]
+        set high [expr {$mirrored ? $width - [$pin_box xMin] : [$pin_box xMax]}]
+        lappend spans [list $layer [expr {[$box xMin] + $low}] [expr {[$box xMin] + $high}]]
+      }
+    }
+  }
+  if {![llength $spans]} return
+  set layer [lindex $spans 0 0]
+  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set below [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+  lassign [[$block findTrackGrid $above] getGridPatternX 0] origin count pitch
+  lassign [[$block findTrackGrid $below] getGridPatternX 0] - - step
+  for {set move 0} {$move < $pitch * $step} {incr move $step} {
+    set crossed 0
+    foreach span $spans {
+      lassign $span - low high
+      set low [expr {$low + $x_sense * $move}]
+      set high [expr {$high + $x_sense * $move}]
+      set track [expr {$origin + (($low - $origin + $pitch - 1) / $pitch) * $pitch}]
+      if {$track <= $high} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed} break
+  }
+  if {$crossed} {
+    error "floorplan: no place of [$inst getName] keeps the [$above getName] tracks off its pins"
+  }
+  if {$move} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $x_sense * $move}] $y
+    $inst setPlacementStatus FIRM
+    puts "floorplan: [$inst getName] moved [ord::dbu_to_microns $move] um to keep [$above getName] tracks off its pins"
+  }
+}
+
 # Place the partitions
 # The south row is mirrored, so that the control edge of every partition
 # faces the row channel.
@@ -149,6 +208,7 @@ array set buffer_bottom {}
 foreach {index x y orient} $buffer_places {
   set north [expr {$y > $channel_top}]
   snap_to_tracks $buffer_of($index) $orient $x $y 1 [expr {$north ? -1 : 1}]
+  clear_upper_tracks $buffer_of($index) [expr {$orient eq "MY" ? 1 : -1}]
   set buffer_bottom($index) [ord::dbu_to_microns [[$buffer_of($index) getBBox] yMin]]
 }
 

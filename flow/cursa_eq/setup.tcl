@@ -149,6 +149,20 @@ set eco_setup_margin 5
 set eco_hold_margin 3
 set port_hold_margin 20
 
+# East-edge arrival
+# Carrier recovery is timed to the clock's arrival at the east-edge
+# registers. A level that gives targets here, in ps for each corner, gets
+# clock buffers ahead of its tree's root in the ECO stage until the mean
+# arrival there is within the tolerance of each target. The port budgets
+# count from the mean register arrival, so this moves no slack.
+# The cells are the kit's smaller buffers, because a stage of the tree's
+# own buffers moved SS and FF by about 24.5 and 14.3 ps on the derivative,
+# which leaves FF near the tolerance.
+set east_arrival_target {}
+set east_arrival_tolerance 5.0
+set east_arrival_stages 8
+set east_arrival_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
 # Rising clk edge at a pin in one scene
 # Returns the early and the late arrival in ps, or nothing if no clk edge
 # reaches the pin.
