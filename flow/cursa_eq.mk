@@ -63,10 +63,11 @@ doc/images/cursa_eq_placed.png doc/images/cursa_eq_t3_placed.png: doc/images/%_p
 # The rails and the power layers above M7 are hidden, so that the cells
 # and the M5 straps show in the channels between the partitions.
 picture-cursa_eq: doc/images/cursa_eq.png
+picture-cursa_eq_t3: doc/images/cursa_eq_t3.png
 
-doc/images/cursa_eq.png: $(BUILD)/cursa_eq/final.odb scripts/layout_picture.tcl
+doc/images/cursa_eq.png doc/images/cursa_eq_t3.png: doc/images/%.png: $(BUILD)/%/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	env PICTURE_LEFS="$(cursa_eq_picture_lefs)" PICTURE_DEF=$(BUILD)/cursa_eq/final.def \
+	env PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=$(BUILD)/$*/final.def \
 		PICTURE_IMAGE=$@ PICTURE_WIDTH=700 PICTURE_HIDDEN="M1 M2 M8 M9 V1 V2 V7 V8" \
 		$(PICTURE) scripts/layout_picture.tcl
 
@@ -76,11 +77,12 @@ doc/images/cursa_eq.png: $(BUILD)/cursa_eq/final.odb scripts/layout_picture.tcl
 # cells by unit, the partitions and RAMs as labelled outlines and the spare_*
 # clusters ringed. Like the partition's picture it reads the DEF as it is.
 picture-cursa_eq: doc/images/cursa_eq_spares.png
+picture-cursa_eq_t3: doc/images/cursa_eq_t3_spares.png
 
-doc/images/cursa_eq_spares.png: $(BUILD)/cursa_eq/final.def scripts/unit_picture.py
+doc/images/cursa_eq_spares.png doc/images/cursa_eq_t3_spares.png: doc/images/%_spares.png: $(BUILD)/%/final.def scripts/unit_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/unit_picture.py --def $< --out $@ --width 1400 \
-		--lef $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_cursa_eq),$(KIT_DIR)/lef/$(macro).lef) $(cursa_eq_views).lef
+		--lef $(KIT_CELL_LEFS) $(foreach macro,$(MACROS_cursa_eq),$(KIT_DIR)/lef/$(macro).lef) $($*_views).lef
 
 # Views
 # The top's views are written from its final layout, as the partition's
