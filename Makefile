@@ -781,10 +781,15 @@ bump-map:
 # Power breakdown of the sign-off runs
 # Reads what make signoff wrote under $(SIGNOFF_OUT). POWER_BASE names the
 # sign-off folder of an earlier release to set side by side, and
-# POWER_BASE_LABEL its name in the tables (for example 1.2).
+# POWER_BASE_LABEL its name in the tables (for example 1.2). With
+# CHECK_VARIANT the variant's levels are read, and set beside the base's
+# levels of the same grade, or for a derivative beside the four-tap levels.
 POWER_BASE ?=
 POWER_BASE_LABEL ?= base
-power_runs = $(addsuffix /$(1),$(POWER_BASE)) $(SIGNOFF_OUT)/$(1) $(if $(POWER_BASE),--label $(POWER_BASE_LABEL)) --label new
+POWER_LABEL ?= new
+power_base_level = $(if $(check_derivative),$(1),$(call check_level,$(1)))
+power_runs = $(addsuffix /$(call power_base_level,$(1)),$(POWER_BASE)) $(SIGNOFF_OUT)/$(call check_level,$(1)) \
+	$(if $(POWER_BASE),--label $(POWER_BASE_LABEL)) --label $(POWER_LABEL)
 
 .PHONY: power-breakdown $(addprefix power-breakdown-,$(LEVELS))
 power-breakdown: $(addprefix power-breakdown-,$(LEVELS))
