@@ -61,3 +61,19 @@ subcarrier_eq_1g2,setup_slack_ns,0.035519
 subcarrier_eq_1g2,synth_cells,16724
 subcarrier_eq_1g2,timed_endpoints,10788
 subcarrier_eq_1g2,wire_length_um,89674
+subcarrier_eq_t3,bench_cycles,4313
+subcarrier_eq_t3,bench_symbols_per_cycle,4
+subcarrier_eq_t3,bench_tap_refresh_cycles,391
+subcarrier_eq_t3,bench_taps_per_filter,3
+subcarrier_eq_t3,cell_area_um2,2330.5
+subcarrier_eq_t3,core_area_um2,4689.39
+subcarrier_eq_t3,die_area_um2,4846.16
+subcarrier_eq_t3,excepted_endpoints,0
+subcarrier_eq_t3,exceptions,4
+subcarrier_eq_t3,hold_slack_ns,0.00497
+subcarrier_eq_t3,period_ns,0.889
+subcarrier_eq_t3,power_mw,12.7945
+subcarrier_eq_t3,setup_slack_ns,0.037287
+subcarrier_eq_t3,synth_cells,13591
+subcarrier_eq_t3,timed_endpoints,9052
+subcarrier_eq_t3,wire_length_um,68427.7
