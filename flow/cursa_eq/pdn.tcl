@@ -89,15 +89,122 @@ foreach inst $partitions {
 }
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 
+# Find each partition's supply pins
+# The M6 pins of the master are turned into die coordinates for every copy,
+# so that R0 and MX copies both count.
+proc pin_bands {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set height [expr {[$box dy] / double($dbu)}]
+  set mirrored [expr {[$inst getOrient] in {MX R180}}]
+  set bands {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} continue
+        set y1 [expr {[$shape yMin] / double($dbu)}]
+        set y2 [expr {[$shape yMax] / double($dbu)}]
+        if {$mirrored} {
+          lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+        }
+        lappend bands [list [expr {$bottom + $y1}] [expr {$bottom + $y2}]]
+      }
+    }
+  }
+  return [lsort -real -index 0 $bands]
+}
+
+# Widest free stretch between pin pairs
+# The bands are folded onto the pin pitch, and the centre and width of the
+# widest gap are returned.
+proc widest_gap {bands pitch} {
+  set folded {}
+  foreach band $bands {
+    lassign $band y1 y2
+    set start [expr {fmod($y1, $pitch)}]
+    lappend folded [list $start [expr {$start + $y2 - $y1}]]
+    lappend folded [list [expr {$start - $pitch}] [expr {$start - $pitch + $y2 - $y1}]]
+  }
+  set folded [lsort -real -index 0 $folded]
+  set best_gap 0.0
+  set best_start 0.0
+  set reach [lindex $folded 0 1]
+  foreach band [lrange $folded 1 end] {
+    lassign $band y1 y2
+    if {$y1 - $reach > $best_gap} {
+      set best_gap [expr {$y1 - $reach}]
+      set best_start $reach
+    }
+    set reach [expr {max($reach, $y2)}]
+  }
+  return [list [expr {fmod($best_start + $best_gap / 2.0 + $pitch, $pitch)}] $best_gap]
+}
+
+# Place the partitions' M8 straps
+# Over a partition one M8 strap, of alternate nets, sits in each gap between
+# its pin pairs (Join the partitions below). Their centres are found here,
+# so that the channels' straps can be laid to meet them.
+set pin_pitch 5.4
+set partition_m8_width 1.9
+proc partition_m8_centres {inst pin_pitch} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+  lassign [widest_gap [pin_bands $inst] $pin_pitch] centre gap
+  set offset [expr {fmod($centre - $bottom + 100 * $pin_pitch, 2 * $pin_pitch)}]
+  set centres {}
+  for {set y [expr {$bottom + $offset}]} {$y < $top} {set y [expr {$y + $pin_pitch}]} {
+    lappend centres $y [expr {(round(($y - $bottom - $offset) / $pin_pitch)) % 2 ? "VSS" : "VDD"}]
+  }
+  return $centres
+}
+
 # Set the M8 straps
 # Outside the partitions M8 is as dense as its 2 um width limit and 1 um
-# wide spacing allow, one pair centred in the row channel, which carries
-# the tap store RAMs.
+# wide spacing allow, with one pair about the middle of the row channel,
+# which carries the tap store RAMs. A channel strap joins a partition's strap
+# of its net across the gap between the grids only where the two overlap by
+# 0.2 um (Bridge the M8 straps below), and the two pitches (6 and 10.8 um)
+# meet at few places. On the three-tap top, with the pair centred, the
+# south half of the vertical channel had a single VSS bridge, and the
+# sign-off drop there reached 3.6%. The lattice therefore moves by up to
+# m8_shift_limit, in steps of the M5 track pitch, to the place that bridges
+# the most straps on the weaker net, then on both, then nearest the centre.
 set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch [expr {2 * ($m8_width + $m8_spacing)}]
+set m8_shift_limit 1.2
+set m8_shift_step 0.048
 set m8_pair_centre [expr {($channel_bottom + $channel_top) / 2}]
-set m8_offset [expr {fmod($m8_pair_centre - ($m8_width + $m8_spacing) / 2 - $core_bottom + 100 * $m8_pitch, $m8_pitch)}]
+set partition_straps {}
+foreach inst $partitions {
+  lappend partition_straps {*}[partition_m8_centres $inst $pin_pitch]
+}
+set best_score -1e9
+for {set shift [expr {-$m8_shift_limit}]} {$shift <= $m8_shift_limit + 1e-6} {set shift [expr {$shift + $m8_shift_step}]} {
+  set first [expr {$m8_pair_centre - ($m8_width + $m8_spacing) / 2 + $shift}]
+  set bridges {VDD 0 VSS 0}
+  foreach {centre net} $partition_straps {
+    set phase [expr {$net eq "VDD" ? $first : $first + $m8_width + $m8_spacing}]
+    set nearest [expr {$phase + round(($centre - $phase) / $m8_pitch) * $m8_pitch}]
+    set overlap [expr {($m8_width + $partition_m8_width) / 2 - abs($centre - $nearest)}]
+    if {$overlap >= 0.2} {
+      dict incr bridges $net
+    }
+  }
+  set weaker [tcl::mathfunc::min {*}[dict values $bridges]]
+  set score [expr {$weaker * 1e4 + [dict get $bridges VDD] * 10 + [dict get $bridges VSS] * 10 - abs($shift)}]
+  if {$score > $best_score} {
+    set best_score $score
+    set m8_shift $shift
+    set m8_bridges $bridges
+  }
+}
+puts [format "pdn: M8 lattice %.3f um off the row channel's middle, bridging %d VDD and %d VSS partition straps" \
+  $m8_shift [dict get $m8_bridges VDD] [dict get $m8_bridges VSS]]
+set m8_offset [expr {fmod($m8_pair_centre - ($m8_width + $m8_spacing) / 2 + $m8_shift - $core_bottom + 100 * $m8_pitch, $m8_pitch)}]
 
 # Set the M5 straps
 set m5_width 0.12
@@ -204,59 +311,6 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Find each partition's supply pins
-# The M6 pins of the master are turned into die coordinates for every copy,
-# so that R0 and MX copies both count.
-proc pin_bands {inst} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  set bottom [expr {[$box yMin] / double($dbu)}]
-  set height [expr {[$box dy] / double($dbu)}]
-  set mirrored [expr {[$inst getOrient] in {MX R180}}]
-  set bands {}
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] ne "M6"} continue
-        set y1 [expr {[$shape yMin] / double($dbu)}]
-        set y2 [expr {[$shape yMax] / double($dbu)}]
-        if {$mirrored} {
-          lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
-        }
-        lappend bands [list [expr {$bottom + $y1}] [expr {$bottom + $y2}]]
-      }
-    }
-  }
-  return [lsort -real -index 0 $bands]
-}
-
-# Widest free stretch between pin pairs
-# The bands are folded onto the pin pitch, and the centre and width of the
-# widest gap are returned.
-proc widest_gap {bands pitch} {
-  set folded {}
-  foreach band $bands {
-    lassign $band y1 y2
-    set start [expr {fmod($y1, $pitch)}]
-    lappend folded [list $start [expr {$start + $y2 - $y1}]]
-    lappend folded [list [expr {$start - $pitch}] [expr {$start - $pitch + $y2 - $y1}]]
-  }
-  set folded [lsort -real -index 0 $folded]
-  set best_gap 0.0
-  set best_start 0.0
-  set reach [lindex $folded 0 1]
-  foreach band [lrange $folded 1 end] {
-    lassign $band y1 y2
-    if {$y1 - $reach > $best_gap} {
-      set best_gap [expr {$y1 - $reach}]
-      set best_start $reach
-    }
-    set reach [expr {max($reach, $y2)}]
-  }
-  return [list [expr {fmod($best_start + $best_gap / 2.0 + $pitch, $pitch)}] $best_gap]
-}
-
 # Join the partitions
 # Over a partition one M8 strap, of alternate nets, sits in each gap between
 # its pin pairs, 1 um clear of the pin stacks of the other net, as wide M8
@@ -265,8 +319,6 @@ proc widest_gap {bands pitch} {
 # columns keep their M7 pads under 0.64 um, so that M7 stays open for the
 # top's wires over the partition. The top's rails and M5 straps stop half a
 # micron short of the partitions' north and south edges.
-set pin_pitch 5.4
-set partition_m8_width 1.9
 set pin_clearance 1.0
 set pin_stack_columns 5
 set partition_halo {0.0 0.5 0.0 0.5}
