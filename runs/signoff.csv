@@ -35,19 +35,19 @@ cursa_eq_t3,bench_cycles,4313
 cursa_eq_t3,bench_symbols_per_cycle,4
 cursa_eq_t3,bench_tap_refresh_cycles,391
 cursa_eq_t3,bench_taps_per_filter,3
-cursa_eq_t3,cell_area_um2,1477.99
+cursa_eq_t3,cell_area_um2,1505.56
 cursa_eq_t3,core_area_um2,26435.1
 cursa_eq_t3,die_area_um2,26612.5
 cursa_eq_t3,excepted_endpoints,1212
 cursa_eq_t3,exceptions,24
-cursa_eq_t3,hold_slack_ns,0.008341
+cursa_eq_t3,hold_slack_ns,0.007743
 cursa_eq_t3,max_delays_ns,10.889
 cursa_eq_t3,period_ns,0.889
-cursa_eq_t3,power_mw,92.6747
-cursa_eq_t3,setup_slack_ns,0.06841
+cursa_eq_t3,power_mw,92.7815
+cursa_eq_t3,setup_slack_ns,0.062768
 cursa_eq_t3,synth_cells,5697
 cursa_eq_t3,timed_endpoints,8662
-cursa_eq_t3,wire_length_um,104386
+cursa_eq_t3,wire_length_um,104720
 subcarrier_eq,bench_cycles,4313
 subcarrier_eq,bench_symbols_per_cycle,4
 subcarrier_eq,bench_tap_refresh_cycles,391
