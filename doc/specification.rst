@@ -793,8 +793,14 @@ The scan chains of the partition hold 1,087 flops (top chains 0, 2, 4 and 6,
 which invert) and 1,088 flops (1, 3, 5 and 7). Chains 8 and 9 of the top are
 release 1.5's, 1,486 and 259 flops (run 37, stitched at placement).
 
-The derivative is placed (run 37, Outline of the three-tap derivative). Its
-clock tree, routing and sign-off are still to be done.
+Its clock tree delivers ``clk`` to the east-edge registers at the four-tap
+part's arrival, 285.4 ps at SS and 165.8 ps at FF, each within 5 ps, so that
+carrier recovery timed for the four-tap part serves the derivative. Its tree
+is shallower, so a clock buffer ahead of the root makes up the difference
+for the whole domain, and the port budgets, which count from the mean
+register arrival, are unchanged. Its spare cells follow the four-tap part's
+rules: 20 clusters of 16 in the partition, at least 2% of its cells, and 28
+at the top, every register within 20 um of a cluster (Spare cells).
 
 Floorplan and sizes
 -------------------

@@ -256,15 +256,18 @@ def breakdown(folder, unit_picture, limits_file):
         fail(f"the power rows and the DEF name different instances, e.g. {' '.join(extra)}")
 
     # Partitions count at their own run's power
+    # A variant's run folder is named after the design with the variant's
+    # suffix, and its partition's run carries the same suffix.
+    suffix = folder.name[len(design):] if folder.name.startswith(design) else ""
     partition_mw = {}
     for master in sorted({row[0] for row in rows.values() if row[0] in level["partitions"]}):
-        _, own, _ = read_report(folder.parent / master)
+        _, own, _ = read_report(folder.parent / f"{master}{suffix}")
         partition_mw[master] = own["power_mw"]
-        progress(f"{design}: each {master} at {own['power_mw']:.4f} mW from {folder.parent / master}")
+        progress(f"{design}: each {master} at {own['power_mw']:.4f} mW from {folder.parent / f'{master}{suffix}'}")
         for note in notes:
             counted = re.search(rf"each {master} counts with the (\S+) mW", note)
             if counted and f"{own['power_mw']:.4g}" != counted[1]:
-                fail(f"{design} counted {master} at {counted[1]} mW, its run in {folder.parent / master} gives {own['power_mw']:.4g}")
+                fail(f"{design} counted {master} at {counted[1]} mW, its run in {folder.parent / f'{master}{suffix}'} gives {own['power_mw']:.4g}")
 
     def milliwatts(name):
         master, _, _, _, total = rows[name]
