@@ -31,8 +31,11 @@ port budgets of the 1.125 GHz grade. The block carries no part identity,
 and no register or pin tells the parts apart. The chip must therefore tell
 its software which part it holds.
 
-The derivative is placed only. Its clock tree, routing and sign-off are
-still to be done (Open items).
+The derivative is signed off in release 1.6 (run 40). Its levels are
+``subcarrier_eq_t3`` and ``cursa_eq_t3``, its hand-off views are in folders
+of those names, and its modules keep the four-tap part's names
+(``subcarrier_eq`` and ``cursa_eq``), so a chip must not read both parts'
+views into one library.
 
 Outline and pins
 ----------------
@@ -42,24 +45,33 @@ derivative 226.644 um wide and 117.420 um tall, with partitions of 95.472 by
 50.760 um. The signal pins are on M3, M4 and M5, and the supply pins are
 the M9 straps under the bumps. The table gives each group's edge and span,
 measured at the pin centres from the lower left corner of the routed
-four-tap block and of the placed derivative (run 37).
+four-tap block and of the routed derivative (run 39).
 
 ==================================== ====== ================== ================== ===========
 Pins                                 Edge   Four-tap (um)      Derivative (um)    Layer
 ==================================== ====== ================== ================== ===========
-``sample0_*`` (49)                   west   y 10.4 to 35.1     y 11.0 to 35.1     M4
+``sample0_*`` (49)                   west   y 10.4 to 35.1     y 11.2 to 35.1     M4
 ``sample2_*``, ``sample3_*`` (98)    west   y 56.5 to 67.4     y 53.3 to 64.1     M4
-``sample1_*`` (49)                   west   y 88.9 to 104.7    y 82.3 to 98.5     M4
-``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     y 36.5 to 46.0     M4
+``sample1_*`` (49)                   west   y 88.9 to 104.7    y 82.3 to 98.7     M4
+``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     y 36.5 to 45.9     M4
 ``symbol0_*``, ``phase0_*`` (44)     east   y 51.3 to 55.5     y 48.1 to 52.2     M4
 ``symbol1_*``, ``phase1_*`` (44)     east   y 68.4 to 72.5     y 65.2 to 69.4     M4
-``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     y 71.3 to 80.7     M4
+``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     y 71.5 to 80.8     M4
 clocks, resets, ring, scan (44)      south  x 118.0 to 128.9   x 107.9 to 118.7   M3 and M5
 ==================================== ====== ================== ================== ===========
 
 The south pins stand at the foot of the vertical channel between the two
 columns of partitions. In the derivative every pin is on the same edge
 and in the same order as in the four-tap part, though the spans differ.
+``make handoff`` reads the two parts' abstracts back against each other
+(``build/handoff/readback_LEVEL.txt``): every pin keeps its direction, edge
+and order at both levels, and every partition pin its layer. At the top,
+18 of the 44 south pins take the other of M3 and M5 than in the four-tap
+part (``clk``, ``ring_rx_data[6]`` and ``[7]``, ``ring_tx_data[4]``, ``[5]``
+and ``[7]``, ``ring_tx_frame``, ``scan_in[0]`` to ``[4]``, ``[6]`` and
+``[9]``, and ``scan_out[0]``, ``[2]``, ``[3]`` and ``[8]``), because the pin
+placer takes each pin's layer from its track. Route to each part's own
+abstract.
 
 Clocks
 ------
@@ -119,10 +131,15 @@ you arrive earlier.
 
 The three-tap derivative takes the same east-edge arrival as the target of
 its clock tree: 285.4 ps at SS and 165.8 ps at FF, each within 5 ps, as in
-both released grades. A carrier recovery timed for the four-tap part
-therefore serves the derivative. The derivative is placed only, so this
-figure is its target and not yet a measurement. Its clock report will give
-the measured arrival once the tree is built and routed.
+both released grades. Its clock report on the sign-off parasitics gives
+287.3 ps at SS and 168.7 ps at FF (run 39), so a carrier recovery timed for
+the four-tap part serves the derivative. Its shallower tree would have put
+these registers at 262.9 and 156.4 ps, and one clock buffer ahead of the
+tree's root moves the whole domain by the difference, so every port budget,
+which counts from the mean arrival, is unchanged. The derivative's other
+mean arrivals are 313.5 ps (SS) and 182.6 ps (FF) at the sample-pin
+registers, 303.4 and 177.6 ps over every ``clk`` register and RAM, and 111.7
+and 64.9 ps at the ring-pin registers.
 
 Both clocks must run during either reset, because the minimum reset lengths
 are counted in ``ring_clk`` periods and a handshake in flight must settle.
@@ -319,7 +336,9 @@ layout of release 1.3 the block draws 98.5 mW in the workload at the
 typical corner (114.2 mW in release 1.2), and the drop is 1.24% on VDD and
 1.41% on VSS at the top, with the sign-off command's own RAM power added,
 and 0.29% on VDD and 0.28% on VSS inside a partition (run 27). The
-derivative's drop has not been computed yet. If the chip's bump map differs
+derivative draws 92.8 mW on the same workload, and its drop is 1.26% on VDD
+and 1.84% on VSS at the top and 0.29% on each rail inside a partition (run
+39), on its own bump map (``signoff/cursa_eq_t3.bumps.toml``). If the chip's bump map differs
 from this one, the drop must be checked again with the chip's map.
 
 VSS drop above the capture RAMs
@@ -410,15 +429,19 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view below for the partition and for the top
-of both speed grades into ``build/handoff/``, the 1.125 GHz grade's in
-``subcarrier_eq/`` and ``cursa_eq/`` and the 1.2 GHz grade's in
-``subcarrier_eq_1g2/`` and ``cursa_eq_1g2/``, where the files keep the
-modules' names. The clock reports are ``clock_report_SS.txt`` and
-``clock_report_FF.txt`` for the 1.125 GHz grade and
-``clock_report_1g2_SS.txt`` and ``clock_report_1g2_FF.txt`` for the 1.2 GHz
-grade. A manifest of each file's size, SHA-256 and the
-commit it was built from. ``make handoff`` builds no view of the three-tap
-derivative yet. The parasitics and the clock report come from the
+of both speed grades and of the three-tap derivative into
+``build/handoff/``: the 1.125 GHz grade's in ``subcarrier_eq/`` and
+``cursa_eq/``, the 1.2 GHz grade's in ``subcarrier_eq_1g2/`` and
+``cursa_eq_1g2/`` and the derivative's in ``subcarrier_eq_t3/`` and
+``cursa_eq_t3/``, where the files keep the modules' names. The clock
+reports are ``clock_report_SS.txt`` and ``clock_report_FF.txt`` for the
+1.125 GHz grade, ``clock_report_1g2_SS.txt`` and
+``clock_report_1g2_FF.txt`` for the 1.2 GHz grade, and
+``clock_report_t3_SS.txt`` and ``clock_report_t3_FF.txt`` for the
+derivative. A manifest of each file's size, SHA-256 and the
+commit it was built from, and the read-back of each derivative abstract
+against the four-tap part's (``readback_LEVEL.txt``, Outline and pins), go
+beside them. The parasitics and the clock report come from the
 sign-off run of each level, and the manifest names the run and the file
 that each SPEF was taken from. A view that can't be built fails the target,
 and so does a sign-off run that is missing, incomplete or of another layout.
@@ -531,14 +554,15 @@ ps, so the difference does not bind in this grade either.
 Open items
 ----------
 
-The sign-off command gives SIGNOFF PASS at both levels of the four-tap part
+The sign-off command gives SIGNOFF PASS at both levels of both parts
 and the pending list is empty. These limits of what was checked remain, and
 each is written in the document named:
 
-* The three-tap derivative is placed only (run 37). Its clock tree, routing,
-  sign-off, drop and hand-off views are still to come, so its east-edge
-  arrival is a target and every figure of its layout is a placement figure
-  (the specification, section Outline of the three-tap derivative).
+* The three-tap derivative's sign-off drc checked 36 of its partition's 60
+  windows and 56 of its top's 276. The windows that further seeds left
+  unchecked are in the run record of release 1.6.
+* The derivative's top pins on the south edge are not all on the four-tap
+  part's layers (Outline and pins).
 * Every figure that rests on the RAMs is an estimate (RAM models above).
 * The equivalence check of the top runs with its control rule off, because
   the top has two clocks, so glitches on clocks and resets are not looked

@@ -1010,8 +1010,8 @@ the core, and widens to 95.472 um. The partition is 95.472 by 50.760 um.
 
 The die is 2 x 95.472 + 3 x 11.9 = 226.644 um wide and 2 x 50.76 + 11.9 +
 2 x 2.0 = 117.420 um tall, 26,613 um2 and 1.93 times as wide as it is tall,
-inside the four-tap part's 30,597 um2. The die area will be locked from this
-figure. After the blocks are snapped to the top's tracks, the channels
+inside the four-tap part's 30,597 um2. The die area is a limit of the
+derivative from this figure, at most 26,613 um2. After the blocks are snapped to the top's tracks, the channels
 measure 11.856 um (west column), 11.952 um (vertical channel), 11.976 um (row
 channel) and 11.892 um (east column).
 
@@ -1091,3 +1091,22 @@ Partition, butterfly stage 3    +46.9 ps
 Top, tap broadcast              +78.4 ps
 Top, RAM write                  +79.7 ps
 =============================== ==================
+
+Run 39 took both levels through the clock trees, routing, the ECO stage and
+sign-off. The partition grew from 2,118.8 um2 of scan netlist to 2,351.6 um2
+of cells and taps, 11.0% against the 11.2% that the outline assumed, which
+gives 53.89% of the core with the RAMs. The vertical channel's register
+files stand 72 nm further east than planned, so that no M5 track crosses
+their M4 pins (Floorplans in the flow's notes).
+
+=============================== ================= =================
+Routed (run 39)                 Partition         Top
+=============================== ================= =================
+Cells                           15,601            11,821
+Cell area                       2,330.5 um2       1,505.6 um2
+Utilization (with macros)       53.89%            84.24%
+Hold buffers, share of area     3.64%             8.25%
+Worst setup at SS (sign-off)    +37.3 ps          +62.8 ps
+Worst hold at FF (sign-off)     +5.0 ps           +7.7 ps
+Power, workload at TT           12.79 mW          92.78 mW
+=============================== ================= =================
