@@ -1057,3 +1057,76 @@ outline and placement.
      - minor
      - Further seeds of the sign-off drc on release 1.5's tops.
      - The seed runs of run 37 (counts in the run record).
+
+The derivative's full pass
+--------------------------
+
+The full pass of the three-tap derivative, run 39, and its release run, run
+40 (``runs/r39_release_1_6.rst``), gave these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 95
+     - The derivative's first routed top left 774 M4 spacing faults at the
+       pins of the two register files in the vertical channel: an M5 track
+       crossed each 24 nm pin, and the router's via there came within
+       spacing of the file's M4 supply bars.
+     - serious
+     - The floorplan moves such a file by whole M3 pitches towards its
+       column until no M5 track crosses a pin (72 nm on the derivative).
+     - Run 39's route and ECO stages (no violation left) and the sign-off
+       routing and drc checks of ``cursa_eq_t3``.
+   * - 96
+     - The derivative's shallower tree put its east-edge registers at 262.9
+       ps (SS) and 156.4 ps (FF), against the four-tap part's 285.4 and
+       165.8 ps that carrier recovery is timed to.
+     - serious
+     - The ECO stage measures the east-edge arrival on the extracted
+       layout and builds a chain of clock buffers ahead of the tree's
+       root, cell and count chosen by routing one stage of each candidate.
+     - ``make clock-report CHECK_VARIANT=t3`` on the sign-off parasitics:
+       287.3 and 168.7 ps (run 39), and its bad case ``clock_report``
+       against a target of 250 ps.
+   * - 97
+     - The derivative's sign-off drop on VSS was 3.63% (limit 2.5%) in the
+       south half of the vertical channel, where the channels' M8 lattice
+       met the partitions' straps by less than the 0.2 um a bridge needs,
+       leaving one VSS bridge in 50 um. The project's own drop check, with
+       the kit's far lower M8 and M9 resistance, read 0.85% and did not
+       show it.
+     - serious
+     - The top grid moves the channels' M8 lattice by up to 1.2 um to
+       bridge the most partition straps on the weaker net (24 and 20
+       bridges against 16 and 12).
+     - The sign-off ir check of ``cursa_eq_t3``: 1.84% on VSS (run 39).
+   * - 98
+     - The derivative's top sign-off configuration did not include its bump
+       map, so its ir check had no bumps of the derivative's die.
+     - serious
+     - ``signoff/cursa_eq_t3.toml`` includes
+       ``signoff/cursa_eq_t3.bumps.toml``.
+     - The sign-off ir check of ``cursa_eq_t3`` (152 VDD and 144 VSS
+       points) and ``make bump-map CHECK_VARIANT=t3``.
+   * - 99
+     - The spare-cell check took the four-tap partition's 24 clusters as the
+       derivative's count and failed its 20.
+     - minor
+     - The check reads a variant's settings after the level's.
+     - ``make spare-cells CHECK_VARIANT=t3`` (run 39) and the bad case
+       ``spare_cells_broken``.
+   * - 100
+     - 18 of the derivative top's 44 south pins lie on the other of M3 and
+       M5 than in the four-tap part, though every pin keeps its edge, order
+       and direction.
+     - minor
+     - Stated in the integration notes (Outline and pins): each part is
+       routed to its own abstract.
+     - The read-back of ``make handoff`` (``readback_cursa_eq_t3.txt``) and
+       the bad case ``pin_order_lef_direction``.
