@@ -166,3 +166,12 @@ are ``make congestion`` on the clock-tree stage, with no repair, and their
 area is that stage's. Run 38 is the whole ``make signoff`` of the four
 released configurations from a clean checkout of 43b1693, which rebuilt
 release 1.5's four layouts byte for byte and gave SIGNOFF PASS for each.
+
+Runs 39 and 40 are release 1.6, the three-tap derivative through sign-off
+(``r39_release_1_6.rst``). Run 39 took ``subcarrier_eq_t3`` and
+``cursa_eq_t3`` through the clock trees, routing, the ECO stage and
+sign-off in the development build, and found three faults of the first
+pass: the register files' pin access, the east-edge arrival of the
+shallower tree and the VSS drop of the vertical channel. Run 40 is the
+whole ``make signoff`` of all six configurations from a clean checkout of
+the release commit 02c7499.

@@ -1,0 +1,205 @@
+Runs 39 and 40: release 1.6, the three-tap derivative through sign-off
+======================================================================
+
+Run 39 takes the three-tap derivative, ``subcarrier_eq_t3`` and
+``cursa_eq_t3``, from step one's placement (run 37) through the clock
+trees, routing, the ECO stage, GDS, views and sign-off, in the development
+build at the commits from b0608c3 to 02c7499. Run 40 is the whole ``make
+signoff SIGNOFF_ARGS=--record`` of all six configurations from a clean
+checkout of the release commit 02c7499. The RTL, the benches and the models
+are step one's (43b1693), and the locked benches and models are unchanged.
+The four-tap part's figures beside the derivative's are release 1.5's
+1.125 GHz grade (run 38).
+
+Stages
+------
+
+The derivative's stages at the flow's own estimate or extraction (``make
+gds-cursa_eq_t3 views-cursa_eq_t3``; ``build/LEVEL/STAGE.summary``). The
+utilization counts the RAMs and tap cells, and at the top the partitions as
+well.
+
+============ ================ ================ ================ ================
+Stage        Partition, t3    Partition, 4     Top, t3          Top, 4 (base)
+============ ================ ================ ================ ================
+Floorplan    13,591 cells     16,724           5,697            5,661
+             2,118.8 um2      2,595.0          968.6            958.7
+             49.37%           50.54%           82.21%           82.74%
+Placement    14,438, 51.57%   17,764, 52.92%   8,412, 83.29%    8,565, 83.75%
+             +30.8 ps         +26.7 ps         +77.6 ps         +78.4 ps
+Clock tree   15,405, 53.55%   19,061, 55.04%   9,424, 83.64%    9,461, 84.01%
+             +25.5 ps         +29.3 ps         +63.1 ps         +48.7 ps
+Route        15,601, 53.89%   19,300, 55.33%   11,491, 84.12%   11,610, 84.48%
+             +31.5 ps         +20.8 ps         +77.8 ps         +86.5 ps
+ECO          no round         no round         11,821, 84.24%   11,648, 84.49%
+                                               +60.5 ps         +75.2 ps
+============ ================ ================ ================ ================
+
+The slack is the worst setup at SS. The four-tap top's column is its base,
+release 1.4.1's layout, on which release 1.5 changed metal only. The
+derivative's partition grew from 2,118.8 um2 of scan netlist to 2,351.6 um2
+of cells and taps, 11.0% against the 11.2% that its outline assumed.
+Routing on M1 to M6 in the partition and M2 to M7 at the top left no
+violation at either level, and the ECO stage of the partition ran no
+round, since nothing failed. At the top the ECO stage built the clock lead
+(below) and found no input port under the 20 ps port hold margin.
+
+Three faults of the first pass
+------------------------------
+
+Pin access of the register files. The first routed top ended with 774
+violations, all on M4 between x 116.13 and 116.20 um, over the whole height
+of the two register files of the vertical channel (Metal Spacing 388,
+EndOfLine 194 and 94, Corner Spacing 98), each between a signal wire at a
+file pin and the file's VDD or VSS bar. A file pin is a 24 nm square at the
+file's edge, and the file's M4 supply bars end 48 nm inside it. The files
+stood with an M5 track 12 nm inside each pin, so the router reached the
+pins by V4 vias whose M4 pads touched the bars' ends. On the four-tap top
+the same files stood 12 nm clear of the M5 tracks on both sides, and the
+west column's files are clear in both parts. The floorplan now moves a file
+by whole M3 pitches towards its column until no M5 track crosses a pin (72
+nm), and routing then ends with no violation.
+
+East-edge arrival. With the tree built as in the four-tap part, the flat
+clock report put the east-edge registers at 262.9 ps (SS) and 156.4 ps
+(FF), 22.5 and 9.4 ps before their targets: the derivative's partitions and
+die are smaller, so its tree is shallower. The tree's arrival at placement
+was 13 ps later than on the extracted layout, so the ECO stage measures the
+arrival after extraction, routes one stage of each of BUFx2, BUFx3 and
+BUFx4 ahead of the root, and builds the chain of the cell and count that
+comes nearest both targets. In the final run one BUFx2 moved SS and FF by
+17.8 and 9.8 ps, one BUFx3 by 15.4 and 8.6 ps and one BUFx4 by 23.7 and 13.7
+ps, and one BUFx4 was kept (-1.7 and +0.4 ps from the targets on the flow's
+extraction). The port budgets count from the mean register arrival, so the
+stage reads the constraints again after the chain, and no port slack
+moves.
+
+VSS drop. The first sign-off run of the top failed ir on VSS with 3.63%
+(25.4 mV, limit 2.5%) at x 118.6, y 16.5 um, and the drop stayed above 15
+mV over the south half of the vertical channel, against 7 to 9 mV in its
+north half. VDD was 1.5%. The channels' M8 straps (6 um pitch) meet the
+partitions' (10.8 um) across a 1 um gap, and a bridge is drawn only where
+the two overlap by 0.2 um. With the channels' pair centred in the row
+channel, the south half of the vertical channel met the partitions' VSS
+straps by 0.117 and 0.183 um, and had one VSS bridge in 50 um. The
+project's static drop check read 0.85%, because it gives M8 and M9 the
+extraction rules' 8.4 and 8.9 mohm an um where the sign-off command gives
+them 0.4 ohm a square, and did not show it. The floorplan now finds the
+partitions' strap centres before the top grid is built and moves the
+channels' lattice by up to 1.2 um, in steps of 0.048 um, to the place that
+bridges the most straps on the weaker net: 0.096 um, with 24 VDD and 20
+VSS bridges against 16 and 12. The sign-off drop is then 1.26% on VDD and
+1.84% on VSS.
+
+The derivative's top sign-off configuration also lacked its bump map among
+its included files, which the first run showed, and now includes it.
+
+Clock trees
+-----------
+
+The partition's tree has 162 clock nets over 2,175 sinks, with latency
+162.9 to 181.4 ps and 18.5 ps of skew at placement's estimate (the four-tap
+partition: 162.0 to 184.1 ps, 22.1 ps). The capture RAMs hang behind their
+own gates on register leaves. At the top, the tree of ``clk`` has 160
+buffers over 1,749 sinks, the sample-buffer and tap-store RAM clocks are
+hung on register leaves after the tree is built, and each partition clock
+pin gets one buffer for half of its view's 33.2 ps spread. The clock lead
+(one BUFx4) stands between the ``clk`` pin and the root buffer. Flat, on the
+sign-off parasitics (``make clock-report CHECK_FROM=signoff
+CHECK_VARIANT=t3``):
+
+=================================== ================ ================ ================
+Mean arrival (ps)                   t3, SS           t3, FF           4-tap, SS / FF
+=================================== ================ ================ ================
+East-edge registers (176)           287.3            168.7            287.9 / 167.3
+Sample-pin registers (196)          313.5            182.6
+Every clk register and RAM          303.4            177.6
+Ring-pin registers (ring_clk)       111.7            64.9
+Skew over the domain                49.4             31.1             70.7 / 37.9
+Insertion                           343.8            200.1            341.2 / 192.3
+=================================== ================ ================ ================
+
+Both east-edge figures are within the 5 ps of 285.4 and 165.8 ps. On the
+flow's own extraction they read 283.7 and 166.2 ps: the sign-off extraction,
+which gives vias their resistance, adds 3.6 and 2.5 ps to the east column's
+clock.
+
+Timing after routing
+--------------------
+
+The limiting path classes at SS on the sign-off SPEF (``make path-table
+PATH_STAGE=final`` with ``PATH_SPEF``), and the worst hold at FF from the
+sign-off runs:
+
+========================================== ============ ======================================
+Class                                      Worst        Path
+========================================== ============ ======================================
+Partition, butterfly stage 1 (setup)       +35.8 ps     sample history to a product register
+Partition, derotator (setup)               +37.3 ps     cosine table to the derotated word
+Partition, error sign (setup)              +40.9 ps
+Partition, gradient accumulator (setup)    +47.2 ps
+Top, phase input to the east registers     +56.8 ps     ``phase1_data[9]`` (5 cells deep)
+Top, tap broadcast (setup)                 +66.7 ps
+Top, tap store RAM write (setup)           +68.6 ps
+Partition, sample input (hold, FF)         +5.0 ps      ``sample_data[3]`` to the history
+Top, east stations scan shift (hold, FF)   +7.7 ps      a station flop's QN to the next SI
+========================================== ============ ======================================
+
+Flat over both levels (``make flat-timing CHECK_FROM=signoff
+CHECK_VARIANT=t3``) the worst setup is +35.8 ps at SS and the worst hold
++5.7 ps at FF. The short paths from the top into the partitions keep their
+hold at FF with the 10 ps uncertainty, on the sign-off parasitics: tap pins
++33.9 ps, gradient pins +39.0 ps and capture pins +47.1 ps (sample +35.1,
+symbol +39.5 and phase +36.7 ps). Hold buffers are 3.64% of the partition's cell area and
+8.25% of the top's (4.28% of all), and SLVT cells 16.2% of the partition's
+and 9.3% of the top's (15.1% of all).
+
+Power
+-----
+
+``make power-breakdown CHECK_VARIANT=t3 POWER_BASE=<run 38>/signoff`` sets
+the derivative beside the four-tap part, on the same workload, corner and
+macro power:
+
+============= ================== ================== ================== ==================
+Figure (mW)   Partition, 4-tap   Partition, t3      Top, 4-tap         Top, t3
+============= ================== ================== ================== ==================
+Total         14.252             12.794 (-10.2%)    98.513             92.781 (-5.8%)
+Combinational 4.758              3.729              2.469              2.385
+Sequential    3.379              2.991              2.179              2.177
+Clock         1.324              1.284              1.163              1.353
+RAMs, macros  4.791              4.791              92.702             86.866
+============= ================== ================== ================== ==================
+
+In the partition the butterfly filter falls from 4.04 to 3.13 mW, the
+gradient accumulator from 0.55 to 0.41 mW and the sample history from 1.42
+to 1.26 mW, with 432 registers fewer. At the top the four partitions give
+5.83 mW, the top's own logic is within 0.1 mW of the four-tap top's, and
+its clock tree draws 0.19 mW more, for the clock lead and a tree of 185
+cells against 161. Both goals of the derivative's sign-off files (14.252
+and 98.51 mW) are met.
+
+Pictures
+--------
+
+``doc/images/subcarrier_eq_t3.png`` (the routed partition by unit),
+``doc/images/cursa_eq_t3.png`` (the routed top) and
+``doc/images/cursa_eq_t3_spares.png`` (the top's cells by unit with the
+spare clusters) are drawn from run 39's DEF files (``make
+picture-subcarrier_eq_t3 picture-cursa_eq_t3``). The placed top's picture was
+drawn again after the register files moved.
+
+Sign-off of run 39
+------------------
+
+``signoff run signoff/subcarrier_eq_t3.toml --record`` and
+``signoff/cursa_eq_t3.toml --record`` both ended SIGNOFF PASS, 28 and 29
+checks passed. The partition's drc covered 36 of its 60 windows and the
+top's 56 of its 276. Every project check at ``CHECK_VARIANT=t3`` on those
+runs passed: flat timing, the clock report, hold buffers, layout targets
+(die 26,612.5 um2 against the goal of 26,613), spare cells (20 clusters in
+the partition, 28 at the top, worst register 17.23 um from a cluster), scan
+shift of 2 and 10 chains at 100 MHz (1,087 and 1,088 flops a partition
+chain, 1,486 and 259 at the top), the X checks, the bump map, the static
+drop (0.81%), the drc clip (no judged marker), the RAM gate shift and the
+pin order of both levels.
