@@ -203,3 +203,25 @@ shift of 2 and 10 chains at 100 MHz (1,087 and 1,088 flops a partition
 chain, 1,486 and 259 at the top), the X checks, the bump map, the static
 drop (0.81%), the drc clip (no judged marker), the RAM gate shift and the
 pin order of both levels.
+
+Continuous integration
+----------------------
+
+``make ci`` is step one's. ``.ci/run`` from a clean clone of 4bc4dd3, with
+an empty home folder and only ``PATH`` set, passed in 1,009 s (16 min 49 s)
+while run 40, two drc seed runs and the project's bad cases ran beside it,
+about 12 to 14 busy cores of 15. Step one's run took 720 s under a lighter
+load. Every part stays in, inside the 20 minutes.
+
+Duplicates
+----------
+
+``duplicates --change --base ca3506c`` lists two pairs, both by shape, and
+neither was merged. The floorplan's walk over a register file's M4 pins
+(``clear_upper_tracks``) and the grid's walk over a partition's M6 supply
+pins (``pin_bands``, moved up in the file) share the loop over a master's
+pins with a mirrored coordinate, but one reads signal pins in x and in
+database units and the other supply pins in y and in microns, and a shared
+walker would change the four-tap grid's code for no gain. The LEF and the
+DEF pin readers of ``scripts/pin_order.py`` share a shape but read two
+formats.
