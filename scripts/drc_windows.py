@@ -10,7 +10,7 @@ import sys
 
 import klayout.db as db
 
-from def_reader import DefError, element_box, read_def, statements
+from def_reader import DefError, Design, element_box, read_components, read_def, read_section, statements
 
 # Window edge of the sign-off drc, whose grid divides the die evenly
 WINDOW_UM = 10
@@ -19,6 +19,13 @@ WINDOW_UM = 10
 # diffusion contacts, M1 and V1. Rails and straps run across the whole clip
 # and are left out, so that the box of these layers is the window's own.
 WINDOW_LAYERS = (1, 2, 7, 17, 18, 21)
+
+# Capture RAMs of the partition
+RAM_MACRO = "fakeram7_64x28"
+RAM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), f"platforms/asap7/lef/{RAM_MACRO}.lef")
+
+# Window classes of --regions, as --require-regions names them
+CLASSES = {"channel": "channel", "ram": "capture RAM", "partition": "partition"}
 
 
 def window_box(path):
@@ -60,6 +67,50 @@ def read_die(path):
         elif keyword in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS"):
             break
     raise DefError(f"{path}: no DIEAREA or UNITS ahead of its sections")
+
+
+def read_placements(path):
+    """Units, die and components of a DEF, which it reads up to the end of COMPONENTS."""
+    design = Design(path)
+    source = statements(path)
+    for statement in source:
+        keyword = statement.tokens[0]
+        if keyword == "DESIGN":
+            design.name = statement.tokens[1]
+        elif keyword == "UNITS":
+            design.units = int(statement.tokens[3])
+        elif keyword == "DIEAREA":
+            statement.take()
+            points = []
+            while not statement.done():
+                points.append(statement.point())
+            design.die = tuple(points)
+        elif keyword == "COMPONENTS":
+            read_section(design, source, statement, read_components, design.components)
+            break
+        elif keyword in ("PINS", "SPECIALNETS", "NETS") or statement.tokens == ["END", "DESIGN"]:
+            break
+    if design.die is None or design.units is None:
+        raise DefError(f"{path}: no DIEAREA or UNITS ahead of its components")
+    xs, ys = [point[0] for point in design.die], [point[1] for point in design.die]
+    design.box = db.DBox(min(xs), min(ys), max(xs), max(ys)) * (1 / design.units)
+    return design
+
+
+def macro_size(path, macro):
+    with open(path) as source:
+        text = source.read()
+    found = re.search(rf"^\s*MACRO\s+{re.escape(macro)}\b.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S)
+    if not found:
+        raise DefError(f"{path}: no SIZE for {macro}")
+    return float(found.group(1)), float(found.group(2))
+
+
+def placed_box(box, x, y, orient, width, height):
+    """Box of a block's own coordinates, once the block of width by height is placed at x, y as N, FS, FN or S."""
+    left, right = (box.left, box.right) if orient in ("N", "FS") else (width - box.right, width - box.left)
+    bottom, top = (box.bottom, box.top) if orient in ("N", "FN") else (height - box.top, height - box.bottom)
+    return db.DBox(x + left, y + bottom, x + right, y + top)
 
 
 def read_run(folder):
@@ -122,6 +173,13 @@ def main():
     parser.add_argument("--nets", help="names of the ECO's new and rerouted nets, one a line, in the DEF of --def")
     parser.add_argument("--require-all", action="store_true",
                         help="fail unless every window crossed by those nets was checked")
+    parser.add_argument("--regions", metavar="PARTITION_DEF",
+                        help="DEF of the partition, whose instances in the DEF of --def and whose capture RAMs "
+                             "sort the windows into channel, partition and capture RAM windows")
+    parser.add_argument("--ram-lef", default=RAM_LEF, help=f"LEF that gives the size of {RAM_MACRO}")
+    parser.add_argument("--require-regions", metavar="CLASSES",
+                        help="fail unless every window of these classes was checked, such as channel,ram "
+                             "(classes channel, ram and partition)")
     parser.add_argument("--require-pass", action="store_true",
                         help="fail unless the drc of every run passed; each run's report.json, beside its "
                              "drc folder, also gives the windows of the die")
@@ -129,6 +187,15 @@ def main():
     arguments = parser.parse_args()
     if arguments.nets and not arguments.def_path:
         print("drc_windows: FAIL: --nets needs the ECO's DEF as --def")
+        return 1
+    if arguments.regions and not arguments.def_path:
+        print("drc_windows: FAIL: --regions needs the layout's DEF as --def")
+        return 1
+    if arguments.require_regions and not arguments.regions:
+        print("drc_windows: FAIL: --require-regions needs the partition's DEF as --regions")
+        return 1
+    if arguments.require_regions and not set(arguments.require_regions.split(",")) <= set(CLASSES):
+        print(f"drc_windows: FAIL: --require-regions takes {', '.join(CLASSES)}, not {arguments.require_regions}")
         return 1
     if not arguments.die and not arguments.def_path:
         print("drc_windows: FAIL: give the die as --die or --def")
@@ -231,6 +298,8 @@ def count_windows(arguments):
     print(f"drc_windows: {len(checked)} of {windows} windows checked, "
           f"{area:.0f} um2 of {die:.0f} um2 ({100 * area / die:.1f}%)")
     status = crossed_windows(arguments, grid, checked) if arguments.nets else 0
+    if arguments.regions:
+        status = region_windows(arguments, grid, checked) or status
     if failed:
         print(f"drc_windows: FAIL: the drc of {len(failed)} of {len(runs)} runs did not pass: {', '.join(failed)}")
         return 1
@@ -275,6 +344,97 @@ def crossed_windows(arguments, grid, checked):
     print(f"drc_windows: {len(crossed) - len(unchecked)} of {len(crossed)} windows crossed by rerouted nets checked")
     if unchecked and arguments.require_all:
         print(f"drc_windows: FAIL: {len(unchecked)} of {len(crossed)} crossed windows not checked")
+        return 1
+    return 0
+
+
+def region_windows(arguments, grid, checked):
+    """Channel, partition and capture RAM windows of the layout, and which of them the runs checked."""
+
+    # Read the partition and its capture RAMs
+    for path in (arguments.regions, arguments.ram_lef):
+        if not os.path.isfile(path):
+            print(f"drc_windows: FAIL: missing input {path}")
+            return 1
+    partition = read_placements(arguments.regions)
+    ram_width, ram_height = macro_size(arguments.ram_lef, RAM_MACRO)
+    rams = []
+    for name, record in sorted(partition.components.items()):
+        if record["master"] != RAM_MACRO:
+            continue
+        if not record["place"]:
+            print(f"drc_windows: FAIL: {name} is not placed in {arguments.regions}")
+            return 1
+        x = record["place"][0] / partition.units - partition.box.left
+        y = record["place"][1] / partition.units - partition.box.bottom
+        across, up = (ram_height, ram_width) if record["orient"] in ("E", "W", "FE", "FW") else (ram_width, ram_height)
+        rams.append((name, db.DBox(x, y, x + across, y + up)))
+    if not rams:
+        print(f"drc_windows: FAIL: {arguments.regions} holds no {RAM_MACRO}")
+        return 1
+
+    # Find the partition's instances
+    # The partition's own DEF is its one instance, in place.
+    layout = read_placements(arguments.def_path)
+    instances = [(name, record["place"], record["orient"]) for name, record in sorted(layout.components.items())
+                 if record["master"] == partition.name]
+    if not instances and layout.name == partition.name and layout.box == partition.box:
+        instances = [(partition.name, (partition.box.left * layout.units, partition.box.bottom * layout.units), "N")]
+    if not instances:
+        print(f"drc_windows: FAIL: {arguments.def_path} holds no instance of {partition.name}")
+        return 1
+
+    # Place the outlines and the RAMs
+    width, height = partition.box.width(), partition.box.height()
+    outlines, ram_boxes = [], []
+    for name, place, orient in instances:
+        if not place:
+            print(f"drc_windows: FAIL: {name} is not placed in {arguments.def_path}")
+            return 1
+        if orient not in ("N", "FS", "FN", "S"):
+            print(f"drc_windows: FAIL: {name} is placed {orient}, and only N, FS, FN and S are handled")
+            return 1
+        x, y = (value / layout.units for value in place)
+        outline = placed_box(db.DBox(0, 0, width, height), x, y, orient, width, height)
+        outlines.append(outline)
+        print(f"drc_windows: {name} {orient}: {outline.left:.3f} {outline.bottom:.3f} "
+              f"{outline.right:.3f} {outline.top:.3f} um")
+        for ram_name, box in rams:
+            placed = placed_box(box, x, y, orient, width, height)
+            ram_boxes.append(placed)
+            print(f"drc_windows: {name}/{ram_name}: {placed.left:.3f} {placed.bottom:.3f} "
+                  f"{placed.right:.3f} {placed.top:.3f} um")
+
+    # Sort the windows into classes
+    # A window is a channel window unless one partition instance covers more
+    # than half of it. Capture RAM windows overlap a RAM by any area, and
+    # fall in one of the other classes too.
+    classes = {key: [] for key in CLASSES}
+    for line in range(grid.lines):
+        for column in range(grid.columns):
+            window = grid.window((column, line))
+            inside = max((window & outline).area() for outline in outlines)
+            classes["partition" if inside > window.area() / 2 else "channel"].append((column, line))
+            if any((window & box).area() > 0 for box in ram_boxes):
+                classes["ram"].append((column, line))
+
+    # Report each class and its unchecked windows
+    required = arguments.require_regions.split(",") if arguments.require_regions else []
+    missing = set()
+    for key, label in CLASSES.items():
+        unchecked = [square for square in classes[key] if square not in checked]
+        print(f"drc_windows: {label} windows: {len(classes[key]) - len(unchecked)} of {len(classes[key])} checked")
+        for start in range(0, len(unchecked), 12):
+            print(f"drc_windows: not checked, {label} (column/line): "
+                  + " ".join(f"{column}/{line}" for column, line in unchecked[start:start + 12]))
+        if key in required:
+            if not classes[key]:
+                print(f"drc_windows: FAIL: the layout has no {label} window")
+                return 1
+            missing |= set(unchecked)
+    if missing:
+        print(f"drc_windows: FAIL: {len(missing)} windows of the {' and '.join(CLASSES[key] for key in required)} "
+              f"classes not checked")
         return 1
     return 0
 
