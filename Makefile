@@ -837,10 +837,16 @@ $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed)): drc-seed-%:
 	fi
 
 # Count the windows that the runs checked
+# With DRC_PARTITION_DEF, the partition's DEF, the windows are also counted
+# by class, and every window of the classes in DRC_REGIONS must be checked.
+DRC_PARTITION_DEF ?=
+DRC_REGIONS ?= channel,ram
+
 drc-coverage:
 	@$(call drc_level_check,drc_coverage)
 	$(call run_check,drc_windows,$(CHECK_DIR)/drc_coverage_$(DRC_LEVEL).log,$(CHECK_PYTHON) scripts/drc_windows.py \
 		--def $(DRC_LAYOUT) --require-pass \
+		$(if $(DRC_PARTITION_DEF),--regions $(DRC_PARTITION_DEF) --require-regions $(DRC_REGIONS)) \
 		$(SIGNOFF_OUT)/$(DRC_LEVEL)/drc $(foreach seed,$(DRC_SEEDS),$(call drc_seed_out,$(seed))/drc))
 
 # Pin edges and order of the derivative
@@ -891,6 +897,7 @@ bad_masks := tests/cases/mask_diff_front_end
 bad_gate := tests/cases/ram_gate_shift_se_low
 bad_windows := tests/cases/drc_windows_unchecked
 bad_seeds := tests/cases/drc_seeds_failed
+bad_regions := tests/cases/drc_windows_regions
 bad_defines := tests/cases/design_defines_list
 bad_seeds_make = $(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_seeds) \
 	DRC_SEED_DIR=$(bad_seeds)/drc_seeds DRC_LAYOUT=$(bad_seeds)/layout.def CHECK_DIR=$(bad_dir)
@@ -991,6 +998,9 @@ endif
 	$(call expect_failure,drc_windows,$(bad_seeds) seed 2,runs did not pass,$(bad_seeds_make) DRC_SEEDS=2)
 	$(call expect_failure,drc_windows,$(bad_seeds) without seed 3,no drc folder,$(bad_seeds_make) DRC_SEEDS="2 3")
 	$(call expect_failure,drc_windows,$(bad_seeds) seed 4,cannot read,$(bad_seeds_make) DRC_SEEDS=4)
+	$(call expect_failure,drc_windows,$(bad_regions),channel and capture RAM classes not checked,\
+		$(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_regions) DRC_SEEDS= \
+			DRC_LAYOUT=$(bad_regions)/layout.def DRC_PARTITION_DEF=$(bad_regions)/partition.def CHECK_DIR=$(bad_dir))
 	$(call expect_failure,power_breakdown,tests/cases/power_breakdown_truncated,line 4: 4 columns,$(CHECK_PYTHON) \
 		scripts/power_breakdown.py tests/cases/power_breakdown_truncated --out $(bad_dir)/power_breakdown.rst)
 	$(MAKE) --no-print-directory frozen-bad
