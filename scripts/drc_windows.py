@@ -2,6 +2,7 @@
 
 import argparse
 import glob
+import hashlib
 import json
 import math
 import os
@@ -114,19 +115,39 @@ def placed_box(box, x, y, orient, width, height):
 
 
 def read_run(folder):
-    """Verdict of the drc of the run that wrote folder, and its windows (checked, of the die)."""
+    """Verdict of the drc of the run that wrote folder, its windows (checked, of the die) and its layout files."""
     path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
     try:
         with open(path) as source:
-            check = json.load(source)["checks"]["drc"]
+            report = json.load(source)
+        check = report["checks"]["drc"]
         status, notes = check["status"], check.get("notes", [])
-    except (OSError, ValueError, KeyError, TypeError) as error:
+        inputs = {name: digest for name, digest in report.get("inputs", {}).items()
+                  if name.endswith((".def", ".gds", ".lef"))}
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         raise DefError(f"{path}: no drc result ({type(error).__name__}: {error})") from None
     for note in notes:
         found = re.match(r"the deck ran on (\d+) of the die's (\d+) windows", note)
         if found:
-            return status, (int(found.group(1)), int(found.group(2)))
-    return status, None
+            return status, (int(found.group(1)), int(found.group(2))), inputs
+    return status, None, inputs
+
+
+def same_layout(runs, def_path):
+    """Name the first layout file that two runs, or a run and the DEF of --def, read in different versions."""
+    seen = {}
+    for folder, inputs in runs:
+        for name, digest in inputs.items():
+            first_digest, first_folder = seen.setdefault(name, (digest, folder))
+            if digest != first_digest:
+                return f"{folder} and {first_folder} checked different versions of {name}"
+    if def_path:
+        with open(def_path, "rb") as source:
+            own = hashlib.sha256(source.read()).hexdigest()
+        for name, (digest, folder) in seen.items():
+            if os.path.abspath(def_path).endswith(os.sep + name) and digest != own:
+                return f"{def_path} is not the version of {name} that {folder} checked"
+    return None
 
 
 class Grid:
@@ -212,6 +233,7 @@ def count_windows(arguments):
     runs = []
     totals = set()
     failed = []
+    layouts = []
     for folder in arguments.folders:
         if not os.path.isdir(folder):
             print(f"drc_windows: FAIL: no drc folder {folder}")
@@ -229,7 +251,8 @@ def count_windows(arguments):
             boxes.append(found)
         result = ""
         if arguments.require_pass:
-            status, sample = read_run(folder)
+            status, sample, inputs = read_run(folder)
+            layouts.append((folder, inputs))
             if sample and sample[0] != len(files):
                 print(f"drc_windows: FAIL: the run of {folder} reports {sample[0]} windows and the folder holds {len(files)}")
                 return 1
@@ -240,6 +263,16 @@ def count_windows(arguments):
                 failed.append(folder)
         print(f"drc_windows: {folder}: {len(files)} windows{result}")
         runs.append((folder, boxes))
+
+    # Hold every run to one layout
+    # A run of an earlier layout did not see the current wiring, so it must not count.
+    if arguments.def_path and not os.path.isfile(arguments.def_path):
+        print(f"drc_windows: FAIL: missing input {arguments.def_path}")
+        return 1
+    differs = same_layout(layouts, arguments.def_path)
+    if differs:
+        print(f"drc_windows: FAIL: {differs}")
+        return 1
 
     # Settle the windows of the die
     if arguments.windows:
@@ -253,9 +286,6 @@ def count_windows(arguments):
     # Lay the window grid over the layout's die
     grid = None
     if arguments.def_path:
-        if not os.path.isfile(arguments.def_path):
-            print(f"drc_windows: FAIL: missing input {arguments.def_path}")
-            return 1
         left, bottom, right, top = read_die(arguments.def_path)
         width, height = right - left, top - bottom
         if arguments.die and (abs(width - arguments.die[0]) > 0.001 or abs(height - arguments.die[1]) > 0.001):
