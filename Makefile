@@ -998,6 +998,7 @@ endif
 	$(call expect_failure,drc_windows,$(bad_seeds) seed 2,runs did not pass,$(bad_seeds_make) DRC_SEEDS=2)
 	$(call expect_failure,drc_windows,$(bad_seeds) without seed 3,no drc folder,$(bad_seeds_make) DRC_SEEDS="2 3")
 	$(call expect_failure,drc_windows,$(bad_seeds) seed 4,cannot read,$(bad_seeds_make) DRC_SEEDS=4)
+	$(call expect_failure,drc_windows,$(bad_seeds) seed 5,is not the version of,$(bad_seeds_make) DRC_SEEDS=5)
 	$(call expect_failure,drc_windows,$(bad_regions),channel and capture RAM classes not checked,\
 		$(MAKE) --no-print-directory drc-coverage DRC_LEVEL=cursa_eq SIGNOFF_OUT=$(bad_regions) DRC_SEEDS= \
 			DRC_LAYOUT=$(bad_regions)/layout.def DRC_PARTITION_DEF=$(bad_regions)/partition.def CHECK_DIR=$(bad_dir))

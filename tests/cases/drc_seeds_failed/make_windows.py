@@ -32,6 +32,7 @@ def write_window(path, left):
 # Write the sign-off run's west window and the seed runs' east window
 write_window(os.path.join(HERE, "cursa_eq", "drc", "window0.gds"), 0)
 write_window(os.path.join(HERE, "drc_seeds", "cursa_eq", "seed2", "drc", "window0.gds"), 40000)
+write_window(os.path.join(HERE, "drc_seeds", "cursa_eq", "seed5", "drc", "window0.gds"), 40000)
 east = write_window(os.path.join(HERE, "drc_seeds", "cursa_eq", "seed4", "drc", "window0.gds"), 40000)
 
 # Cut the seed 4 window short, as a run stopped while writing it would
