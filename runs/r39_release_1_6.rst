@@ -225,3 +225,53 @@ database units and the other supply pins in y and in microns, and a shared
 walker would change the four-tap grid's code for no gain. The LEF and the
 DEF pin readers of ``scripts/pin_order.py`` share a shape but read two
 formats.
+
+DRC windows
+-----------
+
+The sign-off drc runs the kit's deck on a sample of the die's windows of
+about 10 um: 36 of the partition's 60 and 56 of the top's 276 a run. Seeds
+2 to 10 of the top and 2 to 8 of the partition ran on run 39's final
+layouts (``signoff run ... --only drc --seed N -j 2``, each in a folder of
+its own, 16 to 20 minutes a top run and about 9 a partition run), and every
+run passed. ``make drc-coverage`` counts the windows by class with
+``DRC_PARTITION_DEF`` (``scripts/drc_windows.py --regions``): a channel
+window is one that no partition covers by more than half, and a capture RAM
+window one that overlaps a partition's RAM. The count holds its runs to one
+layout version, by the digests in their reports, since the first seeds of
+the top ran before the grid changed and were set aside.
+
+======================= ======================== ========================== =====================================
+After                   Top: channel, unchecked  Top: capture RAM,          Partition die: unchecked
+                        (of 76)                  unchecked (of 48)          (of 60), RAM windows (of 6)
+======================= ======================== ========================== =====================================
+the sign-off run        31                       28                         24, 5
+seed 2                  17                       25                         14, 5
+seed 3                  11                       22                         12, 4
+seed 4                  7                        22                         10, 4
+seed 5                  6                        21                         7, 4
+seed 6                  4                        21                         7, 4
+seed 7                  4                        20                         6, 3
+seed 8                  4                        20                         5, 3
+seed 9                  3                        19                         not run
+seed 10                 3                        18                         not run
+======================= ======================== ========================== =====================================
+
+The three channel windows left (columns 22, lines 0, 10 and 11) lie in the
+east strip, which holds only fill, decap and tap cells. The capture RAM
+windows of the top lie under the partitions, which the sample draws about
+5% a run, so seeds cannot close them in reasonable time. The partition die's
+three RAM windows left are inside the box of ``make drc-clip``, which runs
+the kit's deck on the whole strip of the partition's two capture RAMs in
+every release run and found no judged marker. The top's capture RAMs, with
+the top's own wiring over them, were clipped the same way (``scripts/
+drc_clip.py build/cursa_eq_t3/final.gds --box``), once for the two west
+partitions and once for the two east ones, each box over both rows' RAMs
+and the row channel between them (results below).
+
+On release 1.5's tops, seeds 14 and 15 ran beside run 40 (``make
+drc-seed-N`` in a clean clone of 43b1693, whose layouts are release 1.5's)
+and passed. Of the windows crossed by a net that release 1.5 rerouted, 5 of
+94 (1.125 GHz: columns and lines 4/7, 5/7, 8/7, 9/7 and 13/9) and 3 of 93
+(1.2 GHz: 8/7, 13/9 and 13/10) are still checked by no run, against 7 and
+5 after seed 13.
