@@ -267,7 +267,15 @@ every release run and found no judged marker. The top's capture RAMs, with
 the top's own wiring over them, were clipped the same way (``scripts/
 drc_clip.py build/cursa_eq_t3/final.gds --box``), once for the two west
 partitions and once for the two east ones, each box over both rows' RAMs
-and the row channel between them (results below).
+and the row channel between them. Each box is 52.4 by 36.2 um: x 33.4 to
+85.8 um (west) and 140.8 to 193.2 um (east), y 40.6 to 76.8 um, with
+``--threads 2`` and M4.W.5 excused at a cut side as in ``make drc-clip``.
+The first west run failed on 10 GCUT.AUX.1 markers and the first east run
+on 3 M2.A.1 markers, every one of them between x 33.348 and 33.402 um,
+140.786 and 140.804 um or 193.198 and 193.216 um, astride the cut at 33.4,
+140.8 or 193.2 um, where the clip cuts a gate cut or an M2 shape short.
+With those two rules also excused within the edge band of a cut side, both
+clips pass: 10,628 and 12,540 markers, none judged (16 and 20 minutes).
 
 On release 1.5's tops, seeds 14 and 15 ran beside run 40 (``make
 drc-seed-N`` in a clean clone of 43b1693, whose layouts are release 1.5's)
