@@ -1122,7 +1122,7 @@ The full pass of the three-tap derivative, run 39, and its release run, run
      - ``make spare-cells CHECK_VARIANT=t3`` (run 39) and the bad case
        ``spare_cells_broken``.
    * - 100
-     - 18 of the derivative top's 44 south pins lie on the other of M3 and
+     - 20 of the derivative top's 44 south pins lie on the other of M3 and
        M5 than in the four-tap part, though every pin keeps its edge, order
        and direction.
      - minor

@@ -66,10 +66,11 @@ and in the same order as in the four-tap part, though the spans differ.
 ``make handoff`` reads the two parts' abstracts back against each other
 (``build/handoff/readback_LEVEL.txt``): every pin keeps its direction, edge
 and order at both levels, and every partition pin its layer. At the top,
-18 of the 44 south pins take the other of M3 and M5 than in the four-tap
-part (``clk``, ``ring_rx_data[6]`` and ``[7]``, ``ring_tx_data[4]``, ``[5]``
-and ``[7]``, ``ring_tx_frame``, ``scan_in[0]`` to ``[4]``, ``[6]`` and
-``[9]``, and ``scan_out[0]``, ``[2]``, ``[3]`` and ``[8]``), because the pin
+20 of the 44 south pins take the other of M3 and M5 than in the four-tap
+part (``clk``, ``rst_n``, ``ring_rx_data[6]`` and ``[7]``,
+``ring_tx_data[4]``, ``[5]`` and ``[7]``, ``ring_tx_frame``, ``scan_in[0]``
+to ``[4]``, ``[6]`` and ``[9]``, and ``scan_out[0]``, ``[2]``, ``[3]``,
+``[8]`` and ``[9]``, run 40's abstract), because the pin
 placer takes each pin's layer from its track. Route to each part's own
 abstract.
 
