@@ -283,3 +283,62 @@ and passed. Of the windows crossed by a net that release 1.5 rerouted, 5 of
 94 (1.125 GHz: columns and lines 4/7, 5/7, 8/7, 9/7 and 13/9) and 3 of 93
 (1.2 GHz: 8/7, 13/9 and 13/10) are still checked by no run, against 7 and
 5 after seed 13.
+
+Run 40: the six configurations at 02c7499
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=4`` from a clean clone of
+02c7499 took RUNTIME and ended with exit RUNEXIT:
+
+.. code-block:: text
+
+VERDICTS
+
+It synthesized the four-tap netlists with release 1.5's hashes, rebuilt
+release 1.4.1's base from ccb96b9 with its four hashes checked, made the
+change in metal only at both tops and gave the same four ``final.def``
+files as release 1.5 (2b324b6e..., b17e565d..., 8a50ea01..., 117cd6c2...).
+The derivative's ``final.def`` files are run 39's, byte for byte
+(e789dacb... for the partition and ab8975b5... for the top).
+``runs/signoff.csv`` CSVNOTE. The project's checks of the 1.125 GHz grade,
+the 1.2 GHz grade and the derivative (``CHECK_VARIANT=t3``) passed, and
+every bad case failed with its message. ``runs/excerpts/`` holds the
+verdict lines of every level (``signoff_LEVEL.txt``), the check lines
+(``checks.txt``) and the derivative's clock report
+(``clock_report_t3.txt``).
+
+``make handoff HANDOFF_FROM=<run 40's build>`` from a clean clone of
+4bc4dd3, whose hand-off rules are the release commit's, collected 80 files,
+the views of the six levels with the six clock reports, and wrote a
+manifest of a clean tree. Every sign-off run was found with the layout that
+is handed off. The read-back of the derivative's abstracts passed: the
+partition's 158 pins keep their edges, order, directions and layers, and
+the top's 416 pins their edges, order and directions, with 20 south pins on
+the other of M3 and M5.
+
+The drc-window classes and their bad cases (``scripts/drc_windows.py
+--regions``, the runs of different layout versions) came after the release
+commit. Their five bad cases were run on the merged tree and failed with
+their messages, and their counts above are of run 39's layouts, which run
+40 rebuilt byte for byte.
+
+Not run or left open
+--------------------
+
+* DRC windows of the derivative that no run checked: 5 of the partition's
+  60 (three over its capture RAMs, inside ``make drc-clip``'s box) and 128 of
+  the top's 276, among them 3 channel windows of fill and taps and 18 over
+  capture RAMs, which the two clips of the top cover.
+* 5 (1.125 GHz) and 3 (1.2 GHz) windows of release 1.5's tops crossed by a
+  rerouted net are checked by no run, after seeds 14 and 15; seeds 16 to 18
+  were still running or stopped at the end (SEEDNOTE).
+* The project's static drop check gives M8 and M9 the extraction rules'
+  resistance, far under the sign-off command's 0.4 ohm a square, so it read
+  0.85% where the sign-off run read 3.63% and missed the derivative's VSS
+  fault. It does not stand in for the sign-off drop.
+* The ECO stage aims the east-edge arrival on the flow's extraction, which
+  reads 3.6 ps (SS) and 2.5 ps (FF) earlier than the sign-off extraction.
+  The sign-off figures are 1.9 and 2.9 ps after the targets, inside the 5
+  ps.
+* The bench weaknesses of step one stand (``tb/README.rst``), and no
+  derivative bench or model changed.
