@@ -277,12 +277,28 @@ on 3 M2.A.1 markers, every one of them between x 33.348 and 33.402 um,
 With those two rules also excused within the edge band of a cut side, both
 clips pass: 10,628 and 12,540 markers, none judged (16 and 20 minutes).
 
-On release 1.5's tops, seeds 14 and 15 ran beside run 40 (``make
-drc-seed-N`` in a clean clone of 43b1693, whose layouts are release 1.5's)
-and passed. Of the windows crossed by a net that release 1.5 rerouted, 5 of
-94 (1.125 GHz: columns and lines 4/7, 5/7, 8/7, 9/7 and 13/9) and 3 of 93
-(1.2 GHz: 8/7, 13/9 and 13/10) are still checked by no run, against 7 and
-5 after seed 13.
+On release 1.5's tops, further seeds ran beside runs 39 and 40 (``make
+drc-seed-N`` in a clean clone of 43b1693, whose layouts are release 1.5's,
+two threads each), and every one passed. Counted with
+``scripts/drc_windows.py --require-pass`` over run 38's drc, seeds 2 to 13
+and the new seeds, the windows crossed by a net that release 1.5 rerouted
+and checked by no run are:
+
+======================= ===================== =====================
+After                   1.125 GHz, unchecked  1.2 GHz, unchecked
+======================= ===================== =====================
+seed 13 (step one)      7 of 94               5 of 93
+seed 14                 6                     4
+seed 15                 5                     3
+seeds 16, 17 (and 19)   2                     2
+======================= ===================== =====================
+
+The four left are 5/7 and 9/7 at 1.125 GHz and 8/7 and 13/10 at 1.2 GHz
+(columns and lines). Seed 18 of both tops and seed 20 of the 1.125 GHz top
+were started twice by two overlapping loops, and the second start emptied
+the first's folder; those folders were deleted and are not counted,
+although the first runs of seed 18 had passed. Seed 19 of the 1.125 GHz top
+counts; that of the 1.2 GHz top was stopped.
 
 Run 40: the six configurations at 02c7499
 -----------------------------------------
@@ -329,9 +345,8 @@ Not run or left open
   60 (three over its capture RAMs, inside ``make drc-clip``'s box) and 128 of
   the top's 276, among them 3 channel windows of fill and taps and 18 over
   capture RAMs, which the two clips of the top cover.
-* 5 (1.125 GHz) and 3 (1.2 GHz) windows of release 1.5's tops crossed by a
-  rerouted net are checked by no run, after seeds 14 and 15; seeds 16 to 18
-  were still running or stopped at the end (SEEDNOTE).
+* 2 (1.125 GHz) and 2 (1.2 GHz) windows of release 1.5's tops crossed by a
+  rerouted net are checked by no run (DRC windows above).
 * The project's static drop check gives M8 and M9 the extraction rules'
   resistance, far under the sign-off command's 0.4 ohm a square, so it read
   0.85% where the sign-off run read 3.63% and missed the derivative's VSS
