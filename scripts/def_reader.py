@@ -337,10 +337,13 @@ def read_section(design, source, head, reader, table):
     raise DefError(f"{design.path}: {head.tokens[0]} has no END line")
 
 
-def read_def(path):
+def read_def(path, through=None):
+    """Read a DEF, or with through="COMPONENTS" only its header and components."""
     design = Design(path)
     source = statements(path)
     for statement in source:
+        if through == "COMPONENTS" and statement.tokens[0] in ("PINS", "SPECIALNETS", "NETS"):
+            break
         keyword = statement.tokens[0]
         if keyword == "DESIGN":
             design.name = statement.tokens[1]
@@ -362,6 +365,8 @@ def read_def(path):
             design.rows[name] = tuple(statement.tokens[2:])
         elif keyword == "COMPONENTS":
             read_section(design, source, statement, read_components, design.components)
+            if through == "COMPONENTS":
+                break
         elif keyword == "PINS":
             read_section(design, source, statement, read_pin, design.pins)
         elif keyword == "SPECIALNETS":

@@ -11,7 +11,7 @@ import sys
 
 import klayout.db as db
 
-from def_reader import DefError, Design, element_box, read_components, read_def, read_section, statements
+from def_reader import DefError, element_box, read_def, statements
 
 # Window edge of the sign-off drc, whose grid divides the die evenly
 WINDOW_UM = 10
@@ -72,27 +72,7 @@ def read_die(path):
 
 def read_placements(path):
     """Units, die and components of a DEF, which it reads up to the end of COMPONENTS."""
-    design = Design(path)
-    source = statements(path)
-    for statement in source:
-        keyword = statement.tokens[0]
-        if keyword == "DESIGN":
-            design.name = statement.tokens[1]
-        elif keyword == "UNITS":
-            design.units = int(statement.tokens[3])
-        elif keyword == "DIEAREA":
-            statement.take()
-            points = []
-            while not statement.done():
-                points.append(statement.point())
-            design.die = tuple(points)
-        elif keyword == "COMPONENTS":
-            read_section(design, source, statement, read_components, design.components)
-            break
-        elif keyword in ("PINS", "SPECIALNETS", "NETS") or statement.tokens == ["END", "DESIGN"]:
-            break
-    if design.die is None or design.units is None:
-        raise DefError(f"{path}: no DIEAREA or UNITS ahead of its components")
+    design = read_def(path, through="COMPONENTS")
     xs, ys = [point[0] for point in design.die], [point[1] for point in design.die]
     design.box = db.DBox(min(xs), min(ys), max(xs), max(ys)) * (1 / design.units)
     return design
