@@ -216,8 +216,13 @@ load. Every part stays in, inside the 20 minutes.
 Duplicates
 ----------
 
-``duplicates --change --base ca3506c`` lists two pairs, both by shape, and
-neither was merged. The floorplan's walk over a register file's M4 pins
+``duplicates --change --base ca3506c`` listed five pairs. One was fixed:
+the drc window count's own reader of a DEF's header and components, which
+is now the shared DEF reader with a stop after the components. Four are
+left and judged not worth a shared piece. The LEF size reader of
+``scripts/drc_windows.py`` repeats that of ``scripts/drc_clip.py``, which
+ran in run 40 as released, and the two bad cases' window generators
+(``tests/cases/*/make_windows.py``) each stand alone beside their data. The floorplan's walk over a register file's M4 pins
 (``clear_upper_tracks``) and the grid's walk over a partition's M6 supply
 pins (``pin_bands``, moved up in the file) share the loop over a master's
 pins with a mirrored coordinate, but one reads signal pins in x and in
