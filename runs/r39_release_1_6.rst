@@ -309,11 +309,17 @@ Run 40: the six configurations at 02c7499
 -----------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=4`` from a clean clone of
-02c7499 took RUNTIME and ended with exit RUNEXIT:
+02c7499 took 193.7 minutes and ended with exit 0:
 
 .. code-block:: text
 
-VERDICTS
+   signoff: subcarrier_eq PASS
+   signoff: cursa_eq PASS
+   signoff: subcarrier_eq_1g2 PASS
+   signoff: cursa_eq_1g2 PASS
+   signoff: subcarrier_eq_t3 PASS
+   signoff: cursa_eq_t3 PASS
+   signoff: every sign-off run passed or is open on its pending rows alone, and every check passed
 
 It synthesized the four-tap netlists with release 1.5's hashes, rebuilt
 release 1.4.1's base from ccb96b9 with its four hashes checked, made the
@@ -321,7 +327,7 @@ change in metal only at both tops and gave the same four ``final.def``
 files as release 1.5 (2b324b6e..., b17e565d..., 8a50ea01..., 117cd6c2...).
 The derivative's ``final.def`` files are run 39's, byte for byte
 (e789dacb... for the partition and ab8975b5... for the top).
-``runs/signoff.csv`` CSVNOTE. The project's checks of the 1.125 GHz grade,
+``runs/signoff.csv`` came out unchanged, the derivative's rows included. The project's checks of the 1.125 GHz grade,
 the 1.2 GHz grade and the derivative (``CHECK_VARIANT=t3``) passed, and
 every bad case failed with its message. ``runs/excerpts/`` holds the
 verdict lines of every level (``signoff_LEVEL.txt``), the check lines
