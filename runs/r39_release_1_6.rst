@@ -210,8 +210,10 @@ Continuous integration
 ``make ci`` is step one's. ``.ci/run`` from a clean clone of 4bc4dd3, with
 an empty home folder and only ``PATH`` set, passed in 1,009 s (16 min 49 s)
 while run 40, two drc seed runs and the project's bad cases ran beside it,
-about 12 to 14 busy cores of 15. Step one's run took 720 s under a lighter
-load. Every part stays in, inside the 20 minutes.
+about 12 to 14 busy cores of 15. A second run on a465002, which adds the drc
+window classes and their bad cases, passed in 716 s (11 min 56 s) while the
+last checks of run 40 ran beside it. Step one's run took 720 s. Every part
+stays in, inside the 20 minutes.
 
 Duplicates
 ----------
