@@ -566,7 +566,7 @@ Address Name             Mode Fields                                  Reset
 0x00    CONTROL          rw   [0] adapt enable, [1] flag clear,       0x0001
                               [5:2] adaptation hold, [6] phase hold
 0x01    THRESHOLD        rw   [7:0] buffer start threshold            0x0008
-0x02    STEP             rw   [3:0] acquisition shift, [7:4] tracking 0x10B7
+0x02    STEP             rw   [3:0] acquisition shift, [7:4] tracking 0x107B
                               shift, [15:8] acquisition blocks
 0x03    STATUS           ro   [3:0] overflow, [7:4] short window,     0x0000
                               [8] tap store initialized,

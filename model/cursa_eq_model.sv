@@ -285,7 +285,7 @@ module cursa_eq_model
   output logic [15:0] status_rows [STATUS_ROWS]
 );
 
-  localparam logic [30:0] CONTROL_DEFAULT = {1'b0, 4'h0, 16'h10B7, 8'd8, 2'b01};
+  localparam logic [30:0] CONTROL_DEFAULT = {1'b0, 4'h0, 16'h107B, 8'd8, 2'b01};
   localparam real STATUS_WINDOW_NS = 90.0;
 
   function automatic logic [27:0] sat28(input longint value);
@@ -679,12 +679,9 @@ module cursa_eq_model
     end
   end
 
-  real         ring_reset_end_ns;
-
   initial begin
     active_ns = 0.0;
     last_negedge_ns = 0.0;
-    ring_reset_end_ns = -1000.0;
     for (int r = 0; r < STATUS_ROWS; r++) begin
       log_count[r] = 0;
     end
@@ -727,9 +724,6 @@ module cursa_eq_model
     r = status_index(address);
     if (r < 0) begin
       return 0;
-    end
-    if (value == 16'h0000 && read_time_ns - ring_reset_end_ns < STATUS_WINDOW_NS) begin
-      return 1;
     end
     return logged_within(r, value, read_ns) || (r == 0 && logged_within(9, value, read_ns));
   endfunction
@@ -776,15 +770,6 @@ module cursa_eq_model
   always_ff @(posedge ring_clk) begin
     ring_sync_first <= ring_rst_n;
     ring_sync_second <= ring_sync_first;
-  end
-
-  always @(posedge ring_clk) begin
-    if (ring_sync_second && !ring_sync_first) begin
-      ring_reset_end_ns = -1000.0;
-    end
-    if (!ring_sync_second && ring_sync_first) begin
-      ring_reset_end_ns = $realtime;
-    end
   end
 
   function automatic logic [15:0] control_read(input logic [7:0] address);

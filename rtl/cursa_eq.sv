@@ -53,7 +53,7 @@ module cursa_eq (
   // status word in the same way.
   localparam int CONTROL_WIDTH = 31;
   localparam int STATUS_WIDTH = 141;
-  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {1'b0, 4'd0, 16'h10b7, 8'd8, 2'b01};
+  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {1'b0, 4'd0, 16'h107b, 8'd8, 2'b01};
 
   // Resets
   logic       main_rst_n;

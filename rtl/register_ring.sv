@@ -23,7 +23,7 @@ module register_ring (
 
   localparam logic [6:0] CONTROL_RESET = 7'b0000001;
   localparam logic [7:0] THRESHOLD_RESET = 8'd8;
-  localparam logic [15:0] STEP_RESET = 16'h10b7;
+  localparam logic [15:0] STEP_RESET = 16'h107b;
 
   localparam logic [1:0] BYTE_HEADER = 2'd0;
   localparam logic [1:0] BYTE_ADDRESS = 2'd1;

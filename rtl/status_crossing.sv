@@ -24,6 +24,8 @@ module status_crossing #(
   logic             acknowledge;
   logic             acknowledge_seen;
   logic             take;
+  logic             ring_main_rst_n;
+  logic             clear;
 
   // Main side: start a new transfer as soon as the last one is acknowledged
   synchronizer #(.WIDTH(1)) u_acknowledge_sync (
@@ -70,8 +72,19 @@ module status_crossing #(
 
   assign take = acknowledge & ~acknowledge_seen;
 
+  // The main reset seen in the ring domain. The ring copy is cleared only
+  // while both domains are in reset, so it is defined from power-up, and a
+  // ring reset alone leaves it loading at every transfer.
+  synchronizer #(.WIDTH(1)) u_main_reset_sync (
+    .clk      (ring_clk),
+    .async_in (rst_n),
+    .sync_out (ring_main_rst_n)
+  );
+
+  assign clear = ~ring_rst_n & ~ring_main_rst_n;
+
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (clear) begin
       ring_word <= '0;
     end else if (take) begin
       ring_word <= held_word;

@@ -10,7 +10,7 @@ module cursa_eq_tb;
   localparam int DIAGNOSTICS = 2;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real CROSSING_NS = 8.0 * RING_PERIOD_NS;
-  localparam logic [30:0] CONTROL_DEFAULT = {1'b0, 4'h0, 16'h10B7, 8'd8, 2'b01};
+  localparam logic [30:0] CONTROL_DEFAULT = {1'b0, 4'h0, 16'h107B, 8'd8, 2'b01};
 
   typedef enum int {VALID_OFF, VALID_FULL, VALID_ONE_IN_8, VALID_ONE_IN_3, VALID_STARVED, VALID_MANUAL} valid_mode_t;
   typedef enum int {DATA_QAM, DATA_CHANNEL, DATA_CONSTANT} data_mode_t;
@@ -261,7 +261,6 @@ module cursa_eq_tb;
   logic [15:0]  asked_value = '0;
   bit           status_accepted [POOL];
   real          status_read_time_ns = 0.0;
-  real          ring_reset_end_ns = -1000.0;
   bit           judge_busy = 1'b0;
 
   function automatic void answer();
@@ -338,7 +337,6 @@ module cursa_eq_tb;
       status_accepted[i] = live[i] && u_model.status_read_ok(asked_address, asked_value);
       if (i == 0) begin
         status_read_time_ns = u_model.status_read_time_ns;
-        ring_reset_end_ns = u_model.ring_reset_end_ns;
       end
       answer();
     end
@@ -435,9 +433,6 @@ module cursa_eq_tb;
                                            input real read_time_ns);
     int r;
     r = int'(address) - 3;
-    if (value == 16'h0000 && read_time_ns - ring_reset_end_ns < 8.0 * RING_PERIOD_NS) begin
-      return 1;
-    end
     return held_long_enough(i, r, value, read_time_ns) || (r == 0 && held_long_enough(i, 9, value, read_time_ns));
   endfunction
 
@@ -2108,7 +2103,7 @@ module cursa_eq_tb;
     @(negedge ring_clk);
     expect_register(8'h00, 16'h0001);
     expect_register(8'h01, 16'h0008);
-    expect_register(8'h02, 16'h10B7);
+    expect_register(8'h02, 16'h107B);
     wait_cycles(1400);
     ring_read(8'h07, value);
     check(value >= 3, $sformatf("REFRESH_COUNT 3 reads %0d after the ring reset, adaptation did not resume", value));
@@ -2132,7 +2127,7 @@ module cursa_eq_tb;
     set_traffic(VALID_FULL, DATA_QAM);
     set_phases(5, 2);
     start_up(5, main_reset_cycles + 20);
-    program_quietly(16'h0001, 16'h0004, 16'h10B7);
+    program_quietly(16'h0001, 16'h0004, 16'h107B);
     wait_main_cycle(100);
     for (int offset = 0; offset < offsets; offset++) begin
       threshold = 1 + (offset * 5) % 23;
@@ -2381,10 +2376,19 @@ module cursa_eq_tb;
           ring_reset_pulse(ring_reset_cycles);
           @(negedge ring_clk);
           ring_read(8'h02, ring_value);
-          check(ring_value == 16'h10B7, $sformatf("STEP reads %04h in the first frame after reset", ring_value));
+          check(ring_value == 16'h107B, $sformatf("STEP reads %04h in the first frame after reset", ring_value));
         end
       join
       wait_main_cycle(500 + round * 37);
+    end
+
+    // Read status in the first frame after each ring reset, at every phase of the status handshake
+    progress("ring_rst_n alone, each followed by a status read in the first frame");
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      ring_reset_pulse(ring_reset_cycles + pulse % 4);
+      @(negedge ring_clk);
+      ring_read(8'h03 + 8'(pulse % 9), ring_value);
+      ring_idle(1 + (pulse * 7) % 5);
     end
 
     // Shift 15 gives tap 12 a nonzero value in the first block. STEP is written while rst_n is low, so that no
@@ -2422,7 +2426,7 @@ module cursa_eq_tb;
     set_phases(5, 2);
     start_up(5, main_reset_cycles + 20);
     progress("start threshold 100");
-    program_quietly(16'h0001, 16'd100, 16'h10B7);
+    program_quietly(16'h0001, 16'd100, 16'h107B);
     wait_main_cycle(115);
     check(first_output[0] == first_symbol_cycle(0, 100),
           $sformatf("first symbol in cycle %0d with threshold 100, expected %0d", first_output[0],
@@ -2475,7 +2479,7 @@ module cursa_eq_tb;
 
     progress("start threshold 127 at full rate");
     valid_mode = '{VALID_FULL, VALID_FULL, VALID_ONE_IN_8, VALID_FULL};
-    program_quietly(16'h0001, 16'd127, 16'h10B7);
+    program_quietly(16'h0001, 16'd127, 16'h107B);
     wait_main_cycle(140);
     check(first_output[0] == first_symbol_cycle(0, 127),
           $sformatf("first symbol in cycle %0d with threshold 127, expected %0d", first_output[0],
@@ -2486,7 +2490,7 @@ module cursa_eq_tb;
 
     // Flag clear held through the main reset and the full start, so the drops set no flag
     progress("start threshold 255 (acting as 128) at full rate with flag clear held");
-    program_quietly(16'h0003, 16'd255, 16'h10B7);
+    program_quietly(16'h0003, 16'd255, 16'h107B);
     wait_main_cycle(140);
     check(first_output[0] == first_symbol_cycle(0, 128) && first_output[1] == first_symbol_cycle(1, 128) &&
           first_output[3] == first_symbol_cycle(3, 128),
@@ -2506,7 +2510,7 @@ module cursa_eq_tb;
     valid_mode[0] = VALID_MANUAL;
     sample_valid[0] <= 1'b0;
     fork
-      program_quietly(16'h0001, 16'd0, 16'h10B7);
+      program_quietly(16'h0001, 16'd0, 16'h107B);
       begin
         @(negedge rst_n);
         @(posedge rst_n);
@@ -2569,7 +2573,7 @@ module cursa_eq_tb;
     set_phases(5, 512);
     phase_on_bubble[2] = 1'b1;
     if (from_start) start_up(5, main_reset_cycles + 20);
-    program_quietly(16'h0001, 16'h0008, 16'h10B7);
+    program_quietly(16'h0001, 16'h0008, 16'h107B);
 
     progress("frames for other nodes");
     for (int i = 0; i < 12; i++) begin
@@ -2581,7 +2585,7 @@ module cursa_eq_tb;
     end
     expect_register(8'h00, 16'h0001);
     expect_register(8'h01, 16'h0008);
-    expect_register(8'h02, 16'h10B7);
+    expect_register(8'h02, 16'h107B);
 
     progress("cut frames");
     for (int length = 1; length <= 3; length++) begin
@@ -2590,7 +2594,7 @@ module cursa_eq_tb;
       ring_frame(1'b0, 1'b0, 0, 8'h03, 16'h0000, (length < 3) ? length : 2);
     end
     expect_register(8'h01, 16'h0008);
-    expect_register(8'h02, 16'h10B7);
+    expect_register(8'h02, 16'h107B);
     ring_frame(1'b0, 1'b0, 0, 8'h01, 16'h0000, 2);
     expect_register(8'h00, 16'h0001);
 
@@ -2720,7 +2724,7 @@ module cursa_eq_tb;
     rst_n <= 1'b0;
     ring_write(8'h00, 16'h0001);
     ring_write(8'h01, 16'h0008);
-    ring_write(8'h02, 16'h10B7);
+    ring_write(8'h02, 16'h107B);
     ring_idle(10);
     @(negedge clk);
     main_release();
@@ -2827,7 +2831,7 @@ module cursa_eq_tb;
     // The default STEP goes in before the main reset, so that the ring reset below changes only the hold
     progress("round 11: hold of subcarrier 2, then rst_n");
     write_control_at(11, 136, 16'h0011);
-    ring_write(8'h02, 16'h10B7);
+    ring_write(8'h02, 16'h107B);
     ring_idle(10);
     main_reset_pulse(main_reset_cycles);
     expect_register(8'h00, 16'h0011);
@@ -2844,7 +2848,7 @@ module cursa_eq_tb;
     expect_hold = 4'b0000;
     @(negedge ring_clk);
     expect_register(8'h00, 16'h0001);
-    expect_register(8'h02, 16'h10B7);
+    expect_register(8'h02, 16'h107B);
     expect_commits(5, 2, 2, "one round after ring_rst_n released its hold");
     expect_status(8'h0A, first_interval(2, 4), "after ring_rst_n released its hold");
     expect_lag_undecided("after rst_n and ring_rst_n with a hold");
@@ -3124,7 +3128,7 @@ module cursa_eq_tb;
       plan_steady(k, 0);
     end
     plan_stop(1, 100);
-    phase_start(first, 16'h0040, 16'h10B7);
+    phase_start(first, 16'h0040, 16'h107B);
     progress("phase hold with adaptation off, subcarrier 1 without phase words from round 1");
     wait_frame(1, 200);
     expect_phase_flags(4'b0010, "with adaptation off");

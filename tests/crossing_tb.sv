@@ -6,7 +6,7 @@ module crossing_tb;
 
   localparam int CONTROL_WIDTH = 31;
   localparam int STATUS_WIDTH = 141;
-  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {1'b0, 4'h0, 16'h10B7, 8'd8, 2'b01};
+  localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {1'b0, 4'h0, 16'h107B, 8'd8, 2'b01};
   localparam real RING_PERIOD_NS = 10.0;
   localparam real CROSSING_NS = 8.0 * RING_PERIOD_NS;
   localparam int MAX_ERRORS = 10;
