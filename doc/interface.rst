@@ -473,7 +473,11 @@ specification, section Resets. At the ports you see the following.
        words at the pins in cycles 64k - 2 to 64k + 61 (from cycle 0 for
        ``k`` = 0).
    * - ``ring_rst_n`` low
-     - ``ring_tx_*`` is 0 and received bytes are dropped. The control
+     - Take F as the ``ring_clk`` edge at which the first synchronizer flop
+       takes ``ring_rst_n`` low. ``ring_tx_*`` changes as usual at edges F
+       and F + 1 and is 0 from edge F + 2 until the release, so a byte at
+       ``ring_rx_*`` in the cycle that ends at edge F + 1 or later is not
+       forwarded. The control
        registers hold their reset values on both sides, and the main domain
        keeps running with them. Every adaptation hold and the phase hold are
        released.
@@ -676,7 +680,8 @@ Where requests meet
    * - Frame strobe during bytes 1 to 3 of a frame
      - A new frame starts and the cut frame makes no access. Its byte 0 has
        already left with the usual change (hop count less one, or done set),
-       and its later bytes pass unchanged.
+       and so has byte 2 of a read cut at byte 3, which carries the
+       register's high byte. Its other bytes pass unchanged.
      - Register ring
 
    * - Transfer in the first cycle after a reset ends

@@ -592,8 +592,9 @@ Unlisted bits read 0 and are ignored on a write, among them CONTROL bits 15:7
 and STATUS bits 15:13. The overflow, short window and phase missing flags
 (STATUS bit ``9 + k`` for subcarrier ``k``) are sticky per subcarrier. They
 are held clear while the flag clear bit is 1 and set when their event occurs
-while it is 0. The initialized bit is 0 during a main reset and in cycles 0
-to 63, and 1 from cycle 64. The block count of a subcarrier saturates at 255.
+while it is 0. The initialized bit is 0 in cycles 0 to 63 and 1 from cycle
+64. During a main reset a status read returns the last word that crossed
+before it (Resets). The block count of a subcarrier saturates at 255.
 A write served during a main reset is taken by both copies and used from
 cycle 0. Only the last of several control writes within one crossing time is
 sure to reach the main domain, so flag clear must stay 1 for at least 8
