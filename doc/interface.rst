@@ -477,10 +477,11 @@ specification, section Resets. At the ports you see the following.
        takes ``ring_rst_n`` low. ``ring_tx_*`` changes as usual at edges F
        and F + 1 and is 0 from edge F + 2 until the release, so a byte at
        ``ring_rx_*`` in the cycle that ends at edge F + 1 or later is not
-       forwarded. The control
-       registers hold their reset values on both sides, and the main domain
-       keeps running with them. Every adaptation hold and the phase hold are
-       released.
+       forwarded. The control registers hold their reset values on both
+       sides, and the main domain keeps running with them. Every adaptation
+       hold and the phase hold are released. The status crossing goes on,
+       so a status read from the first frame after the release is bound as
+       at any other time.
    * - ``ring_rst_n`` released, taken high at ``ring_clk`` edge R by the first
        synchronizer flop
      - The first byte taken is the one at ``ring_rx_*`` in the cycle that
@@ -605,9 +606,9 @@ Where requests meet
        copy, so the phase hold and every hold bit are 0. Every slot decided
        with the main-domain copy at its reset value starts its window, even
        with the phase missing. The records and STATUS bits 12:9 are
-       main-domain state and go on, so once the next status word has crossed
-       the flags still report missing phases. You must write the phase hold
-       again.
+       main-domain state and go on, and a status read, from the first frame
+       after the reset, still reports the missing phases. You must write the
+       phase hold again.
      - Resets
 
    * - ``tap_valid`` and ``tap_commit`` in the same cycle

@@ -613,7 +613,10 @@ periods. The status registers cross the other way as one 141-bit word by the
 same scheme, repeated without pause, so a status read returns a value no
 older than 8 ``ring_clk`` periods. The held words of both crossings have no
 reset and change only when a new request starts with the acknowledge low.
-The synchronizer flops have no reset.
+The synchronizer flops have no reset. The ring copy of the status word is
+cleared only while both domains are in reset, the main reset reaching the
+ring domain through a synchronizer of its own, so a status read returns 0
+from then until the first word crosses.
 
 ============ ============================================
 Control word Field
@@ -677,8 +680,9 @@ Reset alone     Effect
                 to their reset values (CONTROL 0x0001), which releases every
                 adaptation hold and clears the phase hold. The main domain
                 keeps running with those values, and its phase records and
-                flags go on. Bytes arriving during the reset are not
-                forwarded, and ``ring_tx_*`` is 0.
+                flags go on, and so does the status crossing. Bytes
+                arriving during the reset are not forwarded, and
+                ``ring_tx_*`` is 0.
 =============== ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Samples and
