@@ -380,13 +380,11 @@ define run_check
 endef
 
 .PHONY: checks checks-bad flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck
-# The RTL side-by-side runs belong to the 1.125 GHz grade alone. The checks
-# of the change in metal only run at each grade.
-# A derivative is laid out afresh, so it has no checks of a change in metal
-# only, and its pins are checked against the four-tap part's edges and order.
+# The RTL side-by-side runs belong to the 1.125 GHz grade alone. The
+# derivative's pins are checked against the four-tap part's edges and order.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
 	drc-clip ram-gate-shift $(if $(CHECK_VARIANT),,period-sweep crossing-bench ram-gates-held) \
-	$(if $(check_derivative),pin-order,$(METAL_CHECKS))
+	$(if $(check_derivative),pin-order)
 
 # Flat timing and the flat clock, one session a corner
 .PHONY: $(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner) clock-report-$(corner))
@@ -898,7 +896,6 @@ bad_outline_env := env CHECK_LEVEL=cursa_eq CHECK_DIR=$(abspath $(bad_dir)) CHEC
 bad_spares := tests/cases/spare_cells_broken
 bad_spares_env := env CHECK_LEVEL=subcarrier_eq CHECK_SPARE_CLUSTERS=2 CHECK_DIR=$(abspath $(bad_dir)) \
 	CHECK_DB=$(bad_spares)/subcarrier_eq.def
-bad_masks := tests/cases/mask_diff_front_end
 bad_gate := tests/cases/ram_gate_shift_se_low
 bad_windows := tests/cases/drc_windows_unchecked
 bad_seeds := tests/cases/drc_seeds_failed
@@ -980,24 +977,10 @@ checks-bad:
 	$(call expect_failure,bump_map,tests/cases/static_drop_bump_far,over the pitch,$(CHECK_PYTHON) scripts/bump_map.py \
 		--def tests/cases/static_drop_bump_far/floorplan.def --lef $(KIT_DIR)/lef/fakeram7_64x28.lef \
 		--pitch 30 --least 4 --out $(bad_dir)/bumps.toml)
-ifeq ($(LAYOUT_cursa_eq),metal)
-	$(call expect_failure,eco_timing,a slew limit of 20 ps,pins over a slew or load limit,\
-		env $(call eco_timing_env,SS) ECO_REPORT=$(abspath $(bad_dir))/eco_timing.txt \
-			ECO_EXTRA_SDC=tests/cases/eco_timing_slew/tight.sdc $(PNR) scripts/eco_timing.tcl)
-	$(MAKE) --no-print-directory metal-bad
-endif
 	$(call expect_failure,scan_shift,release 1.1 chain lengths,differ from the specification,\
 		$(CHECK_PYTHON) scripts/scan_shift.py --top cursa_eq --out $(bad_dir)/scan_lengths $(macro_models) \
 			--bench scripts/scan_shift_tb.sv --lengths $(bad_scan_lengths) \
 			$(call check_netlist,cursa_eq) $(call check_netlist,subcarrier_eq))
-	$(call expect_failure,route_diff,tests/cases/route_diff_moved,data_buf moved,$(CHECK_PYTHON) scripts/route_diff.py \
-		tests/cases/route_diff_moved/base.def tests/cases/route_diff_moved/eco.def --nets-out $(bad_dir)/route_diff_nets.txt)
-	$(call expect_failure,route_diff,tests/cases/route_diff_unparsed,cannot read,$(CHECK_PYTHON) scripts/route_diff.py \
-		tests/cases/route_diff_moved/base.def tests/cases/route_diff_unparsed/eco.def)
-	$(call expect_failure,mask_diff,$(bad_masks),outside the expected ones: GATE,$(CHECK_PYTHON) scripts/mask_diff.py \
-		$(bad_masks)/base.gds $(bad_masks)/eco.gds --expect-only $(METAL_LAYERS_cursa_eq))
-	$(call expect_failure,mask_diff,a missing layout,missing ECO,$(CHECK_PYTHON) scripts/mask_diff.py \
-		$(bad_masks)/base.gds $(bad_dir)/missing.gds)
 	$(call expect_failure,drc_windows,$(bad_windows),crossed windows not checked,$(CHECK_PYTHON) scripts/drc_windows.py \
 		--die 20 10 --windows 2 $(bad_windows)/drc --def $(bad_windows)/eco.def --nets $(bad_windows)/nets.txt --require-all)
 	$(call expect_failure,drc_windows,$(bad_seeds) seed 2,runs did not pass,$(bad_seeds_make) DRC_SEEDS=2)

@@ -74,9 +74,9 @@ from = ["u_control_crossing.held_word*", "u_status_crossing.held_word*"]
 reason = "held control and status words, stable from before each request until its acknowledge, loaded only on the synchronized request"
 
 [[crossing]]
-scheme = "qualified"
-from = ["spare_c09_flop1", "spare_c24_flop1", "spare_c24_flop0", "spare_c11_flop0", "spare_c11_flop1"]
-reason = "bit 30 of the held control word (phase hold) and bits 137 to 140 of the held status word (phase missing), spare flops of the change in metal only, in that order, loaded and sampled by the same handshakes as the rest of their words"
+scheme = "synchroniser"
+from = ["u_reset_tree.main_rst_n*"]
+reason = "the main reset's root register enters ring_clk through a two-flop synchronizer, which lets the ring copy of the status word clear only while both domains are in reset"
 
 # Scan
 [[inserted]]
@@ -96,57 +96,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 figure = "power_mw"
 max = 109.34
 
-# Change in metal only of release 1.5
-# The top is release 1.4.1's layout (commit ccb96b9, run 34) with the spares
-# of the patch connected. Every cell of the base, fill included, keeps its
-# place and master, and the change may use M1 to M7 with V1 to V6 alone: the
-# layers that reach the spares and those of the touched nets' own wiring.
-# Each spare flop listed under except is clocked now, so it is a new sink of
-# the clock tree, on the leaf net of its neighbour in the scan chain.
+# Drop-in layout
+# The 1.2 GHz grade's top is laid out afresh on every layer, and keeps
+# release 1.2's die,
+# rows, pin shapes and order, the four partition places and the RAM places.
+# signoff/cursa_eq.frozen.def holds them, written by
+# scripts/frozen_reference.py from release 1.2's final.def.
 [frozen]
-start = "build/base/src/build/cursa_eq_1g2/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = [
-  # u_register_ring.control[6], a new register, clocked from clknet_leaf_5_ring_clk beside its scan neighbour
-  "spare_c04_flop0",
-  # u_status_crossing.ring_word[137], a new register, clocked from clknet_leaf_5_ring_clk beside its scan neighbour
-  "spare_c04_flop1",
-  # u_status_crossing.ring_word[140], a new register, clocked from clknet_leaf_2_ring_clk beside its scan neighbour
-  "spare_c09_flop0",
-  # u_control_crossing.held_word[30], a new register, clocked from clknet_leaf_2_ring_clk beside its scan neighbour
-  "spare_c09_flop1",
-  # u_adapt_sequencer.slot, a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
-  "spare_c10_flop0",
-  # u_control_crossing.main_word[30], a new register, clocked from clknet_leaf_3__02311_ beside its scan neighbour
-  "spare_c10_flop1",
-  # u_status_crossing.held_word[139], a new register, clocked from clknet_leaf_5__02306_ beside its scan neighbour
-  "spare_c11_flop0",
-  # u_status_crossing.held_word[140], a new register, clocked from clknet_leaf_5__02306_ beside its scan neighbour
-  "spare_c11_flop1",
-  # u_status_crossing.ring_word[138], a new register, clocked from clknet_leaf_10_ring_clk beside its scan neighbour
-  "spare_c16_flop0",
-  # u_status_crossing.ring_word[139], a new register, clocked from clknet_leaf_10_ring_clk beside its scan neighbour
-  "spare_c16_flop1",
-  # u_adapt_sequencer.phase_seen[1], a new register, clocked from clknet_leaf_20_clk beside its scan neighbour
-  "spare_c17_flop0",
-  # u_adapt_sequencer.phase_seen[0], a new register, clocked from clknet_leaf_20_clk beside its scan neighbour
-  "spare_c17_flop1",
-  # u_adapt_monitor.phase_flags[1], a new register, clocked from clknet_leaf_36_clk beside its scan neighbour
-  "spare_c18_flop0",
-  # u_adapt_monitor.phase_flags[2], a new register, clocked from clknet_leaf_36_clk beside its scan neighbour
-  "spare_c18_flop1",
-  # u_adapt_sequencer.phase_seen[2], a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
-  "spare_c22_flop0",
-  # u_adapt_sequencer.phase_seen[3], a new register, clocked from clknet_leaf_24_clk beside its scan neighbour
-  "spare_c22_flop1",
-  # u_status_crossing.held_word[138], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
-  "spare_c24_flop0",
-  # u_status_crossing.held_word[137], a new register, clocked from clknet_leaf_0__02306_ beside its scan neighbour
-  "spare_c24_flop1",
-  # u_adapt_monitor.phase_flags[3], a new register, clocked from clknet_leaf_28_clk beside its scan neighbour
-  "spare_c26_flop0",
-  # u_adapt_monitor.phase_flags[0], a new register, clocked from clknet_leaf_28_clk beside its scan neighbour
-  "spare_c26_flop1",
-]
-reason = "change in metal only on release 1.4.1 (commit ccb96b9): the base's cells, pins, outline and clock tree stay, and V7 to M9 are the base's"
+start = "signoff/cursa_eq.frozen.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "1.2 GHz grade of release 1.2 (commit ca0b555) as a drop-in: the die (246.9 x 123.9 um), rows, pin shapes and order, the four partition places and the RAM places stay as handed off"

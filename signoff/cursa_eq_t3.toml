@@ -82,6 +82,11 @@ scheme = "qualified"
 from = ["u_control_crossing.held_word*", "u_status_crossing.held_word*"]
 reason = "held control and status words, stable from before each request until its acknowledge, loaded only on the synchronized request"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_tree.main_rst_n*"]
+reason = "the main reset's root register enters ring_clk through a two-flop synchronizer, which lets the ring copy of the status word clear only while both domains are in reset"
+
 # Scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
