@@ -383,7 +383,7 @@ endef
 # The RTL side-by-side runs belong to the 1.125 GHz grade alone. The
 # derivative's pins are checked against the four-tap part's edges and order.
 checks: flat-timing clock-report hold-buffers layout-targets spare-cells scan-shift xcheck bump-map static-drop \
-	drc-clip ram-gate-shift $(if $(CHECK_VARIANT),,period-sweep crossing-bench ram-gates-held) \
+	drc-clip ram-gate-shift $(if $(CHECK_VARIANT),,period-sweep crossing-bench status-take-proof ram-gates-held) \
 	$(if $(check_derivative),pin-order)
 
 # Flat timing and the flat clock, one session a corner
@@ -663,6 +663,25 @@ crossing-bench-verilator:
 crossing-steps:
 	$(call run_check,crossing_bench,$(CHECK_DIR)/crossing_steps.log,$(crossing_bench) --delays $(CROSSING_DELAYS) \
 		--out $(CHECK_DIR)/crossing_bench/steps)
+
+# Status take at every edge
+# tests/cases/status_take_every_edge takes the status word at every ring_clk
+# edge while the acknowledge is high. The model checker compares its ring
+# copy with the RTL's under the clocks and minimum reset lengths of the
+# specification, and the check passes only on a proof that the two never
+# differ and on a trace that reaches a ring copy cleared after a word crossed.
+take_proof_dir = $(abspath $(CHECK_DIR))/status_take_proof/$(1)
+take_proof = $(make_mutant) && mkdir -p $(call take_proof_dir,$(1)) \
+	&& cp tests/status_take_proof.sby tests/status_take_proof.sv tests/clock_gate_cell.sv rtl/synchronizer.sv \
+		rtl/clock_gate.sv rtl/status_crossing.sv $(call take_proof_dir,$(1)) \
+	&& sed 's/^module status_crossing \#(/module status_crossing_changed \#(/' $(call mutant_tree,$(1))/rtl/status_crossing.sv \
+		> $(call take_proof_dir,$(1))/status_crossing_changed.sv \
+	&& cd $(call take_proof_dir,$(1)) && TMPDIR=/tmp $(CHECK_TIMEOUT) sby -f status_take_proof.sby \
+	&& echo "status_take_proof: PASS, tests/cases/$(1) keeps the ring copy of the RTL"
+
+.PHONY: status-take-proof
+status-take-proof:
+	$(call run_check,status_take_proof,$(CHECK_DIR)/status_take_proof.log,$(call take_proof,status_take_every_edge))
 
 # Broken control crossings
 # tests/cases/crossing_* change the crossing against the specification: a
@@ -1023,8 +1042,11 @@ checks-bad:
 		$(call crossing_bench_case,status_ack_late,$(CROSSING_PERIODS)))
 	$(call expect_failure,crossing_bench,tests/cases/status_went_back,the ring side went back,\
 		$(call crossing_bench_case,status_went_back,$(CROSSING_PERIODS)))
+	$(call expect_failure,crossing_bench,tests/cases/status_ring_clear,in the first ring_clk cycle after a ring reset,\
+		$(call crossing_bench_case,status_ring_clear,$(CROSSING_PERIODS)))
 	$(call expect_failure,crossing_bench,tests/cases/crossing_unbuilt,without a verdict,\
 		$(call crossing_bench_case,crossing_unbuilt,$(CROSSING_PERIODS)))
+	$(call expect_failure,status_take_proof,tests/cases/status_ring_clear,Assert failed,$(call take_proof,status_ring_clear))
 	$(call expect_failure,period_sweep,a period list that cannot be read,cannot read the period list,\
 		$(period_sweep) --periods 0.8:0.9 --out $(bad_dir)/period_sweep)
 	$(call expect_failure,period_sweep,$(bad_defines),cannot read the defines,\

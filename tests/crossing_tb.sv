@@ -16,6 +16,7 @@ module crossing_tb;
   int  seed;
   int  writes;
   bit  settings_ready = 1'b0;
+  bit  started = 1'b0;
   int  errors = 0;
 
   // Clocks, resets and ports
@@ -42,6 +43,13 @@ module crossing_tb;
     .control_rst_n (control_rst_n),
     .scan_en       (1'b0),
     .main_word     (main_control)
+  );
+
+  // Ring reset into clk, as the reset tree drives the main-domain control copy
+  synchronizer #(.WIDTH(1)) u_control_reset_sync (
+    .clk      (clk),
+    .async_in (ring_rst_n),
+    .sync_out (control_rst_n)
   );
 
   status_crossing #(
@@ -95,6 +103,7 @@ module crossing_tb;
   // moves within a run, so each seed starts the ring at its own offset.
   realtime clk_edge;
   realtime ring_edge;
+  int      ring_edges = 0;
 
   initial begin
     int high_ps;
@@ -123,8 +132,9 @@ module crossing_tb;
                        offset_ps / 1000.0));
     #(offset_ps * 1ps);
     forever begin
-      ring_clk = 1'b1;
       ring_edge = $realtime;
+      ring_edges++;
+      ring_clk = 1'b1;
       #5ns;
       ring_clk = 1'b0;
       #5ns;
@@ -146,17 +156,26 @@ module crossing_tb;
   bit                       writes_done = 1'b0;
   int                       burst_writes = 0;
 
-  task automatic serve(input logic [CONTROL_WIDTH-1:0] word);
-    @(negedge ring_clk);
-    ring_load = 1'b1;
-    @(negedge ring_clk);
-    ring_load = 1'b0;
-    ring_control = word;
+  function automatic void record_control(input logic [CONTROL_WIDTH-1:0] word);
     control_index[word] = control_words.size();
     control_words.push_back(word);
     control_served.push_back(ring_edge);
     control_missed.push_back(1'b0);
     control_reported.push_back(1'b0);
+  endfunction
+
+  // Serve a write at the next ring_clk edge, starting at a falling edge
+  task automatic serve_now(input logic [CONTROL_WIDTH-1:0] word);
+    ring_load = 1'b1;
+    @(negedge ring_clk);
+    ring_load = 1'b0;
+    ring_control = word;
+    record_control(word);
+  endtask
+
+  task automatic serve(input logic [CONTROL_WIDTH-1:0] word);
+    @(negedge ring_clk);
+    serve_now(word);
   endtask
 
   function automatic logic [CONTROL_WIDTH-1:0] new_control_word();
@@ -216,6 +235,11 @@ module crossing_tb;
       end
     end
     repeat (30) @(posedge ring_clk);
+
+    ring_resets_alone();
+    main_resets_in_traffic();
+    serve(new_control_word());
+    repeat (30) @(posedge ring_clk);
     writes_done = 1'b1;
   end
 
@@ -252,18 +276,28 @@ module crossing_tb;
     control_takes++;
   endtask
 
+  // Every ring reset writes the reset word again, so the word stands for the newest ring reset that has reached the
+  // main side through its synchronizer, and not for one that is still on its way
+  int      reset_entry = 0;
+  int      newest_reset_entry = 0;
+
+  function automatic int entry_of(input logic [CONTROL_WIDTH-1:0] word);
+    return word == CONTROL_RESET ? reset_entry : control_index[word];
+  endfunction
+
   always @(negedge clk) begin
-    if (settings_ready && control_rst_n && errors < MAX_ERRORS) begin
+    if (started && errors < MAX_ERRORS) begin
+      if (control_rst_n === 1'b0) reset_entry = newest_reset_entry;
       if (!control_index.exists(main_control)) begin
         fail($sformatf("the main domain uses control word %08h, which the ring copy never held", main_control));
-      end else if (control_index[main_control] < main_index) begin
+      end else if (entry_of(main_control) < main_index) begin
         fail($sformatf("the main domain went back from control word %08h, served at %0.1f ns, to the older word %08h, served at %0.1f ns",
                        control_words[main_index], control_served[main_index], main_control,
-                       control_served[control_index[main_control]]));
-        main_index = control_index[main_control];
-      end else if (control_index[main_control] > main_index) begin
-        judge_take(control_index[main_control], clk_edge);
-        main_index = control_index[main_control];
+                       control_served[entry_of(main_control)]));
+        main_index = entry_of(main_control);
+      end else if (entry_of(main_control) > main_index) begin
+        judge_take(entry_of(main_control), clk_edge);
+        main_index = entry_of(main_control);
       end
 
       // Mark the newest word past its deadline
@@ -321,42 +355,200 @@ module crossing_tb;
   end
 
   // ------------------------------------------------------------------
-  // Status judge
-  // The ring side reads the word at every ring_clk edge, so the word that it holds after an edge is judged at the
-  // next edge, 10 ns later. It must be a word that the main side held no more than 80 ns before that read.
-  realtime main_released;
-  int      ring_number = 0;
-  int      status_reads = 0;
-  real     oldest_read_ns = 0.0;
+  // Resets in the traffic
+  // Each reset is placed at a ring_clk edge of the status handshake, counted from the take, the first edge at
+  // which the ring side's acknowledge reads high.
+  int  status_take_edge = 0;
+  int  status_period = 5;
+  bit  status_acknowledge_before = 1'b0;
 
-  always @(negedge ring_clk) begin
-    realtime read_time;
-    int      number;
-    read_time = $realtime + RING_PERIOD_NS / 2.0;
-    if (settings_ready && rst_n && ring_rst_n && errors < MAX_ERRORS) begin
-      number = int'(ring_status[31:0]);
-      if (ring_status == '0) begin
-        if (read_time > main_released + CROSSING_NS) begin
-          fail($sformatf("the ring side still reads the status reset value %0.1f ns after the main reset ended",
-                         read_time - main_released));
-        end
-      end else if (number < 1 || number > status_words.size() || status_words[number - 1] !== ring_status) begin
-        fail($sformatf("the ring side reads status %h, a word that the main side never held", ring_status));
-      end else if (number < ring_number) begin
-        fail($sformatf("the ring side went back from status word %0d to the older word %0d", ring_number, number));
-        ring_number = number;
-      end else begin
-        ring_number = number;
-        status_reads++;
-        if (status_replaced[number - 1] > 0.0 && read_time - status_replaced[number - 1] > oldest_read_ns) begin
-          oldest_read_ns = read_time - status_replaced[number - 1];
-        end
-        if (status_replaced[number - 1] > 0.0 && read_time - status_replaced[number - 1] > CROSSING_NS) begin
-          fail($sformatf("status word %0d, replaced on the main side at %0.1f ns, is read on the ring side %0.1f ns later, older than the 8 ring_clk periods",
-                         number, status_replaced[number - 1], read_time - status_replaced[number - 1]));
-        end
+  always @(posedge ring_clk) begin
+    if (u_status_crossing.acknowledge === 1'b1 && !status_acknowledge_before) begin
+      if (status_take_edge > 0 && ring_edges - status_take_edge >= 4 && ring_edges - status_take_edge <= 8) begin
+        status_period = ring_edges - status_take_edge;
+      end
+      status_take_edge = ring_edges;
+    end
+    status_acknowledge_before = u_status_crossing.acknowledge === 1'b1;
+  end
+
+  // Power-up counts as a main reset that overlaps a ring reset
+  realtime main_reset_start = 0.0;
+  realtime main_reset_end = 0.0;
+  bit      main_in_reset = 1'b1;
+  bit      resets_overlapped = 1'b1;
+  int      ring_resets = 0;
+  int      main_resets = 0;
+  int      overlapping_resets = 0;
+  int      status_phase_hits [8];
+  int      main_phase_hits [8];
+
+  always @(rst_n or ring_rst_n) begin
+    if (rst_n === 1'b0 && ring_rst_n === 1'b0) resets_overlapped = 1'b1;
+  end
+
+  // Hold the ring reset low for its minimum of 4 ring_clk edges, starting at a falling edge. It counts as a write
+  // of the reset word at the rising edge before, where the reset tree's synchronizer would drop it, because the
+  // main-domain copy follows within two clk cycles. The ring copy takes the reset word at the first edge in reset,
+  // as the register ring does.
+  task automatic ring_reset_pulse(input bit write_after, output int phase);
+    ring_rst_n = 1'b0;
+    ring_load = 1'b0;
+    newest_reset_entry = control_words.size();
+    record_control(CONTROL_RESET);
+    ring_resets++;
+    @(negedge ring_clk);
+    phase = ring_edges - status_take_edge;
+    ring_control = CONTROL_RESET;
+    repeat (3) @(negedge ring_clk);
+    if (main_control !== CONTROL_RESET && errors < MAX_ERRORS) begin
+      fail($sformatf("the main domain holds control word %08h when the ring reset ends, not the reset word %08h",
+                     main_control, CONTROL_RESET));
+    end
+    ring_rst_n = 1'b1;
+    if (write_after) serve_now(new_control_word());
+  endtask
+
+  // Ring resets alone, starting 1 to 10 edges after a control serve and at each of the first four edges of the status
+  // handshake, which repeats every 4 edges or more
+  task automatic ring_resets_alone();
+    int first;
+    int phase;
+    progress("ring resets alone");
+    for (int offset = 1; offset <= 10; offset++) begin
+      for (int target = 0; target < 4; target++) begin
+        @(negedge ring_clk);
+        first = status_take_edge + target;
+        while (first - offset <= ring_edges) first += status_period;
+        while (ring_edges < first - offset - 1) @(negedge ring_clk);
+        serve_now(new_control_word());
+        while (ring_edges < first - 1) @(negedge ring_clk);
+        ring_reset_pulse(target % 2 == 1, phase);
+        status_phase_hits[phase < 7 ? phase : 7]++;
+        repeat (range(control_state, 10, 14)) @(negedge ring_clk);
       end
     end
+  endtask
+
+  // Main resets at their minimum length of 8 ring_clk periods, each falling just before a given edge of the
+  // status handshake. A ring reset starts 4 edges before to 9 edges after that edge, or none does.
+  task automatic main_resets_in_traffic();
+    int first;
+    int phase;
+    int ring_phase;
+    int main_cycles;
+    int spread;
+    progress("main resets, alone and with ring resets");
+    main_cycles = int'($ceil(8.0 * RING_PERIOD_NS / period_ns));
+    spread = int'($floor(RING_PERIOD_NS / period_ns)) - 2;
+    for (int target = 0; target < 4; target++) begin
+      for (int offset = -4; offset <= 10; offset++) begin
+        @(negedge ring_clk);
+        first = status_take_edge + target;
+        while (first - 2 < ring_edges || first + offset - 1 < ring_edges) first += status_period;
+        fork
+          begin
+            while (ring_edges < first - 1) @(posedge ring_clk);
+            repeat (1 + main_resets % spread) @(negedge clk);
+            resets_overlapped = !ring_rst_n;
+            main_reset_start = $realtime;
+            main_in_reset = 1'b1;
+            rst_n = 1'b0;
+            main_resets++;
+            fork
+              begin
+                @(posedge ring_clk);
+                @(negedge ring_clk);
+                phase = ring_edges - status_take_edge;
+              end
+              repeat (main_cycles) @(negedge clk);
+            join
+            rst_n = 1'b1;
+            main_in_reset = 1'b0;
+            main_reset_end = $realtime;
+          end
+          begin
+            if (offset < 10) begin
+              while (ring_edges < first + offset - 1) @(negedge ring_clk);
+              ring_reset_pulse(offset % 2 == 0, ring_phase);
+              overlapping_resets++;
+            end
+          end
+        join
+        main_phase_hits[phase < 7 ? phase : 7]++;
+        repeat (range(control_state, 12, 16)) @(negedge ring_clk);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Status judge
+  // The ring side reads the word at every ring_clk edge, so the word that it holds after an edge is judged at the
+  // next edge, 10 ns later. It must be a word that the main side held no more than 80 ns before that read. A word
+  // from before a main reset may be read until 80 ns after the reset ends, and 0 only after a main reset that
+  // overlapped a ring reset. The judge waits 1 ps past the falling edge, so that it sees the resets driven there.
+  int      ring_number = 0;
+  int      status_reads = 0;
+  int      first_reads = 0;
+  int      zero_reads = 0;
+  int      held_reads = 0;
+  real     oldest_read_ns = 0.0;
+  bit      ring_reset_before = 1'b0;
+
+  task automatic judge_status();
+    realtime read_time;
+    realtime replaced;
+    realtime age;
+    int      number;
+    bit      first_read;
+    bit      zero_allowed;
+    bit      before_reset;
+    string   after;
+    first_read = ring_reset_before && ring_rst_n;
+    ring_reset_before = !ring_rst_n;
+    if (!started || !ring_rst_n || errors >= MAX_ERRORS) return;
+    read_time = ring_edge + RING_PERIOD_NS;
+    after = "";
+    if (first_read) begin
+      after = " in the first ring_clk cycle after a ring reset";
+      first_reads++;
+    end
+    number = int'(ring_status[31:0]);
+    if (ring_status == '0) begin
+      if (main_resets > 0) zero_reads++;
+      zero_allowed = resets_overlapped && (main_in_reset || read_time <= main_reset_end + CROSSING_NS);
+      if (!zero_allowed && resets_overlapped && !first_read && read_time <= main_reset_end + 2.0 * CROSSING_NS) begin
+        fail($sformatf("the ring side still reads status 0 %0.1f ns after a main reset that overlapped a ring reset ended, later than the 8 ring_clk periods",
+                       read_time - main_reset_end));
+      end else if (!zero_allowed) begin
+        fail($sformatf("the ring side reads status 0%s, a word that the main side never held", after));
+      end
+    end else if (number < 1 || number > status_words.size() || status_words[number - 1] !== ring_status) begin
+      fail($sformatf("the ring side reads status %h%s, a word that the main side never held", ring_status, after));
+    end else if (number < ring_number) begin
+      fail($sformatf("the ring side went back from status word %0d to the older word %0d%s", ring_number, number, after));
+      ring_number = number;
+    end else begin
+      ring_number = number;
+      status_reads++;
+      replaced = status_replaced[number - 1];
+      age = read_time - replaced;
+      before_reset = replaced > 0.0 && main_reset_start < replaced + CROSSING_NS
+                     && (main_in_reset || (replaced < main_reset_end && read_time <= main_reset_end + CROSSING_NS));
+      if (before_reset) begin
+        held_reads++;
+      end else if (replaced > 0.0 && age > CROSSING_NS) begin
+        fail($sformatf("status word %0d, replaced on the main side at %0.1f ns, is read on the ring side %0.1f ns later%s, older than the 8 ring_clk periods",
+                       number, replaced, age, after));
+      end else if (replaced > 0.0 && age > oldest_read_ns) begin
+        oldest_read_ns = age;
+      end
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    #1ps;
+    judge_status();
   end
 
   // ------------------------------------------------------------------
@@ -367,6 +559,21 @@ module crossing_tb;
              control_words.size() - 1, control_takes, latest_take_ns, control_words[latest_take_index]);
     $display("CROSSING status: %0d words on the main side, the oldest read %0.1f ns after it was replaced, bound 80 ns",
              status_words.size(), oldest_read_ns);
+    $display("CROSSING resets: %0d ring resets, %0d main resets (%0d with a ring reset), %0d status reads in the first ring_clk cycle after a ring reset, %0d reads of 0 and %0d of a word from before a main reset",
+             ring_resets, main_resets, overlapping_resets, first_reads, zero_reads, held_reads);
+    $display("CROSSING resets: edges of the status handshake at which a ring reset alone started %s, at which a main reset started %s",
+             hits(status_phase_hits), hits(main_phase_hits));
+  endfunction
+
+  function automatic string hits(input int counts [8]);
+    string text = "";
+    for (int edge_number = 0; edge_number < 8; edge_number++) begin
+      if (counts[edge_number] > 0) begin
+        if (text != "") text = {text, ", "};
+        text = {text, $sformatf("%0d (%0d)", edge_number, counts[edge_number])};
+      end
+    end
+    return text == "" ? "none" : text;
   endfunction
 
   initial begin
@@ -379,7 +586,6 @@ module crossing_tb;
     control_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     status_state = 32'h7F4A7C15 ^ (seed * 32'hC2B2AE35);
     rst_n = 1'b0;
-    control_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     settings_ready = 1'b1;
 
@@ -390,8 +596,9 @@ module crossing_tb;
     repeat (3) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
-    control_rst_n = 1'b1;
-    main_released = $realtime;
+    main_in_reset = 1'b0;
+    main_reset_end = $realtime;
+    started = 1'b1;
     progress("resets released");
 
     wait (writes_done);
@@ -407,6 +614,11 @@ module crossing_tb;
                      control_words[main_index], control_words[control_words.size() - 1]));
     end
     if (status_reads == 0) fail("the ring side read no status word");
+    for (int edge_number = 0; edge_number < 4; edge_number++) begin
+      if (status_phase_hits[edge_number] == 0) fail($sformatf("no ring reset alone started at edge %0d of the status handshake", edge_number));
+      if (main_phase_hits[edge_number] == 0) fail($sformatf("no main reset started at edge %0d of the status handshake", edge_number));
+    end
+    if (first_reads != ring_resets) fail($sformatf("%0d ring resets, but %0d status reads in the first cycle after one", ring_resets, first_reads));
 
     summary();
     if (errors == 0) begin
