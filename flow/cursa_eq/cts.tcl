@@ -230,15 +230,24 @@ foreach partition [instances_of subcarrier_eq] {
 # sits at the registers' depth without loading their leaf. A RAM that is clocked early
 # joins that many levels further up instead, which clocks it one tree stage
 # early and gives its inputs the hold that the RAM asks for.
+# Stop where the path back meets a cell that it has passed, since from a
+# buffer on a data net it can run round a register's feedback for ever.
 proc root_port {inst} {
-  while {1} {
-    set net [[input_of $inst] getNet]
+  set passed {}
+  while {![dict exists $passed $inst]} {
+    dict set passed $inst 1
+    set input [input_of $inst]
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set inst $driver
   }
+  return ""
 }
 proc register_leaves {port} {
   global kit_clock_buffers
