@@ -18,6 +18,24 @@ proc extract_layout {name} {
   read_spef $build_dir/$name.spef
 }
 
+# Extract as sign-off does
+# The router's extraction gives the cuts resistances of its own, whatever
+# the technology sets, while the sign-off extraction sets each cut layer's
+# from the kit's RC file. On the four-tap top the east-edge registers then
+# arrive 11 ps later at SS than on the router's extraction. openroad
+# extracts the layout's DEF with those resistances instead
+# (flow/cursa_eq/extract_cuts.tcl).
+proc extract_with_cuts {name} {
+  global build_dir flow_dir kit_dir kit_tech_lef kit_cell_lefs kit_rcx_rules
+  write_def $build_dir/$name.def
+  set lefs [concat [list $kit_tech_lef] $kit_cell_lefs [kit_macro_lef {fakeram7_64x28 fakeregfile_128x64}] \
+    [block_views lef]]
+  exec env EXTRACT_LEFS=[join $lefs] EXTRACT_DEF=$build_dir/$name.def EXTRACT_RC=$kit_dir/setRC.tcl \
+    EXTRACT_RULES=$kit_rcx_rules EXTRACT_SPEF=$build_dir/$name.spef \
+    openroad -no_init -exit $flow_dir/cursa_eq/extract_cuts.tcl > $build_dir/$name.log 2>@1
+  read_spef $build_dir/$name.spef
+}
+
 # Worst setup and hold slack over the corners
 proc worst_slacks {} {
   list [sta::worst_slack -max] [sta::worst_slack -min]
@@ -94,8 +112,11 @@ proc east_register_pins {} {
 }
 
 # Distance of the mean east-edge arrival from each target
+# The router's extraction is corrected by east_correction, the difference
+# that the sign-off extraction gave at the start of the stage.
+set east_correction {}
 proc east_arrival_offsets {pins} {
-  global east_arrival_target
+  global east_arrival_target east_correction
   set offsets {}
   dict for {scene target} $east_arrival_target {
     set total 0.0
@@ -103,7 +124,8 @@ proc east_arrival_offsets {pins} {
       lassign [clock_arrival [get_pins $pin] $scene] early late
       set total [expr {$total + ($early + $late) / 2.0}]
     }
-    dict set offsets $scene [expr {$target - $total / [llength $pins]}]
+    set correction [expr {[dict exists $east_correction $scene] ? [dict get $east_correction $scene] : 0.0}]
+    dict set offsets $scene [expr {$target - $total / [llength $pins] + $correction}]
   }
   return $offsets
 }
@@ -147,55 +169,258 @@ proc root_stages {} {
   return $stages
 }
 
+# Tree buffers by depth
+# Depth 0 is the buffer that the lead chain, or the clk pin, drives. Each
+# deeper level holds the tree buffers on the output nets of the level above.
+proc tree_levels {} {
+  global kit_clock_buffers
+  set stages [root_stages]
+  if {[llength $stages]} {
+    set nets [list [[[lindex $stages end] findITerm Y] getNet]]
+  } else {
+    set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  }
+  set levels {}
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $kit_clock_buffers} continue
+        lappend level $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+# Swap a level of tree buffers to another threshold voltage
+# The twins have the same footprint and pins, so the wires stay as routed.
+proc swap_level {level from to} {
+  foreach inst $level {
+    set master [string map [list $from $to] [[$inst getMaster] getName]]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+  }
+}
+
+# Largest distance of the arrival from its targets
+proc east_arrival_error {offsets} {
+  tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]
+}
+
 extract_layout eco_before
 
+# Take the lead chain out
+# The root buffer goes back onto the clk pin's net, whose wire is taken up
+# so that the router joins it anew.
+proc remove_root_stages {} {
+  set stages [root_stages]
+  if {![llength $stages]} return
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set last_net [[[lindex $stages end] findITerm Y] getNet]
+  foreach iterm [$last_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  foreach inst $stages {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set wire [$port_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Build a lead chain afresh and route it
+proc build_root_stages {cell count name} {
+  set before [cell_places]
+  global_route -start_incremental
+  remove_root_stages
+  if {$count > 0} {
+    add_root_stages $cell $count
+  }
+  reroute_changed $before $name
+}
+
+# Swap single buffers and keep the best prefix
+# The buffers of a level are swapped in turn, and those after the prefix
+# that came nearest to every target are swapped back.
+proc swap_prefix {level from to pins best_error} {
+  set best_part 0
+  set part 0
+  foreach inst $level {
+    incr part
+    swap_level [list $inst] $from $to
+    set error [east_arrival_error [east_arrival_offsets $pins]]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_part $part
+    }
+  }
+  swap_level [lrange $level $best_part end] $to $from
+  list $best_part $best_error
+}
+
+# Leaf buffers of the east-edge registers
+proc east_leaves {pins} {
+  global kit_clock_buffers
+  set leaves {}
+  foreach pin $pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] in $kit_clock_buffers} {
+        dict set leaves [$inst getName] $inst
+      }
+    }
+  }
+  lmap name [lsort [dict keys $leaves]] {dict get $leaves $name}
+}
+
+# Swap the tree's levels so that the first count of them are in SLVT
+proc swap_levels_to {levels current count} {
+  for {} {$current < $count} {incr current} {
+    swap_level [lindex $levels $current] _75t_L _75t_SL
+  }
+  for {} {$current > $count} {incr current -1} {
+    swap_level [lindex $levels [expr {$current - 1}]] _75t_SL _75t_L
+  }
+  return $current
+}
+
+proc offsets_text {offsets} {
+  join [lmap {scene offset} $offsets {format "%s %.1f ps from its target" $scene [expr {-$offset}]}] {, }
+}
+
 # Bring the east-edge arrival to its targets
-# A single stage of each candidate buffer is routed and measured, and the chain
-# is then built of the cell and count whose delays come nearest to every
-# target, within east_arrival_stages.
+# The arrival is measured on the router's extraction, corrected by what the
+# sign-off extraction gives at the start. A lead chain ahead of the root
+# makes the whole domain later, and each level of the tree swapped to SLVT
+# from the root down makes it earlier, by more at SS than at FF. Each chain
+# cell is routed and measured alone, built afresh, and each level's swap is
+# measured on the tree without a chain. The chain and the count of levels
+# whose sum comes nearest to every target are built, and the buffers of the
+# next level, or of the last one swapped, are then swapped one at a time
+# while the arrival comes nearer.
 if {[llength $east_arrival_target]} {
   set east_pins [east_register_pins]
-  set offsets [east_arrival_offsets $east_pins]
-  puts "eco: [llength $east_pins] east-edge registers, [join [lmap {scene offset} $offsets {
-    format "%s %.1f ps short of its target" $scene $offset}] {, }]"
-  if {[tcl::mathfunc::min {*}[dict values $offsets]] > $east_arrival_tolerance} {
-    set best {}
-    set best_error 1e30
-    foreach cell $east_arrival_cells {
-      set before [cell_places]
-      global_route -start_incremental
-      if {[llength [root_stages]]} {
-        replace_cell [get_cells [[lindex [root_stages] 0] getName]] [lindex [get_lib_cells */$cell] 0]
-      } else {
-        add_root_stages $cell 1
-      }
-      reroute_changed $before eco_east
-      set after [east_arrival_offsets $east_pins]
-      for {set count 1} {$count <= $east_arrival_stages} {incr count} {
-        set error 0.0
-        dict for {scene offset} $offsets {
-          set stage_delay [expr {$offset - [dict get $after $scene]}]
-          set error [expr {max($error, abs($offset - $count * $stage_delay))}]
-        }
-        if {$error < $best_error} {
-          set best [list $cell $count]
-          set best_error $error
-        }
-      }
-      puts [format "eco: one %s ahead of the root, %s" $cell [join [lmap {scene offset} $offsets {
-        format "%s %.1f ps" $scene [expr {$offset - [dict get $after $scene]}]}] {, }]]
-    }
-    lassign $best cell count
-    set before [cell_places]
-    global_route -start_incremental
-    replace_cell [get_cells [[lindex [root_stages] 0] getName]] [lindex [get_lib_cells */$cell] 0]
-    add_root_stages $cell [expr {$count - 1}]
-    reroute_changed $before eco_east
-    set after [east_arrival_offsets $east_pins]
-    puts "eco: $count $cell ahead of the root, [join [lmap {scene offset} $after {
-      format "%s %.1f ps from its target" $scene [expr {-$offset}]}] {, }]"
+  set flow_offsets [east_arrival_offsets $east_pins]
+  extract_with_cuts eco_cuts
+  set base [east_arrival_offsets $east_pins]
+  dict for {scene offset} $base {
+    dict set east_correction $scene [expr {$offset - [dict get $flow_offsets $scene]}]
+  }
+  read_spef $build_dir/eco_before.spef
+  puts "eco: [llength $east_pins] east-edge registers by the sign-off extraction, [offsets_text $base],\
+    [join [lmap {scene offset} $east_correction {format "%s %+.1f ps" $scene $offset}] {, }] on the router's"
+  set routed_spef eco_before
+  set east_moved 0
+  if {[east_arrival_error $base] > $east_arrival_tolerance} {
+    set east_moved 1
 
-    # Count the port budgets from the later mean arrival
+    # Each level's swap on the tree without a chain
+    set levels [tree_levels]
+    set gains [list [dict map {scene offset} $base {expr {0.0}}]]
+    foreach level $levels {
+      swap_level $level _75t_L _75t_SL
+      lappend gains [dict map {scene offset} [east_arrival_offsets $east_pins] {expr {$offset - [dict get $base $scene]}}]
+    }
+    foreach level [lreverse $levels] {
+      swap_level $level _75t_SL _75t_L
+    }
+
+    # Each chain cell alone
+    set delays [dict create]
+    foreach cell $east_arrival_cells {
+      build_root_stages $cell 1 eco_east
+      set after [east_arrival_offsets $east_pins]
+      dict set delays $cell [dict map {scene offset} $base {expr {$offset - [dict get $after $scene]}}]
+      puts "eco: one $cell ahead of the root, [join [lmap {scene delay} [dict get $delays $cell] {
+        format "%s %.1f ps" $scene $delay}] {, }]"
+    }
+
+    # The chain and levels nearest to every target
+    set best_error 1e30
+    foreach cell [concat {{}} $east_arrival_cells] {
+      for {set count [expr {$cell eq "" ? 0 : 1}]} {$count <= ($cell eq "" ? 0 : $east_arrival_stages)} {incr count} {
+        for {set swapped 0} {$swapped < [llength $gains]} {incr swapped} {
+          set error 0.0
+          dict for {scene offset} $base {
+            set delay [expr {$cell eq "" ? 0.0 : [dict get $delays $cell $scene]}]
+            set predicted [expr {$offset - $count * $delay + [dict get [lindex $gains $swapped] $scene]}]
+            set error [expr {max($error, abs($predicted))}]
+          }
+          if {$error < $best_error} {
+            set best_error $error
+            set best [list $cell $count $swapped]
+          }
+        }
+      }
+    }
+    lassign $best cell count swapped
+    build_root_stages $cell $count eco_east
+    set routed_spef eco_east
+    set levels [tree_levels]
+    foreach level [lrange $levels 0 [expr {$swapped - 1}]] {
+      swap_level $level _75t_L _75t_SL
+    }
+    # Correct the router's extraction again on the built tree
+    set east_correction {}
+    set flow_offsets [east_arrival_offsets $east_pins]
+    extract_with_cuts eco_cuts
+    set after [east_arrival_offsets $east_pins]
+    dict for {scene offset} $after {
+      dict set east_correction $scene [expr {$offset - [dict get $flow_offsets $scene]}]
+    }
+    read_spef $build_dir/$routed_spef.spef
+    puts "eco: [expr {$count ? "$count $cell" : "no buffer"}] ahead of the root and $swapped tree levels in SLVT,\
+      [offsets_text $after] by the sign-off extraction"
+
+    # Fine steps at the east-edge registers' own leaves
+    # A level's buffers move the east-edge registers all together or not at
+    # all, since those registers share one branch. Their leaf buffers, swapped
+    # one at a time, move them in steps of about a ps. The leaves are tried on
+    # the tree with one level fewer, as built and with one more, and the
+    # nearest is kept.
+    set leaves [east_leaves $east_pins]
+    set current $swapped
+    set best_error 1e30
+    foreach count [list [expr {$swapped - 1}] $swapped [expr {$swapped + 1}]] {
+      if {$count < 0 || $count > [llength $levels]} continue
+      set current [swap_levels_to $levels $current $count]
+      set start_error [east_arrival_error [east_arrival_offsets $east_pins]]
+      lassign [swap_prefix $leaves _75t_L _75t_SL $east_pins $start_error] part error
+      swap_level [lrange $leaves 0 [expr {$part - 1}]] _75t_SL _75t_L
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $count $part]
+      }
+    }
+    lassign $best count part
+    set current [swap_levels_to $levels $current $count]
+    swap_level [lrange $leaves 0 [expr {$part - 1}]] _75t_L _75t_SL
+    puts "eco: $count tree levels and $part of the [llength $leaves] east-edge leaves in SLVT"
+    puts "eco: on the router's extraction, corrected, [offsets_text [east_arrival_offsets $east_pins]]"
+  }
+
+  # Measure the result as sign-off does
+  extract_with_cuts eco_cuts
+  set east_correction {}
+  puts "eco: by the sign-off extraction, [offsets_text [east_arrival_offsets $east_pins]]"
+  read_spef $build_dir/$routed_spef.spef
+
+  # Count the port budgets from the new mean arrival
+  if {$east_moved} {
     load_constraints
     set_power_layer_rc
     set_propagated_clock [all_clocks]

@@ -170,12 +170,12 @@ proc partition_m8_centres {inst pin_pitch} {
 # meet at few places. On the three-tap top, with the pair centred, the
 # south half of the vertical channel had a single VSS bridge, and the
 # sign-off drop there reached 3.6%. The lattice therefore moves by up to
-# m8_shift_limit, in steps of the M5 track pitch, to the place that bridges
-# the most straps on the weaker net, then on both, then nearest the centre.
+# m8_shift_limit (flow/cursa_eq/setup*.tcl), in steps of the M5 track
+# pitch, to the place that bridges the most straps on the weaker net, then
+# on both, then nearest the centre.
 set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch [expr {2 * ($m8_width + $m8_spacing)}]
-set m8_shift_limit 1.2
 set m8_shift_step 0.048
 set m8_pair_centre [expr {($channel_bottom + $channel_top) / 2}]
 set partition_straps {}

@@ -149,16 +149,24 @@ set eco_setup_margin 5
 set eco_hold_margin 3
 set port_hold_margin 20
 
+# M8 lattice
+# The channels' M8 straps stay centred on the row channel. Moved by a step
+# of 48 nm, their ends stop 11 nm off the ends of the partitions' straps at
+# the four-tap top's partition edges, and the router leaves 8 M8 minimum
+# step faults there.
+set m8_shift_limit 0.0
+
 # East-edge arrival
 # Carrier recovery is timed to the clock's arrival at the east-edge
-# registers. A level that gives targets here, in ps for each corner, gets
-# clock buffers ahead of its tree's root in the ECO stage until the mean
-# arrival there is within the tolerance of each target. The port budgets
-# count from the mean register arrival, so this moves no slack.
-# The cells are the kit's smaller buffers, because a stage of the tree's
-# own buffers moved SS and FF by about 24.5 and 14.3 ps on the derivative,
-# which leaves FF near the tolerance.
-set east_arrival_target {}
+# registers, 285.4 ps at SS and 165.8 ps at FF in release 1.3's sign-off.
+# The ECO stage brings the mean arrival there within the tolerance of each
+# target: an early tree gets clock buffers ahead of its root, and a late one
+# has its buffers swapped to SLVT from the root down. The port budgets count
+# from the mean register arrival, so this moves no slack.
+# The lead cells are the kit's smaller buffers, because a stage of the
+# tree's own buffers moved SS and FF by about 24.5 and 14.3 ps on the
+# derivative, which leaves FF near the tolerance.
+set east_arrival_target {SS 285.4 FF 165.8}
 set east_arrival_tolerance 5.0
 set east_arrival_stages 8
 set east_arrival_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}

@@ -15,8 +15,8 @@ set bump_map signoff/cursa_eq_t3.bumps.toml
 set crossing_reach 31.0
 set ring_offset 33.0
 
-# East-edge arrival
-# The four-tap top's east-edge registers see clk at 285.4 ps at SS and
-# 165.8 ps at FF (release 1.5's sign-off), and the derivative's smaller
-# partitions and die give a shallower tree.
-set east_arrival_target {SS 285.4 FF 165.8}
+# M8 lattice
+# The lattice may move up to 1.2 um to bridge more partition straps, since
+# with it centred the south half of the vertical channel had a single VSS
+# bridge.
+set m8_shift_limit 1.2
