@@ -724,7 +724,11 @@ bench-runs:
 # The top bench's runs at both grades' periods and the partition bench's
 # runs, on this tree and on the RTL, models and benches of release 1.5, must
 # print the same lines. The release is taken out of git into a folder of its
-# own under the comparison's.
+# own under the comparison's. It showed that the derivative's define left
+# the four-tap part as it was. The STEP reset and the status crossing have
+# changed the top's function since, so 10 of the top's runs now differ by
+# design, and the comparison is no longer part of the continuous
+# integration.
 FOUR_TAP_RELEASE := 8da490f
 four_tap_compare = $(CHECK_PYTHON) tests/four_tap_compare.py --release $(FOUR_TAP_RELEASE) \
 	--simulator "$(CHECK_SIM)" --jobs $(THREADS)
@@ -1112,19 +1116,35 @@ SIGNOFF_ARGS ?=
 # line so that make -n does not start the sign-off runs.
 signoff_failures := $(CHECK_DIR)/signoff_failures
 
+# Runs side by side
+# SIGNOFF_JOBS sign-off runs, or the checks of as many variants, run at once,
+# each with THREADS threads, and each one's output is printed whole when it
+# ends. The partitions go first, because a top's run reads its partition's
+# report.
+SIGNOFF_JOBS ?= 1
+signoff_partitions := $(filter subcarrier_eq%,$(SIGNOFF_LEVELS))
+signoff_tops := $(filter cursa_eq%,$(SIGNOFF_LEVELS))
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) signoff-checks $(addprefix signoff-checks-,$(VARIANTS))
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	@echo "signoff: $*"
+	@signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS) \
+		|| echo "sign-off run of $*" >> $(signoff_failures)
+
+signoff-checks:
+	@$(MAKE) -j 1 -k checks CHECK_FROM=signoff || echo "project checks" >> $(signoff_failures)
+
+$(addprefix signoff-checks-,$(VARIANTS)): signoff-checks-%:
+	@$(MAKE) -j 1 -k checks CHECK_FROM=signoff CHECK_VARIANT=$* || echo "project checks of $*" >> $(signoff_failures)
+
 .PHONY: signoff
 signoff:
 	$(MAKE) $(SIGNOFF_BUILD)
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(signoff_failures)
-	@for level in $(SIGNOFF_LEVELS); do \
-		echo "signoff: $$level"; \
-		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) $(SIGNOFF_ARGS) \
-			|| echo "sign-off run of $$level" >> $(signoff_failures); \
-	done
-	$(MAKE) -k checks CHECK_FROM=signoff || echo "project checks" >> $(signoff_failures)
-	$(foreach variant,$(VARIANTS),$(MAKE) -k checks CHECK_FROM=signoff CHECK_VARIANT=$(variant) \
-		|| echo "project checks of $(variant)" >> $(signoff_failures);)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-run-,$(signoff_partitions))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-run-,$(signoff_tops))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target signoff-checks $(addprefix signoff-checks-,$(VARIANTS))
 	$(MAKE) checks-bad || echo "bad cases of the project checks" >> $(signoff_failures)
 	@for level in $(SIGNOFF_LEVELS); do \
 		echo "signoff: $$level $$($(CHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -1139,8 +1159,9 @@ signoff:
 # The test command of the README. It runs the sign-off command's function
 # checks on both levels and on the derivative's partition, the partition's
 # flow through placement with its gate and floorplan check, the equivalence
-# of that netlist, the early constraint checks of every level, the four-tap
-# comparison with release 1.5 and the bad cases of the derivative's benches.
+# of that netlist, the early constraint checks of every level, the crossing
+# bench with the status take proof and the bad cases of the derivative's
+# benches.
 CI_OUT := $(BUILD)/ci
 CI_BENCH_LEVELS := subcarrier_eq cursa_eq subcarrier_eq_t3
 
@@ -1154,7 +1175,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
 	@echo "ci: PASS"
 
-ci-parts: ci-bench ci-flow ci-early grade-designs-current bench-bad four-tap-compare
+ci-parts: ci-bench ci-flow ci-early grade-designs-current bench-bad
 
 ci-bench: $(addprefix ci-bench-,$(CI_BENCH_LEVELS) grades) ci-sweep
 
@@ -1170,6 +1191,7 @@ ci-bench-grades:
 ci-sweep:
 	$(MAKE) --no-print-directory period-sweep PERIOD_SWEEP=0.833,0.889 PERIOD_SWEEP_RUNS=test=converge CHECK_DIR=$(CI_OUT)
 	$(MAKE) --no-print-directory crossing-bench CHECK_DIR=$(CI_OUT)
+	$(MAKE) --no-print-directory status-take-proof CHECK_DIR=$(CI_OUT)
 
 ci-flow: gate-subcarrier_eq equiv-subcarrier_eq check-subcarrier_eq check-floorplan-bad gate-bad \
 	equiv-subcarrier_eq_t3 equiv-bad-subcarrier_eq_t3 pin-order-subcarrier_eq_t3 pin-order-bad
