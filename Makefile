@@ -545,9 +545,9 @@ scan-shift: scan-shift-subcarrier_eq scan-shift-cursa_eq
 # Chain lengths of the specification (Scan and clock gating, and the
 # three-tap derivative's in Three-tap derivative). A grade has its module's.
 SCAN_LENGTHS_subcarrier_eq := 1303,1304
-SCAN_LENGTHS_cursa_eq := 1303,1304,1303,1304,1303,1304,1303,1304,1486,259
+SCAN_LENGTHS_cursa_eq := 1303,1304,1303,1304,1303,1304,1303,1304,1486,261
 SCAN_LENGTHS_subcarrier_eq_t3 := 1087,1088
-SCAN_LENGTHS_cursa_eq_t3 := 1087,1088,1087,1088,1087,1088,1087,1088,1486,259
+SCAN_LENGTHS_cursa_eq_t3 := 1087,1088,1087,1088,1087,1088,1087,1088,1486,261
 scan_lengths = $(or $(SCAN_LENGTHS_$(call check_level,$(1))),$(SCAN_LENGTHS_$(1)))
 
 scan-shift-subcarrier_eq:
