@@ -714,10 +714,11 @@ Run 33 is the first release run of release 1.4.1
      - Survivor ``rtl/status_crossing.sv:71`` (``~acknowledge_seen`` stuck
        at 1, ``--seed 2``).
      - minor
-     - None: the extra takes load the same word, and the one difference,
-       after a ring reset that ends during a handshake, lies within the
-       specification's bounds.
-     - The argument in ``tb/README.rst``.
+     - None: the extra takes load the same word. On the RTL since release
+       1.7, whose ring copy a ring reset alone no longer clears, the mutant
+       is equivalent (row 102).
+     - ``make status-take-proof`` (``tb/README.rst``, Status take at every
+       edge).
    * - 61
      - Mutant ``rtl/control_crossing.sv:44`` (``pending`` stuck at 1,
        ``--seed 2``), which the bench of release 1.4 caught in ``phase``,
@@ -1130,3 +1131,97 @@ The full pass of the three-tap derivative, run 39, and its release run, run
        routed to its own abstract.
      - The read-back of ``make handoff`` (``readback_cursa_eq_t3.txt``) and
        the bad case ``pin_order_lef_direction``.
+
+Release 1.7
+-----------
+
+The two RTL faults of release 1.6, the checks that had let one of them
+pass, and the layout of the three tops afresh gave these rows
+(``runs/r41_release_1_7.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 101
+     - At the reset value of STEP (0x10B7) the adaptation ran at shift 7 for
+       16 blocks and then at shift 11, a tracking step 16 times coarser than
+       the acquisition step, against the requirement of a step that drops to
+       a finer tracking value. The register map repeated the value.
+     - serious
+     - STEP resets to 0x107B (shift 11, then shift 7) in the ring copy, the
+       main-domain copy's reset word, the crossing bench and the register
+       map.
+     - The top bench's ``control_resets`` run (STEP read after reset) and
+       the model's adaptation in every run.
+   * - 102
+     - A status read in the first frame after a ring reset returned 0x0000
+       in about one read of six while the main domain ran, because the ring
+       reset cleared the ring copy of the status word and only the next
+       transfer loaded it again.
+     - serious
+     - The main reset reaches the ring domain through a two-flop
+       synchronizer, and the ring copy is cleared only while both domains
+       are in reset.
+     - The top bench's ``resets`` run (a status read in the first frame
+       after each of 24 ring resets) and the crossing bench's 40 ring resets
+       alone, each followed by a status sample at the first ``ring_clk``
+       edge.
+   * - 103
+     - The reference model and the top bench accepted a zero status word
+       for 90 and 80 ns after a ring reset, and the crossing bench put no
+       reset in its traffic, so row 102 passed every check.
+     - serious
+     - The locked model and bench no longer accept it. The crossing bench
+       puts 40 ring resets at their minimum length and 60 main resets into
+       its traffic, at every edge of the status handshake.
+     - The bad case ``status_ring_clear``, which fails every run of the
+       crossing bench and the status take proof.
+   * - 104
+     - Three passages of the interface and the register map left a reader
+       to guess: byte 2 of a read cut at byte 3, STATUS bit 8 read during a
+       main reset, and when ``ring_tx_*`` goes to 0 after ``ring_rst_n``
+       falls.
+     - minor
+     - Each is stated where a reader looks.
+     - Reading of the specification and the interface against the RTL.
+   * - 105
+     - The change in metal only could not carry row 102: every one of the
+       141 bits of the ring copy has a new next state, and the patch maps
+       each changed cone onto spares.
+     - serious
+     - Both four-tap tops are laid out afresh by the Makefile's stages, as
+       the derivative's top is, and keep release 1.2's die, pins and macro
+       places (frozen check). The rules of the change in metal only are kept
+       outside the build.
+     - The sign-off runs of all three tops, with their frozen checks.
+   * - 106
+     - Laid out afresh, the 1.125 GHz top's east-edge registers arrived
+       16.8 ps (SS) and 10.0 ps (FF) after their target, and the 1.2 GHz
+       top's 8.1 ps before it at SS. The router's extraction keeps cut
+       resistances of its own, and read the four-tap top's arrival 11.4 ps
+       earlier than sign-off.
+     - serious
+     - The ECO stage of every top measures the arrival on an extraction
+       with the kit's cut resistances, and moves it by a lead chain, by tree
+       levels swapped to SLVT and by the east-edge leaves.
+     - ``make clock-report`` of each variant on the sign-off parasitics.
+   * - 107
+     - The clock tree stage of the 1.2 GHz top and of the derivative's top
+       ran without end: its walk back from a clock buffer on a data net to
+       the root port went round a register's feedback.
+     - minor
+     - The walk stops at a cell that it has passed.
+     - Every top's clock tree stage.
+   * - 108
+     - A move of the channels' M8 lattice by 0.048 um left 8 M8 minimum step
+       faults on each four-tap top, where the channels' straps end 11 nm off
+       the partitions'.
+     - minor
+     - The lattice moves only on the derivative (``m8_shift_limit``).
+     - The router's final check and the sign-off routing and drc checks.

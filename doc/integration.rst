@@ -45,18 +45,18 @@ derivative 226.644 um wide and 117.420 um tall, with partitions of 95.472 by
 50.760 um. The signal pins are on M3, M4 and M5, and the supply pins are
 the M9 straps under the bumps. The table gives each group's edge and span,
 measured at the pin centres from the lower left corner of the routed
-four-tap block and of the routed derivative (run 39).
+four-tap block and of the routed derivative (run 41).
 
 ==================================== ====== ================== ================== ===========
 Pins                                 Edge   Four-tap (um)      Derivative (um)    Layer
 ==================================== ====== ================== ================== ===========
-``sample0_*`` (49)                   west   y 10.4 to 35.1     y 11.2 to 35.1     M4
+``sample0_*`` (49)                   west   y 10.4 to 35.1     y 11.1 to 35.1     M4
 ``sample2_*``, ``sample3_*`` (98)    west   y 56.5 to 67.4     y 53.3 to 64.1     M4
-``sample1_*`` (49)                   west   y 88.9 to 104.7    y 82.3 to 98.7     M4
-``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     y 36.5 to 45.9     M4
+``sample1_*`` (49)                   west   y 88.9 to 104.7    y 82.3 to 98.4     M4
+``symbol2_*``, ``phase2_*`` (44)     east   y 36.4 to 40.8     y 36.5 to 46.0     M4
 ``symbol0_*``, ``phase0_*`` (44)     east   y 51.3 to 55.5     y 48.1 to 52.2     M4
 ``symbol1_*``, ``phase1_*`` (44)     east   y 68.4 to 72.5     y 65.2 to 69.4     M4
-``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     y 71.5 to 80.8     M4
+``symbol3_*``, ``phase3_*`` (44)     east   y 83.1 to 87.5     y 71.3 to 80.8     M4
 clocks, resets, ring, scan (44)      south  x 118.0 to 128.9   x 107.9 to 118.7   M3 and M5
 ==================================== ====== ================== ================== ===========
 
@@ -95,52 +95,45 @@ block's own arrival:
 * the previous and the next ring node, at the mean ``ring_clk`` arrival of
   the ring-pin registers.
 
-============================================ =========== =========== =========== ===========
-Mean arrival after the clock pin             1.125, SS   1.125, FF   1.2, SS     1.2, FF
-============================================ =========== =========== =========== ===========
-East-edge registers (``clk``)                285.4       165.8       284.1       166.6
-Sample-pin registers (``clk``)               287.7       166.6       290.6       170.2
-Every ``clk`` register and RAM               281.0       165.7       284.1       165.3
-Ring-pin registers (``ring_clk``)            126.7       80.1        120.0       68.7
-============================================ =========== =========== =========== ===========
+============================================ =========== =========== =========== =========== =========== ===========
+Mean arrival after the clock pin             1.125, SS   1.125, FF   1.2, SS     1.2, FF     Three-tap   Three-tap
+                                                                                             SS          FF
+============================================ =========== =========== =========== =========== =========== ===========
+East-edge registers (``clk``)                282.6       169.8       281.9       169.5       281.9       168.9
+Sample-pin registers (``clk``)               297.4       177.5       292.9       176.3       299.4       175.5
+Every ``clk`` register and RAM               277.2       164.4       287.7       170.5       291.7       172.5
+Ring-pin registers (``ring_clk``)            131.0       82.9        131.5       83.8        109.2       63.2
+============================================ =========== =========== =========== =========== =========== ===========
 
-The columns give the arrival in ps of each speed grade of release 1.4 at
-the slow (SS) and fast (FF) corner. The 1.125 GHz grade is release 1.3's
-layout, unchanged. The east-edge arrival is a target of both grades' clock
-trees, release 1.3's 285.4 ps at SS and 165.8 ps at FF, each within 5 ps,
-so a carrier recovery timed against release 1.3 serves either grade. The
-1.2 GHz grade is 1.3 ps early at SS and 0.8 ps late at FF. Release
-1.2's east-edge registers arrived at 268.4 ps at SS and 157.8 ps at FF, 17.0
-and 8.0 ps earlier, so a carrier recovery timed against release 1.2 must be
-timed again. The figures come from the
-clock report that you receive, which gives the
-insertion at every partition clock pin and RAM clock pin as well. It is
-computed on the parasitics of the sign-off runs of the release, which are
-the SPEF files that you receive, and equals the clock report of the
-project's checks on those runs. The east-edge registers are placed at
-their pins. In the 1.125 GHz grade they arrive 4.4 ps after the domain's
-mean at SS (0.1 ps at FF), with a spread of 4.0 ps among them, inside the 44
-ps that the sign-off command allows port registers around the mean at 889
-ps. In the 1.2 GHz grade they arrive at the domain's mean at SS (1.3 ps
-after it at FF), inside its 41.7 ps. They are never
-skewed to help a partition or a neighbour,
-because their share of the east budget is about 310 ps. The tolerance on
-your side is your own slack: a difference between your arrival and the
-published one is taken from your side of the budget, from your phase path's
-setup and symbol path's hold if you arrive later, and from the other two if
-you arrive earlier.
+The columns give the arrival in ps of each configuration of release 1.7 at
+the slow (SS) and fast (FF) corner (run 41). The east-edge arrival is a
+target of every top's clock tree, release 1.3's 285.4 ps at SS and 165.8 ps
+at FF, each within 5 ps, so a carrier recovery timed against release 1.3
+serves every configuration. Release 1.7's tops arrive 2.8 to 3.5 ps early at
+SS and 3.1 to 4.0 ps late at FF. Release 1.2's east-edge registers arrived
+at 268.4 ps at SS and 157.8 ps at FF, so a carrier recovery timed against
+release 1.2 must be timed again. The figures come from the clock report that
+you receive, which gives the insertion at every partition clock pin and RAM
+clock pin as well. It is computed on the parasitics of the sign-off runs of
+the release, which are the SPEF files that you receive, and equals the
+clock report of the project's checks on those runs.
 
-The three-tap derivative takes the same east-edge arrival as the target of
-its clock tree: 285.4 ps at SS and 165.8 ps at FF, each within 5 ps, as in
-both released grades. Its clock report on the sign-off parasitics gives
-287.3 ps at SS and 168.7 ps at FF (run 39), so a carrier recovery timed for
-the four-tap part serves the derivative. Its shallower tree would have put
-these registers at 262.9 and 156.4 ps, and one clock buffer ahead of the
-tree's root moves the whole domain by the difference, so every port budget,
-which counts from the mean arrival, is unchanged. The derivative's other
-mean arrivals are 313.5 ps (SS) and 182.6 ps (FF) at the sample-pin
-registers, 303.4 and 177.6 ps over every ``clk`` register and RAM, and 111.7
-and 64.9 ps at the ring-pin registers.
+The east-edge registers are placed at their pins. Each top's ECO stage
+brings their mean arrival to the target by a lead buffer ahead of the tree's
+root, which moves the whole domain, by swapping the tree's first levels to
+SLVT, and by swapping some of the east-edge registers' own leaf buffers
+(Layout flow, East-edge arrival). So they arrive 5.4 ps after the domain's
+mean at both corners of the 1.125 GHz grade, 5.8 ps before it at SS and 1.0
+ps before it at FF in the 1.2 GHz grade, and 9.8 and 3.6 ps before it in the
+derivative, inside the 44 ps that the sign-off command allows port
+registers around the mean at 889 ps (41.7 ps at 833 ps). Their spread among
+themselves is 4.1 ps at SS in the 1.125 GHz grade, 11.3 ps in the 1.2 GHz
+grade and 7.0 ps in the derivative. They are never skewed to help a
+partition or a neighbour, because their share of the east budget is about
+310 ps. The tolerance on your side is your own slack: a difference between
+your arrival and the published one is taken from your side of the budget,
+from your phase path's setup and symbol path's hold if you arrive later,
+and from the other two if you arrive earlier.
 
 Both clocks must run during either reset, because the minimum reset lengths
 are counted in ``ring_clk`` periods and a handshake in flight must settle.
@@ -294,8 +287,11 @@ each is synchronized inside its own domain. Hold ``rst_n`` low for at least 8
 running (the specification, section Resets).
 
 At power-up you must assert both resets, because only ``ring_rst_n`` gives
-the main-domain copies of the control registers their values. You can
-release them in either order. If you want the block to start with programmed
+the main-domain copies of the control registers their values, and hold them
+low together for at least 4 ``ring_clk`` periods, because the ring copy of
+the status word is cleared only while both domains are in reset. A status
+read then returns 0 until the first word crosses. You can release them in
+either order. If you want the block to start with programmed
 values, release ``ring_rst_n`` first, write CONTROL, THRESHOLD and STEP over
 the ring, wait for the crossing bound of the specification, section
 Crossings, and then release ``rst_n``. Writes during a main reset are taken.
@@ -559,9 +555,10 @@ The sign-off command gives SIGNOFF PASS at both levels of both parts
 and the pending list is empty. These limits of what was checked remain, and
 each is written in the document named:
 
-* The three-tap derivative's sign-off drc checked 36 of its partition's 60
-  windows and 56 of its top's 276. The windows that further seeds left
-  unchecked are in the run record of release 1.6.
+* The sign-off drc of each top checks a sample of about a fifth of its
+  windows, and release 1.7's tops, laid out afresh, had no further seeds.
+  The partitions' layouts are release 1.6's, whose further seeds are in its
+  run record.
 * The derivative's top pins on the south edge are not all on the four-tap
   part's layers (Outline and pins).
 * Every figure that rests on the RAMs is an estimate (RAM models above).
@@ -571,13 +568,14 @@ each is written in the document named:
 * ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and vias
   to the cells' pins and extracts no device.
 * The sign-off command runs the kit's DRC deck on a sample of windows of about
-  10 um. In release 1.3's run it covered 36 of the partition's 66 windows and
-  65 of the top's 325 (about a quarter of the die), and no run with other
-  seeds was made on these layouts. The kit's deck on a clip around the
-  capture RAMs (``make drc-clip``), where the sampled deck once missed a
-  fault, finds no judged marker.
-* The east-edge registers arrive 17.0 ps later than in release 1.2 (Clocks
-  above), so carrier recovery must be timed again against the new arrival.
+  10 um. The kit's deck on a clip around the capture RAMs (``make
+  drc-clip``), where the sampled deck once missed a fault, finds no judged
+  marker.
+* The east-edge registers arrive 14.2 ps later at SS than in release 1.2
+  (Clocks above), so a carrier recovery timed against release 1.2 must be
+  timed again.
+* The ring copy of the status word is defined from power-up only where both
+  resets are low together (Resets).
 * The Liberty views are written on the flow's own extraction, which leaves out
   via resistance, while the SPEF and the clock report come from the sign-off
   extraction. The flat timing of both levels on the sign-off parasitics meets

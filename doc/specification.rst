@@ -712,18 +712,20 @@ registers, which the stitch puts in the same chains. Release 1.4 adds no
 register and removes none, so both of its grades keep release 1.3's chains.
 Release 1.5 adds the twenty registers of the phase hold on spare flops at
 both grades, each in the chain of the register that clocks it: fourteen
-``clk`` flops in chain 8 and six ``ring_clk`` flops in chain 9. The
-inversion column holds for release 1.5. A chain of an odd number of flops inverts, because each flop drives the next
-scan input from QN.
+``clk`` flops in chain 8 and six ``ring_clk`` flops in chain 9. Release
+1.7 lays every top out afresh, with those registers synthesized from the
+RTL, and adds the two ``ring_clk`` flops of the main reset's synchronizer
+into the ring domain to chain 9. A chain of an odd number of flops inverts,
+because each flop drives the next scan input from QN.
 
-===================== ============ ============ ============ ============ ============ ============ ===========
-Chain                 Release 1.1  Release 1.2  Release 1.3  1.4, 1.125   1.4, 1.2     1.5, both    Inverting
-===================== ============ ============ ============ ============ ============ ============ ===========
-0, 2, 4, 6            1,303        1,303        1,303        1,303        1,303        1,303        yes
-1, 3, 5, 7            1,304        1,304        1,304        1,304        1,304        1,304        no
-8 (``clk``)           1,468        1,472        1,472        1,472        1,472        1,486        no
-9 (``ring_clk``)      245          253          253          253          253          259          yes
-===================== ============ ============ ============ ============ ============ ============ ===========
+===================== ============ ============ ============ ============ ============ ============ ============ ===========
+Chain                 Release 1.1  Release 1.2  Release 1.3  1.4, 1.125   1.4, 1.2     1.5, both    1.7, both    Inverting
+===================== ============ ============ ============ ============ ============ ============ ============ ===========
+0, 2, 4, 6            1,303        1,303        1,303        1,303        1,303        1,303        1,303        yes
+1, 3, 5, 7            1,304        1,304        1,304        1,304        1,304        1,304        1,304        no
+8 (``clk``)           1,468        1,472        1,472        1,472        1,472        1,486        1,486        no
+9 (``ring_clk``)      245          253          253          253          253          259          261          yes
+===================== ============ ============ ============ ============ ============ ============ ============ ===========
 
 Clock gates enable the filter pipeline with its valid bits, the tap banks, the
 capture path and the gradient datapath. Each 64x28 RAM, the two capture RAMs
@@ -796,14 +798,14 @@ accumulator, and the capture window is unchanged.
 
 The scan chains of the partition hold 1,087 flops (top chains 0, 2, 4 and 6,
 which invert) and 1,088 flops (1, 3, 5 and 7). Chains 8 and 9 of the top are
-release 1.5's, 1,486 and 259 flops (run 37, stitched at placement).
+the four-tap top's, 1,486 and 261 flops.
 
 Its clock tree delivers ``clk`` to the east-edge registers at the four-tap
 part's arrival, 285.4 ps at SS and 165.8 ps at FF, each within 5 ps, so that
-carrier recovery timed for the four-tap part serves the derivative. Its tree
-is shallower, so a clock buffer ahead of the root makes up the difference
-for the whole domain, and the port budgets, which count from the mean
-register arrival, are unchanged. Its spare cells follow the four-tap part's
+carrier recovery timed for the four-tap part serves the derivative. The
+ECO stage of every top moves its domain to that arrival, and the port
+budgets, which count from the mean register arrival, are unchanged. Its
+spare cells follow the four-tap part's
 rules: 20 clusters of 16 in the partition, at least 2% of its cells, and 28
 at the top, every register within 20 um of a cluster (Spare cells).
 
@@ -970,6 +972,15 @@ crossings and the monitor are down to two spares, so a later change in that
 part of the row channel will have to reach farther. The partitions' spares
 are all free.
 
+Release 1.7 lays the tops of both grades and of the derivative out afresh,
+with the phase hold synthesized from the RTL, and lays their clusters down
+again by the same rules (run 41): 30 at the 1.125 GHz top (480 cells, 4.04%
+of its 11,874, 2,016 cells and 2.26% over the whole die, every register
+within 14.18 um of a cluster), 28 at the 1.2 GHz top (448 cells, 3.61% of
+its 12,426, 1,984 and 2.22%, 17.39 um) and 28 at the derivative's top (448
+cells, 3.77% of its 11,892, 1,728 and 2.33%, 17.52 um). Every spare of
+every level is free again, and the partitions are release 1.6's.
+
 Outline of the three-tap derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1102,16 +1113,18 @@ sign-off. The partition grew from 2,118.8 um2 of scan netlist to 2,351.6 um2
 of cells and taps, 11.0% against the 11.2% that the outline assumed, which
 gives 53.89% of the core with the RAMs. The vertical channel's register
 files stand 72 nm further east than planned, so that no M5 track crosses
-their M4 pins (Floorplans in the flow's notes).
+their M4 pins (Floorplans in the flow's notes). Release 1.7 laid the top
+out again (run 41), and the partition's power is that of its workload with
+the finer tracking step.
 
 =============================== ================= =================
-Routed (run 39)                 Partition         Top
+Routed (run 41)                 Partition         Top
 =============================== ================= =================
-Cells                           15,601            11,821
-Cell area                       2,330.5 um2       1,505.6 um2
+Cells                           15,601            11,892
+Cell area                       2,330.5 um2       1,504.3 um2
 Utilization (with macros)       53.89%            84.24%
-Hold buffers, share of area     3.64%             8.25%
-Worst setup at SS (sign-off)    +37.3 ps          +62.8 ps
+Hold buffers, share of area     3.64%             7.33%
+Worst setup at SS (sign-off)    +37.3 ps          +67.8 ps
 Worst hold at FF (sign-off)     +5.0 ps           +7.7 ps
-Power, workload at TT           12.79 mW          92.78 mW
+Power, workload at TT           13.08 mW          93.90 mW
 =============================== ================= =================
