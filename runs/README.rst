@@ -175,3 +175,14 @@ pass: the register files' pin access, the east-edge arrival of the
 shallower tree and the VSS drop of the vertical channel. Run 40 is the
 whole ``make signoff`` of all six configurations from a clean checkout of
 the release commit 02c7499.
+
+Runs 41 and 42 are release 1.7, two RTL faults mended in every
+configuration (``r41_release_1_7.rst``): STEP's reset value, whose tracking
+step was coarser than its acquisition step, and the ring copy of the status
+word, which a ring reset alone cleared. Run 41 is the development: the
+locked bench and model against the old RTL, the crossing bench with resets
+in its traffic, the proof of the status take survivor, and the three tops
+laid out afresh, with the east-edge arrival brought to its targets on an
+extraction with the kit's cut resistances. Run 42 is the whole ``make
+signoff`` of all six configurations from a clean checkout of the release
+commit 90f4a9b, with three runs side by side.
