@@ -66,12 +66,11 @@ and in the same order as in the four-tap part, though the spans differ.
 ``make handoff`` reads the two parts' abstracts back against each other
 (``build/handoff/readback_LEVEL.txt``): every pin keeps its direction, edge
 and order at both levels, and every partition pin its layer. At the top,
-20 of the 44 south pins take the other of M3 and M5 than in the four-tap
-part (``clk``, ``rst_n``, ``ring_rx_data[6]`` and ``[7]``,
-``ring_tx_data[4]``, ``[5]`` and ``[7]``, ``ring_tx_frame``, ``scan_in[0]``
-to ``[4]``, ``[6]`` and ``[9]``, and ``scan_out[0]``, ``[2]``, ``[3]``,
-``[8]`` and ``[9]``, run 40's abstract), because the pin
-placer takes each pin's layer from its track. Route to each part's own
+18 of the 44 south pins take the other of M3 and M5 than in the four-tap
+part (``clk``, ``ring_rx_data[6]`` and ``[7]``, ``ring_tx_data[4]``,
+``[5]`` and ``[7]``, ``ring_tx_frame``, ``scan_in[0]`` to ``[4]``, ``[6]``
+and ``[9]``, and ``scan_out[0]``, ``[2]``, ``[3]`` and ``[8]``, run 42's
+abstract), because the pin placer takes each pin's layer from its track. Route to each part's own
 abstract.
 
 Clocks
@@ -556,9 +555,9 @@ and the pending list is empty. These limits of what was checked remain, and
 each is written in the document named:
 
 * The sign-off drc of each top checks a sample of about a fifth of its
-  windows, and release 1.7's tops, laid out afresh, had no further seeds.
-  The partitions' layouts are release 1.6's, whose further seeds are in its
-  run record.
+  windows. With seeds 2 and 3, 121 of the four-tap tops' 325 windows and 90
+  of the derivative top's 276 were checked, all passing. The partitions'
+  layouts are release 1.6's, whose further seeds are in its run record.
 * The derivative's top pins on the south edge are not all on the four-tap
   part's layers (Outline and pins).
 * Every figure that rests on the RAMs is an estimate (RAM models above).
